@@ -262,7 +262,9 @@ numbers are 16 bits and wrap. A number *n* is in the window when
 its header is built.
 
 - ACK *n* covers every frame up to and including *n*. When *n* is in the
-  window, it sets ``unacked_seq`` to *n + 1* and frees those frames. An ACK
+  window, it sets ``unacked_seq`` to *n + 1* and frees those frames. A frame that such an ACK covers while
+  its first transmission is still leaving is completed on ``out_*`` and
+  then freed. An ACK
   outside the window is dropped and counted in ``ACK_STALE``. An ACK is
   applied in one cycle, and a record in the next cycle on the same
   connection sees its result.
@@ -404,9 +406,10 @@ holds 64 entries, so destinations 0 to 55 can be written at any size.
 
 MBIST runs while ``test_bist`` is high. A write of 1 to ``MBIST_CTRL``
 starts it. The controller runs March C- with four data backgrounds over 256
-addresses on all 128 macros at once, then a pass over the queue RAMs that
-writes and reads in the same cycle, and sets done in ``MBIST_STATUS``. It
-finishes in under 30,000 cycles.
+addresses on all 128 macros at once. Two passes over the queue RAMs follow,
+first with the inverted and then with the true background, in which each
+cycle writes address *a* and reads address *a - 1* of the same RAM. Done is
+then set in ``MBIST_STATUS``. MBIST finishes in under 30,000 cycles.
 
 A macro ignores operations at addresses beyond its depth. Each macro has a
 sticky fail flag, set by any read bit that differs from the expected data.
@@ -437,7 +440,9 @@ cycle. While the synchronized reset is asserted, no port is ready:
 ``fab_ready``, ``mgmt_in_ready`` and ``ack_ready`` are low and
 ``mac_valid`` and ``mgmt_out_valid`` are low. A transfer taken between the
 fall of ``rst_n`` and the synchronized reset reaching the port's logic is
-discarded by the reset. The ports are ready again within 8 cycles of
+discarded by the reset. Reset overrides the handshake rules of section 1,
+so a frame or answer that is cut by reset ends without its last word, and
+the receiver must discard it. The ports are ready again within 8 cycles of
 ``rst_n`` rising.
 
 Reset clears every register, counter, queue and connection, and sets the
@@ -449,6 +454,8 @@ While ``test_bist`` is high, the functional logic of every partition and
 the acknowledge fan-out are held in reset and their ports are not ready.
 The management path, the MBIST controller and collars and the fail flags
 stay live. The read-write partition registers of section 6.3 keep their
-values, while connections and counters are reset. Both
+values, while connections and counters are reset. A ``CONN_START`` or
+``CONN_FLUSH`` in this mode is ignored, and MAC table accesses are lost
+because the collars drive the table RAMs. Both
 test modes leave every SRAM undefined, so the MAC table must be written
 again before traffic.

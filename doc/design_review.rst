@@ -1,0 +1,229 @@
+.. ===========================================================================
+.. design_review.rst : design review findings of Pisolite-MTP
+.. ===========================================================================
+
+============================
+Pisolite-MTP design review
+============================
+
+1 Findings
+==========
+
+The architecture was reviewed before design work by working concrete cases
+through it. Rows R1 to R12 come from the first review, S1 to S4 from a
+second reading, and T1 to T10 from a reading of the architecture against the
+specification and the interface. Each finding is listed in the following
+table with its failing case, its severity, the fix now in the documents or
+the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Partitions of 136 x 136 um did not fit a 1,140 x 136 um die with the
+       channels, centre region and port-buffer bands, and 136 um lies on
+       neither the site grid nor the M4 and M5 pitch.
+     - High
+     - Outline from the routed area estimate, on the 1.728 um and 2.16 um
+       grids.
+     - Floorplan check script in CI, first placement of both levels
+   * - R2
+     - ``ack_ready`` taken from the arriving beat gives a port-to-port path
+       of 470 + 470 + 28 = 968 ps. Registered from a full flag, a four-entry
+       queue reaches 7 entries when all records target one port.
+     - High
+     - ``ack_ready`` registered from occupancy and records taken, queues of
+       eight entries, a register between each input and output port.
+     - ``+test=acks``, ``signoff`` slack and constrained at ``mtp_top``
+   * - R3
+     - 53% came from synthesis area alone. Routing growth and hold buffers
+       at 1,615 SRAM inputs take the placed partition to 57 to 60%.
+     - Medium
+     - Core sized for the routed estimate and set again at RTL freeze.
+     - Utilization script on the placed and final databases
+   * - R4
+     - One source point per bump at 50 um gives a top drop of 2.7%, above a
+       top share of 2.0%.
+     - Medium
+     - Source points along the M9 straps under 16 um pads, split of 2.4% top
+       and 0.6% partition.
+     - ``signoff`` ir at both levels
+   * - R5
+     - A 56-bit table entry cannot hold a 48-bit MAC and a 12-bit VLAN ID.
+     - Medium
+     - Entry holds the MAC and VLAN ID bits 7 to 0, the rest comes from
+       ``VLAN``.
+     - ``+test=config``
+   * - R6
+     - The replay table counted 9 cycles where the first word reaches
+       ``mac_data`` in cycle 10. With the ring written one cycle and read two
+       cycles ahead of egress, a replay after a new frame lost a cycle or
+       two.
+     - Low
+     - Table corrected to 10 of 12 cycles, ring writes and replay reads in
+       one stage.
+     - ``+test=acks`` (``replay_latency_cycles``, no idle cycle at the
+       switch)
+   * - R7
+     - Round-robin 16-byte loads over 48 destinations cross block boundaries
+       together. Link writes come one a cycle against reads with priority, a
+       small buffer overflows, and a read of a pending link follows a stale
+       pointer.
+     - High
+     - Pending link writes in a buffer of ``DESTINATIONS`` / 2 entries that
+       the link reads search.
+     - ``+test=queueing``
+   * - R8
+     - A timeout or pressure close inside an 80-byte store splits the
+       message between two frames.
+     - High
+     - Frames close only at message boundaries, and the destination being
+       written is masked.
+     - ``+test=queueing`` (timeouts of 0 and 1, pressure)
+   * - R9
+     - A frame that is never acknowledged holds the ring head, the ring
+       fills, and ``in_ready`` falls for all destinations until reset.
+     - High
+     - Retransmit timer on the ring head, and connection flush.
+     - ``+test=lost``, message model (``make model``)
+   * - R10
+     - A replay request outlives its frame. A NAK before an ACK replays a
+       freed descriptor, a duplicate NAK after the pick sends the frame
+       twice, and a stale NAK for 299 aliases frame 331.
+     - High
+     - Window check first, ACK clears request bits, a replayed frame absorbs
+       NAKs and holds the head.
+     - Pipeline model (``make model``), ``+test=acks``
+   * - R11
+     - A reset in mid-message makes store data read as a header, and later
+       messages misalign. A cut management packet can decode as a table
+       write.
+     - Medium
+     - Start marks on both streams, and words are dropped until the next
+       mark.
+     - ``+test=reset``
+   * - R12
+     - Entering MBIST with traffic present drops accepted messages, sends
+       march data as frames and leaves test patterns in the MAC table.
+     - Medium
+     - ``test_bist`` holds the functional logic in reset with its ports not
+       ready, and the MAC table is reloaded.
+     - ``+test=mbist`` entered in mid-traffic
+   * - S1
+     - With a backlog, closed frames hold most blocks and the free count
+       stays below 16. All open frames are closed in turn, and one-message
+       frames halve the input rate.
+     - High
+     - Blocks of closed frames still to be sent count as outside the open
+       frames. The threshold is sized for one block a cycle of allocation.
+     - ``+test=queueing`` (pressure with a backlog), ``+test=workload``
+   * - S2
+     - A single 16-byte message gives a 48-byte frame, below the 64-byte
+       Ethernet minimum.
+     - Medium
+     - Zero padding to 64 bytes, and a payload length field in the
+       transport header.
+     - ``+test=queueing`` (single-message frames)
+   * - S3
+     - A flushed connection cannot return to service, and its messages keep
+       queueing until they block the port.
+     - High
+     - Flush disables the connection and discards its messages.
+       ``CONN_START`` loads ``next_seq`` and ``unacked_seq`` with an agreed
+       value before enabling, also after reset.
+     - ``+test=lost``, ``+test=config``
+   * - S4
+     - The ACK convention is undefined. An ACK that names the next expected
+       frame frees a frame that has not arrived.
+     - High
+     - ACK *n* covers frames up to and including *n* and sets
+       ``unacked_seq`` to *n* + 1, stated as an integration requirement.
+     - ``+test=acks``, message model (``make model``)
+   * - T1
+     - The ports stay ready for up to 7 cycles after ``rst_n`` falls (two
+       synchronizer flops, the top register, two partition registers), and
+       transfers taken in that time are lost.
+     - Medium
+     - Stated as discarded, and senders must stop or count them as lost. A
+       ready that falls with ``rst_n`` needs an asynchronous reset, which
+       ASAP7 scan flops lack.
+     - ``+test=reset`` (transfers in each cycle after the fall)
+   * - T2
+     - A reset in mid-frame drops ``mac_valid`` while ``mac_ready`` is low
+       and leaves a frame without ``mac_eof``.
+     - Medium
+     - The MAC port is reset with the block or discards a frame without
+       ``mac_eof``. The valid-hold rule of the interface has no reset
+       exception yet.
+     - ``+test=reset`` (mid-frame with ``mac_ready`` low)
+   * - T3
+     - With only its low address bits, the 32-word ``u_desc`` aliases eight
+       times over 256 addresses, and element (r0, w1) reads 1 at address 32
+       of a good macro.
+     - Medium
+     - The full 8-bit address is compared with the depth, with no access or
+       compare beyond it.
+     - ``+test=mbist`` fault-free, and with stuck bits in ``u_desc`` and
+       ``u_dtab1``
+   * - T4
+     - In the same-cycle pass the read at address 0 wraps to 255 and lands
+       on word 127 of a queue RAM, and ignoring the operation at address
+       128 drops the read of word 127.
+     - Low
+     - Each half of the operation is judged by its own address.
+     - ``+test=mbist`` fault-free
+   * - T5
+     - With the kit's M5 track offset of 0.012 um on a 0.048 um pitch, the
+       north and south pins of the MY copies lie half a pitch off the top
+       tracks, although the width is on the 1.728 um grid.
+     - Medium
+     - M5 track offset of 0.024 um at both levels.
+     - Floorplan check script in CI, ``signoff`` routing and drc at
+       ``mtp_top``
+   * - T6
+     - At 146.88 x 140.40 um the partition estimate is 53.1%. Eight
+       partitions, eight channels and the centre region need 1,292.5 um,
+       more than the 1,280 um die.
+     - Low
+     - Outline of 148.608 x 140.400 um (52.4%), die of 1,306.368 x 149.040
+       um.
+     - Floorplan check script in CI, utilization script
+   * - T7
+     - The side-edge budget assumed 480 um of wire, and 450 um appears in
+       the risk list. The outline puts ``u_port0`` 487.3 um from the centre
+       region.
+     - Low
+     - Budget derived from 487.3 um with the top registers at the edge of
+       the region, 520 ps kept.
+     - Flat timing script, ``signoff`` slack at ``mtp_top``
+   * - T8
+     - The ring and descriptors cover about 318 ns of acknowledge time for
+       full frames and 109 ns for minimum frames at 200 Gb/s. A later
+       acknowledge lowers the port rate.
+     - Medium
+     - None in the design, because the four ring macros fix the size. The
+       bound is an integration requirement.
+     - ``+test=workload`` with acknowledges delayed to the bound, still to
+       be written
+   * - T9
+     - ACK *n* arrives while frame *n* is still streaming on ``out_*``. Its
+       tag clears, and the head can reclaim ring words that are still being
+       written.
+     - Low
+     - Proposed that an acknowledged frame is freed after its last word has
+       left, as for a flush. Not yet in the interface.
+     - ``+test=malformed``
+   * - T10
+     - MAC table writes and ``CONN_START`` sent while ``test_bist`` is still
+       high are lost, because the collars drive the table and the
+       connections are held in reset.
+     - Low
+     - Both are made after ``test_bist`` falls. The outcome of such an
+       access is not yet in the interface.
+     - ``+test=mbist`` (reload after ``test_bist`` falls)

@@ -1,0 +1,869 @@
+.. ===========================================================================
+.. spec.rst : specification of Pisolite-MTP
+.. ===========================================================================
+
+==========================
+Pisolite-MTP specification
+==========================
+
+1 Design
+========
+
+Pisolite-MTP packs load, store and atomic messages from the accelerator
+fabric into Ethernet frames for eight 200G ports. Messages are queued per
+destination, and a frame closes when its destination has 512 bytes or when
+its oldest message has waited a programmed time. Each frame is kept in a
+retransmit buffer until a cumulative acknowledge frees it, and a negative
+acknowledge replays one frame. The block runs on one 941 ps clock in ASAP7.
+
+The block has two levels. The partition ``mtp_port`` serves one port. It is
+hardened once and placed eight times as ``u_port0`` to ``u_port7``. The top
+``mtp_top`` holds the management decoder, the acknowledge fan-out, the MBIST
+controller, test control and reset, and places the partitions in a strip
+between the fabric to the north and the MAC and SerDes column to the south.
+Ports, formats and registers are specified in Pisolite-MTP interface, which
+is normative for everything seen at the ports.
+
+The fixed names are listed in the following table. They are used in all
+levels, SDC, configuration and limits files.
+
+=====================================  ==========================================
+Item                                   Name
+=====================================  ==========================================
+Levels                                 ``mtp_top``, ``mtp_port``
+Partition instances, west to east      ``u_port0`` to ``u_port7``
+Clock                                  ``clk``
+Reset                                  ``rst_n``, active low
+Modes                                  ``func``, ``shift``, ``mbist``
+Test ports                             ``test_mode``, ``test_bist``, ``scan_en``,
+                                       ``scan_in*``, ``scan_out*``
+Top port prefixes                      ``fab_``, ``mac_``, ``mgmt_``, ``ack_``,
+                                       ``scan_``, ``test_``
+Partition port prefixes                ``in_``, ``out_``, ``ack_``, ``cfg_``,
+                                       ``bist_``, ``scan_``, ``test_``
+Sizing parameter                       ``DESTINATIONS`` in ``mtp_pkg``, 48
+                                       planned, 32 to 56 allowed
+=====================================  ==========================================
+
+A port moves one 256-bit word a cycle in each direction. At 941 ps this is
+256 / 0.941 = 272 Gb/s, which leaves headroom over the 200 Gb/s line for the
+frame headers and for replays. Figures in this document are for 48
+destinations.
+
+2 Partition
+===========
+
+2.1 Units and data flow
+-----------------------
+
+Messages enter on the north edge, are queued per destination, and leave as
+frames on the south edge. The units are listed in data-flow order in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress and queue writer
+     - ``mtp_ingress``
+     - Takes one message word a cycle, reads the header, packs 16-byte
+       granules into the destination's tail block and writes the queue RAMs
+   * - Queue manager
+     - ``mtp_queue``
+     - Keeps the open frame of each destination, the block free map and the
+       link RAM, hands closed frames to the frame builder and frees blocks
+       as they are read
+   * - Fill-or-timeout scheduler
+     - ``mtp_scheduler``
+     - Closes at most one frame a cycle on fill, age or storage pressure
+   * - Frame builder
+     - ``mtp_framer``
+     - Assigns the sequence number, reads the MAC table, builds the header
+       word, streams the payload, and writes the retransmit ring and the
+       frame descriptor
+   * - Acknowledge-and-free unit
+     - ``mtp_ackfree``
+     - Applies one acknowledge a cycle to connection state, clears the tags
+       of acknowledged frames, reclaims ring space in order and turns a NAK
+       into a replay request
+   * - Replay reader
+     - ``mtp_replay``
+     - Reads requested frames from the ring, with priority over new frames
+       at frame boundaries
+   * - Egress
+     - ``mtp_egress``
+     - Selects between new and replayed frames and registers ``out_*``
+   * - Port registers
+     - ``mtp_port_regs``
+     - Serve the configuration bus
+
+SRAMs, clock gates and the reset synchronizer are placed behind wrappers.
+Each SRAM wrapper contains the MBIST collar of its macro.
+
+2.2 Queueing and frame closing
+------------------------------
+
+A message is 16, 48 or 80 bytes (1, 3 or 5 granules). It arrives as 1, 2 or
+3 words with the header in the low half of the first word, which is marked
+by ``in_sop``. The queue stores granules densely in 128 blocks of 64 bytes,
+8 KB in all. A block is one row across the eight queue RAMs, and each of its
+four granule positions is a pair of RAMs with its own write address. A word
+that straddles two blocks is therefore written in one cycle. The open frame
+of a destination is a linked list of blocks.
+
+A frame closes on fill, on age or on storage pressure, and only at a message
+boundary. The rules and their bounds are given in Pisolite-MTP interface,
+section 4.1. The ingress tells the scheduler which destination it is
+writing, and that destination is not closed on age or pressure until the
+last word of the message is written. A closed frame keeps its last block.
+The next frame of the destination then starts at granule 0 of a new block,
+and its payload words come out aligned.
+
+The storage-pressure rule closes the open frame with the most bytes when
+fewer than 16 blocks are outside the open frames. Blocks of closed frames
+that are still waiting to be sent count as outside, because they drain
+without further input. Full frames for all destinations would need 48 x 8 =
+384 blocks against the 128 available, so the open frames alone can exhaust
+the queue. The rule counts blocks outside the open frames rather than free
+blocks. With a backlog toward the MAC, closed frames hold most blocks, and a
+free count would stay below the threshold while the scheduler closed the
+open frames one after another. Frames would then carry one message each, a
+16-byte message would cost two frame words instead of about half a word, and
+the input rate would halve. Allocation takes at most one block a cycle,
+since a 32-byte word adds at most one 64-byte block to a frame, and the
+scheduler closes at most one frame a cycle. The threshold of 16 blocks is 16
+cycles of allocation at that peak rate, which covers the closing pipeline
+and the start of the read of the closed frame.
+
+Queue links are read once per block, not per word, because the link RAM has
+one port. On average, allocation needs at most 0.5 link writes a cycle (one
+64-byte block for two 32-byte words) and the frame builder at most 7 reads
+in the 17 cycles of a full frame, a total of 0.91 accesses a cycle. Writes
+come in bursts of one a cycle when many destinations cross a block boundary
+together. Reads have priority, and pending link writes wait in a buffer of
+at least ``DESTINATIONS`` / 2 = 24 entries, which the link reads of the
+frame builder search. Entries 0 to 127 of the link RAM are used.
+
+2.3 Frames
+----------
+
+A frame is one 32-byte header word and at most 16 payload words. The header
+holds 18 bytes of Ethernet header with the VLAN tag and 14 bytes of
+transport header with the connection, the message count, the 16-bit sequence
+number and the payload length. A destination entry of the MAC table holds
+the 48-bit MAC and VLAN ID bits 7 to 0. VLAN ID bits 11 to 8 and the
+priority come from the ``VLAN`` register. The byte layout is given in
+Pisolite-MTP interface, section 4.2.
+
+A frame with a single 16-byte message would be 32 + 16 = 48 bytes, below the
+64-byte Ethernet minimum. Such a frame is padded with a zero granule to 32 +
+32 = 64 bytes. Any other odd number of granules ends with a word whose upper
+half is zero and is marked by ``out_half``, and three or more granules give
+at least 80 bytes. A frame is therefore 2 to 17 words long. The length field
+(bytes 24 and 25) carries the payload bytes without padding, and the far end
+must use it, because a zero granule reads as a valid message header.
+
+The frame builder prepares the next header while the current payload
+streams, so frames leave back to back with no idle cycle.
+
+2.4 Acknowledge, retransmit and replay
+--------------------------------------
+
+Connection state is in flops. Each destination is one connection with
+``next_seq`` and ``unacked_seq``. An acknowledge record carries a connection
+and a sequence number and is either cumulative (ACK) or negative (NAK). The
+window holds the sequence numbers from ``unacked_seq`` up to but not
+including ``next_seq``, in modulo-2^16 arithmetic, as given in Pisolite-MTP
+interface, section 5.2.
+
+ACK *n* covers all frames up to and including frame *n*. When *n* is in the
+window, it sets ``unacked_seq`` to *n* + 1 and frees those frames. The
+update reads ``unacked_seq``, checks the window and writes the result in the
+same cycle, so a second record on the same connection in the next cycle sees
+it. This read-modify-write is the one-cycle loop of the design. An ACK
+outside the window is dropped and counted.
+
+The retransmit buffer is a ring of 256 words of 256 bits. Frames are written
+in transmit order and space is reclaimed in order at the ring head. A frame
+is admitted only when one of the 32 descriptors and 17 ring words are free.
+A 32-entry tag array in flops (valid, connection, low five sequence bits,
+length) finds a frame in one cycle and lets the head reclaim space without a
+RAM read. An ACK clears the tags that it covers, and the head then moves
+past cleared entries at one a cycle.
+
+NAK *n* asks for frame *n* to be sent again. A NAK is first checked against
+the window in the same state read that an ACK makes, which keeps a stale NAK
+from aliasing a newer frame through the five tag bits (sequence 299 and 331
+share them). A NAK inside the window sets the bit of its frame in a 32-bit
+replay request map. NAKs therefore retire at one a cycle, and duplicates
+merge. A NAK outside the window, or one that matches no tag, is dropped and
+counted. An ACK clears the request bits of the tags it clears. A frame being
+replayed is marked, and NAKs for it are absorbed until its last word leaves.
+The head does not move past a marked frame.
+
+A connection whose oldest frame is not acknowledged holds the ring space of
+all later frames. A per-port retransmit timer therefore replays the frame at
+the ring head when the head has not moved for ``RETX_LIMIT`` cycles.
+
+Connections are started and stopped over the configuration bus. After reset
+all connections are disabled with both sequence numbers at 0. ``CONN_START``
+loads ``next_seq`` and ``unacked_seq`` with a value agreed with the far end
+and enables the connection, and is needed after each reset. ``CONN_FLUSH``
+takes a destination out of service. It disables the connection, treats its
+frames in flight as acknowledged together with any replay request, and
+discards its queued messages and unsent frames. A frame that has started on
+``out_*`` is completed first. The connection returns to service only with a
+new ``CONN_START``. The register fields are given in Pisolite-MTP interface,
+section 5.3.
+
+New frame words are written to the ring in the same pipeline stage in which
+a replay reads it, two cycles ahead of egress. The ring macros have one
+port, and a cycle carries either a new word or a replayed word, so switching
+from a new frame to a replay costs no cycle.
+
+2.5 Replay latency
+------------------
+
+The replay latency is counted from the cycle in which the NAK is taken at
+the top port ``ack_data``, with no other frame being sent or replayed on the
+port and ``mac_ready`` high. The stages are listed in the following table.
+
+=====  ===========================================================
+Cycle  Stage
+=====  ===========================================================
+0      Acknowledge beat registered at the top port
+1      Lane decode, record written into the port's queue
+2      Queue head registered at the top's edge toward the partition
+3      Record registered at the partition's ``ack_`` pins
+4      Tag match, replay request registered
+5      Replay pick, descriptor address at the RAM
+6      Descriptor registered
+7      First ring address at the RAM
+8      Ring word registered
+9      Egress select, ``out_*`` registered
+10     First replayed word valid on ``mac_data``
+=====  ===========================================================
+
+The first word arrives in cycle 10, which leaves two of the 12 allowed
+cycles.
+
+2.6 Memories
+------------
+
+Each partition holds 16 macros of the ASAP7 platform, 128 in the block. The
+macros are listed in the following table, with their sizes from the kit's
+LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 16 38
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Organization
+   * - Queue data
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.60
+     - 128 blocks of 64 bytes, written and read in one cycle, half a block
+       a read through a 2:1 bank mux
+   * - Retransmit ring
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.00
+     - 256 words of 256 bits, written by the frame builder or read by the
+       replay reader in a cycle, not both
+   * - Queue links
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.00
+     - Next block of each block
+   * - Frame descriptors
+     - ``fakeram_32x46``
+     - 1
+     - 6.08 x 11.20
+     - One entry for each frame in flight
+   * - MAC table
+     - ``fakeram7_64x28``
+     - 2
+     - 14.63 x 6.00
+     - 56 bits for each destination, both halves written in one cycle
+
+The macros occupy 5,651 um2 per partition. All signal pins lie on M4 along
+the west edge of each macro. The queue and ring outputs are registered in
+the cycle after the read, with only wire, the collar's compare load and the
+bank mux between. The access time is 218 ps in the kit's Liberty, which has
+a typical corner only, and 240 ps with the 10% derate used at SS.
+
+3 Top
+=====
+
+The top holds the units in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Module
+     - Function
+   * - Management decoder
+     - ``mtp_mgmt``
+     - Decodes configuration packets on ``mgmt_in_*``, answers on
+       ``mgmt_out_*``, one access at a time on each partition's ``cfg_`` bus
+   * - Acknowledge fan-out
+     - ``mtp_ack_fanout``
+     - Takes two 64-bit records a beat on ``ack_*`` into an eight-entry queue
+       per port and passes one record a cycle to each partition
+   * - MBIST controller
+     - ``mtp_mbist_ctrl``
+     - Runs the march sequence on a management command while ``test_bist``
+       is high, broadcasts it to all partitions and collects done and fail
+   * - Test control
+     - ``mtp_test_ctrl``
+     - Distributes ``test_mode``, ``test_bist`` and ``scan_en``, and holds the
+       top's scan chains
+   * - Reset
+     - ``mtp_reset_sync``
+     - Two-flop synchronizer on ``rst_n`` and a registered synchronous reset
+       to each partition
+
+``ack_ready`` is a register. It is computed from the occupancy of each queue
+and the records already taken but not yet written, and is high only while
+each queue can take two more records. When all records target one port, that
+queue fills by two a beat and drains by one a cycle, and the eight entries
+still absorb the two-cycle loop of the ready register.
+
+No input port reaches an output port without a register between them,
+because 470 + 470 + 28 = 968 ps exceeds the cycle. Each stream uses a
+registered ready and a skid buffer. The side-edge interface between the top
+and a partition is registered on both sides. It carries one acknowledge
+record, the configuration bus, the 14-bit MBIST broadcast and the fail flag,
+16 scan inputs and outputs, the test controls, ``clk`` and ``rst_n``, which
+is 155 pins.
+
+4 Clocking and modes
+====================
+
+There is one clock, ``clk``, at 941 ps, and no asynchronous domain. The
+clock is buffered in the channels between the partitions, and each partition
+carries a tree of its own. The block is timed in the three modes of the
+following table, each held by case analysis on the test ports.
+
+=========  ================  ===========  ===========  =========
+Mode       Period            test_mode    test_bist    scan_en
+=========  ================  ===========  ===========  =========
+func       941 ps            0            0            0
+shift      5 ns (200 MHz)    1            0            1
+mbist      941 ps            0            1            0
+=========  ================  ===========  ===========  =========
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in all modes. Clock
+gates use the ICG wrapper, whose test enable is ``scan_en`` or
+``test_mode``. The test ports are static in all modes but ``shift``.
+
+5 Reset
+=======
+
+``rst_n`` is asynchronous at the top port and synchronous everywhere behind
+the synchronizer, because the ASAP7 scan flops have no asynchronous reset.
+There is one clock, and no reset crosses between clocks. The reset takes the
+path in the following table, counted in clock edges after the fall of
+``rst_n``.
+
+====  ==============================================  ===========================
+Edge  Register                                        Effect
+====  ==============================================  ===========================
+1     First synchronizer flop                         Can miss a fall close to
+                                                      the edge
+2     First synchronizer flop                         Samples ``rst_n`` low
+3     Second synchronizer flop                        Synchronized reset
+4     Top reset register, one per partition           Drives the side-edge net
+5     Partition input register (``rst_n_q``)          Holds the partition's reset
+6     Partition functional reset (``func_rst_n``)     Drives the functional
+                                                      flops
+7     Functional flops                                Reset values taken, ports
+                                                      not ready
+====  ==============================================  ===========================
+
+Because the fall of ``rst_n`` can come just after an edge, edge 7 can be
+nearly seven cycles later. The minimum low time is therefore 8 cycles of a
+running ``clk``. It covers the synchronizer, the reset pipeline to the
+farthest partition and one clear cycle, and the reset has reached
+``u_port0`` and ``u_port7`` before the first synchronizer flop can see
+``rst_n`` rise. The pipeline has the same length to all partitions. The
+farthest only sets the wire that the edge 4 register drives, which is timed
+as a side-edge path.
+
+Reset clears the registers, counters, queues and connections. Queued frames
+and frames in flight are lost with their state. SRAM contents survive reset,
+and the MAC table keeps its entries. While the reset is asserted, no port is
+ready and no valid output is high. Until edge 7 the ports keep their
+previous state, and a transfer taken in that window is discarded with the
+logic behind the port. The ports are ready again within 8 cycles of
+``rst_n`` rising.
+
+While ``test_bist`` is high, the functional logic of all partitions and the
+acknowledge fan-out are held in reset through the same registers, and their
+ports are not ready. The management path, the MBIST controller, the collars,
+the fail flags and the read-write partition registers stay live. Both test
+modes leave the SRAM contents undefined, and the MAC table must be written
+again before traffic.
+
+6 Test
+======
+
+6.1 Scan
+--------
+
+Scan flops and chains are inserted by the flow with a database script,
+because ``scan_replace`` fails on ASAP7. Chains stay within one level. The
+scan chain counts are derived in the following table from the estimated flop
+counts, which are estimates until the scan map exists.
+
+=========  =======  ======  ==================  ==========================
+Level      Flops    Chains  Flops per chain     Chain numbers at the top
+=========  =======  ======  ==================  ==========================
+mtp_port   6,000    16      375                 16p to 16p + 15 for u_port<p>
+mtp_top    3,000    8       375                 128 to 135
+=========  =======  ======  ==================  ==========================
+
+The chains of a partition are balanced within 5%, which means that the
+longest chain is at most 5% longer than the shortest (18 flops at 375). All
+chains start and end at top ports in the centre region. The partition chains
+are declared as ports in the RTL and reach the partition through its side
+edge. In ``shift``, ``scan_in*`` and ``scan_out*`` are given 1 ns of the 5
+ns period outside the block.
+
+6.2 MBIST
+---------
+
+MBIST runs while ``test_bist`` is high and starts on a write to
+``MBIST_CTRL``. The controller runs March C- on all 128 macros at once. Its
+six elements are an ascending w0, ascending (r0, w1), ascending (r1, w0),
+descending (r0, w1), descending (r1, w0) and a final r0, which is 10
+operations for each address. Each operation takes one cycle, the sequence
+covers 256 addresses, and it is repeated for four data backgrounds. Bit *i*
+of a background word is 0, or bit 0, 1 or 2 of *i*, which gives a solid word
+and stripes one, two and four bits wide. The march takes 10 x 256 x 4 =
+10,240 cycles. Two passes over the queue RAMs then write one address and
+read the previous one in the same cycle, first with the pattern inverted and
+then true, each 129 cycles for the 128 addresses. With one clear cycle and a
+drain of 16 cycles for the broadcast, read, compare and return registers,
+MBIST takes about 10,240 + 258 + 17 = 10,515 cycles against the limit of
+29,999. This is an estimate until the testbench reports ``mbist_cycles``.
+
+The top broadcasts each operation through a register at its edge and one at
+the partition pins. All 16 macros of a partition take the same operation. A
+macro ignores an operation whose full 8-bit address is at or beyond its
+depth, with no access and no compare. In the same-cycle pass each half is
+judged by its address. The write at address 0 therefore has no read, and the
+read of address 127 comes with the write address 128. Each collar has a 2:1
+mux on each macro input, placed at the pins, and an XOR compare on each read
+bit, OR-reduced into a sticky fail flag. The 16 flags of a partition are
+read in ``BIST_FAIL``, which reports a stuck bit by partition and macro. The
+bit order is given in Pisolite-MTP interface, section 7.
+
+7 Floorplan
+===========
+
+7.1 Strip
+---------
+
+The die is a strip of 1,306.368 x 149.040 um (8.8 times as long as it is
+tall). Ports 0 to 3 lie west of the centre region and ports 4 to 7 east of
+it, in the MAC's port order. The four western partitions are placed mirrored
+(MY), which turns the side edge of each partition toward the centre.
+Channels of 10.368 um between the partitions hold the top's repeaters and
+clock buffers. A band of 4.32 um (16 rows) along the north and south die
+edges holds the top's port buffers. It is the smallest band on the row and
+M4 grid that gives the 3 um that the buffers need.
+
+Each partition must land on the top's sites and tracks, including the
+mirrored copies. Its width is therefore a multiple of 1.728 um, the least
+common multiple of the 0.054 um site, the 0.036 um pitch of M1 and M3, the
+0.048 um pitch of M5 and the 0.064 um pitch of M7. Its height is a multiple
+of 2.16 um, the least common multiple of the 0.27 um row and the 0.048 um M4
+pitch. The kit's stock track offsets put the M5 tracks at 0.012 um on a
+0.048 um pitch, and a mirrored copy then has its M5 tracks half a pitch off
+those of the top. The M5 track offset is therefore set to half a pitch
+(0.024 um) at both levels, and the north and south pins of all eight copies
+then lie on top tracks.
+
+The positions along the strip are listed in the following table. All x
+positions are multiples of 1.728 um, and all partitions are placed at y =
+4.32 um.
+
+============  ===========  ===========  ===========
+Region        West (um)    East (um)    Placement
+============  ===========  ===========  ===========
+u_port0       0.000        148.608      MY
+u_port1       158.976      307.584      MY
+u_port2       317.952      466.560      MY
+u_port3       476.928      625.536      MY
+centre        635.904      670.464      top logic
+u_port4       680.832      829.440      R0
+u_port5       839.808      988.416      R0
+u_port6       998.784      1,147.392    R0
+u_port7       1,157.760    1,306.368    R0
+============  ===========  ===========  ===========
+
+The side-edge nets to the outer partitions run along the strip on M6 and M7
+over the partitions. Each net leaves its register at the edge of the centre
+region that faces the partition, and the longest, to ``u_port0`` or
+``u_port7``, is 635.904 - 148.608 = 487.3 um. Repeaters can only be placed
+in the channels, and each repeated span is therefore one partition pitch of
+159 um. The 462 signal nets to three partitions pass over ``u_port3`` and
+``u_port4``, which is about a fifth of the 2,193 M6 tracks in the partition
+height.
+
+7.2 Partition outline and area
+------------------------------
+
+The area is budgeted from the cell estimate, the growth from synthesis to
+routing and the macro sizes, as in the following table. Flops are counted as
+scan flops of 0.36 um2 (``SDFHx1``) and other cells at an average of 0.09
+um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Partition
+     - Top
+   * - Flops
+     - 6,000 x 0.36 = 2,190 um2
+     - 3,000 x 0.36 = 1,100 um2
+   * - Other cells
+     - 21,000 x 0.09 = 1,890 um2
+     - 12,000 x 0.09 = 1,080 um2
+   * - Growth to routing (16%), hold buffers at SRAM inputs, taps
+     - about 1,210 um2
+     - about 400 um2
+   * - Macros
+     - 5,651 um2
+     - eight partitions
+   * - Core at 53%
+     - 20,643 um2, outline 148.608 x 140.400 um
+     - centre region 34.56 x 140.40 um
+
+The growth of 16% is the middle of the usual range of 8 to 24% from
+synthesis to routing. The hold buffers serve the 1,615 SRAM inputs, of which
+the 512 write-mask inputs are tied, so at most 1,103 need one. The partition
+needs (2,190 + 1,890 + 1,210 + 5,651) / 0.53 = 20,643 um2. The height is
+taken as 65 x 2.16 = 140.40 um, and with the two bands the die is 140.40 + 2
+x 4.32 = 149.04 um tall. The width is then rounded up to 86 x 1.728 =
+148.608 um, and the outline of 20,865 um2 puts the estimate at 52.4%. The
+next smaller width, 146.88 um, would give 53.1%. The top's 2,580 um2 of
+logic is placed in the 4,852 um2 centre region (53%), with its repeaters,
+clock buffers and port buffers in the channels and bands. The outline is set
+again from the measured area at RTL freeze.
+
+7.3 Inside the partition
+------------------------
+
+Inside the partition the data flows from north to south. The ingress
+registers lie along the north edge. The eight queue RAMs form a row below
+them as four mirrored pairs. The pins of each pair face a shared channel
+that holds their collars and write muxes. The row takes 8 x 8.36 = 66.9 um
+of the 148.6 um width and is 33.6 um tall. The queue manager, the scheduler,
+the frame builder, the connection state, the tags and the small RAMs fill
+the middle band. The four ring RAMs form a row above the south edge as two
+pairs facing their channels, 66.9 um wide and 42.0 um tall. The egress
+registers lie along the south edge. The side-edge logic forms a column along
+the edge that faces the top. Macros are placed flush with the core edge or
+with enough rows between them for taps.
+
+7.4 Pins
+--------
+
+The pin sides are listed in the following table. In its frame of reference
+the partition has its side edge on the west. The MY placement of ``u_port0``
+to ``u_port3`` turns that edge to the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+   * - Partition north
+     - ``in_*``
+     - 259
+     - M5
+   * - Partition south
+     - ``out_*``
+     - 261
+     - M5
+   * - Partition side edge
+     - ``ack_*``, ``cfg_*``, ``bist_*``, ``scan_*``, ``test_*``, ``clk``,
+       ``rst_n``
+     - 155
+     - M4
+   * - Die north, above each partition
+     - ``fab_*`` of that port
+     - 259 a port
+     - top pin layer
+   * - Die south, below each partition
+     - ``mac_*`` of that port
+     - 261 a port
+     - top pin layer
+   * - Die north, centre
+     - ``mgmt_*``
+     - 133
+     - top pin layer
+   * - Die south, centre
+     - ``ack_*``
+     - 130
+     - top pin layer
+   * - Die north and south, centre
+     - ``clk``, ``rst_n``, ``test_*``, ``scan_*``
+     - 277
+     - top pin layer
+
+8 Timing budgets
+================
+
+8.1 Port budgets
+----------------
+
+All figures are at SS, 0.63 V and 100 C with 5% OCV and maximum RC. Hold is
+also checked at FF with minimum RC. The port delays are listed in the
+following table. The top figures are external, and the partition figures are
+the share outside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 24 28
+
+   * - Interface
+     - Top port delay
+     - Partition port delay
+     - Left inside the level
+   * - Fabric, ``fab_`` and ``in_``
+     - 420 ps in and out
+     - 450 ps
+     - 463 ps in the partition
+   * - MAC, ``mac_`` and ``out_``
+     - 380 ps in and out
+     - 410 ps
+     - 503 ps in the partition
+   * - Management and acknowledge
+     - 470 ps in and out
+     - not a partition port
+     - 443 ps in the top
+   * - Side edge
+     - not a top port
+     - 520 ps in and out
+     - 393 ps in the partition
+
+Each figure inside a level is 941 - 28 ps less the delay outside. The 30 ps
+between the top and partition delays of the fabric and MAC ports cover the
+top's port buffer in the band and the short wire to the partition pin. The
+side-edge budget starts from the longest net of 487.3 um (section 7.1). The
+top's 520 ps cover the clock-to-output of its edge register, about 60 ps at
+SS, and about 460 ps for the repeated wire. The partition keeps 941 - 28 -
+520 = 393 ps for the path between its pin and its flop. The wire share is an
+estimate until the first top placement.
+
+The partition budgets are derived here and stand in the sign-off
+configuration of the partition, not in its locked limits. The test ports are
+static in all modes but ``shift``, where ``scan_in*`` and ``scan_out*`` are
+given 1 ns of the 5 ns period outside the block.
+
+8.2 SRAM paths
+--------------
+
+Each functional path to or from an SRAM pin must keep at least 40 ps of
+setup slack in ``func``. On the read side, the cycle is 941 ps less 28 ps of
+uncertainty, 240 ps of derated access and about 30 ps of scan-flop setup,
+which leaves 643 ps. Taking the 40 ps margin leaves about 600 ps for the
+wire from the macro pins, the collar's compare load and the 2:1 bank mux,
+from which the OCV derate is also paid. On the write side, the launch flop
+takes about 60 ps and the derated SRAM setup 55 ps, which leaves 941 - 28 -
+60 - 55 - 40 = 758 ps for the collar mux, the hold buffers and the wire. The
+SRAM hold time of 50 ps needs about 30 ps of added delay at FF on each
+input, which the hold buffers provide. Because the SRAM Liberty is typical
+only, all SRAM path figures are estimates.
+
+8.3 Other paths
+---------------
+
+The acknowledge loop (a 48-way read mux of ``unacked_seq``, a 16-bit window
+compare and the write) and the tag match are the longest flop-to-flop paths.
+They are kept within one cycle by the RTL, not by exceptions. A timing
+exception carries a written reason.
+
+9 Power and IR
+==============
+
+The partition grid uses M1 to M5 and offers its supply pins on M5, above the
+macros' M4 pins. The top grid uses M8 and M9 over the whole strip, with via
+stacks through M6 and M7 to the partitions' M5 pins, and M1 to M7 in the
+centre region, channels and bands. Supplies are fed from VDD and VSS bumps
+with 16 um pads on a 50 um pitch for each rail. Each bump is given to the IR
+check as source points along the M9 straps under its pad.
+
+The static IR drop must stay within 3% per rail. The drops of the two levels
+add, and the limit is shared between them as listed in the following table.
+
+===========  ======  ============
+Level        Share   At 0.63 V
+===========  ======  ============
+mtp_top      2.4%    15.1 mV
+mtp_port     0.6%    3.8 mV
+Total        3.0%    18.9 mV
+===========  ======  ============
+
+The partition takes the smaller share because its grid spans only 140 um
+between the top's via stacks. SRAM power for analysis is 1.2 mW for each
+256x64 or 128x64, 0.7 mW for the 256x32 and 0.3 mW for each 32x46 or 64x28.
+That is 16.0 mW per partition and 128 mW for the block, on top of the logic
+power from the workload's activity.
+
+10 Verification and sign-off
+============================
+
+10.1 Models
+-----------
+
+This specification and a SystemVerilog reference model come before the RTL.
+The acknowledge and replay rules are model-checked in Murphi before
+``mtp_ackfree`` and ``mtp_replay`` are written. One model covers the
+messages between frame builder, network and acknowledge unit, and one covers
+the acknowledge and replay pipeline cycle by cycle. They check ownership of
+ring space and descriptors, the data and order of replays, and deadlock.
+Their sizes, findings and what they leave out are given in Pisolite-MTP
+protocol models. ``make model`` runs them outside CI.
+
+10.2 Testbench
+--------------
+
+The self-checking top-level testbench checks all ports against the reference
+model. It is written from this specification, and each Murphi counterexample
+becomes one of its cases. Its runs print the figures in the following table.
+All bounds are checked by ``signoff`` as goals, and the figures are plan
+figures until measured.
+
+==================================  ====================================  ==========
+Figure                              Meaning                               Bound
+==================================  ====================================  ==========
+``FIGURE msg_words_per_kcycle``     Message words taken in 1,000 cycles   >= 1000
+                                    of sustained input, lowest port
+``FIGURE frame_words_per_kcycle``   Frame words sent in 1,000 cycles      >= 1000
+                                    with a backlog, lowest port
+``FIGURE acks_per_kcycle``          Acknowledges taken in 1,000 cycles    >= 1000
+                                    when all target one port
+``FIGURE replay_latency_cycles``    NAK taken to first replayed word,     <= 12
+                                    no contention, worst port
+``FIGURE mbist_cycles``             MBIST start to done                   <= 29999
+==================================  ====================================  ==========
+
+The runs of the testbench are selected with ``+test=`` and are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Sustained traffic on all ports over all destinations with
+       acknowledges and replays, throughput figures, and the activity for
+       power
+   * - ``+test=reset``
+     - ``rst_n`` of 8 cycles in mid-traffic, in mid-message on both streams
+       and in mid-frame with ``mac_ready`` low, transfers in each cycle after
+       the fall, and an access in the first cycle after the reset ends
+   * - ``+test=mbist``
+     - MBIST entered in mid-traffic, fault-free and with stuck bits
+       (``+stuck_port``, ``+stuck_ram``, ``+stuck_bit``, ``+stuck_value``,
+       ``+stuck_all``), then reset, MAC table reload and traffic
+   * - ``+test=config``
+     - All registers, MAC table entries 0 to 55 with VLAN IDs above 255,
+       ``CONN_START`` and ``CONN_FLUSH``, management framing errors
+   * - ``+test=acks``
+     - All acknowledges at one port, back-to-back records on one
+       connection, NAK then ACK, duplicate and stale NAKs, and a NAK during
+       a new frame with no idle cycle at the switch
+   * - ``+test=queueing``
+     - Round-robin 16-byte loads over all destinations with a backlog,
+       storage pressure, single-message frames, and timeouts of 0 and 1
+       inside multi-word messages
+   * - ``+test=lost``
+     - A frame that is never acknowledged, replayed by the timer, and a
+       flush followed by ``CONN_START`` and traffic on the same connection
+   * - ``+test=malformed``
+     - Bad size and destination, disabled connection, missing and early
+       ``in_sop``, acknowledges outside the window
+
+10.3 Sign-off
+-------------
+
+The installed command ``signoff`` judges each level with its configuration
+in ``signoff/``, for ``mtp_port`` and ``mtp_top``. It covers the testbench
+on RTL and netlists, coverage, mutants, equivalence, crossings, timing in
+all modes at SS and FF with extracted parasitics and 5% OCV, port budgets,
+electrical limits, placement, routing, antennas, the power grid, static IR
+drop, DRC and LVS. CI runs ``signoff run --only lock,design,bench``,
+``signoff run --early`` on each level, the flow of ``mtp_port`` through
+global placement, and a floorplan check script that holds the placed design
+to the floorplan and scan targets. ``make signoff`` rebuilds both levels
+from a clean checkout to GDS and runs the command and the scripts of section
+10.4. A miss stands in ``signoff/pending`` with its figure until it is
+closed.
+
+10.4 Project scripts
+--------------------
+
+The targets that ``signoff`` does not measure are checked by the scripts in
+the following table. Each script fails when its tool, database or report is
+missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Check
+     - Target
+     - Database
+   * - Scan shift simulation
+     - A pattern shifts unchanged through each of the 136 chains
+     - Final netlists
+   * - Four-state reset simulation
+     - No control output is unknown after an 8-cycle reset (Icarus)
+     - Final netlists
+   * - Flat timing
+     - Setup and hold across both levels with extracted parasitics, in
+       every mode at SS and FF
+     - Final databases
+   * - SRAM-pin slack
+     - At least 40 ps of setup slack on every path to or from an SRAM pin
+       in ``func``
+     - Final partition
+   * - SLVT share
+     - At most 35% of cells
+     - Final netlists
+   * - Utilization and channels
+     - Partition utilization at most 53%, channels at most 12 um
+     - Placed and final databases
+   * - Scan balance
+     - 16 chains per partition within 5%, 8 top chains
+     - Scan map
+   * - MBIST on the final netlist
+     - All 128 macros tested in fewer than 30,000 cycles, and a stuck bit
+       reported by partition and macro on the team's SRAM models
+     - Final netlists
+   * - Clock slew
+     - Where the SDC limits clock-path slew, the slew at every clock-tree
+       pin at each corner and mode is within the limit
+     - Final layouts

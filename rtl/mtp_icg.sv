@@ -1,0 +1,19 @@
+// ============================================================================
+// mtp_icg.sv : integrated clock gate wrapper
+// ============================================================================
+
+module mtp_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,56 @@
+// ============================================================================
+// mtp_reset_sync.sv : reset synchronizer and partition reset registers
+// ============================================================================
+
+module mtp_reset_sync
+  import mtp_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             bist_mode,
+  output logic             top_rst_n,
+  output logic             ack_rst_n,
+  output logic [PORTS-1:0] port_rst_n
+);
+
+  // --------------------------------------------------------------------------
+  // Synchronizer
+  // --------------------------------------------------------------------------
+  // rst_n is sampled as data because the ASAP7 scan flops have no
+  // asynchronous reset. Both stages must be placed next to each other.
+  logic sync_meta;
+  logic sync_q;
+
+  always_ff @(posedge clk) begin
+    sync_meta <= rst_n;
+    sync_q    <= sync_meta;
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset of the top units
+  // --------------------------------------------------------------------------
+  // The acknowledge fan-out is also held in reset during MBIST.
+  logic top_rst_n_q;
+  logic ack_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    top_rst_n_q <= sync_q;
+    ack_rst_n_q <= sync_q && !bist_mode;
+  end
+
+  assign top_rst_n = top_rst_n_q;
+  assign ack_rst_n = ack_rst_n_q;
+
+  // --------------------------------------------------------------------------
+  // Partition resets
+  // --------------------------------------------------------------------------
+  // One register per partition, each driving its own side-edge net.
+  logic [PORTS-1:0] port_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    port_rst_n_q <= {PORTS{sync_q}};
+  end
+
+  assign port_rst_n = port_rst_n_q;
+
+endmodule

@@ -1,0 +1,268 @@
+// ============================================================================
+// mtp_scheduler.sv : age, pressure and flush frame closes
+// ============================================================================
+
+module mtp_scheduler
+  import mtp_pkg::*;
+#(
+  localparam int STAMP_BITS = 17,
+  localparam int COUNT_BITS = 6
+)
+(
+  input  logic                                clk,
+  input  logic                                func_rst_n,
+
+  // Port registers and connection control
+  input  logic [15:0]                         age_limit,
+  input  logic                                flush_valid,
+  input  logic [CONN_BITS-1:0]                flush_conn,
+
+  // Ingress
+  output logic [STAMP_BITS-1:0]               time_now,
+  output logic [DESTINATIONS-1:0]             flush_pending,
+  input  logic                                mask_message_valid,
+  input  logic [CONN_BITS-1:0]                mask_message_dest,
+  input  logic                                mask_header_valid,
+  input  logic [CONN_BITS-1:0]                mask_header_dest,
+
+  // Queue manager
+  input  logic [DESTINATIONS-1:0][COUNT_BITS-1:0] open_granules,
+  input  logic [DESTINATIONS-1:0][STAMP_BITS-1:0] open_stamp,
+  input  logic [BLOCK_BITS:0]                 outside_blocks,
+  output logic                                close_valid,
+  output logic [CONN_BITS-1:0]                close_dest,
+  input  logic                                close_ready,
+  input  logic [1:0]                          closed_valid,
+  input  logic [1:0][CONN_BITS-1:0]           closed_dest
+);
+
+  localparam int GROUPS = DESTINATIONS / 4;
+
+  typedef struct packed {
+    logic [COUNT_BITS-1:0] granules;
+    logic [CONN_BITS-1:0]  dest;
+  } candidate_t;
+
+  function automatic candidate_t larger(input candidate_t a, input candidate_t b);
+    return (b.granules > a.granules) ? b : a;
+  endfunction
+
+  function automatic logic [CONN_BITS-1:0] first_set(input logic [DESTINATIONS-1:0] bits);
+    logic [CONN_BITS-1:0] index;
+    index = '0;
+    for (int d = DESTINATIONS - 1; d >= 0; d--) begin
+      if (bits[d]) begin
+        index = CONN_BITS'(d);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [DESTINATIONS-1:0] one_hot(input logic valid, input logic [CONN_BITS-1:0] dest);
+    logic [DESTINATIONS-1:0] bits;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      bits[d] = valid && (dest == CONN_BITS'(d));
+    end
+    return bits;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Time base
+  // --------------------------------------------------------------------------
+  // One bit wider than AGE_LIMIT, so an age up to the limit plus a scan
+  // round never wraps.
+  logic [STAMP_BITS-1:0] time_q;
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      time_q <= '0;
+    end else begin
+      time_q <= time_q + STAMP_BITS'(1);
+    end
+  end
+
+  assign time_now = time_q;
+
+  // --------------------------------------------------------------------------
+  // Masks and close history
+  // --------------------------------------------------------------------------
+  // Candidates are sampled from the open-frame state a few cycles before they
+  // are issued. A destination closed in between is skipped, since its open
+  // frame is a newer one by then.
+  logic [DESTINATIONS-1:0] mask_now;
+  logic [1:0]                   recent1_valid_q;
+  logic [1:0][CONN_BITS-1:0]    recent1_dest_q;
+  logic [1:0]                   recent2_valid_q;
+  logic [1:0][CONN_BITS-1:0]    recent2_dest_q;
+  logic [1:0]                   recent3_valid_q;
+  logic [1:0][CONN_BITS-1:0]    recent3_dest_q;
+  logic [DESTINATIONS-1:0]      recent1_bits;
+  logic [DESTINATIONS-1:0]      recent2_bits;
+  logic [DESTINATIONS-1:0]      recent3_bits;
+
+  assign mask_now     = one_hot(mask_message_valid, mask_message_dest) | one_hot(mask_header_valid, mask_header_dest);
+  assign recent1_bits = one_hot(recent1_valid_q[0], recent1_dest_q[0]) | one_hot(recent1_valid_q[1], recent1_dest_q[1]);
+  assign recent2_bits = one_hot(recent2_valid_q[0], recent2_dest_q[0]) | one_hot(recent2_valid_q[1], recent2_dest_q[1]);
+  assign recent3_bits = one_hot(recent3_valid_q[0], recent3_dest_q[0]) | one_hot(recent3_valid_q[1], recent3_dest_q[1]);
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      recent1_valid_q <= '0;
+      recent2_valid_q <= '0;
+      recent3_valid_q <= '0;
+    end else begin
+      recent1_valid_q <= closed_valid;
+      recent2_valid_q <= recent1_valid_q;
+      recent3_valid_q <= recent2_valid_q;
+    end
+    recent1_dest_q <= closed_dest;
+    recent2_dest_q <= recent1_dest_q;
+    recent3_dest_q <= recent2_dest_q;
+  end
+
+  // ==========================================================================
+  // Age
+  // ==========================================================================
+  // A scan visits one destination a cycle and marks it expired. Expired
+  // destinations are then closed in round-robin order, skipping the one being
+  // written until its last word is in.
+  logic [CONN_BITS-1:0]    scan_dest_q;
+  logic                    scan_valid_q;
+  logic [CONN_BITS-1:0]    scan_sample_q;
+  logic [STAMP_BITS-1:0]   scan_stamp_q;
+  logic [STAMP_BITS-1:0]   scan_age;
+  logic                    scan_expired;
+  logic [DESTINATIONS-1:0] expired_q;
+  logic [DESTINATIONS-1:0] age_candidates;
+  logic [DESTINATIONS-1:0] age_upper;
+  logic [DESTINATIONS-1:0] age_above_pointer;
+  logic [CONN_BITS-1:0]    age_pointer_q;
+  logic [CONN_BITS-1:0]    age_pointer_next;
+  logic [DESTINATIONS-1:0] closing_now;
+  logic                    age_pick_valid_q;
+  logic [CONN_BITS-1:0]    age_pick_dest_q;
+  logic                    age_issue;
+
+  assign scan_age     = time_q - scan_stamp_q;
+  assign scan_expired = scan_valid_q && (scan_age >= STAMP_BITS'(age_limit)) && !recent1_bits[scan_sample_q];
+
+  // The destination closed in this cycle is left out of the next pick, so
+  // expired destinations close one a cycle.
+  assign closing_now = one_hot(close_valid && close_ready, close_dest);
+
+  always_comb begin
+    age_pointer_next = age_pointer_q;
+    if (age_issue && close_ready && !flush_issue) begin
+      age_pointer_next = (age_pick_dest_q == CONN_BITS'(DESTINATIONS - 1)) ? '0 : age_pick_dest_q + CONN_BITS'(1);
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      age_above_pointer[d] = CONN_BITS'(d) >= age_pointer_next;
+    end
+  end
+
+  assign age_candidates = expired_q & ~mask_now & ~recent1_bits & ~closing_now;
+  assign age_upper      = age_candidates & age_above_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      scan_dest_q      <= '0;
+      scan_valid_q     <= 1'b0;
+      expired_q        <= '0;
+      age_pointer_q    <= '0;
+      age_pick_valid_q <= 1'b0;
+    end else begin
+      scan_dest_q      <= (scan_dest_q == CONN_BITS'(DESTINATIONS - 1)) ? '0 : scan_dest_q + CONN_BITS'(1);
+      scan_valid_q     <= open_granules[scan_dest_q] != '0;
+      expired_q        <= (expired_q & ~recent1_bits) | one_hot(scan_expired, scan_sample_q);
+      age_pick_valid_q <= |age_candidates;
+      age_pointer_q    <= age_pointer_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_sample_q   <= scan_dest_q;
+    scan_stamp_q    <= open_stamp[scan_dest_q];
+    age_pick_dest_q <= (|age_upper) ? first_set(age_upper) : first_set(age_candidates);
+  end
+
+  // ==========================================================================
+  // Storage pressure
+  // ==========================================================================
+  // The largest open frame is found by a three-stage tree, four ways per
+  // stage, so each stage is one short compare and mux.
+  logic                            pressure_q;
+  candidate_t [GROUPS-1:0]         level1_q;
+  candidate_t [GROUPS/4-1:0]       level2_q;
+  candidate_t                      largest_q;
+  candidate_t [DESTINATIONS-1:0]   leaves;
+  logic                            pressure_issue;
+
+  always_comb begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      leaves[d].granules = mask_now[d] ? '0 : open_granules[d];
+      leaves[d].dest     = CONN_BITS'(d);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      pressure_q <= 1'b0;
+      level1_q   <= '0;
+      level2_q   <= '0;
+      largest_q  <= '0;
+    end else begin
+      pressure_q <= outside_blocks < (BLOCK_BITS+1)'(PRESSURE_BLOCKS);
+      for (int g = 0; g < GROUPS; g++) begin
+        level1_q[g] <= larger(larger(leaves[4*g], leaves[4*g+1]), larger(leaves[4*g+2], leaves[4*g+3]));
+      end
+      for (int g = 0; g < GROUPS / 4; g++) begin
+        level2_q[g] <= larger(larger(level1_q[4*g], level1_q[4*g+1]), larger(level1_q[4*g+2], level1_q[4*g+3]));
+      end
+      largest_q <= larger(larger(level2_q[0], level2_q[1]), level2_q[2]);
+    end
+  end
+
+  // ==========================================================================
+  // Flush
+  // ==========================================================================
+  logic [DESTINATIONS-1:0] flush_pending_q;
+  logic                    flush_pick_valid_q;
+  logic [CONN_BITS-1:0]    flush_pick_dest_q;
+  logic                    flush_issue;
+  logic [DESTINATIONS-1:0] flush_taken;
+
+  assign flush_taken = one_hot(flush_issue && close_ready, flush_pick_dest_q);
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      flush_pending_q    <= '0;
+      flush_pick_valid_q <= 1'b0;
+    end else begin
+      flush_pending_q    <= (flush_pending_q & ~flush_taken) | one_hot(flush_valid, flush_conn);
+      flush_pick_valid_q <= |(flush_pending_q & ~flush_taken);
+    end
+    flush_pick_dest_q <= first_set(flush_pending_q & ~flush_taken);
+  end
+
+  assign flush_pending = flush_pending_q;
+
+  // ==========================================================================
+  // Close request
+  // ==========================================================================
+  assign flush_issue    = flush_pick_valid_q;
+  assign age_issue      = age_pick_valid_q && !mask_now[age_pick_dest_q] && !recent1_bits[age_pick_dest_q];
+  assign pressure_issue = pressure_q && (largest_q.granules != '0) && !mask_now[largest_q.dest] &&
+                          !(recent1_bits[largest_q.dest] || recent2_bits[largest_q.dest] || recent3_bits[largest_q.dest]);
+
+  always_comb begin
+    close_valid = flush_issue || age_issue || pressure_issue;
+    if (flush_issue) begin
+      close_dest = flush_pick_dest_q;
+    end else if (age_issue) begin
+      close_dest = age_pick_dest_q;
+    end else begin
+      close_dest = largest_q.dest;
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+// ============================================================================
+// fakeram_32x46.sv : simulation model of the 32x46 single-port SRAM
+// ============================================================================
+
+module fakeram_32x46 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [4:0]  addr_in,
+  input  logic [45:0] wd_in,
+  output logic [45:0] rd_out
+);
+
+  localparam int BITS  = 46;
+  localparam int DEPTH = 32;
+
+  logic [BITS-1:0] memory [DEPTH];
+
+  // --------------------------------------------------------------------------
+  // Stuck-at injection
+  // --------------------------------------------------------------------------
+  logic [BITS-1:0] stuck_mask;
+  logic [BITS-1:0] stuck_force;
+
+  function automatic bit path_has(input string path, input string name);
+    int start;
+    start = 0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        if (i > start && path.substr(start, i - 1) == name) begin
+          return 1'b1;
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin : stuck_setup
+    string path;
+    string ram_name;
+    int    port;
+    int    bit_index;
+    int    value;
+    bit    selected;
+
+    path       = $sformatf("%m");
+    bit_index  = 0;
+    value      = 0;
+    selected   = 1'b0;
+    stuck_mask = '0;
+
+    void'($value$plusargs("stuck_bit=%d", bit_index));
+    void'($value$plusargs("stuck_value=%d", value));
+
+    if ($test$plusargs("stuck_all")) begin
+      selected  = 1'b1;
+      bit_index = bit_index % BITS;
+    end else begin
+      selected = $test$plusargs("stuck_port=") || $test$plusargs("stuck_ram=");
+      if ($value$plusargs("stuck_port=%d", port)) begin
+        selected = selected && path_has(path, $sformatf("u_port%0d", port));
+      end
+      if ($value$plusargs("stuck_ram=%s", ram_name)) begin
+        selected = selected && path_has(path, ram_name);
+      end
+    end
+
+    // drop the name of this block from the path before printing it
+    for (int i = path.len() - 1; i > 0; i--) begin
+      if (path[i] == ".") begin
+        path = path.substr(0, i - 1);
+        break;
+      end
+    end
+
+    if (selected && (bit_index < 0 || bit_index >= BITS)) begin
+      $display("STUCK %s: bit %0d is outside the %0d-bit word, nothing injected", path, bit_index, BITS);
+      selected = 1'b0;
+    end
+
+    if (selected) begin
+      stuck_mask[bit_index] = 1'b1;
+      $display("STUCK %s: rd bit %0d stuck at %0d", path, bit_index, value != 0);
+    end
+
+    stuck_force = (value != 0) ? stuck_mask : '0;
+  end
+
+  function automatic logic [BITS-1:0] apply_stuck(input logic [BITS-1:0] word);
+    return (word & ~stuck_mask) | stuck_force;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Array
+  // --------------------------------------------------------------------------
+  // An unknown enable or address corrupts the array or the output, so that a
+  // four-state simulation shows an uncontrolled macro pin.
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'bx || (ce_in !== 1'b0 && (^we_in === 1'bx || ^addr_in === 1'bx))) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        memory[i] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= apply_stuck(memory[addr_in]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+// ============================================================================
+// fakeregfile_128x64.sv : simulation model of the 128x64 two-port register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  localparam int BITS  = 64;
+  localparam int DEPTH = 128;
+
+  logic [BITS-1:0] memory [DEPTH];
+
+  // --------------------------------------------------------------------------
+  // Stuck-at injection
+  // --------------------------------------------------------------------------
+  logic [BITS-1:0] stuck_mask;
+  logic [BITS-1:0] stuck_force;
+
+  function automatic bit path_has(input string path, input string name);
+    int start;
+    start = 0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        if (i > start && path.substr(start, i - 1) == name) begin
+          return 1'b1;
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin : stuck_setup
+    string path;
+    string ram_name;
+    int    port;
+    int    bit_index;
+    int    value;
+    bit    selected;
+
+    path       = $sformatf("%m");
+    bit_index  = 0;
+    value      = 0;
+    selected   = 1'b0;
+    stuck_mask = '0;
+
+    void'($value$plusargs("stuck_bit=%d", bit_index));
+    void'($value$plusargs("stuck_value=%d", value));
+
+    if ($test$plusargs("stuck_all")) begin
+      selected  = 1'b1;
+      bit_index = bit_index % BITS;
+    end else begin
+      selected = $test$plusargs("stuck_port=") || $test$plusargs("stuck_ram=");
+      if ($value$plusargs("stuck_port=%d", port)) begin
+        selected = selected && path_has(path, $sformatf("u_port%0d", port));
+      end
+      if ($value$plusargs("stuck_ram=%s", ram_name)) begin
+        selected = selected && path_has(path, ram_name);
+      end
+    end
+
+    // drop the name of this block from the path before printing it
+    for (int i = path.len() - 1; i > 0; i--) begin
+      if (path[i] == ".") begin
+        path = path.substr(0, i - 1);
+        break;
+      end
+    end
+
+    if (selected && (bit_index < 0 || bit_index >= BITS)) begin
+      $display("STUCK %s: bit %0d is outside the %0d-bit word, nothing injected", path, bit_index, BITS);
+      selected = 1'b0;
+    end
+
+    if (selected) begin
+      stuck_mask[bit_index] = 1'b1;
+      $display("STUCK %s: rd bit %0d stuck at %0d", path, bit_index, value != 0);
+    end
+
+    stuck_force = (value != 0) ? stuck_mask : '0;
+  end
+
+  function automatic logic [BITS-1:0] apply_stuck(input logic [BITS-1:0] word);
+    return (word & ~stuck_mask) | stuck_force;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Write port
+  // --------------------------------------------------------------------------
+  // An unknown enable or address corrupts the array, so that a four-state
+  // simulation shows an uncontrolled macro pin.
+  always_ff @(posedge wclk) begin
+    if (wen_in === 1'bx || (wen_in !== 1'b0 && ^waddr_in === 1'bx)) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        memory[i] <= 'x;
+      end
+    end else if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read port
+  // --------------------------------------------------------------------------
+  // A read of the word written in the same cycle returns the old word.
+  always_ff @(posedge rclk) begin
+    if (ren_in === 1'bx || (ren_in !== 1'b0 && ^raddr_in === 1'bx)) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      rdata_out <= apply_stuck(memory[raddr_in]);
+    end
+  end
+
+endmodule

@@ -26,21 +26,56 @@
     "rtl/mtp_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "mtp_tb",
-    "files": ["tb/mtp_tb.sv"],
+    "files": [
+      "tb/mtp_tb_pkg.sv",
+      "tb/mtp_ref_model.sv",
+      "tb/mtp_tb_if.sv",
+      "tb/mtp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/mtp_ref_model.sv",
-  "macros": ["mtp_port", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x32", "fakeram_32x46", "fakeram7_64x28"],
+  "macros": [
+    "mtp_port",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram_32x46",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mtp_top/config.mk", "sdc": ["constraints/mtp_top_func.sdc"]},
-  "goal": {"figure": "bench_msg_words_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mtp_top/config.mk",
+    "sdc": [
+      "constraints/mtp_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msg_words_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,123 @@
+# ============================================================================
+# Makefile : build, checks and hand-off views of Pisolite-MTP
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR ?= /tmp
+
+STAMPS   := build/stamps
+ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+PORT     := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_port/config.mk
+TOP      := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_top/config.mk
+PORT_RESULTS := build/flow_port/results/asap7/mtp_port/base
+TOP_RESULTS  := build/flow_top/results/asap7/mtp_top/base
+
+# A stage runs again when the content of its inputs or of an earlier stage's
+# inputs changes. Each stamp name carries that digest, so file dates and a
+# fresh checkout do not matter.
+digest = $(shell (echo $(1); cat $(sort $(wildcard $(2))) /dev/null) | sha1sum | cut -c1-12)
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# ----------------------------------------------------------------------------
+# Stage digests
+# ----------------------------------------------------------------------------
+PORT_SYNTH := $(call digest,,$(RTL) flow/mtp_port/config.mk constraints/mtp_port_*.sdc)
+PORT_FLOOR := $(call digest,$(PORT_SYNTH),flow/scripts/*_port.tcl flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
+PORT_GP    := $(call digest,$(PORT_FLOOR),flow/scripts/scan_stitch.tcl)
+PORT_PLACE := $(call digest,$(PORT_GP),)
+PORT_VIEW  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
+TOP_SYNTH  := $(call digest,$(PORT_VIEW),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc)
+TOP_FLOOR  := $(call digest,$(TOP_SYNTH),flow/scripts/*_top.tcl flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
+TOP_PLACE  := $(call digest,$(TOP_FLOOR),flow/scripts/scan_stitch.tcl)
+
+# Replaces older stamps of a stage with the new one
+define stamp
+rm -f $(STAMPS)/$(1)-*
+mkdir -p $(STAMPS)
+touch $(STAMPS)/$(1)-$(2)
+endef
+
+.PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-views \
+        top-synth top-floorplan top-place checks-placed signoff-early clean
+
+all: port-place top-place
+
+# ----------------------------------------------------------------------------
+# Partition flow
+# ----------------------------------------------------------------------------
+port-synth: $(STAMPS)/port-synth-$(PORT_SYNTH)
+$(STAMPS)/port-synth-$(PORT_SYNTH):
+	$(PORT) clean_synth
+	$(PORT) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stamp,port-synth,$(PORT_SYNTH))
+
+port-floorplan: $(STAMPS)/port-floorplan-$(PORT_FLOOR)
+$(STAMPS)/port-floorplan-$(PORT_FLOOR): $(STAMPS)/port-synth-$(PORT_SYNTH)
+	$(PORT) do-floorplan
+	$(call stamp,port-floorplan,$(PORT_FLOOR))
+
+port-gp: $(STAMPS)/port-gp-$(PORT_GP)
+$(STAMPS)/port-gp-$(PORT_GP): $(STAMPS)/port-floorplan-$(PORT_FLOOR)
+	$(PORT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stamp,port-gp,$(PORT_GP))
+
+port-place: $(STAMPS)/port-place-$(PORT_PLACE)
+$(STAMPS)/port-place-$(PORT_PLACE): $(STAMPS)/port-gp-$(PORT_GP)
+	$(PORT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call stamp,port-place,$(PORT_PLACE))
+
+port-views: $(STAMPS)/port-views-$(PORT_VIEW)
+$(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-place-$(PORT_PLACE)
+	PORT_DB=$(PORT_RESULTS)/3_place.odb OUT=build/flow_top/abstract flow/scripts/abstract_port.sh
+	$(call stamp,port-views,$(PORT_VIEW))
+
+# ----------------------------------------------------------------------------
+# Top flow
+# ----------------------------------------------------------------------------
+top-synth: $(STAMPS)/top-synth-$(TOP_SYNTH)
+$(STAMPS)/top-synth-$(TOP_SYNTH): $(STAMPS)/port-views-$(PORT_VIEW)
+	$(TOP) clean_synth
+	$(TOP) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stamp,top-synth,$(TOP_SYNTH))
+
+top-floorplan: $(STAMPS)/top-floorplan-$(TOP_FLOOR)
+$(STAMPS)/top-floorplan-$(TOP_FLOOR): $(STAMPS)/top-synth-$(TOP_SYNTH)
+	$(TOP) do-floorplan
+	$(call stamp,top-floorplan,$(TOP_FLOOR))
+
+top-place: $(STAMPS)/top-place-$(TOP_PLACE)
+$(STAMPS)/top-place-$(TOP_PLACE): $(STAMPS)/top-floorplan-$(TOP_FLOOR)
+	$(TOP) do-place
+	$(call stamp,top-place,$(TOP_PLACE))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module mtp_top $(RTL) tb/models/*.sv
+
+model:
+	model/run.sh
+
+bench:
+	signoff run signoff/mtp_top.toml --only lock,design,bench --out build/signoff/bench
+
+checks-placed: port-gp
+	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl -- $(PORT_RESULTS)/3_3_place_gp.odb flow/mtp_port/config.mk
+
+signoff-early: port-gp top-synth
+	signoff run signoff/mtp_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/mtp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# The landing checks: function at both levels, the partition through global
+# placement with its floorplan checks, and the early constraint checks.
+ci test:
+	signoff run signoff/mtp_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run signoff/mtp_port.toml --only lock,design,bench --out build/signoff/ci_port
+	$(MAKE) checks-placed
+	$(MAKE) signoff-early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,81 @@
+{
+  "top": "mtp_port",
+  "files": [
+    "rtl/mtp_pkg.sv",
+    "rtl/mtp_icg.sv",
+    "rtl/mtp_bist_collar.sv",
+    "rtl/mtp_ram_queue.sv",
+    "rtl/mtp_ram_ring.sv",
+    "rtl/mtp_ram_link.sv",
+    "rtl/mtp_ram_desc.sv",
+    "rtl/mtp_ram_table.sv",
+    "rtl/mtp_ingress.sv",
+    "rtl/mtp_queue.sv",
+    "rtl/mtp_scheduler.sv",
+    "rtl/mtp_framer.sv",
+    "rtl/mtp_ackfree.sv",
+    "rtl/mtp_replay.sv",
+    "rtl/mtp_egress.sv",
+    "rtl/mtp_port_regs.sv",
+    "rtl/mtp_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mtp_tb",
+    "files": [
+      "rtl/mtp_reset_sync.sv",
+      "rtl/mtp_test_ctrl.sv",
+      "rtl/mtp_mgmt.sv",
+      "rtl/mtp_ack_fanout.sv",
+      "rtl/mtp_mbist_ctrl.sv",
+      "rtl/mtp_top.sv",
+      "tb/mtp_tb_pkg.sv",
+      "tb/mtp_ref_model.sv",
+      "tb/mtp_tb_if.sv",
+      "tb/mtp_tb.sv"
+    ],
+    "instance": "dut.u_port0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mtp_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram_32x46",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mtp_port/config.mk",
+    "sdc": [
+      "constraints/mtp_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -5,17 +5,17 @@
 module mtp_ack_fanout
   import mtp_pkg::*;
 (
-  input  logic                           clk,
-  input  logic                           rst_n,
+  input  logic                            clk,
+  input  logic                            rst_n,
 
-  input  logic                           ack_valid,
-  output logic                           ack_ready,
-  input  logic [ACK_BITS-1:0]            ack_data,
+  input  logic                            ack_valid,
+  output logic                            ack_ready,
+  input  logic [ACK_BITS-1:0]             ack_data,
 
-  output logic [PORTS-1:0]               port_ack_valid,
-  output logic [PORTS-1:0]               port_ack_nak,
+  output logic [PORTS-1:0]                port_ack_valid,
+  output logic [PORTS-1:0]                port_ack_nak,
   output logic [PORTS-1:0][CONN_BITS-1:0] port_ack_conn,
-  output logic [PORTS-1:0][SEQ_BITS-1:0] port_ack_seq
+  output logic [PORTS-1:0][SEQ_BITS-1:0]  port_ack_seq
 );
 
   // --------------------------------------------------------------------------

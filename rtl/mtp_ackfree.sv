@@ -30,6 +30,7 @@ module mtp_ackfree
   output logic [SEQ_BITS-1:0]     assign_seq,
   output logic                    admit_ok,
   output logic [TAG_BITS-1:0]     tag_tail,
+  output logic                    assign_hold,
   input  logic                    frame_done,
   input  logic [TAG_BITS-1:0]     frame_done_tag,
 
@@ -43,8 +44,8 @@ module mtp_ackfree
 
   // Register reads and counters
   input  logic [CONN_BITS-1:0]    state_conn,
-  output logic [SEQ_BITS-1:0]     state_next_seq,
   output logic [SEQ_BITS-1:0]     state_unacked,
+  output logic [5:0]              state_outstanding,
   output logic                    ack_stale,
   output logic                    nak_dropped
 );
@@ -76,30 +77,155 @@ module mtp_ackfree
   logic [19:0]                timer_q;
 
   // --------------------------------------------------------------------------
-  // Window check
+  // Flush and start
   // --------------------------------------------------------------------------
-  logic                       ack_conn_ok;
-  logic [SEQ_BITS-1:0]        ack_unacked;
-  logic [5:0]                 ack_outstanding;
-  logic [SEQ_BITS-1:0]        distance;
-  logic                       in_window;
+  // The flush reads next_seq in the command cycle and applies it in the next
+  // one. An acknowledge in between leaves next_seq as it was, and the framer
+  // takes no new frame in either cycle, so the value read stays exact.
+  logic                       flush_ok;
+  logic                       flush_apply_q;
+  logic [CONN_BITS-1:0]       flush_conn_q;
+  logic [SEQ_BITS-1:0]        flush_unacked_q;
+  logic [5:0]                 flush_outstanding_q;
+  logic [SEQ_BITS-1:0]        flush_seq;
+  logic [DESCRIPTORS-1:0]     flush_clear;
+  logic                       start_ok;
+
+  assign flush_ok = conn_flush && int'(conn_flush_conn) < DESTINATIONS;
+  assign start_ok = conn_start && int'(conn_start_conn) < DESTINATIONS;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_apply_q <= 1'b0;
+    end else begin
+      flush_apply_q <= flush_ok;
+    end
+    flush_conn_q        <= conn_flush_conn;
+    flush_unacked_q     <= unacked_q[conn_flush_conn];
+    flush_outstanding_q <= outstanding_q[conn_flush_conn];
+  end
+
+  assign flush_seq   = flush_unacked_q + SEQ_BITS'(flush_outstanding_q);
+
+  assign assign_hold = conn_flush || flush_apply_q;
+
+  always_comb begin
+    for (int tag = 0; tag < DESCRIPTORS; tag++) begin
+      flush_clear[tag] = flush_apply_q && tag_valid_q[tag] && tag_conn_q[tag] == flush_conn_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Record read stage
+  // --------------------------------------------------------------------------
+  // The record registered at the pins reads its connection here and is
+  // applied in the next cycle. A record ahead of it on the same connection,
+  // and a flush, start or new frame in this cycle, are forwarded into the
+  // read, so back-to-back records see each other with no bubble.
+  logic                       rec_valid_q;
+  logic                       rec_nak_q;
+  logic [CONN_BITS-1:0]       rec_conn_q;
+  logic [TAG_BITS-1:0]        rec_seq_q;
+  logic [SEQ_BITS-1:0]        rec_next_q;
+  logic [TAG_BITS-1:0]        rec_unacked_q;
+  logic                       rec_near_q;
+  logic [TAG_BITS-1:0]        rec_offset_q;
+  logic [5:0]                 rec_outstanding_q;
+  logic [SEQ_BITS-1:0]        stored_unacked;
+  logic [5:0]                 stored_outstanding;
+  logic [TAG_BITS-1:0]        base_low;
+  logic [SEQ_BITS-TAG_BITS-1:0] seq_high_less;
+  logic                       assign_here;
+  logic                       forward;
+  logic                       emptied;
+  logic                       read_near;
+  logic [TAG_BITS-1:0]        read_offset;
+  logic [5:0]                 read_outstanding;
   logic                       ack_apply;
-  logic                       nak_apply;
   logic [5:0]                 ack_remaining;
 
-  assign ack_conn_ok     = int'(ack_conn) < DESTINATIONS;
-  assign ack_unacked     = unacked_q[ack_conn];
-  assign ack_outstanding = outstanding_q[ack_conn];
-  assign distance        = ack_seq - ack_unacked;
-  assign in_window       = ack_conn_ok && distance[SEQ_BITS-1:TAG_BITS] == '0 && {1'b0, distance[TAG_BITS-1:0]} < ack_outstanding;
+  assign stored_unacked     = unacked_q[ack_conn];
+  assign stored_outstanding = outstanding_q[ack_conn];
+  assign assign_here        = assign_valid && assign_conn == ack_conn;
+  assign forward            = ack_apply && rec_conn_q == ack_conn;
 
-  assign ack_apply       = ack_valid && !ack_nak && in_window;
-  assign nak_apply       = ack_valid && ack_nak && in_window;
-  assign ack_remaining   = ack_outstanding - {1'b0, distance[TAG_BITS-1:0]} - 6'd1;
+  // A flushed or started connection has an empty window, so the distance
+  // read with it does not matter.
+  assign emptied            = (flush_apply_q && flush_conn_q == ack_conn)
+                           || (start_ok && conn_start_conn == ack_conn && !enable_q[ack_conn]);
+
+  // The sequence is within 32 of a base when its low five bits borrow at
+  // most once from equal upper bits, so no 16-bit subtract is needed. Both
+  // bases are compared before the late forward select.
+  function automatic logic near(input logic [SEQ_BITS-1:0] value, input logic [SEQ_BITS-TAG_BITS-1:0] value_high_less, input logic [SEQ_BITS-1:0] base);
+    if (value[TAG_BITS-1:0] < base[TAG_BITS-1:0]) begin
+      return value_high_less == base[SEQ_BITS-1:TAG_BITS];
+    end
+    return value[SEQ_BITS-1:TAG_BITS] == base[SEQ_BITS-1:TAG_BITS];
+  endfunction
+
+  assign seq_high_less      = ack_seq[SEQ_BITS-1:TAG_BITS] - 1'b1;
+  assign read_near          = forward ? near(ack_seq, seq_high_less, rec_next_q) : near(ack_seq, seq_high_less, stored_unacked);
+  assign read_offset        = forward ? ack_seq[TAG_BITS-1:0] - rec_next_q[TAG_BITS-1:0] : ack_seq[TAG_BITS-1:0] - stored_unacked[TAG_BITS-1:0];
+  assign base_low           = forward ? rec_next_q[TAG_BITS-1:0] : stored_unacked[TAG_BITS-1:0];
+
+  always_comb begin
+    if (emptied) begin
+      read_outstanding = '0;
+    end else if (forward) begin
+      read_outstanding = ack_remaining + 6'(assign_here);
+    end else begin
+      read_outstanding = stored_outstanding + 6'(assign_here);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid_q <= 1'b0;
+    end else begin
+      rec_valid_q <= ack_valid;
+    end
+    rec_nak_q         <= ack_nak;
+    rec_conn_q        <= ack_conn;
+    rec_seq_q         <= ack_seq[TAG_BITS-1:0];
+    rec_next_q        <= ack_seq + SEQ_BITS'(1);
+    rec_unacked_q     <= base_low;
+    rec_near_q        <= read_near;
+    rec_offset_q      <= read_offset;
+    rec_outstanding_q <= read_outstanding;
+  end
+
+  // The NAK match for the descriptor read is taken from the pin register
+  // without the window check, so the read starts in this cycle. The request
+  // itself is set one cycle later, still before the replay start decision.
+  always_comb begin
+    for (int tag = 0; tag < DESCRIPTORS; tag++) begin
+      nak_hit[tag] = ack_valid
+                  && ack_nak
+                  && tag_valid_q[tag]
+                  && tag_done_q[tag]
+                  && !marked_q[tag]
+                  && tag_conn_q[tag] == ack_conn
+                  && tag_seq_q[tag] == ack_seq[TAG_BITS-1:0];
+    end
+  end
 
   // --------------------------------------------------------------------------
-  // Tag match
+  // Record apply stage
   // --------------------------------------------------------------------------
+  logic                       rec_conn_ok;
+  logic [TAG_BITS-1:0]        distance;
+  logic                       in_window;
+  logic                       nak_apply;
+
+  assign rec_conn_ok   = int'(rec_conn_q) < DESTINATIONS;
+  assign distance      = rec_offset_q;
+  assign in_window     = rec_conn_ok && rec_near_q && {1'b0, distance} < rec_outstanding_q;
+
+  assign ack_apply     = rec_valid_q && !rec_nak_q && in_window;
+  assign nak_apply     = rec_valid_q && rec_nak_q && in_window;
+  assign ack_remaining = rec_outstanding_q - {1'b0, distance} - 6'd1;
+
   // Every frame of a connection in the window has a valid tag, and at most 32
   // are in flight, so the low five sequence bits name one frame exactly.
   logic [DESCRIPTORS-1:0]     conn_match;
@@ -111,47 +237,39 @@ module mtp_ackfree
 
   always_comb begin
     for (int tag = 0; tag < DESCRIPTORS; tag++) begin
-      conn_match[tag] = tag_valid_q[tag] && tag_conn_q[tag] == ack_conn;
-      offset[tag]     = tag_seq_q[tag] - ack_unacked[TAG_BITS-1:0];
-      covered[tag]    = conn_match[tag] && offset[tag] <= distance[TAG_BITS-1:0];
-      seq_match[tag]  = conn_match[tag] && tag_seq_q[tag] == ack_seq[TAG_BITS-1:0];
+      conn_match[tag] = tag_valid_q[tag] && tag_conn_q[tag] == rec_conn_q;
+      offset[tag]     = tag_seq_q[tag] - rec_unacked_q;
+      covered[tag]    = conn_match[tag] && offset[tag] <= distance;
+      seq_match[tag]  = conn_match[tag] && tag_seq_q[tag] == rec_seq_q;
     end
   end
 
   assign ack_clear   = ack_apply ? covered : '0;
   assign nak_set     = nak_apply ? seq_match & ~marked_q : '0;
-  assign nak_hit     = (ack_valid && ack_nak) ? seq_match & tag_done_q & ~marked_q : '0;
 
-  assign ack_stale   = ack_valid && !ack_nak && !in_window;
-  assign nak_dropped = ack_valid && ack_nak && (!in_window || seq_match == '0);
-
-  // --------------------------------------------------------------------------
-  // Flush and start
-  // --------------------------------------------------------------------------
-  logic                       flush_ok;
-  logic                       flush_assign;
-  logic [SEQ_BITS-1:0]        flush_seq;
-  logic [DESCRIPTORS-1:0]     flush_clear;
-  logic                       start_ok;
-
-  assign flush_ok     = conn_flush && int'(conn_flush_conn) < DESTINATIONS;
-  assign start_ok     = conn_start && int'(conn_start_conn) < DESTINATIONS;
-
-  // A frame that takes its sequence number in the flush cycle is covered by
-  // the flush, so its tag is created already acknowledged.
-  assign flush_assign = flush_ok && assign_valid && assign_conn == conn_flush_conn;
-  assign flush_seq    = unacked_q[conn_flush_conn] + SEQ_BITS'(outstanding_q[conn_flush_conn]) + SEQ_BITS'(flush_assign);
-
-  always_comb begin
-    for (int tag = 0; tag < DESCRIPTORS; tag++) begin
-      flush_clear[tag] = flush_ok && tag_valid_q[tag] && tag_conn_q[tag] == conn_flush_conn;
-    end
-  end
+  assign ack_stale   = rec_valid_q && !rec_nak_q && !in_window;
+  assign nak_dropped = rec_valid_q && rec_nak_q && (!in_window || seq_match == '0);
 
   // --------------------------------------------------------------------------
   // Connection state update
   // --------------------------------------------------------------------------
-  assign assign_seq = unacked_q[assign_conn] + SEQ_BITS'(outstanding_q[assign_conn]);
+  // The sequence number of a new frame is next_seq at its pop. The state is
+  // sampled then and the sum is formed in the next cycle, where an
+  // acknowledge in between no longer matters. The tag needs only the low
+  // five bits, which a 5-bit add gives in the pop cycle.
+  logic [SEQ_BITS-1:0]        assign_unacked_q;
+  logic [5:0]                 assign_outstanding_q;
+  logic [TAG_BITS-1:0]        assign_tag_seq;
+
+  always_ff @(posedge clk) begin
+    if (assign_valid) begin
+      assign_unacked_q     <= unacked_q[assign_conn];
+      assign_outstanding_q <= outstanding_q[assign_conn];
+    end
+  end
+
+  assign assign_seq     = assign_unacked_q + SEQ_BITS'(assign_outstanding_q);
+  assign assign_tag_seq = unacked_q[assign_conn][TAG_BITS-1:0] + outstanding_q[assign_conn][TAG_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,12 +284,12 @@ module mtp_ackfree
           unacked_q[conn]     <= conn_start_seq;
           outstanding_q[conn] <= '0;
           enable_q[conn]      <= 1'b1;
-        end else if (flush_ok && int'(conn_flush_conn) == conn) begin
+        end else if (flush_apply_q && int'(flush_conn_q) == conn) begin
           unacked_q[conn]     <= flush_seq;
           outstanding_q[conn] <= '0;
           enable_q[conn]      <= 1'b0;
-        end else if (ack_apply && int'(ack_conn) == conn) begin
-          unacked_q[conn]     <= ack_seq + SEQ_BITS'(1);
+        end else if (ack_apply && int'(rec_conn_q) == conn) begin
+          unacked_q[conn]     <= rec_next_q;
           outstanding_q[conn] <= ack_remaining + 6'(assign_valid && int'(assign_conn) == conn);
         end else if (assign_valid && int'(assign_conn) == conn) begin
           outstanding_q[conn] <= outstanding_q[conn] + 6'd1;
@@ -181,8 +299,8 @@ module mtp_ackfree
   end
 
   assign conn_enable    = enable_q;
-  assign state_unacked  = unacked_q[state_conn];
-  assign state_next_seq = unacked_q[state_conn] + SEQ_BITS'(outstanding_q[state_conn]);
+  assign state_unacked     = unacked_q[state_conn];
+  assign state_outstanding = outstanding_q[state_conn];
 
   // --------------------------------------------------------------------------
   // Ring head
@@ -202,12 +320,20 @@ module mtp_ackfree
   assign admit_ok   = tag_count_q != 6'(DESCRIPTORS) && int'(ring_used_q) <= RING_ADMIT;
   assign tag_tail   = tag_tail_q;
 
+  // The ring count follows allocation and reclaim by one cycle, which keeps
+  // the pop and the head mux off its adder. Pops are at least two cycles
+  // apart, so the next admission already sees the allocation.
+  logic [4:0]                 alloc_words_q;
+  logic [4:0]                 reclaim_words_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_head_q  <= '0;
-      tag_tail_q  <= '0;
-      tag_count_q <= '0;
-      ring_used_q <= '0;
+      tag_head_q      <= '0;
+      tag_tail_q      <= '0;
+      tag_count_q     <= '0;
+      alloc_words_q   <= '0;
+      reclaim_words_q <= '0;
+      ring_used_q     <= '0;
     end else begin
       if (reclaim) begin
         tag_head_q <= tag_head_q + TAG_BITS'(1);
@@ -215,29 +341,33 @@ module mtp_ackfree
       if (assign_valid) begin
         tag_tail_q <= tag_tail_q + TAG_BITS'(1);
       end
-      tag_count_q <= tag_count_q + 6'(assign_valid) - 6'(reclaim);
-      ring_used_q <= ring_used_q + (assign_valid ? 9'(assign_words) : 9'd0) - (reclaim ? 9'(head_words) : 9'd0);
+      tag_count_q     <= tag_count_q + 6'(assign_valid) - 6'(reclaim);
+      alloc_words_q   <= assign_valid ? assign_words : 5'd0;
+      reclaim_words_q <= reclaim ? head_words : 5'd0;
+      ring_used_q     <= ring_used_q + 9'(alloc_words_q) - 9'(reclaim_words_q);
     end
   end
 
   // --------------------------------------------------------------------------
   // Retransmit timer
   // --------------------------------------------------------------------------
-  logic [19:0]                timer_next;
+  // The timer counts down from RETX_LIMIT while the head frame stays, so the
+  // expiry is a compare with a constant.
+  logic                       timer_running;
   logic                       timer_fire;
   logic [DESCRIPTORS-1:0]     timer_set;
 
-  assign timer_next = timer_q + 20'd1;
-  assign timer_fire = retx_limit != '0 && tag_count_q != 6'd0 && !reclaim && timer_next >= retx_limit;
-  assign timer_set  = timer_fire ? DESCRIPTORS'(1) << tag_head_q : '0;
+  assign timer_running = retx_limit != '0 && tag_count_q != 6'd0 && !reclaim;
+  assign timer_fire    = timer_running && timer_q == 20'd1;
+  assign timer_set     = timer_fire ? DESCRIPTORS'(1) << tag_head_q : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer_q <= '0;
-    end else if (retx_limit == '0 || tag_count_q == 6'd0 || reclaim || timer_fire) begin
-      timer_q <= '0;
+    end else if (!timer_running || timer_fire || timer_q == '0) begin
+      timer_q <= retx_limit;
     end else begin
-      timer_q <= timer_next;
+      timer_q <= timer_q - 20'd1;
     end
   end
 
@@ -260,7 +390,7 @@ module mtp_ackfree
     for (int tag = 0; tag < DESCRIPTORS; tag++) begin
       if (create[tag]) begin
         tag_conn_q[tag]  <= assign_conn;
-        tag_seq_q[tag]   <= assign_seq[TAG_BITS-1:0];
+        tag_seq_q[tag]   <= assign_tag_seq;
         tag_words_q[tag] <= assign_words;
       end
     end
@@ -275,7 +405,7 @@ module mtp_ackfree
       request_q   <= '0;
       marked_q    <= '0;
     end else begin
-      tag_valid_q <= (tag_valid_q & ~freed) | (create & {DESCRIPTORS{!flush_assign}});
+      tag_valid_q <= (tag_valid_q & ~freed) | create;
       tag_done_q  <= (tag_done_q | done_set) & ~create;
       request_q   <= (request_q | nak_set | (timer_set & tag_valid_q & ~marked_q)) & ~freed & ~start_set & ~create;
       marked_q    <= (marked_q | start_set) & ~sent_clear;
@@ -290,6 +420,7 @@ module mtp_ackfree
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(assign_valid && tag_count_q == 6'(DESCRIPTORS)));
+      assert (!(assign_valid && assign_hold));
       assert (!(assign_valid && (tag_valid_q[tag_tail_q] || marked_q[tag_tail_q])));
       assert (!(reclaim && marked_q[tag_head_q]));
       assert (!(replay_start && !eligible[replay_start_tag]));

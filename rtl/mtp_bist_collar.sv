@@ -53,18 +53,27 @@ module mtp_bist_collar
   // --------------------------------------------------------------------------
   // Pattern generator
   // --------------------------------------------------------------------------
-  function automatic logic [DATA_BITS-1:0] pattern(input logic [1:0] background, input logic invert);
+  function automatic logic [DATA_BITS-1:0] stripe(input int position);
     logic [DATA_BITS-1:0] word;
     for (int i = 0; i < DATA_BITS; i++) begin
-      case (background)
-        2'd0:    word[i] = 1'b0;
-        2'd1:    word[i] = i[0];
-        2'd2:    word[i] = i[1];
-        default: word[i] = i[2];
-      endcase
-      word[i] = word[i] ^ invert;
+      word[i] = 1'((i >> position) & 1);
     end
     return word;
+  endfunction
+
+  localparam logic [DATA_BITS-1:0] STRIPE_1 = stripe(0);
+  localparam logic [DATA_BITS-1:0] STRIPE_2 = stripe(1);
+  localparam logic [DATA_BITS-1:0] STRIPE_4 = stripe(2);
+
+  function automatic logic [DATA_BITS-1:0] pattern(input logic [1:0] background, input logic invert);
+    logic [DATA_BITS-1:0] word;
+    case (background)
+      2'd0:    word = '0;
+      2'd1:    word = STRIPE_1;
+      2'd2:    word = STRIPE_2;
+      default: word = STRIPE_4;
+    endcase
+    return word ^ {DATA_BITS{invert}};
   endfunction
 
   assign collar_pattern = pattern(bist_bg, bist_invert);
@@ -99,7 +108,8 @@ module mtp_bist_collar
   // Keep one XOR per read bit. Without the attribute, synthesis folds the
   // compare into AND and OR trees per pattern class and loads every
   // read-data net twice.
-  (* keep *) logic [DATA_BITS-1:0] mismatch;
+  (* keep *)
+  logic [DATA_BITS-1:0]      mismatch;
   logic                      fail_q;
 
   assign mismatch = macro_rd_data ^ expected;

@@ -22,7 +22,8 @@ module mtp_framer
   input  logic [DESTINATIONS-1:0] conn_enable,
   input  logic                    admit_ok,
   input  logic [TAG_BITS-1:0]     tag_tail,
-  input  logic [SEQ_BITS-1:0]     assign_seq,
+  input  logic                    assign_hold,
+  input  logic [SEQ_BITS-1:0]     assign_seq,     // valid the cycle after the pop
   output logic                    assign_valid,
   output logic [CONN_BITS-1:0]    assign_conn,
   output logic [4:0]              assign_words,
@@ -101,7 +102,8 @@ module mtp_framer
                      && admit_ok
                      && record_count_q != 2'(RECORDS)
                      && !desc_pending
-                     && !table_busy;
+                     && !table_busy
+                     && !assign_hold;
 
   assign frame_pop    = pop_send || pop_discard;
 
@@ -253,8 +255,10 @@ module mtp_framer
       record_dest[record_wr_q]     <= frame_dest;
       record_granules[record_wr_q] <= frame_granules;
       record_messages[record_wr_q] <= frame_messages;
-      record_seq[record_wr_q]      <= assign_seq;
       record_tag[record_wr_q]      <= tag_tail;
+    end
+    if (lookup_valid_q[0]) begin
+      record_seq[lookup_slot_q[0]] <= assign_seq;
     end
     if (lookup_valid_q[2]) begin
       record_entry[lookup_slot_q[2]] <= table_rdata;

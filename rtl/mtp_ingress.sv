@@ -287,11 +287,12 @@ module mtp_ingress
   logic close_now;
   logic word_stall;
 
+  // The stall does not wait for the open-frame lookup. A word waits for any
+  // missing resource it might need, and a one-word message waits for closed
+  // FIFO space whether or not it closes its frame.
   assign commit_now = write_word && last_word;
-  assign close_now  = commit_now && (header_valid ? header_close : message_close_q);
-  assign word_stall = write_word && ((need_block && !spare_valid) ||
-                                     (need_link && !link_push_space) ||
-                                     (close_now && !commit_close_space));
+  assign close_now  = commit_now && (header_valid || message_close_q);
+  assign word_stall = write_word && (!spare_valid || !link_push_space || (close_now && !commit_close_space));
 
   assign word_advance = word_valid_q && !word_stall;
 

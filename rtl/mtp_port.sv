@@ -289,6 +289,7 @@ module mtp_port
   // --------------------------------------------------------------------------
   logic                            admit_ok;
   logic [TAG_BITS-1:0]             tag_tail;
+  logic                            assign_hold;
   logic [SEQ_BITS-1:0]             assign_seq;
   logic                            assign_valid;
   logic [CONN_BITS-1:0]            assign_conn;
@@ -367,8 +368,8 @@ module mtp_port
   logic [CONN_BITS-1:0]            conn_start_conn;
   logic [SEQ_BITS-1:0]             conn_start_seq;
   logic [CONN_BITS-1:0]            state_conn;
-  logic [SEQ_BITS-1:0]             state_next_seq;
   logic [SEQ_BITS-1:0]             state_unacked;
+  logic [5:0]                      state_outstanding;
   logic                            ack_stale;
   logic                            nak_dropped;
   logic [MACROS-1:0]               bist_flags;
@@ -387,6 +388,7 @@ module mtp_port
     .conn_enable         (conn_enable),
     .admit_ok            (admit_ok),
     .tag_tail            (tag_tail),
+    .assign_hold         (assign_hold),
     .assign_seq          (assign_seq),
     .assign_valid        (assign_valid),
     .assign_conn         (assign_conn),
@@ -441,6 +443,7 @@ module mtp_port
     .assign_seq          (assign_seq),
     .admit_ok            (admit_ok),
     .tag_tail            (tag_tail),
+    .assign_hold         (assign_hold),
     .frame_done          (frame_done),
     .frame_done_tag      (frame_done_tag),
     .eligible            (eligible),
@@ -450,8 +453,8 @@ module mtp_port
     .replay_sent         (replay_sent),
     .replay_sent_tag     (replay_sent_tag),
     .state_conn          (state_conn),
-    .state_next_seq      (state_next_seq),
     .state_unacked       (state_unacked),
+    .state_outstanding   (state_outstanding),
     .ack_stale           (ack_stale),
     .nak_dropped         (nak_dropped)
   );
@@ -551,8 +554,8 @@ module mtp_port
     .conn_flush_conn     (conn_flush_conn),
     .conn_enable         (conn_enable),
     .state_conn          (state_conn),
-    .state_next_seq      (state_next_seq),
     .state_unacked       (state_unacked),
+    .state_outstanding   (state_outstanding),
     .bist_flags          (bist_flags),
     .frame_sent          (frame_sent),
     .replay_sent         (replay_sent),

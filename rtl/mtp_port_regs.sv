@@ -32,8 +32,8 @@ module mtp_port_regs
   output logic [CONN_BITS-1:0]     conn_flush_conn,
   input  logic [DESTINATIONS-1:0]  conn_enable,
   output logic [CONN_BITS-1:0]     state_conn,
-  input  logic [SEQ_BITS-1:0]      state_next_seq,
   input  logic [SEQ_BITS-1:0]      state_unacked,
+  input  logic [5:0]               state_outstanding,
 
   // Fail flags and counted events
   input  logic [MACROS-1:0]        bist_flags,
@@ -93,6 +93,7 @@ module mtp_port_regs
   // --------------------------------------------------------------------------
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     EXECUTE,
     TABLE_ISSUE,
     TABLE_WAIT,
@@ -201,7 +202,15 @@ module mtp_port_regs
   logic [31:0]                     counter_q [COUNTERS];
   logic [COUNTERS-1:0]             counter_event;
 
-  assign counter_event = {nak_dropped, ack_stale, drop_word, drop_message, replay_sent, frame_sent};
+  // Events are registered before they count, so a counter lags its event by
+  // one cycle.
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      counter_event <= '0;
+    end else begin
+      counter_event <= {nak_dropped, ack_stale, drop_word, drop_message, replay_sent, frame_sent};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
@@ -211,7 +220,10 @@ module mtp_port_regs
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
         if (counter_event[index]) begin
-          counter_q[index] <= counter_q[index] + 32'd1;
+          counter_q[index][15:0] <= counter_q[index][15:0] + 16'd1;
+          if (counter_q[index][15:0] == 16'hFFFF) begin
+            counter_q[index][31:16] <= counter_q[index][31:16] + 16'd1;
+          end
         end
       end
     end
@@ -221,6 +233,18 @@ module mtp_port_regs
   // Read data
   // --------------------------------------------------------------------------
   logic [55:0]                     enable_wide;
+  logic [SEQ_BITS-1:0]             conn_unacked_q;
+  logic [5:0]                      conn_outstanding_q;
+  logic [SEQ_BITS-1:0]             conn_next_seq;
+
+  // The connection state leaves the acknowledge unit through a 48:1 mux, so
+  // it is registered in DECODE and next_seq is formed in EXECUTE.
+  always_ff @(posedge clk) begin
+    conn_unacked_q     <= state_unacked;
+    conn_outstanding_q <= state_outstanding;
+  end
+
+  assign conn_next_seq = conn_unacked_q + SEQ_BITS'(conn_outstanding_q);
 
   assign enable_wide = 56'(conn_enable);
 
@@ -245,7 +269,7 @@ module mtp_port_regs
       ADDR_NAK_DROPPED:  read_value = counter_q[5];
       default: begin
         if (conn_state_access) begin
-          read_value = {state_next_seq, state_unacked};
+          read_value = {conn_next_seq, conn_unacked_q};
         end
       end
     endcase
@@ -274,8 +298,11 @@ module mtp_port_regs
             write_q <= cfg_write;
             addr_q  <= cfg_addr;
             wdata_q <= cfg_wdata;
-            state_q <= EXECUTE;
+            state_q <= DECODE;
           end
+        end
+        DECODE: begin
+          state_q <= EXECUTE;
         end
         EXECUTE: begin
           if (table_access && (table_high || !write_q)) begin

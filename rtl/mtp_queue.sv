@@ -78,7 +78,7 @@ module mtp_queue
 
   localparam int CLOSED_DEPTH     = 16;
   localparam int CLOSED_BITS      = 4;
-  localparam int LINK_SLOTS       = LINK_BUFFER_DEPTH + 8;
+  localparam int LINK_SLOTS       = LINK_BUFFER_DEPTH;
   localparam int SLOT_BITS        = 5;
   localparam int POPPED_DEPTH     = 4;
   localparam int POPPED_BITS      = 2;
@@ -124,13 +124,11 @@ module mtp_queue
   logic [COUNT_BITS-1:0] old_granules;
   logic [COUNT_BITS-1:0] old_messages;
   logic [BLOCK_BITS-1:0] old_head;
-  logic [STAMP_BITS-1:0] old_stamp;
 
   assign lookup_in_range = lookup_dest < CONN_BITS'(DESTINATIONS);
   assign old_granules    = lookup_in_range ? granules_q[lookup_dest] : '0;
   assign old_messages    = lookup_in_range ? messages_q[lookup_dest] : '0;
   assign old_head        = lookup_in_range ? head_q[lookup_dest]     : '0;
-  assign old_stamp       = lookup_in_range ? stamp_q[lookup_dest]    : '0;
   assign lookup_granules = old_granules;
   assign lookup_tail     = lookup_in_range ? tail_q[lookup_dest] : '0;
 
@@ -140,14 +138,12 @@ module mtp_queue
   logic [COUNT_BITS-1:0] commit_total;
   logic [COUNT_BITS-1:0] commit_messages;
   logic [BLOCK_BITS-1:0] commit_head_block;
-  logic [STAMP_BITS-1:0] commit_oldest;
   logic                  commit_close_old;
   logic                  commit_close_full;
 
   assign commit_total      = (commit_fresh ? '0 : old_granules) + COUNT_BITS'(commit_granules);
   assign commit_messages   = (commit_fresh ? '0 : old_messages) + COUNT_BITS'(1);
   assign commit_head_block = commit_fresh ? commit_head  : old_head;
-  assign commit_oldest     = commit_fresh ? commit_stamp : old_stamp;
   assign commit_close_old  = commit_valid && commit_fresh && (old_granules != '0);
   assign commit_close_full = commit_valid && (commit_total == COUNT_BITS'(FRAME_GRANULES_MAX));
 
@@ -190,9 +186,11 @@ module mtp_queue
 
     always_ff @(posedge clk) begin
       if (commit_here) begin
-        head_q[dest]  <= commit_head_block;
-        tail_q[dest]  <= commit_tail;
-        stamp_q[dest] <= commit_oldest;
+        head_q[dest] <= commit_head_block;
+        tail_q[dest] <= commit_tail;
+      end
+      if (commit_here && commit_fresh) begin
+        stamp_q[dest] <= commit_stamp;
       end
     end
   end
@@ -235,14 +233,16 @@ module mtp_queue
   // so the scheduler is held off one entry earlier than the commit.
   assign commit_close_space = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 1);
   assign close_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
-  assign closed_second_slot = closed_write_q + CLOSED_BITS'(push_commit);
+  // The scheduler entry is written first. Its push is known early in the
+  // cycle, while the commit push waits for the open-frame lookup.
+  assign closed_second_slot = closed_write_q + CLOSED_BITS'(push_close);
 
   always_ff @(posedge clk) begin
-    if (push_commit) begin
-      closed_q[closed_write_q] <= commit_entry;
-    end
     if (push_close) begin
-      closed_q[closed_second_slot] <= close_entry;
+      closed_q[closed_write_q] <= close_entry;
+    end
+    if (push_commit) begin
+      closed_q[closed_second_slot] <= commit_entry;
     end
   end
 
@@ -279,6 +279,7 @@ module mtp_queue
   logic [BLOCKS-1:0]     map_clear;
   logic [BLOCK_BITS:0]   free_blocks_q;
   logic [BLOCK_BITS:0]   closed_blocks_q;
+  logic [BLOCK_BITS:0]   closed_added_q;
 
   // Two-level search, eight groups of sixteen, to keep the priority chain
   // short.
@@ -331,6 +332,7 @@ module mtp_queue
       spare_block_q   <= '0;
       free_blocks_q   <= (BLOCK_BITS+1)'(BLOCKS);
       closed_blocks_q <= '0;
+      closed_added_q  <= '0;
     end else begin
       free_map_q      <= (free_map_q & ~map_clear) | map_set;
       if (spare_refill) begin
@@ -339,10 +341,9 @@ module mtp_queue
       end
       free_blocks_q   <= free_blocks_q - (BLOCK_BITS+1)'(spare_take)
                          + (BLOCK_BITS+1)'(free_valid) + (BLOCK_BITS+1)'(release_valid);
-      closed_blocks_q <= closed_blocks_q
-                         + (push_commit ? block_count(commit_entry.granules) : '0)
-                         + (push_close  ? block_count(close_entry.granules)  : '0)
-                         - (BLOCK_BITS+1)'(free_valid);
+      closed_added_q  <= (push_commit ? block_count(commit_entry.granules) : '0)
+                         + (push_close  ? block_count(close_entry.granules)  : '0);
+      closed_blocks_q <= closed_blocks_q + closed_added_q - (BLOCK_BITS+1)'(free_valid);
     end
   end
 

@@ -22,7 +22,7 @@ module mtp_replay
   input  logic [4:0]              desc_write_words,
   input  logic                    desc_write_half,
   input  logic [CONN_BITS-1:0]    desc_write_conn,
-  input  logic [SEQ_BITS-1:0]     desc_write_seq,
+  input  logic [SEQ_BITS-1:0]     desc_write_seq,     // valid the cycle after desc_write
   input  logic [5:0]              desc_write_messages,
   output logic                    desc_pending,
   output logic [TAG_BITS-1:0]     desc_pending_tag,
@@ -140,17 +140,31 @@ module mtp_replay
   logic                       desc_we_q;
   logic [TAG_BITS-1:0]        desc_addr_q;
 
-  assign started = replay_go ? DESCRIPTORS'(1) << desc_tag_s2_q : '0;
+  // The tag on the descriptor RAM output starts now whenever it is eligible
+  // at a boundary, so it is left out of this read without waiting for the
+  // start decision itself. Without a credit it starts a cycle later.
+  assign started    = (boundary && desc_read_s2_q) ? DESCRIPTORS'(1) << desc_tag_s2_q : '0;
   assign candidates = eligible & ~started;
 
+  // Lowest set candidate, found by a binary tree of five 2:1 selects. Node n
+  // covers nodes 2n and 2n+1, and the leaves sit at DESCRIPTORS + tag.
+  logic [2*DESCRIPTORS-1:0]   node_any;
+  logic [TAG_BITS-1:0]        node_tag      [2*DESCRIPTORS];
+
   always_comb begin
-    candidate_tag = '0;
-    for (int index = DESCRIPTORS - 1; index >= 0; index--) begin
-      if (candidates[index]) begin
-        candidate_tag = TAG_BITS'(index);
-      end
+    node_any[0] = 1'b0;
+    node_tag[0] = '0;
+    for (int leaf = 0; leaf < DESCRIPTORS; leaf++) begin
+      node_any[DESCRIPTORS + leaf] = candidates[leaf];
+      node_tag[DESCRIPTORS + leaf] = TAG_BITS'(leaf);
+    end
+    for (int node = DESCRIPTORS - 1; node >= 1; node--) begin
+      node_any[node] = node_any[2*node] || node_any[2*node + 1];
+      node_tag[node] = node_any[2*node] ? node_tag[2*node] : node_tag[2*node + 1];
     end
   end
+
+  assign candidate_tag = node_tag[1];
 
   always_comb begin
     hit_tag = '0;
@@ -196,11 +210,18 @@ module mtp_replay
     end
   end
 
+  // The sequence number follows the rest of the descriptor by one cycle, and
+  // is still in place before the earliest write of the entry.
+  logic                       desc_write_s1_q;
+
   always_ff @(posedge clk) begin
+    desc_write_s1_q <= desc_write;
+    if (desc_write_s1_q) begin
+      pending_data_q.seq      <= desc_write_seq;
+    end
     if (desc_write) begin
       pending_data_q.spare    <= '0;
       pending_data_q.messages <= desc_write_messages;
-      pending_data_q.seq      <= desc_write_seq;
       pending_data_q.conn     <= desc_write_conn;
       pending_data_q.half     <= desc_write_half;
       pending_data_q.words    <= desc_write_words;

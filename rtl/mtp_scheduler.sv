@@ -90,6 +90,7 @@ module mtp_scheduler
   // are issued. A destination closed in between is skipped, since its open
   // frame is a newer one by then.
   logic [DESTINATIONS-1:0] mask_now;
+  logic                    flush_issue;
   logic [1:0]                   recent1_valid_q;
   logic [1:0][CONN_BITS-1:0]    recent1_dest_q;
   logic [1:0]                   recent2_valid_q;
@@ -139,6 +140,7 @@ module mtp_scheduler
   logic [CONN_BITS-1:0]    age_pointer_q;
   logic [CONN_BITS-1:0]    age_pointer_next;
   logic [DESTINATIONS-1:0] closing_now;
+  logic                    age_taken;
   logic                    age_pick_valid_q;
   logic [CONN_BITS-1:0]    age_pick_dest_q;
   logic                    age_issue;
@@ -146,13 +148,14 @@ module mtp_scheduler
   assign scan_age     = time_q - scan_stamp_q;
   assign scan_expired = scan_valid_q && (scan_age >= STAMP_BITS'(age_limit)) && !recent1_bits[scan_sample_q];
 
-  // The destination closed in this cycle is left out of the next pick, so
-  // expired destinations close one a cycle.
-  assign closing_now = one_hot(close_valid && close_ready, close_dest);
+  // The destination closed on age in this cycle is left out of the next
+  // pick, so expired destinations close one a cycle.
+  assign age_taken   = age_issue && close_ready && !flush_issue;
+  assign closing_now = one_hot(age_taken, age_pick_dest_q);
 
   always_comb begin
     age_pointer_next = age_pointer_q;
-    if (age_issue && close_ready && !flush_issue) begin
+    if (age_taken) begin
       age_pointer_next = (age_pick_dest_q == CONN_BITS'(DESTINATIONS - 1)) ? '0 : age_pick_dest_q + CONN_BITS'(1);
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
@@ -228,7 +231,6 @@ module mtp_scheduler
   logic [DESTINATIONS-1:0] flush_pending_q;
   logic                    flush_pick_valid_q;
   logic [CONN_BITS-1:0]    flush_pick_dest_q;
-  logic                    flush_issue;
   logic [DESTINATIONS-1:0] flush_taken;
 
   assign flush_taken = one_hot(flush_issue && close_ready, flush_pick_dest_q);

@@ -162,8 +162,8 @@ module mtp_top
   // --------------------------------------------------------------------------
   // Partitions, west to east
   // --------------------------------------------------------------------------
-  // Fabric and MAC streams connect straight through, the partition registers
-  // them at its own pins.
+  // Fabric and MAC streams connect straight through. The partition registers
+  // them at its pins.
   mtp_port u_port0 (
     .clk         (clk),
     .rst_n       (port_rst_n[0]),

@@ -22,15 +22,25 @@ module fakeram_256x64 (
   logic [BITS-1:0] stuck_mask;
   logic [BITS-1:0] stuck_force;
 
+  // Components are compared whole. An escaped name from a flattened netlist
+  // keeps its dots, so its leading backslash and trailing space are skipped.
   function automatic bit path_has(input string path, input string name);
-    int start;
-    start = 0;
+    int first;
+    int last;
+    first = 0;
     for (int i = 0; i <= path.len(); i++) begin
       if (i == path.len() || path[i] == ".") begin
-        if (i > start && path.substr(start, i - 1) == name) begin
+        last = i - 1;
+        if (first <= last && path[first] == "\\") begin
+          first++;
+        end
+        if (first <= last && path[last] == " ") begin
+          last--;
+        end
+        if (first <= last && path.substr(first, last) == name) begin
           return 1'b1;
         end
-        start = i + 1;
+        first = i + 1;
       end
     end
     return 1'b0;

@@ -1,0 +1,75 @@
+# ============================================================================
+# mtp_top_mbist.sdc : mtp_top constraints, MBIST mode at speed
+# ============================================================================
+# Units are ps and fF.
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# MBIST runs at the functional clock with scan off. test_bist selects the
+# collar inputs of every RAM and holds the partitions' functional logic in
+# reset, while the scan muxes select data.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 1 [get_ports test_bist]
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc port_budget {outside pattern delay} {
+  set inputs  [get_ports -filter "direction == input" $pattern]
+  set outputs [get_ports -filter "direction == output" $pattern]
+  set_input_delay  {*}$outside -max $delay $inputs
+  set_input_delay  {*}$outside -min 0      $inputs
+  set_output_delay {*}$outside -max $delay $outputs
+  set_output_delay {*}$outside -min 0      $outputs
+}
+
+port_budget $outside fab_*  420
+port_budget $outside mac_*  380
+port_budget $outside mgmt_* 470
+port_budget $outside ack_*  470
+
+# ----------------------------------------------------------------------------
+# Test ports
+# ----------------------------------------------------------------------------
+set_input_delay  {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+
+# The tester drives scan_in and reads scan_out only in shift mode. Here the
+# inputs are held and the outputs follow the last flop of each chain
+# unobserved, so neither is timed.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to   [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+set_input_delay {*}$outside 0 [get_ports rst_n]
+
+# rst_n is asynchronous and reaches only the first stage of the two-flop
+# synchronizer in mtp_reset_sync. Its wire is bounded to one period, and the
+# hold check is dropped because the board's edge has no relation to clk.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

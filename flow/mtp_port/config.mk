@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk : ORFS settings of the partition mtp_port
+# ============================================================================
+
+export DESIGN_NAME     = mtp_port
+export DESIGN_NICKNAME = mtp_port
+export PLATFORM        = asap7
+
+REPOSITORY            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export WORK_HOME       = $(REPOSITORY)/build/flow_port
+export FLOW_SCRIPTS    = $(REPOSITORY)/flow/scripts
+export CONSTRAINTS_DIR = $(REPOSITORY)/constraints
+export NUM_CORES       = 8
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+PORT_MACROS            = fakeregfile_128x64 fakeram_256x64 fakeram7_256x32 fakeram_32x46 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(PORT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(PORT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Synthesis maps at the slow corner. Placement and later repairs see both.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The partition's own RTL, as the design file of its signoff lists it
+PORT_DESIGN               = $(REPOSITORY)/designs/mtp_port.json
+export VERILOG_FILES      = $(addprefix $(REPOSITORY)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PORT_DESIGN)'))['files']))"))
+export SDC_FILE           = $(CONSTRAINTS_DIR)/mtp_port_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# LVT comes first, so flops, clock gates and clock buffers are LVT. ABC takes
+# SLVT only where it needs the speed.
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+# The platform assigns DONT_USE_CELLS after this file is read, so the list is
+# given with override. DFFHQx4 has no scan twin, and the flop swap needs
+# every register to be a DFFHQN.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Message pins on the north edge and frame pins on the south edge use M3.
+# Every other pin is on the west edge, on M4. The grid keeps both layers
+# free at the edges.
+export PORT_NORTH_PINS       = in_*
+export PORT_SOUTH_PINS       = out_*
+export PORT_STREAM_PIN_LAYER = M3
+export PORT_SIDE_PIN_LAYER   = M4
+
+# Outline targets, rounded onto the grid by floorplan_port.tcl
+export PORT_WIDTH_UM      = 147
+export PORT_HEIGHT_UM     = 140
+
+# The ingress and egress registers take a band of this height along the
+# north and south edges, between the edge and the macro rows.
+export PORT_EDGE_BAND_UM  = 8.64
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan_port.tcl
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins_port.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros_port.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export MACRO_ORIENTATIONS   = R0 MY
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export MACRO_MIN_ROW_UM     = 14
+
+export PDN_TCL      = $(FLOW_SCRIPTS)/pdn_port.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The placer density is the cells' uniform density over the free area plus
+# a fifth of what remains, so the target follows the netlist.
+export PLACE_DENSITY_LB_ADDON        = 0.20
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS                   = 16
+export SCAN_FIRST_CHAIN              = 0

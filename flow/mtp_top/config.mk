@@ -1,0 +1,98 @@
+# ============================================================================
+# config.mk : ORFS settings of the top level mtp_top
+# ============================================================================
+
+export DESIGN_NAME     = mtp_top
+export DESIGN_NICKNAME = mtp_top
+export PLATFORM        = asap7
+
+REPOSITORY            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export WORK_HOME       = $(REPOSITORY)/build/flow_top
+export FLOW_SCRIPTS    = $(REPOSITORY)/flow/scripts
+export CONSTRAINTS_DIR = $(REPOSITORY)/constraints
+export NUM_CORES       = 4
+
+# ----------------------------------------------------------------------------
+# Partition abstract
+# ----------------------------------------------------------------------------
+# Written by abstract_port.tcl from the placed partition, one Liberty view
+# per corner.
+export PORT_ABSTRACT  ?= $(WORK_HOME)/abstract
+export ADDITIONAL_LEFS = $(PORT_ABSTRACT)/mtp_port.lef
+export ADDITIONAL_LIBS = $(PORT_ABSTRACT)/mtp_port_SS.lib
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PORT_ABSTRACT)/mtp_port_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PORT_ABSTRACT)/mtp_port_FF.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# mtp_port is a black box whose ports come from its Liberty view, so its RTL
+# is not read here.
+TOP_UNITS                 = mtp_pkg mtp_reset_sync mtp_test_ctrl mtp_mgmt mtp_ack_fanout mtp_mbist_ctrl mtp_top
+export VERILOG_FILES      = $(foreach unit,$(TOP_UNITS),$(REPOSITORY)/rtl/$(unit).sv)
+export SDC_FILE           = $(CONSTRAINTS_DIR)/mtp_top_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+# The platform assigns DONT_USE_CELLS after this file is read. DFFHQx4 has
+# no scan twin, and the flop swap needs every register to be a DFFHQN.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Targets in um. floorplan_top.tcl rounds them onto the site and track grid
+# and sizes the die around eight partitions.
+export TOP_CHANNEL_UM    = 10
+export TOP_CENTRE_UM     = 35
+export TOP_BAND_UM       = 3
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+
+# Rows run up to the partition edges, so the bands keep their rows. The
+# partitions are placed before the macro placer runs, which then only finds
+# them fixed; a halo would push them out of the core.
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+export MACRO_PLACE_HALO  = 0 0
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan_top.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/partitions_top.tcl
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_top.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/bumps_top.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Long top-level nets run over the partitions on M6 and M7, so wires are
+# estimated with those layers. The stock average of all layers makes repair
+# buffer every side-edge net again over the partitions, where no row is.
+export LAYER_PARASITICS_FILE  = $(REPOSITORY)/flow/mtp_top/wire_rc.tcl
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_KEEP_OVERFLOW      = 0
+
+# Port buffers and channel repeaters are added after global placement,
+# because the timing-driven placer first removes every buffer.
+export DONT_BUFFER_PORTS      = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_top.tcl
+export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/buffers_top.tcl
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/relocate_top.tcl
+export SCAN_CHAINS            = 8
+export SCAN_FIRST_CHAIN       = 128

@@ -1,0 +1,163 @@
+# ============================================================================
+# buffers_top.tcl : port buffers in the bands, repeaters in the channels
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set cell  BUFx4_ASAP7_75t_L
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set partition [[$block findInst u_port0] getBBox]
+
+proc fence {block name x0 y0 x1 y1} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  return [odb::dbGroup_create $region $name]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port but the clock gets a buffer, placed in the band of its edge
+# under its pin.
+buffer_ports -buffer_cell $cell
+
+set groups(north) [fence $block north_band [$core xMin] [$partition yMax] [$core xMax] [$core yMax]]
+set groups(south) [fence $block south_band [$core xMin] [$core yMin] [$core xMax] [$partition yMin]]
+set north_row [$partition yMax]
+set south_row [$core yMin]
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match $cell [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  if {$y > [$die yMax] / 2} {
+    place_at $inst $x $north_row
+    $groups(north) addInst $inst
+  } else {
+    place_at $inst $x $south_row
+    $groups(south) addInst $inst
+  }
+  incr port_buffers
+}
+puts "Placed $port_buffers port buffers in the bands"
+
+# ----------------------------------------------------------------------------
+# Channel repeaters
+# ----------------------------------------------------------------------------
+# A side-edge net between one partition and the top logic gets a repeater in
+# every channel that lies between its two ends, so no unbuffered stretch runs
+# over more than one partition. Nets shared by all partitions are left to
+# repair.
+set channels {}
+for {set c 0} {$c < 7} {incr c} {
+  if {$c != 3} {
+    dict set channels $c [list [[[$block findInst u_port$c] getBBox] xMax] [[[$block findInst u_port[expr {$c + 1}]] getBBox] xMin]]
+  }
+}
+
+# Channels from the partition toward the centre, leaving out the one that
+# its own side edge faces.
+proc channels_toward_centre {p} {
+  set crossed {}
+  if {$p < 4} {
+    for {set c [expr {$p + 1}]} {$c <= 2} {incr c} {
+      lappend crossed $c
+    }
+  } else {
+    for {set c [expr {$p - 2}]} {$c >= 4} {incr c -1} {
+      lappend crossed $c
+    }
+  }
+  return $crossed
+}
+
+# The far end is the driver of a partition input, or the farthest load of
+# a partition output.
+proc far_end {iterm pin_x} {
+  set far $pin_x
+  foreach other [[$iterm getNet] getITerms] {
+    if {$other eq $iterm || [$iterm isInputSignal] != [$other isOutputSignal]} {
+      continue
+    }
+    lassign [$other getAvgXY] found x y
+    if {abs($x - $pin_x) > abs($far - $pin_x)} {
+      set far $x
+    }
+  }
+  foreach bterm [[$iterm getNet] getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {abs($x - $pin_x) > abs($far - $pin_x)} {
+      set far $x
+    }
+  }
+  return $far
+}
+
+set repeaters 0
+for {set p 0} {$p < 8} {incr p} {
+  set inst [$block findInst u_port$p]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net  [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(in_|out_|clk$)} $name]} {
+      continue
+    }
+    set partitions 0
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        incr partitions
+      }
+    }
+    if {$partitions != 1} {
+      continue
+    }
+
+    # Repeaters go in from the partition toward the far end.
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set far  [far_end $iterm $pin_x]
+    set row  [expr {max([$core yMin], min([$core yMax] - $row_height, $pin_y / $row_height * $row_height))}]
+    set next $iterm
+    foreach c [channels_toward_centre $p] {
+      lassign [dict get $channels $c] west east
+      set x [expr {($west + $east) / 2}]
+      if {($x - $pin_x) * ($x - $far) >= 0} {
+        continue
+      }
+      if {![info exists groups($c)]} {
+        set groups($c) [fence $block channel_$c $west [$core yMin] $east [$core yMax]]
+      }
+      set location [list [expr {$x / double($dbu)}] [expr {$row / double($dbu)}]]
+      if {[$iterm isInputSignal]} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$next getName]] \
+          -buffer_name side_repeater_ -net_name side_repeater_net_ -location $location]
+        set buffer [sta::sta_to_db_inst $buffer]
+        set next   [$buffer findITerm A]
+      } else {
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins [$next getName]]] \
+          -buffer_name side_repeater_ -net_name side_repeater_net_ -location $location]
+        set buffer [sta::sta_to_db_inst $buffer]
+        set next   [$buffer findITerm Y]
+      }
+      place_at $buffer $x $row
+      $groups($c) addInst $buffer
+      incr repeaters
+    }
+  }
+}
+puts "Inserted $repeaters channel repeaters on side-edge nets"

@@ -1,0 +1,50 @@
+# ============================================================================
+# relocate_top.tcl : cells over a partition moved to the nearest gap
+# ============================================================================
+
+# Repair places its buffers along the net, and on the top many nets cross
+# the partitions, where no row is. The detailed placer searches only a few
+# tens of um, so each such cell is first moved just past the nearest edge
+# of its partition, into a channel, the centre region or a band.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getBBox]
+  }
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach partition $partitions {
+    if {$x <= [$partition xMin] || $x >= [$partition xMax] || $y <= [$partition yMin] || $y >= [$partition yMax]} {
+      continue
+    }
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set moves {}
+    foreach {distance new_x new_y} [list \
+      [expr {$x - [$partition xMin]}] [expr {[$partition xMin] - $width}] [$box yMin] \
+      [expr {[$partition xMax] - $x}] [$partition xMax] [$box yMin] \
+      [expr {$y - [$partition yMin]}] [$box xMin] [expr {[$partition yMin] - $height}] \
+      [expr {[$partition yMax] - $y}] [$box xMin] [$partition yMax]] {
+      if {$new_x >= [$core xMin] && $new_x + $width <= [$core xMax] && $new_y >= [$core yMin] && $new_y + $height <= [$core yMax]} {
+        lappend moves [list $distance $new_x $new_y]
+      }
+    }
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved
+    break
+  }
+}
+puts "Moved $moved cells off the partitions"

@@ -1,0 +1,1867 @@
+// ============================================================================
+// mtp_tb_pkg.sv : stimulus, checking and runs of the top-level bench
+// ============================================================================
+
+package mtp_tb_pkg;
+
+  import mtp_pkg::*;
+  import mtp_ref_model::*;
+
+  typedef struct packed {
+    logic                 hold;
+    logic                 sop;
+    logic [WORD_BITS-1:0] data;
+  } fab_item_t;
+
+  typedef struct {
+    logic                 sop;
+    logic [MGMT_BITS-1:0] data;
+    int                   id;
+    bit                   hold;
+  } mgmt_item_t;
+
+  class mtp_tb_words;
+    fab_item_t item [$];
+
+    function void push(fab_item_t entry);
+      item.push_back(entry);
+    endfunction
+
+    function void drop();
+      void'(item.pop_front());
+    endfunction
+  endclass
+
+  class mtp_tb_bench;
+
+    virtual mtp_tb_if bus;
+    // ------------------------------------------------------------------------
+    // Run control
+    // ------------------------------------------------------------------------
+    mtp_ref_top    model;
+    mtp_ref_random random;
+    string         test_name   = "workload";
+    string         phase       = "reset";
+    int            seed        = 1;
+    longint        cycle       = 0;
+    longint        cycle_limit = 150000;
+    bit            checks_on   = 1'b0;
+    real           period_ns   = 0.941;
+
+    function void fail_now(string text);
+      $display("BENCH FAIL: %s (cycle %0d, phase %s)", text, cycle, phase);
+      $finish;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stimulus state
+    // ------------------------------------------------------------------------
+    // Fabric streams
+    mtp_tb_words fab_queue     [PORTS];
+    bit          fab_taken     [PORTS];
+    bit          fab_hold      [PORTS];
+    bit          traffic_on    [PORTS];
+    int          traffic_duty  [PORTS];
+    logic [63:0] traffic_dests [PORTS];
+    bit          round_robin   [PORTS];
+    int          rr_next       [PORTS];
+    int          malformed_pct [PORTS];
+    bit          pause_header  [PORTS];
+    bit          need_sop      [PORTS];
+    int          size_weight   [3];
+
+    // MAC side
+    int          mac_ready_pct [PORTS];
+    bit          mac_pending   [PORTS];
+    frame_word_t mac_held      [PORTS];
+    longint      last_eof      [PORTS];
+    int          seamless_replays [PORTS];
+
+    // Management stream
+    mgmt_item_t  mgmt_queue [$];
+    bit          mgmt_taken         = 1'b0;
+    bit          mgmt_hold          = 1'b0;
+    int          mgmt_current_id    = -1;
+    int          mgmt_out_ready_pct = 100;
+    int          mgmt_noise_pct     = 0;
+    bit          mgmt_pending       = 1'b0;
+    logic [63:0] mgmt_held          = '0;
+    int          next_id            = 0;
+    logic [7:0]  next_tag           = '0;
+
+    // Acknowledge stream
+    logic [ACK_BITS-1:0] ack_queue [$];
+    bit          ack_taken        = 1'b0;
+    bit          ack_from_queue   = 1'b0;
+    bit          acker_on   [PORTS];
+    bit          acker_hold [PORTS][DESTINATIONS];
+    int          ack_delay        = 24;
+    int          acker_port       = 0;
+    int          random_nak_pct   = 0;
+    int          random_stale_pct = 0;
+
+    // Reset and MBIST tracking
+    int          reset_low_cycles = 0;
+    int          after_reset      = 0;
+    logic [PORTS-1:0] seen_fab_ready = '0;
+    bit          seen_mgmt_ready  = 1'b0;
+    bit          seen_ack_ready   = 1'b0;
+    int          bist_cycles      = 0;
+    logic [15:0] fail_expected [PORTS];
+
+    // Measurements
+    bit          measuring       = 1'b0;
+    longint      measure_fab [PORTS];
+    longint      measure_mac [PORTS];
+    longint      measure_acks    = 0;
+    longint      figure_msg      = -1;
+    longint      figure_frame    = -1;
+    longint      figure_acks     = -1;
+    longint      figure_latency  = -1;
+    longint      figure_mbist    = -1;
+
+    // ------------------------------------------------------------------------
+    // Construction
+    // ------------------------------------------------------------------------
+    function new(virtual mtp_tb_if bench_bus);
+      bus = bench_bus;
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("period_ns=%f", period_ns));
+      random = new(longint'(seed));
+      model  = new();
+      for (int p = 0; p < PORTS; p++) begin
+        fab_queue[p]        = new();
+        fab_taken[p]        = 1'b0;
+        fab_hold[p]         = 1'b0;
+        traffic_on[p]       = 1'b0;
+        traffic_duty[p]     = 100;
+        traffic_dests[p]    = '0;
+        round_robin[p]      = 1'b0;
+        rr_next[p]          = 0;
+        malformed_pct[p]    = 0;
+        pause_header[p]     = 1'b0;
+        need_sop[p]         = 1'b0;
+        mac_ready_pct[p]    = 100;
+        mac_pending[p]      = 1'b0;
+        mac_held[p]         = '0;
+        last_eof[p]         = -10;
+        seamless_replays[p] = 0;
+        acker_on[p]         = 1'b1;
+        measure_fab[p]      = 0;
+        measure_mac[p]      = 0;
+        fail_expected[p]    = '0;
+        for (int d = 0; d < DESTINATIONS; d++) acker_hold[p][d] = 1'b0;
+      end
+      size_weight[0] = 34;
+      size_weight[1] = 33;
+      size_weight[2] = 33;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Message generation
+    // ------------------------------------------------------------------------
+    function int pick_size();
+      int roll;
+      roll = random.below(size_weight[0] + size_weight[1] + size_weight[2]);
+      if (roll < size_weight[0]) return 0;
+      if (roll < size_weight[0] + size_weight[1]) return 1;
+      return 2;
+    endfunction
+
+    function int pick_dest(int p);
+      int choices [$];
+      int dest;
+      if (round_robin[p]) begin
+        for (int k = 0; k < DESTINATIONS; k++) begin
+          dest = (rr_next[p] + k) % DESTINATIONS;
+          if (traffic_dests[p][dest] && model.port[p].enabled[dest]) begin
+            rr_next[p] = dest + 1;
+            return dest;
+          end
+        end
+        return -1;
+      end
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (traffic_dests[p][d] && model.port[p].enabled[d]) choices.push_back(d);
+      end
+      if (choices.size() == 0) return -1;
+      dest = random.below(choices.size());
+      return choices[dest];
+    endfunction
+
+    function void push_message(int p, int dest, int size, bit hold_first, int words_sent);
+      logic [127:0] granule [$];
+      logic [127:0] header;
+      fab_item_t    item;
+      int           words;
+
+      header = random.granule();
+      header[HDR_DEST_LSB +: 8] = 8'(dest);
+      header[HDR_SIZE_LSB +: 2] = 2'(size);
+      granule.push_back(header);
+      if (size == 1 || size == 2) begin
+        repeat (2 * size) granule.push_back(random.granule());
+      end
+      words = (size == 1) ? 2 : (size == 2) ? 3 : 1;
+      if (words_sent > 0 && words_sent < words) words = words_sent;
+
+      for (int w = 0; w < words; w++) begin
+        item.sop  = (w == 0);
+        item.hold = hold_first && (w == 0);
+        item.data[127:0]   = granule[2*w];
+        item.data[255:128] = (2*w + 1 < granule.size()) ? granule[2*w + 1] : random.granule();
+        fab_queue[p].push(item);
+      end
+      need_sop[p] = 1'b0;
+    endfunction
+
+    function void push_stray(int p, int count);
+      fab_item_t item;
+      for (int w = 0; w < count; w++) begin
+        item.sop  = 1'b0;
+        item.hold = 1'b0;
+        item.data = {random.granule(), random.granule()};
+        fab_queue[p].push(item);
+      end
+    endfunction
+
+    function int disabled_dest(int p);
+      int choices [$];
+      int dest;
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (!model.port[p].enabled[d]) choices.push_back(d);
+      end
+      if (choices.size() == 0) return -1;
+      dest = random.below(choices.size());
+      return choices[dest];
+    endfunction
+
+    // A partial message must be followed by a marked word, since an unmarked
+    // one would be taken as its continuation.
+    function void push_malformed(int p);
+      int kind;
+      int dest;
+      kind = random.below(need_sop[p] ? 4 : 5);
+      case (kind)
+        0: begin
+          dest = pick_dest(p);
+          if (dest >= 0) begin
+            push_message(p, dest, 1 + random.below(2), 1'b0, 1);
+            need_sop[p] = 1'b1;
+          end
+        end
+        1: push_message(p, random.below(DESTINATIONS), 3, 1'b0, -1);
+        2: push_message(p, random.between(DESTINATIONS, 255), random.below(3), 1'b0, -1);
+        3: begin
+          dest = disabled_dest(p);
+          if (dest >= 0) push_message(p, dest, random.below(3), 1'b0, -1);
+        end
+        default: push_stray(p, 1 + random.below(2));
+      endcase
+    endfunction
+
+    function void generate_traffic(int p);
+      int dest;
+      if (pause_header[p]) begin
+        dest = pick_dest(p);
+        pause_header[p] = 1'b0;
+        traffic_on[p]   = 1'b0;
+        if (dest >= 0) push_message(p, dest, 2, 1'b1, -1);
+        return;
+      end
+      if (malformed_pct[p] > 0 && random.chance(malformed_pct[p])) begin
+        push_malformed(p);
+        return;
+      end
+      dest = pick_dest(p);
+      if (dest >= 0) push_message(p, dest, pick_size(), 1'b0, -1);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Acknowledge generation
+    // ------------------------------------------------------------------------
+    function logic [RECORD_BITS-1:0] make_record(bit nak, int p, int conn, logic [15:0] seq);
+      logic [RECORD_BITS-1:0] record;
+      record = random.next();
+      record[REC_VALID]                = 1'b1;
+      record[REC_NAK]                  = nak;
+      record[REC_PORT_LSB +: 3]        = 3'(p);
+      record[REC_CONN_LSB +: CONN_BITS] = CONN_BITS'(conn);
+      record[REC_SEQ_LSB +: SEQ_BITS]  = seq;
+      return record;
+    endfunction
+
+    function logic [RECORD_BITS-1:0] empty_record();
+      logic [RECORD_BITS-1:0] record;
+      record = random.next();
+      record[REC_VALID] = 1'b0;
+      return record;
+    endfunction
+
+    function logic [RECORD_BITS-1:0] stale_record(int p);
+      mtp_ref_port target;
+      int          conn;
+      target = model.port[p];
+      conn   = random.below(DESTINATIONS);
+      case (random.below(3))
+        0:       return make_record(1'b0, p, conn, target.unacked_seq[conn] - 16'(random.between(1, 400)));
+        1:       return make_record(1'b1, p, conn, target.unacked_seq[conn] - 16'(random.between(1, 400)));
+        default: return make_record(1'b1, p, conn, target.next_seq[conn] + 16'(random.between(1000, 30000)));
+      endcase
+    endfunction
+
+    function bit random_nak(int p, output logic [RECORD_BITS-1:0] record);
+      mtp_ref_port target;
+      int          conn;
+      target = model.port[p];
+      for (int k = 0; k < 8; k++) begin
+        conn = random.below(DESTINATIONS);
+        if (acker_hold[p][conn]) continue;
+        foreach (target.flight[conn].item[i]) begin
+          if (target.flight[conn].item[i].complete && random.chance(50)) begin
+            record = make_record(1'b1, p, conn, target.flight[conn].item[i].seq);
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function logic [ACK_BITS-1:0] acker_beat(output bit any);
+      logic [RECORD_BITS-1:0] record [2];
+      mtp_ref_port            target;
+      mtp_ref_frame           frame;
+      int                     count;
+      int                     p;
+      int                     conn;
+      logic [15:0]            seq;
+
+      count = 0;
+      for (int k = 0; k < PORTS && count < 2; k++) begin
+        p = (acker_port + k) % PORTS;
+        if (!acker_on[p]) continue;
+        target = model.port[p];
+
+        if (random_nak_pct > 0 && random.chance(random_nak_pct) && count < 2) begin
+          if (random_nak(p, record[count])) count++;
+        end
+        if (random_stale_pct > 0 && random.chance(random_stale_pct) && count < 2) begin
+          record[count] = stale_record(p);
+          count++;
+        end
+
+        while (target.acker.size() > 0 && count < 2) begin
+          frame = target.acker[0];
+          if (frame.freed || acker_hold[p][frame.conn]) begin
+            void'(target.acker.pop_front());
+            continue;
+          end
+          if (frame.eof_cycle > cycle - ack_delay) break;
+          void'(target.acker.pop_front());
+          conn = frame.conn;
+          seq  = frame.seq;
+          while (target.acker.size() > 0 && target.acker[0].conn == conn && !target.acker[0].freed &&
+                 target.acker[0].eof_cycle <= cycle - ack_delay) begin
+            frame = target.acker[0];
+            void'(target.acker.pop_front());
+            seq   = frame.seq;
+          end
+          record[count] = make_record(1'b0, p, conn, seq);
+          count++;
+        end
+      end
+      acker_port = (acker_port + 1) % PORTS;
+
+      any = count > 0;
+      if (count < 2) record[1] = empty_record();
+      if (count < 1) record[0] = empty_record();
+      if (count == 1 && random.chance(50)) begin
+        record[1] = record[0];
+        record[0] = empty_record();
+      end
+      return {record[1], record[0]};
+    endfunction
+
+    function logic [RECORD_BITS-1:0] ack_of(int p, int conn, logic [15:0] seq);
+      return make_record(1'b0, p, conn, seq);
+    endfunction
+
+    function logic [RECORD_BITS-1:0] nak_of(int p, int conn, logic [15:0] seq);
+      return make_record(1'b1, p, conn, seq);
+    endfunction
+
+    function void push_beat(logic [RECORD_BITS-1:0] record0, logic [RECORD_BITS-1:0] record1);
+      ack_queue.push_back({record1, record0});
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Management generation
+    // ------------------------------------------------------------------------
+    function int mgmt_push(logic [7:0] opcode, int target, logic [11:0] address, logic [31:0] data,
+                                     bit hold_first = 1'b0);
+      mgmt_item_t first;
+      mgmt_item_t second;
+      int         id;
+      id          = next_id;
+      next_id++;
+      first.sop   = 1'b1;
+      first.data  = {opcode, next_tag, 4'(target), address, 32'h0};
+      first.id    = -1;
+      first.hold  = hold_first;
+      second.sop  = 1'b0;
+      second.data = {32'h0, data};
+      second.id   = id;
+      second.hold = 1'b0;
+      next_tag++;
+      mgmt_queue.push_back(first);
+      mgmt_queue.push_back(second);
+      return id;
+    endfunction
+
+    function void mgmt_raw(bit sop, logic [63:0] data);
+      mgmt_item_t item;
+      item.sop  = sop;
+      item.data = data;
+      item.id   = -1;
+      item.hold = 1'b0;
+      mgmt_queue.push_back(item);
+    endfunction
+
+    function void mgmt_noise();
+      int p;
+      p = random.below(PORTS);
+      case (random.below(6))
+        0:       void'(mgmt_push(OP_READ, p, REG_FRAMES_SENT + 12'(random.below(6)), '0));
+        1:       void'(mgmt_push(OP_READ, p, REG_AGE_LIMIT + 12'(random.below(6)), '0));
+        2:       void'(mgmt_push(OP_READ, p, REG_STATE_BASE + 12'(random.below(DESTINATIONS)), '0));
+        3:       void'(mgmt_push(OP_READ, p, REG_CONN_ENABLE0 + 12'(random.below(2)), '0));
+        4:       void'(mgmt_push(OP_READ, TOP_TARGET, REG_TOP_ID + 12'(random.below(5)), '0));
+        default: void'(mgmt_push(OP_READ, p, REG_MAC_BASE + 12'(random.below(2 * TABLE_WRITABLE)), '0));
+      endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Drivers
+    // ------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Drivers
+    // ------------------------------------------------------------------------
+    function void drive();
+      drive_fabric();
+      drive_mgmt();
+      drive_ack();
+      for (int p = 0; p < PORTS; p++) bus.mac_ready[p] = random.chance(mac_ready_pct[p]);
+    endfunction
+
+    function void drive_fabric();
+      fab_item_t item;
+      for (int p = 0; p < PORTS; p++) begin
+        if (fab_taken[p]) begin
+          item = fab_queue[p].item[0];
+          fab_queue[p].drop();
+          bus.fab_valid[p] = 1'b0;
+          fab_taken[p] = 1'b0;
+          if (item.hold) fab_hold[p] = 1'b1;
+        end
+        if (traffic_on[p] && fab_queue[p].item.size() < 3) generate_traffic(p);
+        if (!bus.fab_valid[p] && !fab_hold[p] && fab_queue[p].item.size() > 0 && random.chance(traffic_duty[p])) begin
+          item         = fab_queue[p].item[0];
+          bus.fab_valid[p] = 1'b1;
+          bus.fab_sop[p]   = item.sop;
+          bus.fab_data[WORD_BITS*p +: WORD_BITS] = item.data;
+        end else if (!bus.fab_valid[p]) begin
+          bus.fab_sop[p] = random.chance(50);
+          bus.fab_data[WORD_BITS*p +: WORD_BITS] = {random.granule(), random.granule()};
+        end
+      end
+    endfunction
+
+    function void drive_mgmt();
+      mgmt_item_t item;
+      if (mgmt_taken) begin
+        item = mgmt_queue[0];
+        void'(mgmt_queue.pop_front());
+        bus.mgmt_in_valid = 1'b0;
+        mgmt_taken    = 1'b0;
+        if (item.hold) mgmt_hold = 1'b1;
+      end
+      if (mgmt_noise_pct > 0 && mgmt_queue.size() == 0 && random.chance(mgmt_noise_pct)) mgmt_noise();
+      if (!bus.mgmt_in_valid && !mgmt_hold && mgmt_queue.size() > 0) begin
+        item            = mgmt_queue[0];
+        bus.mgmt_in_valid   = 1'b1;
+        bus.mgmt_in_sop     = item.sop;
+        bus.mgmt_in_data    = item.data;
+        mgmt_current_id = item.id;
+      end
+      bus.mgmt_out_ready = random.chance(mgmt_out_ready_pct);
+    endfunction
+
+    function void drive_ack();
+      bit any;
+      logic [ACK_BITS-1:0] beat;
+      if (ack_taken) begin
+        if (ack_from_queue) void'(ack_queue.pop_front());
+        bus.ack_valid = 1'b0;
+        ack_taken = 1'b0;
+      end
+      if (!bus.ack_valid) begin
+        if (ack_queue.size() > 0) begin
+          bus.ack_valid      = 1'b1;
+          bus.ack_data       = ack_queue[0];
+          ack_from_queue = 1'b1;
+        end else begin
+          beat = acker_beat(any);
+          ack_from_queue = 1'b0;
+          if (any) begin
+            bus.ack_valid = 1'b1;
+            bus.ack_data  = beat;
+          end
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Monitors
+    // ------------------------------------------------------------------------
+    function void tick();
+      cycle = cycle + 1;
+      now   = cycle;
+      if (cycle > cycle_limit) fail_now("watchdog");
+      sample();
+    endfunction
+
+
+    function void check_reset_rules();
+      if (!bus.rst_n) begin
+        reset_low_cycles++;
+        after_reset = 0;
+        if (reset_low_cycles >= 8) begin
+          if (bus.fab_ready != '0 || bus.mgmt_in_ready || bus.ack_ready)
+            mismatch($sformatf("ready in cycle %0d of reset: fab_ready %02h mgmt_in_ready %b ack_ready %b",
+                               reset_low_cycles, bus.fab_ready, bus.mgmt_in_ready, bus.ack_ready));
+          if (bus.mac_valid != '0 || bus.mgmt_out_valid)
+            mismatch($sformatf("valid in cycle %0d of reset: mac_valid %02h mgmt_out_valid %b",
+                               reset_low_cycles, bus.mac_valid, bus.mgmt_out_valid));
+        end
+        return;
+      end
+
+      if (reset_low_cycles > 0) begin
+        if (bus.fab_ready != '0 || bus.mgmt_in_ready || bus.ack_ready)
+          mismatch($sformatf("ready in the first cycle after rst_n rose: fab_ready %02h mgmt_in_ready %b ack_ready %b",
+                             bus.fab_ready, bus.mgmt_in_ready, bus.ack_ready));
+        reset_low_cycles = 0;
+        after_reset      = 1;
+        seen_fab_ready   = '0;
+        seen_mgmt_ready  = 1'b0;
+        seen_ack_ready   = 1'b0;
+        return;
+      end
+
+      if (after_reset > 0) begin
+        after_reset++;
+        seen_fab_ready  |= bus.fab_ready;
+        seen_mgmt_ready |= bus.mgmt_in_ready;
+        seen_ack_ready  |= bus.ack_ready;
+        if (after_reset == 9) begin
+          if (!seen_mgmt_ready || (!bus.test_bist && (seen_fab_ready != '1 || !seen_ack_ready)))
+            mismatch($sformatf("ports not ready within 8 cycles of rst_n rising: fab %02h mgmt %b ack %b",
+                               seen_fab_ready, seen_mgmt_ready, seen_ack_ready));
+          after_reset = 0;
+        end
+      end
+    endfunction
+
+    function void check_bist_rules();
+      if (!bus.test_bist || !bus.rst_n) begin
+        bist_cycles = 0;
+        return;
+      end
+      bist_cycles++;
+      if (bist_cycles > 8 && (bus.fab_ready != '0 || bus.ack_ready || bus.mac_valid != '0))
+        mismatch($sformatf("with test_bist high: fab_ready %02h ack_ready %b mac_valid %02h",
+                           bus.fab_ready, bus.ack_ready, bus.mac_valid));
+    endfunction
+
+    function void sample();
+      frame_word_t word;
+      bit          live;
+      bit          functional;
+
+      live       = bus.rst_n;
+      functional = bus.rst_n && !bus.test_bist;
+      if (checks_on) begin
+        check_reset_rules();
+        check_bist_rules();
+      end
+
+      // Frame output
+      for (int p = 0; p < PORTS; p++) begin
+        word = {bus.mac_half[p], bus.mac_eof[p], bus.mac_sof[p], bus.mac_data[WORD_BITS*p +: WORD_BITS]};
+        if (checks_on && functional) begin
+          if (mac_pending[p] && (!bus.mac_valid[p] || word !== mac_held[p]))
+            mismatch($sformatf("port %0d: mac_ word dropped or changed before it was taken", p));
+          if (bus.mac_valid[p] && bus.mac_ready[p]) begin
+            model.port[p].egress(word, cycle);
+            if (word[256] && model.port[p].in_frame && !model.port[p].frame_new && last_eof[p] == cycle - 1)
+              seamless_replays[p]++;
+            if (word[257]) last_eof[p] = cycle;
+            if (measuring) measure_mac[p]++;
+          end
+          model.port[p].idle_check(bus.mac_ready[p], bus.mac_valid[p], cycle);
+        end
+        mac_pending[p] = functional && bus.mac_valid[p] && !bus.mac_ready[p];
+        mac_held[p]    = word;
+      end
+
+      // Acknowledges
+      if (bus.ack_valid && bus.ack_ready) begin
+        ack_taken = 1'b1;
+        if (checks_on && functional) begin
+          model.ack_beat(bus.ack_data, cycle);
+          if (measuring) measure_acks += bus.ack_data[REC_VALID] + bus.ack_data[RECORD_BITS + REC_VALID];
+        end
+      end
+
+      // Messages
+      for (int p = 0; p < PORTS; p++) begin
+        if (bus.fab_valid[p] && bus.fab_ready[p]) begin
+          fab_taken[p] = 1'b1;
+          if (checks_on && functional) begin
+            model.port[p].ingress(bus.fab_sop[p], bus.fab_data[WORD_BITS*p +: WORD_BITS], cycle);
+            if (measuring) measure_fab[p]++;
+          end
+        end
+      end
+
+      // Management
+      if (bus.mgmt_in_valid && bus.mgmt_in_ready) begin
+        mgmt_taken = 1'b1;
+        if (checks_on && live) model.mgmt_word(bus.mgmt_in_sop, bus.mgmt_in_data, mgmt_current_id, cycle);
+        else if (mgmt_current_id >= 0) model.lost[mgmt_current_id] = 1'b1;
+      end
+      if (checks_on && live) begin
+        if (mgmt_pending && (!bus.mgmt_out_valid || bus.mgmt_out_data !== mgmt_held))
+          mismatch("mgmt_out_ answer dropped or changed before it was taken");
+        if (bus.mgmt_out_valid && bus.mgmt_out_ready) model.mgmt_answer(bus.mgmt_out_data, cycle);
+        if (model.pending.size() > 0 && cycle - model.pending[0].last_cycle > 400)
+          fail_now($sformatf("no answer to the request for target %0d address %03h taken at cycle %0d",
+                             model.pending[0].target, model.pending[0].address, model.pending[0].last_cycle));
+      end
+      mgmt_pending = live && bus.mgmt_out_valid && !bus.mgmt_out_ready;
+      mgmt_held    = bus.mgmt_out_data;
+
+      if (checks_on) model.tick(cycle);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Test helpers
+    // ------------------------------------------------------------------------
+    task step(int count = 1);
+      repeat (count) @(negedge bus.clk);
+    endtask
+
+    task set_phase(string name);
+      phase = name;
+      $display("PHASE %s at cycle %0d", name, cycle);
+    endtask
+
+    task pulse_reset(int length);
+      bus.rst_n = 1'b0;
+      model.reset(cycle);
+      step(length);
+      bus.rst_n = 1'b1;
+    endtask
+
+    task set_bist(bit value);
+      bus.test_bist = value;
+      model.set_test_bist(value, cycle);
+    endtask
+
+    task mgmt_wait(int id);
+      longint limit;
+      limit = cycle + 4000 + 64 * mgmt_queue.size();
+      while (!model.finished.exists(id) && !model.lost.exists(id)) begin
+        if (cycle > limit) fail_now($sformatf("request %0d never answered", id));
+        step();
+      end
+    endtask
+
+    task mgmt_sync();
+      longint limit;
+      limit = cycle + 4000 + 64 * mgmt_queue.size();
+      while (mgmt_queue.size() > 0 || bus.mgmt_in_valid || model.pending.size() > 0) begin
+        if (cycle > limit) fail_now("management stream did not drain");
+        step();
+      end
+    endtask
+
+    task mgmt_write(int target, logic [11:0] address, logic [31:0] data);
+      void'(mgmt_push(OP_WRITE, target, address, data));
+    endtask
+
+    task mgmt_read(int target, logic [11:0] address, output logic [31:0] data);
+      int id;
+      id = mgmt_push(OP_READ, target, address, '0);
+      mgmt_wait(id);
+      data = model.finished.exists(id) ? model.finished[id].rdata : '0;
+    endtask
+
+    task mgmt_check(int target, logic [11:0] address);
+      void'(mgmt_push(OP_READ, target, address, '0));
+    endtask
+
+    task ack_sync();
+      longint limit;
+      limit = cycle + 2000 + 16 * ack_queue.size();
+      while (ack_queue.size() > 0 || (bus.ack_valid && ack_from_queue)) begin
+        if (cycle > limit) fail_now("acknowledge stream did not drain");
+        step();
+      end
+      step(16);
+    endtask
+
+    function logic [63:0] dest_mask(int count);
+      logic [63:0] mask;
+      mask = '0;
+      for (int d = 0; d < count && d < DESTINATIONS; d++) mask[d] = 1'b1;
+      return mask;
+    endfunction
+
+    function logic [63:0] random_mask(int count);
+      logic [63:0] mask;
+      int          dest;
+      mask = '0;
+      while ($countones(mask) < count) begin
+        dest       = random.below(DESTINATIONS);
+        mask[dest] = 1'b1;
+      end
+      return mask;
+    endfunction
+
+    task configure_headers(int p);
+      mgmt_write(p, REG_SRC_MAC_LO, 32'(random.next()));
+      mgmt_write(p, REG_SRC_MAC_HI, 32'(random.below(65536)));
+      mgmt_write(p, REG_VLAN,       32'(random.below(128)));
+      mgmt_write(p, REG_ETHERTYPE,  32'(random.below(65536)));
+    endtask
+
+    task load_entry(int p, int dest);
+      mgmt_write(p, REG_MAC_BASE + 12'(2 * dest), 32'(random.next()));
+      mgmt_write(p, REG_MAC_BASE + 12'(2 * dest + 1), {8'h00, 8'(random.below(256)), 16'(random.below(65536))});
+    endtask
+
+    task start_conn(int p, int dest, logic [15:0] seq);
+      mgmt_write(p, REG_CONN_START, {10'h0, 6'(dest), seq});
+    endtask
+
+    task bring_up(logic [PORTS-1:0] ports, logic [63:0] dests, bit headers, bit tables, bit random_seq);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        if (headers) configure_headers(p);
+        for (int d = 0; d < DESTINATIONS; d++) begin
+          if (!dests[d]) continue;
+          if (tables) load_entry(p, d);
+          start_conn(p, d, random_seq ? 16'(random.below(65536)) : 16'h0000);
+        end
+        traffic_dests[p] = dests;
+      end
+      mgmt_sync();
+    endtask
+
+    task set_age(logic [PORTS-1:0] ports, int age);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) mgmt_write(p, REG_AGE_LIMIT, 32'(age));
+      end
+      mgmt_sync();
+    endtask
+
+    task set_retx(logic [PORTS-1:0] ports, int limit);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) mgmt_write(p, REG_RETX_LIMIT, 32'(limit));
+      end
+      mgmt_sync();
+    endtask
+
+    task traffic(logic [PORTS-1:0] ports, bit on);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) traffic_on[p] = on;
+      end
+    endtask
+
+    task wait_fabric_idle(int limit);
+      longint deadline;
+      bit     busy;
+      deadline = cycle + limit;
+      do begin
+        busy = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (fab_hold[p]) continue;
+          if (fab_queue[p].item.size() > 0 || bus.fab_valid[p]) busy = 1'b1;
+        end
+        if (busy) begin
+          if (cycle > deadline) fail_now("fabric words not taken");
+          step();
+        end
+      end while (busy);
+    endtask
+
+    // Acknowledges the newest complete frame of every connection, so that
+    // frames the acknowledge generator skipped are freed too.
+    function void ack_everything();
+      logic [RECORD_BITS-1:0] record [$];
+      mtp_ref_frames          list;
+      if (ack_queue.size() > 0 || bus.ack_valid) return;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int d = 0; d < DESTINATIONS; d++) begin
+          list = model.port[p].flight[d];
+          if (list.item.size() == 0) continue;
+          if (!list.item[list.item.size() - 1].complete) continue;
+          if (list.item[list.item.size() - 1].eof_cycle > cycle - ack_delay) continue;
+          record.push_back(ack_of(p, d, list.item[list.item.size() - 1].seq));
+        end
+      end
+      while (record.size() > 0) begin
+        if (record.size() == 1) begin
+          push_beat(record[0], empty_record());
+          void'(record.pop_front());
+        end else begin
+          push_beat(record[0], record[1]);
+          void'(record.pop_front());
+          void'(record.pop_front());
+        end
+      end
+    endfunction
+
+    // Stops all traffic and waits for every queued message to leave in a frame
+    // and for every frame in flight to be acknowledged.
+    task drain(int limit = 6000);
+      longint deadline;
+      bit     busy;
+      int     p_busy;
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_on[p]    = 1'b0;
+        mac_ready_pct[p] = 100;
+        acker_on[p]      = 1'b1;
+        for (int d = 0; d < DESTINATIONS; d++) acker_hold[p][d] = 1'b0;
+      end
+      wait_fabric_idle(limit);
+      deadline = cycle + limit;
+      do begin
+        busy   = 1'b0;
+        p_busy = -1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!model.port[p].quiet()) begin
+            busy   = 1'b1;
+            p_busy = p;
+          end
+        end
+        if (!busy) begin
+          ack_everything();
+          for (int p = 0; p < PORTS; p++) begin
+            if (model.port[p].in_flight() > 0) begin
+              busy   = 1'b1;
+              p_busy = p;
+            end
+          end
+        end
+        if (busy && cycle > deadline) begin
+          for (int p = 0; p < PORTS; p++) begin
+            for (int d = 0; d < DESTINATIONS; d++) begin
+              if (model.port[p].queue[d].item.size() > 0)
+                mismatch($sformatf("port %0d destination %0d: %0d messages taken at cycle %0d and later never sent",
+                                   p, d, model.port[p].queue[d].item.size(), model.port[p].queue[d].item[0].first_cycle));
+              if (model.port[p].flight[d].item.size() > 0)
+                mismatch($sformatf("port %0d connection %0d: %0d frames still in flight from seq %0d",
+                                   p, d, model.port[p].flight[d].item.size(), model.port[p].flight[d].item[0].seq));
+            end
+            foreach (model.port[p].owed[i])
+              mismatch($sformatf("port %0d connection %0d seq %0d: replay owed since cycle %0d never sent",
+                                 p, model.port[p].owed[i].conn, model.port[p].owed[i].seq, model.port[p].owed[i].owed_cycle));
+          end
+          fail_now($sformatf("drain did not finish (port %0d)", p_busy));
+        end
+        if (busy) step();
+      end while (busy);
+      ack_sync();
+      mgmt_sync();
+    endtask
+
+    task read_all_counters(logic [PORTS-1:0] ports);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        for (int r = 0; r < 6; r++) mgmt_check(p, REG_FRAMES_SENT + 12'(r));
+        mgmt_check(p, REG_CONN_ENABLE0);
+        mgmt_check(p, REG_CONN_ENABLE1);
+      end
+      mgmt_check(TOP_TARGET, REG_MGMT_DROPPED);
+      mgmt_sync();
+    endtask
+
+    task read_conn_states(int p);
+      for (int d = 0; d < DESTINATIONS; d++) mgmt_check(p, REG_STATE_BASE + 12'(d));
+      mgmt_sync();
+    endtask
+
+    task finish_run();
+      int framed;
+      set_phase("final");
+      mgmt_sync();
+      step(COUNTER_WINDOW + 8);
+      if (!model.settled()) mismatch("management checks still outstanding at the end of the run");
+      for (int p = 0; p < PORTS; p++) begin
+        $display("NOTE port %0d: %0d new frames, %0d replays (%0d by timer), %0d messages, %0d padded and %0d full frames",
+                 p, model.port[p].new_frames, model.port[p].replay_frames, model.port[p].timer_replays,
+                 model.port[p].messages_framed, model.port[p].padded_frames, model.port[p].full_frames);
+      end
+      framed = 0;
+      for (int p = 0; p < PORTS; p++) framed += model.port[p].messages_framed;
+      if (framed < 100) mismatch($sformatf("only %0d messages reached a frame, so the run checked too little", framed));
+      if (test_name == "workload") begin
+        $display("FIGURE msg_words_per_kcycle %0d", figure_msg);
+        $display("FIGURE frame_words_per_kcycle %0d", figure_frame);
+        $display("FIGURE acks_per_kcycle %0d", figure_acks);
+        $display("FIGURE replay_latency_cycles %0d", figure_latency);
+        $display("FIGURE mbist_cycles %0d", figure_mbist);
+      end
+      $display("NOTE %0d cycles, seed %0d, test %s", cycle, seed, test_name);
+      if (mismatches != 0) $display("BENCH FAIL: %0d mismatches", mismatches);
+      else $display("BENCH PASS");
+      $finish;
+    endtask
+
+    task start_measure();
+      for (int p = 0; p < PORTS; p++) begin
+        measure_fab[p] = 0;
+        measure_mac[p] = 0;
+      end
+      measure_acks = 0;
+      measuring    = 1'b1;
+    endtask
+
+    function longint lowest(longint values [PORTS]);
+      longint result;
+      result = values[0];
+      for (int p = 1; p < PORTS; p++) begin
+        if (values[p] < result) result = values[p];
+      end
+      return result;
+    endfunction
+
+    task wait_new_frames(int p, int count, int limit = 3000);
+      longint deadline;
+      deadline = cycle + limit;
+      while (model.port[p].new_frames < count || model.port[p].in_frame) begin
+        if (cycle > deadline) fail_now($sformatf("port %0d sent %0d of %0d frames", p, model.port[p].new_frames, count));
+        step();
+      end
+    endtask
+
+    task wait_replays(int p, int count, int limit = 3000);
+      longint deadline;
+      deadline = cycle + limit;
+      while (model.port[p].replay_frames < count || model.port[p].in_frame) begin
+        if (cycle > deadline) fail_now($sformatf("port %0d sent %0d of %0d replays", p, model.port[p].replay_frames, count));
+        step();
+      end
+    endtask
+
+    // Sends one message per call and waits for its frame, so that the frame
+    // can be named by the test.
+    task single_frame(int p, int dest, int size, output mtp_ref_frame frame);
+      int count_before;
+      count_before = model.port[p].new_frames;
+      push_message(p, dest, size, 1'b0, -1);
+      wait_new_frames(p, count_before + 1);
+      frame = model.port[p].flight[dest].item[model.port[p].flight[dest].item.size() - 1];
+    endtask
+
+    // ------------------------------------------------------------------------
+    // MBIST
+    // ------------------------------------------------------------------------
+    function int macro_bit(string name);
+      for (int i = 0; i < 8; i++) if (name == $sformatf("u_qram%0d", i)) return i;
+      for (int i = 0; i < 4; i++) if (name == $sformatf("u_ring%0d", i)) return 8 + i;
+      if (name == "u_link")  return 12;
+      if (name == "u_desc")  return 13;
+      if (name == "u_dtab0") return 14;
+      if (name == "u_dtab1") return 15;
+      return -1;
+    endfunction
+
+    task read_stuck_plusargs();
+      int    port_number;
+      string ram_name;
+      bit    has_port;
+      bit    has_ram;
+      int    bit_number;
+      if ($test$plusargs("stuck_all")) begin
+        for (int p = 0; p < PORTS; p++) fail_expected[p] = 16'hFFFF;
+      end else begin
+        has_port = $value$plusargs("stuck_port=%d", port_number);
+        has_ram  = $value$plusargs("stuck_ram=%s", ram_name);
+        bit_number = has_ram ? macro_bit(ram_name) : -1;
+        if (has_ram && bit_number < 0) fail_now($sformatf("unknown +stuck_ram=%s", ram_name));
+        for (int p = 0; p < PORTS; p++) begin
+          if (has_port && p != port_number) continue;
+          if (!has_port && !has_ram) continue;
+          fail_expected[p] = has_ram ? 16'(1) << bit_number : 16'hFFFF;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        model.fail_expected[p] = fail_expected[p];
+        if (fail_expected[p] != 0) $display("NOTE port %0d: MBIST must report BIST_FAIL %04h", p, fail_expected[p]);
+      end
+    endtask
+
+    task run_mbist();
+      logic [31:0] status;
+      logic [31:0] cycles_read;
+      longint      start;
+      longint      deadline;
+
+      set_phase("mbist");
+      mgmt_write(TOP_TARGET, REG_MBIST_CTRL, 32'h1);
+      mgmt_sync();
+
+      set_bist(1'b1);
+      step(16);
+      for (int p = 0; p < PORTS; p++) begin
+        mgmt_check(p, REG_AGE_LIMIT);
+        mgmt_check(p, REG_FRAMES_SENT);
+        mgmt_check(p, REG_CONN_ENABLE0);
+        mgmt_check(p, REG_BIST_FAIL);
+      end
+      mgmt_check(TOP_TARGET, REG_MBIST_STATUS);
+      mgmt_write(random.below(PORTS), REG_ETHERTYPE, 32'(random.below(65536)));
+      mgmt_sync();
+
+      start = cycle;
+      mgmt_write(TOP_TARGET, REG_MBIST_CTRL, 32'h1);
+      mgmt_check(TOP_TARGET, REG_MBIST_STATUS);
+      mgmt_write(TOP_TARGET, REG_MBIST_CTRL, 32'h1);
+      mgmt_check(TOP_TARGET, REG_MBIST_STATUS);
+      mgmt_sync();
+
+      deadline = cycle + 40000;
+      do begin
+        step(cycle - start > 9000 ? 96 : 1024);
+        mgmt_read(TOP_TARGET, REG_MBIST_STATUS, status);
+        if (cycle > deadline) fail_now("MBIST never reported done");
+      end while (!status[1]);
+
+      mgmt_read(TOP_TARGET, REG_MBIST_CYCLES, cycles_read);
+      figure_mbist = longint'(cycles_read);
+      $display("NOTE MBIST done, MBIST_STATUS %08h, MBIST_CYCLES %0d, about %0d cycles seen", status, cycles_read, cycle - start);
+      for (int p = 0; p < PORTS; p++) mgmt_check(p, REG_BIST_FAIL);
+      mgmt_check(TOP_TARGET, REG_MBIST_STATUS);
+      mgmt_sync();
+      set_bist(1'b0);
+      step(16);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Directed pieces
+    // ------------------------------------------------------------------------
+    task measure_replay_latency(logic [PORTS-1:0] ports);
+      mtp_ref_frame frame [PORTS];
+      int           replays [PORTS];
+      int           size;
+
+      set_phase("replay latency");
+      set_age(ports, 8);
+      for (int round = 0; round < 2; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          acker_on[p] = 1'b0;
+          size = (round == 0) ? 0 : 2;
+          single_frame(p, p % DESTINATIONS, size, frame[p]);
+        end
+        step(24);
+        for (int p = 0; p < PORTS; p += 2) begin
+          replays[p]     = model.port[p].replay_frames;
+          replays[p + 1] = model.port[p + 1].replay_frames;
+          push_beat(ports[p] ? nak_of(p, frame[p].conn, frame[p].seq) : empty_record(),
+                    ports[p + 1] ? nak_of(p + 1, frame[p + 1].conn, frame[p + 1].seq) : empty_record());
+        end
+        ack_sync();
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          wait_replays(p, replays[p] + 1);
+          if (model.port[p].last_latency > figure_latency) figure_latency = model.port[p].last_latency;
+          $display("NOTE port %0d: replay %0d cycles after its NAK", p, model.port[p].last_latency);
+          acker_on[p] = 1'b1;
+        end
+      end
+      drain();
+    endtask
+
+    // Keeps the acknowledge stream full of records for one port, so that its
+    // eight-entry queue sets the pace.
+    task ack_flood(int p, int cycles, bit with_frames);
+      longint finish;
+      longint window_start;
+      logic [RECORD_BITS-1:0] record [2];
+
+      finish       = cycle + cycles;
+      window_start = cycle + 64;
+      for (int q = 0; q < PORTS; q++) acker_on[q] = 1'b0;
+      while (cycle < finish) begin
+        if (cycle == window_start) start_measure();
+        if (cycle == window_start + 1000) begin
+          measuring = 1'b0;
+          figure_acks = measure_acks;
+        end
+        while (ack_queue.size() < 4) begin
+          for (int r = 0; r < 2; r++) begin
+            if (with_frames && random.chance(3) && random_nak(p, record[r])) continue;
+            record[r] = stale_record(p);
+          end
+          push_beat(record[0], record[1]);
+        end
+        step();
+      end
+      ack_sync();
+      for (int q = 0; q < PORTS; q++) acker_on[q] = 1'b1;
+      $display("NOTE %0d acknowledge records taken in 1000 cycles, all for port %0d", figure_acks, p);
+    endtask
+
+    task reset_mid_traffic();
+      longint deadline;
+      int     id;
+      bit     held [PORTS];
+
+      set_phase("reset in mid-traffic");
+      for (int p = 0; p < PORTS; p++) pause_header[p] = 1'b1;
+      deadline = cycle + 600;
+      while (cycle < deadline) begin
+        bit waiting;
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!fab_hold[p] && (pause_header[p] || fab_queue[p].item.size() > 0)) waiting = 1'b1;
+        end
+        if (!waiting) break;
+        step();
+      end
+      mgmt_sync();
+      id = mgmt_push(OP_WRITE, random.below(PORTS), REG_AGE_LIMIT, 32'(random.between(20, 90)), 1'b1);
+      while (!mgmt_hold) step();
+      step(random.below(3));
+
+      for (int p = 0; p < PORTS; p++) held[p] = fab_hold[p];
+      pulse_reset(8);
+
+      for (int p = 0; p < PORTS; p++) begin
+        fab_hold[p]     = 1'b0;
+        pause_header[p] = 1'b0;
+      end
+      mgmt_hold = 1'b0;
+      push_beat(ack_of(random.below(PORTS), random.below(DESTINATIONS), 16'(random.next())),
+                nak_of(random.below(PORTS), random.below(DESTINATIONS), 16'(random.next())));
+      mgmt_check(TOP_TARGET, REG_TOP_ID);
+      mgmt_check(TOP_TARGET, REG_MGMT_DROPPED);
+      for (int p = 0; p < PORTS; p++) begin
+        mgmt_check(p, REG_AGE_LIMIT);
+        mgmt_check(p, REG_ETHERTYPE);
+      end
+      wait_fabric_idle(400);
+      ack_sync();
+      for (int p = 0; p < PORTS; p++) begin
+        if (held[p] && model.port[p].word_dropped.value < 2)
+          mismatch($sformatf("port %0d: reset did not land inside a three-word message", p));
+        if (!held[p]) $display("NOTE port %0d: no message was held open across this reset", p);
+      end
+      read_all_counters('1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+    task run_workload();
+      logic [PORTS-1:0] all;
+      all = '1;
+
+      set_phase("bring-up");
+      bring_up(all, dest_mask(DESTINATIONS), 1'b1, 1'b1, 1'b1);
+      set_age(all, 512);
+
+      set_phase("sustained traffic");
+      random_nak_pct = 1;
+      traffic(all, 1'b1);
+      step(1200);
+      start_measure();
+      step(1000);
+      measuring  = 1'b0;
+      figure_msg = lowest(measure_fab);
+      for (int p = 0; p < PORTS; p++) $display("NOTE port %0d: %0d message words in 1000 cycles", p, measure_fab[p]);
+
+      set_phase("backlog");
+      random_nak_pct = 0;
+      size_weight[0] = 0;
+      size_weight[1] = 0;
+      size_weight[2] = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_dests[p]  = random_mask(4);
+        mac_ready_pct[p]  = 0;
+      end
+      step(600);
+      for (int p = 0; p < PORTS; p++) mac_ready_pct[p] = 100;
+      step(20);
+      start_measure();
+      step(1000);
+      measuring    = 1'b0;
+      figure_frame = lowest(measure_mac);
+      for (int p = 0; p < PORTS; p++) $display("NOTE port %0d: %0d frame words in 1000 cycles", p, measure_mac[p]);
+      drain();
+
+      measure_replay_latency(all);
+
+      set_phase("acknowledge flood");
+      ack_flood(seed % PORTS, 1100, 1'b0);
+      read_all_counters(all);
+
+      set_phase("traffic before MBIST");
+      size_weight[0] = 34;
+      size_weight[1] = 33;
+      size_weight[2] = 33;
+      for (int p = 0; p < PORTS; p++) traffic_dests[p] = dest_mask(DESTINATIONS);
+      traffic(all, 1'b1);
+      step(400);
+      run_mbist();
+
+      set_phase("reset after MBIST");
+      pulse_reset(8);
+      step(12);
+      wait_fabric_idle(400);
+      bring_up(all, random_mask(12), 1'b1, 1'b1, 1'b1);
+      traffic(all, 1'b1);
+      mgmt_noise_pct = 5;
+      step(1500);
+      mgmt_noise_pct = 0;
+      drain();
+      read_all_counters(all);
+      finish_run();
+    endtask
+
+    task run_reset();
+      logic [PORTS-1:0] all;
+      logic [63:0]      dests;
+      all   = '1;
+      dests = random_mask(12);
+      for (int round = 0; round < 2; round++) begin
+        set_phase($sformatf("random traffic %0d", round));
+        bring_up(all, dests, 1'b1, round == 0, 1'b1);
+        set_age(all, random.between(16, 300));
+        for (int p = 0; p < PORTS; p++) begin
+          traffic_duty[p]  = random.between(50, 100);
+          mac_ready_pct[p] = random.between(60, 100);
+        end
+        random_nak_pct   = 3;
+        random_stale_pct = 3;
+        mgmt_noise_pct   = 10;
+        traffic(all, 1'b1);
+        step(random.between(300, 1800));
+        mgmt_noise_pct = 0;
+        reset_mid_traffic();
+      end
+
+      set_phase("traffic after reset");
+      random_nak_pct   = 0;
+      random_stale_pct = 0;
+      bring_up(all, dests, 1'b1, 1'b0, 1'b1);
+      traffic(all, 1'b1);
+      step(1200);
+      drain();
+      read_all_counters(all);
+      finish_run();
+    endtask
+
+    task run_mbist_test();
+      logic [PORTS-1:0] usable;
+      usable = '0;
+      for (int p = 0; p < PORTS; p++) usable[p] = fail_expected[p] == 0;
+
+      set_phase("traffic before MBIST");
+      bring_up('1, random_mask(8), 1'b1, 1'b1, 1'b1);
+      for (int p = 0; p < PORTS; p++) mac_ready_pct[p] = random.between(70, 100);
+      traffic('1, 1'b1);
+      step(500);
+      run_mbist();
+
+      set_phase("reset clears the fail flags");
+      pulse_reset(8);
+      step(12);
+      set_bist(1'b1);
+      step(16);
+      for (int p = 0; p < PORTS; p++) mgmt_check(p, REG_BIST_FAIL);
+      mgmt_check(TOP_TARGET, REG_MBIST_STATUS);
+      mgmt_check(TOP_TARGET, REG_MBIST_CYCLES);
+      mgmt_sync();
+      set_bist(1'b0);
+      pulse_reset(8);
+      step(12);
+      wait_fabric_idle(400);
+
+      set_phase("traffic after MBIST");
+      if (usable != 0) begin
+        bring_up(usable, random_mask(8), 1'b1, 1'b1, 1'b1);
+        traffic(usable, 1'b1);
+        step(1200);
+      end
+      drain();
+      read_all_counters('1);
+      finish_run();
+    endtask
+
+    task run_config();
+      logic [PORTS-1:0] pair;
+      logic [31:0]      data;
+      int               first;
+      int               second;
+      int               dest;
+      int               other;
+
+      set_phase("register map");
+      for (int p = 0; p < PORTS; p++) begin
+        for (int a = 0; a <= 6; a++) mgmt_check(p, 12'(a));
+        mgmt_check(p, REG_CONN_ENABLE0);
+        mgmt_check(p, REG_CONN_ENABLE1);
+      end
+      mgmt_check(TOP_TARGET, REG_TOP_ID);
+      mgmt_check(TOP_TARGET, REG_MBIST_STATUS);
+      mgmt_check(TOP_TARGET, REG_MBIST_CYCLES);
+      mgmt_check(TOP_TARGET, REG_MGMT_DROPPED);
+      mgmt_check(3, 12'h007);
+      mgmt_check(3, 12'h00C);
+      mgmt_check(3, 12'h011);
+      mgmt_check(3, 12'h026);
+      mgmt_check(3, 12'h0FF);
+      mgmt_check(3, 12'h300);
+      mgmt_check(3, 12'hFFF);
+      mgmt_check(TOP_TARGET, 12'h005);
+      mgmt_check(TOP_TARGET, 12'h100);
+      mgmt_check(TOP_TARGET, 12'hFFF);
+      mgmt_write(TOP_TARGET, 12'h040, 32'hFFFF_FFFF);
+      mgmt_check(TOP_TARGET, 12'h040);
+      mgmt_write(5, 12'h030, 32'hFFFF_FFFF);
+      mgmt_check(5, 12'h030);
+      mgmt_write(TOP_TARGET, REG_MBIST_CTRL, 32'h1);
+      void'(mgmt_push(8'h00, 0, REG_PORT_ID, '0));
+      void'(mgmt_push(8'h03, TOP_TARGET, REG_TOP_ID, '0));
+      void'(mgmt_push(8'hFF, 2, REG_AGE_LIMIT, 32'h55));
+      for (int t = 9; t < 16; t++) void'(mgmt_push(t[0] ? OP_READ : OP_WRITE, t, REG_PORT_ID, 32'h1234));
+      mgmt_check(2, REG_AGE_LIMIT);
+      mgmt_sync();
+
+      for (int p = 0; p < PORTS; p++) begin
+        mgmt_write(p, REG_AGE_LIMIT,  32'(random.below(65536)));
+        mgmt_write(p, REG_RETX_LIMIT, 32'(random.below(1 << 20)));
+        configure_headers(p);
+        for (int a = 1; a <= 6; a++) mgmt_check(p, 12'(a));
+      end
+      mgmt_sync();
+
+      set_phase("full MAC table");
+      first  = random.below(PORTS);
+      second = (first + 1 + random.below(PORTS - 1)) % PORTS;
+      pair   = '0;
+      pair[first]  = 1'b1;
+      pair[second] = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!pair[p]) continue;
+        mgmt_write(p, REG_VLAN, 32'(16 + random.below(112)));
+        for (int d = 0; d < TABLE_WRITABLE; d++) load_entry(p, d);
+        for (int a = 0; a < 2 * TABLE_WRITABLE; a++) mgmt_check(p, REG_MAC_BASE + 12'(a));
+      end
+      mgmt_write(first, REG_MAC_BASE + 12'(2 * 50), 32'hA5A5_0F0F);
+      mgmt_write(first, REG_MAC_BASE + 12'(2 * 50 + 1), 32'h00C3_1234);
+      mgmt_write(first, REG_MAC_BASE + 12'(2 * 53 + 1), 32'h003C_4321);
+      mgmt_check(first, REG_MAC_BASE + 12'(2 * 53));
+      mgmt_check(first, REG_MAC_BASE + 12'(2 * 53 + 1));
+      mgmt_sync();
+
+      set_phase("connections");
+      set_age(pair, random.between(40, 200));
+      for (int p = 0; p < PORTS; p++) begin
+        if (!pair[p]) continue;
+        for (int d = 0; d < DESTINATIONS; d++) begin
+          start_conn(p, d, (d % 4 == 0) ? 16'hFFFF - 16'(random.below(6)) : 16'(random.below(65536)));
+        end
+        mgmt_check(p, REG_CONN_ENABLE0);
+        mgmt_check(p, REG_CONN_ENABLE1);
+        start_conn(p, 7, 16'h1234);
+        mgmt_check(p, REG_STATE_BASE + 12'd7);
+        traffic_dests[p] = dest_mask(DESTINATIONS);
+        malformed_pct[p] = 3;
+      end
+      mgmt_sync();
+
+      set_phase("configuration during traffic");
+      random_stale_pct = 4;
+      random_nak_pct   = 1;
+      traffic(pair, 1'b1);
+      step(300);
+      for (int k = 0; k < 60; k++) begin
+        int p;
+        p = random.chance(50) ? first : second;
+        case (random.below(5))
+          0, 1: load_entry(p, random.below(DESTINATIONS));
+          2: begin
+            mgmt_write(p, REG_VLAN, 32'(random.below(128)));
+            mgmt_write(p, REG_ETHERTYPE, 32'(random.below(65536)));
+          end
+          3: begin
+            mgmt_write(p, REG_SRC_MAC_LO, 32'(random.next()));
+            mgmt_write(p, REG_SRC_MAC_HI, 32'(random.below(65536)));
+          end
+          default: begin
+            for (int r = 0; r < 6; r++) mgmt_check(p, REG_FRAMES_SENT + 12'(r));
+            mgmt_check(p, REG_STATE_BASE + 12'(random.below(DESTINATIONS)));
+          end
+        endcase
+        mgmt_sync();
+        step(random.below(40));
+      end
+
+      // Records and messages for a connection are kept away from its flush,
+      // which may take effect in any cycle between its request and answer.
+      set_phase("flush and restart");
+      dest  = random.below(DESTINATIONS);
+      other = (dest + 1) % DESTINATIONS;
+      traffic_dests[first][dest] = 1'b0;
+      acker_hold[first][dest]    = 1'b1;
+      step(60);
+      mgmt_write(first, REG_CONN_FLUSH, 32'(dest));
+      mgmt_check(first, REG_CONN_ENABLE0 + 12'(dest / 32));
+      mgmt_check(first, REG_STATE_BASE + 12'(dest));
+      mgmt_sync();
+      push_message(first, dest, 1, 1'b0, -1);
+      push_message(first, dest, 0, 1'b0, -1);
+      step(80);
+      push_beat(ack_of(first, dest, model.port[first].next_seq[dest] - 16'd1),
+                nak_of(first, dest, model.port[first].next_seq[dest] - 16'd1));
+      ack_sync();
+      start_conn(first, dest, 16'hFFF0);
+      mgmt_check(first, REG_STATE_BASE + 12'(dest));
+      mgmt_sync();
+      acker_hold[first][dest]    = 1'b0;
+      traffic_dests[first][dest] = 1'b1;
+      step(600);
+
+      traffic_dests[second][other] = 1'b0;
+      acker_hold[second][other]    = 1'b1;
+      step(60);
+      mgmt_write(second, REG_CONN_FLUSH, 32'(other));
+      mgmt_sync();
+      acker_hold[second][other] = 1'b0;
+      start_conn(second, other, 16'h0100);
+      mgmt_sync();
+      traffic_dests[second][other] = 1'b1;
+      step(400);
+
+      random_stale_pct = 0;
+      random_nak_pct   = 0;
+      for (int p = 0; p < PORTS; p++) malformed_pct[p] = 0;
+      drain();
+      read_conn_states(first);
+      read_conn_states(second);
+      read_all_counters('1);
+      finish_run();
+    endtask
+
+    task run_acks();
+      logic [PORTS-1:0] all;
+      mtp_ref_frame     frame [6];
+      mtp_ref_frame     alias_frame;
+      int               p;
+      int               conn;
+      int               replays;
+      logic [15:0]      base;
+
+      all = '1;
+      set_phase("bring-up");
+      bring_up(all, dest_mask(8), 1'b1, 1'b1, 1'b1);
+      for (int q = 0; q < PORTS; q++) begin
+        load_entry(q, 40);
+        load_entry(q, 41);
+        load_entry(q, 42);
+      end
+      mgmt_sync();
+      set_age(all, 4);
+      ack_delay = 40;
+
+      for (int round = 0; round < 2; round++) begin
+        p    = (seed + 3 * round) % PORTS;
+        conn = 1 + random.below(6);
+        set_phase($sformatf("record pairs on port %0d connection %0d", p, conn));
+        acker_hold[p][conn] = 1'b1;
+        for (int i = 0; i < 6; i++) single_frame(p, conn, random.below(3), frame[i]);
+        step(20);
+
+        push_beat(ack_of(p, conn, frame[0].seq), ack_of(p, conn, frame[1].seq));
+        push_beat(ack_of(p, conn, frame[3].seq), ack_of(p, conn, frame[2].seq));
+        ack_sync();
+
+        replays = model.port[p].replay_frames;
+        push_beat(nak_of(p, conn, frame[4].seq), nak_of(p, conn, frame[4].seq));
+        push_beat(nak_of(p, conn, frame[4].seq), empty_record());
+        ack_sync();
+        wait_replays(p, replays + 1);
+        step(60);
+
+        push_beat(nak_of(p, conn, frame[4].seq), ack_of(p, conn, frame[4].seq));
+        ack_sync();
+        step(40);
+        push_beat(ack_of(p, conn, frame[5].seq), nak_of(p, conn, frame[5].seq));
+        ack_sync();
+
+        single_frame(p, conn, 1, frame[0]);
+        single_frame(p, conn, 0, frame[1]);
+        push_beat(nak_of(p, conn, frame[0].seq), empty_record());
+        push_beat(ack_of(p, conn, frame[1].seq), empty_record());
+        ack_sync();
+        step(40);
+        acker_hold[p][conn] = 1'b0;
+
+        set_phase($sformatf("stale NAK aliasing on port %0d", p));
+        start_conn(p, 40, 16'd330);
+        mgmt_sync();
+        acker_hold[p][40] = 1'b1;
+        single_frame(p, 40, 1, frame[0]);
+        single_frame(p, 40, 0, frame[1]);
+        push_beat(nak_of(p, 40, 16'd299), nak_of(p, 40, 16'd331 + 16'd32));
+        push_beat(ack_of(p, 40, 16'd299), ack_of(p, 40, 16'd300));
+        ack_sync();
+        step(40);
+        push_beat(ack_of(p, 40, 16'd331), nak_of(p, 40, 16'd331));
+        ack_sync();
+        acker_hold[p][40] = 1'b0;
+
+        set_phase($sformatf("sequence wrap on port %0d", p));
+        start_conn(p, 41, 16'hFFFD);
+        mgmt_sync();
+        acker_hold[p][41] = 1'b1;
+        for (int i = 0; i < 5; i++) single_frame(p, 41, random.below(3), frame[i]);
+        push_beat(ack_of(p, 41, 16'hFFFF), nak_of(p, 41, 16'h0000));
+        ack_sync();
+        step(40);
+        push_beat(ack_of(p, 41, 16'h0001), empty_record());
+        ack_sync();
+        acker_hold[p][41] = 1'b0;
+
+        set_phase($sformatf("NAK during a new frame on port %0d", p));
+        set_age(all, 400);
+        start_conn(p, 42, 16'(random.next()));
+        mgmt_sync();
+        acker_hold[p][42] = 1'b1;
+        for (int i = 0; i < 6; i++) push_message(p, 42, 2, 1'b0, -1);
+        push_message(p, 42, 0, 1'b0, -1);
+        push_message(p, 42, 0, 1'b0, -1);
+        wait_new_frames(p, model.port[p].new_frames + 1);
+        alias_frame = model.port[p].flight[42].item[model.port[p].flight[42].item.size() - 1];
+        for (int i = 0; i < 6; i++) push_message(p, 42, 2, 1'b0, -1);
+        while (!(model.port[p].in_frame && model.port[p].frame_new)) step();
+        replays = seamless_replays[p];
+        push_beat(nak_of(p, 42, alias_frame.seq), empty_record());
+        ack_sync();
+        wait_new_frames(p, model.port[p].new_frames);
+        wait_replays(p, model.port[p].replay_frames);
+        step(40);
+        if (seamless_replays[p] == replays)
+          mismatch($sformatf("port %0d: replay of seq %0d did not follow the new frame without an idle cycle", p, alias_frame.seq));
+        acker_hold[p][42] = 1'b0;
+        set_age(all, 4);
+        drain();
+      end
+
+      set_phase("records to every port in one beat stream");
+      for (int q = 0; q < PORTS; q++) traffic_dests[q] = dest_mask(8);
+      random_stale_pct = 10;
+      random_nak_pct   = 4;
+      traffic(all, 1'b1);
+      step(800);
+      random_stale_pct = 0;
+      random_nak_pct   = 0;
+      drain();
+
+      set_phase("every record to one port");
+      p = seed % PORTS;
+      for (int c = 1; c < 8; c++) acker_hold[p][c] = 1'b1;
+      for (int c = 1; c < 8; c++) push_message(p, c, random.below(3), 1'b0, -1);
+      wait_new_frames(p, model.port[p].new_frames + 7);
+      ack_flood(p, 1200, 1'b1);
+      for (int c = 1; c < 8; c++) acker_hold[p][c] = 1'b0;
+      drain();
+      read_all_counters(all);
+      for (int q = 0; q < PORTS; q++) read_conn_states(q);
+      finish_run();
+    endtask
+
+    task run_queueing();
+      logic [PORTS-1:0] pair;
+      int               first;
+      int               second;
+      int               count_before;
+
+      first  = seed % PORTS;
+      second = (first + 4) % PORTS;
+      pair   = '0;
+      pair[first]  = 1'b1;
+      pair[second] = 1'b1;
+
+      set_phase("bring-up");
+      bring_up(pair, dest_mask(DESTINATIONS), 1'b1, 1'b1, 1'b1);
+
+      set_phase("round robin over all destinations");
+      size_weight[0] = 0;
+      size_weight[1] = 1;
+      size_weight[2] = 3;
+      for (int p = 0; p < PORTS; p++) if (pair[p]) mac_ready_pct[p] = 0;
+      traffic(pair, 1'b1);
+      step(300);
+      size_weight[0] = 1;
+      size_weight[1] = 0;
+      size_weight[2] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!pair[p]) continue;
+        round_robin[p]   = 1'b1;
+        mac_ready_pct[p] = 100;
+      end
+      step(100);
+      start_measure();
+      step(1000);
+      measuring = 1'b0;
+      $display("NOTE round robin: %0d and %0d message words in 1000 cycles on ports %0d and %0d",
+               measure_fab[first], measure_fab[second], first, second);
+      for (int p = 0; p < PORTS; p++) round_robin[p] = 1'b0;
+      drain();
+
+      set_phase("storage pressure");
+      set_age(pair, 65535);
+      size_weight[0] = 30;
+      size_weight[1] = 30;
+      size_weight[2] = 40;
+      for (int p = 0; p < PORTS; p++) if (pair[p]) mac_ready_pct[p] = 85;
+      traffic(pair, 1'b1);
+      start_measure();
+      step(2500);
+      measuring = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!pair[p]) continue;
+        $display("NOTE storage pressure: port %0d took %0d message words and sent %0d frame words in 2500 cycles",
+                 p, measure_fab[p], measure_mac[p]);
+        if (measure_mac[p] < 500) mismatch($sformatf("port %0d: only %0d frame words under storage pressure", p, measure_mac[p]));
+      end
+      traffic(pair, 1'b0);
+      wait_fabric_idle(2000);
+      set_age(pair, 32);
+      drain();
+
+      for (int age = 0; age < 2; age++) begin
+        set_phase($sformatf("AGE_LIMIT %0d", age));
+        set_age(pair, age);
+        size_weight[0] = 10;
+        size_weight[1] = 40;
+        size_weight[2] = 50;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!pair[p]) continue;
+          traffic_dests[p] = random_mask(3);
+          traffic_duty[p]  = 100;
+          mac_ready_pct[p] = 90;
+        end
+        traffic(pair, 1'b1);
+        step(900);
+        drain();
+      end
+
+      set_phase("single 16-byte message");
+      set_age(pair, 20);
+      count_before = model.port[first].padded_frames;
+      push_message(first, 5, 0, 1'b0, -1);
+      step(200);
+      push_message(first, 6, 0, 1'b0, -1);
+      push_message(second, 7, 0, 1'b0, -1);
+      drain();
+      if (model.port[first].padded_frames < count_before + 2)
+        mismatch($sformatf("port %0d: %0d padded single-granule frames, expected %0d", first,
+                           model.port[first].padded_frames, count_before + 2));
+      read_all_counters('1);
+      finish_run();
+    endtask
+
+    task run_lost();
+      logic [PORTS-1:0] all;
+      mtp_ref_frame     lost_frame;
+      mtp_ref_frame     spare;
+      int               p;
+      int               conn;
+      int               timer_before;
+      int               frames_before;
+      logic [31:0]      data;
+
+      all  = '1;
+      p    = seed % PORTS;
+      conn = 3;
+      set_phase("bring-up");
+      bring_up(all, dest_mask(8), 1'b1, 1'b1, 1'b1);
+      set_age(all, 16);
+      set_retx('1, 400);
+
+      set_phase($sformatf("lost frame on port %0d", p));
+      acker_hold[p][conn] = 1'b1;
+      single_frame(p, conn, 2, lost_frame);
+      timer_before = model.port[p].timer_replays;
+      for (int i = 0; i < 6; i++) push_message(p, 1 + i % 2, random.below(3), 1'b0, -1);
+      traffic(all, 1'b1);
+      traffic_on[p] = 1'b0;
+      step(1400);
+      traffic(all, 1'b0);
+      wait_fabric_idle(3000);
+      step(200);
+      if (model.port[p].timer_replays < timer_before + 2)
+        mismatch($sformatf("port %0d: %0d timer replays of the unacknowledged frame, expected at least 2",
+                           p, model.port[p].timer_replays - timer_before));
+      push_beat(ack_of(p, conn, lost_frame.seq), empty_record());
+      ack_sync();
+      acker_hold[p][conn] = 1'b0;
+      drain();
+
+      set_phase("timer off");
+      set_retx('1, 0);
+      acker_hold[p][conn] = 1'b1;
+      single_frame(p, conn, 1, lost_frame);
+      timer_before = model.port[p].timer_replays;
+      step(1200);
+      if (model.port[p].timer_replays != timer_before)
+        mismatch($sformatf("port %0d: timer replays with RETX_LIMIT 0", p));
+      push_beat(ack_of(p, conn, lost_frame.seq), empty_record());
+      ack_sync();
+      acker_hold[p][conn] = 1'b0;
+      set_retx('1, 600);
+
+      set_phase("flush with frames in flight");
+      conn = 5;
+      acker_hold[p][conn] = 1'b1;
+      set_age(all, 2000);
+      for (int i = 0; i < 3; i++) single_frame(p, conn, 2, spare);
+      push_beat(nak_of(p, conn, spare.seq), empty_record());
+      push_message(p, conn, 1, 1'b0, -1);
+      wait_fabric_idle(200);
+      ack_sync();
+      mgmt_write(p, REG_CONN_FLUSH, 32'(conn));
+      mgmt_check(p, REG_CONN_ENABLE0);
+      mgmt_check(p, REG_STATE_BASE + 12'(conn));
+      mgmt_sync();
+      ack_sync();
+      frames_before = model.port[p].new_frames;
+      push_message(p, conn, 2, 1'b0, -1);
+      push_message(p, conn, 0, 1'b0, -1);
+      push_beat(ack_of(p, conn, spare.seq), nak_of(p, conn, spare.seq));
+      ack_sync();
+      step(900);
+      acker_hold[p][conn] = 1'b0;
+      mgmt_check(p, REG_MSG_DROPPED);
+      mgmt_check(p, REG_STATE_BASE + 12'(conn));
+      start_conn(p, conn, 16'h8000);
+      mgmt_sync();
+      set_age(all, 16);
+      single_frame(p, conn, 0, spare);
+      if (spare.seq != 16'h8000) mismatch($sformatf("port %0d: first frame after CONN_START has seq %04h", p, spare.seq));
+
+      set_phase("ring held by a lost frame");
+      set_retx('1, 0);
+      conn = 6;
+      acker_hold[p][conn] = 1'b1;
+      single_frame(p, conn, 2, lost_frame);
+      traffic_dests[p] = dest_mask(8);
+      traffic_dests[p][conn] = 1'b0;
+      size_weight[0] = 0;
+      size_weight[1] = 0;
+      size_weight[2] = 1;
+      traffic_on[p] = 1'b1;
+      step(1500);
+      frames_before = model.port[p].new_frames;
+      step(200);
+      $display("NOTE port %0d: %0d new frames in 200 cycles behind the lost frame", p, model.port[p].new_frames - frames_before);
+      mgmt_write(p, REG_CONN_FLUSH, 32'(conn));
+      mgmt_sync();
+      frames_before = model.port[p].new_frames;
+      step(400);
+      if (model.port[p].new_frames == frames_before)
+        mismatch($sformatf("port %0d: no new frames after the flush freed the ring head", p));
+      traffic_on[p] = 1'b0;
+      acker_hold[p][conn] = 1'b0;
+      drain();
+      start_conn(p, conn, 16'h0042);
+      mgmt_sync();
+      read_conn_states(p);
+      read_all_counters(all);
+      finish_run();
+    endtask
+
+    task run_malformed();
+      logic [PORTS-1:0] all;
+      all = '1;
+      set_phase("bring-up");
+      bring_up(all, random_mask(16), 1'b1, 1'b1, 1'b1);
+      set_age(all, random.between(8, 120));
+
+      set_phase("malformed messages");
+      for (int p = 0; p < PORTS; p++) begin
+        malformed_pct[p] = 15;
+        mac_ready_pct[p] = random.between(70, 100);
+        traffic_duty[p]  = random.between(70, 100);
+      end
+      traffic(all, 1'b1);
+      for (int k = 0; k < 40; k++) begin
+        case (random.below(5))
+          0: mgmt_raw(1'b0, random.next());
+          1: begin
+            mgmt_raw(1'b1, {OP_WRITE, 8'hEE, 4'(random.below(PORTS)), REG_CONN_FLUSH, 32'h0});
+            mgmt_check(random.below(PORTS), REG_MSG_DROPPED);
+          end
+          2: begin
+            mgmt_raw(1'b1, {OP_READ, 8'hDD, 4'(TOP_TARGET), REG_TOP_ID, 32'h0});
+            mgmt_raw(1'b1, {OP_WRITE, 8'hDC, 4'(random.below(PORTS)), REG_CONN_FLUSH, 32'h0});
+            mgmt_check(TOP_TARGET, REG_MGMT_DROPPED);
+          end
+          3: mgmt_check(random.below(PORTS), REG_WORD_DROPPED);
+          default: mgmt_check(TOP_TARGET, REG_MGMT_DROPPED);
+        endcase
+        mgmt_sync();
+        step(random.below(60));
+      end
+      for (int p = 0; p < PORTS; p++) malformed_pct[p] = 0;
+      step(100);
+      drain();
+      read_all_counters(all);
+      finish_run();
+    endtask
+
+    task run();
+      $display("NOTE test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+      read_stuck_plusargs();
+
+      bus.rst_n = 1'b0;
+      step(1);
+      checks_on = 1'b1;
+      step(7);
+      bus.rst_n = 1'b1;
+      step(12);
+
+      case (test_name)
+        "workload":  begin cycle_limit = 90000;  run_workload();   end
+        "reset":     begin cycle_limit = 60000;  run_reset();      end
+        "mbist":     begin cycle_limit = 60000;  run_mbist_test(); end
+        "config":    begin cycle_limit = 60000;  run_config();     end
+        "acks":      begin cycle_limit = 60000;  run_acks();       end
+        "queueing":  begin cycle_limit = 60000;  run_queueing();   end
+        "lost":      begin cycle_limit = 60000;  run_lost();       end
+        "malformed": begin cycle_limit = 60000;  run_malformed();  end
+        default:     fail_now($sformatf("unknown +test=%s", test_name));
+      endcase
+    endtask
+  endclass
+
+endpackage

@@ -1,0 +1,26 @@
+// ============================================================================
+// mbist_netlist_ring_without_fault.sv : 256x64 SRAM model that ignores faults
+// ============================================================================
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // The stuck-at plusargs are never read, so MBIST finds no fault in any
+  // retransmit ring RAM.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

@@ -147,7 +147,9 @@ Bits       Field       Meaning
 A message is dropped, and counted in ``MSG_DROPPED``, when any of these
 hold:
 
-- its size field is 3, or its destination is ``DESTINATIONS`` or more;
+- its size field is 3, or its destination is ``DESTINATIONS`` or more. A
+  message with size 3 is taken as one word, and any unmarked words that
+  follow it are dropped words;
 - its destination's connection is not enabled (section 5.3);
 - a word with ``in_sop`` arrives before its last word, which ends the
   partial message. The marked word starts a new message.
@@ -174,7 +176,10 @@ destination closes on any of these rules, and only at a message boundary:
   message was taken. The frame closes no earlier than that and no later
   than ``AGE_LIMIT + 2 * DESTINATIONS + 16`` cycles after it, unless the
   message being written for the destination is still arriving, in which
-  case it closes after the message's last word.
+  case it closes after the message's last word. The upper bound holds while
+  closed frames can leave. While ``mac_ready`` is low, or while a new frame
+  waits for ring space or a descriptor, a frame that is due closes within
+  ``2 * DESTINATIONS + 16`` cycles after frames leave again.
 - Storage pressure: fewer than 16 of the 128 queue blocks are outside the
   open frames. Blocks of closed frames still waiting to be sent count as
   outside, since they drain without further input. The open frame with the
@@ -292,8 +297,11 @@ Writing ``CONN_FLUSH`` disables the connection and treats all of its frames
 in flight as acknowledged, including any replay request. Its queued
 messages and closed frames that have not started are discarded, and its
 messages are dropped until the next ``CONN_START``. A frame of that
-connection whose first word has left is completed on ``out_*`` and then
-freed. ``unacked_seq`` is set to ``next_seq``.
+connection that has been given its sequence number is completed on
+``out_*`` and then freed. ``unacked_seq`` is set to ``next_seq``. Messages
+discarded by a flush are not counted in ``MSG_DROPPED``. A ``CONN_START``
+that follows a flush never releases a message that was queued before the
+flush.
 
 5.4 Retransmit timer
 --------------------
@@ -394,7 +402,8 @@ Address        Name            Type  Function
 0x200 + d      CONN_STATE(d)   RO    next_seq in 31:16, unacked_seq in 15:0
 =============  ==============  ====  =========================================
 
-A write to ``MAC_LO(d)`` is held in a staging register. A write to
+A write to ``MAC_LO(d)`` is held in the partition's one staging register,
+whatever *d* is. A write to
 ``MAC_HI(d)`` writes both halves of entry *d* in one cycle, the low half
 from the staging register. A frame header built in the same cycle as that
 write uses the old entry or the new one, whole, and which one is free. A

@@ -60,7 +60,8 @@ package mtp_ref_model;
   // Bench tolerances
   // --------------------------------------------------------------------------
   // A counter register may trail or lead the port event that the bench sees,
-  // so a read taken during traffic is checked against a window this wide.
+  // and a read in the cycle of an increment may return either value, so a
+  // read taken during traffic is checked against a window this wide.
   localparam int          COUNTER_WINDOW   = 64;
   // A NAK needs some cycles to reach its partition. One taken this close to
   // the last word of a replay of its frame may or may not replay it again.
@@ -326,6 +327,10 @@ package mtp_ref_model;
   // --------------------------------------------------------------------------
   // Partition model
   // --------------------------------------------------------------------------
+  // Messages are kept per destination, so frames of different destinations
+  // may leave in any order, as the interface allows. Replays of different
+  // frames may also come in any order, since each owed replay is tracked on
+  // its own frame.
   class mtp_ref_port;
     int             index;
 
@@ -807,10 +812,15 @@ package mtp_ref_model;
         return;
       end
 
+      // A duplicate NAK taken within two cycles of the first reaches the
+      // partition right behind it, before this replay can have ended, so it
+      // is merged for certain. Later duplicates are judged at the last word.
       if (frame.owed) begin
         frame.owed = 1'b0;
         drop_owed(frame);
-        frame.replay_naks = frame.pending_naks;
+        foreach (frame.pending_naks[i]) begin
+          if (frame.pending_naks[i] > frame.owed_cycle + 2) frame.replay_naks.push_back(frame.pending_naks[i]);
+        end
         frame.pending_naks.delete();
         last_latency = cycle - frame.owed_cycle;
       end else if (frame.optional_replays > 0) begin
@@ -1399,8 +1409,13 @@ package mtp_ref_model;
             mbist_done_high = request.answer_cycle;
           end else if (running_pattern) begin
             mbist_done_low = request.first_cycle;
+          end else if (!seen[0] && seen[1]) begin
+            mismatch($sformatf("MBIST_STATUS %08h is done with fail %b and summary %02h, expected fail %b and summary %02h",
+                               seen, seen[2], seen[15:8], summary != 0, summary[15:8]));
+            mbist_state     = 2;
+            mbist_done_high = request.answer_cycle;
           end else begin
-            mismatch($sformatf("MBIST_STATUS %08h is neither running nor done with summary %02h", seen, summary[15:8]));
+            mismatch($sformatf("MBIST_STATUS %08h is neither running nor done", seen));
           end
         end
         default: begin

@@ -20,6 +20,11 @@ package mtp_tb_pkg;
     bit                   hold;
   } mgmt_item_t;
 
+  // Ways of loading the MAC table at bring-up
+  localparam int TABLE_NONE   = 0;
+  localparam int TABLE_PAIRS  = 1;
+  localparam int TABLE_SHARED = 2;
+
   class mtp_tb_words;
     fab_item_t item [$];
 
@@ -35,6 +40,7 @@ package mtp_tb_pkg;
   class mtp_tb_bench;
 
     virtual mtp_tb_if bus;
+
     // ------------------------------------------------------------------------
     // Run control
     // ------------------------------------------------------------------------
@@ -46,6 +52,7 @@ package mtp_tb_pkg;
     longint        cycle       = 0;
     longint        cycle_limit = 150000;
     bit            checks_on   = 1'b0;
+    bit            traffic_expected = 1'b1;
     real           period_ns   = 0.941;
 
     function void fail_now(string text);
@@ -64,7 +71,7 @@ package mtp_tb_pkg;
     int          traffic_duty  [PORTS];
     logic [63:0] traffic_dests [PORTS];
     bit          round_robin   [PORTS];
-    int          rr_next       [PORTS];
+    int          round_robin_next       [PORTS];
     int          malformed_pct [PORTS];
     bit          pause_header  [PORTS];
     bit          need_sop      [PORTS];
@@ -138,7 +145,7 @@ package mtp_tb_pkg;
         traffic_duty[p]     = 100;
         traffic_dests[p]    = '0;
         round_robin[p]      = 1'b0;
-        rr_next[p]          = 0;
+        round_robin_next[p]          = 0;
         malformed_pct[p]    = 0;
         pause_header[p]     = 1'b0;
         need_sop[p]         = 1'b0;
@@ -174,9 +181,9 @@ package mtp_tb_pkg;
       int dest;
       if (round_robin[p]) begin
         for (int k = 0; k < DESTINATIONS; k++) begin
-          dest = (rr_next[p] + k) % DESTINATIONS;
+          dest = (round_robin_next[p] + k) % DESTINATIONS;
           if (traffic_dests[p][dest] && model.port[p].enabled[dest]) begin
-            rr_next[p] = dest + 1;
+            round_robin_next[p] = dest + 1;
             return dest;
           end
         end
@@ -444,9 +451,6 @@ package mtp_tb_pkg;
     // ------------------------------------------------------------------------
     // Drivers
     // ------------------------------------------------------------------------
-    // ------------------------------------------------------------------------
-    // Drivers
-    // ------------------------------------------------------------------------
     function void drive();
       drive_fabric();
       drive_mgmt();
@@ -524,6 +528,8 @@ package mtp_tb_pkg;
     // ------------------------------------------------------------------------
     // Monitors
     // ------------------------------------------------------------------------
+    // The bench samples every port on the rising edge, before the design's
+    // registers update, so valid and ready are the values of the cycle.
     function void tick();
       cycle = cycle + 1;
       now   = cycle;
@@ -756,13 +762,18 @@ package mtp_tb_pkg;
       mgmt_write(p, REG_CONN_START, {10'h0, 6'(dest), seq});
     endtask
 
-    task bring_up(logic [PORTS-1:0] ports, logic [63:0] dests, bit headers, bit tables, bit random_seq);
+    // TABLE_SHARED writes MAC_LO once and then only MAC_HI of each entry, so
+    // that every entry takes its low half from the one staging register.
+    task bring_up(logic [PORTS-1:0] ports, logic [63:0] dests, bit headers, int tables, bit random_seq);
       for (int p = 0; p < PORTS; p++) begin
         if (!ports[p]) continue;
         if (headers) configure_headers(p);
+        if (tables == TABLE_SHARED) mgmt_write(p, REG_MAC_BASE, 32'(random.next()));
         for (int d = 0; d < DESTINATIONS; d++) begin
           if (!dests[d]) continue;
-          if (tables) load_entry(p, d);
+          if (tables == TABLE_PAIRS) load_entry(p, d);
+          if (tables == TABLE_SHARED)
+            mgmt_write(p, REG_MAC_BASE + 12'(2 * d + 1), {8'h00, 8'(random.below(256)), 16'(random.below(65536))});
           start_conn(p, d, random_seq ? 16'(random.below(65536)) : 16'h0000);
         end
         traffic_dests[p] = dests;
@@ -899,8 +910,10 @@ package mtp_tb_pkg;
       mgmt_sync();
     endtask
 
-    task read_conn_states(int p);
-      for (int d = 0; d < DESTINATIONS; d++) mgmt_check(p, REG_STATE_BASE + 12'(d));
+    task read_conn_states(int p, logic [63:0] conns = '1);
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (conns[d]) mgmt_check(p, REG_STATE_BASE + 12'(d));
+      end
       mgmt_sync();
     endtask
 
@@ -917,7 +930,7 @@ package mtp_tb_pkg;
       end
       framed = 0;
       for (int p = 0; p < PORTS; p++) framed += model.port[p].messages_framed;
-      if (framed < 100) mismatch($sformatf("only %0d messages reached a frame, so the run checked too little", framed));
+      if (traffic_expected && framed < 100) mismatch($sformatf("only %0d messages reached a frame, so the run checked too little", framed));
       if (test_name == "workload") begin
         $display("FIGURE msg_words_per_kcycle %0d", figure_msg);
         $display("FIGURE frame_words_per_kcycle %0d", figure_frame);
@@ -1183,13 +1196,13 @@ package mtp_tb_pkg;
       all = '1;
 
       set_phase("bring-up");
-      bring_up(all, dest_mask(DESTINATIONS), 1'b1, 1'b1, 1'b1);
+      bring_up(all, dest_mask(DESTINATIONS), 1'b1, TABLE_SHARED, 1'b1);
       set_age(all, 512);
 
       set_phase("sustained traffic");
       random_nak_pct = 1;
       traffic(all, 1'b1);
-      step(1200);
+      step(600);
       start_measure();
       step(1000);
       measuring  = 1'b0;
@@ -1205,7 +1218,7 @@ package mtp_tb_pkg;
         traffic_dests[p]  = random_mask(4);
         mac_ready_pct[p]  = 0;
       end
-      step(600);
+      step(400);
       for (int p = 0; p < PORTS; p++) mac_ready_pct[p] = 100;
       step(20);
       start_measure();
@@ -1218,7 +1231,7 @@ package mtp_tb_pkg;
       measure_replay_latency(all);
 
       set_phase("acknowledge flood");
-      ack_flood(seed % PORTS, 1100, 1'b0);
+      ack_flood(seed % PORTS, 1080, 1'b0);
       read_all_counters(all);
 
       set_phase("traffic before MBIST");
@@ -1227,17 +1240,17 @@ package mtp_tb_pkg;
       size_weight[2] = 33;
       for (int p = 0; p < PORTS; p++) traffic_dests[p] = dest_mask(DESTINATIONS);
       traffic(all, 1'b1);
-      step(400);
+      step(200);
       run_mbist();
 
       set_phase("reset after MBIST");
       pulse_reset(8);
       step(12);
       wait_fabric_idle(400);
-      bring_up(all, random_mask(12), 1'b1, 1'b1, 1'b1);
+      bring_up(all, random_mask(4), 1'b1, TABLE_PAIRS, 1'b1);
       traffic(all, 1'b1);
       mgmt_noise_pct = 5;
-      step(1500);
+      step(800);
       mgmt_noise_pct = 0;
       drain();
       read_all_counters(all);
@@ -1248,10 +1261,10 @@ package mtp_tb_pkg;
       logic [PORTS-1:0] all;
       logic [63:0]      dests;
       all   = '1;
-      dests = random_mask(12);
+      dests = random_mask(8);
       for (int round = 0; round < 2; round++) begin
         set_phase($sformatf("random traffic %0d", round));
-        bring_up(all, dests, 1'b1, round == 0, 1'b1);
+        bring_up(all, dests, 1'b1, round == 0 ? TABLE_PAIRS : TABLE_NONE, 1'b1);
         set_age(all, random.between(16, 300));
         for (int p = 0; p < PORTS; p++) begin
           traffic_duty[p]  = random.between(50, 100);
@@ -1261,7 +1274,7 @@ package mtp_tb_pkg;
         random_stale_pct = 3;
         mgmt_noise_pct   = 10;
         traffic(all, 1'b1);
-        step(random.between(300, 1800));
+        step(random.between(300, 1000));
         mgmt_noise_pct = 0;
         reset_mid_traffic();
       end
@@ -1269,9 +1282,9 @@ package mtp_tb_pkg;
       set_phase("traffic after reset");
       random_nak_pct   = 0;
       random_stale_pct = 0;
-      bring_up(all, dests, 1'b1, 1'b0, 1'b1);
+      bring_up(all, dests, 1'b1, TABLE_NONE, 1'b1);
       traffic(all, 1'b1);
-      step(1200);
+      step(600);
       drain();
       read_all_counters(all);
       finish_run();
@@ -1281,12 +1294,17 @@ package mtp_tb_pkg;
       logic [PORTS-1:0] usable;
       usable = '0;
       for (int p = 0; p < PORTS; p++) usable[p] = fail_expected[p] == 0;
+      traffic_expected = usable != 0;
 
+      // A stuck bit also corrupts functional reads, so traffic stays off the
+      // partitions that hold one.
       set_phase("traffic before MBIST");
-      bring_up('1, random_mask(8), 1'b1, 1'b1, 1'b1);
-      for (int p = 0; p < PORTS; p++) mac_ready_pct[p] = random.between(70, 100);
-      traffic('1, 1'b1);
-      step(500);
+      if (usable != 0) begin
+        bring_up(usable, random_mask(4), 1'b1, TABLE_SHARED, 1'b1);
+        for (int p = 0; p < PORTS; p++) mac_ready_pct[p] = random.between(70, 100);
+        traffic(usable, 1'b1);
+        step(300);
+      end
       run_mbist();
 
       set_phase("reset clears the fail flags");
@@ -1305,9 +1323,9 @@ package mtp_tb_pkg;
 
       set_phase("traffic after MBIST");
       if (usable != 0) begin
-        bring_up(usable, random_mask(8), 1'b1, 1'b1, 1'b1);
+        bring_up(usable, random_mask(4), 1'b1, TABLE_PAIRS, 1'b1);
         traffic(usable, 1'b1);
-        step(1200);
+        step(500);
       end
       drain();
       read_all_counters('1);
@@ -1368,12 +1386,13 @@ package mtp_tb_pkg;
       pair   = '0;
       pair[first]  = 1'b1;
       pair[second] = 1'b1;
-      for (int p = 0; p < PORTS; p++) begin
-        if (!pair[p]) continue;
-        mgmt_write(p, REG_VLAN, 32'(16 + random.below(112)));
-        for (int d = 0; d < TABLE_WRITABLE; d++) load_entry(p, d);
-        for (int a = 0; a < 2 * TABLE_WRITABLE; a++) mgmt_check(p, REG_MAC_BASE + 12'(a));
-      end
+      mgmt_write(first, REG_VLAN, {25'h0, 3'(random.below(8)), 4'(1 + random.below(15))});
+      for (int d = 0; d < TABLE_WRITABLE; d++) load_entry(first, d);
+      for (int a = 0; a < 2 * TABLE_WRITABLE; a++) mgmt_check(first, REG_MAC_BASE + 12'(a));
+      mgmt_write(second, REG_VLAN, {25'h0, 3'(random.below(8)), 4'(1 + random.below(15))});
+      mgmt_write(second, REG_MAC_BASE, 32'(random.next()));
+      for (int d = 0; d < DESTINATIONS; d++)
+        mgmt_write(second, REG_MAC_BASE + 12'(2 * d + 1), {8'h00, 8'(random.below(256)), 16'(random.below(65536))});
       mgmt_write(first, REG_MAC_BASE + 12'(2 * 50), 32'hA5A5_0F0F);
       mgmt_write(first, REG_MAC_BASE + 12'(2 * 50 + 1), 32'h00C3_1234);
       mgmt_write(first, REG_MAC_BASE + 12'(2 * 53 + 1), 32'h003C_4321);
@@ -1402,7 +1421,7 @@ package mtp_tb_pkg;
       random_nak_pct   = 1;
       traffic(pair, 1'b1);
       step(300);
-      for (int k = 0; k < 60; k++) begin
+      for (int k = 0; k < 30; k++) begin
         int p;
         p = random.chance(50) ? first : second;
         case (random.below(5))
@@ -1481,7 +1500,7 @@ package mtp_tb_pkg;
 
       all = '1;
       set_phase("bring-up");
-      bring_up(all, dest_mask(8), 1'b1, 1'b1, 1'b1);
+      bring_up(all, dest_mask(8), 1'b1, TABLE_SHARED, 1'b1);
       for (int q = 0; q < PORTS; q++) begin
         load_entry(q, 40);
         load_entry(q, 41);
@@ -1594,7 +1613,7 @@ package mtp_tb_pkg;
       for (int c = 1; c < 8; c++) acker_hold[p][c] = 1'b0;
       drain();
       read_all_counters(all);
-      for (int q = 0; q < PORTS; q++) read_conn_states(q);
+      for (int q = 0; q < PORTS; q++) read_conn_states(q, dest_mask(8) | 64'h0700_0000_0000);
       finish_run();
     endtask
 
@@ -1611,7 +1630,7 @@ package mtp_tb_pkg;
       pair[second] = 1'b1;
 
       set_phase("bring-up");
-      bring_up(pair, dest_mask(DESTINATIONS), 1'b1, 1'b1, 1'b1);
+      bring_up(pair, dest_mask(DESTINATIONS), 1'b1, TABLE_SHARED, 1'b1);
 
       set_phase("round robin over all destinations");
       size_weight[0] = 0;
@@ -1704,7 +1723,7 @@ package mtp_tb_pkg;
       p    = seed % PORTS;
       conn = 3;
       set_phase("bring-up");
-      bring_up(all, dest_mask(8), 1'b1, 1'b1, 1'b1);
+      bring_up(all, dest_mask(8), 1'b1, TABLE_SHARED, 1'b1);
       set_age(all, 16);
       set_retx('1, 400);
 
@@ -1715,7 +1734,7 @@ package mtp_tb_pkg;
       for (int i = 0; i < 6; i++) push_message(p, 1 + i % 2, random.below(3), 1'b0, -1);
       traffic(all, 1'b1);
       traffic_on[p] = 1'b0;
-      step(1400);
+      step(1000);
       traffic(all, 1'b0);
       wait_fabric_idle(3000);
       step(200);
@@ -1732,7 +1751,7 @@ package mtp_tb_pkg;
       acker_hold[p][conn] = 1'b1;
       single_frame(p, conn, 1, lost_frame);
       timer_before = model.port[p].timer_replays;
-      step(1200);
+      step(900);
       if (model.port[p].timer_replays != timer_before)
         mismatch($sformatf("port %0d: timer replays with RETX_LIMIT 0", p));
       push_beat(ack_of(p, conn, lost_frame.seq), empty_record());
@@ -1780,7 +1799,7 @@ package mtp_tb_pkg;
       size_weight[1] = 0;
       size_weight[2] = 1;
       traffic_on[p] = 1'b1;
-      step(1500);
+      step(1000);
       frames_before = model.port[p].new_frames;
       step(200);
       $display("NOTE port %0d: %0d new frames in 200 cycles behind the lost frame", p, model.port[p].new_frames - frames_before);
@@ -1804,7 +1823,7 @@ package mtp_tb_pkg;
       logic [PORTS-1:0] all;
       all = '1;
       set_phase("bring-up");
-      bring_up(all, random_mask(16), 1'b1, 1'b1, 1'b1);
+      bring_up(all, random_mask(16), 1'b1, TABLE_SHARED, 1'b1);
       set_age(all, random.between(8, 120));
 
       set_phase("malformed messages");

@@ -276,6 +276,8 @@ its header is built.
 - NAK *n* asks for frame *n* to be sent again. When *n* is in the window,
   frame *n* is replayed once, however many NAKs name it before its replay
   starts. A NAK that arrives while frame *n* is being replayed is absorbed.
+  Whether a NAK taken in the last 12 cycles before the replay's last word
+  leaves is absorbed or causes one more replay is free.
   A NAK outside the window is dropped and counted in ``NAK_DROPPED``.
 - Replay requests of different frames are served in a free order. A replay
   starts only at a frame boundary, and takes priority over new frames.

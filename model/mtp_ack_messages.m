@@ -6,22 +6,28 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 const
-  CONNECTIONS  : 2;
-  SEQ_MOD      : 8;
-  TAG_MOD      : 4;
-  GHOST_MOD    : 16;
-  RING_FRAMES  : 3;
-  FRAME_SLOTS  : 2;
-  RECORD_SLOTS : 2;
+  CONNECTIONS     : 2;
+  SEQ_MOD         : 8;
+  TAG_MOD         : 4;
+  GHOST_MOD       : 16;
+  RING_FRAMES     : 3;
+  FRAME_SLOTS     : 2;
+  RECORD_SLOTS    : 2;
 
-  -- The network discards a frame or record once LIFETIME newer frames of its
-  -- connection have been built. LIFETIME + RING_FRAMES must not exceed
-  -- SEQ_MOD, or the far end cannot tell an old frame from a new one.
-  LIFETIME     : 5;
+  -- The network discards a frame or record once this many newer frames of
+  -- its connection have been built. FRAME_LIFETIME + RING_FRAMES must not
+  -- exceed SEQ_MOD, or the far end cannot tell an old frame from a new one.
+  -- Records live longer because a stale NAK needs TAG_MOD + 1 newer frames
+  -- to meet a frame with its low bits. An older frame would only give the
+  -- far end one more duplicate to answer.
+  FRAME_LIFETIME  : 3;
+  RECORD_LIFETIME : 5;
 
-  -- 0 checks the design. Any other value selects one wrong rule, so that a
-  -- run shows that the checks can fail.
-  FAULT        : 0;
+  -- 0 checks the design. The other values each put in one wrong rule, to show
+  -- that the checks can fail: 1 turns the retransmit timer off, 2 never
+  -- flushes, 3 matches a NAK on its tag bits without the window check, and
+  -- 4 lets CONN_START pick any sequence number.
+  FAULT           : 0;
 
 type
   conn_t        : scalarset(CONNECTIONS);
@@ -97,7 +103,8 @@ end;
 
 function in_window(c: conn_t; n: seq_t): boolean;
 begin
-  return seq_distance(unacked_seq[c], n) < seq_distance(unacked_seq[c], next_seq[c]);
+  return seq_distance(unacked_seq[c], n)
+       < seq_distance(unacked_seq[c], next_seq[c]);
 end;
 
 function far_end_has(c: conn_t; g: ghost_t): boolean;
@@ -181,13 +188,13 @@ procedure expire_messages(c: conn_t);
 begin
   for s: frame_slot_t do
     if frames[s].full & frames[s].conn = c
-       & ghost_distance(frames[s].ghost, next_ghost[c]) > LIFETIME then
+       & ghost_distance(frames[s].ghost, next_ghost[c]) > FRAME_LIFETIME then
       clear_frame(s);
     end;
   end;
   for s: record_slot_t do
     if records[s].full & records[s].conn = c
-       & ghost_distance(records[s].ghost, next_ghost[c]) > LIFETIME then
+       & ghost_distance(records[s].ghost, next_ghost[c]) > RECORD_LIFETIME then
       clear_record(s);
     end;
   end;
@@ -296,8 +303,10 @@ ruleset c: conn_t do
     may_fail[c] & enabled[c]
   ==>
   begin
-    if replay_busy() then
-      cover "flush during a replay" true;
+    if exists i: index_t do
+         i < ring_count & ring[i].conn = c & ring[i].marked
+       end then
+      cover "flush during a replay of the destination" true;
     end;
     in_service[c] := false;
     lose_messages(c);
@@ -323,7 +332,8 @@ end;
 -- ----------------------------------------------------------------------------
 ruleset c: conn_t do
   rule "send new frame"
-    enabled[c] & ring_count < RING_FRAMES & !replay_busy() & !replay_requested()
+    enabled[c] & ring_count < RING_FRAMES
+    & !replay_busy() & !replay_requested()
   ==>
   begin
     ring[ring_count].conn      := c;
@@ -502,10 +512,10 @@ ruleset s: frame_slot_t do
     end;
     clear_frame(s);
 
-    if ahead >= SEQ_MOD - LIFETIME then
+    if ahead >= SEQ_MOD - FRAME_LIFETIME then
       cover "far end takes an old frame" true;
     end;
-    if ahead = 0 | ahead >= SEQ_MOD - LIFETIME then
+    if ahead = 0 | ahead >= SEQ_MOD - FRAME_LIFETIME then
       send_record(c, false, (expected_seq[c] + SEQ_MOD - 1) % SEQ_MOD,
                   (expected_ghost[c] + GHOST_MOD - 1) % GHOST_MOD);
     elsif ahead < RING_FRAMES then

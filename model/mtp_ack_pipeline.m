@@ -14,8 +14,12 @@ const
   FRAME_WORDS_MIN : 2;
   FRAME_WORDS_MAX : 3;
 
-  -- 0 checks the design. Any other value selects one wrong rule, so that a
-  -- run shows that the checks can fail.
+  -- 0 checks the design. The other values each put in one wrong rule, to show
+  -- that the checks can fail: 1 lets the head pass a marked frame, 2 keeps
+  -- the request bits that an ACK should clear, 3 lets a NAK set a request
+  -- bit that the pick clears, 4 matches a NAK on its tag bits without the
+  -- window check, 5 lets the timer set a request bit that an ACK clears, and
+  -- 6 reads unacked_seq one cycle late.
   FAULT           : 0;
 
 type
@@ -41,6 +45,8 @@ type
     request    : boolean;
     marked     : boolean;
     ram_seq    : seq_t;
+
+    -- a replay is owed for this frame, which the design does not hold
     asked      : boolean;
   end;
 

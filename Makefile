@@ -39,6 +39,8 @@ mkdir -p $(STAMPS)
 touch $(STAMPS)/$(1)-$(2)
 endef
 
+
+.PHONY: checks-own pictures
 .PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-views \
         top-synth top-floorplan top-place checks-placed signoff-early clean
 
@@ -68,9 +70,15 @@ $(STAMPS)/port-place-$(PORT_PLACE): $(STAMPS)/port-gp-$(PORT_GP)
 	$(PORT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call stamp,port-place,$(PORT_PLACE))
 
+# Each corner's view is written in a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output.
 port-views: $(STAMPS)/port-views-$(PORT_VIEW)
 $(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-place-$(PORT_PLACE)
-	PORT_DB=$(PORT_RESULTS)/3_place.odb OUT=build/flow_top/abstract flow/scripts/abstract_port.sh
+	for corner in SS TT FF; do \
+	  $(PORT) WORK_HOME=$(CURDIR)/build/flow_top/port RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_port.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/build/flow_top/abstract \
+	    PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/3_place.odb PORT_SDC=$(CURDIR)/constraints/mtp_port_flow.sdc run; \
+	done
 	$(call stamp,port-views,$(PORT_VIEW))
 
 # ----------------------------------------------------------------------------
@@ -90,6 +98,9 @@ $(STAMPS)/top-floorplan-$(TOP_FLOOR): $(STAMPS)/top-synth-$(TOP_SYNTH)
 top-place: $(STAMPS)/top-place-$(TOP_PLACE)
 $(STAMPS)/top-place-$(TOP_PLACE): $(STAMPS)/top-floorplan-$(TOP_FLOOR)
 	$(TOP) do-place
+	for mode in func shift mbist; do \
+	  $(TOP) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place_top.tcl REPORT_MODE=$$mode RUN_LOG_NAME_STEM=report_place_$$mode run; \
+	done
 	$(call stamp,top-place,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -105,11 +116,28 @@ bench:
 	signoff run signoff/mtp_top.toml --only lock,design,bench --out build/signoff/bench
 
 checks-placed: port-gp
-	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl -- $(PORT_RESULTS)/3_3_place_gp.odb flow/mtp_port/config.mk
+	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/mtp_port/config.mk \
+	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	! CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_side.mk \
+	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > build/check_floorplan_bad.log
 
 signoff-early: port-gp top-synth
 	signoff run signoff/mtp_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/mtp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Own sign-off scripts on the placed databases
+checks-own: port-place top-place
+	SRAM_DB=$(PORT_RESULTS)/3_place.odb openroad -no_splash -exit scripts/sram_slack.tcl
+	VT_DESIGN=$(PORT_RESULTS)/3_place.odb openroad -no_splash -exit scripts/vt_share.tcl
+	VT_DESIGN=$(TOP_RESULTS)/3_place.odb openroad -no_splash -exit scripts/vt_share.tcl
+	scripts/scan_shift $(PORT_RESULTS)/3_place.odb
+	scripts/mbist_netlist
+	scripts/reset_xcheck --synth
+
+pictures: port-place top-place
+	mkdir -p runs
+	openroad -python -exit flow/scripts/picture.py $(PORT_RESULTS)/3_place.odb runs/mtp_port_place.png 400
+	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/3_place.odb runs/mtp_top_place.png 1400
 
 # The landing checks: function at both levels, the partition through global
 # placement with its floorplan checks, and the early constraint checks.

@@ -41,9 +41,9 @@
       "rtl/mtp_ack_fanout.sv",
       "rtl/mtp_mbist_ctrl.sv",
       "rtl/mtp_top.sv",
-      "tb/mtp_tb_pkg.sv",
       "tb/mtp_ref_model.sv",
       "tb/mtp_tb_if.sv",
+      "tb/mtp_tb_pkg.sv",
       "tb/mtp_tb.sv"
     ],
     "instance": "dut.u_port0",
@@ -51,7 +51,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3",
+      "+test=mbist +seed=4 +stuck_port=5 +stuck_ram=u_qram5 +stuck_bit=17 +stuck_value=1",
+      "+test=mbist +seed=5 +stuck_port=2 +stuck_ram=u_dtab1 +stuck_bit=27 +stuck_value=0",
+      "+test=mbist +seed=11 +stuck_all +stuck_bit=40 +stuck_value=1",
+      "+test=config +seed=6",
+      "+test=config +seed=12",
+      "+test=acks +seed=7",
+      "+test=queueing +seed=8",
+      "+test=lost +seed=9",
+      "+test=malformed +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,8 +56,9 @@ module mtp_ackfree
   // State
   // --------------------------------------------------------------------------
   // next_seq is kept as unacked_seq plus the number of frames in the window.
-  // The count is at most 32, so the window check needs one 16-bit subtract
-  // and a 5-bit compare, which keeps the acknowledge loop in one cycle.
+  // The count is at most 32, so the window check is an equality on the upper
+  // eleven bits and a 5-bit compare, which keeps the acknowledge loop within
+  // one cycle.
   logic [SEQ_BITS-1:0]        unacked_q     [DESTINATIONS];
   logic [5:0]                 outstanding_q [DESTINATIONS];
   logic [DESTINATIONS-1:0]    enable_q;
@@ -251,7 +252,7 @@ module mtp_ackfree
   assign nak_dropped = rec_valid_q && rec_nak_q && (!in_window || seq_match == '0);
 
   // --------------------------------------------------------------------------
-  // Connection state update
+  // Sequence number of a new frame
   // --------------------------------------------------------------------------
   // The sequence number of a new frame is next_seq at its pop. The state is
   // sampled then and the sum is formed in the next cycle, where an
@@ -271,6 +272,9 @@ module mtp_ackfree
   assign assign_seq     = assign_unacked_q + SEQ_BITS'(assign_outstanding_q);
   assign assign_tag_seq = unacked_q[assign_conn][TAG_BITS-1:0] + outstanding_q[assign_conn][TAG_BITS-1:0];
 
+  // --------------------------------------------------------------------------
+  // Connection state update
+  // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int conn = 0; conn < DESTINATIONS; conn++) begin
@@ -298,7 +302,7 @@ module mtp_ackfree
     end
   end
 
-  assign conn_enable    = enable_q;
+  assign conn_enable       = enable_q;
   assign state_unacked     = unacked_q[state_conn];
   assign state_outstanding = outstanding_q[state_conn];
 

@@ -12,6 +12,7 @@ module mtp_framer
   // Closed frames and payload from the queue group
   input  logic                    frame_valid,
   input  logic [CONN_BITS-1:0]    frame_dest,
+  input  logic                    frame_discard,
   input  logic [5:0]              frame_granules,
   input  logic [5:0]              frame_messages,
   output logic                    frame_pop,
@@ -90,7 +91,7 @@ module mtp_framer
   logic                       pop_discard;
 
   assign req_idle     = req_left_q == 5'd0;
-  assign dest_enabled = conn_enable[frame_dest];
+  assign dest_enabled = conn_enable[frame_dest] && !frame_discard;
 
   // A frame of a disabled connection needs no ring space, tag or table read,
   // so it is popped and drained even while the ring is full.
@@ -250,6 +251,9 @@ module mtp_framer
   logic [1:0]                 lookup_slot_q   [3];
   logic                       header_take;
 
+  // The sequence number arrives one cycle after the pop and the table entry
+  // three cycles after it, from the table read register of the port
+  // registers, so both follow the slot down the lookup pipeline.
   always_ff @(posedge clk) begin
     if (pop_send) begin
       record_dest[record_wr_q]     <= frame_dest;
@@ -268,8 +272,6 @@ module mtp_framer
     lookup_slot_q[2] <= lookup_slot_q[1];
   end
 
-  // The table entry is registered by the port registers two cycles after the
-  // pop, and lands in the record one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_wr_q     <= '0;

@@ -9,63 +9,63 @@ module mtp_ingress
   localparam int COUNT_BITS = 6
 )
 (
-  input  logic                                clk,
-  input  logic                                func_rst_n,
-  input  logic                                clock_test_enable,
+  input  logic                                              clk,
+  input  logic                                              func_rst_n,
+  input  logic                                              clock_test_enable,
 
   // Message stream
-  input  logic                                in_valid,
-  output logic                                in_ready,
-  input  logic                                in_sop,
-  input  logic [WORD_BITS-1:0]                in_data,
+  input  logic                                              in_valid,
+  output logic                                              in_ready,
+  input  logic                                              in_sop,
+  input  logic [WORD_BITS-1:0]                              in_data,
 
   // Connection control and counters
-  input  logic [DESTINATIONS-1:0]             conn_enable,
-  input  logic                                flush_valid,
-  input  logic [CONN_BITS-1:0]                flush_conn,
-  output logic                                drop_message,
-  output logic                                drop_word,
+  input  logic [DESTINATIONS-1:0]                           conn_enable,
+  input  logic                                              flush_valid,
+  input  logic [CONN_BITS-1:0]                              flush_conn,
+  output logic                                              drop_message,
+  output logic                                              drop_word,
 
   // Scheduler
-  input  logic [STAMP_BITS-1:0]                 time_now,
-  input  logic [DESTINATIONS-1:0]             flush_pending,
-  output logic                                mask_message_valid,
-  output logic [CONN_BITS-1:0]                mask_message_dest,
-  output logic                                mask_header_valid,
-  output logic [CONN_BITS-1:0]                mask_header_dest,
+  input  logic [STAMP_BITS-1:0]                             time_now,
+  input  logic [DESTINATIONS-1:0]                           flush_pending,
+  output logic                                              mask_message_valid,
+  output logic [CONN_BITS-1:0]                              mask_message_dest,
+  output logic                                              mask_header_valid,
+  output logic [CONN_BITS-1:0]                              mask_header_dest,
 
   // Open-frame lookup
-  output logic [CONN_BITS-1:0]                lookup_dest,
-  input  logic [COUNT_BITS-1:0]       lookup_granules,
-  input  logic [BLOCK_BITS-1:0]               lookup_tail,
+  output logic [CONN_BITS-1:0]                              lookup_dest,
+  input  logic [COUNT_BITS-1:0]                             lookup_granules,
+  input  logic [BLOCK_BITS-1:0]                             lookup_tail,
 
   // Block allocation
-  input  logic                                spare_valid,
-  input  logic [BLOCK_BITS-1:0]               spare_block,
-  output logic                                spare_take,
-  output logic                                release_valid,
-  output logic [BLOCK_BITS-1:0]               release_block,
+  input  logic                                              spare_valid,
+  input  logic [BLOCK_BITS-1:0]                             spare_block,
+  output logic                                              spare_take,
+  output logic                                              release_valid,
+  output logic [BLOCK_BITS-1:0]                             release_block,
 
   // Link writes
-  input  logic                                link_push_space,
-  output logic                                link_push_valid,
-  output logic [BLOCK_BITS-1:0]               link_push_block,
-  output logic [BLOCK_BITS-1:0]               link_push_next,
+  input  logic                                              link_push_space,
+  output logic                                              link_push_valid,
+  output logic [BLOCK_BITS-1:0]                             link_push_block,
+  output logic [BLOCK_BITS-1:0]                             link_push_next,
 
   // Message commit
-  input  logic                                commit_close_space,
-  output logic                                commit_valid,
-  output logic [CONN_BITS-1:0]                commit_dest,
-  output logic                                commit_fresh,
-  output logic [BLOCK_BITS-1:0]               commit_head,
-  output logic [BLOCK_BITS-1:0]               commit_tail,
-  output logic [2:0]                          commit_granules,
-  output logic [STAMP_BITS-1:0]                 commit_stamp,
+  input  logic                                              commit_close_space,
+  output logic                                              commit_valid,
+  output logic [CONN_BITS-1:0]                              commit_dest,
+  output logic                                              commit_fresh,
+  output logic [BLOCK_BITS-1:0]                             commit_head,
+  output logic [BLOCK_BITS-1:0]                             commit_tail,
+  output logic [2:0]                                        commit_granules,
+  output logic [STAMP_BITS-1:0]                             commit_stamp,
 
   // Queue RAM writes, one granule position per RAM pair
-  output logic [GRANULES_PER_BLOCK-1:0]                   ram_write_enable,
-  output logic [GRANULES_PER_BLOCK-1:0][BLOCK_BITS-1:0]   ram_write_address,
-  output logic [GRANULES_PER_BLOCK-1:0][GRANULE_BITS-1:0] ram_write_data
+  output logic [GRANULES_PER_BLOCK-1:0]                     ram_write_enable,
+  output logic [GRANULES_PER_BLOCK-1:0][BLOCK_BITS-1:0]     ram_write_address,
+  output logic [GRANULES_PER_BLOCK-1:0][GRANULE_BITS-1:0]   ram_write_data
 );
 
   // --------------------------------------------------------------------------
@@ -213,13 +213,36 @@ module mtp_ingress
   assign last_word     = header_valid ? (header_words == 2'd1) : (message_words_q == 2'd1);
 
   // --------------------------------------------------------------------------
+  // Lookup destination
+  // --------------------------------------------------------------------------
+  // The destination of the next word in the stage register is known one cycle
+  // ahead, so the open-frame lookup starts from a flop.
+  logic [CONN_BITS-1:0] message_dest_next;
+  logic                 next_sop;
+  logic [CONN_BITS-1:0] next_header_dest;
+  logic [CONN_BITS-1:0] lookup_dest_q;
+
+  assign message_dest_next = (word_advance && header_valid) ? header_dest : message_dest_q;
+  assign next_sop          = skid_valid_q ? skid_sop_q : in_sop;
+  assign next_header_dest  = skid_valid_q ? skid_data_q[HDR_DEST_LSB +: CONN_BITS] : in_data[HDR_DEST_LSB +: CONN_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      lookup_dest_q <= '0;
+    end else if (word_load) begin
+      lookup_dest_q <= ((skid_valid_q || take) && next_sop) ? next_header_dest : message_dest_next;
+    end
+  end
+
+  assign lookup_dest = lookup_dest_q;
+
+  // --------------------------------------------------------------------------
   // Open-frame lookup
   // --------------------------------------------------------------------------
   logic [COUNT_BITS:0]   lookup_sum;
   logic                  header_fresh;
   logic                  header_close;
 
-  assign lookup_dest  = header_valid ? header_dest : message_dest_q;
   assign lookup_sum   = {1'b0, lookup_granules} + (COUNT_BITS+1)'(header_granules);
   assign header_fresh = (lookup_granules == '0) || (lookup_sum > (COUNT_BITS+1)'(FRAME_GRANULES_MAX));
 
@@ -312,7 +335,7 @@ module mtp_ingress
   assign link_push_next  = spare_block;
 
   assign commit_valid    = word_advance && commit_now;
-  assign commit_dest     = header_valid ? header_dest     : message_dest_q;
+  assign commit_dest     = lookup_dest_q;
   assign commit_fresh    = header_valid ? header_fresh    : message_fresh_q;
   assign commit_head     = header_valid ? spare_block     : message_head_q;
   assign commit_tail     = end_block;
@@ -457,6 +480,7 @@ module mtp_ingress
       assert (!(continue_word && need_block && !last_word && message_owned_valid_q));
       assert (!(drop_pending_q == 2'd3));
       assert (!(message_active_q && message_dropping_q));
+      assert (!(word_valid_q && lookup_dest_q != (header_valid ? header_dest : message_dest_q)));
     end
   end
 

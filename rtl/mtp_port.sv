@@ -122,6 +122,7 @@ module mtp_port
 
   logic                            frame_valid;
   logic [CONN_BITS-1:0]            frame_dest;
+  logic                            frame_discard;
   logic [COUNT_BITS-1:0]           frame_granules;
   logic [COUNT_BITS-1:0]           frame_messages;
   logic                            frame_pop;
@@ -224,10 +225,14 @@ module mtp_port
     .bist_fail_queue    (bist_fail_queue),
     .frame_valid        (frame_valid),
     .frame_dest         (frame_dest),
+    .frame_discard      (frame_discard),
     .frame_granules     (frame_granules),
     .frame_messages     (frame_messages),
     .frame_pop          (frame_pop),
     .word_req           (word_req),
+    .flush_valid        (conn_flush),
+    .flush_conn         (conn_flush_conn),
+    .conn_enable        (conn_enable),
     .word_data          (word_data),
     .lookup_dest        (lookup_dest),
     .lookup_granules    (lookup_granules),
@@ -380,6 +385,7 @@ module mtp_port
     .clock_test_enable   (clock_test_enable),
     .frame_valid         (frame_valid),
     .frame_dest          (frame_dest),
+    .frame_discard       (frame_discard),
     .frame_granules      (frame_granules),
     .frame_messages      (frame_messages),
     .frame_pop           (frame_pop),

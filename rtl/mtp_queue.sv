@@ -9,71 +9,75 @@ module mtp_queue
   localparam int COUNT_BITS = 6
 )
 (
-  input  logic                                clk,
-  input  logic                                func_rst_n,
-  input  logic                                rst_n_q,
-  input  logic                                clock_test_enable,
+  input  logic                                              clk,
+  input  logic                                              func_rst_n,
+  input  logic                                              rst_n_q,
+  input  logic                                              clock_test_enable,
 
   // MBIST broadcast, registered at the partition pins
-  input  logic                                test_bist_q,
-  input  logic [1:0]                          bist_op_q,
-  input  logic [BIST_ADDR_BITS-1:0]           bist_addr_q,
-  input  logic [1:0]                          bist_bg_q,
-  input  logic                                bist_invert_q,
-  input  logic                                bist_clear_q,
-  output logic [8:0]                          bist_fail_queue,
+  input  logic                                              test_bist_q,
+  input  logic [1:0]                                        bist_op_q,
+  input  logic [BIST_ADDR_BITS-1:0]                         bist_addr_q,
+  input  logic [1:0]                                        bist_bg_q,
+  input  logic                                              bist_invert_q,
+  input  logic                                              bist_clear_q,
+  output logic [8:0]                                        bist_fail_queue,
 
   // Frame builder
-  output logic                                frame_valid,
-  output logic [CONN_BITS-1:0]                frame_dest,
-  output logic [COUNT_BITS-1:0]               frame_granules,
-  output logic [COUNT_BITS-1:0]               frame_messages,
-  input  logic                                frame_pop,
-  input  logic                                word_req,
-  output logic [WORD_BITS-1:0]                word_data,
+  output logic                                              frame_valid,
+  output logic [CONN_BITS-1:0]                              frame_dest,
+  output logic                                              frame_discard,
+  output logic [COUNT_BITS-1:0]                             frame_granules,
+  output logic [COUNT_BITS-1:0]                             frame_messages,
+  input  logic                                              frame_pop,
+  input  logic                                              word_req,
+  input  logic                                              flush_valid,
+  input  logic [CONN_BITS-1:0]                              flush_conn,
+  input  logic [DESTINATIONS-1:0]                           conn_enable,
+  output logic [WORD_BITS-1:0]                              word_data,
 
   // Ingress: open-frame lookup
-  input  logic [CONN_BITS-1:0]                lookup_dest,
-  output logic [COUNT_BITS-1:0]               lookup_granules,
-  output logic [BLOCK_BITS-1:0]               lookup_tail,
+  input  logic [CONN_BITS-1:0]                              lookup_dest,
+  output logic [COUNT_BITS-1:0]                             lookup_granules,
+  output logic [BLOCK_BITS-1:0]                             lookup_tail,
 
   // Ingress: block allocation
-  output logic                                spare_valid,
-  output logic [BLOCK_BITS-1:0]               spare_block,
-  input  logic                                spare_take,
-  input  logic                                release_valid,
-  input  logic [BLOCK_BITS-1:0]               release_block,
+  output logic                                              spare_valid,
+  output logic [BLOCK_BITS-1:0]                             spare_block,
+  input  logic                                              spare_take,
+  input  logic                                              release_valid,
+  input  logic [BLOCK_BITS-1:0]                             release_block,
 
   // Ingress: link writes
-  output logic                                link_push_space,
-  input  logic                                link_push_valid,
-  input  logic [BLOCK_BITS-1:0]               link_push_block,
-  input  logic [BLOCK_BITS-1:0]               link_push_next,
+  output logic                                              link_push_space,
+  input  logic                                              link_push_valid,
+  input  logic [BLOCK_BITS-1:0]                             link_push_block,
+  input  logic [BLOCK_BITS-1:0]                             link_push_next,
 
   // Ingress: message commit
-  output logic                                commit_close_space,
-  input  logic                                commit_valid,
-  input  logic [CONN_BITS-1:0]                commit_dest,
-  input  logic                                commit_fresh,
-  input  logic [BLOCK_BITS-1:0]               commit_head,
-  input  logic [BLOCK_BITS-1:0]               commit_tail,
-  input  logic [2:0]                          commit_granules,
-  input  logic [STAMP_BITS-1:0]               commit_stamp,
+  output logic                                              commit_close_space,
+  input  logic                                              commit_valid,
+  input  logic [CONN_BITS-1:0]                              commit_dest,
+  input  logic                                              commit_fresh,
+  input  logic [BLOCK_BITS-1:0]                             commit_head,
+  input  logic [BLOCK_BITS-1:0]                             commit_tail,
+  input  logic [2:0]                                        commit_granules,
+  input  logic [STAMP_BITS-1:0]                             commit_stamp,
 
   // Ingress: queue RAM writes
-  input  logic [GRANULES_PER_BLOCK-1:0]                   ram_write_enable,
-  input  logic [GRANULES_PER_BLOCK-1:0][BLOCK_BITS-1:0]   ram_write_address,
-  input  logic [GRANULES_PER_BLOCK-1:0][GRANULE_BITS-1:0] ram_write_data,
+  input  logic [GRANULES_PER_BLOCK-1:0]                     ram_write_enable,
+  input  logic [GRANULES_PER_BLOCK-1:0][BLOCK_BITS-1:0]     ram_write_address,
+  input  logic [GRANULES_PER_BLOCK-1:0][GRANULE_BITS-1:0]   ram_write_data,
 
   // Scheduler
-  output logic [DESTINATIONS-1:0][COUNT_BITS-1:0] open_granules,
-  output logic [DESTINATIONS-1:0][STAMP_BITS-1:0] open_stamp,
-  output logic [BLOCK_BITS:0]                 outside_blocks,
-  input  logic                                close_valid,
-  input  logic [CONN_BITS-1:0]                close_dest,
-  output logic                                close_ready,
-  output logic [1:0]                          closed_valid,
-  output logic [1:0][CONN_BITS-1:0]           closed_dest
+  output logic [DESTINATIONS-1:0][COUNT_BITS-1:0]           open_granules,
+  output logic [DESTINATIONS-1:0][STAMP_BITS-1:0]           open_stamp,
+  output logic [BLOCK_BITS:0]                               outside_blocks,
+  input  logic                                              close_valid,
+  input  logic [CONN_BITS-1:0]                              close_dest,
+  output logic                                              close_ready,
+  output logic [1:0]                                        closed_valid,
+  output logic [1:0][CONN_BITS-1:0]                         closed_dest
 );
 
   localparam int CLOSED_DEPTH     = 16;
@@ -89,6 +93,7 @@ module mtp_queue
     logic [BLOCK_BITS-1:0] head;
     logic [COUNT_BITS-1:0] granules;
     logic [COUNT_BITS-1:0] messages;
+    logic                  discard;
   } closed_frame_t;
 
   typedef struct packed {
@@ -135,17 +140,24 @@ module mtp_queue
   // --------------------------------------------------------------------------
   // Commit
   // --------------------------------------------------------------------------
+  // The fill decision is made again here to keep one adder off the commit
+  // path. It matches the ingress decision, since a frame being written to
+  // cannot change.
+  logic [COUNT_BITS:0]   commit_sum;
+  logic                  commit_starts_frame;
   logic [COUNT_BITS-1:0] commit_total;
   logic [COUNT_BITS-1:0] commit_messages;
   logic [BLOCK_BITS-1:0] commit_head_block;
   logic                  commit_close_old;
   logic                  commit_close_full;
 
-  assign commit_total      = (commit_fresh ? '0 : old_granules) + COUNT_BITS'(commit_granules);
-  assign commit_messages   = (commit_fresh ? '0 : old_messages) + COUNT_BITS'(1);
-  assign commit_head_block = commit_fresh ? commit_head  : old_head;
-  assign commit_close_old  = commit_valid && commit_fresh && (old_granules != '0);
-  assign commit_close_full = commit_valid && (commit_total == COUNT_BITS'(FRAME_GRANULES_MAX));
+  assign commit_sum          = {1'b0, old_granules} + (COUNT_BITS+1)'(commit_granules);
+  assign commit_starts_frame = (old_granules == '0) || (commit_sum > (COUNT_BITS+1)'(FRAME_GRANULES_MAX));
+  assign commit_total        = commit_starts_frame ? COUNT_BITS'(commit_granules) : commit_sum[COUNT_BITS-1:0];
+  assign commit_messages     = commit_starts_frame ? COUNT_BITS'(1) : old_messages + COUNT_BITS'(1);
+  assign commit_head_block   = commit_starts_frame ? commit_head : old_head;
+  assign commit_close_old    = commit_valid && commit_starts_frame && (old_granules != '0);
+  assign commit_close_full   = commit_valid && !commit_starts_frame && (commit_sum == (COUNT_BITS+1)'(FRAME_GRANULES_MAX));
 
   // --------------------------------------------------------------------------
   // Scheduler close
@@ -189,7 +201,7 @@ module mtp_queue
         head_q[dest] <= commit_head_block;
         tail_q[dest] <= commit_tail;
       end
-      if (commit_here && commit_fresh) begin
+      if (commit_here && commit_starts_frame) begin
         stamp_q[dest] <= commit_stamp;
       end
     end
@@ -212,8 +224,35 @@ module mtp_queue
   assign push_commit = commit_close_old || commit_close_full;
   assign push_close  = close_granted && (close_granules != '0);
 
+  // Flushed frames
+  // A frame closed before a flush, or while its connection is disabled,
+  // carries a discard mark, so a CONN_START right after the flush can never
+  // release it. Enable falls two cycles after the flush pulse, which the
+  // registered copy of the pulse covers.
+  logic                 flush_valid_q;
+  logic [CONN_BITS-1:0] flush_conn_q;
+
+  function automatic logic flushed(input logic [CONN_BITS-1:0] dest);
+    return !conn_enable[dest]
+           || (flush_valid && flush_conn == dest)
+           || (flush_valid_q && flush_conn_q == dest);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      flush_valid_q <= 1'b0;
+    end else begin
+      flush_valid_q <= flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_conn_q <= flush_conn;
+  end
+
   always_comb begin
-    commit_entry.dest = commit_dest;
+    commit_entry.dest    = commit_dest;
+    commit_entry.discard = flushed(commit_dest);
     if (commit_close_old) begin
       commit_entry.head     = old_head;
       commit_entry.granules = old_granules;
@@ -224,20 +263,28 @@ module mtp_queue
       commit_entry.messages = commit_messages;
     end
     close_entry.dest     = close_dest;
+    close_entry.discard  = flushed(close_dest);
     close_entry.head     = close_head;
     close_entry.granules = close_granules;
     close_entry.messages = close_messages;
   end
 
-  // The commit and the scheduler can close one frame each in the same cycle,
-  // so the scheduler is held off one entry earlier than the commit.
+  // The commit and the scheduler can each close a frame in one cycle, so the
+  // scheduler is held off one entry earlier than the commit. Its entry goes
+  // first because its push is known early, while the commit push waits for
+  // the open-frame lookup.
   assign commit_close_space = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 1);
   assign close_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
-  // The scheduler entry is written first. Its push is known early in the
-  // cycle, while the commit push waits for the open-frame lookup.
   assign closed_second_slot = closed_write_q + CLOSED_BITS'(push_close);
 
   always_ff @(posedge clk) begin
+    if (flush_valid) begin
+      for (int entry = 0; entry < CLOSED_DEPTH; entry++) begin
+        if (closed_q[entry].dest == flush_conn) begin
+          closed_q[entry].discard <= 1'b1;
+        end
+      end
+    end
     if (push_close) begin
       closed_q[closed_write_q] <= close_entry;
     end
@@ -270,14 +317,16 @@ module mtp_queue
   logic                  free_valid;
   logic [BLOCK_BITS-1:0] free_block;
   logic [BLOCKS-1:0]     free_map_q;
-  logic                  spare_valid_q;
-  logic [BLOCK_BITS-1:0] spare_block_q;
+  logic [1:0][BLOCK_BITS-1:0] spare_q;
+  logic [1:0]            spare_count_q;
+  logic [1:0]            spare_remaining;
   logic                  spare_refill;
   logic                  map_found;
   logic [BLOCK_BITS-1:0] map_first;
   logic [BLOCKS-1:0]     map_set;
   logic [BLOCKS-1:0]     map_clear;
   logic [BLOCK_BITS:0]   free_blocks_q;
+  logic                  spare_taken_q;
   logic [BLOCK_BITS:0]   closed_blocks_q;
   logic [BLOCK_BITS:0]   closed_added_q;
 
@@ -307,9 +356,13 @@ module mtp_queue
     return {group, offset};
   endfunction
 
-  assign spare_refill = !spare_valid_q || spare_take;
-  assign map_found    = |free_map_q;
-  assign map_first    = first_free(free_map_q);
+  // Two blocks are kept ready. The refill depends only on flops, so the
+  // ingress take reaches no more than the two spare registers. The free count
+  // sees the take a cycle late, which the pressure rule tolerates.
+  assign map_found       = |free_map_q;
+  assign map_first       = first_free(free_map_q);
+  assign spare_refill    = (spare_count_q != 2'd2) && map_found;
+  assign spare_remaining = spare_count_q - 2'(spare_take);
 
   always_comb begin
     map_set   = '0;
@@ -320,7 +373,7 @@ module mtp_queue
     if (release_valid) begin
       map_set[release_block] = 1'b1;
     end
-    if (spare_refill && map_found) begin
+    if (spare_refill) begin
       map_clear[map_first] = 1'b1;
     end
   end
@@ -328,18 +381,16 @@ module mtp_queue
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
       free_map_q      <= '1;
-      spare_valid_q   <= 1'b0;
-      spare_block_q   <= '0;
+      spare_count_q   <= 2'd0;
       free_blocks_q   <= (BLOCK_BITS+1)'(BLOCKS);
+      spare_taken_q   <= 1'b0;
       closed_blocks_q <= '0;
       closed_added_q  <= '0;
     end else begin
       free_map_q      <= (free_map_q & ~map_clear) | map_set;
-      if (spare_refill) begin
-        spare_valid_q <= map_found;
-        spare_block_q <= map_first;
-      end
-      free_blocks_q   <= free_blocks_q - (BLOCK_BITS+1)'(spare_take)
+      spare_count_q   <= spare_remaining + 2'(spare_refill);
+      spare_taken_q   <= spare_take;
+      free_blocks_q   <= free_blocks_q - (BLOCK_BITS+1)'(spare_taken_q)
                          + (BLOCK_BITS+1)'(free_valid) + (BLOCK_BITS+1)'(release_valid);
       closed_added_q  <= (push_commit ? block_count(commit_entry.granules) : '0)
                          + (push_close  ? block_count(close_entry.granules)  : '0);
@@ -347,8 +398,19 @@ module mtp_queue
     end
   end
 
-  assign spare_valid    = spare_valid_q;
-  assign spare_block    = spare_block_q;
+  always_ff @(posedge clk) begin
+    if (spare_refill && spare_remaining == 2'd0) begin
+      spare_q[0] <= map_first;
+    end else if (spare_take) begin
+      spare_q[0] <= spare_q[1];
+    end
+    if (spare_refill && spare_remaining == 2'd1) begin
+      spare_q[1] <= map_first;
+    end
+  end
+
+  assign spare_valid    = spare_count_q != 2'd0;
+  assign spare_block    = spare_q[0];
   assign outside_blocks = free_blocks_q + closed_blocks_q;
 
   // ==========================================================================
@@ -616,7 +678,10 @@ module mtp_queue
 
   always_ff @(posedge clk) begin
     if (offer_load) begin
-      offer_q <= closed_head;
+      offer_q         <= closed_head;
+      offer_q.discard <= closed_head.discard || flushed(closed_head.dest);
+    end else if (flush_valid && offer_q.dest == flush_conn) begin
+      offer_q.discard <= 1'b1;
     end
     if (link_return_offer_q) begin
       offer_second_q <= link_next;
@@ -625,6 +690,7 @@ module mtp_queue
 
   assign frame_valid    = offer_valid_q && (!offer_multi || offer_second_ready_q);
   assign frame_dest     = offer_q.dest;
+  assign frame_discard  = offer_q.discard;
   assign frame_granules = offer_q.granules;
   assign frame_messages = offer_q.messages;
 
@@ -803,25 +869,149 @@ module mtp_queue
     data_half_q <= read_half_q;
   end
 
-  for (genvar ram = 0; ram < 8; ram++) begin : g_qram
-    mtp_ram_queue u_qram (
-      .clk         (clk),
-      .rd_en       (read_enable_q[ram / 4]),
-      .rd_addr     (read_address_q),
-      .rd_data     (ram_rd_data[ram]),
-      .wr_en       (ram_write_enable[ram / 2]),
-      .wr_addr     (ram_write_address[ram / 2]),
-      .wr_data     (ram_write_data[ram / 2][64*(ram % 2) +: 64]),
-      .rst_n       (rst_n_q),
-      .test_bist   (test_bist_q),
-      .bist_op     (bist_op_q),
-      .bist_addr   (bist_addr_q),
-      .bist_bg     (bist_bg_q),
-      .bist_invert (bist_invert_q),
-      .bist_clear  (bist_clear_q),
-      .bist_fail   (bist_fail_queue[ram])
-    );
-  end
+  mtp_ram_queue u_qram0 (
+    .clk         (clk),
+    .rd_en       (read_enable_q[0]),
+    .rd_addr     (read_address_q),
+    .rd_data     (ram_rd_data[0]),
+    .wr_en       (ram_write_enable[0]),
+    .wr_addr     (ram_write_address[0]),
+    .wr_data     (ram_write_data[0][63:0]),
+    .rst_n       (rst_n_q),
+    .test_bist   (test_bist_q),
+    .bist_op     (bist_op_q),
+    .bist_addr   (bist_addr_q),
+    .bist_bg     (bist_bg_q),
+    .bist_invert (bist_invert_q),
+    .bist_clear  (bist_clear_q),
+    .bist_fail   (bist_fail_queue[0])
+  );
+
+  mtp_ram_queue u_qram1 (
+    .clk         (clk),
+    .rd_en       (read_enable_q[0]),
+    .rd_addr     (read_address_q),
+    .rd_data     (ram_rd_data[1]),
+    .wr_en       (ram_write_enable[0]),
+    .wr_addr     (ram_write_address[0]),
+    .wr_data     (ram_write_data[0][127:64]),
+    .rst_n       (rst_n_q),
+    .test_bist   (test_bist_q),
+    .bist_op     (bist_op_q),
+    .bist_addr   (bist_addr_q),
+    .bist_bg     (bist_bg_q),
+    .bist_invert (bist_invert_q),
+    .bist_clear  (bist_clear_q),
+    .bist_fail   (bist_fail_queue[1])
+  );
+
+  mtp_ram_queue u_qram2 (
+    .clk         (clk),
+    .rd_en       (read_enable_q[0]),
+    .rd_addr     (read_address_q),
+    .rd_data     (ram_rd_data[2]),
+    .wr_en       (ram_write_enable[1]),
+    .wr_addr     (ram_write_address[1]),
+    .wr_data     (ram_write_data[1][63:0]),
+    .rst_n       (rst_n_q),
+    .test_bist   (test_bist_q),
+    .bist_op     (bist_op_q),
+    .bist_addr   (bist_addr_q),
+    .bist_bg     (bist_bg_q),
+    .bist_invert (bist_invert_q),
+    .bist_clear  (bist_clear_q),
+    .bist_fail   (bist_fail_queue[2])
+  );
+
+  mtp_ram_queue u_qram3 (
+    .clk         (clk),
+    .rd_en       (read_enable_q[0]),
+    .rd_addr     (read_address_q),
+    .rd_data     (ram_rd_data[3]),
+    .wr_en       (ram_write_enable[1]),
+    .wr_addr     (ram_write_address[1]),
+    .wr_data     (ram_write_data[1][127:64]),
+    .rst_n       (rst_n_q),
+    .test_bist   (test_bist_q),
+    .bist_op     (bist_op_q),
+    .bist_addr   (bist_addr_q),
+    .bist_bg     (bist_bg_q),
+    .bist_invert (bist_invert_q),
+    .bist_clear  (bist_clear_q),
+    .bist_fail   (bist_fail_queue[3])
+  );
+
+  mtp_ram_queue u_qram4 (
+    .clk         (clk),
+    .rd_en       (read_enable_q[1]),
+    .rd_addr     (read_address_q),
+    .rd_data     (ram_rd_data[4]),
+    .wr_en       (ram_write_enable[2]),
+    .wr_addr     (ram_write_address[2]),
+    .wr_data     (ram_write_data[2][63:0]),
+    .rst_n       (rst_n_q),
+    .test_bist   (test_bist_q),
+    .bist_op     (bist_op_q),
+    .bist_addr   (bist_addr_q),
+    .bist_bg     (bist_bg_q),
+    .bist_invert (bist_invert_q),
+    .bist_clear  (bist_clear_q),
+    .bist_fail   (bist_fail_queue[4])
+  );
+
+  mtp_ram_queue u_qram5 (
+    .clk         (clk),
+    .rd_en       (read_enable_q[1]),
+    .rd_addr     (read_address_q),
+    .rd_data     (ram_rd_data[5]),
+    .wr_en       (ram_write_enable[2]),
+    .wr_addr     (ram_write_address[2]),
+    .wr_data     (ram_write_data[2][127:64]),
+    .rst_n       (rst_n_q),
+    .test_bist   (test_bist_q),
+    .bist_op     (bist_op_q),
+    .bist_addr   (bist_addr_q),
+    .bist_bg     (bist_bg_q),
+    .bist_invert (bist_invert_q),
+    .bist_clear  (bist_clear_q),
+    .bist_fail   (bist_fail_queue[5])
+  );
+
+  mtp_ram_queue u_qram6 (
+    .clk         (clk),
+    .rd_en       (read_enable_q[1]),
+    .rd_addr     (read_address_q),
+    .rd_data     (ram_rd_data[6]),
+    .wr_en       (ram_write_enable[3]),
+    .wr_addr     (ram_write_address[3]),
+    .wr_data     (ram_write_data[3][63:0]),
+    .rst_n       (rst_n_q),
+    .test_bist   (test_bist_q),
+    .bist_op     (bist_op_q),
+    .bist_addr   (bist_addr_q),
+    .bist_bg     (bist_bg_q),
+    .bist_invert (bist_invert_q),
+    .bist_clear  (bist_clear_q),
+    .bist_fail   (bist_fail_queue[6])
+  );
+
+  mtp_ram_queue u_qram7 (
+    .clk         (clk),
+    .rd_en       (read_enable_q[1]),
+    .rd_addr     (read_address_q),
+    .rd_data     (ram_rd_data[7]),
+    .wr_en       (ram_write_enable[3]),
+    .wr_addr     (ram_write_address[3]),
+    .wr_data     (ram_write_data[3][127:64]),
+    .rst_n       (rst_n_q),
+    .test_bist   (test_bist_q),
+    .bist_op     (bist_op_q),
+    .bist_addr   (bist_addr_q),
+    .bist_bg     (bist_bg_q),
+    .bist_invert (bist_invert_q),
+    .bist_clear  (bist_clear_q),
+    .bist_fail   (bist_fail_queue[7])
+  );
 
   mtp_icg u_word_gate (
     .clk         (clk),
@@ -849,12 +1039,15 @@ module mtp_queue
       assert (!(push_valid_q && !(|slot_match) && (&slot_valid_q)));
       assert (!(push_valid_q && ((slot_match & (slot_match - LINK_SLOTS'(1))) != '0)));
       assert (!(reader_transition && !source_next_valid && !link_return_reader_q));
-      assert (!(free_valid && (free_map_q[free_block] || (spare_valid_q && spare_block_q == free_block))));
-      assert (!(release_valid && (free_map_q[release_block] || (spare_valid_q && spare_block_q == release_block))));
+      assert (!(free_valid && (free_map_q[free_block] || (spare_count_q != 2'd0 && spare_q[0] == free_block) ||
+                               (spare_count_q == 2'd2 && spare_q[1] == free_block))));
+      assert (!(release_valid && (free_map_q[release_block] || (spare_count_q != 2'd0 && spare_q[0] == release_block) ||
+                                  (spare_count_q == 2'd2 && spare_q[1] == release_block))));
       assert (!(free_valid && release_valid && free_block == release_block));
       assert (!(commit_valid && close_granted && commit_dest == close_dest));
       assert (!(commit_valid && commit_dest != lookup_dest));
-      assert (!(spare_take && !spare_valid_q));
+      assert (!(commit_valid && commit_fresh != commit_starts_frame));
+      assert (!(spare_take && spare_count_q == 2'd0));
       assert (!(word_req && !reader_active_q && reader_fetching_q));
     end
   end

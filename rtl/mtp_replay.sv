@@ -166,12 +166,11 @@ module mtp_replay
 
   assign candidate_tag = node_tag[1];
 
+  // At most one tag matches a NAK, so its number is an OR of the matches.
   always_comb begin
     hit_tag = '0;
     for (int index = 0; index < DESCRIPTORS; index++) begin
-      if (nak_hit[index]) begin
-        hit_tag = hit_tag | TAG_BITS'(index);
-      end
+      hit_tag = hit_tag | (TAG_BITS'(index) & {TAG_BITS{nak_hit[index]}});
     end
   end
 

@@ -9,31 +9,31 @@ module mtp_scheduler
   localparam int COUNT_BITS = 6
 )
 (
-  input  logic                                clk,
-  input  logic                                func_rst_n,
+  input  logic                                              clk,
+  input  logic                                              func_rst_n,
 
   // Port registers and connection control
-  input  logic [15:0]                         age_limit,
-  input  logic                                flush_valid,
-  input  logic [CONN_BITS-1:0]                flush_conn,
+  input  logic [15:0]                                       age_limit,
+  input  logic                                              flush_valid,
+  input  logic [CONN_BITS-1:0]                              flush_conn,
 
   // Ingress
-  output logic [STAMP_BITS-1:0]               time_now,
-  output logic [DESTINATIONS-1:0]             flush_pending,
-  input  logic                                mask_message_valid,
-  input  logic [CONN_BITS-1:0]                mask_message_dest,
-  input  logic                                mask_header_valid,
-  input  logic [CONN_BITS-1:0]                mask_header_dest,
+  output logic [STAMP_BITS-1:0]                             time_now,
+  output logic [DESTINATIONS-1:0]                           flush_pending,
+  input  logic                                              mask_message_valid,
+  input  logic [CONN_BITS-1:0]                              mask_message_dest,
+  input  logic                                              mask_header_valid,
+  input  logic [CONN_BITS-1:0]                              mask_header_dest,
 
   // Queue manager
-  input  logic [DESTINATIONS-1:0][COUNT_BITS-1:0] open_granules,
-  input  logic [DESTINATIONS-1:0][STAMP_BITS-1:0] open_stamp,
-  input  logic [BLOCK_BITS:0]                 outside_blocks,
-  output logic                                close_valid,
-  output logic [CONN_BITS-1:0]                close_dest,
-  input  logic                                close_ready,
-  input  logic [1:0]                          closed_valid,
-  input  logic [1:0][CONN_BITS-1:0]           closed_dest
+  input  logic [DESTINATIONS-1:0][COUNT_BITS-1:0]           open_granules,
+  input  logic [DESTINATIONS-1:0][STAMP_BITS-1:0]           open_stamp,
+  input  logic [BLOCK_BITS:0]                               outside_blocks,
+  output logic                                              close_valid,
+  output logic [CONN_BITS-1:0]                              close_dest,
+  input  logic                                              close_ready,
+  input  logic [1:0]                                        closed_valid,
+  input  logic [1:0][CONN_BITS-1:0]                         closed_dest
 );
 
   localparam int GROUPS = DESTINATIONS / 4;
@@ -69,8 +69,8 @@ module mtp_scheduler
   // --------------------------------------------------------------------------
   // Time base
   // --------------------------------------------------------------------------
-  // One bit wider than AGE_LIMIT, so an age up to the limit plus a scan
-  // round never wraps.
+  // One bit wider than AGE_LIMIT, so the scan sees every expiry before the
+  // age can wrap.
   logic [STAMP_BITS-1:0] time_q;
 
   always_ff @(posedge clk) begin
@@ -89,17 +89,16 @@ module mtp_scheduler
   // Candidates are sampled from the open-frame state a few cycles before they
   // are issued. A destination closed in between is skipped, since its open
   // frame is a newer one by then.
-  logic [DESTINATIONS-1:0] mask_now;
-  logic                    flush_issue;
-  logic [1:0]                   recent1_valid_q;
-  logic [1:0][CONN_BITS-1:0]    recent1_dest_q;
-  logic [1:0]                   recent2_valid_q;
-  logic [1:0][CONN_BITS-1:0]    recent2_dest_q;
-  logic [1:0]                   recent3_valid_q;
-  logic [1:0][CONN_BITS-1:0]    recent3_dest_q;
-  logic [DESTINATIONS-1:0]      recent1_bits;
-  logic [DESTINATIONS-1:0]      recent2_bits;
-  logic [DESTINATIONS-1:0]      recent3_bits;
+  logic [DESTINATIONS-1:0]   mask_now;
+  logic [1:0]                recent1_valid_q;
+  logic [1:0][CONN_BITS-1:0] recent1_dest_q;
+  logic [1:0]                recent2_valid_q;
+  logic [1:0][CONN_BITS-1:0] recent2_dest_q;
+  logic [1:0]                recent3_valid_q;
+  logic [1:0][CONN_BITS-1:0] recent3_dest_q;
+  logic [DESTINATIONS-1:0]   recent1_bits;
+  logic [DESTINATIONS-1:0]   recent2_bits;
+  logic [DESTINATIONS-1:0]   recent3_bits;
 
   assign mask_now     = one_hot(mask_message_valid, mask_message_dest) | one_hot(mask_header_valid, mask_header_dest);
   assign recent1_bits = one_hot(recent1_valid_q[0], recent1_dest_q[0]) | one_hot(recent1_valid_q[1], recent1_dest_q[1]);
@@ -125,7 +124,7 @@ module mtp_scheduler
   // Age
   // ==========================================================================
   // A scan visits one destination a cycle and marks it expired. Expired
-  // destinations are then closed in round-robin order, skipping the one being
+  // destinations are then picked in round-robin order, skipping the one being
   // written until its last word is in.
   logic [CONN_BITS-1:0]    scan_dest_q;
   logic                    scan_valid_q;
@@ -134,37 +133,37 @@ module mtp_scheduler
   logic [STAMP_BITS-1:0]   scan_age;
   logic                    scan_expired;
   logic [DESTINATIONS-1:0] expired_q;
+  logic [DESTINATIONS-1:0] age_exclude;
   logic [DESTINATIONS-1:0] age_candidates;
   logic [DESTINATIONS-1:0] age_upper;
   logic [DESTINATIONS-1:0] age_above_pointer;
   logic [CONN_BITS-1:0]    age_pointer_q;
-  logic [CONN_BITS-1:0]    age_pointer_next;
-  logic [DESTINATIONS-1:0] closing_now;
-  logic                    age_taken;
+  logic [CONN_BITS-1:0]    age_next_pick;
   logic                    age_pick_valid_q;
   logic [CONN_BITS-1:0]    age_pick_dest_q;
-  logic                    age_issue;
+  logic                    candidate_valid_q;
+  logic [CONN_BITS-1:0]    candidate_dest_q;
+  logic                    candidate_flush_q;
+  logic                    candidate_age_q;
+  logic                    candidate_pressure_q;
 
   assign scan_age     = time_q - scan_stamp_q;
   assign scan_expired = scan_valid_q && (scan_age >= STAMP_BITS'(age_limit)) && !recent1_bits[scan_sample_q];
 
-  // The destination closed on age in this cycle is left out of the next
-  // pick, so expired destinations close one a cycle.
-  assign age_taken   = age_issue && close_ready && !flush_issue;
-  assign closing_now = one_hot(age_taken, age_pick_dest_q);
+  // The picked destination and the one waiting to issue are left out of the
+  // next pick, so expired destinations close one a cycle.
+  assign age_exclude = one_hot(age_pick_valid_q, age_pick_dest_q) |
+                       one_hot(candidate_valid_q && candidate_age_q, candidate_dest_q);
 
   always_comb begin
-    age_pointer_next = age_pointer_q;
-    if (age_taken) begin
-      age_pointer_next = (age_pick_dest_q == CONN_BITS'(DESTINATIONS - 1)) ? '0 : age_pick_dest_q + CONN_BITS'(1);
-    end
     for (int d = 0; d < DESTINATIONS; d++) begin
-      age_above_pointer[d] = CONN_BITS'(d) >= age_pointer_next;
+      age_above_pointer[d] = CONN_BITS'(d) >= age_pointer_q;
     end
   end
 
-  assign age_candidates = expired_q & ~mask_now & ~recent1_bits & ~closing_now;
+  assign age_candidates = expired_q & ~mask_now & ~recent1_bits & ~age_exclude;
   assign age_upper      = age_candidates & age_above_pointer;
+  assign age_next_pick  = (|age_upper) ? first_set(age_upper) : first_set(age_candidates);
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
@@ -178,27 +177,26 @@ module mtp_scheduler
       scan_valid_q     <= open_granules[scan_dest_q] != '0;
       expired_q        <= (expired_q & ~recent1_bits) | one_hot(scan_expired, scan_sample_q);
       age_pick_valid_q <= |age_candidates;
-      age_pointer_q    <= age_pointer_next;
+      if (|age_candidates) begin
+        age_pointer_q  <= (age_next_pick == CONN_BITS'(DESTINATIONS - 1)) ? '0 : age_next_pick + CONN_BITS'(1);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     scan_sample_q   <= scan_dest_q;
     scan_stamp_q    <= open_stamp[scan_dest_q];
-    age_pick_dest_q <= (|age_upper) ? first_set(age_upper) : first_set(age_candidates);
+    age_pick_dest_q <= age_next_pick;
   end
 
   // ==========================================================================
   // Storage pressure
   // ==========================================================================
-  // The largest open frame is found by a three-stage tree, four ways per
-  // stage, so each stage is one short compare and mux.
   logic                            pressure_q;
   candidate_t [GROUPS-1:0]         level1_q;
   candidate_t [GROUPS/4-1:0]       level2_q;
   candidate_t                      largest_q;
   candidate_t [DESTINATIONS-1:0]   leaves;
-  logic                            pressure_issue;
 
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
@@ -232,8 +230,9 @@ module mtp_scheduler
   logic                    flush_pick_valid_q;
   logic [CONN_BITS-1:0]    flush_pick_dest_q;
   logic [DESTINATIONS-1:0] flush_taken;
+  logic                    close_issued;
 
-  assign flush_taken = one_hot(flush_issue && close_ready, flush_pick_dest_q);
+  assign flush_taken = one_hot(close_issued && candidate_flush_q, candidate_dest_q);
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
@@ -251,20 +250,45 @@ module mtp_scheduler
   // ==========================================================================
   // Close request
   // ==========================================================================
-  assign flush_issue    = flush_pick_valid_q;
-  assign age_issue      = age_pick_valid_q && !mask_now[age_pick_dest_q] && !recent1_bits[age_pick_dest_q];
-  assign pressure_issue = pressure_q && (largest_q.granules != '0) && !mask_now[largest_q.dest] &&
-                          !(recent1_bits[largest_q.dest] || recent2_bits[largest_q.dest] || recent3_bits[largest_q.dest]);
+  // The request is chosen a cycle ahead and held in flops, so the queue
+  // manager reads the open frame by a registered destination. Only the
+  // write mask and the close of the previous cycle are checked at issue.
+  logic flush_choice;
+  logic age_choice;
+  logic pressure_choice;
+  logic candidate_open;
 
-  always_comb begin
-    close_valid = flush_issue || age_issue || pressure_issue;
-    if (flush_issue) begin
-      close_dest = flush_pick_dest_q;
-    end else if (age_issue) begin
-      close_dest = age_pick_dest_q;
+  assign flush_choice    = flush_pick_valid_q;
+  assign age_choice      = age_pick_valid_q && !recent1_bits[age_pick_dest_q];
+  assign pressure_choice = pressure_q && (largest_q.granules != '0) && !mask_now[largest_q.dest] &&
+                           !(recent1_bits[largest_q.dest] || recent2_bits[largest_q.dest] || recent3_bits[largest_q.dest]) &&
+                           !(candidate_valid_q && candidate_pressure_q && candidate_dest_q == largest_q.dest);
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      candidate_valid_q    <= 1'b0;
+      candidate_flush_q    <= 1'b0;
+      candidate_age_q      <= 1'b0;
+      candidate_pressure_q <= 1'b0;
     end else begin
-      close_dest = largest_q.dest;
+      candidate_valid_q    <= flush_choice || age_choice || pressure_choice;
+      candidate_flush_q    <= flush_choice;
+      candidate_age_q      <= !flush_choice && age_choice;
+      candidate_pressure_q <= !flush_choice && !age_choice && pressure_choice;
+    end
+    if (flush_choice) begin
+      candidate_dest_q <= flush_pick_dest_q;
+    end else if (age_choice) begin
+      candidate_dest_q <= age_pick_dest_q;
+    end else begin
+      candidate_dest_q <= largest_q.dest;
     end
   end
+
+  assign candidate_open = !mask_now[candidate_dest_q] && !recent1_bits[candidate_dest_q] &&
+                          !(candidate_pressure_q && !pressure_q);
+  assign close_valid    = candidate_valid_q && (candidate_flush_q ? flush_pending_q[candidate_dest_q] : candidate_open);
+  assign close_dest     = candidate_dest_q;
+  assign close_issued   = close_valid && close_ready;
 
 endmodule

@@ -151,9 +151,18 @@ set wrong_side  {}
 set wrong_layer {}
 set north_order {}
 set south_order {}
+set supply_layers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set pins [$bterm getBPins]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        lappend supply_layers [[$box getTechLayer] getName]
+      }
+    }
+    continue
+  }
   if {![llength $pins]} {
     lappend wrong_side "$name unplaced"
     continue
@@ -186,6 +195,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 report "pin sides" [expr {![llength $wrong_side]}] "[llength [$block getBTerms]] pins, [llength $wrong_side] misplaced [lrange $wrong_side 0 3]"
+set supply_layers [lsort -unique $supply_layers]
+report "supply pins" [expr {$supply_layers eq [lindex $target_layers end]}] "supply pins on $supply_layers, target [lindex $target_layers end]"
 report "pin layers" [expr {![llength $wrong_layer]}] "[llength $wrong_layer] on a wrong layer [lrange $wrong_layer 0 3]"
 
 foreach {name order} [list "in_data order" $north_order "out_data order" $south_order] {
@@ -310,11 +321,11 @@ proc buffered_loads {net} {
         lappend loads {*}[buffered_loads $output]
       }
     } else {
-      lappend loads $iterm
+      lappend loads [list pin $iterm]
     }
   }
   foreach bterm [$net getBTerms] {
-    lappend loads $bterm
+    lappend loads [list port $bterm]
   }
   return $loads
 }
@@ -343,7 +354,8 @@ for {set k 0} {$k < $target_chains} {incr k} {
   while {$net ne "NULL" && !$ended} {
     set next "NULL"
     foreach load [buffered_loads $net] {
-      if {[$load getObjectType] eq "dbBTerm"} {
+      lassign $load kind load
+      if {$kind eq "port"} {
         if {[$load getName] eq "scan_out\[$k\]"} {
           set ended 1
         }
@@ -379,7 +391,8 @@ report "chain balance" [expr {$longest > 0 && $longest - $shortest <= $target_ba
 set enables [dict create]
 set enable_net [[$block findBTerm scan_en] getNet]
 foreach load [buffered_loads $enable_net] {
-  if {[$load getObjectType] eq "dbITerm" && [[$load getMTerm] getName] eq "SE"} {
+  lassign $load kind load
+  if {$kind eq "pin" && [[$load getMTerm] getName] eq "SE"} {
     dict set enables [[$load getInst] getName] 1
   }
 }

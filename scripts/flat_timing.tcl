@@ -84,6 +84,7 @@ set corner   $::env(FLAT_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros   {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32 fakeram_32x46 fakeram7_64x28}
 lassign [inputs $corner] top_netlist port_netlist top_spef port_spef
+file mkdir $work
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -117,11 +118,11 @@ foreach macro $macros {
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
 }
 
+# The parasitics come after the SDC, because its set_load is timed wrongly
+# until a SPEF is read after it.
 for {set p 0} {$p < 8} {incr p} {
   read_spef -path u_port$p $port_spef
 }
-# The top's SPEF goes last, since set_load in the SDC is timed wrongly until
-# the parasitics are read after it.
 read_spef $top_spef
 
 set failures 0

@@ -63,11 +63,21 @@ package mtp_ref_model;
   // and a read in the cycle of an increment may return either value, so a
   // read taken during traffic is checked against a window this wide.
   localparam int          COUNTER_WINDOW   = 64;
-  // A NAK needs some cycles to reach its partition. One taken this close to
-  // the last word of a replay of its frame may or may not replay it again.
-  localparam int          NAK_REACH        = 16;
+  // A NAK taken this close to the last word of a replay of its frame may or
+  // may not replay it again. The same span bounds how long after an ACK or
+  // flush a replay that was already picked can still start.
+  localparam int          NAK_REACH        = 12;
   // An owed replay must have started this long after its NAK on an idle port.
   localparam int          REPLAY_WAIT      = 24;
+  // The bench sees a frame only when it is taken at mac_, while the design
+  // may already have numbered the next ones: the word held on mac_data, one
+  // in the egress pipeline and one prepared header. A new frame needs 17
+  // free ring words.
+  localparam int          FRAMES_AHEAD     = 3;
+  localparam int          RING_NEED        = FRAME_WORDS_MAX;
+  // Ring space returns some cycles after the ACK is taken, because the
+  // record crosses the top and the head reclaims one frame a cycle.
+  localparam int          RECLAIM_LAG      = 4 + DESCRIPTORS + 4;
   // The ring head moves past freed frames one a cycle, so the timer's notion
   // of the oldest frame trails the acknowledges.
   localparam int          TIMER_SLACK      = 48;
@@ -141,6 +151,7 @@ package mtp_ref_model;
   class mtp_ref_counter;
     longint value;
     longint stamp [$];
+    longint optional [$];
 
     function new();
       value = 0;
@@ -150,6 +161,21 @@ package mtp_ref_model;
       value++;
       stamp.push_back(cycle);
       if (stamp.size() > 4096) void'(stamp.pop_front());
+    endfunction
+
+    // An event that the design may or may not count
+    function void maybe(longint cycle);
+      optional.push_back(cycle);
+      if (optional.size() > 256) void'(optional.pop_front());
+    endfunction
+
+    function longint optional_at(longint cycle);
+      longint result;
+      result = 0;
+      foreach (optional[i]) begin
+        if (optional[i] <= cycle) result++;
+      end
+      return result;
     endfunction
 
     function longint at(longint cycle);
@@ -165,6 +191,7 @@ package mtp_ref_model;
     function void clear();
       value = 0;
       stamp.delete();
+      optional.delete();
     endfunction
   endclass
 
@@ -253,9 +280,14 @@ package mtp_ref_model;
     bit             replaying;
     longint         replay_naks  [$];
     int             replay_count;
+    longint         replay_end;
+    longint         replay_sof   [$];
+    longint         nak_cycle    [$];
+    int             ring_words;
 
     function new();
       oldest_cycle = FOREVER;
+      replay_end   = -1;
     endfunction
   endclass
 
@@ -320,6 +352,7 @@ package mtp_ref_model;
     bit             queue_empty;
     longint         low_cycle;
     longint         high_cycle;
+    longint         flush_cycle;
     logic [31:0]    seen;
     string          name;
   endclass
@@ -370,6 +403,13 @@ package mtp_ref_model;
     bit             seq_loose   [DESTINATIONS];
     longint         conn_cycle  [DESTINATIONS];
 
+    // Flushes, with the messages that they discarded
+    bit              flush_pending [DESTINATIONS];
+    mtp_ref_messages flushed       [DESTINATIONS];
+    logic [15:0]     flush_seq     [DESTINATIONS];
+    logic [15:0]     flush_end     [DESTINATIONS];
+    longint          flush_cycle   [DESTINATIONS];
+
     // Queued messages and frames
     mtp_ref_messages queue  [DESTINATIONS];
     int             queued [DESTINATIONS];
@@ -380,6 +420,23 @@ package mtp_ref_model;
     mtp_ref_frame   acker    [$];
     longint         timer_cycle;
     longint         pressure_cycle;
+
+    // Ring use as the bench sees it, and the cycles in which closed frames
+    // could not leave
+    mtp_ref_frame   ring [$];
+    int             ring_frames;
+    int             ring_words;
+    longint         blocked_until;
+    longint         stall_first [$];
+    longint         stall_last  [$];
+    longint         track_start;
+
+    // Frames in the order they left
+    longint         sent_sof  [$];
+    longint         sent_eof  [$];
+    int             sent_conn [$];
+    logic [15:0]    sent_seq  [$];
+    bit             sent_new  [$];
 
     // Recently dropped and framed messages, for diagnosis
     logic [127:0]   dropped_header [$];
@@ -427,9 +484,11 @@ package mtp_ref_model;
       ack_stale         = new();
       nak_dropped       = new();
       for (int d = 0; d < DESTINATIONS; d++) begin
-        queue[d]  = new();
-        flight[d] = new();
+        queue[d]   = new();
+        flight[d]  = new();
+        flushed[d] = new();
       end
+      track_start     = 0;
       for (int d = 0; d < TABLE_SIZE; d++) begin
         table_history[d] = new();
         table_known[d]   = 1'b0;
@@ -482,7 +541,16 @@ package mtp_ref_model;
         queued[d]      = 0;
         queue[d].clear();
         flight[d].clear();
+        flush_pending[d] = 1'b0;
+        flushed[d].clear();
+        flush_seq[d]     = '0;
+        flush_end[d]     = '0;
+        flush_cycle[d]   = -1;
       end
+      ring.delete();
+      ring_frames    = 0;
+      ring_words     = 0;
+      blocked_until  = -1;
       order.delete();
       retired.delete();
       owed.delete();
@@ -573,6 +641,8 @@ package mtp_ref_model;
           msg_dropped.bump(cycle);
           log_drop(data[127:0], $sformatf("size %0d, destination %0d%s at cycle %0d", size, dest,
                                           (size != 2'd3 && dest < DESTINATIONS) ? " (disabled)" : "", cycle));
+        end else if (flush_pending[dest]) begin
+          msg_dropped.maybe(cycle);
         end
         if (size == 2'd1 || size == 2'd2) current.granule.push_back(data[255:128]);
         words_left = (size == 2'd1) ? 1 : (size == 2'd2) ? 2 : 0;
@@ -629,9 +699,14 @@ package mtp_ref_model;
       while (retired.size() > 96) void'(retired.pop_front());
     endfunction
 
+    // A NAK in the cycle in which a replay of its frame ends counts as one
+    // taken during that replay.
     function void request_replay(mtp_ref_frame target, longint cycle);
+      target.nak_cycle.push_back(cycle);
       if (target.replaying) begin
         target.replay_naks.push_back(cycle);
+      end else if (target.replay_end == cycle) begin
+        target.optional_replays++;
       end else if (target.owed) begin
         target.pending_naks.push_back(cycle);
       end else begin
@@ -719,23 +794,41 @@ package mtp_ref_model;
       conn_cycle[conn]  = cycle;
     endfunction
 
-    // A frame whose header was built but had not started is discarded by the
-    // flush with its sequence number taken, so next_seq is known only to
-    // within the frames that could have been prepared.
+    // A frame that had its sequence number when the flush took effect still
+    // leaves, with the oldest of the discarded messages, and is freed. The
+    // bench cannot see how many there are, so up to FRAMES_AHEAD are allowed
+    // until a CONN_STATE read gives next_seq.
     function void conn_flush(int conn, longint cycle);
       mtp_ref_frame target;
       if (conn >= DESTINATIONS) return;
-      enabled[conn] = 1'b0;
+      enabled[conn]       = 1'b0;
+      flush_pending[conn] = 1'b0;
       while (flight[conn].item.size() > 0) begin
         target = flight[conn].item[0];
         flight[conn].drop();
         free_frame(target, cycle);
       end
+      if (in_message && !message_bad && current != null) begin
+        if (current.dest == conn) begin
+          message_bad = 1'b1;
+          msg_dropped.maybe(cycle);
+        end
+      end
+      flushed[conn].clear();
+      foreach (queue[conn].item[i]) flushed[conn].push(queue[conn].item[i]);
       queue[conn].clear();
       queued[conn]      = 0;
       unacked_seq[conn] = next_seq[conn];
       seq_loose[conn]   = 1'b1;
       conn_cycle[conn]  = cycle;
+      flush_seq[conn]   = next_seq[conn];
+      flush_end[conn]   = next_seq[conn] + 16'(FRAMES_AHEAD);
+      flush_cycle[conn] = cycle;
+    endfunction
+
+    function void pin_flush(int conn, longint flush_at, logic [15:0] seen_next);
+      if (!seq_loose[conn] || flush_cycle[conn] != flush_at) return;
+      flush_end[conn] = seen_next;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -751,52 +844,93 @@ package mtp_ref_model;
       return null;
     endfunction
 
-    function void start_new_frame(logic [255:0] header, longint cycle);
-      int           conn;
-      int           count;
-      int           granules;
-      mtp_ref_message next_message;
+    function int words_of_length(logic [15:0] length);
+      int granules;
+      granules = int'(length) / 16;
+      if (granules <= 1) return 2;
+      if (granules > FRAME_GRANULES) return FRAME_WORDS_MAX;
+      return 1 + (granules + 1) / 2;
+    endfunction
 
-      conn  = int'(byte_of(header, 20));
-      count = int'(byte_of(header, 21));
-      frame = new();
+    function string flush_note(int conn);
+      if (flush_cycle[conn] < 0 || flushed[conn].item.size() == 0) return "";
+      return $sformatf(" (%0d messages discarded by the flush of cycle %0d are still unsent, and no CONN_START may release them)",
+                       flushed[conn].item.size(), flush_cycle[conn]);
+    endfunction
+
+    // A completion is a frame numbered before a flush took effect.
+    function void start_new_frame(logic [255:0] header, longint cycle, bit completion);
+      int              conn;
+      int              count;
+      int              granules;
+      mtp_ref_message  next_message;
+      mtp_ref_messages source;
+
+      conn   = int'(byte_of(header, 20));
+      count  = int'(byte_of(header, 21));
+      source = completion ? flushed[conn] : queue[conn];
+      frame  = new();
       frame.conn      = conn;
-      frame.seq       = next_seq[conn];
       frame.sof_cycle = cycle;
-      next_seq[conn]  = next_seq[conn] + 16'd1;
+      if (completion) begin
+        frame.seq       = flush_seq[conn];
+        flush_seq[conn] = flush_seq[conn] + 16'd1;
+        if (seq_loose[conn]) begin
+          next_seq[conn]    = flush_seq[conn];
+          unacked_seq[conn] = flush_seq[conn];
+        end
+      end else begin
+        frame.seq      = next_seq[conn];
+        next_seq[conn] = next_seq[conn] + 16'd1;
+      end
       conn_cycle[conn] = cycle;
       frames_sent.bump(cycle);
       new_frames++;
 
       granules = 0;
       for (int m = 0; m < count; m++) begin
-        if (queue[conn].item.size() == 0) begin
-          mismatch($sformatf("port %0d connection %0d seq %0d: header counts %0d messages, only %0d queued",
-                             index, conn, frame.seq, count, m));
+        if (source.item.size() == 0) begin
+          if (completion)
+            mismatch($sformatf("port %0d connection %0d seq %0d: frame left after the flush of cycle %0d with %0d messages, only %0d were discarded",
+                               index, conn, frame.seq, flush_cycle[conn], count, m));
+          else
+            mismatch($sformatf("port %0d connection %0d seq %0d: header counts %0d messages, only %0d queued%s",
+                               index, conn, frame.seq, count, m, flush_note(conn)));
           break;
         end
-        next_message = queue[conn].item[0];
-        queue[conn].drop();
+        next_message = source.item[0];
+        source.drop();
         frame.message.push_back(next_message);
         granules += next_message.granule.size();
       end
-      queued[conn] -= granules;
-      frame.granules = granules;
+      if (!completion) queued[conn] -= granules;
+      frame.granules   = granules;
+      frame.ring_words = words_of_length(field16(header, 24));
 
       frame_filled = (granules == FRAME_GRANULES);
       next_message = null;
-      if (queue[conn].item.size() > 0) begin
-        next_message = queue[conn].item[0];
-      end else if (in_message && !message_bad && current != null) begin
+      if (source.item.size() > 0) begin
+        next_message = source.item[0];
+      end else if (!completion && in_message && !message_bad && current != null) begin
         if (current.dest == conn) next_message = current;
       end
       if (next_message != null) begin
         if (granules + next_message.granule.size() > FRAME_GRANULES) frame_filled = 1'b1;
       end
 
-      flight[conn].push(frame);
-      if (order.size() == 0) frame.oldest_cycle = cycle;
-      order.push_back(frame);
+      if (completion) begin
+        frame.freed       = 1'b1;
+        frame.freed_cycle = cycle;
+        retired.push_back(frame);
+        while (retired.size() > 96) void'(retired.pop_front());
+      end else begin
+        flight[conn].push(frame);
+        if (order.size() == 0) frame.oldest_cycle = cycle;
+        order.push_back(frame);
+      end
+      ring.push_back(frame);
+      ring_frames++;
+      ring_words += frame.ring_words;
       frame_new = 1'b1;
     endfunction
 
@@ -823,7 +957,7 @@ package mtp_ref_model;
         end
         frame.pending_naks.delete();
         last_latency = cycle - frame.owed_cycle;
-      end else if (frame.optional_replays > 0) begin
+      end else if (frame.optional_replays > 0 && (!frame.freed || cycle <= frame.freed_cycle + NAK_REACH)) begin
         frame.optional_replays--;
         last_latency = -1;
       end else if (timer_allows(frame, cycle)) begin
@@ -832,10 +966,11 @@ package mtp_ref_model;
         last_latency = -1;
       end else begin
         mismatch($sformatf("port %0d connection %0d seq %0d: replay that no NAK or timer asked for%s",
-                           index, conn, seq, frame.freed ? " (frame already freed)" : ""));
+                           index, conn, seq, frame.freed ? $sformatf(" (frame freed at cycle %0d)", frame.freed_cycle) : ""));
       end
       frame.replaying = 1'b1;
       frame.replay_count++;
+      frame.replay_sof.push_back(cycle);
       replays.bump(cycle);
       replay_frames++;
       frame_new = 1'b0;
@@ -862,8 +997,13 @@ package mtp_ref_model;
         frame_bogus = 1'b1;
         return;
       end
-      if (enabled[conn] && !seq_loose[conn] && seq == next_seq[conn]) start_new_frame(header, cycle);
-      else start_replay(conn, seq, cycle);
+      if (enabled[conn] && !seq_loose[conn] && seq == next_seq[conn]) begin
+        start_new_frame(header, cycle, 1'b0);
+      end else if (seq == flush_seq[conn] && flush_seq[conn] != flush_end[conn] && flushed[conn].item.size() > 0) begin
+        start_new_frame(header, cycle, 1'b1);
+      end else begin
+        start_replay(conn, seq, cycle);
+      end
     endfunction
 
     function void check_header(mtp_ref_frame target);
@@ -967,6 +1107,11 @@ package mtp_ref_model;
         foreach (dropped_header[i]) begin
           if (dropped_header[i] === header) known = {"dropped by the model: ", dropped_reason[i]};
         end
+        foreach (flushed[target.conn].item[m]) begin
+          if (flushed[target.conn].item[m].granule[0] === header)
+            known = $sformatf("taken at cycle %0d and discarded by the flush of cycle %0d",
+                              flushed[target.conn].item[m].first_cycle, flush_cycle[target.conn]);
+        end
         foreach (framed_header[i]) begin
           if (framed_header[i] === header) known = {"already sent in ", framed_where[i]};
         end
@@ -1013,6 +1158,9 @@ package mtp_ref_model;
 
     function void check_closing(mtp_ref_frame target);
       longint oldest;
+      longint due;
+      longint run;
+      longint run_start;
       if (target.message.size() == 0) return;
       oldest = target.message[0].first_cycle;
       if (oldest <= age_cycle) return;
@@ -1021,10 +1169,13 @@ package mtp_ref_model;
         mismatch($sformatf("port %0d connection %0d seq %0d: %0d granules exceed 512 bytes",
                            index, target.conn, target.seq, target.granules));
 
+      due = oldest + longint'(age_limit);
       foreach (target.message[m]) begin
-        if (target.message[m].first_cycle > oldest + longint'(age_limit) + AGE_SLACK + 2)
-          mismatch($sformatf("port %0d connection %0d seq %0d: message %0d taken at cycle %0d joined a frame whose oldest message was taken at %0d (AGE_LIMIT %0d)",
-                             index, target.conn, target.seq, m, target.message[m].first_cycle, oldest, age_limit));
+        run = longest_flow(due, target.message[m].first_cycle, run_start);
+        if (run > AGE_SLACK + 3)
+          mismatch($sformatf("port %0d connection %0d seq %0d: message %0d taken at cycle %0d joined a frame due at cycle %0d (oldest message at %0d, AGE_LIMIT %0d), although closed frames could leave in cycles %0d to %0d",
+                             index, target.conn, target.seq, m, target.message[m].first_cycle, due, oldest, age_limit,
+                             run_start, run_start + run - 1));
       end
 
       if (!frame_filled && target.sof_cycle < oldest + longint'(age_limit) && pressure_cycle < oldest)
@@ -1032,9 +1183,25 @@ package mtp_ref_model;
                            index, target.conn, target.seq, target.granules, target.sof_cycle, age_limit, oldest));
     endfunction
 
+    function void log_sent(longint cycle);
+      sent_sof.push_back(sof_cycle);
+      sent_eof.push_back(cycle);
+      sent_conn.push_back(frame.conn);
+      sent_seq.push_back(frame.seq);
+      sent_new.push_back(frame_new);
+      if (sent_sof.size() > 512) begin
+        void'(sent_sof.pop_front());
+        void'(sent_eof.pop_front());
+        void'(sent_conn.pop_front());
+        void'(sent_seq.pop_front());
+        void'(sent_new.pop_front());
+      end
+    endfunction
+
     function void finish_frame(longint cycle);
       in_frame = 1'b0;
       if (frame_bogus || frame == null) return;
+      log_sent(cycle);
 
       if (frame_new) begin
         frame.word      = word;
@@ -1061,9 +1228,10 @@ package mtp_ref_model;
           end
         end
       end
-      frame.replaying = 1'b0;
+      frame.replaying  = 1'b0;
+      frame.replay_end = cycle;
       foreach (frame.replay_naks[i]) begin
-        if (frame.replay_naks[i] > cycle - NAK_REACH) frame.optional_replays++;
+        if (frame.replay_naks[i] >= cycle - NAK_REACH) frame.optional_replays++;
       end
       frame.replay_naks.delete();
     endfunction
@@ -1100,6 +1268,69 @@ package mtp_ref_model;
     // ------------------------------------------------------------------------
     // Per-cycle rules
     // ------------------------------------------------------------------------
+    // The age bound of a frame holds only while closed frames can leave. They
+    // cannot while mac_ready is low, or while the frames in flight leave no
+    // descriptor or 17 ring words for the next one. Space returns in order at
+    // the ring head, so a frame freed behind an older one still holds it.
+    function void track_flow(bit can_leave, longint cycle);
+      bit blocked;
+      int last;
+      while (ring.size() > 0) begin
+        if (!ring[0].freed || ring[0].replaying) break;
+        ring_frames--;
+        ring_words -= ring[0].ring_words;
+        void'(ring.pop_front());
+      end
+      blocked = ring_frames + FRAMES_AHEAD >= DESCRIPTORS ||
+                ring_words + (FRAMES_AHEAD + 1) * RING_NEED > RING_WORDS;
+      if (blocked) blocked_until = cycle + RECLAIM_LAG;
+      if (can_leave && cycle > blocked_until) return;
+      last = stall_last.size() - 1;
+      if (last >= 0 && stall_last[last] == cycle - 1) begin
+        stall_last[last] = cycle;
+        return;
+      end
+      stall_first.push_back(cycle);
+      stall_last.push_back(cycle);
+      while (stall_first.size() > 8192) begin
+        track_start = stall_last[0] + 1;
+        void'(stall_first.pop_front());
+        void'(stall_last.pop_front());
+      end
+    endfunction
+
+    // Longest run of cycles between low and high in which closed frames could
+    // leave. Cycles before the kept history count as stalled.
+    function longint longest_flow(longint low, longint high, output longint run_start);
+      longint longest;
+      longint run_end;
+      longint from;
+      longint gap;
+      longest   = 0;
+      run_start = low;
+      run_end   = high;
+      if (low < track_start) low = track_start;
+      if (high < low) return 0;
+      for (int i = stall_first.size() - 1; i >= 0; i--) begin
+        if (stall_first[i] > high) continue;
+        if (stall_last[i] < low) break;
+        from = (stall_last[i] + 1 > low) ? stall_last[i] + 1 : low;
+        gap  = run_end - from + 1;
+        if (gap > longest) begin
+          longest   = gap;
+          run_start = from;
+        end
+        run_end = stall_first[i] - 1;
+        if (run_end < low) return longest;
+      end
+      gap = run_end - low + 1;
+      if (gap > longest) begin
+        longest   = gap;
+        run_start = low;
+      end
+      return longest;
+    endfunction
+
     function void idle_check(bit ready, bit valid, longint cycle);
       if (!ready || valid) return;
       if (in_frame) begin
@@ -1173,6 +1404,7 @@ package mtp_ref_model;
         REG_ETHERTYPE:  ethertype_history.start(64'(data[15:0]), cycle);
         REG_SRC_MAC_LO: src_lo_history.start(64'(data), cycle);
         REG_SRC_MAC_HI: src_hi_history.start(64'(data[15:0]), cycle);
+        REG_CONN_FLUSH: if (data[5:0] < DESTINATIONS) flush_pending[data[5:0]] = 1'b1;
         default: begin
           if (address >= REG_MAC_BASE && address < REG_MAC_BASE + 2 * TABLE_WRITABLE) begin
             entry = int'(address - REG_MAC_BASE) / 2;
@@ -1374,6 +1606,7 @@ package mtp_ref_model;
       check.next_seq    = port[number].next_seq[conn];
       check.unacked_seq = port[number].unacked_seq[conn];
       check.seq_loose   = port[number].seq_loose[conn];
+      check.flush_cycle = port[number].flush_cycle[conn];
       check.queue_empty = port[number].queue[conn].item.size() == 0;
       deferred.push_back(check);
     endfunction
@@ -1578,9 +1811,11 @@ package mtp_ref_model;
       seen_unacked = check.seen[15:0];
       if (check.seq_loose) begin
         ahead = seen_next - check.next_seq;
-        if (seen_next !== seen_unacked || ahead > 16'd2)
-          mismatch($sformatf("%s is %08h after a flush, expected next_seq = unacked_seq = %04h (+2)",
-                             check.name, check.seen, check.next_seq));
+        if (seen_next !== seen_unacked || ahead > 16'(FRAMES_AHEAD))
+          mismatch($sformatf("%s is %08h after a flush, expected next_seq = unacked_seq = %04h (+%0d)",
+                             check.name, check.seen, check.next_seq, FRAMES_AHEAD));
+        else
+          target.pin_flush(check.conn, check.flush_cycle, seen_next);
         return;
       end
       if (target.conn_cycle[check.conn] < check.low_cycle && check.queue_empty) begin
@@ -1607,7 +1842,7 @@ package mtp_ref_model;
           check_state(check);
         end else begin
           low  = check.counter.at(check.low_cycle) & 64'hFFFF_FFFF;
-          high = check.counter.at(check.high_cycle) & 64'hFFFF_FFFF;
+          high = (check.counter.at(check.high_cycle) + check.counter.optional_at(check.high_cycle)) & 64'hFFFF_FFFF;
           if (longint'(check.seen) < low || longint'(check.seen) > high)
             mismatch($sformatf("%s read %0d, expected %0d to %0d", check.name, check.seen, low, high));
         end

@@ -98,8 +98,11 @@ package mtp_tb_pkg;
 
     // Acknowledge stream
     logic [ACK_BITS-1:0] ack_queue [$];
+    logic [RECORD_BITS-1:0] timed_record [$];
+    longint      timed_due        [$];
     bit          ack_taken        = 1'b0;
     bit          ack_from_queue   = 1'b0;
+    bit          ack_from_timed   = 1'b0;
     bit          acker_on   [PORTS];
     bit          acker_hold [PORTS][DESTINATIONS];
     int          ack_delay        = 24;
@@ -258,7 +261,10 @@ package mtp_tb_pkg;
             need_sop[p] = 1'b1;
           end
         end
-        1: push_message(p, random.below(DESTINATIONS), 3, 1'b0, -1);
+        1: begin
+          push_message(p, random.below(DESTINATIONS), 3, 1'b0, -1);
+          push_stray(p, random.below(3));
+        end
         2: push_message(p, random.between(DESTINATIONS, 255), random.below(3), 1'b0, -1);
         3: begin
           dest = disabled_dest(p);
@@ -402,6 +408,16 @@ package mtp_tb_pkg;
       ack_queue.push_back({record1, record0});
     endfunction
 
+    // Records due in one cycle share a beat, two at most. A record that finds
+    // the stream busy goes out later, and the model notes the real cycle.
+    function void record_at(longint due, logic [RECORD_BITS-1:0] record);
+      int place;
+      place = timed_due.size();
+      while (place > 0 && timed_due[place - 1] > due) place--;
+      timed_due.insert(place, due);
+      timed_record.insert(place, record);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Management generation
     // ------------------------------------------------------------------------
@@ -503,14 +519,29 @@ package mtp_tb_pkg;
 
     function void drive_ack();
       bit any;
-      logic [ACK_BITS-1:0] beat;
+      logic [ACK_BITS-1:0]    beat;
+      logic [RECORD_BITS-1:0] record [2];
       if (ack_taken) begin
         if (ack_from_queue) void'(ack_queue.pop_front());
-        bus.ack_valid = 1'b0;
-        ack_taken = 1'b0;
+        bus.ack_valid  = 1'b0;
+        ack_taken      = 1'b0;
+        ack_from_timed = 1'b0;
       end
       if (!bus.ack_valid) begin
-        if (ack_queue.size() > 0) begin
+        if (timed_due.size() > 0 && timed_due[0] <= cycle + 1) begin
+          for (int r = 0; r < 2; r++) begin
+            record[r] = empty_record();
+            if (timed_due.size() > 0 && timed_due[0] <= cycle + 1) begin
+              record[r] = timed_record[0];
+              void'(timed_record.pop_front());
+              void'(timed_due.pop_front());
+            end
+          end
+          bus.ack_valid  = 1'b1;
+          bus.ack_data   = {record[1], record[0]};
+          ack_from_queue = 1'b0;
+          ack_from_timed = 1'b1;
+        end else if (ack_queue.size() > 0) begin
           bus.ack_valid      = 1'b1;
           bus.ack_data       = ack_queue[0];
           ack_from_queue = 1'b1;
@@ -617,6 +648,7 @@ package mtp_tb_pkg;
           end
           model.port[p].idle_check(bus.mac_ready[p], bus.mac_valid[p], cycle);
         end
+        if (checks_on) model.port[p].track_flow(functional && bus.mac_ready[p], cycle);
         mac_pending[p] = functional && bus.mac_valid[p] && !bus.mac_ready[p];
         mac_held[p]    = word;
       end
@@ -721,7 +753,8 @@ package mtp_tb_pkg;
     task ack_sync();
       longint limit;
       limit = cycle + 2000 + 16 * ack_queue.size();
-      while (ack_queue.size() > 0 || (bus.ack_valid && ack_from_queue)) begin
+      if (timed_due.size() > 0 && timed_due[timed_due.size() - 1] > cycle) limit += timed_due[timed_due.size() - 1] - cycle;
+      while (ack_queue.size() > 0 || timed_due.size() > 0 || (bus.ack_valid && (ack_from_queue || ack_from_timed))) begin
         if (cycle > limit) fail_now("acknowledge stream did not drain");
         step();
       end
@@ -1033,6 +1066,8 @@ package mtp_tb_pkg;
       logic [31:0] cycles_read;
       longint      start;
       longint      deadline;
+      int          target;
+      int          conn;
 
       set_phase("mbist");
       mgmt_write(TOP_TARGET, REG_MBIST_CTRL, 32'h1);
@@ -1048,6 +1083,16 @@ package mtp_tb_pkg;
       end
       mgmt_check(TOP_TARGET, REG_MBIST_STATUS);
       mgmt_write(random.below(PORTS), REG_ETHERTYPE, 32'(random.below(65536)));
+      mgmt_sync();
+
+      // Connection control is ignored and the MAC table is out of reach
+      target = random.below(PORTS);
+      conn   = random.below(DESTINATIONS);
+      start_conn(target, conn, 16'(random.next()));
+      mgmt_write(target, REG_CONN_FLUSH, 32'(conn));
+      load_entry(target, conn);
+      mgmt_check(target, REG_CONN_ENABLE0 + 12'(conn / 32));
+      mgmt_check(target, REG_STATE_BASE + 12'(conn));
       mgmt_sync();
 
       start = cycle;
@@ -1072,6 +1117,9 @@ package mtp_tb_pkg;
       mgmt_sync();
       set_bist(1'b0);
       step(16);
+      mgmt_check(target, REG_CONN_ENABLE0 + 12'(conn / 32));
+      mgmt_check(target, REG_STATE_BASE + 12'(conn));
+      mgmt_sync();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1143,6 +1191,7 @@ package mtp_tb_pkg;
     task reset_mid_traffic();
       longint deadline;
       int     id;
+      int     cut;
       bit     held [PORTS];
 
       set_phase("reset in mid-traffic");
@@ -1162,7 +1211,12 @@ package mtp_tb_pkg;
       while (!mgmt_hold) step();
       step(random.below(3));
 
-      for (int p = 0; p < PORTS; p++) held[p] = fab_hold[p];
+      cut = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        held[p] = fab_hold[p];
+        if (model.port[p].in_frame) cut++;
+      end
+      $display("NOTE reset cuts %0d frames on mac_, with %0d management requests unanswered", cut, model.pending.size());
       pulse_reset(8);
 
       for (int p = 0; p < PORTS; p++) begin
@@ -1186,6 +1240,775 @@ package mtp_tb_pkg;
         if (!held[p]) $display("NOTE port %0d: no message was held open across this reset", p);
       end
       read_all_counters('1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Protocol-model cases
+    // ------------------------------------------------------------------------
+    function mtp_ref_frame newest(int p, int conn);
+      mtp_ref_frames list;
+      list = model.port[p].flight[conn];
+      if (list.item.size() == 0) return null;
+      return list.item[list.item.size() - 1];
+    endfunction
+
+    function logic [PORTS-1:0] one_port(int p);
+      logic [PORTS-1:0] mask;
+      mask    = '0;
+      mask[p] = 1'b1;
+      return mask;
+    endfunction
+
+    task wait_until(longint target);
+      while (cycle < target) step();
+    endtask
+
+    // Six 80-byte and two 16-byte messages fill 512 bytes, so they close as
+    // one 17-word frame once AGE_LIMIT is above their 20 cycles of input.
+    task push_full(int p, int dest);
+      for (int i = 0; i < 6; i++) push_message(p, dest, 2, 1'b0, -1);
+      push_message(p, dest, 0, 1'b0, -1);
+      push_message(p, dest, 0, 1'b0, -1);
+    endtask
+
+    task full_frame(int p, int dest, output mtp_ref_frame frame);
+      int count_before;
+      count_before = model.port[p].new_frames;
+      push_full(p, dest);
+      wait_new_frames(p, count_before + 1);
+      frame = newest(p, dest);
+    endtask
+
+    // One message to the same destination on every marked port, and wait
+    // until each has left as its own frame
+    task frame_each(logic [PORTS-1:0] ports, int dest, bit full, output mtp_ref_frame frame [PORTS]);
+      int count_before [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        frame[p] = null;
+        if (!ports[p]) continue;
+        count_before[p] = model.port[p].new_frames;
+        if (full) push_full(p, dest);
+        else push_message(p, dest, 0, 1'b0, -1);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        wait_new_frames(p, count_before[p] + 1);
+        frame[p] = newest(p, dest);
+      end
+    endtask
+
+    task wait_stalled(logic [PORTS-1:0] ports, int length, int limit);
+      int     stalled [PORTS];
+      bit     waiting;
+      longint deadline;
+      deadline = cycle + limit;
+      for (int p = 0; p < PORTS; p++) stalled[p] = 0;
+      do begin
+        step();
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          if (bus.fab_valid[p] && !bus.fab_ready[p]) stalled[p]++;
+          else stalled[p] = 0;
+          if (stalled[p] < length) waiting = 1'b1;
+        end
+        if (waiting && cycle > deadline) fail_now($sformatf("ports %02h never stopped taking messages", ports));
+      end while (waiting);
+    endtask
+
+    function void expect_state(int p, int conn, logic [31:0] seen, logic [15:0] next, logic [15:0] unacked, string name);
+      if (seen !== {next, unacked})
+        mismatch($sformatf("%s: port %0d CONN_STATE(%0d) is %08h, expected next_seq %04h and unacked_seq %04h",
+                           name, p, conn, seen, next, unacked));
+    endfunction
+
+    // B1: a full ring of lost frames. The timer replays the head every
+    // RETX_LIMIT cycles on one port, and the other port, with the timer off,
+    // stays stalled.
+    task case_lost_ring(int timed, int still);
+      logic [PORTS-1:0] pair;
+      mtp_ref_frame     head;
+      mtp_ref_frame     last;
+      int               timer_before;
+      int               replays_before;
+      int               rose;
+      longint           deadline;
+      longint           gap;
+      longint           stall_start;
+
+      set_phase($sformatf("B1 lost frames with a full ring, ports %0d and %0d", timed, still));
+      pair = one_port(timed) | one_port(still);
+      mgmt_write(timed, REG_RETX_LIMIT, 32'd200);
+      mgmt_write(still, REG_RETX_LIMIT, 32'd0);
+      set_age(pair, 32);
+      size_weight[0] = 0;
+      size_weight[1] = 0;
+      size_weight[2] = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!pair[p]) continue;
+        acker_hold[p][1] = 1'b1;
+        acker_hold[p][2] = 1'b1;
+        traffic_dests[p] = 64'h6;
+        traffic_on[p]    = 1'b1;
+      end
+      wait_stalled(pair, 64, 3000);
+
+      stall_start    = cycle - 64;
+      if (model.port[timed].order.size() == 0) fail_now($sformatf("B1: port %0d stalled with no frame in flight", timed));
+      head           = model.port[timed].order[0];
+      timer_before   = model.port[timed].timer_replays;
+      replays_before = model.port[still].replay_frames;
+      deadline       = cycle + 700;
+      while (cycle < deadline) begin
+        if (bus.fab_ready[still] && replays_before >= 0) begin
+          mismatch($sformatf("B1: port %0d took a message with RETX_LIMIT 0 and no acknowledge", still));
+          replays_before = -1;
+        end
+        step();
+      end
+      traffic(pair, 1'b0);
+
+      if (model.port[timed].timer_replays - timer_before < 3)
+        mismatch($sformatf("B1: port %0d replayed %0d frames by timer in 700 stalled cycles with RETX_LIMIT 200, expected 3",
+                           timed, model.port[timed].timer_replays - timer_before));
+      for (int i = 1; i < head.replay_sof.size(); i++) begin
+        if (head.replay_sof[i - 1] < stall_start) continue;
+        gap = head.replay_sof[i] - head.replay_sof[i - 1];
+        if (gap < 200 - NAK_REACH || gap > 200 + FRAME_WORDS_MAX + NAK_REACH)
+          mismatch($sformatf("B1: port %0d head frame seq %0d replayed at cycles %0d and %0d, %0d cycles apart with RETX_LIMIT 200",
+                             timed, head.seq, head.replay_sof[i - 1], head.replay_sof[i], gap));
+      end
+      if (replays_before >= 0 && model.port[still].replay_frames != replays_before)
+        mismatch($sformatf("B1: port %0d replayed a frame with RETX_LIMIT 0 and no NAK", still));
+      $display("NOTE B1 port %0d: head seq %0d replayed %0d times by timer while stalled", timed, head.seq,
+               model.port[timed].timer_replays - timer_before);
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (!pair[p]) continue;
+        head = newest(p, 1);
+        last = newest(p, 2);
+        push_beat(head != null ? ack_of(p, 1, head.seq) : empty_record(),
+                  last != null ? ack_of(p, 2, last.seq) : empty_record());
+      end
+      rose     = 0;
+      deadline = cycle + 200;
+      while (cycle < deadline && rose != 2) begin
+        step();
+        rose = (bus.fab_ready[timed] ? 1 : 0) + (bus.fab_ready[still] ? 1 : 0);
+      end
+      if (rose != 2)
+        mismatch($sformatf("B1: fab_ready of ports %0d and %0d not both high within 200 cycles of the ACKs", timed, still));
+
+      for (int p = 0; p < PORTS; p++) begin
+        acker_hold[p][1] = 1'b0;
+        acker_hold[p][2] = 1'b0;
+      end
+      size_weight[0] = 34;
+      size_weight[1] = 33;
+      size_weight[2] = 33;
+      drain();
+    endtask
+
+    // B2: a far end that stops answering holds the ring until its connection
+    // is flushed. The flush is released as a timer replay of its frame starts.
+    task case_far_end(int p);
+      mtp_ref_frame frame;
+      logic [31:0]  data;
+      int           frames_before;
+      int           id;
+      longint       deadline;
+
+      set_phase($sformatf("B2 far end out of service, port %0d", p));
+      mgmt_write(p, REG_RETX_LIMIT, 32'd200);
+      set_age(one_port(p), 32);
+      acker_hold[p][1] = 1'b1;
+      full_frame(p, 1, frame);
+
+      size_weight[0] = 0;
+      size_weight[1] = 0;
+      size_weight[2] = 1;
+      traffic_dests[p] = 64'h4;
+      traffic_on[p]    = 1'b1;
+      wait_stalled(one_port(p), 64, 3000);
+      traffic_on[p] = 1'b0;
+
+      id = mgmt_push(OP_WRITE, p, REG_CONN_FLUSH, 32'd1, 1'b1);
+      while (!mgmt_hold) step();
+      deadline = cycle + 600;
+      while (!(model.port[p].in_frame && !model.port[p].frame_new && model.port[p].frame == frame)) begin
+        if (cycle > deadline) fail_now($sformatf("B2: port %0d never replayed seq %0d by timer", p, frame.seq));
+        step();
+      end
+      mgmt_hold = 1'b0;
+      mgmt_wait(id);
+      mgmt_check(p, REG_CONN_ENABLE0);
+      mgmt_read(p, REG_STATE_BASE + 12'd1, data);
+      expect_state(p, 1, data, model.port[p].next_seq[1], model.port[p].next_seq[1], "B2 after the flush");
+
+      frames_before = model.port[p].new_frames;
+      deadline      = cycle + 400;
+      while (model.port[p].new_frames == frames_before || !bus.fab_ready[p]) begin
+        if (cycle > deadline) begin
+          mismatch($sformatf("B2: port %0d did not resume connection 2 within 400 cycles of the flush", p));
+          break;
+        end
+        step();
+      end
+      for (int i = 0; i < 3; i++) push_message(p, 1, random.below(3), 1'b0, -1);
+      step(300);
+      mgmt_check(p, REG_MSG_DROPPED);
+      mgmt_check(p, REG_REPLAYS);
+      mgmt_sync();
+
+      acker_hold[p][1] = 1'b0;
+      start_conn(p, 1, model.port[p].next_seq[1]);
+      mgmt_sync();
+      size_weight[0] = 34;
+      size_weight[1] = 33;
+      size_weight[2] = 33;
+      drain();
+    endtask
+
+    // B5: a flush swept over a replay of a 17-word frame, then a restart at
+    // the next_seq that CONN_STATE reads
+    task case_restart(int p, int conn);
+      mtp_ref_frame frame;
+      mtp_ref_frame later;
+      logic [31:0]  data;
+      logic [15:0]  base;
+      int           id;
+      int           met;
+      longint       nak_cycle;
+
+      set_phase($sformatf("B5 restart after a flush, port %0d connection %0d", p, conn));
+      set_age(one_port(p), 32);
+      acker_hold[p][conn] = 1'b1;
+      met = 0;
+      for (int offset = 0; offset <= 24; offset += 4) begin
+        full_frame(p, conn, frame);
+        base = frame.seq;
+        id = mgmt_push(OP_WRITE, p, REG_CONN_FLUSH, 32'(conn), 1'b1);
+        while (!mgmt_hold) step();
+        nak_cycle = cycle + 2;
+        record_at(nak_cycle, nak_of(p, conn, base));
+        wait_until(nak_cycle + offset - 1);
+        mgmt_hold = 1'b0;
+        step();
+        if (model.port[p].in_frame && model.port[p].frame == frame) met++;
+        mgmt_wait(id);
+        step(40);
+
+        mgmt_read(p, REG_STATE_BASE + 12'(conn), data);
+        expect_state(p, conn, data, base + 16'd1, base + 16'd1, $sformatf("B5 flush %0d cycles after the NAK", offset));
+        start_conn(p, conn, base + 16'd1);
+        mgmt_sync();
+        single_frame(p, conn, 0, later);
+        if (later.seq != base + 16'd1)
+          mismatch($sformatf("B5: port %0d first frame after the restart has seq %04h, expected %04h", p, later.seq, base + 16'd1));
+        push_beat(ack_of(p, conn, base), nak_of(p, conn, base));
+        ack_sync();
+        mgmt_check(p, REG_ACK_STALE);
+        mgmt_check(p, REG_NAK_DROPPED);
+        push_beat(ack_of(p, conn, later.seq), empty_record());
+        ack_sync();
+      end
+      $display("NOTE B5 port %0d: %0d of 7 flush writes were taken while the replay was on mac_data", p, met);
+      if (met == 0) mismatch($sformatf("B5: no flush write on port %0d met the replay on mac_data", p));
+      acker_hold[p][conn] = 1'b0;
+      mgmt_sync();
+    endtask
+
+    // A flush while closed frames of the connection wait for the MAC. Those
+    // that already have their sequence number still leave, the rest do not.
+    task case_flush_waiting(int p, int conn);
+      mtp_ref_frame frame;
+      logic [31:0]  data;
+      int           frames_before;
+
+      set_phase($sformatf("flush with frames waiting for the MAC, port %0d connection %0d", p, conn));
+      set_age(one_port(p), 8);
+      acker_hold[p][conn] = 1'b1;
+      mac_ready_pct[p]    = 0;
+      for (int i = 0; i < 4; i++) begin
+        push_message(p, conn, 2, 1'b0, -1);
+        step(40);
+      end
+      step(160);
+      mgmt_write(p, REG_CONN_FLUSH, 32'(conn));
+      mgmt_sync();
+      mgmt_read(p, REG_STATE_BASE + 12'(conn), data);
+      step(COUNTER_WINDOW + 4);
+      frames_before    = model.port[p].new_frames;
+      mac_ready_pct[p] = 100;
+      step(200);
+      $display("NOTE port %0d: %0d frames of connection %0d left after its flush, CONN_STATE %08h",
+               p, model.port[p].new_frames - frames_before, conn, data);
+      if (model.port[p].flush_seq[conn] != data[31:16])
+        mismatch($sformatf("port %0d connection %0d: frames up to seq %04h were numbered before the flush, but only those below %04h left",
+                           p, conn, data[31:16] - 16'd1, model.port[p].flush_seq[conn]));
+      start_conn(p, conn, data[31:16]);
+      mgmt_sync();
+      single_frame(p, conn, 0, frame);
+      if (frame.seq != data[31:16])
+        mismatch($sformatf("port %0d connection %0d: first frame after the restart has seq %04h, CONN_STATE gave %04h",
+                           p, conn, frame.seq, data[31:16]));
+      push_beat(ack_of(p, conn, frame.seq), empty_record());
+      ack_sync();
+      acker_hold[p][conn] = 1'b0;
+    endtask
+
+    // B8: an ACK swept from 16 cycles before to 16 after the timer is due.
+    // The timer is taken as due one NAK latency before its replay's first
+    // word, both measured on each port first.
+    task case_timer_and_ack();
+      logic [PORTS-1:0] all;
+      mtp_ref_frame     frame [PORTS];
+      longint           latency [PORTS];
+      longint           due [PORTS];
+      int               offset [PORTS];
+      longint           finish;
+      int               with_replay;
+      int               without_replay;
+      string            outcome;
+
+      set_phase("B8 timer and ACK in one cycle");
+      all = '1;
+      set_retx(all, 200);
+      set_age(all, 4);
+      for (int p = 0; p < PORTS; p++) acker_hold[p][1] = 1'b1;
+
+      frame_each(all, 1, 1'b0, frame);
+      for (int p = 0; p < PORTS; p++) record_at(cycle + 4 + p / 2, nak_of(p, 1, frame[p].seq));
+      finish = cycle + 200;
+      for (int p = 0; p < PORTS; p++) begin
+        while (frame[p].replay_sof.size() == 0) begin
+          if (cycle > finish) fail_now($sformatf("B8: port %0d never replayed seq %0d after its NAK", p, frame[p].seq));
+          step();
+        end
+      end
+      step(20);
+      for (int p = 0; p < PORTS; p++) begin
+        latency[p] = frame[p].replay_sof.size() > 0 && frame[p].nak_cycle.size() > 0 ?
+                     frame[p].replay_sof[0] - frame[p].nak_cycle[0] : 10;
+        push_beat(ack_of(p, 1, frame[p].seq), empty_record());
+      end
+      ack_sync();
+
+      frame_each(all, 1, 1'b0, frame);
+      finish = cycle + 400;
+      for (int p = 0; p < PORTS; p++) begin
+        while (frame[p].replay_sof.size() == 0) begin
+          if (cycle > finish) fail_now($sformatf("B8: port %0d never replayed seq %0d by timer", p, frame[p].seq));
+          step();
+        end
+        due[p] = frame[p].replay_sof[0] - latency[p] - frame[p].sof_cycle;
+        push_beat(ack_of(p, 1, frame[p].seq), empty_record());
+      end
+      ack_sync();
+      for (int p = 0; p < PORTS; p++)
+        $display("NOTE B8 port %0d: NAK latency %0d, timer due %0d cycles after the frame's first word", p, latency[p], due[p]);
+
+      with_replay    = 0;
+      without_replay = 0;
+      outcome        = "";
+      for (int round = 0; round < 5; round++) begin
+        logic [PORTS-1:0] active;
+        active = '0;
+        for (int p = 0; p < PORTS; p++) begin
+          offset[p] = -16 + 8 * round + p;
+          active[p] = offset[p] <= 16;
+        end
+        frame_each(active, 1, 1'b0, frame);
+        finish = cycle;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!active[p]) continue;
+          record_at(frame[p].sof_cycle + due[p] + offset[p], ack_of(p, 1, frame[p].seq));
+          if (frame[p].sof_cycle + due[p] + offset[p] > finish) finish = frame[p].sof_cycle + due[p] + offset[p];
+        end
+        wait_until(finish + 60);
+        ack_sync();
+        for (int p = 0; p < PORTS; p++) begin
+          if (!active[p]) continue;
+          if (!frame[p].freed)
+            mismatch($sformatf("B8: port %0d seq %0d not freed by its ACK", p, frame[p].seq));
+          if (frame[p].replay_count > 0) with_replay++;
+          else without_replay++;
+          outcome = {outcome, $sformatf(" %0d:%0d", frame[p].freed_cycle - frame[p].sof_cycle - due[p], frame[p].replay_count)};
+        end
+      end
+      $display("NOTE B8 ACK offset from the timer : replays of the frame,%s", outcome);
+      if (with_replay == 0 || without_replay == 0)
+        mismatch($sformatf("B8: the ACK sweep did not cross the timer (%0d offsets with a replay, %0d without)",
+                           with_replay, without_replay));
+
+      set_phase("B8 forty frames after the sweep");
+      for (int p = 0; p < PORTS; p++) begin
+        acker_hold[p][1] = 1'b0;
+        traffic_dests[p] = dest_mask(8);
+        offset[p]        = model.port[p].new_frames + 40;
+      end
+      traffic(all, 1'b1);
+      finish = cycle + 3000;
+      for (int p = 0; p < PORTS; p++) begin
+        while (model.port[p].new_frames < offset[p]) begin
+          if (cycle > finish) fail_now($sformatf("B8: port %0d sent too few frames after the sweep", p));
+          step();
+        end
+      end
+      drain();
+    endtask
+
+    // B10: ACK and NAK of one connection in one beat
+    task case_record_pairs(int p, int conn);
+      mtp_ref_frame frame [4];
+      logic [31:0]  data;
+      int           replays;
+
+      set_phase($sformatf("B10 back-to-back records, port %0d connection %0d", p, conn));
+      acker_hold[p][conn] = 1'b1;
+      for (int i = 0; i < 4; i++) single_frame(p, conn, 0, frame[i]);
+      push_beat(ack_of(p, conn, frame[1].seq), nak_of(p, conn, frame[1].seq));
+      ack_sync();
+      replays = model.port[p].replay_frames;
+      push_beat(ack_of(p, conn, frame[2].seq), nak_of(p, conn, frame[3].seq));
+      ack_sync();
+      wait_replays(p, replays + 1);
+      step(20);
+      mgmt_read(p, REG_STATE_BASE + 12'(conn), data);
+      expect_state(p, conn, data, frame[3].seq + 16'd1, frame[3].seq, "B10");
+      mgmt_check(p, REG_NAK_DROPPED);
+      push_beat(ack_of(p, conn, frame[3].seq), empty_record());
+      ack_sync();
+      acker_hold[p][conn] = 1'b0;
+    endtask
+
+    // B4 and B3: NAKs ahead of and behind the window that share their low
+    // sequence bits with the frame in flight
+    task case_window_naks(int p, int conn, int other);
+      mtp_ref_frame frame;
+      mtp_ref_frame last;
+
+      set_phase($sformatf("B4 NAK ahead of the window, port %0d connection %0d", p, conn));
+      acker_hold[p][conn] = 1'b1;
+      single_frame(p, conn, 0, frame);
+      push_beat(nak_of(p, conn, frame.seq + 16'd32), empty_record());
+      ack_sync();
+      step(30);
+      mgmt_check(p, REG_NAK_DROPPED);
+      push_beat(ack_of(p, conn, frame.seq), empty_record());
+      ack_sync();
+
+      set_phase($sformatf("B3 stale NAK behind the window, port %0d connection %0d", p, conn));
+      single_frame(p, conn, 0, frame);
+      for (int i = 1; i < 32; i++) single_frame(p, conn, 0, last);
+      push_beat(ack_of(p, conn, last.seq), empty_record());
+      ack_sync();
+      single_frame(p, conn, 0, last);
+      if (last.seq != frame.seq + 16'd32)
+        mismatch($sformatf("B3: port %0d frame after 32 has seq %04h, expected %04h", p, last.seq, frame.seq + 16'd32));
+      push_beat(nak_of(p, conn, frame.seq), empty_record());
+      ack_sync();
+      step(30);
+      mgmt_check(p, REG_NAK_DROPPED);
+      push_beat(ack_of(p, conn, last.seq), empty_record());
+      ack_sync();
+      acker_hold[p][conn] = 1'b0;
+
+      start_conn(p, other, 16'd330);
+      mgmt_sync();
+      acker_hold[p][other] = 1'b1;
+      single_frame(p, other, 0, frame);
+      push_beat(ack_of(p, other, 16'd330), empty_record());
+      ack_sync();
+      single_frame(p, other, 0, last);
+      push_beat(nak_of(p, other, 16'd299), empty_record());
+      ack_sync();
+      step(30);
+      mgmt_check(p, REG_NAK_DROPPED);
+      push_beat(ack_of(p, other, 16'd331), empty_record());
+      ack_sync();
+      acker_hold[p][other] = 1'b0;
+      mgmt_sync();
+    endtask
+
+    // B7: NAK and ACK of one frame in one beat, first while a 17-word frame
+    // keeps the port busy, then on an idle port, then in the other order.
+    // The busy frame itself is acknowledged while it is still leaving.
+    task case_nak_then_ack(int p);
+      mtp_ref_frame frame;
+      mtp_ref_frame busy;
+      logic [31:0]  data;
+      longint       deadline;
+
+      set_phase($sformatf("B7 NAK then ACK, port %0d", p));
+      set_age(one_port(p), 32);
+      acker_hold[p][1] = 1'b1;
+      acker_hold[p][2] = 1'b1;
+      single_frame(p, 1, 0, frame);
+      push_full(p, 2);
+      deadline = cycle + 400;
+      while (!(model.port[p].in_frame && model.port[p].frame_new && model.port[p].frame != null && model.port[p].frame.conn == 2)) begin
+        if (cycle > deadline) fail_now($sformatf("B7: port %0d never started the 17-word frame", p));
+        step();
+      end
+      busy = model.port[p].frame;
+      push_beat(nak_of(p, 1, frame.seq), ack_of(p, 1, frame.seq));
+      push_beat(ack_of(p, 2, busy.seq), empty_record());
+      ack_sync();
+      step(40);
+      if (frame.replay_count != 0)
+        mismatch($sformatf("B7: port %0d replayed seq %0d after its ACK while the port was busy", p, frame.seq));
+      mgmt_read(p, REG_STATE_BASE + 12'd2, data);
+      expect_state(p, 2, data, busy.seq + 16'd1, busy.seq + 16'd1, "B7 ACK of a frame still leaving");
+
+      single_frame(p, 1, 0, frame);
+      step(10);
+      push_beat(nak_of(p, 1, frame.seq), ack_of(p, 1, frame.seq));
+      ack_sync();
+      step(40);
+      $display("NOTE B7 port %0d: NAK then ACK on an idle port gave %0d replays", p, frame.replay_count);
+
+      single_frame(p, 1, 0, frame);
+      push_beat(ack_of(p, 1, frame.seq), nak_of(p, 1, frame.seq));
+      ack_sync();
+      step(40);
+      mgmt_check(p, REG_NAK_DROPPED);
+      mgmt_check(p, REG_ACK_STALE);
+      mgmt_sync();
+      acker_hold[p][1] = 1'b0;
+      acker_hold[p][2] = 1'b0;
+    endtask
+
+    // B6: duplicate NAKs. Two in one beat must give one replay. A second NAK
+    // swept over the replay is free in its last 12 cycles and is absorbed
+    // before them, which only a 17-word frame exposes.
+    task case_duplicate_nak();
+      logic [PORTS-1:0] all;
+      logic [PORTS-1:0] full;
+      mtp_ref_frame     frame [PORTS];
+      int               offset [PORTS];
+      int               replays [PORTS];
+      longint           start;
+      string            outcome;
+
+      set_phase("B6 duplicate NAK in the pick cycle");
+      all = '1;
+      set_age(all, 4);
+      for (int p = 0; p < PORTS; p++) acker_hold[p][1] = 1'b1;
+      frame_each(all, 1, 1'b0, frame);
+      start = cycle + 4;
+      for (int p = 0; p < PORTS; p++) begin
+        replays[p] = model.port[p].replay_frames;
+        record_at(start + 2 * p, nak_of(p, 1, frame[p].seq));
+        record_at(start + 2 * p, nak_of(p, 1, frame[p].seq));
+      end
+      for (int p = 0; p < PORTS; p++) wait_replays(p, replays[p] + 1);
+      step(40);
+      for (int p = 0; p < PORTS; p++) begin
+        if (frame[p].replay_sof.size() == 0 || frame[p].nak_cycle.size() == 0) continue;
+        if (frame[p].replay_sof[0] - frame[p].nak_cycle[0] > 12)
+          mismatch($sformatf("B6: port %0d replay of seq %0d started %0d cycles after its NAK beat, more than 12",
+                             p, frame[p].seq, frame[p].replay_sof[0] - frame[p].nak_cycle[0]));
+        $display("NOTE B6 port %0d: two NAKs in one beat, %0d replay, first word %0d cycles after the beat",
+                 p, frame[p].replay_count, frame[p].replay_sof[0] - frame[p].nak_cycle[0]);
+        push_beat(ack_of(p, 1, frame[p].seq), empty_record());
+      end
+      ack_sync();
+
+      set_phase("B6 second NAK swept over the replay");
+      for (int round = 0; round < 2; round++) begin
+        full = round == 0 ? '0 : 8'hF0;
+        set_age(all, round == 0 ? 4 : 32);
+        for (int p = 0; p < PORTS; p++) offset[p] = round == 0 ? 1 + p : (p < 4 ? 9 + p : 6 + 4 * (p - 4));
+        frame_each(all & ~full, 1, 1'b0, frame);
+        if (full != 0) begin
+          mtp_ref_frame long_frame [PORTS];
+          frame_each(full, 1, 1'b1, long_frame);
+          for (int p = 4; p < PORTS; p++) frame[p] = long_frame[p];
+        end
+        start = cycle + 4;
+        for (int p = 0; p < PORTS; p++) begin
+          record_at(start + 3 * p, nak_of(p, 1, frame[p].seq));
+          record_at(start + 3 * p + offset[p], nak_of(p, 1, frame[p].seq));
+        end
+        wait_until(start + 3 * PORTS + 24 + 2 * FRAME_WORDS_MAX + 40);
+        ack_sync();
+        outcome = "";
+        for (int p = 0; p < PORTS; p++) begin
+          if (frame[p].nak_cycle.size() >= 2)
+            outcome = {outcome, $sformatf(" %0d-word frame, second NAK +%0d: %0d replays;",
+                                          frame[p].ring_words, frame[p].nak_cycle[1] - frame[p].nak_cycle[0], frame[p].replay_count)};
+          push_beat(ack_of(p, 1, frame[p].seq), empty_record());
+        end
+        $display("NOTE B6 round %0d:%s", round, outcome);
+        ack_sync();
+      end
+      for (int p = 0; p < PORTS; p++) acker_hold[p][1] = 1'b0;
+      set_age(all, 4);
+    endtask
+
+    // Fills every port with two-word frames and no acknowledge, then drains
+    task fill_and_drain(logic [PORTS-1:0] ports);
+      longint deadline;
+      bit     waiting;
+      string  counts;
+      set_age(ports, 2);
+      size_weight[0] = 1;
+      size_weight[1] = 0;
+      size_weight[2] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        acker_on[p]      = 1'b0;
+        traffic_dests[p] = dest_mask(8);
+      end
+      traffic(ports, 1'b1);
+      deadline = cycle + 1500;
+      do begin
+        step();
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (ports[p] && model.port[p].in_flight() < DESCRIPTORS && (bus.fab_ready[p] || !bus.fab_valid[p])) waiting = 1'b1;
+        end
+      end while (waiting && cycle < deadline);
+      step(64);
+      counts = "";
+      for (int p = 0; p < PORTS; p++) if (ports[p]) counts = {counts, $sformatf(" %0d", model.port[p].in_flight())};
+      $display("NOTE frames in flight with the ring held, by port:%s", counts);
+      traffic(ports, 1'b0);
+      size_weight[0] = 34;
+      size_weight[1] = 33;
+      size_weight[2] = 33;
+      drain();
+    endtask
+
+    // B9: ACK of the next frame swept over the replay of a NAKed one
+    task case_ack_in_replay();
+      logic [PORTS-1:0] all;
+      logic [PORTS-1:0] full;
+      mtp_ref_frame     first [PORTS];
+      mtp_ref_frame     second [PORTS];
+      int               offset [PORTS];
+      longint           start;
+      string            outcome;
+
+      set_phase("B9 ACK during the replay of its frame");
+      all = '1;
+      for (int round = 0; round < 2; round++) begin
+        full = round == 0 ? '0 : 8'hF0;
+        set_age(all, round == 0 ? 4 : 32);
+        for (int p = 0; p < PORTS; p++) begin
+          acker_hold[p][1] = 1'b1;
+          offset[p] = round == 0 ? 1 + p : (p < 4 ? 9 + p : 3 + 5 * (p - 4));
+        end
+        frame_each(all & ~full, 1, 1'b0, first);
+        if (full != 0) begin
+          mtp_ref_frame long_frame [PORTS];
+          frame_each(full, 1, 1'b1, long_frame);
+          for (int p = 4; p < PORTS; p++) first[p] = long_frame[p];
+        end
+        frame_each(all, 1, 1'b0, second);
+        start = cycle + 4;
+        for (int p = 0; p < PORTS; p++) begin
+          record_at(start + 3 * p, nak_of(p, 1, first[p].seq));
+          record_at(start + 3 * p + offset[p], ack_of(p, 1, second[p].seq));
+        end
+        wait_until(start + 3 * PORTS + 24 + 2 * FRAME_WORDS_MAX + 40);
+        ack_sync();
+        outcome = "";
+        for (int p = 0; p < PORTS; p++) begin
+          if (first[p].nak_cycle.size() > 0)
+            outcome = {outcome, $sformatf(" %0d-word frame, ACK +%0d: %0d replays;", first[p].ring_words,
+                                          second[p].freed_cycle - first[p].nak_cycle[0], first[p].replay_count)};
+          if (second[p].replay_count != 0)
+            mismatch($sformatf("B9: port %0d replayed seq %0d, which no NAK named", p, second[p].seq));
+        end
+        $display("NOTE B9 round %0d:%s", round, outcome);
+        for (int p = 0; p < PORTS; p++) acker_hold[p][1] = 1'b0;
+        fill_and_drain(all);
+      end
+      set_age(all, 4);
+    endtask
+
+    // B11: two replays picked behind a new frame leave with no idle cycle
+    task case_replay_pair(logic [PORTS-1:0] ports);
+      mtp_ref_frame first [PORTS];
+      mtp_ref_frame second [PORTS];
+      mtp_ref_frame busy [PORTS];
+      longint       nak_cycle [PORTS];
+      bit           waiting;
+      int           checked;
+      int           place;
+      longint       deadline;
+      mtp_ref_port  target;
+
+      set_phase("B11 two replays back to back");
+      set_age(ports, 32);
+      for (int p = 0; p < PORTS; p++) begin
+        busy[p]      = null;
+        nak_cycle[p] = -1;
+        if (!ports[p]) continue;
+        acker_hold[p][1] = 1'b1;
+        acker_hold[p][2] = 1'b1;
+      end
+      frame_each(ports, 1, 1'b0, first);
+      frame_each(ports, 1, 1'b0, second);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) push_full(p, 2);
+
+      deadline = cycle + 600;
+      do begin
+        step();
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p] || busy[p] != null) continue;
+          target = model.port[p];
+          if (target.in_frame && target.frame_new && target.frame != null && target.frame.conn == 2) begin
+            busy[p] = target.frame;
+            record_at(cycle + 1, nak_of(p, 1, first[p].seq));
+            record_at(cycle + 1, nak_of(p, 1, second[p].seq));
+          end else begin
+            waiting = 1'b1;
+          end
+        end
+        if (waiting && cycle > deadline) fail_now("B11: 17-word frames never started");
+      end while (waiting);
+      step(2 * FRAME_WORDS_MAX + 60);
+      ack_sync();
+
+      checked = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        target = model.port[p];
+        if (first[p].nak_cycle.size() == 0 || first[p].nak_cycle[0] > busy[p].sof_cycle + 6) begin
+          $display("NOTE B11 port %0d: NAKs taken too late in the new frame, not checked", p);
+          continue;
+        end
+        place = -1;
+        foreach (target.sent_sof[i]) begin
+          if (target.sent_new[i] && target.sent_conn[i] == 2 && target.sent_seq[i] == busy[p].seq) place = i;
+        end
+        if (place < 0 || place + 2 >= target.sent_sof.size()) begin
+          mismatch($sformatf("B11: port %0d did not send the new frame and two replays", p));
+          continue;
+        end
+        for (int i = place + 1; i <= place + 2; i++) begin
+          if (target.sent_new[i] || target.sent_conn[i] != 1 ||
+              (target.sent_seq[i] != first[p].seq && target.sent_seq[i] != second[p].seq) ||
+              target.sent_sof[i] != target.sent_eof[i - 1] + 1)
+            mismatch($sformatf("B11: port %0d frame %0d after the new one is %s connection %0d seq %0d at cycle %0d, previous frame ended at %0d",
+                               p, i - place, target.sent_new[i] ? "new" : "a replay of", target.sent_conn[i],
+                               target.sent_seq[i], target.sent_sof[i], target.sent_eof[i - 1]));
+        end
+        checked++;
+        push_beat(ack_of(p, 1, second[p].seq), ack_of(p, 2, busy[p].seq));
+      end
+      ack_sync();
+      $display("NOTE B11: %0d ports checked for a new frame and two replays with no idle cycle", checked);
+      if (checked == 0) mismatch("B11: no port took both NAKs early in its new frame");
+      for (int p = 0; p < PORTS; p++) begin
+        acker_hold[p][1] = 1'b0;
+        acker_hold[p][2] = 1'b0;
+      end
+      set_age(ports, 4);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1505,6 +2328,7 @@ package mtp_tb_pkg;
         load_entry(q, 40);
         load_entry(q, 41);
         load_entry(q, 42);
+        load_entry(q, 43);
       end
       mgmt_sync();
       set_age(all, 4);
@@ -1594,6 +2418,15 @@ package mtp_tb_pkg;
         drain();
       end
 
+      set_retx(all, 200);
+      case_record_pairs(seed % PORTS, 1);
+      case_window_naks((seed + 1) % PORTS, 2, 43);
+      case_nak_then_ack((seed + 2) % PORTS);
+      case_duplicate_nak();
+      case_ack_in_replay();
+      case_replay_pair(8'h55);
+      set_retx(all, 32'h10000);
+
       set_phase("records to every port in one beat stream");
       for (int q = 0; q < PORTS; q++) traffic_dests[q] = dest_mask(8);
       random_stale_pct = 10;
@@ -1653,6 +2486,19 @@ package mtp_tb_pkg;
       measuring = 1'b0;
       $display("NOTE round robin: %0d and %0d message words in 1000 cycles on ports %0d and %0d",
                measure_fab[first], measure_fab[second], first, second);
+      for (int p = 0; p < PORTS; p++) round_robin[p] = 1'b0;
+      drain();
+
+      // Every destination falls due once a cycle, while frames leave freely
+      set_phase("age bound over all destinations");
+      set_age(pair, 40);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!pair[p]) continue;
+        round_robin[p]   = 1'b1;
+        mac_ready_pct[p] = 100;
+      end
+      traffic(pair, 1'b1);
+      step(800);
       for (int p = 0; p < PORTS; p++) round_robin[p] = 1'b0;
       drain();
 
@@ -1814,6 +2660,13 @@ package mtp_tb_pkg;
       drain();
       start_conn(p, conn, 16'h0042);
       mgmt_sync();
+
+      case_lost_ring(p, (p + 1) % PORTS);
+      case_far_end((p + 2) % PORTS);
+      mgmt_write((p + 3) % PORTS, REG_RETX_LIMIT, 32'd200);
+      case_restart((p + 3) % PORTS, 2);
+      case_flush_waiting((p + 4) % PORTS, 3);
+      case_timer_and_ack();
       read_conn_states(p);
       read_all_counters(all);
       finish_run();

@@ -97,3 +97,4 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS                   = 16
 export SCAN_FIRST_CHAIN              = 0
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_port.tcl

@@ -58,8 +58,6 @@ export TOP_BAND_UM       = 3
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export IO_PLACER_H       = M4
-export IO_PLACER_V       = M5
 
 # Rows run up to the partition edges, so the bands keep their rows. The
 # partitions are placed before the macro placer runs, which then only finds
@@ -91,8 +89,11 @@ export GPL_KEEP_OVERFLOW      = 0
 # Port buffers and channel repeaters are added after global placement,
 # because the timing-driven placer first removes every buffer.
 export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/centre_top.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_top.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/buffers_top.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/relocate_top.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_supply.tcl
 export SCAN_CHAINS            = 8
 export SCAN_FIRST_CHAIN       = 128

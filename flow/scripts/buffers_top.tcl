@@ -11,13 +11,6 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set partition [[$block findInst u_port0] getBBox]
 
-proc fence {block name x0 y0 x1 y1} {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  return [odb::dbGroup_create $region $name]
-}
-
 proc place_at {inst x y} {
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
@@ -30,15 +23,13 @@ proc place_at {inst x y} {
 # under its pin.
 buffer_ports -buffer_cell $cell
 
-set groups(north) [fence $block north_band [$core xMin] [$partition yMax] [$core xMax] [$core yMax]]
-set groups(south) [fence $block south_band [$core xMin] [$core yMin] [$core xMax] [$partition yMin]]
 set north_row [$partition yMax]
 set south_row [$core yMin]
 
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
     continue
   }
   set inst [[lindex [$net getITerms] 0] getInst]
@@ -48,10 +39,8 @@ foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found x y
   if {$y > [$die yMax] / 2} {
     place_at $inst $x $north_row
-    $groups(north) addInst $inst
   } else {
     place_at $inst $x $south_row
-    $groups(south) addInst $inst
   }
   incr port_buffers
 }
@@ -139,9 +128,6 @@ for {set p 0} {$p < 8} {incr p} {
       if {($x - $pin_x) * ($x - $far) >= 0} {
         continue
       }
-      if {![info exists groups($c)]} {
-        set groups($c) [fence $block channel_$c $west [$core yMin] $east [$core yMax]]
-      }
       set location [list [expr {$x / double($dbu)}] [expr {$row / double($dbu)}]]
       if {[$iterm isInputSignal]} {
         set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$next getName]] \
@@ -155,7 +141,6 @@ for {set p 0} {$p < 8} {incr p} {
         set next   [$buffer findITerm Y]
       }
       place_at $buffer $x $row
-      $groups($c) addInst $buffer
       incr repeaters
     }
   }

@@ -86,3 +86,5 @@ foreach net {VDD VSS} {
 close $stream
 
 puts "Wrote [llength $points(VDD)] VDD and [llength $points(VSS)] VSS source points for [llength $bumps] bumps to $path"
+
+source $::env(FLOW_SCRIPTS)/check_supply.tcl

@@ -47,18 +47,22 @@ lassign $steps x_step y_step
 set width  [expr {round($::env(PORT_WIDTH_UM)  * $dbu / double($x_step)) * $x_step}]
 set height [expr {round($::env(PORT_HEIGHT_UM) * $dbu / double($y_step)) * $y_step}]
 
-# The core stays one row inside the north and south edges. Rails on the
-# outline itself would lose their vias, half of each rail being outside.
-set margin [$site getHeight]
+# The core stays one row inside the north and south edges, because rails
+# on the outline lose their vias, half of each rail being outside. It stays
+# one site inside the west and east edges, because the grid turns every
+# rail that touches the outline into an M1 and M2 supply pin.
+set x_margin [$site getWidth]
+set y_margin [$site getHeight]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
-set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" [expr {$margin / double($dbu)}] \
-  [expr {$width / double($dbu)}] [expr {($height - $margin) / double($dbu)}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" \
+  [expr {$x_margin / double($dbu)}] [expr {$y_margin / double($dbu)}] \
+  [expr {($width - $x_margin) / double($dbu)}] [expr {($height - $y_margin) / double($dbu)}]]
 
 puts [format "Partition outline %.3f x %.3f um, %d x %.3f by %d x %.3f um, core %.0f um2" \
   [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
   [expr {$width / $x_step}] [expr {$x_step / double($dbu)}] \
   [expr {$height / $y_step}] [expr {$y_step / double($dbu)}] \
-  [expr {$width * double($height - 2 * $margin) / $dbu / $dbu}]]
+  [expr {($width - 2 * $x_margin) * double($height - 2 * $y_margin) / $dbu / $dbu}]]
 
 source $::env(FLOW_SCRIPTS)/check_constraints.tcl

@@ -2,11 +2,6 @@
 # macros_port.tcl : the 16 SRAMs placed by the partition data flow
 # ============================================================================
 
-# Data flows from north to south. The queue RAMs form a row under the
-# ingress band as four mirrored pairs, and the ring RAMs a row over the
-# egress band as two pairs. Each pair faces its pins into a channel that
-# holds its collars, write muxes and hold buffers. Both rows are flush with
-# the east edge, leaving a column on the west edge for the side-edge logic.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -89,8 +84,10 @@ proc place_sram {inst x y orientation} {
 # ----------------------------------------------------------------------------
 # Queue row
 # ----------------------------------------------------------------------------
-# Pair p holds u_qram(2p) mirrored on the west of its channel and
-# u_qram(2p+1) on the east, both with their pins toward the channel.
+# The queue row hangs under the ingress band, flush with the east edge, and
+# leaves the west column to the side-edge logic. Pair p holds u_qram(2p)
+# mirrored on the west of its channel and u_qram(2p+1) on the east, both
+# with their pins toward the channel, which holds collars and write muxes.
 set width [macro_width [dict get $macros u_qram0]]
 set top   [expr {[$core yMax] - $edge_band}]
 set y     [expr {($top - [macro_height [dict get $macros u_qram0]]) / $y_step * $y_step}]
@@ -106,6 +103,7 @@ set queue_bottom $y
 # ----------------------------------------------------------------------------
 # Ring row
 # ----------------------------------------------------------------------------
+# Two pairs stand on the egress band, flush with the east edge.
 set width [macro_width [dict get $macros u_ring0]]
 set y     [expr {([$core yMin] + $edge_band + $y_step - 1) / $y_step * $y_step}]
 set x     [expr {[$core xMax] - 4 * $width - 2 * $channel}]

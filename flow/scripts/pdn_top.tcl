@@ -35,19 +35,20 @@ set m6_offset [expr {$south - $pair / 2 - [$core yMin] / double($dbu)}]
 # run over the whole strip.
 define_pdn_grid -name strip -voltage_domains CORE -pins M9
 
-add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54  -offset 0     -followpins
-add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54  -offset 0     -followpins
-add_pdn_stripe -grid strip -layer M5 -width 0.12  -pitch 5.4   -offset 0.3   -spacing 0.072
+add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54      -offset 0          -followpins
+add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54      -offset 0          -followpins
+add_pdn_stripe -grid strip -layer M5 -width 0.12  -pitch 5.4       -offset 0.3        -spacing 0.072
 add_pdn_stripe -grid strip -layer M6 -width 0.288 -pitch $m6_pitch -offset $m6_offset -spacing 0.096
-add_pdn_stripe -grid strip -layer M7 -width 0.544 -pitch 10.8  -offset 2.0   -spacing 0.544
-add_pdn_stripe -grid strip -layer M8 -width 1.6   -pitch 10.0  -offset 2.0   -spacing 1.6
-add_pdn_stripe -grid strip -layer M9 -width 1.6   -pitch 10.0  -offset 2.0   -spacing 1.6
+add_pdn_stripe -grid strip -layer M7 -width 0.544 -pitch 10.8      -offset 2.0        -spacing 0.544
+add_pdn_stripe -grid strip -layer M8 -width 1.6   -pitch 10.0      -offset 2.0        -spacing 1.6
+add_pdn_stripe -grid strip -layer M9 -width 1.6   -pitch 10.0      -offset 2.0        -spacing 1.6
 
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
 add_pdn_connect -grid strip -layers {M5 M6}
 
-# The default via arrays above M5 break the V6, V7 and V8 spacing rules.
+# Cuts above M6 are spread to the deck's V6, V7 and V8 spacing (45, 45 and
+# 57 nm), which the default via arrays break.
 add_pdn_connect -grid strip -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid strip -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114

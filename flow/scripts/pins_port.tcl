@@ -2,11 +2,6 @@
 # pins_port.tcl : partition pins by edge, in bit order
 # ============================================================================
 
-# Messages enter on the north edge and frames leave on the south edge. Every
-# side-edge port is on the west edge, which faces the centre of the strip in
-# both orientations at the top. North and south pins are on M3, because the
-# M5 straps of the grid reach both edges. West pins are on M4, which the grid
-# leaves free.
 set block [ord::get_db_block]
 
 proc place_edge {side layer_name names} {
@@ -61,6 +56,9 @@ proc place_edge {side layer_name names} {
 # ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------
+# Stream pins go on M3, because the M5 straps of the grid reach the north
+# and south edges. The west edge faces the centre of the strip in both
+# orientations at the top.
 set names [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
 
 set north [lsearch -all -inline $names $::env(PORT_NORTH_PINS)]

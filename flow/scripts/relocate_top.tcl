@@ -1,13 +1,29 @@
 # ============================================================================
-# relocate_top.tcl : cells over a partition moved to the nearest gap
+# relocate_top.tcl : centre fence lifted, cells moved off the partitions
 # ============================================================================
 
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Centre fence
+# ----------------------------------------------------------------------------
+# The fence served global placement. Lifted, it lets repair buffers, port
+# buffers and repeaters be legalized wherever they stand.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Cells over the partitions
+# ----------------------------------------------------------------------------
 # Repair places its buffers along the net, and on the top many nets cross
 # the partitions, where no row is. The detailed placer searches only a few
 # tens of um, so each such cell is first moved just past the nearest edge
 # of its partition, into a channel, the centre region or a band.
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -48,3 +64,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Moved $moved cells off the partitions"
+
+# Port buffers, repeaters and repair buffers join the supply nets here.
+global_connect

@@ -72,24 +72,38 @@ line "SRAM pins under $margin ps of setup slack: $short_pins"
 # ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
-# Cell names after synthesis carry no RTL name, so each path is described by
-# its named nets, which keep the hierarchical RTL signal names.
+# Flat synthesis names the gates between registers _NNN_, so each path is
+# named by its start and end registers, which keep their RTL names, with
+# its number of cells.
 line ""
 line "20 worst setup paths"
 set rank 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
   incr rank
-  set signals {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && ![regexp {^(_\d+_|net\d+|split\d+|rebuffer\d+|place\d+|clone\d+)} [get_full_name $net]]} {
-      lappend signals [get_full_name $net]
-    }
-  }
-  line [format "%2d %8.1f ps  %s -> %s" $rank [sta::time_sta_ui [get_property $path_end slack]] \
+  set cells [expr {[llength [get_property $path_end points]] / 2}]
+  line [format "%2d %7.1f ps %3d cells  %s -> %s" $rank [get_property $path_end slack] $cells \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-  line "             [join [lsort -unique $signals] { }]"
+}
+
+# Failing endpoints by register, bit indices and cell suffixes removed, each
+# with its worst slack and the start register of that worst path
+set groups {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set slack [get_property $path_end slack]
+  set end   [regsub -all {\\?\[\d+\\?\]|\$_\w+|/\w+$} [get_full_name [get_property $path_end endpoint]] ""]
+  set start [regsub -all {\\?\[\d+\\?\]|\$_\w+|/\w+$} [get_full_name [get_property $path_end startpoint]] ""]
+  if {![dict exists $groups $end] || $slack < [lindex [dict get $groups $end] 1]} {
+    dict set groups $end [list [expr {[dict exists $groups $end] ? [lindex [dict get $groups $end] 0] + 1 : 1}] $slack $start]
+  } else {
+    dict set groups $end [lreplace [dict get $groups $end] 0 0 [expr {[lindex [dict get $groups $end] 0] + 1}]]
+  }
+}
+line ""
+line "Failing endpoints by register"
+set rows [lmap {name value} $groups {list $name {*}$value}]
+foreach row [lrange [lsort -real -index 2 $rows] 0 29] {
+  lassign $row name count slack start
+  line [format "%7.1f ps %5d bits  %s <- %s" $slack $count $name $start]
 }
 
 # ----------------------------------------------------------------------------

@@ -142,8 +142,8 @@ pictures: port-place top-place
 # The landing checks: function at both levels, the partition through global
 # placement with its floorplan checks, and the early constraint checks.
 ci test:
-	signoff run signoff/mtp_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
-	signoff run signoff/mtp_port.toml --only lock,design,bench --out build/signoff/ci_port
+	signoff run signoff/mtp_top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run signoff/mtp_port.toml -j 6 --only lock,design,bench --out build/signoff/ci_port
 	$(MAKE) checks-placed
 	$(MAKE) signoff-early
 

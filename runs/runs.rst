@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. runs.rst : table of implementation runs
+.. ===========================================================================
+
+====================
+Pisolite-MTP runs
+====================
+
+Each run that decided something is listed below, with its record. Slack is
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup
+uncertainty, from placement parasitics and ideal clocks, so every figure is
+an estimate until the layout is routed and extracted. Hold, overflow and DRC
+are not reached by any run yet.
+
+The runs are listed in the following table.
+
+=====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
+Run                    Level     Stage reached      WNS (ps)    TNS (ns)      Hold    Overflow  DRC    Cell area (um2)
+=====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
+port_place_1           mtp_port  detailed place     -186        -278          n/r     n/r       n/r    9,741 (75% of the core)
+port_place_2           mtp_port  detailed place     -43 (func)  -334 (flow)   n/r     n/r       n/r    9,700 (75% of the core)
+top_place_1            mtp_top   detailed place     +27.6       0             n/r     n/r       n/r    centre 47.9%
+destinations_32        mtp_port  synthesis, bench   n/r         n/r           n/r     n/r       n/r    12,976 incl. macros
+=====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
+
+"n/r" means the run did not reach the stage that gives the figure.
+
+Records:
+
+- `port_place_1 <port_place_1.rst>`_ and `port_place_2 <port_place_2.rst>`_
+- `top_place_1 <top_place_1.rst>`_
+- `destinations_32 <destinations_32.rst>`_

@@ -191,15 +191,15 @@ the reason for none, and the test or run that covers it.
        partitions, eight channels and the centre region need 1,292.5 um,
        more than the 1,280 um die.
      - Low
-     - Outline of 148.608 x 140.400 um (52.4%), die of 1,306.368 x 149.040
-       um.
+     - Six channels of 10.368 um and a centre region of 36.27 um with an
+       outline of 146.880 x 140.400 um give a die of 1,273.536 x 144.720 um.
      - Floorplan check script in CI, utilization script
    * - T7
      - The side-edge budget assumed 480 um of wire, and 450 um appears in
-       the risk list. The outline puts ``u_port0`` 487.3 um from the centre
-       region.
+       the risk list. The floorplan puts ``u_port0`` 471.7 um from the
+       centre region.
      - Low
-     - Budget derived from 487.3 um with the top registers at the edge of
+     - Budget derived from 471.7 um with the top registers at the edge of
        the region, 520 ps kept.
      - Flat timing script, ``signoff`` slack at ``mtp_top``
    * - T8

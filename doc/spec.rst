@@ -475,52 +475,49 @@ bit order is given in Pisolite-MTP interface, section 7.
 7.1 Strip
 ---------
 
-The die is a strip of 1,306.368 x 149.040 um (8.8 times as long as it is
+The die is a strip of 1,273.536 x 144.720 um (8.8 times as long as it is
 tall). Ports 0 to 3 lie west of the centre region and ports 4 to 7 east of
 it, in the MAC's port order. The four western partitions are placed mirrored
 (MY), which turns the side edge of each partition toward the centre.
-Channels of 10.368 um between the partitions hold the top's repeaters and
-clock buffers. A band of 4.32 um (16 rows) along the north and south die
-edges holds the top's port buffers. It is the smallest band on the row and
-M4 grid that gives the 3 um that the buffers need.
+Channels of 10.368 um (6 x 1.728 um) between the partitions hold the top's
+repeaters and clock buffers. A band of 2.16 um (8 rows) along the north and
+south die edges holds the top's port buffers, and the partitions sit between
+the bands.
 
 Each partition must land on the top's sites and tracks, including the
 mirrored copies. Its width is therefore a multiple of 1.728 um, the least
-common multiple of the 0.054 um site, the 0.036 um pitch of M1 and M3, the
-0.048 um pitch of M5 and the 0.064 um pitch of M7. Its height is a multiple
-of 2.16 um, the least common multiple of the 0.27 um row and the 0.048 um M4
-pitch. The kit's stock track offsets put the M5 tracks at 0.012 um on a
-0.048 um pitch, and a mirrored copy then has its M5 tracks half a pitch off
-those of the top. The M5 track offset is therefore set to half a pitch
-(0.024 um) at both levels, and the north and south pins of all eight copies
-then lie on top tracks.
+common multiple of the 0.054 um site and the vertical routing pitches up to
+M7. Its height is a multiple of 2.16 um, the least common multiple of the
+0.27 um row and the 0.048 um M4 pitch. The stock track offsets leave a
+mirrored copy's pins off the top's tracks, so the mirrored partitions are
+moved 0.018 um east when they are placed, which puts every partition pin on
+a top track.
 
-The positions along the strip are listed in the following table. All x
-positions are multiples of 1.728 um, and all partitions are placed at y =
-4.32 um.
+The positions along the strip are listed in the following table. All
+partitions are placed at y = 2.16 um.
 
 ============  ===========  ===========  ===========
 Region        West (um)    East (um)    Placement
 ============  ===========  ===========  ===========
-u_port0       0.000        148.608      MY
-u_port1       158.976      307.584      MY
-u_port2       317.952      466.560      MY
-u_port3       476.928      625.536      MY
-centre        635.904      670.464      top logic
-u_port4       680.832      829.440      R0
-u_port5       839.808      988.416      R0
-u_port6       998.784      1,147.392    R0
-u_port7       1,157.760    1,306.368    R0
+u_port0       0.018        146.898      MY
+u_port1       157.266      304.146      MY
+u_port2       314.514      461.394      MY
+u_port3       471.762      618.642      MY
+centre        618.642      654.912      top logic
+u_port4       654.912      801.792      R0
+u_port5       812.160      959.040      R0
+u_port6       969.408      1,116.288    R0
+u_port7       1,126.656    1,273.536    R0
 ============  ===========  ===========  ===========
 
-The side-edge nets to the outer partitions run along the strip on M6 and M7
-over the partitions. Each net leaves its register at the edge of the centre
-region that faces the partition, and the longest, to ``u_port0`` or
-``u_port7``, is 635.904 - 148.608 = 487.3 um. Repeaters can only be placed
-in the channels, and each repeated span is therefore one partition pitch of
-159 um. The 462 signal nets to three partitions pass over ``u_port3`` and
-``u_port4``, which is about a fifth of the 2,193 M6 tracks in the partition
-height.
+The channel between ``u_port3`` and ``u_port4`` is the centre region,
+36.27 um wide. The side-edge nets to the outer partitions run along the
+strip on M6 and M7 over the partitions. Each net leaves its register at the
+edge of the centre region that faces the partition, and the longest, to
+``u_port0`` or ``u_port7``, is 618.642 - 146.898 = 471.7 um, within the
+480 um that the side-edge budget allows. Repeaters can only be placed in
+the channels, and each repeated span is therefore one partition pitch of
+157.248 um.
 
 7.2 Partition outline and area
 ------------------------------
@@ -550,19 +547,18 @@ um2.
      - 5,651 um2
      - eight partitions
    * - Core at 53%
-     - 20,643 um2, outline 148.608 x 140.400 um
-     - centre region 34.56 x 140.40 um
+     - 20,643 um2, outline 146.880 x 140.400 um
+     - centre region 36.27 x 140.40 um
 
 The growth of 16% is the middle of the usual range of 8 to 24% from
 synthesis to routing. The hold buffers serve the 1,615 SRAM inputs, of which
 the 512 write-mask inputs are tied, so at most 1,103 need one. The partition
 needs (2,190 + 1,890 + 1,210 + 5,651) / 0.53 = 20,643 um2. The height is
-taken as 65 x 2.16 = 140.40 um, and with the two bands the die is 140.40 + 2
-x 4.32 = 149.04 um tall. The width is then rounded up to 86 x 1.728 =
-148.608 um, and the outline of 20,865 um2 puts the estimate at 52.4%. The
-next smaller width, 146.88 um, would give 53.1%. The top's 2,580 um2 of
-logic is placed in the 4,852 um2 centre region (53%), with its repeaters,
-clock buffers and port buffers in the channels and bands. The outline is set
+taken as 65 x 2.16 = 140.40 um, and with the two bands and one row of
+core inset the die is 144.72 um tall. The width is 85 x 1.728 = 146.880 um,
+and the outline of 20,622 um2 puts the estimate at 53.1%. The measured
+placed partition is 9,700 um2 of cells (11,150 flops against the 6,000 of
+this estimate), which fills 75% of this outline. The outline is set
 again from the measured area at RTL freeze.
 
 7.3 Inside the partition
@@ -668,7 +664,7 @@ the share outside the partition.
 Each figure inside a level is 941 - 28 ps less the delay outside. The 30 ps
 between the top and partition delays of the fabric and MAC ports cover the
 top's port buffer in the band and the short wire to the partition pin. The
-side-edge budget starts from the longest net of 487.3 um (section 7.1). The
+side-edge budget starts from the longest net of 471.7 um (section 7.1). The
 top's 520 ps cover the clock-to-output of its edge register, about 60 ps at
 SS, and about 460 ps for the repeated wire. The partition keeps 941 - 28 -
 520 = 393 ps for the path between its pin and its flop. The wire share is an

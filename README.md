@@ -66,6 +66,11 @@ Open, with the cause:
 - No clock tree, routing, extraction, GDS, abstracts of the final
   partition, flat timing, IR drop, DRC or LVS yet, so no `signoff` run of
   a whole level exists.
+- Mutation testing passes its bars (24 minutes in CI), but six mutants
+  survive and still need better tests: `mtp_queue.sv:437` (slot count),
+  `mtp_egress.sv:175` (reset of `taken_q`), `mtp_ackfree.sv:299`
+  (outstanding count bit 4), `mtp_framer.sv:383` (`new_ending`),
+  `mtp_replay.sv:219` and `:221` (descriptor write data).
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
   check runs on a synthesized netlist (`scripts/reset_xcheck --synth`).
 

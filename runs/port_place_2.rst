@@ -16,12 +16,20 @@ placed again in the same outline. In mode ``func`` the report of
     SRAM pins under 40.0 ps of setup slack: 0
     Cells 69324 (flops 11150, SLVT 7.1%), taps 3538, macros 16, cell area 9700 um2
 
-The flow's own detailed-placement report, which times the flow SDC with
-the test controls left free, reads ``wns max -159.95`` and
-``tns max -344333.84``. The report script's summary line prints the same
--160 ps while its path list starts at -43.2 ps, and that difference has not
-been resolved, so the placed WNS is recorded as -43 ps in ``func`` with the
-flow figure beside it.
+The flow's own detailed-placement report of the same database reads
+``wns max -159.95`` and ``tns max -344333.84``, with the worst path::
+
+    Startpoint: u_ingress.word_valid_q$_SDFF_PN0_
+    Endpoint: u_queue.tail_q[19]$_DFFE_PP_
+      1044.40   data arrival time
+       884.45   data required time
+      -159.95   slack (VIOLATED)
+
+The summary line of the report script agrees with -160 ps, but its list of
+worst paths starts at -43.2 ps, so the list misses the worst group. That
+script fault is open. The placed WNS is therefore -160 ps, on the ingress
+valid into the open-frame tail update, which still runs through the
+open-frame lookup in one cycle.
 
 The figures before and after the repipelining are compared in the
 following table.
@@ -29,7 +37,7 @@ following table.
 =====================  =============  =============
 Figure                 port_place_1   port_place_2
 =====================  =============  =============
-Worst func path        -186.2 ps      -43.2 ps
+Worst func path        -186.2 ps      -160.0 ps
 Flow WNS               -186.2 ps      -160.0 ps
 Worst SRAM-pin slack   117 ps         141.9 ps
 Flops                  11,145         11,150

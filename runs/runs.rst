@@ -18,7 +18,7 @@ The runs are listed in the following table.
 Run                    Level     Stage reached      WNS (ps)    TNS (ns)      Hold    Overflow  DRC    Cell area (um2)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 port_place_1           mtp_port  detailed place     -186        -278          n/r     n/r       n/r    9,741 (75% of the core)
-port_place_2           mtp_port  detailed place     -43 (func)  -334 (flow)   n/r     n/r       n/r    9,700 (75% of the core)
+port_place_2           mtp_port  detailed place     -160        -344          n/r     n/r       n/r    9,700 (75% of the core)
 top_place_1            mtp_top   detailed place     +27.6       0             n/r     n/r       n/r    centre 47.9%
 destinations_32        mtp_port  synthesis, bench   n/r         n/r           n/r     n/r       n/r    12,976 incl. macros
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================

@@ -24,7 +24,7 @@ signoff/mtp_top.toml --only lock,design,bench` at commit 5e7a075.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist | 941 ps | partition placed WNS -43 ps in func (flow SDC -160 ps), top placed +27.6 ps | runs/port_place_2, runs/top_place_1 | open |
+| Clock, func and mbist | 941 ps | partition placed WNS -160 ps, TNS -344 ns; top placed +27.6 ps | runs/port_place_2, runs/top_place_1 | open |
 | Message words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
@@ -58,9 +58,10 @@ Open, with the cause:
   (runs/destinations_32). `DESTINATIONS` stays at 48.
 - Utilization is 75% in the plan's outline. The outline is to be set
   again from the measured area before routing.
-- Placed func WNS of the partition is -43 ps on the open-frame commit into
-  the closed-frame queue; the flow's own report shows -160 ps and the
-  difference is unresolved.
+- Placed WNS of the partition is -160 ps (target -47 ps at placement), on
+  the ingress valid into the open-frame tail update, which still runs
+  through the 48-way open-frame lookup in one cycle. The path list of
+  `flow/scripts/report_place_port.tcl` misses this group.
 - Synthesis merges the eight per-partition reset and `test_bist` edge
   registers of the top into one flop each.
 - No clock tree, routing, extraction, GDS, abstracts of the final

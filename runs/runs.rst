@@ -18,7 +18,8 @@ The runs are listed in the following table.
 Run                    Level     Stage reached      WNS (ps)    TNS (ns)      Hold    Overflow  DRC    Cell area (um2)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 port_place_1           mtp_port  detailed place     -186        -278          n/r     n/r       n/r    9,741 (75% of the core)
-port_place_2           mtp_port  detailed place     -160        -344          n/r     n/r       n/r    9,700 (75% of the core)
+port_place_2           mtp_port  detailed place     -160        -344          n/r     n/r       n/r    n/r
+port_place_3           mtp_port  place and repair   -43.2       -12.9         n/r     n/r       n/r    9,720 (75.4% of the core)
 top_place_1            mtp_top   detailed place     +27.6       0             n/r     n/r       n/r    centre 47.9%
 destinations_32        mtp_port  synthesis, bench   n/r         n/r           n/r     n/r       n/r    12,976 incl. macros
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
@@ -27,6 +28,6 @@ destinations_32        mtp_port  synthesis, bench   n/r         n/r           n/
 
 Records:
 
-- `port_place_1 <port_place_1.rst>`_ and `port_place_2 <port_place_2.rst>`_
+- `port_place_1 <port_place_1.rst>`_, `port_place_2 <port_place_2.rst>`_ and `port_place_3 <port_place_3.rst>`_
 - `top_place_1 <top_place_1.rst>`_
 - `destinations_32 <destinations_32.rst>`_

@@ -7,7 +7,7 @@ top_place_1: first placement of mtp_top
 =========================================
 
 The top was placed with the eight partitions as abstracts of the placed
-partition (``port_place_2``), the western four mirrored. The die is
+partition (``port_place_3``), the western four mirrored. The die is
 1,273.536 x 144.72 um with 10.368 um channels, a 36.27 um centre region and
 2.16 um bands. The report of ``flow/scripts/report_place_top.tcl`` reads::
 

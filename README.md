@@ -24,18 +24,18 @@ signoff/mtp_top.toml --only lock,design,bench` at commit 5e7a075.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist | 941 ps | partition placed WNS -160 ps, TNS -344 ns; top placed +27.6 ps | runs/port_place_2, runs/top_place_1 | open |
+| Clock, func and mbist | 941 ps | partition placed WNS -43.2 ps, TNS -12.9 ns (target -47 ps at placement); top placed +27.6 ps | runs/port_place_3, runs/top_place_1 | open |
 | Message words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 10 | bench, `+test=workload` | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench, `+test=workload` | met |
 | MBIST reports a stuck bit by partition and macro | every instance | u_port5 u_qram5, u_port2 u_dtab1, all 128 at once | bench, `+test=mbist` runs | met on RTL |
-| SRAM-pin setup slack in func | at least 40 ps | 141.9 ps worst (placed) | runs/port_place_2 | met at placement |
-| SLVT share | at most 35% | partition 7.1%, top 18.1% (placed) | runs/port_place_2, runs/top_place_1 | met at placement |
-| Partition utilization | 53% | 75% (placed) | runs/port_place_2 | open |
+| SRAM-pin setup slack in func | at least 40 ps | 117 ps worst (placed) | runs/port_place_3 | met at placement |
+| SLVT share | at most 35% | partition 8.5%, top 18.1% (placed) | runs/port_place_3, runs/top_place_1 | met at placement |
+| Partition utilization | 53% | 75.4% (placed) | runs/port_place_3 | open |
 | Channels between partitions | at most 12 um | 10.368 um | runs/top_place_1 | met |
-| Scan chains per partition | 16, within 5% | 16 of 696 or 697 flops | runs/port_place_2 | met at placement |
+| Scan chains per partition | 16, within 5% | 16 of 696 or 697 flops | runs/port_place_3 | met at placement |
 | Top scan chains | own chains | 8 of 360 or 361 flops | runs/top_place_1 | met at placement |
 | Cells per partition at the planned size | about 27,000 | 73,393 at 48 destinations, 58,371 at 32 | runs/destinations_32 | open |
 | Static IR drop | 2.4% top, 0.6% partition | not run | | open |
@@ -58,10 +58,10 @@ Open, with the cause:
   (runs/destinations_32). `DESTINATIONS` stays at 48.
 - Utilization is 75% in the plan's outline. The outline is to be set
   again from the measured area before routing.
-- Placed WNS of the partition is -160 ps (target -47 ps at placement), on
-  the ingress valid into the open-frame tail update, which still runs
-  through the 48-way open-frame lookup in one cycle. The path list of
-  `flow/scripts/report_place_port.tcl` misses this group.
+- Placed WNS of the partition is -43.2 ps with 592 failing endpoints,
+  within the -47 ps allowed at placement but not met: the ingress word into
+  the closed-frame queue and the acknowledge loop are the worst paths.
+  Hold is not measured yet.
 - Synthesis merges the eight per-partition reset and `test_bist` edge
   registers of the top into one flop each.
 - No clock tree, routing, extraction, GDS, abstracts of the final

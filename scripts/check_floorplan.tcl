@@ -6,11 +6,32 @@
 
 set failures 0
 
+# A miss listed in signoff/pending under floorplan/ITEM is printed as OPEN
+# and does not fail the run. Every other miss fails it.
+set pending    {}
+set open_count 0
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^floorplan/(\S+)\s+\S} $line -> item]} {
+      lappend pending $item
+    }
+  }
+  close $file
+}
+
 proc report {name passed detail} {
-  puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} {
+  set key [string map {" " _} $name]
+  if {$passed} {
+    set verdict PASS
+  } elseif {$key in $::pending} {
+    set verdict OPEN
+    incr ::open_count
+  } else {
+    set verdict FAIL
     incr ::failures
   }
+  puts [format "%-4s %-22s %s" $verdict $name $detail]
 }
 
 # ----------------------------------------------------------------------------
@@ -398,5 +419,5 @@ foreach load [buffered_loads $enable_net] {
 }
 report "scan enable" [expr {[dict size $enables] == [dict size $scan_flops]}] "[dict size $enables] of [dict size $scan_flops] SE pins on scan_en"
 
-puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures checks missed"
+puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures checks missed, $open_count open in signoff/pending"
 exit [expr {$failures ? 1 : 0}]

@@ -115,14 +115,16 @@ model:
 bench:
 	signoff run signoff/mtp_top.toml --only lock,design,bench --out build/signoff/bench
 
-checks-placed: port-gp
-	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/mtp_port/config.mk \
+# Halos and keep-outs are judged on legal positions, so the check reads the
+# detailed placement.
+checks-placed: port-place
+	CHECK_DB=$(PORT_RESULTS)/3_place.odb CHECK_SETTINGS=flow/mtp_port/config.mk \
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
-	! CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_side.mk \
+	! CHECK_DB=$(PORT_RESULTS)/3_place.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_side.mk \
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > build/check_floorplan_bad.log
 
-signoff-early: port-gp top-synth
-	signoff run signoff/mtp_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb
+signoff-early: port-place top-synth
+	signoff run signoff/mtp_port.toml --early $(PORT_RESULTS)/3_place.odb
 	signoff run signoff/mtp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Own sign-off scripts on the placed databases
@@ -139,8 +141,9 @@ pictures: port-place top-place
 	openroad -python -exit flow/scripts/picture.py $(PORT_RESULTS)/3_place.odb runs/mtp_port_place.png 400
 	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/3_place.odb runs/mtp_top_place.png 1400
 
-# The landing checks: function at both levels, the partition through global
-# placement with its floorplan checks, and the early constraint checks.
+# The landing checks: function at both levels, the partition through
+# detailed placement with its floorplan checks, and the early constraint
+# checks of both levels.
 ci test:
 	signoff run signoff/mtp_top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_top
 	signoff run signoff/mtp_port.toml -j 6 --only lock,design,bench --out build/signoff/ci_port

@@ -83,8 +83,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run --only lock,design,bench,mutants` on the top and
 `--only lock,design,bench` on the partition, takes the partition through
-global placement with the floorplan check `scripts/check_floorplan.tcl`
-(and its bad-input case), and runs `signoff run --early` on both levels.
+detailed placement with the floorplan check `scripts/check_floorplan.tcl`
+(and its bad-input case), synthesizes the top on views of the placed
+partition, and runs `signoff run --early` on both levels. It takes about
+90 minutes. Misses of the project's own checks that are not met yet stand
+in `signoff/pending` with their figure and cause.
 
 Other targets: `make port-place`, `make top-place` (the flows, each stage
 rerun only when the content of its inputs changes), `make model` (the

@@ -24,10 +24,13 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 # Stage digests
 # ----------------------------------------------------------------------------
 PORT_SYNTH := $(call digest,,$(RTL) flow/mtp_port/config.mk constraints/mtp_port_*.sdc)
-PORT_FLOOR := $(call digest,$(PORT_SYNTH),flow/scripts/*_port.tcl flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
+PORT_FLOOR := $(call digest,$(PORT_SYNTH),$(addprefix flow/scripts/,floorplan_port.tcl pins_port.tcl macros_port.tcl pdn_port.tcl scan_swap.tcl check_*.tcl))
 PORT_GP    := $(call digest,$(PORT_FLOOR),flow/scripts/scan_stitch.tcl)
-PORT_PLACE := $(call digest,$(PORT_GP),)
-PORT_VIEW  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
+PORT_PLACE := $(call digest,$(PORT_GP),flow/scripts/place_port.tcl)
+PORT_CTS   := $(call digest,$(PORT_PLACE),flow/scripts/clock_*_port.tcl)
+PORT_ROUTE := $(call digest,$(PORT_CTS),)
+PORT_FINAL := $(call digest,$(PORT_ROUTE),)
+PORT_VIEW  := $(call digest,$(PORT_FINAL),flow/scripts/abstract_port.tcl)
 TOP_SYNTH  := $(call digest,$(PORT_VIEW),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc)
 TOP_FLOOR  := $(call digest,$(TOP_SYNTH),flow/scripts/*_top.tcl flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
 TOP_PLACE  := $(call digest,$(TOP_FLOOR),flow/scripts/scan_stitch.tcl)
@@ -41,7 +44,8 @@ endef
 
 
 .PHONY: checks-own pictures
-.PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-views \
+.PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
+        port-route port-final port-views \
         top-synth top-floorplan top-place checks-placed signoff-early clean
 
 all: port-place top-place
@@ -70,14 +74,37 @@ $(STAMPS)/port-place-$(PORT_PLACE): $(STAMPS)/port-gp-$(PORT_GP)
 	$(PORT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call stamp,port-place,$(PORT_PLACE))
 
+port-cts: $(STAMPS)/port-cts-$(PORT_CTS)
+$(STAMPS)/port-cts-$(PORT_CTS): $(STAMPS)/port-place-$(PORT_PLACE)
+	$(PORT) do-cts
+	$(call stamp,port-cts,$(PORT_CTS))
+
+# Global routing is judged on its own before the detailed router starts.
+port-grt: $(STAMPS)/port-grt-$(PORT_CTS)
+$(STAMPS)/port-grt-$(PORT_CTS): $(STAMPS)/port-cts-$(PORT_CTS)
+	$(PORT) do-5_1_grt
+	$(call stamp,port-grt,$(PORT_CTS))
+
+port-route: $(STAMPS)/port-route-$(PORT_ROUTE)
+$(STAMPS)/port-route-$(PORT_ROUTE): $(STAMPS)/port-grt-$(PORT_CTS)
+	$(PORT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stamp,port-route,$(PORT_ROUTE))
+
+port-final: $(STAMPS)/port-final-$(PORT_FINAL)
+$(STAMPS)/port-final-$(PORT_FINAL): $(STAMPS)/port-route-$(PORT_ROUTE)
+	$(PORT) do-finish
+	$(PORT) do-gds
+	$(call stamp,port-final,$(PORT_FINAL))
+
 # Each corner's view is written in a session of its own, because with
 # several corners loaded the fast view takes the slow clock-to-output.
 port-views: $(STAMPS)/port-views-$(PORT_VIEW)
-$(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-place-$(PORT_PLACE)
+$(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-final-$(PORT_FINAL)
 	for corner in SS TT FF; do \
 	  $(PORT) WORK_HOME=$(CURDIR)/build/flow_top/port RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_port.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/build/flow_top/abstract \
-	    PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/3_place.odb PORT_SDC=$(CURDIR)/constraints/mtp_port_flow.sdc run; \
+	    PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/6_final.odb PORT_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef \
+	    PORT_SDC=$(CURDIR)/constraints/mtp_port_flow.sdc run; \
 	done
 	$(call stamp,port-views,$(PORT_VIEW))
 

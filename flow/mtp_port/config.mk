@@ -65,7 +65,7 @@ export PORT_STREAM_PIN_LAYER = M3
 export PORT_SIDE_PIN_LAYER   = M4
 
 # Outline targets, rounded onto the grid by floorplan_port.tcl
-export PORT_WIDTH_UM      = 147
+export PORT_WIDTH_UM      = 225
 export PORT_HEIGHT_UM     = 140
 
 # The ingress and egress registers take a band of this height along the
@@ -98,3 +98,21 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS                   = 16
 export SCAN_FIRST_CHAIN              = 0
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_port.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers, the largest first. The SRAM clock pins leave the clock net
+# for the tree builder and join the register tree's nearest leaf after it.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_pre_port.tcl
+
+# The port budgets follow the built tree, so timing is repaired only after
+# the constraints are read again in the post-tree hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_FLOW_SDC          = $(CONSTRAINTS_DIR)/mtp_port_flow.sdc
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_post_port.tcl
+
+# Hold inside the partition reads a few ps worse in flat timing than alone,
+# so the partition keeps a margin.
+export HOLD_SLACK_MARGIN      = 10

@@ -97,3 +97,46 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_supply.tcl
 export SCAN_CHAINS            = 8
 export SCAN_FIRST_CHAIN       = 128
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# trunk_top.tcl builds the trunk from the centre along the channels to each
+# partition's clock pin and gathers the top's registers on clock_registers,
+# the only net that the tree builder buffers. balance_top.tcl then evens
+# out the partitions and sets the registers' arrival to the partitions'
+# pin arrival plus their insertion delay, before timing repair.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/trunk_top.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/balance_top.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -clk_nets clock_registers \
+                                -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC           = $(SDC_FILE)
+
+# view: the insertion delay of the partition's Liberty view (max_clock_tree_path).
+# none: for views written before the partition's tree, whose arcs carry no
+# clock latency.
+export PORT_INSERTION_DELAY  ?= view
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals and clocks route on M2 to M7. M8 and M9 carry only the grid of
+# pdn_top.tcl.
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, and the final drop analysis
+# stops without it (PSM-0021).
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_top.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/clock_report_top.tcl
+
+# The partition's GDS is merged into the top's. A development run before
+# the partition is routed passes PORT_GDS= and GDS_ALLOW_EMPTY=mtp_port.
+export PORT_GDS              ?= $(REPOSITORY)/build/flow_port/results/asap7/mtp_port/base/6_final.gds
+export ADDITIONAL_GDS         = $(PORT_GDS)

@@ -31,8 +31,9 @@ PORT_CTS   := $(call digest,$(PORT_PLACE),flow/scripts/clock_*_port.tcl)
 PORT_ROUTE := $(call digest,$(PORT_CTS),)
 PORT_FINAL := $(call digest,$(PORT_ROUTE),)
 PORT_VIEW  := $(call digest,$(PORT_FINAL),flow/scripts/abstract_port.tcl)
-TOP_SYNTH  := $(call digest,$(PORT_VIEW),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc)
-TOP_FLOOR  := $(call digest,$(TOP_SYNTH),flow/scripts/*_top.tcl flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
+PORT_FACE  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
+TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc)
+TOP_FLOOR  := $(call digest,$(TOP_SYNTH) $(PORT_VIEW),flow/scripts/*_top.tcl flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
 TOP_PLACE  := $(call digest,$(TOP_FLOOR),flow/scripts/scan_stitch.tcl)
 
 # Replaces older stamps of a stage with the new one
@@ -45,7 +46,7 @@ endef
 
 .PHONY: checks-own pictures
 .PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
-        port-route port-final port-views \
+        port-route port-final port-views port-interface \
         top-synth top-floorplan top-place checks-placed signoff-early clean
 
 all: port-place top-place
@@ -108,18 +109,28 @@ $(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-final-$(PORT_FINAL)
 	done
 	$(call stamp,port-views,$(PORT_VIEW))
 
+# Top synthesis needs only the partition's ports, so it reads a view of the
+# placed partition and can run before the partition is routed.
+port-interface: $(STAMPS)/port-interface-$(PORT_FACE)
+$(STAMPS)/port-interface-$(PORT_FACE): $(STAMPS)/port-place-$(PORT_PLACE)
+	$(PORT) WORK_HOME=$(CURDIR)/build/flow_top/port RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_port.tcl \
+	  RUN_LOG_NAME_STEM=interface_SS ABSTRACT_CORNER=SS ABSTRACT_DIR=$(CURDIR)/build/flow_top/interface \
+	  PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/3_place.odb PORT_SDC=$(CURDIR)/constraints/mtp_port_flow.sdc run
+	$(call stamp,port-interface,$(PORT_FACE))
+
 # ----------------------------------------------------------------------------
 # Top flow
 # ----------------------------------------------------------------------------
 top-synth: $(STAMPS)/top-synth-$(TOP_SYNTH)
-$(STAMPS)/top-synth-$(TOP_SYNTH): $(STAMPS)/port-views-$(PORT_VIEW)
+$(STAMPS)/top-synth-$(TOP_SYNTH): $(STAMPS)/port-interface-$(PORT_FACE)
 	$(TOP) clean_synth
-	$(TOP) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP) PORT_ABSTRACT=$(CURDIR)/build/flow_top/interface do-yosys-canonicalize do-yosys
 	$(call stamp,top-synth,$(TOP_SYNTH))
 
+# The database is made here, so it takes the routed partition's LEF.
 top-floorplan: $(STAMPS)/top-floorplan-$(TOP_FLOOR)
-$(STAMPS)/top-floorplan-$(TOP_FLOOR): $(STAMPS)/top-synth-$(TOP_SYNTH)
-	$(TOP) do-floorplan
+$(STAMPS)/top-floorplan-$(TOP_FLOOR): $(STAMPS)/top-synth-$(TOP_SYNTH) $(STAMPS)/port-views-$(PORT_VIEW)
+	$(TOP) do-1_synth do-floorplan
 	$(call stamp,top-floorplan,$(TOP_FLOOR))
 
 top-place: $(STAMPS)/top-place-$(TOP_PLACE)

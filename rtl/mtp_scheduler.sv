@@ -36,7 +36,9 @@ module mtp_scheduler
   input  logic [1:0][CONN_BITS-1:0]                         closed_dest
 );
 
-  localparam int GROUPS = DESTINATIONS / 4;
+  // Largest-frame tree, four leaves a node, padded to whole nodes
+  localparam int GROUPS = (DESTINATIONS + 3) / 4;
+  localparam int GROUPS2 = (GROUPS + 3) / 4;
 
   typedef struct packed {
     logic [COUNT_BITS-1:0] granules;
@@ -194,14 +196,31 @@ module mtp_scheduler
   // ==========================================================================
   logic                            pressure_q;
   candidate_t [GROUPS-1:0]         level1_q;
-  candidate_t [GROUPS/4-1:0]       level2_q;
+  candidate_t [GROUPS2-1:0]        level2_q;
   candidate_t                      largest_q;
-  candidate_t [DESTINATIONS-1:0]   leaves;
+  candidate_t [4*GROUPS-1:0]       leaves;
+  candidate_t [4*GROUPS2-1:0]      branches;
+  candidate_t                      root;
 
   always_comb begin
+    leaves = '0;
     for (int d = 0; d < DESTINATIONS; d++) begin
       leaves[d].granules = mask_now[d] ? '0 : open_granules[d];
       leaves[d].dest     = CONN_BITS'(d);
+    end
+  end
+
+  always_comb begin
+    branches = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      branches[g] = level1_q[g];
+    end
+  end
+
+  always_comb begin
+    root = level2_q[0];
+    for (int g = 1; g < GROUPS2; g++) begin
+      root = larger(root, level2_q[g]);
     end
   end
 
@@ -216,10 +235,10 @@ module mtp_scheduler
       for (int g = 0; g < GROUPS; g++) begin
         level1_q[g] <= larger(larger(leaves[4*g], leaves[4*g+1]), larger(leaves[4*g+2], leaves[4*g+3]));
       end
-      for (int g = 0; g < GROUPS / 4; g++) begin
-        level2_q[g] <= larger(larger(level1_q[4*g], level1_q[4*g+1]), larger(level1_q[4*g+2], level1_q[4*g+3]));
+      for (int g = 0; g < GROUPS2; g++) begin
+        level2_q[g] <= larger(larger(branches[4*g], branches[4*g+1]), larger(branches[4*g+2], branches[4*g+3]));
       end
-      largest_q <= larger(larger(level2_q[0], level2_q[1]), level2_q[2]);
+      largest_q <= root;
     end
   end
 

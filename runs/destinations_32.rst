@@ -21,10 +21,33 @@ The bench was then run at 32 destinations and failed four runs::
     figures: bench_msg_words_per_kcycle=680 ...
 
 The message rate fell to 680 words per 1000 cycles, below the required
-1000, and storage pressure stalled the port. The aliasing case of the bench
-uses connection 43, which does not exist at 32 destinations. The causes in
-the design have not been found. ``DESTINATIONS`` therefore stays at 48,
-where all twelve bench runs pass, and the size rule stays open.
+1000, and storage pressure stalled the port. A second bench run also failed
+``test=reset,seed=3`` with the same message as seed 2.
+
+Three causes were found. The storage-pressure tree of ``mtp_scheduler``
+that picks the largest open frame was sized for 48 destinations. At 32 its
+second level has two entries, and the last stage read a third, so the pick
+was undefined and pressure closes stopped. The ingress then ran out of free
+blocks for 822 to 946 cycles per port in the workload. The tree now rounds
+each level up to whole groups of four and pads them with empty entries. The
+logic at 48 is unchanged. Second, the bench's aliasing, sequence-wrap and
+window cases used connections 40 to 43, which do not exist at 32; they now
+follow the package as ``DESTINATIONS - 8`` to ``DESTINATIONS - 5``. Third,
+the reference model allowed a replay already picked to start at most 12
+cycles after the ACK that freed its frame, counted at the MAC port, while
+words held in the egress buffer by a low ``mac_ready`` delay it further. The
+model now leaves cycles with ``mac_ready`` low out of that span.
+
+With these changes all twelve runs pass at 32 and at 48, and the workload
+prints the same figures at both sizes (msg 1000, frame 1000, acks 1000 per
+kcycle, replay latency 10 cycles, MBIST 10,516 cycles). Extra seeds outside
+the twelve runs fail the age bound of the reference model at both sizes
+(``config`` seeds 7, 8 and 10 at 48; ``config`` 10, ``lost`` 7, 10, 11, 12
+and ``queueing`` 12 at 32). Their cause has not been found.
+
+The first full pass to GDS was already running at 48 when the fault was
+found, so ``DESTINATIONS`` stays at 48 for that pass. The size rule picks
+32, which moves with the next synthesis.
 
 The counts are compared in the following table.
 
@@ -32,5 +55,5 @@ The counts are compared in the following table.
 DESTINATIONS    Cells        Flops       Bench
 ==============  ===========  ==========  ======================
 48              73,393       11,175      12 of 12 runs pass
-32              58,371       9,902       8 of 12 runs pass
+32              58,371       9,902       12 of 12 runs pass after the fixes
 ==============  ===========  ==========  ======================

@@ -65,7 +65,9 @@ package mtp_ref_model;
   localparam int          COUNTER_WINDOW   = 64;
   // A NAK taken this close to the last word of a replay of its frame may or
   // may not replay it again. The same span bounds how long after an ACK or
-  // flush a replay that was already picked can still start.
+  // flush a replay that was already picked can still start. Cycles with
+  // mac_ready low are left out of that span, because the words already
+  // issued ahead of the replay wait in the egress buffer.
   localparam int          NAK_REACH        = 12;
   // An owed replay must have started this long after its NAK on an idle port.
   localparam int          REPLAY_WAIT      = 24;
@@ -273,6 +275,7 @@ package mtp_ref_model;
     bit             complete;
     bit             freed;
     longint         freed_cycle;
+    longint         freed_held;
     bit             owed;
     longint         owed_cycle;
     int             optional_replays;
@@ -430,6 +433,7 @@ package mtp_ref_model;
     longint         stall_first [$];
     longint         stall_last  [$];
     longint         track_start;
+    longint         held_cycles;
 
     // Frames in the order they left
     longint         sent_sof  [$];
@@ -682,6 +686,7 @@ package mtp_ref_model;
     function void free_frame(mtp_ref_frame target, longint cycle);
       target.freed       = 1'b1;
       target.freed_cycle = cycle;
+      target.freed_held  = held_cycles;
       if (target.owed) begin
         target.owed = 1'b0;
         target.optional_replays++;
@@ -957,7 +962,8 @@ package mtp_ref_model;
         end
         frame.pending_naks.delete();
         last_latency = cycle - frame.owed_cycle;
-      end else if (frame.optional_replays > 0 && (!frame.freed || cycle <= frame.freed_cycle + NAK_REACH)) begin
+      end else if (frame.optional_replays > 0 &&
+                   (!frame.freed || cycle - (held_cycles - frame.freed_held) <= frame.freed_cycle + NAK_REACH)) begin
         frame.optional_replays--;
         last_latency = -1;
       end else if (timer_allows(frame, cycle)) begin
@@ -1284,6 +1290,7 @@ package mtp_ref_model;
       blocked = ring_frames + FRAMES_AHEAD >= DESCRIPTORS ||
                 ring_words + (FRAMES_AHEAD + 1) * RING_NEED > RING_WORDS;
       if (blocked) blocked_until = cycle + RECLAIM_LAG;
+      if (!can_leave) held_cycles++;
       if (can_leave && cycle > blocked_until) return;
       last = stall_last.size() - 1;
       if (last >= 0 && stall_last[last] == cycle - 1) begin

@@ -25,6 +25,12 @@ package mtp_tb_pkg;
   localparam int TABLE_PAIRS  = 1;
   localparam int TABLE_SHARED = 2;
 
+  // Connections of the single-connection cases, at the top of the range
+  localparam int ALIAS_CONN  = DESTINATIONS - 8;
+  localparam int WRAP_CONN   = DESTINATIONS - 7;
+  localparam int SPLICE_CONN = DESTINATIONS - 6;
+  localparam int WINDOW_CONN = DESTINATIONS - 5;
+
   class mtp_tb_words;
     fab_item_t item [$];
 
@@ -2325,10 +2331,10 @@ package mtp_tb_pkg;
       set_phase("bring-up");
       bring_up(all, dest_mask(8), 1'b1, TABLE_SHARED, 1'b1);
       for (int q = 0; q < PORTS; q++) begin
-        load_entry(q, 40);
-        load_entry(q, 41);
-        load_entry(q, 42);
-        load_entry(q, 43);
+        load_entry(q, ALIAS_CONN);
+        load_entry(q, WRAP_CONN);
+        load_entry(q, SPLICE_CONN);
+        load_entry(q, WINDOW_CONN);
       end
       mgmt_sync();
       set_age(all, 4);
@@ -2368,59 +2374,59 @@ package mtp_tb_pkg;
         acker_hold[p][conn] = 1'b0;
 
         set_phase($sformatf("stale NAK aliasing on port %0d", p));
-        start_conn(p, 40, 16'd330);
+        start_conn(p, ALIAS_CONN, 16'd330);
         mgmt_sync();
-        acker_hold[p][40] = 1'b1;
-        single_frame(p, 40, 1, frame[0]);
-        single_frame(p, 40, 0, frame[1]);
-        push_beat(nak_of(p, 40, 16'd299), nak_of(p, 40, 16'd331 + 16'd32));
-        push_beat(ack_of(p, 40, 16'd299), ack_of(p, 40, 16'd300));
+        acker_hold[p][ALIAS_CONN] = 1'b1;
+        single_frame(p, ALIAS_CONN, 1, frame[0]);
+        single_frame(p, ALIAS_CONN, 0, frame[1]);
+        push_beat(nak_of(p, ALIAS_CONN, 16'd299), nak_of(p, ALIAS_CONN, 16'd331 + 16'd32));
+        push_beat(ack_of(p, ALIAS_CONN, 16'd299), ack_of(p, ALIAS_CONN, 16'd300));
         ack_sync();
         step(40);
-        push_beat(ack_of(p, 40, 16'd331), nak_of(p, 40, 16'd331));
+        push_beat(ack_of(p, ALIAS_CONN, 16'd331), nak_of(p, ALIAS_CONN, 16'd331));
         ack_sync();
-        acker_hold[p][40] = 1'b0;
+        acker_hold[p][ALIAS_CONN] = 1'b0;
 
         set_phase($sformatf("sequence wrap on port %0d", p));
-        start_conn(p, 41, 16'hFFFD);
+        start_conn(p, WRAP_CONN, 16'hFFFD);
         mgmt_sync();
-        acker_hold[p][41] = 1'b1;
-        for (int i = 0; i < 5; i++) single_frame(p, 41, random.below(3), frame[i]);
-        push_beat(ack_of(p, 41, 16'hFFFF), nak_of(p, 41, 16'h0000));
+        acker_hold[p][WRAP_CONN] = 1'b1;
+        for (int i = 0; i < 5; i++) single_frame(p, WRAP_CONN, random.below(3), frame[i]);
+        push_beat(ack_of(p, WRAP_CONN, 16'hFFFF), nak_of(p, WRAP_CONN, 16'h0000));
         ack_sync();
         step(40);
-        push_beat(ack_of(p, 41, 16'h0001), empty_record());
+        push_beat(ack_of(p, WRAP_CONN, 16'h0001), empty_record());
         ack_sync();
-        acker_hold[p][41] = 1'b0;
+        acker_hold[p][WRAP_CONN] = 1'b0;
 
         set_phase($sformatf("NAK during a new frame on port %0d", p));
         set_age(all, 400);
-        start_conn(p, 42, 16'(random.next()));
+        start_conn(p, SPLICE_CONN, 16'(random.next()));
         mgmt_sync();
-        acker_hold[p][42] = 1'b1;
-        for (int i = 0; i < 6; i++) push_message(p, 42, 2, 1'b0, -1);
-        push_message(p, 42, 0, 1'b0, -1);
-        push_message(p, 42, 0, 1'b0, -1);
+        acker_hold[p][SPLICE_CONN] = 1'b1;
+        for (int i = 0; i < 6; i++) push_message(p, SPLICE_CONN, 2, 1'b0, -1);
+        push_message(p, SPLICE_CONN, 0, 1'b0, -1);
+        push_message(p, SPLICE_CONN, 0, 1'b0, -1);
         wait_new_frames(p, model.port[p].new_frames + 1);
-        alias_frame = model.port[p].flight[42].item[model.port[p].flight[42].item.size() - 1];
-        for (int i = 0; i < 6; i++) push_message(p, 42, 2, 1'b0, -1);
+        alias_frame = model.port[p].flight[SPLICE_CONN].item[model.port[p].flight[SPLICE_CONN].item.size() - 1];
+        for (int i = 0; i < 6; i++) push_message(p, SPLICE_CONN, 2, 1'b0, -1);
         while (!(model.port[p].in_frame && model.port[p].frame_new)) step();
         replays = seamless_replays[p];
-        push_beat(nak_of(p, 42, alias_frame.seq), empty_record());
+        push_beat(nak_of(p, SPLICE_CONN, alias_frame.seq), empty_record());
         ack_sync();
         wait_new_frames(p, model.port[p].new_frames);
         wait_replays(p, model.port[p].replay_frames);
         step(40);
         if (seamless_replays[p] == replays)
           mismatch($sformatf("port %0d: replay of seq %0d did not follow the new frame without an idle cycle", p, alias_frame.seq));
-        acker_hold[p][42] = 1'b0;
+        acker_hold[p][SPLICE_CONN] = 1'b0;
         set_age(all, 4);
         drain();
       end
 
       set_retx(all, 200);
       case_record_pairs(seed % PORTS, 1);
-      case_window_naks((seed + 1) % PORTS, 2, 43);
+      case_window_naks((seed + 1) % PORTS, 2, WINDOW_CONN);
       case_nak_then_ack((seed + 2) % PORTS);
       case_duplicate_nak();
       case_ack_in_replay();
@@ -2446,7 +2452,7 @@ package mtp_tb_pkg;
       for (int c = 1; c < 8; c++) acker_hold[p][c] = 1'b0;
       drain();
       read_all_counters(all);
-      for (int q = 0; q < PORTS; q++) read_conn_states(q, dest_mask(8) | 64'h0700_0000_0000);
+      for (int q = 0; q < PORTS; q++) read_conn_states(q, dest_mask(8) | (64'h7 << ALIAS_CONN));
       finish_run();
     endtask
 

@@ -7,7 +7,7 @@
 # setup at the slow corner. Hold is left to the clock tree stage, where the
 # clock latencies are known.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp
+repair_timing -setup -repair_tns 100 -skip_last_gasp
 
 # check_placement stops the stage on any violation
 detailed_placement

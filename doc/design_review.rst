@@ -11,8 +11,8 @@ Pisolite-MTP design review
 
 The architecture was reviewed before design work by working concrete cases
 through it. Rows R1 to R12 come from the first review, S1 to S4 from a
-second reading, and T1 to T10 from a reading of the architecture against the
-specification and the interface. Each finding is listed in the following
+second reading, T1 to T10 from a reading of the architecture against the
+specification and the interface, and U1 to U3 from the first layout runs. Each finding is listed in the following
 table with its failing case, its severity, the fix now in the documents or
 the reason for none, and the test or run that covers it.
 
@@ -227,3 +227,33 @@ the reason for none, and the test or run that covers it.
      - Both are made after ``test_bist`` falls. The outcome of such an
        access is not yet in the interface.
      - ``+test=mbist`` (reload after ``test_bist`` falls)
+   * - U1
+     - The partition holds 73,000 cells, not 27,000, so 53% utilization at
+       140.4 um height needs a width of 224.64 um. The strip then grows to
+       about 1,896 um, and the side-edge nets to ``u_port0`` and
+       ``u_port7`` run about 705 um from the centre, against the 480 um that
+       the 520 ps side-edge budget covers.
+     - High
+     - Open. A register stage in the channels on the side-edge nets of the
+       outer partitions, or fewer cells per partition (32 destinations), is
+       needed. Either changes the plan and needs its own review.
+     - Top timing after routing (not yet run with the wide partition)
+   * - U2
+     - After the partition's clock tree, each clock gate's clock pin is
+       clocked at about 141 ps and the flops at 330 to 380 ps (SS). An
+       enable computed from a flop or from ``in_valid`` loses that
+       difference, and the ingress write gates missed setup by 190 ps
+       before repair.
+     - High
+     - Open. The enables of the ingress gates are to be registered, or the
+       gates cloned next to their flops so their clock pins sit low in the
+       tree.
+     - Partition clock-tree stage timing
+   * - U3
+     - At 32 destinations the storage-pressure tree read a third
+       second-level entry that does not exist, so no pressure close was made
+       and the message rate fell to 680 per kcycle.
+     - High
+     - The tree is sized from ``DESTINATIONS`` in whole groups of four.
+     - Bench at 32 and 48 destinations, ``+test=queueing`` and
+       ``+test=workload``

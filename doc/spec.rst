@@ -555,11 +555,16 @@ synthesis to routing. The hold buffers serve the 1,615 SRAM inputs, of which
 the 512 write-mask inputs are tied, so at most 1,103 need one. The partition
 needs (2,190 + 1,890 + 1,210 + 5,651) / 0.53 = 20,643 um2. The height is
 taken as 65 x 2.16 = 140.40 um, and with the two bands and one row of
-core inset the die is 144.72 um tall. The width is 85 x 1.728 = 146.880 um,
-and the outline of 20,622 um2 puts the estimate at 53.1%. The measured
-placed partition is 9,700 um2 of cells (11,150 flops against the 6,000 of
-this estimate), which fills 75% of this outline. The outline is set
-again from the measured area at RTL freeze.
+core inset the die is 144.72 um tall.
+
+The RTL at 48 destinations holds 11,150 flops and about 73,000 cells, and
+the placed partition has 9,940 um2 of cells. The outline is therefore set
+from the measured area. At 53% the core must hold (9,940 x 1.08 + 5,651) /
+0.53 = 30,920 um2, where the 8% covers the clock tree and hold buffers. The
+width is 130 x 1.728 = 224.640 um, and the placed partition fills 49.6% of
+its core of 31,403 um2. The wider partition lengthens the strip and the
+side-edge nets to the outer partitions (section 7.1), which is an open
+finding of the design review (U1).
 
 7.3 Inside the partition
 ------------------------

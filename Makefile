@@ -190,3 +190,5 @@ ci test:
 
 clean:
 	rm -rf build/*
+
+include signoff.mk

@@ -1,8 +1,9 @@
 # ============================================================================
-# check_floorplan.tcl : placed partition against its floorplan and scan targets
+# check_floorplan.tcl : either level against its floorplan and scan targets
 # ============================================================================
 
 # The database comes from CHECK_DB and the flow settings from CHECK_SETTINGS.
+# A database of mtp_top takes the checks in check_floorplan_top.tcl.
 
 set failures 0
 
@@ -34,6 +35,18 @@ proc report {name passed detail} {
   puts [format "%-4s %-22s %s" $verdict $name $detail]
 }
 
+proc finish {} {
+  puts "[expr {$::failures ? "FAIL" : "PASS"}]: $::failures checks missed, $::open_count open in signoff/pending"
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+foreach variable {CHECK_DB CHECK_SETTINGS} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    report input 0 "$variable names no file"
+    finish
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Targets of the floorplan
 # ----------------------------------------------------------------------------
@@ -61,20 +74,52 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_STREAM_PIN_LAYER PORT_SIDE_PIN_LAYER
-             PORT_NORTH_PINS PORT_SOUTH_PINS MACRO_ORIENTATIONS MACRO_ROWS_HALO_X SCAN_CHAINS} {
-  if {![dict exists $settings $key]} {
-    report settings 0 "$key is not set in $::env(CHECK_SETTINGS)"
-    dict set settings $key ""
-  }
-}
-
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
+puts "database $::env(CHECK_DB), block [$block getName], settings $::env(CHECK_SETTINGS)"
+
+if {[$block getName] eq "mtp_top"} {
+  set keys {MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_CHANNEL_UM SCAN_CHAINS SCAN_FIRST_CHAIN}
+} else {
+  set keys {MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_STREAM_PIN_LAYER PORT_SIDE_PIN_LAYER
+            PORT_NORTH_PINS PORT_SOUTH_PINS MACRO_ORIENTATIONS MACRO_ROWS_HALO_X SCAN_CHAINS}
+}
+foreach key $keys {
+  if {![dict exists $settings $key]} {
+    report settings 0 "$key is not set in $::env(CHECK_SETTINGS)"
+    dict set settings $key ""
+  }
+}
+
+# Chains and enables are traced across buffers that placement, repair or
+# the channels may have added.
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[buffered_loads $output]
+      }
+    } else {
+      lappend loads [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      lappend loads [list port $bterm]
+    }
+  }
+  return $loads
+}
 
 proc level {name} {
   set layer [[[ord::get_db] getTech] findLayer $name]
@@ -83,6 +128,11 @@ proc level {name} {
 
 proc um {value} {
   return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+if {[$block getName] eq "mtp_top"} {
+  source [file join [file dirname [info script]] check_floorplan_top.tcl]
+  finish
 }
 
 # ----------------------------------------------------------------------------
@@ -327,30 +377,7 @@ report "pin keep-outs" [expr {![llength $missing_strip]}] "[llength $missing_str
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Each chain is traced from scan_in[k] through SI and QN, across buffers
-# that placement or repair may have added, to scan_out[k].
-proc buffered_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend loads {*}[buffered_loads $output]
-      }
-    } else {
-      lappend loads [list pin $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lappend loads [list port $bterm]
-  }
-  return $loads
-}
-
+# Each chain is traced from scan_in[k] through SI and QN to scan_out[k].
 report "chains in settings" [expr {[dict get $settings SCAN_CHAINS] == $target_chains}] "[dict get $settings SCAN_CHAINS], target $target_chains"
 
 set scan_flops {}
@@ -419,5 +446,4 @@ foreach load [buffered_loads $enable_net] {
 }
 report "scan enable" [expr {[dict size $enables] == [dict size $scan_flops]}] "[dict size $enables] of [dict size $scan_flops] SE pins on scan_en"
 
-puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures checks missed, $open_count open in signoff/pending"
-exit [expr {$failures ? 1 : 0}]
+finish

@@ -4,7 +4,7 @@
 
 set modes      {func shift mbist}
 set corners    {SS FF}
-set work       build/checks/flat_timing
+set work       [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}]/flat_timing
 set top_dir    [expr {[info exists ::env(FLAT_TOP)]  ? $::env(FLAT_TOP)  : "build/signoff/mtp_top"}]
 set port_dir   [expr {[info exists ::env(FLAT_PORT)] ? $::env(FLAT_PORT) : "build/signoff/mtp_port"}]
 
@@ -46,7 +46,10 @@ if {[info commands read_liberty] eq ""} {
     exit 1
   }
 
-  file mkdir $work
+  file delete -force $work
+  file mkdir $work/excerpts
+  set summary [open $work/excerpts/summary.txt w]
+  puts $summary "Flat timing of mtp_top with eight mtp_port, from $top_dir and $port_dir"
   set failures 0
   foreach corner $corners {
     foreach mode $modes {
@@ -59,6 +62,7 @@ if {[info commands read_liberty] eq ""} {
       foreach line [split [read $file] \n] {
         if {[string match "$mode $corner *" $line]} {
           puts $line
+          puts $summary $line
         } elseif {$line in {PASS FAIL}} {
           set verdict $line
         }
@@ -67,11 +71,14 @@ if {[info commands read_liberty] eq ""} {
       if {$status != 0 || $verdict ne "PASS"} {
         if {$verdict eq ""} {
           puts "$mode $corner  sta stopped without a result, see $log   FAIL"
+          puts $summary "$mode $corner  sta stopped without a result   FAIL"
         }
         incr failures
       }
     }
   }
+  puts $summary [expr {$failures == 0 ? "PASS" : "FAIL"}]
+  close $summary
   puts [expr {$failures == 0 ? "PASS" : "FAIL"}]
   exit [expr {$failures == 0 ? 0 : 1}]
 }
@@ -84,7 +91,7 @@ set corner   $::env(FLAT_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros   {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32 fakeram_32x46 fakeram7_64x28}
 lassign [inputs $corner] top_netlist port_netlist top_spef port_spef
-file mkdir $work
+file mkdir $work/excerpts
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -143,9 +150,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 # ----------------------------------------------------------------------------
 # Worst setup and hold
 # ----------------------------------------------------------------------------
+# The full report keeps three paths in each group, and the excerpt for the
+# run records the single worst path.
 foreach {check side} {setup max hold min} {
   set report $work/${mode}_${corner}_$check.rpt
   report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1 > $report
+  report_checks -path_delay $side -group_path_count 1 -format full -digits 1 > $work/excerpts/${mode}_${corner}_$check.txt
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   if {abs($slack) >= 1e20} {
     puts "$mode $corner $check  no constrained path   FAIL"

@@ -140,16 +140,32 @@ module mbist_netlist_tb;
   // Expected fail flags
   // --------------------------------------------------------------------------
   // Bit order of BIST_FAIL, Pisolite-MTP interface section 7.
+  string rams [16] = '{"u_qram0", "u_qram1", "u_qram2", "u_qram3", "u_qram4", "u_qram5", "u_qram6", "u_qram7",
+                       "u_ring0", "u_ring1", "u_ring2", "u_ring3", "u_link", "u_desc", "u_dtab0", "u_dtab1"};
+
   function automatic int flag_bit(input string name);
-    string rams [16] = '{"u_qram0", "u_qram1", "u_qram2", "u_qram3", "u_qram4", "u_qram5", "u_qram6",
-                         "u_qram7", "u_ring0", "u_ring1", "u_ring2", "u_ring3", "u_link", "u_desc",
-                         "u_dtab0", "u_dtab1"};
     for (int i = 0; i < 16; i++) begin
       if (rams[i] == name) begin
         return i;
       end
     end
     return -1;
+  endfunction
+
+  function automatic string flag_names(input logic [15:0] flags);
+    string names;
+    if (flags === 16'hFFFF) begin
+      return "every macro";
+    end
+    names = "";
+    for (int i = 0; i < 16; i++) begin
+      if (flags[i] === 1'b1) begin
+        names = {names, names == "" ? "" : " ", rams[i]};
+      end else if (flags[i] !== 1'b0) begin
+        names = {names, names == "" ? "" : " ", rams[i], "?"};
+      end
+    end
+    return names == "" ? "none" : names;
   endfunction
 
   logic [15:0] expected [PORTS];
@@ -242,9 +258,11 @@ module mbist_netlist_tb;
       access(OPCODE_READ, 4'(p), ADDR_BIST_FAIL, 32'd0, status, read_data);
       summary_expected[p] = |expected[p];
       if (status === 8'h00 && read_data[15:0] === expected[p]) begin
-        $display("u_port%0d    BIST_FAIL %h, expected %h   PASS", p, read_data[15:0], expected[p]);
+        $display("u_port%0d    BIST_FAIL %h (%s), expected %h   PASS", p, read_data[15:0], flag_names(read_data[15:0]),
+                 expected[p]);
       end else begin
-        $display("u_port%0d    BIST_FAIL %h status %h, expected %h   FAIL", p, read_data[15:0], status, expected[p]);
+        $display("u_port%0d    BIST_FAIL %h (%s) status %h, expected %h (%s)   FAIL", p, read_data[15:0],
+                 flag_names(read_data[15:0]), status, expected[p], flag_names(expected[p]));
         failures++;
       end
     end

@@ -1,12 +1,16 @@
 // ============================================================================
-// scan_shift_tb.sv : shift test of the 16 scan chains of mtp_port
+// scan_shift_tb.sv : shift test of the scan chains of either level
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
+`ifdef SCAN_TOP
+  localparam int  CHAINS     = 136;
+`else
   localparam int  CHAINS     = 16;
+`endif
   localparam int  LONGEST    = 4096;
   localparam int  WINDOW     = 256;
   localparam real PERIOD_NS  = 5.0;
@@ -14,6 +18,65 @@ module scan_shift_tb;
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
+`ifdef SCAN_TOP
+  logic              clk = 1'b0;
+  logic              rst_n;
+  logic [7:0]        fab_valid;
+  logic [7:0]        fab_ready;
+  logic [7:0]        fab_sop;
+  logic [2047:0]     fab_data;
+  logic [7:0]        mac_valid;
+  logic [7:0]        mac_ready;
+  logic [7:0]        mac_sof;
+  logic [7:0]        mac_eof;
+  logic [7:0]        mac_half;
+  logic [2047:0]     mac_data;
+  logic              mgmt_in_valid;
+  logic              mgmt_in_ready;
+  logic              mgmt_in_sop;
+  logic [63:0]       mgmt_in_data;
+  logic              mgmt_out_valid;
+  logic              mgmt_out_ready;
+  logic [63:0]       mgmt_out_data;
+  logic              ack_valid;
+  logic              ack_ready;
+  logic [127:0]      ack_data;
+  logic              test_mode;
+  logic              test_bist;
+  logic              scan_en;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+
+  mtp_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fab_valid      (fab_valid),
+    .fab_ready      (fab_ready),
+    .fab_sop        (fab_sop),
+    .fab_data       (fab_data),
+    .mac_valid      (mac_valid),
+    .mac_ready      (mac_ready),
+    .mac_sof        (mac_sof),
+    .mac_eof        (mac_eof),
+    .mac_half       (mac_half),
+    .mac_data       (mac_data),
+    .mgmt_in_valid  (mgmt_in_valid),
+    .mgmt_in_ready  (mgmt_in_ready),
+    .mgmt_in_sop    (mgmt_in_sop),
+    .mgmt_in_data   (mgmt_in_data),
+    .mgmt_out_valid (mgmt_out_valid),
+    .mgmt_out_ready (mgmt_out_ready),
+    .mgmt_out_data  (mgmt_out_data),
+    .ack_valid      (ack_valid),
+    .ack_ready      (ack_ready),
+    .ack_data       (ack_data),
+    .test_mode      (test_mode),
+    .test_bist      (test_bist),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+`else
   logic              clk = 1'b0;
   logic              rst_n;
   logic              in_valid;
@@ -83,6 +146,7 @@ module scan_shift_tb;
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+`endif
 
   always #(PERIOD_NS / 2) clk = ~clk;
 
@@ -146,6 +210,19 @@ module scan_shift_tb;
     string       traced;
     string       seen;
 
+`ifdef SCAN_TOP
+    rst_n          = 1'b1;
+    fab_valid      = '0;
+    fab_sop        = '0;
+    fab_data       = '0;
+    mac_ready      = '1;
+    mgmt_in_valid  = 1'b0;
+    mgmt_in_sop    = 1'b0;
+    mgmt_in_data   = '0;
+    mgmt_out_ready = 1'b1;
+    ack_valid      = 1'b0;
+    ack_data       = '0;
+`else
     rst_n       = 1'b1;
     in_valid    = 1'b0;
     in_sop      = 1'b0;
@@ -164,6 +241,7 @@ module scan_shift_tb;
     bist_bg     = '0;
     bist_invert = 1'b0;
     bist_clear  = 1'b0;
+`endif
     test_mode   = 1'b1;
     test_bist   = 1'b0;
     scan_en     = 1'b1;

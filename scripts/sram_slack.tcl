@@ -80,6 +80,9 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
 }
 read_sdc $::env(SRAM_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 if {[info exists ::env(SRAM_SPEF)]} {
   if {[input_missing SRAM_SPEF]} {
@@ -90,7 +93,9 @@ if {[info exists ::env(SRAM_SPEF)]} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file rootname $::env(SRAM_DB)].sram_slack.spef
+  set work [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}]/sram_slack
+  file mkdir $work
+  set spef $work/[file rootname [file tail $::env(SRAM_DB)]].spef
   write_spef $spef
   read_spef $spef
   set parasitics "extracted from the routing"

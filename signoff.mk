@@ -1,0 +1,55 @@
+# ============================================================================
+# signoff.mk : sign-off and own checks of both levels on final data
+# ============================================================================
+
+SIGNOFF_PORT     := build/signoff/mtp_port
+SIGNOFF_TOP      := build/signoff/mtp_top
+SIGNOFF_LOGS     := build/checks/signoff
+SIGNOFF_PORT_ODB := build/flow_port/results/asap7/mtp_port/base/6_final.odb
+SIGNOFF_TOP_ODB  := build/flow_top/results/asap7/mtp_top/base/6_final.odb
+SIGNOFF_NETLISTS := $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PORT)/layout/final.v
+
+# Runs one step with its log in SIGNOFF_LOGS. A failed step is listed and
+# the steps after it still run, so that one make run reports every miss.
+define signoff_step
+{ $(2); } 2>&1 | tee $(SIGNOFF_LOGS)/$(subst /,_,$(1)).log \
+  && echo "signoff step $(1): PASS" \
+  || { echo "signoff step $(1): FAIL, see $(SIGNOFF_LOGS)/$(subst /,_,$(1)).log"; echo $(1) >> $(SIGNOFF_LOGS)/failed; }
+endef
+
+.PHONY: signoff
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# The partition runs first, because the top's levels check reads its
+# verdict. Every own script reads the final database of the flow or the
+# netlists and parasitics that signoff wrote from it.
+signoff: port-final top-final
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,signoff/mtp_port,signoff run signoff/mtp_port.toml --out $(SIGNOFF_PORT))
+	$(call signoff_step,signoff/mtp_top,signoff run signoff/mtp_top.toml --out $(SIGNOFF_TOP))
+
+	$(call signoff_step,floorplan/mtp_port,CHECK_DB=$(SIGNOFF_PORT_ODB) CHECK_SETTINGS=flow/mtp_port/config.mk \
+	  openroad -exit -no_init -no_splash -threads 3 scripts/check_floorplan.tcl)
+	$(call signoff_step,floorplan/mtp_top,CHECK_DB=$(SIGNOFF_TOP_ODB) CHECK_SETTINGS=flow/mtp_top/config.mk \
+	  openroad -exit -no_init -no_splash -threads 3 scripts/check_floorplan.tcl)
+	$(call signoff_step,scan_shift,scripts/scan_shift $(SIGNOFF_PORT_ODB) $(SIGNOFF_TOP_ODB))
+	$(call signoff_step,sram_slack,SRAM_DB=$(SIGNOFF_PORT)/layout/final.odb SRAM_SPEF=$(SIGNOFF_PORT)/parasitics/SS.spef \
+	  openroad -no_splash -exit -threads 3 scripts/sram_slack.tcl)
+	$(call signoff_step,vt_share/mtp_port,VT_DESIGN=$(SIGNOFF_PORT_ODB) openroad -no_splash -exit scripts/vt_share.tcl)
+	$(call signoff_step,vt_share/mtp_top,VT_DESIGN=$(SIGNOFF_TOP_ODB) openroad -no_splash -exit scripts/vt_share.tcl)
+	$(call signoff_step,flat_timing,FLAT_TOP=$(SIGNOFF_TOP) FLAT_PORT=$(SIGNOFF_PORT) tclsh scripts/flat_timing.tcl)
+	$(call signoff_step,mbist_netlist,scripts/mbist_netlist $(SIGNOFF_NETLISTS))
+	$(call signoff_step,reset_xcheck,scripts/reset_xcheck $(SIGNOFF_NETLISTS))
+
+# Excerpts for the run record
+	mkdir -p runs/flat_timing
+	cp build/checks/flat_timing/excerpts/*.txt runs/flat_timing/ || echo "no flat timing excerpts to copy"
+
+	if [[ -s $(SIGNOFF_LOGS)/failed ]]; then \
+	  echo "signoff: $$(wc -l < $(SIGNOFF_LOGS)/failed) steps failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; \
+	  exit 1; \
+	fi
+	echo "signoff: every step passed"

@@ -28,7 +28,8 @@ PORT_FLOOR := $(call digest,$(PORT_SYNTH),$(addprefix flow/scripts/,floorplan_po
 PORT_GP    := $(call digest,$(PORT_FLOOR),flow/scripts/scan_stitch.tcl)
 PORT_PLACE := $(call digest,$(PORT_GP),flow/scripts/place_port.tcl)
 PORT_CTS   := $(call digest,$(PORT_PLACE),flow/scripts/clock_*_port.tcl)
-PORT_ROUTE := $(call digest,$(PORT_CTS),)
+PORT_GRT   := $(call digest,$(PORT_CTS),flow/scripts/route_port.tcl)
+PORT_ROUTE := $(call digest,$(PORT_GRT),)
 PORT_FINAL := $(call digest,$(PORT_ROUTE),)
 PORT_VIEW  := $(call digest,$(PORT_FINAL),flow/scripts/abstract_port.tcl)
 PORT_FACE  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
@@ -81,13 +82,13 @@ $(STAMPS)/port-cts-$(PORT_CTS): $(STAMPS)/port-place-$(PORT_PLACE)
 	$(call stamp,port-cts,$(PORT_CTS))
 
 # Global routing is judged on its own before the detailed router starts.
-port-grt: $(STAMPS)/port-grt-$(PORT_CTS)
-$(STAMPS)/port-grt-$(PORT_CTS): $(STAMPS)/port-cts-$(PORT_CTS)
+port-grt: $(STAMPS)/port-grt-$(PORT_GRT)
+$(STAMPS)/port-grt-$(PORT_GRT): $(STAMPS)/port-cts-$(PORT_CTS)
 	$(PORT) do-5_1_grt
-	$(call stamp,port-grt,$(PORT_CTS))
+	$(call stamp,port-grt,$(PORT_GRT))
 
 port-route: $(STAMPS)/port-route-$(PORT_ROUTE)
-$(STAMPS)/port-route-$(PORT_ROUTE): $(STAMPS)/port-grt-$(PORT_CTS)
+$(STAMPS)/port-route-$(PORT_ROUTE): $(STAMPS)/port-grt-$(PORT_GRT)
 	$(PORT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stamp,port-route,$(PORT_ROUTE))
 

@@ -94,9 +94,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
+# Setup repair is capped, because after the worst paths it stalls on the
+# clock-gate enables of the ingress and spends an hour without gain.
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+repair_timing_helper -setup -max_iterations $::env(PORT_SETUP_ITERATIONS)
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose

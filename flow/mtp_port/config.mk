@@ -113,11 +113,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PORT_FLOW_SDC          = $(CONSTRAINTS_DIR)/mtp_port_flow.sdc
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_post_port.tcl
 
-# After the tree, setup repair works on the worst tenth of the failing
-# endpoints. Over all 4,105 it took 1.6 s an iteration and would not have
-# ended within the stage.
-export TNS_END_PERCENT        = 10
-export PORT_SETUP_ITERATIONS  = 300
 
 # Hold inside the partition reads a few ps worse in flat timing than alone,
 # so the partition keeps a margin.
@@ -127,6 +122,6 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing
 # ----------------------------------------------------------------------------
 # The stock repair after global routing is replaced by the hook's, whose
-# setup repair is capped like the one after the tree.
+# setup repair works on the worst path only, as after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_port.tcl

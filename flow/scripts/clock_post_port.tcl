@@ -94,11 +94,13 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-# Setup repair is capped, because after the worst paths it stalls on the
-# clock-gate enables of the ingress and spends an hour without gain.
+# Setup was repaired at placement. After the tree the rest is held by the
+# clock-gate enables of the ingress, which repair cannot mend: it ran 45
+# minutes at -63 ps and then traded slack for TNS. Only the worst path is
+# worked on here, before hold.
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper -setup -max_iterations $::env(PORT_SETUP_ITERATIONS)
+repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
 repair_timing_helper -hold
 
 detailed_placement

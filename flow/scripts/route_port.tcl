@@ -10,7 +10,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing_helper -setup -max_iterations $::env(PORT_SETUP_ITERATIONS)
+repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
 repair_timing_helper -hold
 
 global_route -start_incremental

@@ -119,6 +119,7 @@ package mtp_tb_pkg;
     // Reset and MBIST tracking
     int          reset_low_cycles = 0;
     int          after_reset      = 0;
+    int          pulse_window     = 0;
     logic [PORTS-1:0] seen_fab_ready = '0;
     bit          seen_mgmt_ready  = 1'b0;
     bit          seen_ack_ready   = 1'b0;
@@ -634,7 +635,14 @@ package mtp_tb_pkg;
 
       live       = bus.rst_n;
       functional = bus.rst_n && !bus.test_bist;
-      if (checks_on) begin
+
+      // A one-cycle reset pulse reaches the logic a few cycles after rst_n
+      // has risen again, so that whole window counts as reset.
+      if (pulse_window > 0) begin
+        pulse_window--;
+        live       = 1'b0;
+        functional = 1'b0;
+      end else if (checks_on) begin
         check_reset_rules();
         check_bist_rules();
       end
@@ -716,6 +724,17 @@ package mtp_tb_pkg;
       model.reset(cycle);
       step(length);
       bus.rst_n = 1'b1;
+    endtask
+
+    // One cycle of rst_n, below the eight-cycle minimum of the interface.
+    // The partitions then see a single clear cycle.
+    task pulse_reset_short();
+      pulse_window = 16;
+      bus.rst_n    = 1'b0;
+      model.reset(cycle);
+      step(1);
+      bus.rst_n = 1'b1;
+      step(16);
     endtask
 
     task set_bist(bit value);
@@ -1246,6 +1265,141 @@ package mtp_tb_pkg;
         if (!held[p]) $display("NOTE port %0d: no message was held open across this reset", p);
       end
       read_all_counters('1);
+    endtask
+
+    // Every port streams a backlog of frames when the pulse arrives, so a word
+    // is being taken in the cycle before the partitions clear. Each port must
+    // then work exactly as after a full reset.
+    task short_reset_in_backlog(logic [PORTS-1:0] ports, logic [63:0] dests);
+      int streaming;
+
+      set_phase("one-cycle reset while frames leave");
+      set_age(ports, 16);
+      size_weight[0] = 0;
+      size_weight[1] = 0;
+      size_weight[2] = 1;
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mac_ready_pct[p] = 0;
+      traffic(ports, 1'b1);
+      step(150);
+      traffic(ports, 1'b0);
+      wait_fabric_idle(600);
+
+      // Nothing but frame words may cross the pulse
+      for (int p = 0; p < PORTS; p++) acker_on[p] = 1'b0;
+      mgmt_sync();
+      while (bus.ack_valid || ack_queue.size() > 0 || timed_due.size() > 0) step();
+      step(40);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mac_ready_pct[p] = 100;
+      step(6);
+      streaming = 0;
+      for (int p = 0; p < PORTS; p++) if (ports[p] && bus.mac_valid[p]) streaming++;
+      $display("NOTE %0d ports stream frame words into the one-cycle reset", streaming);
+      if (streaming == 0) mismatch("no port had a frame leaving when the one-cycle reset came");
+      pulse_reset_short();
+
+      for (int p = 0; p < PORTS; p++) acker_on[p] = 1'b1;
+      size_weight[0] = 34;
+      size_weight[1] = 33;
+      size_weight[2] = 33;
+      bring_up(ports, dests, 1'b1, TABLE_NONE, 1'b1);
+      set_age(ports, 32);
+      traffic(ports, 1'b1);
+      step(400);
+      drain();
+    endtask
+
+    // A flush that lands while a message of its connection is half taken.
+    // The rest of that message is dropped, and the connection restarts clean.
+    task flush_in_message(int p);
+      mtp_ref_frame frame;
+      longint       deadline;
+      int           dest;
+
+      set_phase($sformatf("flush inside a message, port %0d", p));
+      dest = random.below(DESTINATIONS);
+      push_message(p, dest, 2, 1'b1, -1);
+      deadline = cycle + 200;
+      while (!fab_hold[p]) begin
+        if (cycle > deadline) fail_now($sformatf("port %0d never took the first word of the held message", p));
+        step();
+      end
+      mgmt_write(p, REG_CONN_FLUSH, 32'(dest));
+      mgmt_check(p, REG_CONN_ENABLE0 + 12'(dest / 32));
+      mgmt_sync();
+      fab_hold[p] = 1'b0;
+      wait_fabric_idle(200);
+      step(COUNTER_WINDOW + 4);
+      mgmt_check(p, REG_MSG_DROPPED);
+      mgmt_check(p, REG_WORD_DROPPED);
+      mgmt_check(p, REG_STATE_BASE + 12'(dest));
+      start_conn(p, dest, model.port[p].next_seq[dest]);
+      mgmt_sync();
+      single_frame(p, dest, 1, frame);
+      drain();
+    endtask
+
+    // Sixteen frames in flight on every connection, two connections of each
+    // port at a time, so that every window count passes 15 by new frames
+    // alone. CONN_STATE and one ACK of the newest frame then check the count.
+    task window_sixteen();
+      logic [PORTS-1:0] all;
+      mtp_ref_frame     head [2];
+      int               conn [PORTS][2];
+      int               count_before [PORTS];
+      int               dest;
+
+      set_phase("sixteen frames in flight on every connection");
+      all = '1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < 6; k++) begin
+          dest = 6 * p + k;
+          if (model.port[p].enabled[dest]) continue;
+          mgmt_write(p, REG_MAC_BASE + 12'(2 * dest + 1), {8'h00, 8'(random.below(256)), 16'(random.below(65536))});
+          start_conn(p, dest, 16'(random.next()));
+        end
+      end
+      mgmt_sync();
+      set_age(all, 2);
+
+      for (int pair = 0; pair < 3; pair++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          conn[p][0] = 6 * p + 2 * pair;
+          conn[p][1] = 6 * p + 2 * pair + 1;
+          acker_hold[p][conn[p][0]] = 1'b1;
+          acker_hold[p][conn[p][1]] = 1'b1;
+        end
+        for (int round = 0; round < 16; round++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            count_before[p] = model.port[p].new_frames;
+            push_message(p, conn[p][0], 0, 1'b0, -1);
+            push_message(p, conn[p][1], 0, 1'b0, -1);
+          end
+          for (int p = 0; p < PORTS; p++) wait_new_frames(p, count_before[p] + 2);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (model.port[p].flight[conn[p][0]].item.size() != 16 || model.port[p].flight[conn[p][1]].item.size() != 16)
+            mismatch($sformatf("port %0d: %0d and %0d frames in flight on connections %0d and %0d, expected 16 each", p,
+                               model.port[p].flight[conn[p][0]].item.size(), model.port[p].flight[conn[p][1]].item.size(),
+                               conn[p][0], conn[p][1]));
+          mgmt_check(p, REG_STATE_BASE + 12'(conn[p][0]));
+          mgmt_check(p, REG_STATE_BASE + 12'(conn[p][1]));
+        end
+        mgmt_sync();
+        for (int p = 0; p < PORTS; p++) begin
+          head[0] = newest(p, conn[p][0]);
+          head[1] = newest(p, conn[p][1]);
+          push_beat(head[0] != null ? ack_of(p, conn[p][0], head[0].seq) : empty_record(),
+                    head[1] != null ? ack_of(p, conn[p][1], head[1].seq) : empty_record());
+          acker_hold[p][conn[p][0]] = 1'b0;
+          acker_hold[p][conn[p][1]] = 1'b0;
+        end
+        ack_sync();
+        for (int p = 0; p < PORTS; p++) begin
+          if (model.port[p].in_flight() != 0)
+            mismatch($sformatf("port %0d: %0d frames still in flight after the ACKs of the newest", p, model.port[p].in_flight()));
+        end
+      end
+      set_age(all, 4);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2115,6 +2269,7 @@ package mtp_tb_pkg;
       traffic(all, 1'b1);
       step(600);
       drain();
+      short_reset_in_backlog(all, dests);
       read_all_counters(all);
       finish_run();
     endtask
@@ -2312,9 +2467,15 @@ package mtp_tb_pkg;
       random_nak_pct   = 0;
       for (int p = 0; p < PORTS; p++) malformed_pct[p] = 0;
       drain();
+      flush_in_message(first);
+
+      // Answers are taken in one cycle of four, so requests queue behind them
+      set_phase("final reads with a slow answer stream");
+      mgmt_out_ready_pct = 25;
       read_conn_states(first);
       read_conn_states(second);
       read_all_counters('1);
+      mgmt_out_ready_pct = 100;
       finish_run();
     endtask
 
@@ -2451,6 +2612,7 @@ package mtp_tb_pkg;
       ack_flood(p, 1200, 1'b1);
       for (int c = 1; c < 8; c++) acker_hold[p][c] = 1'b0;
       drain();
+      window_sixteen();
       read_all_counters(all);
       for (int q = 0; q < PORTS; q++) read_conn_states(q, dest_mask(8) | (64'h7 << ALIAS_CONN));
       finish_run();

@@ -8,9 +8,11 @@ Pisolite-MTP runs
 
 Each run that decided something is listed below, with its record. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup
-uncertainty, from placement parasitics and ideal clocks, so every figure is
-an estimate until the layout is routed and extracted. Hold, overflow and DRC
-are not reached by any run yet.
+uncertainty, from placement parasitics (clocks ideal before the tree and
+propagated after it), so every figure is
+an estimate until the layout is routed and extracted. Hold is at the fast
+corner (FF) after the clock tree. Overflow and DRC are not reached by any
+run yet.
 
 The runs are listed in the following table.
 
@@ -20,8 +22,10 @@ Run                    Level     Stage reached      WNS (ps)    TNS (ns)      Ho
 port_place_1           mtp_port  detailed place     -186        -278          n/r     n/r       n/r    9,741 (75% of the core)
 port_place_2           mtp_port  detailed place     -160        -344          n/r     n/r       n/r    n/r
 port_place_3           mtp_port  place and repair   -43.2       -12.9         n/r     n/r       n/r    9,720 (75.4% of the core)
+port_place_4           mtp_port  place and repair   -38.9       -39.1         n/r     n/r       n/r    9,940 (49.6% of the core)
 top_place_1            mtp_top   detailed place     +27.6       0             n/r     n/r       n/r    centre 47.9%
 destinations_32        mtp_port  synthesis, bench   n/r         n/r           n/r     n/r       n/r    12,976 incl. macros
+port_cts_1             mtp_port  clock tree         -63.4       -54.0         +7.8    n/r       n/r    11,117 (53.4% of the core)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -31,3 +35,5 @@ Records:
 - `port_place_1 <port_place_1.rst>`_, `port_place_2 <port_place_2.rst>`_ and `port_place_3 <port_place_3.rst>`_
 - `top_place_1 <top_place_1.rst>`_
 - `destinations_32 <destinations_32.rst>`_
+- `port_cts_1 <port_cts_1.rst>`_, which also gives port_place_4, the
+  placement in the 224.640 x 140.400 um outline

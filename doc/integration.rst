@@ -9,7 +9,7 @@ Pisolite-MTP integration notes
 1 Placement
 ===========
 
-Pisolite-MTP is a hard block of 1,273.536 x 144.720 um, placed as a strip
+Pisolite-MTP is a hard block of 1,895.616 x 144.720 um, placed as a strip
 between the fabric to the north and the MAC and SerDes column to the south.
 It holds eight partitions, ``u_port0`` to ``u_port7`` from west to east in
 the MAC's port order, with the top logic in a centre region of 36.27 um

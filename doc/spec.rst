@@ -475,7 +475,7 @@ bit order is given in Pisolite-MTP interface, section 7.
 7.1 Strip
 ---------
 
-The die is a strip of 1,273.536 x 144.720 um (8.8 times as long as it is
+The die is a strip of 1,895.616 x 144.720 um (13.1 times as long as it is
 tall). Ports 0 to 3 lie west of the centre region and ports 4 to 7 east of
 it, in the MAC's port order. The four western partitions are placed mirrored
 (MY), which turns the side edge of each partition toward the centre.
@@ -499,25 +499,28 @@ partitions are placed at y = 2.16 um.
 ============  ===========  ===========  ===========
 Region        West (um)    East (um)    Placement
 ============  ===========  ===========  ===========
-u_port0       0.018        146.898      MY
-u_port1       157.266      304.146      MY
-u_port2       314.514      461.394      MY
-u_port3       471.762      618.642      MY
-centre        618.642      654.912      top logic
-u_port4       654.912      801.792      R0
-u_port5       812.160      959.040      R0
-u_port6       969.408      1,116.288    R0
-u_port7       1,126.656    1,273.536    R0
+u_port0       0.018        224.658      MY
+u_port1       235.026      459.666      MY
+u_port2       470.034      694.674      MY
+u_port3       705.042      929.682      MY
+centre        929.682      965.952      top logic
+u_port4       965.952      1,190.592    R0
+u_port5       1,200.960    1,425.600    R0
+u_port6       1,435.968    1,660.608    R0
+u_port7       1,670.976    1,895.616    R0
 ============  ===========  ===========  ===========
 
 The channel between ``u_port3`` and ``u_port4`` is the centre region,
 36.27 um wide. The side-edge nets to the outer partitions run along the
 strip on M6 and M7 over the partitions. Each net leaves its register at the
 edge of the centre region that faces the partition, and the longest, to
-``u_port0`` or ``u_port7``, is 618.642 - 146.898 = 471.7 um, within the
-480 um that the side-edge budget allows. Repeaters can only be placed in
-the channels, and each repeated span is therefore one partition pitch of
-157.248 um.
+``u_port0`` or ``u_port7``, is 929.682 - 224.658 = 705.0 um. This is more
+than the 480 um that the side-edge budget allows, because the partition
+was widened to 224.640 um for 53% utilization (section 7.2). The first top
+repair after the clock tree reads -122 ps on ``u_port7/bist_addr[5]``. The
+fix is open (design review row U1). Repeaters can only be placed in the
+channels, and each repeated span is therefore one partition pitch of
+235.008 um.
 
 7.2 Partition outline and area
 ------------------------------
@@ -669,7 +672,8 @@ the share outside the partition.
 Each figure inside a level is 941 - 28 ps less the delay outside. The 30 ps
 between the top and partition delays of the fabric and MAC ports cover the
 top's port buffer in the band and the short wire to the partition pin. The
-side-edge budget starts from the longest net of 471.7 um (section 7.1). The
+side-edge budget was derived from a longest net of 471.7 um in the plan's
+outline, and the wide partition now gives 705.0 um (section 7.1). The
 top's 520 ps cover the clock-to-output of its edge register, about 60 ps at
 SS, and about 460 ps for the repeated wire. The partition keeps 941 - 28 -
 520 = 393 ps for the path between its pin and its flop. The wire share is an

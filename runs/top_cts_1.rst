@@ -12,6 +12,14 @@ around eight partitions of 224.640 x 140.400 um, on a die of 1,895.616 x
 written in a session of its own) came from the partition after its clock
 tree (run port_cts_1), so they carry its insertion delay.
 
+An earlier trial of the same scripts on views of the placed partition
+showed why the views must come after the partition's tree. Such a view's
+``clk`` pin carries 3,752 fF, the unbuffered net to every flop, so a BUFx24
+tap took 1.0 to 1.5 ns to drive it, while the view's arcs assume an ideal
+clock. No buffer chain balances both corners against that, and the trial
+was stopped at global routing, which needed 23 extra iterations over the
+partitions where M6 is the only free horizontal layer.
+
 The clock trunk runs from the clock port in the centre along the channels,
 with one trunk buffer and one tap for each partition, and the tree builder
 buffers only the net that gathers the top's 2,886 flops. The balancing

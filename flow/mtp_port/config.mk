@@ -125,10 +125,3 @@ export HOLD_SLACK_MARGIN      = 10
 # setup repair works on the worst path only, as after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_port.tcl
-
-# About 100 gcells of horizontal overflow stay where the queue RAMs' read
-# data meets the bank mux. Without -allow_congestion the router restarts
-# its 30 iterations once for each clock net whose non-default rule it drops,
-# and ran three such rounds (50 minutes) without clearing them. The
-# detailed router takes the remainder.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -26,6 +26,7 @@ port_place_4           mtp_port  place and repair   -38.9       -39.1         n/
 top_place_1            mtp_top   detailed place     +27.6       0             n/r     n/r       n/r    centre 47.9%
 destinations_32        mtp_port  synthesis, bench   n/r         n/r           n/r     n/r       n/r    12,976 incl. macros
 port_cts_1             mtp_port  clock tree         -63.4       -54.0         +7.8    n/r       n/r    11,117 (53.4% of the core)
+port_grt_1             mtp_port  global route      n/r         n/r           n/r     69-135    n/r    n/r (stopped)
 top_cts_1              mtp_top   clock tree, fails  -122.2      -78.2         -40.1   n/r       n/r    n/r
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
@@ -38,3 +39,4 @@ Records:
 - `destinations_32 <destinations_32.rst>`_
 - `port_cts_1 <port_cts_1.rst>`_, which also gives port_place_4, the
   placement in the 224.640 x 140.400 um outline
+- `port_grt_1 <port_grt_1.rst>`_

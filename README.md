@@ -14,9 +14,10 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 ![mtp_port after placement](runs/mtp_port_place.png)
 
 The design is **not signed off**. The partition has been taken through
-its clock tree and global routing in the outline that 53% utilization
-needs, and the top through placement around the wide partitions. No
-routed database, GDS or full `signoff` run of either level exists yet.
+its clock tree in the outline that 53% utilization needs, and its global
+routing did not converge. The top has been placed around the wide
+partitions, and its clock-tree stage stopped in hold repair. No routed
+database, GDS or full `signoff` run of either level exists yet.
 The pictures show the earlier placement in the plan's outline.
 
 ## Targets and results
@@ -70,9 +71,13 @@ Open, with the cause:
 - After the clock tree every clock gate is clocked about 240 ps ahead of
   its flops, and the ingress gates' enables miss setup. Repair stalls at
   -63 ps (design review row U2, runs/port_cts_1).
-- Global routing of the partition needed more than 30 extra iterations to
-  clear horizontal congestion where the queue RAMs' read data meets the
-  bank mux in the middle of the partition.
+- Global routing of the partition left 69 to 135 gcells of horizontal
+  overflow after each round of 30 iterations, where the queue RAMs' read
+  data meets the bank mux in the middle of the partition, and was stopped
+  after 50 minutes (runs/port_grt_1).
+- The top's clock trunk reaches the partitions' clock pins within 19 ps at
+  SS but 70 ps at FF, with the top's flops 60 ps early at both corners,
+  and hold repair stopped at its buffer limit (runs/top_cts_1).
 - Synthesis merges the eight per-partition reset and `test_bist` edge
   registers of the top into one flop each.
 - MBIST on the full final netlist and flat timing of both levels have not

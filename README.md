@@ -24,8 +24,8 @@ The pictures show the earlier placement in the plan's outline.
 
 Figures from the flow come from placement or clock-tree parasitics, so
 they are estimates. The bench figures come from `signoff run
-signoff/mtp_top.toml --only lock,design,bench` at commit 2ee7925 (the
-landing checks run of that commit), and coverage from `--only
+signoff/mtp_top.toml --only lock,design,bench` at commit 8c90260, and
+coverage from `--only
 lock,design,bench,coverage` on the bench of commit 07f33bd.
 
 | Target | Required | Measured | Source | State |

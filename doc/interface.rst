@@ -12,7 +12,7 @@ sends the frames to eight MAC ports. Frames are kept until a cumulative
 acknowledge frees them, and a negative acknowledge replays one frame. This
 document gives everything that is visible at the ports and registers of the
 top level ``mtp_top`` and of the partition ``mtp_port``. Figures use the
-planned size of 48 destinations (``DESTINATIONS`` in ``mtp_pkg``).
+built size of 32 destinations (``DESTINATIONS`` in ``mtp_pkg``).
 
 All signals are synchronous to the rising edge of ``clk`` except ``rst_n``.
 A bus is little-endian in bits. Byte *k* of a 256-bit word is bits

@@ -41,14 +41,14 @@ Top port prefixes                      ``fab_``, ``mac_``, ``mgmt_``, ``ack_``,
                                        ``scan_``, ``test_``
 Partition port prefixes                ``in_``, ``out_``, ``ack_``, ``cfg_``,
                                        ``bist_``, ``scan_``, ``test_``
-Sizing parameter                       ``DESTINATIONS`` in ``mtp_pkg``, 48
-                                       planned, 32 to 56 allowed
+Sizing parameter                       ``DESTINATIONS`` in ``mtp_pkg``, 32
+                                       (48 planned, 32 to 56 allowed)
 =====================================  ==========================================
 
 A port moves one 256-bit word a cycle in each direction. At 941 ps this is
 256 / 0.941 = 272 Gb/s, which leaves headroom over the 200 Gb/s line for the
-frame headers and for replays. Figures in this document are for 48
-destinations.
+frame headers and for replays. Figures in this document are for 32
+destinations, the size chosen in section 7.2.
 
 2 Partition
 ===========
@@ -125,8 +125,8 @@ and its payload words come out aligned.
 The storage-pressure rule closes the open frame with the most bytes when
 fewer than 16 blocks are outside the open frames. Blocks of closed frames
 that are still waiting to be sent count as outside, because they drain
-without further input. Full frames for all destinations would need 48 x 8 =
-384 blocks against the 128 available, so the open frames alone can exhaust
+without further input. Full frames for all destinations would need 32 x 8 =
+256 blocks against the 128 available, so the open frames alone can exhaust
 the queue. The rule counts blocks outside the open frames rather than free
 blocks. With a backlog toward the MAC, closed frames hold most blocks, and a
 free count would stay below the threshold while the scheduler closed the
@@ -560,14 +560,19 @@ needs (2,190 + 1,890 + 1,210 + 5,651) / 0.53 = 20,643 um2. The height is
 taken as 65 x 2.16 = 140.40 um, and with the two bands and one row of
 core inset the die is 144.72 um tall.
 
-The RTL at 48 destinations holds 11,150 flops and about 73,000 cells, and
-the placed partition has 9,940 um2 of cells. The outline is therefore set
-from the measured area. At 53% the core must hold (9,940 x 1.08 + 5,651) /
-0.53 = 30,920 um2, where the 8% covers the clock tree and hold buffers. The
-width is 130 x 1.728 = 224.640 um, and the placed partition fills 49.6% of
-its core of 31,403 um2. The wider partition lengthens the strip and the
-side-edge nets to the outer partitions (section 7.1), which is an open
-finding of the design review (U1).
+The first synthesis at the planned 48 destinations gave 73,393 cells, far
+above the estimate of about 27,000, because most cells sit in the 256-bit
+word paths and do not scale with the destination count. At 32 destinations
+the partition has 59,194 cells, the nearest of the allowed sizes to 27,000,
+so ``DESTINATIONS`` is 32. The outline was set from the measured area at 48
+destinations, when the placed partition had 9,940 um2 of cells. At 53% the
+core had to hold (9,940 x 1.08 + 5,651) / 0.53 = 30,920 um2, where the 8%
+covers the clock tree and hold buffers. The width is 130 x 1.728 = 224.640
+um. At 32 destinations the placed partition fills 45% of this core, and the
+outline is kept for the first pass to GDS. It is set again from the routed
+area at RTL freeze, which gives about 200 um at 32 destinations. The wider
+partition lengthens the strip and the side-edge nets to the outer partitions
+(section 7.1), which is an open finding of the design review (U1).
 
 7.3 Inside the partition
 ------------------------
@@ -702,7 +707,7 @@ only, all SRAM path figures are estimates.
 8.3 Other paths
 ---------------
 
-The acknowledge loop (a 48-way read mux of ``unacked_seq``, a 16-bit window
+The acknowledge loop (a 32-way read mux of ``unacked_seq``, a 16-bit window
 compare and the write) and the tag match are the longest flop-to-flop paths.
 They are kept within one cycle by the RTL, not by exceptions. A timing
 exception carries a written reason.

@@ -7,7 +7,7 @@ package mtp_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  localparam int DESTINATIONS   = 48;
+  localparam int DESTINATIONS   = 32;
   localparam int PORTS          = 8;
   localparam int CONN_BITS      = 6;
   localparam int SEQ_BITS       = 16;

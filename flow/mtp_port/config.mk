@@ -105,6 +105,13 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_port.tcl
 # LVT buffers, the largest first. The SRAM clock pins leave the clock net
 # for the tree builder and join the register tree's nearest leaf after it.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# The tree is built without non-default rules. With double spacing on every
+# tree net the global router overflowed in the middle of the partition and
+# dropped the rules one net a round (GRT-0273). CTS_ARGS replaces the stock
+# arguments, so they are repeated here.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_pre_port.tcl
 
 # The port budgets follow the built tree, so timing is repaired only after
@@ -124,4 +131,5 @@ export HOLD_SLACK_MARGIN      = 10
 # The stock repair after global routing is replaced by the hook's, whose
 # setup repair works on the worst path only, as after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_pre_port.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_port.tcl

@@ -34,8 +34,15 @@ PORT_FINAL := $(call digest,$(PORT_ROUTE),)
 PORT_VIEW  := $(call digest,$(PORT_FINAL),flow/scripts/abstract_port.tcl)
 PORT_FACE  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
 TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc)
-TOP_FLOOR  := $(call digest,$(TOP_SYNTH) $(PORT_VIEW),flow/scripts/*_top.tcl flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
+TOP_LATE   := $(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl fastroute_top.tcl grt_top.tcl grt_report_top.tcl \
+                final_top.tcl clock_report_top.tcl)
+TOP_FLOOR  := $(call digest,$(TOP_SYNTH) $(PORT_VIEW),$(filter-out $(TOP_LATE),$(wildcard flow/scripts/*_top.tcl)) \
+                flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
 TOP_PLACE  := $(call digest,$(TOP_FLOOR),flow/scripts/scan_stitch.tcl)
+TOP_CTS    := $(call digest,$(TOP_PLACE),$(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl))
+TOP_GRT    := $(call digest,$(TOP_CTS),$(addprefix flow/scripts/,fastroute_top.tcl grt_top.tcl grt_report_top.tcl))
+TOP_ROUTE  := $(call digest,$(TOP_GRT),)
+TOP_FINAL  := $(call digest,$(TOP_ROUTE),$(addprefix flow/scripts/,final_top.tcl clock_report_top.tcl))
 
 # Replaces older stamps of a stage with the new one
 define stamp
@@ -48,7 +55,7 @@ endef
 .PHONY: checks-own pictures
 .PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
         port-route port-final port-views port-interface \
-        top-synth top-floorplan top-place checks-placed signoff-early clean
+        top-synth top-floorplan top-place top-cts top-grt top-route top-final checks-placed signoff-early clean
 
 all: port-place top-place
 
@@ -141,6 +148,39 @@ $(STAMPS)/top-place-$(TOP_PLACE): $(STAMPS)/top-floorplan-$(TOP_FLOOR)
 	  $(TOP) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place_top.tcl REPORT_MODE=$$mode RUN_LOG_NAME_STEM=report_place_$$mode run; \
 	done
 	$(call stamp,top-place,$(TOP_PLACE))
+
+# Clock balance and slack are reported again with one corner loaded a
+# session, as sign-off judges them.
+top-cts: $(STAMPS)/top-cts-$(TOP_CTS)
+$(STAMPS)/top-cts-$(TOP_CTS): $(STAMPS)/top-place-$(TOP_PLACE)
+	$(TOP) do-cts
+	for corner in slow fast; do \
+	  $(TOP) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report_top.tcl REPORT_STAGE=4_cts \
+	    RUN_LOG_NAME_STEM=clock_cts_$$corner run; \
+	done
+	$(call stamp,top-cts,$(TOP_CTS))
+
+# Global routing is judged on its own before the detailed router starts.
+top-grt: $(STAMPS)/top-grt-$(TOP_GRT)
+$(STAMPS)/top-grt-$(TOP_GRT): $(STAMPS)/top-cts-$(TOP_CTS)
+	$(TOP) do-5_1_grt
+	$(call stamp,top-grt,$(TOP_GRT))
+
+top-route: $(STAMPS)/top-route-$(TOP_ROUTE)
+$(STAMPS)/top-route-$(TOP_ROUTE): $(STAMPS)/top-grt-$(TOP_GRT)
+	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stamp,top-route,$(TOP_ROUTE))
+
+# The GDS merge takes the partition's GDS from PORT_GDS.
+top-final: $(STAMPS)/top-final-$(TOP_FINAL)
+$(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE) $(STAMPS)/port-final-$(PORT_FINAL)
+	$(TOP) do-finish
+	for corner in slow fast; do \
+	  $(TOP) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report_top.tcl REPORT_STAGE=6_final \
+	    REPORT_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_final_$$corner run; \
+	done
+	$(TOP) do-gds
+	$(call stamp,top-final,$(TOP_FINAL))
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -101,11 +101,12 @@ export SCAN_FIRST_CHAIN       = 128
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# trunk_top.tcl builds the trunk from the centre along the channels to each
-# partition's clock pin and gathers the top's registers on clock_registers,
-# the only net that the tree builder buffers. balance_top.tcl then evens
-# out the partitions and sets the registers' arrival to the partitions'
-# pin arrival plus their insertion delay, before timing repair.
+# trunk_top.tcl builds a binary trunk along the top band to a tap beside
+# each partition's clock pin, and a register tap on one of its nodes. The
+# tree builder buffers only clock_registers, the net of the top's
+# registers. balance_top.tcl then matches the registers' mean arrival to
+# the partitions' pin arrival plus their insertion delay, before timing
+# repair.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/trunk_top.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/balance_top.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -clk_nets clock_registers \
@@ -121,6 +122,10 @@ export PORT_INSERTION_DELAY  ?= view
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
+# repair_timing -max_iterations does not bound the run time here, so every
+# repair runs without the last gasp moves.
+export SKIP_LAST_GASP         = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -128,13 +133,15 @@ export HOLD_SLACK_MARGIN      = 10
 # pdn_top.tcl.
 export MIN_CLK_ROUTING_LAYER  = M4
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_top.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_report_top.tcl
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 # The platform gives M8 and M9 no resistance, and the final drop analysis
 # stops without it (PSM-0021).
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_top.tcl
-export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/clock_report_top.tcl
 
 # The partition's GDS is merged into the top's. A development run before
 # the partition is routed passes PORT_GDS= and GDS_ALLOW_EMPTY=mtp_port.

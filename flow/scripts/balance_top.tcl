@@ -12,6 +12,7 @@ estimate_parasitics -placement
 
 set partition_pins [partition_pins $block]
 set taps [lmap iterm $partition_pins {[$iterm getNet] getFirstDriverInst}]
+set register_tap [[$block findNet clock_registers] getFirstDriverInst]
 
 # Delay buffers needed to move an arrival by shift (ps, for each corner)
 # with buffers of the given step, the worst corner's error made least
@@ -33,9 +34,38 @@ proc pad_count {shift step} {
 }
 
 proc add_pads {block iterm count prefix} {
+  set pads {}
   for {set k 0} {$k < $count} {incr k} {
-    pad_ahead $block $iterm $prefix
+    lappend pads [pad_ahead $block $iterm $prefix]
   }
+  return $pads
+}
+
+proc all_arrivals {pins} {
+  return [lmap iterm $pins {pin_arrivals $iterm}]
+}
+
+proc corner_difference {after before} {
+  return [dict map {corner time} $after {expr {$time - [dict get $before $corner]}}]
+}
+
+# Registers' mean arrival less the partitions' mean pin arrival and their
+# insertion delay, for each corner
+proc register_offset {partition_pins insertion} {
+  set partitions {}
+  foreach arrivals [all_arrivals $partition_pins] {
+    dict for {corner time} $arrivals {
+      dict lappend partitions $corner $time
+    }
+  }
+  set registers [register_arrivals]
+  return [dict map {corner times} $partitions {
+    expr {[lindex [dict get $registers $corner] 0] - [tcl::mathop::+ {*}$times] / [llength $times] - [dict get $insertion $corner]}
+  }]
+}
+
+proc format_corners {values} {
+  return [join [dict values [dict map {corner time} $values {format "%s %.1f" $corner $time}]] ", "]
 }
 
 # ----------------------------------------------------------------------------
@@ -45,14 +75,14 @@ proc add_pads {block iterm count prefix} {
 # ideal clock, so PORT_INSERTION_DELAY = none balances the pins against the
 # registers directly.
 set insertion [port_insertion $partition_pins]
+set pads 0
 
 # ----------------------------------------------------------------------------
-# Buffer step
+# Partitions among themselves
 # ----------------------------------------------------------------------------
-# One delay buffer goes ahead of the latest-needing tap and is measured
-proc all_arrivals {pins} {
-  return [lmap iterm $pins {pin_arrivals $iterm}]
-}
+# The trunk gives every partition the same buffers and wire, so this only
+# takes out what placement left. One delay buffer ahead of a tap is
+# measured first, at the tap of the latest partition, and removed again.
 set before [all_arrivals $partition_pins]
 set latest {}
 foreach arrivals $before {
@@ -62,46 +92,20 @@ foreach arrivals $before {
     }
   }
 }
-set shortfall [lmap arrivals $before {
-  dict map {corner time} $arrivals {expr {[dict get $latest $corner] - $time}}
-}]
-set slowest 0
-set largest -1.0
-set index   0
-foreach needed $shortfall {
-  set value [tcl::mathfunc::min {*}[dict values $needed]]
-  if {$value > $largest} {
-    set slowest $index
-    set largest $value
-  }
-  incr index
-}
-set probe [lindex $partition_pins $slowest]
-set probe_pad [pad_ahead $block [[lindex $taps $slowest] findITerm A] clock_pad_[[$probe getInst] getName]_]
+set probe_index [lsearch -exact [lmap arrivals $before {expr {[dict values $arrivals] eq [dict values $latest]}}] 1]
+set probe_index [expr {max(0, $probe_index)}]
+set probe_pin   [lindex $partition_pins $probe_index]
+set probe_pad   [pad_ahead $block [[lindex $taps $probe_index] findITerm A] clock_pad_probe_]
 estimate_parasitics -placement
-set step [dict map {corner time} [pin_arrivals $probe] {
-  expr {max(1.0, $time - [dict get [lindex $before $slowest] $corner])}
-}]
-puts "Clock balance: delay buffer step [dict map {corner time} $step {format %.1f $time}] ps"
+set step [corner_difference [pin_arrivals $probe_pin] [lindex $before $probe_index]]
+remove_pad $block $probe_pad
+estimate_parasitics -placement
+puts "Clock balance: delay buffer step [format_corners $step] ps"
 
-# ----------------------------------------------------------------------------
-# Partitions among themselves
-# ----------------------------------------------------------------------------
-set pads  1
-set index 0
-foreach iterm $partition_pins tap $taps needed $shortfall {
-  set count [pad_count $needed $step]
-  if {$index == $slowest} {
-    incr count -1
-    if {$count < 0} {
-      remove_pad $block $probe_pad
-      incr pads -1
-      set count 0
-    }
-  }
+foreach iterm $partition_pins tap $taps arrivals $before {
+  set count [pad_count [corner_difference $latest $arrivals] $step]
   add_pads $block [$tap findITerm A] $count clock_pad_[[$iterm getInst] getName]_
-  incr pads  $count
-  incr index
+  incr pads $count
 }
 estimate_parasitics -placement
 
@@ -110,38 +114,44 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The registers' mean arrival must equal the partitions' pin arrival plus
 # their insertion delay. The side that comes early gets delay buffers: at
-# the register tap, or at the head of both arms.
-set partitions {}
-foreach arrivals [all_arrivals $partition_pins] {
-  dict for {corner time} $arrivals {
-    dict lappend partitions $corner $time
-  }
-}
-set registers [register_arrivals]
-set offset [dict map {corner times} $partitions {
-  expr {[lindex [dict get $registers $corner] 0] - [tcl::mathop::+ {*}$times] / [llength $times] - [dict get $insertion $corner]}
-}]
+# the register tap, or at every partition's tap. The step is measured
+# where the buffers go, because a chain ahead of the register tap drives a
+# different load than the probe did.
+set offset [register_offset $partition_pins $insertion]
+puts "Clock balance: registers against partitions before [format_corners $offset] ps"
 set early [dict map {corner value} $offset {expr {-$value}}]
-set registers_count  [pad_count $early $step]
-set partitions_count [pad_count $offset $step]
-
-if {$registers_count > 0} {
-  set register_tap [$block findInst clock_registers]
-  add_pads $block [$register_tap findITerm A] $registers_count clock_pad_registers_
-  incr pads $registers_count
-} elseif {$partitions_count > 0} {
-  set spine [[[$block findInst clock_root] findITerm Y] getNet]
-  foreach iterm [$spine getITerms] {
-    set inst [$iterm getInst]
-    if {[string match clock_trunk_* [$inst getName]] && [$iterm isInputSignal]} {
-      add_pads $block $iterm $partitions_count clock_pad_[$inst getName]_
-      incr pads $partitions_count
+if {[pad_count $early $step] > 0} {
+  set sites [list [$register_tap findITerm A]]
+  set needed $early
+  set prefix clock_pad_registers_
+} elseif {[pad_count $offset $step] > 0} {
+  set sites [lmap tap $taps {$tap findITerm A}]
+  set needed $offset
+  set prefix clock_pad_partitions_
+} else {
+  set sites {}
+}
+if {[llength $sites]} {
+  set added [concat {*}[lmap site $sites {pad_ahead $block $site $prefix}]]
+  estimate_parasitics -placement
+  set moved [register_offset $partition_pins $insertion]
+  set local [dict map {corner time} $moved {expr {abs($time - [dict get $offset $corner])}}]
+  set count [pad_count $needed $local]
+  if {$count == 0} {
+    foreach pad $added {
+      remove_pad $block $pad
+    }
+  } else {
+    foreach site $sites {
+      add_pads $block $site [expr {$count - 1}] $prefix
     }
   }
+  incr pads [expr {$count * [llength $sites]}]
+  puts "Clock balance: $count delay buffers at each of [llength $sites] taps, step [format_corners $local] ps"
 }
 detailed_placement
 estimate_parasitics -placement
-puts "Clock balance: $pads delay buffers, $registers_count at the register tap, $partitions_count at each arm"
+puts "Clock balance: $pads delay buffers, registers against partitions after [format_corners [register_offset $partition_pins $insertion]] ps"
 
 # ----------------------------------------------------------------------------
 # Report
@@ -156,11 +166,26 @@ report_balance stdout $insertion
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the registers' mean arrival, which exists only
-# now, so the constraints are read again before repair.
+# now, so the constraints are read again before repair. The balanced tree
+# is saved, and its hold paths reported, before any repair buffer goes in.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_balanced.sdc
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {input_pin} > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {input_pin} > $::env(REPORTS_DIR)/4_setup_before_repair.rpt
+
+# repair_timing -max_iterations does not bound the run time on this
+# design, so setup is repaired without the last gasp moves.
+repair_timing_helper -setup -repair_tns 100 -skip_last_gasp
+
+# Hold from the input ports is left unrepaired, see hold_exclude_ports.
+hold_exclude_ports
+repair_timing_helper -hold
+hold_include_ports
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -196,3 +196,32 @@ proc report_balance {stream insertion} {
       [dict get $insertion $corner] [expr {$mean - [tcl::mathop::+ {*}$pins] / [llength $pins] - [dict get $insertion $corner]}]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# An input's -min budget counts from the reference register's early clock
+# arrival, while the capturing register takes its late one, and the timer
+# gives the shared tree no reconvergence credit there. Each input path
+# thus carries the full derate spread of the tree (about 10% of the
+# latency) on top of the register skew, which the flow SDC, not the
+# layout, must settle. Hold repair skips those paths and leaves them in
+# the reports. The clock and rst_n keep their own constraints.
+proc hold_input_ports {} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni [concat $clock_ports rst_n]} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+proc hold_exclude_ports {} {
+  set_false_path -hold -from [hold_input_ports]
+}
+
+proc hold_include_ports {} {
+  unset_path_exceptions -hold -from [hold_input_ports]
+}

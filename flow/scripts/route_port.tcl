@@ -11,7 +11,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
-repair_timing_helper -hold
+
+# Hold repair on global-route parasitics brought the partition from about
+# -10 ns to -0.1 ns of hold TNS with 2,300 buffers and then added a buffer
+# an iteration with no gain (run port_d32). Its buffers are capped at 3% of
+# the instances, and the cap ends the repair without ending the stage.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  puts "Hold repair stopped: $message"
+}
 
 global_route -start_incremental
 detailed_placement

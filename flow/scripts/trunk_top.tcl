@@ -1,5 +1,5 @@
 # ============================================================================
-# trunk_top.tcl : clock trunk from the centre to the partitions
+# trunk_top.tcl : balanced clock trunk to the partitions
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
@@ -43,53 +43,131 @@ foreach iterm $partition_pins {
 }
 set west [lsort -integer -decreasing -index 1 $west]
 set east [lsort -integer -increasing -index 1 $east]
+foreach side {west east} {
+  set count [llength [set $side]]
+  if {$count < 2 || ($count & ($count - 1)) != 0} {
+    error "the trunk needs a power of two of partitions on each side, $side has $count"
+  }
+}
 
 set centre_west [[[lindex $west 0 0] getInst] getBBox]
 set centre_east [[[lindex $east 0 0] getInst] getBBox]
 set centre_x    [expr {([$centre_west xMax] + [$centre_east xMin]) / 2}]
 
 # ----------------------------------------------------------------------------
-# Root and spine
+# Trunk geometry
 # ----------------------------------------------------------------------------
-# The root sits under the clock port in the top row. The spine runs down
-# the centre region to the row of the partitions' clock pins, where the
-# arms and the register tap start.
-set trunk_y  [row_of $block [tcl::mathfunc::round [lindex $west 0 2]]]
-set root_y   [expr {[$core yMax] - [row_height $block]}]
-set spine    [add_buffer $block clock_root $::clock_trunk_cell $clock_x $root_y $clock_net]
+# Wire delay is the same at every corner and cell delay is not, so the
+# partitions match at both the slow and the fast corner only if each one
+# is reached through the same buffers and the same lengths of wire. The
+# trunk is therefore a binary tree along the top band, whose rows run over
+# the whole width. Each branch point sits midway between the taps below
+# it, and each leaf runs along the band and down the channel to a tap
+# beside the partition's clock pin.
+set row       [row_height $block]
+set ::trunk_band_y  [expr {[$core yMax] - 4 * $row}]
+set ::trunk_segment [expr {round(120.0 * $dbu)}]
+set ::trunk_margin  [expr {round(5.0 * $dbu)}]
 
-set registers [add_buffer $block clock_registers $::clock_trunk_cell $centre_x $trunk_y $spine]
+# Buffers spread evenly along a path of corners {x y ...}, no wire between
+# two of them longer than segment. The last one stands at the path's end.
+proc path_length {points} {
+  set length 0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    if {$x1 eq ""} {
+      break
+    }
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc point_along {points distance} {
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step} {
+      set fraction [expr {$step == 0 ? 0.0 : double($distance) / $step}]
+      return [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lrange $points end-1 end]
+}
+
+proc add_chain {block name feed points cell last_cell} {
+  set length [path_length $points]
+  set count  [expr {max(1, int(ceil(double($length) / $::trunk_segment)))}]
+  for {set k 1} {$k <= $count} {incr k} {
+    lassign [point_along $points [expr {$length * $k / double($count)}]] x y
+    set master [expr {$k == $count ? $last_cell : $cell}]
+    set feed [add_buffer $block ${name}_$k $master $x $y $feed]
+  }
+  return $feed
+}
+
+# Tap position beside each pin, in the channel on the centre's side
+proc tap_x {stop direction} {
+  return [expr {[lindex $stop 1] + $direction * $::trunk_margin}]
+}
+
+# ----------------------------------------------------------------------------
+# Root
+# ----------------------------------------------------------------------------
+set band_y $::trunk_band_y
+set root   [add_buffer $block clock_root $::clock_trunk_cell $clock_x $band_y $clock_net]
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+# A branch feeds the taps of a contiguous group of partitions. Its node
+# stands midway between the group's outermost taps.
+proc build_branch {block name feed from_x stops direction} {
+  set band_y $::trunk_band_y
+  set first [tap_x [lindex $stops 0] $direction]
+  set last  [tap_x [lindex $stops end] $direction]
+  if {[llength $stops] == 1} {
+    set pin_y [lindex $stops 0 2]
+    set name  clock_tap_[[[lindex $stops 0 0] getInst] getName]
+    set feed  [add_chain $block $name $feed [list $from_x $band_y $first $band_y $first $pin_y] \
+      $::clock_trunk_cell $::clock_tap_cell]
+    set iterm [lindex $stops 0 0]
+    $iterm disconnect
+    $iterm connect $feed
+    return
+  }
+  set node_x [expr {($first + $last) / 2}]
+  set feed   [add_chain $block $name $feed [list $from_x $band_y $node_x $band_y] \
+    $::clock_trunk_cell $::clock_trunk_cell]
+  set ::trunk_nodes($name) $feed
+  set half   [expr {[llength $stops] / 2}]
+  build_branch $block ${name}a $feed $node_x [lrange $stops 0 [expr {$half - 1}]] $direction
+  build_branch $block ${name}b $feed $node_x [lrange $stops $half end] $direction
+}
+
+# The west arm's taps lie east of their pins and the east arm's west
+build_branch $block clock_trunk_w $root $clock_x $west  1
+build_branch $block clock_trunk_e $root $clock_x $east -1
+
+# ----------------------------------------------------------------------------
+# Register tap
+# ----------------------------------------------------------------------------
+# The registers hang on the node that feeds the two inner eastern
+# partitions, through a leaf of the same length as a partition's. Their
+# tap then sees the partitions' wire and buffers up to the tap, and what
+# remains to balance is cell delay (the view's insertion against the
+# register tree), which delay buffers match at both corners alike.
+set inner     [lrange $east 0 1]
+set node_x    [expr {([tap_x [lindex $inner 0] -1] + [tap_x [lindex $inner 1] -1]) / 2}]
+set leaf      [expr {abs([tap_x [lindex $inner 0] -1] - $node_x) + abs($band_y - [lindex $inner 0 2])}]
+set across    [expr {abs($node_x - $centre_x)}]
+set registers_y [expr {$band_y - max(0, $leaf - $across)}]
+set registers [add_chain $block clock_registers_leaf $::trunk_nodes(clock_trunk_ea) \
+  [list $node_x $band_y $centre_x $band_y $centre_x $registers_y] $::clock_trunk_cell $::clock_tap_cell]
+$registers rename clock_registers
 foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $registers
 }
 
-# ----------------------------------------------------------------------------
-# Arms
-# ----------------------------------------------------------------------------
-# Each arm stops beside every partition's clock pin, in the centre region
-# for the nearest partition and in the channel for the others. A stop holds
-# one trunk buffer, which drives the next stop, and one tap, which drives
-# the partition's clock pin alone.
-set margin [expr {round(5.0 * $dbu)}]
-foreach side {west east} direction {1 -1} {
-  set feed $spine
-  set edge [expr {$direction > 0 ? [$centre_east xMin] : [$centre_west xMax]}]
-  foreach stop [set $side] {
-    lassign $stop iterm pin_x pin_y
-    set inst  [$iterm getInst]
-    set name  [$inst getName]
-    set gap   [expr {abs($edge - $pin_x)}]
-    set x     [expr {$pin_x + $direction * min($gap / 2, $margin)}]
-
-    set feed  [add_buffer $block clock_trunk_$name $::clock_trunk_cell $x $trunk_y $feed]
-    set port  [add_buffer $block clock_tap_$name $::clock_tap_cell $x [expr {$trunk_y - [row_height $block]}] $feed]
-    $iterm disconnect
-    $iterm connect $port
-
-    set box  [$inst getBBox]
-    set edge [expr {$direction > 0 ? [$box xMin] : [$box xMax]}]
-  }
-}
-
-puts "Clock trunk: [llength $partition_pins] partition taps, [llength $register_pins] registers on clock_registers"
+set buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_*]]
+puts "Clock trunk: $buffers buffers, [llength $partition_pins] partition taps, [llength $register_pins] registers on clock_registers"

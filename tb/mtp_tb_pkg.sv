@@ -1341,6 +1341,7 @@ package mtp_tb_pkg;
     // Sixteen frames in flight on every connection, two connections of each
     // port at a time, so that every window count passes 15 by new frames
     // alone. CONN_STATE and one ACK of the newest frame then check the count.
+    // The six connections of a port wrap at DESTINATIONS.
     task window_sixteen();
       logic [PORTS-1:0] all;
       mtp_ref_frame     head [2];
@@ -1352,7 +1353,7 @@ package mtp_tb_pkg;
       all = '1;
       for (int p = 0; p < PORTS; p++) begin
         for (int k = 0; k < 6; k++) begin
-          dest = 6 * p + k;
+          dest = (6 * p + k) % DESTINATIONS;
           if (model.port[p].enabled[dest]) continue;
           mgmt_write(p, REG_MAC_BASE + 12'(2 * dest + 1), {8'h00, 8'(random.below(256)), 16'(random.below(65536))});
           start_conn(p, dest, 16'(random.next()));
@@ -1363,8 +1364,8 @@ package mtp_tb_pkg;
 
       for (int pair = 0; pair < 3; pair++) begin
         for (int p = 0; p < PORTS; p++) begin
-          conn[p][0] = 6 * p + 2 * pair;
-          conn[p][1] = 6 * p + 2 * pair + 1;
+          conn[p][0] = (6 * p + 2 * pair) % DESTINATIONS;
+          conn[p][1] = (6 * p + 2 * pair + 1) % DESTINATIONS;
           acker_hold[p][conn[p][0]] = 1'b1;
           acker_hold[p][conn[p][1]] = 1'b1;
         end

@@ -12,7 +12,7 @@ Pisolite-MTP design review
 The architecture was reviewed before design work by working concrete cases
 through it. Rows R1 to R12 come from the first review, S1 to S4 from a
 second reading, T1 to T10 from a reading of the architecture against the
-specification and the interface, and U1 to U3 from the first layout runs. Each finding is listed in the following
+specification and the interface, and U1 to U5 from the first layout runs. Each finding is listed in the following
 table with its failing case, its severity, the fix now in the documents or
 the reason for none, and the test or run that covers it.
 
@@ -234,10 +234,13 @@ the reason for none, and the test or run that covers it.
        ``u_port7`` run about 705 um from the centre, against the 480 um that
        the 520 ps side-edge budget covers.
      - High
-     - Open. A register stage in the channels on the side-edge nets of the
-       outer partitions, or fewer cells per partition (32 destinations), is
-       needed. Either changes the plan and needs its own review.
-     - Top timing after routing (not yet run with the wide partition)
+     - Open. The partition is built at 32 destinations (59,194 cells), and
+       its outline is to be set again from the routed area at RTL freeze
+       (about 200 um wide). A register stage in the channels on the
+       side-edge nets of the outer partitions may still be needed, which
+       changes the plan and needs its own review.
+     - Top clock-tree stage, worst path ``u_port7/bist_addr[4]`` at
+       -54.6 ps (run top_cts_2)
    * - U2
      - After the partition's clock tree, each clock gate's clock pin is
        clocked at about 141 ps and the flops at 330 to 380 ps (SS). An
@@ -247,8 +250,9 @@ the reason for none, and the test or run that covers it.
      - High
      - Open. The enables of the ingress gates are to be registered, or the
        gates cloned next to their flops so their clock pins sit low in the
-       tree.
-     - Partition clock-tree stage timing
+       tree. At 32 destinations the gates are the only failing endpoints
+       after the tree (-42.2 ps).
+     - Partition clock-tree stage timing (run port_d32)
    * - U3
      - At 32 destinations the storage-pressure tree read a third
        second-level entry that does not exist, so no pressure close was made
@@ -257,3 +261,25 @@ the reason for none, and the test or run that covers it.
      - The tree is sized from ``DESTINATIONS`` in whole groups of four.
      - Bench at 32 and 48 destinations, ``+test=queueing`` and
        ``+test=workload``
+   * - U4
+     - The queue RAM channels are 35 um wide in the wide outline, and the
+       placer fills them with ingress and queue-manager logic whose nets
+       cross the RAMs. The RAMs block M1 to M4, so such a net detours out
+       of the row at about three times its Steiner length. A 7-sink net
+       grew from 17.7 fF of wire at placement to 49 fF at global route, and
+       the partition fell from -42 ps to -101 ps.
+     - High
+     - Open. Channels sized for the collars and hold buffers only, or
+       partial placement blockages in them, at the next floorplan.
+     - Global-route timing of the partition (run port_d32)
+   * - U5
+     - A top input's minimum delay counts from a register's clock with the
+       early derate, while the capturing register takes the late one, with
+       no reconvergence credit for their shared tree. Each input path
+       carries about 10% of the 400 to 640 ps clock latency, and 297 input
+       paths miss hold by up to 51 ps at FF.
+     - Medium
+     - Open. The flow leaves these paths out of hold repair and reports
+       them. Sign-off's own corner sessions decide whether buffers or a
+       different reference are needed.
+     - Top clock-tree stage hold (run top_cts_2)

@@ -9,10 +9,10 @@ Pisolite-MTP runs
 Each run that decided something is listed below, with its record. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup
 uncertainty, from placement parasitics (clocks ideal before the tree and
-propagated after it), so every figure is
-an estimate until the layout is routed and extracted. Hold is at the fast
-corner (FF) after the clock tree. Overflow and DRC are not reached by any
-run yet.
+propagated after it) or from global-route parasitics where the stage is
+global route, so every figure is an estimate until the layout is routed
+and extracted. Hold is at the fast corner (FF). Overflow is the number of
+overflowing gcells at the end of global routing.
 
 The runs are listed in the following table.
 
@@ -28,6 +28,12 @@ destinations_32        mtp_port  synthesis, bench   n/r         n/r           n/
 port_cts_1             mtp_port  clock tree         -63.4       -54.0         +7.8    n/r       n/r    11,117 (53.4% of the core)
 port_grt_1             mtp_port  global route      n/r         n/r           n/r     69-135    n/r    n/r (stopped)
 top_cts_1              mtp_top   clock tree, fails  -122.2      -78.2         -40.1   n/r       n/r    n/r
+port_grt_2             mtp_port  global route      n/r         n/r           n/r     135       n/r    n/r (stopped)
+port_d32 (place)       mtp_port  place and repair   +2.4        0             n/r     n/r       n/r    14,045 incl. macros (45%)
+port_d32 (tree)        mtp_port  clock tree         -42.2       -0.08         +7.2    n/r       n/r    14,398 incl. macros (46%)
+port_d32 (route)       mtp_port  global route       -100.7      -17.1         -32.8   0         n/r    15,138 incl. macros (48%)
+top_cts_2              mtp_top   clock tree         -54.6       -1.7          +10.0   n/r       n/r    n/r
+top_cts_2 (route)      mtp_top   global route       n/r         n/r           n/r     0         n/r    n/r
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -39,4 +45,6 @@ Records:
 - `destinations_32 <destinations_32.rst>`_
 - `port_cts_1 <port_cts_1.rst>`_, which also gives port_place_4, the
   placement in the 224.640 x 140.400 um outline
-- `port_grt_1 <port_grt_1.rst>`_
+- `port_grt_1 <port_grt_1.rst>`_ and `port_grt_2 <port_grt_2.rst>`_
+- `port_d32 <port_d32.rst>`_, the partition at 32 destinations
+- `top_cts_2 <top_cts_2.rst>`_, the top at 32 destinations

@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. port_d32.rst : partition at 32 destinations through routing
+.. ===========================================================================
+
+==============================================
+port_d32: partition at 32 destinations
+==============================================
+
+The partition was synthesized at 32 destinations, the size that the cell
+count rule picks (run destinations_32), and taken through placement, the
+clock tree and global routing in the outline of 224.640 x 140.400 um. The
+tree was built without non-default rules, and global routing used the
+layer adjustments and gcell origin of run port_grt_2.
+
+Synthesis gave 59,194 cells with 9,934 flops. Placement ended at 45% of
+the core with WNS +2.4 ps, against -38.9 ps at 48 destinations (run
+port_place_4). The acknowledge loop, the per-destination state of the
+queue manager and its decoders all became one level shallower. After the
+tree and its repair the stage reported::
+
+    worst slack max -42.22
+    worst slack min 7.22
+    tns max -83.26
+    [INFO RSZ-0032] Inserted 10131 hold buffers.
+
+The five failing endpoints are the ingress clock gates (design review row
+U2), whose clock pins sit at about 170 ps while the registers are clocked
+at 330 to 380 ps.
+
+Global routing now converged in 9 extra iterations and 221 s, with no
+overflow on any layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              653647        289820           44.34%             0 /  0 /  0
+    M3              909581        348755           38.34%             0 /  0 /  0
+    M4              774293        231312           29.87%             0 /  0 /  0
+    M5              659425         60186            9.13%             0 /  0 /  0
+
+Timing on global-route parasitics was far worse than on placement
+parasitics. Before repair the worst path read -290 ps, and one net
+explains most of it::
+
+    Net net10055   placement estimate 17.7 fF of wire   global route 49 fF
+    7   53.05   34.50   47.19  934.89 v place10056/Y (BUFx5_ASAP7_75t_L)
+              594.80  196.70 1131.59 v _082901_/B (OA21x2_ASAP7_75t_SL)
+
+Its driver and sinks lie at y = 103 to 106 um, inside the queue RAM row,
+in three channels between RAM pairs, x = 88 to 186 um. Every macro blocks
+M1 to M4, so the horizontal part of such a net must leave the row and come
+back, at about three times its Steiner length. The placer and the
+placement estimate do not see the detour. The channels are 35 um wide in
+this outline, so the placer fills them with ordinary logic of the ingress
+and queue manager as well as with the collars. After repair_design and the
+setup repair of the worst path the stage ended at WNS -100.7 ps, TNS
+-17.1 ns over 669 endpoints.
+
+Hold repair on global-route parasitics reduced the hold TNS from about
+-10 ns to -0.15 ns and then added one buffer an iteration without gain on
+``u_desc.u_macro/addr_in[4]`` (-28.9 ps). A first run was stopped after
+1,400 iterations. The hook now caps the hold buffers at 3% of the
+instances, and the stage ended with 2,244 buffers and worst hold -32.8 ps.
+
+The stages are compared in the following table.
+
+==================  ==========  ==========  ==========  ============
+Stage               WNS (ps)    TNS (ns)    Hold (ps)   Utilization
+==================  ==========  ==========  ==========  ============
+Placement           +2.4        0           n/r         45%
+Clock tree          -42.2       -0.08       +7.2        46%
+Global route        -100.7      -17.1       -32.8       48%
+==================  ==========  ==========  ==========  ============
+
+The partition was routed from this database to give a layout for
+sign-off, although timing was not met. The floorplan must keep
+general logic out of the queue RAM channels (narrower channels, or
+partial blockages that leave room for the collars and hold buffers), and
+the macros' pin edges must lie on the gcell grid.

@@ -13,71 +13,78 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 ![mtp_port after placement](runs/mtp_port_place.png)
 
-The design is **not signed off**. The partition has been taken through
-its clock tree in the outline that 53% utilization needs, and its global
-routing did not converge. The top has been placed around the wide
-partitions, and its clock-tree stage stopped in hold repair. No routed
-database, GDS or full `signoff` run of either level exists yet.
-The pictures show the earlier placement in the plan's outline.
+The design is **not signed off**. At 32 destinations the partition has
+been taken through global routing without overflow, and the top through
+its balanced clock trunk and global routing without overflow. Timing on
+global-route parasitics misses by about 100 ps in the partition, and no
+full `signoff` run of either level exists yet. The pictures show an earlier
+placement at 48 destinations.
 
 ## Targets and results
 
-Figures from the flow come from placement or clock-tree parasitics, so
-they are estimates. The bench figures come from `signoff run
-signoff/mtp_top.toml --only lock,design,bench` at commit 8c90260, and
-coverage from `--only
-lock,design,bench,coverage` on the bench of commit 07f33bd.
+Figures from the flow come from placement, clock-tree or global-route
+parasitics, so they are estimates. Layout figures are from commit a4a9e90
+(runs port_d32 and top_cts_2). The bench figures come from `signoff run
+signoff/mtp_top.toml --only lock,design,bench,mutants` at commit 24ffb80,
+and coverage from `--only lock,design,bench,coverage` on the bench of
+commit 07f33bd at 48 destinations.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist | 941 ps | partition WNS -63.4 ps, TNS -54.0 ns after the clock tree (-38.9 ps placed) | runs/port_cts_1 | open |
-| Hold at FF | 0 ps or better | partition +7.8 ps after the clock tree (10,611 hold buffers) | runs/port_cts_1 | estimate |
+| Clock, func and mbist | 941 ps | partition WNS -100.7 ps, TNS -17.1 ns at global route (+2.4 ps placed, -42.2 ps after the clock tree); top WNS -54.6 ps after the clock tree | runs/port_d32, runs/top_cts_2 | open |
+| Hold at FF | 0 ps or better | partition -32.8 ps at global route; top +10.0 ps without its input ports, -51.2 ps on them | runs/port_d32, runs/top_cts_2 | open |
 | Message words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 10 | bench, `+test=workload` | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench, `+test=workload` | met |
 | MBIST reports a stuck bit by partition and macro | every instance | u_port5 u_qram5, u_port2 u_dtab1, all 128 at once | bench, `+test=mbist` runs | met on RTL |
-| Coverage over all runs | 90% of lines and branches | 99.86% lines, 99.42% branches | signoff coverage check | met, not yet in CI |
-| SRAM-pin setup slack in func | at least 40 ps | 117 ps worst (placed, plan outline) | runs/port_place_3 | met at placement |
-| SLVT share | at most 35% | partition 8.5%, top 18.1% (placed) | runs/port_place_3, runs/top_place_1 | met at placement |
-| Partition utilization | 53% | 49.6% placed, 53.4% after the clock tree | runs/port_cts_1 | open |
+| Coverage over all runs | 90% of lines and branches | 99.86% lines, 99.42% branches at 48 destinations | signoff coverage check | met, not yet in CI |
+| SRAM-pin setup slack in func | at least 40 ps | 117 ps worst (placed, plan outline, 48 destinations) | runs/port_place_3 | not measured on routed data |
+| SLVT share | at most 35% | partition 8.5%, top 18.1% (placed, 48 destinations) | runs/port_place_3, runs/top_place_1 | not measured on routed data |
+| Partition utilization | 53% | 45% placed, 48% at global route | runs/port_d32 | met at global route |
 | Channels between partitions | at most 12 um | 10.368 um | top floorplan | met |
-| Scan chains per partition | 16, within 5% | 16 of 696 or 697 flops | floorplan check | met at placement |
+| Scan chains per partition | 16, within 5% | 16 of 620 or 621 flops | floorplan check, 32 destinations | met at placement |
 | Top scan chains | own chains | 8 of 360 or 361 flops | runs/top_place_1 | met at placement |
-| Cells per partition at the planned size | about 27,000 | 73,393 at 48 destinations, 58,371 at 32 | runs/destinations_32 | open |
+| Cells per partition | nearest 27,000 within 32 to 56 destinations | 59,194 at 32 destinations (73,393 at 48) | runs/destinations_32, runs/port_d32 | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | not run | | open |
 | DRC, LVS, flat timing | clean | not run | | open |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the two Murphi models (`make model`),
-the full RTL of both levels at 48 destinations, the self-checking bench
-with twelve runs that all pass at 48 and at 32 destinations, constraints
-by mode for both levels, the flow through detailed placement at both
-levels with scan insertion, floorplan, macro placement, pins and power
-grid, the partition's clock tree with the SRAMs on the register tree, and
+the full RTL of both levels at 32 destinations, the self-checking bench
+with its runs passing at 32 destinations, constraints by mode for both
+levels, the flow through global routing at both levels with scan
+insertion, floorplan, macro placement, pins, power grid, the partition's
+clock tree with the SRAMs on the register tree, and the top's clock trunk
+balanced against the partitions' insertion delay at SS and FF, and
 `make signoff` with every own check written for final data.
 
 Open, with the cause:
 
-- `DESTINATIONS` stays at 48 for the first pass to GDS, although the size
-  rule picks 32 and the bench now passes at 32 (runs/destinations_32).
-- The partition holds 11,150 flops and about 73,000 cells against the
-  plan's 6,000 and 27,000. The 53% outline is 224.640 x 140.400 um, so the
-  strip is 1,895.616 um long and the side-edge nets to the outer
-  partitions run about 705 um against the 480 um that their budget covers
-  (design review row U1).
-- After the clock tree every clock gate is clocked about 240 ps ahead of
-  its flops, and the ingress gates' enables miss setup. Repair stalls at
-  -63 ps (design review row U2, runs/port_cts_1).
-- Global routing of the partition left 69 to 135 gcells of horizontal
-  overflow after each round of 30 iterations, where the queue RAMs' read
-  data meets the bank mux in the middle of the partition, and was stopped
-  after 50 minutes (runs/port_grt_1).
-- The top's clock trunk reaches the partitions' clock pins within 19 ps at
-  SS but 70 ps at FF, with the top's flops 60 ps early at both corners,
-  and hold repair stopped at its buffer limit (runs/top_cts_1).
+- On global-route parasitics the partition misses setup by 100.7 ps over
+  669 endpoints. Logic in the 35 um channels between the queue RAM pairs
+  is wired across the RAMs, which block M1 to M4, and detours that the
+  placer does not see triple such nets (runs/port_d32). The floorplan must
+  keep that logic out of the channels.
+- The ingress clock gates take their enables from the message port and the
+  header decode while their clock pins sit about 200 ps ahead of the
+  registers (design review row U2).
+- The partition outline of 224.640 x 140.400 um was set at 48 destinations
+  and is kept for the first pass. The strip is 1,895.616 um long and the
+  side-edge nets to the outer partitions run about 705 um against the 480
+  um that their budget covers (design review row U1). They give the top's
+  worst setup path.
+- Hold from the top's input ports to its registers misses by up to 51 ps
+  at FF and is left out of hold repair in the flow, because the input
+  budget counts from the early-derated clock of a register whose tree the
+  capturing register shares (runs/top_cts_2).
+- The global router left no track in the gcells that hold the small RAMs'
+  pins. The route hook moves the gcell origin; the floorplan should place
+  the pin edges on the grid instead (runs/port_grt_2).
+- Hold repair on global-route parasitics stops at 3% of the instances,
+  with `u_desc.u_macro/addr_in[4]` at -28.9 ps.
 - Synthesis merges the eight per-partition reset and `test_bist` edge
   registers of the top into one flop each.
 - MBIST on the full final netlist and flat timing of both levels have not
@@ -86,14 +93,16 @@ Open, with the cause:
 - The top's early check in CI reads no partition Liberty, because top
   synthesis now uses a view of the placed partition in another folder, so
   the partition's paths are not judged there.
-- Five mutants survive: `mtp_queue.sv:437` (link-buffer slot count, not
-  reached at one link operation a cycle), `mtp_ackfree.sv:299`
-  (outstanding count bit 4 on one drawn connection), `mtp_framer.sv:383`
-  (`new_ending`, not observable at the ports), `mtp_replay.sv:219` and
-  `:221` (descriptor fields read only by an assertion).
-- Extra bench seeds outside the twelve runs (`config` seeds 7, 8, 10, 13
-  and 15 at 48 destinations) fail the age bound of interface section 4.1
-  under load; the cause is not found.
+- Seven mutants survive at 32 destinations, and each needs a better test:
+  `mtp_queue.sv:437` (link-buffer slot count), `mtp_ackfree.sv:299`
+  (outstanding count bit 4), `mtp_ackfree.sv:115` (bit 5 of a tag's
+  connection in the flush match), `mtp_ackfree.sv:243` (an ACK's cover
+  bound stuck true), `mtp_framer.sv:383` (`new_ending`), and
+  `mtp_replay.sv:219` and `:221` (descriptor fields read only by an
+  assertion).
+- Extra bench seeds outside the listed runs fail the age bound of
+  interface section 4.1 under load (`config` seeds 7, 8, 10, 13 and 15 at
+  48 destinations); the cause is not found.
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
   check runs on a synthesized netlist.
 

@@ -9,16 +9,16 @@ in a strip around the top level `mtp_top`, which holds the management
 decoder, the acknowledge fan-out, the MBIST controller, test control and
 reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
-![mtp_top after placement](runs/mtp_top_place.png)
+![mtp_top after the clock tree, 32 destinations](runs/mtp_top_place.png)
 
-![mtp_port after placement](runs/mtp_port_place.png)
+![mtp_port at global route, 32 destinations](runs/mtp_port_place.png)
 
 The design is **not signed off**. At 32 destinations the partition has
 been taken through global routing without overflow, and the top through
 its balanced clock trunk and global routing without overflow. Timing on
 global-route parasitics misses by about 100 ps in the partition, and no
-full `signoff` run of either level exists yet. The pictures show an earlier
-placement at 48 destinations.
+full `signoff` run of either level exists yet. The pictures come from
+runs port_d32 and top_cts_2, made by `flow/scripts/picture.py`.
 
 ## Targets and results
 

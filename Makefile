@@ -215,10 +215,10 @@ checks-own: port-place top-place
 	scripts/mbist_netlist
 	scripts/reset_xcheck --synth
 
-pictures: port-place top-place
+pictures: port-grt top-cts
 	mkdir -p runs
-	openroad -python -exit flow/scripts/picture.py $(PORT_RESULTS)/3_place.odb runs/mtp_port_place.png 400
-	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/3_place.odb runs/mtp_top_place.png 1400
+	openroad -python -exit flow/scripts/picture.py $(PORT_RESULTS)/5_1_grt.odb runs/mtp_port_place.png 400
+	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/4_cts.odb runs/mtp_top_place.png 1400
 
 # The landing checks: function at both levels, the partition through
 # detailed placement with its floorplan checks, and the early constraint

@@ -68,10 +68,35 @@ Stage               WNS (ps)    TNS (ns)    Hold (ps)   Utilization
 Placement           +2.4        0           n/r         45%
 Clock tree          -42.2       -0.08       +7.2        46%
 Global route        -100.7      -17.1       -32.8       48%
+Detailed route      n/r         n/r         n/r         49%
 ==================  ==========  ==========  ==========  ============
 
 The partition was routed from this database to give a layout for
-sign-off, although timing was not met. The floorplan must keep
+sign-off, although timing was not met. Detailed routing on 8 threads took
+4,600 s and 64 iterations and ended with 4 violations, all on M4 at the
+pin edges of small RAMs::
+
+    [INFO DRT-0199]   Number of violations = 24651.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 4458.      (iteration 1)
+    [INFO DRT-0199]   Number of violations = 13.        (iteration 5)
+    [INFO DRT-0199]   Number of violations = 4.         (iteration 63)
+
+    violation type: Short
+        srcs: inst:u_queue.u_link.u_macro net:u_queue.link_rd_data\[0\]
+        bbox = (216.2260, 60.4320) - (216.2270, 60.4560) on Layer M4
+
+The other three are spacing faults between a pin wire and the next RAM's
+obstruction, at ``u_dtab0``, ``u_dtab1`` (against ``u_qram6``) and
+``u_ring3`` (against the link RAM's net). In each case the pin is the
+lowest or highest one of a RAM that abuts another macro (the table RAMs
+stand on each other under ``u_qram5`` and ``u_qram6``, and the link RAM
+stands on ``u_ring3``), so its wire meets the neighbour's obstruction at
+the shared corner. The floorplan should leave a row between stacked
+RAMs. The routed partition fills
+49% of its core. The stage ended with an error after the database was
+written, because a second detailed-routing job had been started on the
+same folder by mistake and was stopped; the two steps after it were run by
+hand from the written database. The floorplan must keep
 general logic out of the queue RAM channels (narrower channels, or
 partial blockages that leave room for the collars and hold buffers), and
 the macros' pin edges must lie on the gcell grid.

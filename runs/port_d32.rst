@@ -69,7 +69,24 @@ Placement           +2.4        0           n/r         45%
 Clock tree          -42.2       -0.08       +7.2        46%
 Global route        -100.7      -17.1       -32.8       48%
 Detailed route      n/r         n/r         n/r         49%
+Final, extracted    -146.6      -37.9       -22.5       49%
 ==================  ==========  ==========  ==========  ============
+
+The final stage extracted the routed partition (OpenRCX, the platform's
+rules) and reported, with both corners loaded::
+
+    tns max -37904.57
+    wns max -146.59
+    clk period_min = 1087.59 fmax = 919.46
+    hold violation count 54
+    Percentage drop  : 1.13 %   (VDD, the flow's own sources)
+    Percentage drop  : 1.18 %   (VSS)
+
+The worst hold path ends at the descriptor RAM (``bist_addr_q[4]`` to
+``u_desc.u_macro``, -22.5 ps against its 50 ps hold time). The drop comes
+from the flow's analysis with its default sources, not from the bump
+sources that sign-off uses, and is above the partition's 0.6% share.
+The GDS was written (``6_final.gds``).
 
 The partition was routed from this database to give a layout for
 sign-off, although timing was not met. Detailed routing on 8 threads took

@@ -32,8 +32,9 @@ port_grt_2             mtp_port  global route      n/r         n/r           n/r
 port_d32 (place)       mtp_port  place and repair   +2.4        0             n/r     n/r       n/r    14,045 incl. macros (45%)
 port_d32 (tree)        mtp_port  clock tree         -42.2       -0.08         +7.2    n/r       n/r    14,398 incl. macros (46%)
 port_d32 (route)       mtp_port  global route       -100.7      -17.1         -32.8   0         n/r    15,138 incl. macros (48%)
+port_d32 (final)       mtp_port  GDS, extracted     -146.6      -37.9         -22.5   0         4      15,351 incl. macros (49%)
 top_cts_2              mtp_top   clock tree         -54.6       -1.7          +10.0   n/r       n/r    n/r
-top_cts_2 (route)      mtp_top   global route       n/r         n/r           n/r     0         n/r    n/r
+top_cts_2 (route)      mtp_top   global route       -829.7      -181.6        n/r     0         n/r    n/r (stopped)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.

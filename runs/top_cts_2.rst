@@ -71,3 +71,19 @@ judges them in its own corner sessions.
 The views came from the partition's clock-tree stage, whose latency can
 differ from the routed partition's. The balance has to be run again on the
 routed partition's views.
+
+Global routing of this database on M2 to M7, with adjustments of 0.05 on
+M6 and 0.10 on M7 over the partitions, needed all 30 extra iterations
+(2,953 overflowing gcells after 5, 564 after 10, 47 after 15, 20 after
+20, 9 after 25) and ended without overflow after 4,188 s. On global-route
+parasitics, after repair_design had inserted 772 buffers, timing read::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -923.078 |  -181736.8 |  -440684.9 |   2499 | u_port7/bist_addr[5]
+      35* |       5 |      26 |        4 |      0 |     0 |    -0.0% | -829.737 |  -181643.5 |  -440310.0 |   2499 | u_port7/bist_addr[5]
+
+Every large miss lies on a side-edge net to an outer partition, which
+runs about 705 um on M6 across the inner partitions (design review row
+U1). Setup repair made no progress after 850 iterations and was stopped,
+so the top has no global-route database and was not detail-routed. The
+side-edge nets need a register stage in the channels, or a shorter strip
+from a narrower partition, before the top can close.

@@ -14,25 +14,26 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 ![mtp_port at global route, 32 destinations](runs/mtp_port_place.png)
 
 The design is **not signed off**. At 32 destinations the partition has
-been taken through global routing without overflow, and the top through
-its balanced clock trunk and global routing without overflow. Timing on
-global-route parasitics misses by about 100 ps in the partition, and no
-full `signoff` run of either level exists yet. The pictures come from
-runs port_d32 and top_cts_2, made by `flow/scripts/picture.py`.
+been routed to GDS (4 router violations left) and misses setup by 146.6
+ps after extraction. The top has its balanced clock trunk and a global
+route without overflow, but misses setup by about 830 ps on the side-edge
+nets to the outer partitions, and was not detail-routed. The pictures come
+from runs port_d32 and top_cts_2, made by `flow/scripts/picture.py`.
 
 ## Targets and results
 
 Figures from the flow come from placement, clock-tree or global-route
-parasitics, so they are estimates. Layout figures are from commit a4a9e90
-(runs port_d32 and top_cts_2). The bench figures come from `signoff run
+parasitics, or from the flow's own extraction of the routed partition,
+so they are estimates until sign-off judges them. Layout figures are from
+commit a4a9e90 (runs port_d32 and top_cts_2). The bench figures come from `signoff run
 signoff/mtp_top.toml --only lock,design,bench,mutants` at commit 24ffb80,
 and coverage from `--only lock,design,bench,coverage` on the bench of
 commit 07f33bd at 48 destinations.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist | 941 ps | partition WNS -100.7 ps, TNS -17.1 ns at global route (+2.4 ps placed, -42.2 ps after the clock tree); top WNS -54.6 ps after the clock tree | runs/port_d32, runs/top_cts_2 | open |
-| Hold at FF | 0 ps or better | partition -32.8 ps at global route; top +10.0 ps without its input ports, -51.2 ps on them | runs/port_d32, runs/top_cts_2 | open |
+| Clock, func and mbist | 941 ps | partition WNS -146.6 ps, TNS -37.9 ns routed and extracted (+2.4 ps placed, -42.2 ps after the clock tree); top WNS -54.6 ps after the clock tree, -829.7 ps at global route | runs/port_d32, runs/top_cts_2 | open |
+| Hold at FF | 0 ps or better | partition -22.5 ps routed, 54 endpoints; top +10.0 ps after the clock tree without its input ports, -51.2 ps on them | runs/port_d32, runs/top_cts_2 | open |
 | Message words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
@@ -42,12 +43,13 @@ commit 07f33bd at 48 destinations.
 | Coverage over all runs | 90% of lines and branches | 99.86% lines, 99.42% branches at 48 destinations | signoff coverage check | met, not yet in CI |
 | SRAM-pin setup slack in func | at least 40 ps | 117 ps worst (placed, plan outline, 48 destinations) | runs/port_place_3 | not measured on routed data |
 | SLVT share | at most 35% | partition 8.5%, top 18.1% (placed, 48 destinations) | runs/port_place_3, runs/top_place_1 | not measured on routed data |
-| Partition utilization | 53% | 45% placed, 48% at global route | runs/port_d32 | met at global route |
+| Partition utilization | 53% | 45% placed, 49% routed | runs/port_d32 | met on the routed partition |
 | Channels between partitions | at most 12 um | 10.368 um | top floorplan | met |
 | Scan chains per partition | 16, within 5% | 16 of 620 or 621 flops | floorplan check, 32 destinations | met at placement |
 | Top scan chains | own chains | 8 of 360 or 361 flops | runs/top_place_1 | met at placement |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 59,194 at 32 destinations (73,393 at 48) | runs/destinations_32, runs/port_d32 | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | not run | | open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 1.13% VDD, 1.18% VSS in the flow's own analysis | runs/port_d32 | open |
+| Routing | no violation | partition 4 router violations at stacked RAM corners | runs/port_d32 | open |
 | DRC, LVS, flat timing | clean | not run | | open |
 
 ## What is closed and what is open
@@ -63,8 +65,8 @@ balanced against the partitions' insertion delay at SS and FF, and
 
 Open, with the cause:
 
-- On global-route parasitics the partition misses setup by 100.7 ps over
-  669 endpoints. Logic in the 35 um channels between the queue RAM pairs
+- The routed partition misses setup by 146.6 ps (TNS -37.9 ns), and by
+  100.7 ps over 669 endpoints already at global route. Logic in the 35 um channels between the queue RAM pairs
   is wired across the RAMs, which block M1 to M4, and detours that the
   placer does not see triple such nets (runs/port_d32). The floorplan must
   keep that logic out of the channels.
@@ -74,8 +76,9 @@ Open, with the cause:
 - The partition outline of 224.640 x 140.400 um was set at 48 destinations
   and is kept for the first pass. The strip is 1,895.616 um long and the
   side-edge nets to the outer partitions run about 705 um against the 480
-  um that their budget covers (design review row U1). They give the top's
-  worst setup path.
+  um that their budget covers (design review row U1). On global-route
+  parasitics they miss by about 830 ps, repair made no progress, and the
+  top was not detail-routed (runs/top_cts_2).
 - Hold from the top's input ports to its registers misses by up to 51 ps
   at FF and is left out of hold repair in the flow, because the input
   budget counts from the early-derated clock of a register whose tree the

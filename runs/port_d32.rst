@@ -23,7 +23,12 @@ tree and its repair the stage reported::
     tns max -83.26
     [INFO RSZ-0032] Inserted 10131 hold buffers.
 
-The five failing endpoints are the ingress clock gates (design review row
+The SRAM-pin script (``scripts/sram_slack.tcl``, func, SS, clocks ideal)
+read at least 89.2 ps of setup slack on every SRAM pin of the placed
+partition, the worst at the inputs of ``u_ring2``, against the 40 ps
+required.
+
+The five failing endpoints after the tree are the ingress clock gates (design review row
 U2), whose clock pins sit at about 170 ps while the registers are clocked
 at 330 to 380 ps.
 

@@ -41,7 +41,7 @@ commit 07f33bd at 48 destinations.
 | MBIST duration | under 30,000 cycles | 10,516 | bench, `+test=workload` | met |
 | MBIST reports a stuck bit by partition and macro | every instance | u_port5 u_qram5, u_port2 u_dtab1, all 128 at once | bench, `+test=mbist` runs | met on RTL |
 | Coverage over all runs | 90% of lines and branches | 99.86% lines, 99.42% branches at 48 destinations | signoff coverage check | met, not yet in CI |
-| SRAM-pin setup slack in func | at least 40 ps | 117 ps worst (placed, plan outline, 48 destinations) | runs/port_place_3 | not measured on routed data |
+| SRAM-pin setup slack in func | at least 40 ps | 89.2 ps worst, at a ring RAM input (placed, clocks ideal, 32 destinations) | runs/port_d32 | met at placement, not measured on routed data |
 | SLVT share | at most 35% | partition 8.5%, top 18.1% (placed, 48 destinations) | runs/port_place_3, runs/top_place_1 | not measured on routed data |
 | Partition utilization | 53% | 45% placed, 49% routed | runs/port_d32 | met on the routed partition |
 | Channels between partitions | at most 12 um | 10.368 um | top floorplan | met |

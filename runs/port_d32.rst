@@ -115,10 +115,10 @@ stand on each other under ``u_qram5`` and ``u_qram6``, and the link RAM
 stands on ``u_ring3``), so its wire meets the neighbour's obstruction at
 the shared corner. The floorplan should leave a row between stacked
 RAMs. The routed partition fills
-49% of its core. The stage ended with an error after the database was
-written, because a second detailed-routing job had been started on the
-same folder by mistake and was stopped; the two steps after it were run by
-hand from the written database. The floorplan must keep
+49% of its core. The stage ended with an error after the database was written, because
+two detailed-routing jobs had run in the same folder and one was stopped,
+so the fill and route-end steps were run on their own from the written
+database. The floorplan must keep
 general logic out of the queue RAM channels (narrower channels, or
 partial blockages that leave room for the collars and hold buffers), and
 the macros' pin edges must lie on the gcell grid.

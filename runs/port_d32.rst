@@ -95,13 +95,9 @@ The GDS was written (``6_final.gds``).
 
 The partition was routed from this database to give a layout for
 sign-off, although timing was not met. Detailed routing on 8 threads took
-4,600 s and 64 iterations and ended with 4 violations, all on M4 at the
+4,600 s and 64 iterations. It fell from 24,651 violations after the first
+iteration to 4,458 after the second, and ended with 4, all on M4 at the
 pin edges of small RAMs::
-
-    [INFO DRT-0199]   Number of violations = 24651.     (iteration 0)
-    [INFO DRT-0199]   Number of violations = 4458.      (iteration 1)
-    [INFO DRT-0199]   Number of violations = 13.        (iteration 5)
-    [INFO DRT-0199]   Number of violations = 4.         (iteration 63)
 
     violation type: Short
         srcs: inst:u_queue.u_link.u_macro net:u_queue.link_rd_data\[0\]
@@ -113,12 +109,14 @@ obstruction, at ``u_dtab0``, ``u_dtab1`` (against ``u_qram6``) and
 lowest or highest one of a RAM that abuts another macro (the table RAMs
 stand on each other under ``u_qram5`` and ``u_qram6``, and the link RAM
 stands on ``u_ring3``), so its wire meets the neighbour's obstruction at
-the shared corner. The floorplan should leave a row between stacked
-RAMs. The routed partition fills
-49% of its core. The stage ended with an error after the database was written, because
-two detailed-routing jobs had run in the same folder and one was stopped,
-so the fill and route-end steps were run on their own from the written
-database. The floorplan must keep
-general logic out of the queue RAM channels (narrower channels, or
-partial blockages that leave room for the collars and hold buffers), and
-the macros' pin edges must lie on the gcell grid.
+the shared corner. The routed partition fills 49% of its core.
+
+The stage ended with an error after the database was written, because two
+detailed-routing jobs had run in the same folder and one was stopped. The
+fill and route-end steps were then run on their own from the written
+database.
+
+The next floorplan must keep general logic out of the queue RAM channels
+(narrower channels, or partial blockages that leave room for the collars
+and hold buffers), put the macros' pin edges on the gcell grid, and leave
+a row between stacked RAMs.

@@ -48,9 +48,9 @@ commit 07f33bd at 48 destinations.
 | Scan chains per partition | 16, within 5% | 16 of 620 or 621 flops | floorplan check, 32 destinations | met at placement |
 | Top scan chains | own chains | 8 of 360 or 361 flops | runs/top_place_1 | met at placement |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 59,194 at 32 destinations (73,393 at 48) | runs/destinations_32, runs/port_d32 | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 1.13% VDD, 1.18% VSS in the flow's own analysis | runs/port_d32 | open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 1.07% VDD, 1.13% VSS (sign-off, fed at its M5 pins) | `signoff run signoff/mtp_port.toml` | open |
 | Routing | no violation | partition 4 router violations at stacked RAM corners | runs/port_d32 | open |
-| Partition sign-off | SIGNOFF PASS | run in progress at this commit: setup -146.6 ps (1,094 endpoints), hold -20.4 ps at FF, 224 slew misses and 18 unbuffered scan ports; lvs, equiv, crossings, grid, placement, parasitics and corners pass | `signoff run signoff/mtp_port.toml` | open |
+| Partition sign-off | SIGNOFF PASS | run in progress at this commit: setup -146.6 ps (1,094 endpoints), hold -20.4 ps at FF, 224 slew misses and 18 unbuffered scan ports, IR drop 1.13%; lvs, equiv, crossings, grid, placement, parasitics, corners, coverage, power and bench pass | `signoff run signoff/mtp_port.toml` | open |
 | DRC, flat timing, top sign-off | clean | not run | | open |
 
 ## What is closed and what is open

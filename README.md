@@ -50,8 +50,8 @@ commit 07f33bd at 48 destinations.
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 59,194 at 32 destinations (73,393 at 48) | runs/destinations_32, runs/port_d32 | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | partition 1.07% VDD, 1.13% VSS (sign-off, fed at its M5 pins) | `signoff run signoff/mtp_port.toml` | open |
 | Routing | no violation | partition 4 router violations at stacked RAM corners | runs/port_d32 | open |
-| Partition sign-off | SIGNOFF PASS | run in progress at this commit: setup -146.6 ps (1,094 endpoints), hold -20.4 ps at FF, 224 slew misses and 18 unbuffered scan ports, IR drop 1.13%; lvs, equiv, crossings, grid, placement, parasitics, corners, coverage, power and bench pass | `signoff run signoff/mtp_port.toml` | open |
-| DRC, flat timing, top sign-off | clean | not run | | open |
+| Partition sign-off | SIGNOFF PASS | run in progress at this commit: setup -146.6 ps (1,094 endpoints), hold -20.4 ps at FF, 224 slew misses and 18 unbuffered scan ports, IR drop 1.13%, clock slew 169.8 ps at TT behind the ingress gates, 4 routing faults, and MBIST on the netlists missing a stuck bit of `u_dtab1` in partition 2 that the RTL reports; lvs, drc, equiv, crossings, grid, placement, parasitics, corners, coverage, power, sdc, constrained, exceptions and bench pass | `signoff run signoff/mtp_port.toml` | open |
+| Flat timing, top sign-off | clean | not run | | open |
 
 ## What is closed and what is open
 

@@ -89,6 +89,9 @@ Open, with the cause:
   the pin edges on the grid instead (runs/port_grt_2).
 - Hold repair on global-route parasitics stops at 3% of the instances,
   with `u_desc.u_macro/addr_in[4]` at -28.9 ps.
+- On the synthesized and the final netlist of the partition, MBIST does
+  not report a stuck-at-0 on bit 27 of `u_dtab1` in partition 2, which
+  it reports on the RTL (sign-off gatesim). The cause is not found.
 - Synthesis merges the eight per-partition reset and `test_bist` edge
   registers of the top into one flop each.
 - MBIST on the full final netlist and flat timing of both levels have not

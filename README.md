@@ -50,7 +50,7 @@ commit 07f33bd at 48 destinations.
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 59,194 at 32 destinations (73,393 at 48) | runs/destinations_32, runs/port_d32 | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | partition 1.07% VDD, 1.13% VSS (sign-off, fed at its M5 pins) | `signoff run signoff/mtp_port.toml` | open |
 | Routing | no violation | partition 4 router violations at stacked RAM corners | runs/port_d32 | open |
-| Partition sign-off | SIGNOFF PASS | run in progress at this commit: setup -146.6 ps (1,094 endpoints), hold -20.4 ps at FF, 224 slew misses and 18 unbuffered scan ports, IR drop 1.13%, clock slew 169.8 ps at TT behind the ingress gates, 4 routing faults, and MBIST on the netlists missing a stuck bit of `u_dtab1` in partition 2 that the RTL reports; lvs, drc, equiv, crossings, grid, placement, parasitics, corners, coverage, power, sdc, constrained, exceptions and bench pass | `signoff run signoff/mtp_port.toml` | open |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed (lvs, drc, equiv, crossings, grid, placement, parasitics, corners, coverage, power, sdc, constrained, exceptions, bench and others); failed: slack (setup -146.6 ps, hold -20.4 ps at FF), electrical (224 slew misses, 18 unbuffered scan ports), ir (1.13%), clocks (clock slew 169.8 ps at TT), routing (4 faults), gatesim (a stuck bit of `u_dtab1` missed on the netlists), rtl (2,150 registers not shown equal to the RTL), mutants (70% of 30) and record (no `runs/signoff.csv`) | `signoff run signoff/mtp_port.toml` on run port_d32, commit 86f0e61 | open |
 | Flat timing, top sign-off | clean | not run | | open |
 
 ## What is closed and what is open
@@ -91,7 +91,13 @@ Open, with the cause:
   with `u_desc.u_macro/addr_in[4]` at -28.9 ps.
 - On the synthesized and the final netlist of the partition, MBIST does
   not report a stuck-at-0 on bit 27 of `u_dtab1` in partition 2, which
-  it reports on the RTL (sign-off gatesim). The cause is not found.
+  it reports on the RTL (sign-off gatesim), and sign-off's rtl check does
+  not show 2,150 of 9,852 registers and the ring RAMs' `ce_in` equal to
+  the RTL. Both point at a disagreement between the synthesized netlist
+  and the RTL that is not yet located.
+- The bench catches 70% of the partition's own 30 mutants against 85%
+  (sign-off mutants at `mtp_port`), with nine survivors in the ingress,
+  queue manager, scheduler, acknowledge unit and replay reader.
 - Synthesis merges the eight per-partition reset and `test_bist` edge
   registers of the top into one flop each.
 - MBIST on the full final netlist and flat timing of both levels have not

@@ -24,6 +24,8 @@ module fakeram_256x64 (
 
   // Components are compared whole. An escaped name from a flattened netlist
   // keeps its dots, so its leading backslash and trailing space are skipped.
+  // A flattening tool may also put a prefix ending in an underscore before
+  // the first component (u_u_dtab1 for u_dtab1), which still matches.
   function automatic bit path_has(input string path, input string name);
     int first;
     int last;
@@ -38,6 +40,10 @@ module fakeram_256x64 (
           last--;
         end
         if (first <= last && path.substr(first, last) == name) begin
+          return 1'b1;
+        end
+        if (last - first >= name.len() && path[last - name.len()] == "_"
+            && path.substr(last - name.len() + 1, last) == name) begin
           return 1'b1;
         end
         first = i + 1;

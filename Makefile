@@ -33,7 +33,7 @@ PORT_ROUTE := $(call digest,$(PORT_GRT),)
 PORT_FINAL := $(call digest,$(PORT_ROUTE),)
 PORT_VIEW  := $(call digest,$(PORT_FINAL),flow/scripts/abstract_port.tcl)
 PORT_FACE  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
-TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc)
+TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc flow/scripts/keep_top.tcl)
 TOP_LATE   := $(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl fastroute_top.tcl grt_top.tcl grt_report_top.tcl \
                 final_top.tcl clock_report_top.tcl)
 TOP_FLOOR  := $(call digest,$(TOP_SYNTH) $(PORT_VIEW),$(filter-out $(TOP_LATE),$(wildcard flow/scripts/*_top.tcl)) \

@@ -172,19 +172,21 @@ module mtp_mbist_ctrl
   logic [PORTS-1:0]                     invert_q;
   logic [PORTS-1:0]                     clear_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      op_q         <= '0;
-      address_q    <= '0;
-      background_q <= '0;
-      invert_q     <= '0;
-      clear_q      <= '0;
-    end else begin
-      op_q         <= {PORTS{op}};
-      address_q    <= {PORTS{address}};
-      background_q <= {PORTS{op_background}};
-      invert_q     <= {PORTS{invert}};
-      clear_q      <= {PORTS{clear}};
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        op_q[port]         <= '0;
+        address_q[port]    <= '0;
+        background_q[port] <= '0;
+        invert_q[port]     <= 1'b0;
+        clear_q[port]      <= 1'b0;
+      end else begin
+        op_q[port]         <= op;
+        address_q[port]    <= address;
+        background_q[port] <= op_background;
+        invert_q[port]     <= invert;
+        clear_q[port]      <= clear;
+      end
     end
   end
 

@@ -47,8 +47,10 @@ module mtp_reset_sync
   // One register per partition, each driving its own side-edge net.
   logic [PORTS-1:0] port_rst_n_q;
 
-  always_ff @(posedge clk) begin
-    port_rst_n_q <= {PORTS{sync_q}};
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    always_ff @(posedge clk) begin
+      port_rst_n_q[port] <= sync_q;
+    end
   end
 
   assign port_rst_n = port_rst_n_q;

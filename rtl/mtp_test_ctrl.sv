@@ -26,8 +26,13 @@ module mtp_test_ctrl
   logic [PORTS-1:0]     port_test_bist_q;
 
   always_ff @(posedge clk) begin
-    bist_mode_q      <= test_bist;
-    port_test_bist_q <= {PORTS{test_bist}};
+    bist_mode_q <= test_bist;
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    always_ff @(posedge clk) begin
+      port_test_bist_q[port] <= test_bist;
+    end
   end
 
   assign bist_mode      = bist_mode_q;

@@ -40,6 +40,7 @@ export SDC_FILE           = $(CONSTRAINTS_DIR)/mtp_top_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS         = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/keep_top.tcl
 export ADDER_MAP_FILE     =
 export ASAP7_USE_VT       = LVT RVT SLVT
 

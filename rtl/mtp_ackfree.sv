@@ -64,8 +64,8 @@ module mtp_ackfree
   logic [DESTINATIONS-1:0]    enable_q;
 
   logic [DESCRIPTORS-1:0]     tag_valid_q;
-  logic [CONN_BITS-1:0]       tag_conn_q    [DESCRIPTORS];
-  logic [TAG_BITS-1:0]        tag_seq_q     [DESCRIPTORS];
+  logic [DESCRIPTORS-1:0][CONN_BITS-1:0] tag_conn_q;
+  logic [DESCRIPTORS-1:0][TAG_BITS-1:0]  tag_seq_q;
   logic [4:0]                 tag_words_q   [DESCRIPTORS];
   logic [DESCRIPTORS-1:0]     tag_done_q;
   logic [DESCRIPTORS-1:0]     request_q;
@@ -126,10 +126,11 @@ module mtp_ackfree
   logic                       rec_valid_q;
   logic                       rec_nak_q;
   logic [CONN_BITS-1:0]       rec_conn_q;
+  logic [DESTINATIONS-1:0]    rec_conn_hot_q;
   logic [TAG_BITS-1:0]        rec_seq_q;
   logic [SEQ_BITS-1:0]        rec_next_q;
   logic [TAG_BITS-1:0]        rec_unacked_q;
-  logic                       rec_near_q;
+  logic                       rec_window_q;
   logic [TAG_BITS-1:0]        rec_offset_q;
   logic [5:0]                 rec_outstanding_q;
   logic [SEQ_BITS-1:0]        stored_unacked;
@@ -141,7 +142,14 @@ module mtp_ackfree
   logic                       emptied;
   logic                       read_near;
   logic [TAG_BITS-1:0]        read_offset;
+  logic [TAG_BITS-1:0]        forward_offset;
+  logic [TAG_BITS-1:0]        stored_offset;
   logic [5:0]                 read_outstanding;
+  logic                       forward_below;
+  logic                       forward_upto;
+  logic                       stored_below;
+  logic                       stored_upto;
+  logic                       read_window;
   logic                       ack_apply;
   logic [5:0]                 ack_remaining;
 
@@ -167,7 +175,9 @@ module mtp_ackfree
 
   assign seq_high_less      = ack_seq[SEQ_BITS-1:TAG_BITS] - 1'b1;
   assign read_near          = forward ? near(ack_seq, seq_high_less, rec_next_q) : near(ack_seq, seq_high_less, stored_unacked);
-  assign read_offset        = forward ? ack_seq[TAG_BITS-1:0] - rec_next_q[TAG_BITS-1:0] : ack_seq[TAG_BITS-1:0] - stored_unacked[TAG_BITS-1:0];
+  assign forward_offset     = ack_seq[TAG_BITS-1:0] - rec_next_q[TAG_BITS-1:0];
+  assign stored_offset      = ack_seq[TAG_BITS-1:0] - stored_unacked[TAG_BITS-1:0];
+  assign read_offset        = forward ? forward_offset : stored_offset;
   assign base_low           = forward ? rec_next_q[TAG_BITS-1:0] : stored_unacked[TAG_BITS-1:0];
 
   always_comb begin
@@ -180,6 +190,17 @@ module mtp_ackfree
     end
   end
 
+  // The window check of the apply stage is formed here, so the acknowledge
+  // loop starts from a flop. Each base is compared with and without a new
+  // frame ahead of the late forward and new-frame selects. A count of at
+  // most 32 plus one never wraps, so the second compare is a less-or-equal.
+  assign forward_below      = {1'b0, forward_offset} < ack_remaining;
+  assign forward_upto       = {1'b0, forward_offset} <= ack_remaining;
+  assign stored_below       = {1'b0, stored_offset} < stored_outstanding;
+  assign stored_upto        = {1'b0, stored_offset} <= stored_outstanding;
+  assign read_window        = int'(ack_conn) < DESTINATIONS && read_near && !emptied
+                           && (assign_here ? (forward ? forward_upto : stored_upto) : (forward ? forward_below : stored_below));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid_q <= 1'b0;
@@ -188,10 +209,11 @@ module mtp_ackfree
     end
     rec_nak_q         <= ack_nak;
     rec_conn_q        <= ack_conn;
+    rec_conn_hot_q    <= DESTINATIONS'(1) << ack_conn;
     rec_seq_q         <= ack_seq[TAG_BITS-1:0];
     rec_next_q        <= ack_seq + SEQ_BITS'(1);
     rec_unacked_q     <= base_low;
-    rec_near_q        <= read_near;
+    rec_window_q      <= read_window;
     rec_offset_q      <= read_offset;
     rec_outstanding_q <= read_outstanding;
   end
@@ -214,14 +236,12 @@ module mtp_ackfree
   // --------------------------------------------------------------------------
   // Record apply stage
   // --------------------------------------------------------------------------
-  logic                       rec_conn_ok;
   logic [TAG_BITS-1:0]        distance;
   logic                       in_window;
   logic                       nak_apply;
 
-  assign rec_conn_ok   = int'(rec_conn_q) < DESTINATIONS;
   assign distance      = rec_offset_q;
-  assign in_window     = rec_conn_ok && rec_near_q && {1'b0, distance} < rec_outstanding_q;
+  assign in_window     = rec_window_q;
 
   assign ack_apply     = rec_valid_q && !rec_nak_q && in_window;
   assign nak_apply     = rec_valid_q && rec_nak_q && in_window;
@@ -292,7 +312,7 @@ module mtp_ackfree
           unacked_q[conn]     <= flush_seq;
           outstanding_q[conn] <= '0;
           enable_q[conn]      <= 1'b0;
-        end else if (ack_apply && int'(rec_conn_q) == conn) begin
+        end else if (ack_apply && rec_conn_hot_q[conn]) begin
           unacked_q[conn]     <= rec_next_q;
           outstanding_q[conn] <= ack_remaining + 6'(assign_valid && int'(assign_conn) == conn);
         end else if (assign_valid && int'(assign_conn) == conn) begin
@@ -431,6 +451,7 @@ module mtp_ackfree
       assert (!(frame_done && tag_done_q[frame_done_tag]));
       assert (int'(ring_used_q) <= RING_WORDS);
       assert (!(assign_valid && outstanding_q[assign_conn] == 6'(DESCRIPTORS)));
+      assert (!(rec_valid_q && rec_window_q && !(int'(rec_conn_q) < DESTINATIONS && {1'b0, distance} < rec_outstanding_q)));
     end
   end
 

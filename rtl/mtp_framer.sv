@@ -248,7 +248,7 @@ module mtp_framer
   logic [1:0]                 record_wr_q;
   logic [1:0]                 record_rd_q;
   logic [2:0]                 lookup_valid_q;
-  logic [1:0]                 lookup_slot_q   [3];
+  logic [2:0][1:0]            lookup_slot_q;
   logic                       header_take;
 
   // The sequence number arrives one cycle after the pop and the table entry

@@ -152,11 +152,14 @@ module mtp_ingress
   logic [CONN_BITS-1:0]    header_dest;
   logic                    header_valid;
   logic                    header_well_formed;
-  logic                    header_open;
   logic                    header_accept;
   logic [2:0]              header_granules;
   logic [1:0]              header_words;
-  logic [2**CONN_BITS-1:0] dest_open;
+  logic [DESTINATIONS-1:0] flush_now;
+  logic [DESTINATIONS-1:0] dest_open;
+  logic [DESTINATIONS-1:0] lookup_hot_q;
+  logic [DESTINATIONS-1:0] message_hot_q;
+  logic                    lookup_open;
 
   assign header_dest_field  = word_data_q[HDR_DEST_LSB +: 8];
   assign header_size        = word_data_q[HDR_SIZE_LSB +: 2];
@@ -168,9 +171,18 @@ module mtp_ingress
 
   // A pending flush counts as a closed connection, so that no message joins
   // a frame that the scheduler has still to close.
-  assign dest_open     = {{(2**CONN_BITS-DESTINATIONS){1'b0}}, conn_enable & ~flush_pending};
-  assign header_open   = dest_open[header_dest] && !(flush_valid && flush_conn == header_dest);
-  assign header_accept = header_valid && header_well_formed && header_open;
+  always_comb begin
+    for (int dest = 0; dest < DESTINATIONS; dest++) begin
+      flush_now[dest] = flush_valid && (flush_conn == CONN_BITS'(dest));
+    end
+  end
+
+  assign dest_open = conn_enable & ~flush_pending & ~flush_now;
+
+  // The stage word's destination is kept decoded next to lookup_dest_q, so
+  // its open check is an AND-OR instead of a mux on the header field.
+  assign lookup_open   = |(lookup_hot_q & dest_open);
+  assign header_accept = header_valid && header_well_formed && lookup_open;
 
   // --------------------------------------------------------------------------
   // Message state
@@ -193,7 +205,7 @@ module mtp_ingress
   logic                  message_kill;
   logic                  message_live;
 
-  assign message_open = dest_open[message_dest_q] && !(flush_valid && flush_conn == message_dest_q);
+  assign message_open = |(message_hot_q & dest_open);
   assign message_kill = message_active_q && !message_open;
   assign message_live = message_active_q && message_open;
 
@@ -206,7 +218,7 @@ module mtp_ingress
   logic write_word;
   logic last_word;
 
-  assign continue_word = word_valid_q && !word_sop_q && message_live;
+  assign continue_word = word_valid_q && !word_sop_q && message_active_q && lookup_open;
   assign dropping_word = word_valid_q && !word_sop_q && (message_dropping_q || message_kill);
   assign stray_word    = word_valid_q && !word_sop_q && !message_active_q && !message_dropping_q;
   assign write_word    = header_accept || continue_word;
@@ -217,20 +229,31 @@ module mtp_ingress
   // --------------------------------------------------------------------------
   // The destination of the next word in the stage register is known one cycle
   // ahead, so the open-frame lookup starts from a flop.
-  logic [CONN_BITS-1:0] message_dest_next;
-  logic                 next_sop;
-  logic [CONN_BITS-1:0] next_header_dest;
-  logic [CONN_BITS-1:0] lookup_dest_q;
+  logic [CONN_BITS-1:0]    message_dest_next;
+  logic [DESTINATIONS-1:0] message_hot_next;
+  logic                    next_sop;
+  logic [CONN_BITS-1:0]    next_header_dest;
+  logic [DESTINATIONS-1:0] next_header_hot;
+  logic [CONN_BITS-1:0]    lookup_dest_q;
 
   assign message_dest_next = (word_advance && header_valid) ? header_dest : message_dest_q;
+  assign message_hot_next  = (word_advance && header_valid) ? lookup_hot_q : message_hot_q;
   assign next_sop          = skid_valid_q ? skid_sop_q : in_sop;
   assign next_header_dest  = skid_valid_q ? skid_data_q[HDR_DEST_LSB +: CONN_BITS] : in_data[HDR_DEST_LSB +: CONN_BITS];
+
+  always_comb begin
+    for (int dest = 0; dest < DESTINATIONS; dest++) begin
+      next_header_hot[dest] = next_header_dest == CONN_BITS'(dest);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
       lookup_dest_q <= '0;
+      lookup_hot_q  <= DESTINATIONS'(1);
     end else if (word_load) begin
       lookup_dest_q <= ((skid_valid_q || take) && next_sop) ? next_header_dest : message_dest_next;
+      lookup_hot_q  <= ((skid_valid_q || take) && next_sop) ? next_header_hot  : message_hot_next;
     end
   end
 
@@ -239,17 +262,25 @@ module mtp_ingress
   // --------------------------------------------------------------------------
   // Open-frame lookup
   // --------------------------------------------------------------------------
-  logic [COUNT_BITS:0]   lookup_sum;
+  logic [3:0]            over_by_size;
+  logic [3:0]            fills_by_size;
   logic                  header_fresh;
   logic                  header_close;
 
-  assign lookup_sum   = {1'b0, lookup_granules} + (COUNT_BITS+1)'(header_granules);
-  assign header_fresh = (lookup_granules == '0) || (lookup_sum > (COUNT_BITS+1)'(FRAME_GRANULES_MAX));
+  // Each size is compared with its own constant and the size field picks
+  // the result, so no adder sits behind the lookup mux.
+  always_comb begin
+    for (int size = 0; size < 4; size++) begin
+      over_by_size[size]  = {1'b0, lookup_granules} + (COUNT_BITS+1)'(2 * size + 1) > (COUNT_BITS+1)'(FRAME_GRANULES_MAX);
+      fills_by_size[size] = {1'b0, lookup_granules} + (COUNT_BITS+1)'(2 * size + 1) == (COUNT_BITS+1)'(FRAME_GRANULES_MAX);
+    end
+  end
+
+  assign header_fresh = (lookup_granules == '0) || over_by_size[header_size];
 
   // The frame closes at this message's commit, either because the message
   // does not fit (fresh with an open frame) or because it fills the frame.
-  assign header_close = header_fresh ? (lookup_granules != '0)
-                                     : (lookup_sum == (COUNT_BITS+1)'(FRAME_GRANULES_MAX));
+  assign header_close = header_fresh ? (lookup_granules != '0) : fills_by_size[header_size];
 
   // --------------------------------------------------------------------------
   // Granule placement
@@ -379,6 +410,7 @@ module mtp_ingress
     if (word_advance && header_valid) begin
       message_words_q    <= header_words - 2'd1;
       message_dest_q     <= header_dest;
+      message_hot_q      <= lookup_hot_q;
       message_fresh_q    <= header_fresh;
       message_close_q    <= header_close;
       message_granules_q <= header_granules;
@@ -403,7 +435,6 @@ module mtp_ingress
   // Queue RAM write registers
   // --------------------------------------------------------------------------
   logic [GRANULES_PER_BLOCK-1:0] pair_write;
-  logic [GRANULES_PER_BLOCK-1:0] pair_clk;
   logic [GRANULES_PER_BLOCK-1:0] write_enable_q;
 
   for (genvar pair = 0; pair < GRANULES_PER_BLOCK; pair++) begin : g_pair
@@ -424,16 +455,13 @@ module mtp_ingress
       end
     end
 
-    mtp_icg u_write_gate (
-      .clk         (clk),
-      .enable      (pair_write[pair]),
-      .test_enable (clock_test_enable),
-      .gated_clk   (pair_clk[pair])
-    );
-
-    always_ff @(posedge pair_clk[pair]) begin
-      address_q <= first_here ? first_block : second_block;
-      data_q    <= first_here ? word_data_q[GRANULE_BITS-1:0] : word_data_q[WORD_BITS-1:GRANULE_BITS];
+    // A load enable, not a clock gate: a gate's clock pin sits about 200 ps
+    // ahead of the flops, and this enable comes late from the header decode.
+    always_ff @(posedge clk) begin
+      if (pair_write[pair]) begin
+        address_q <= first_here ? first_block : second_block;
+        data_q    <= first_here ? word_data_q[GRANULE_BITS-1:0] : word_data_q[WORD_BITS-1:GRANULE_BITS];
+      end
     end
 
     assign ram_write_address[pair] = address_q;
@@ -481,6 +509,8 @@ module mtp_ingress
       assert (!(drop_pending_q == 2'd3));
       assert (!(message_active_q && message_dropping_q));
       assert (!(word_valid_q && lookup_dest_q != (header_valid ? header_dest : message_dest_q)));
+      assert (!(word_valid_q && int'(lookup_dest_q) < DESTINATIONS && !lookup_hot_q[lookup_dest_q]));
+      assert (!(message_active_q && !message_hot_q[message_dest_q]));
     end
   end
 

@@ -143,21 +143,34 @@ module mtp_queue
   // The fill decision is made again here to keep one adder off the commit
   // path. It matches the ingress decision, since a frame being written to
   // cannot change.
-  logic [COUNT_BITS:0]   commit_sum;
+  logic [COUNT_BITS-1:0] commit_sum;
+  logic [7:0]            commit_over_by;
+  logic [7:0]            commit_fills_by;
   logic                  commit_starts_frame;
   logic [COUNT_BITS-1:0] commit_total;
   logic [COUNT_BITS-1:0] commit_messages;
   logic [BLOCK_BITS-1:0] commit_head_block;
+  logic                  commit_fills;
   logic                  commit_close_old;
   logic                  commit_close_full;
 
-  assign commit_sum          = {1'b0, old_granules} + (COUNT_BITS+1)'(commit_granules);
-  assign commit_starts_frame = (old_granules == '0) || (commit_sum > (COUNT_BITS+1)'(FRAME_GRANULES_MAX));
-  assign commit_total        = commit_starts_frame ? COUNT_BITS'(commit_granules) : commit_sum[COUNT_BITS-1:0];
+  // The fit checks compare with one constant for each message size, so the
+  // sum is needed only for the new count.
+  always_comb begin
+    for (int granules = 0; granules < 8; granules++) begin
+      commit_over_by[granules]  = {1'b0, old_granules} + (COUNT_BITS+1)'(granules) > (COUNT_BITS+1)'(FRAME_GRANULES_MAX);
+      commit_fills_by[granules] = {1'b0, old_granules} + (COUNT_BITS+1)'(granules) == (COUNT_BITS+1)'(FRAME_GRANULES_MAX);
+    end
+  end
+
+  assign commit_sum          = old_granules + COUNT_BITS'(commit_granules);
+  assign commit_starts_frame = (old_granules == '0) || commit_over_by[commit_granules];
+  assign commit_total        = commit_starts_frame ? COUNT_BITS'(commit_granules) : commit_sum;
   assign commit_messages     = commit_starts_frame ? COUNT_BITS'(1) : old_messages + COUNT_BITS'(1);
   assign commit_head_block   = commit_starts_frame ? commit_head : old_head;
+  assign commit_fills        = !commit_starts_frame && commit_fills_by[commit_granules];
   assign commit_close_old    = commit_valid && commit_starts_frame && (old_granules != '0);
-  assign commit_close_full   = commit_valid && !commit_starts_frame && (commit_sum == (COUNT_BITS+1)'(FRAME_GRANULES_MAX));
+  assign commit_close_full   = commit_valid && commit_fills;
 
   // --------------------------------------------------------------------------
   // Scheduler close
@@ -189,7 +202,7 @@ module mtp_queue
         granules_q[dest] <= '0;
         messages_q[dest] <= '0;
       end else if (commit_here) begin
-        granules_q[dest] <= commit_close_full ? '0 : commit_total;
+        granules_q[dest] <= commit_fills ? '0 : commit_total;
         messages_q[dest] <= commit_messages;
       end else if (close_here) begin
         granules_q[dest] <= '0;
@@ -253,7 +266,7 @@ module mtp_queue
   always_comb begin
     commit_entry.dest    = commit_dest;
     commit_entry.discard = flushed(commit_dest);
-    if (commit_close_old) begin
+    if (commit_starts_frame) begin
       commit_entry.head     = old_head;
       commit_entry.granules = old_granules;
       commit_entry.messages = old_messages;
@@ -273,6 +286,10 @@ module mtp_queue
   // scheduler is held off one entry earlier than the commit. Its entry goes
   // first because its push is known early, while the commit push waits for
   // the open-frame lookup.
+  // The commit entry is written into its slot in every cycle that has a
+  // free one, and only the write pointer waits for the commit push. This
+  // keeps the ingress stall off the entry registers. A slot beyond the count
+  // holds no frame, so the extra writes are never read.
   assign commit_close_space = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 1);
   assign close_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
   assign closed_second_slot = closed_write_q + CLOSED_BITS'(push_close);
@@ -288,7 +305,7 @@ module mtp_queue
     if (push_close) begin
       closed_q[closed_write_q] <= close_entry;
     end
-    if (push_commit) begin
+    if (commit_close_space) begin
       closed_q[closed_second_slot] <= commit_entry;
     end
   end

@@ -52,7 +52,7 @@ touch $(STAMPS)/$(1)-$(2)
 endef
 
 
-.PHONY: checks-own pictures
+.PHONY: checks-own pictures maps
 .PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
         port-route port-final port-views port-interface \
         top-synth top-floorplan top-place top-cts top-grt top-route top-final checks-placed signoff-early clean
@@ -181,6 +181,13 @@ $(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE) $(STAMPS)/por
 	done
 	$(TOP) do-gds
 	$(call stamp,top-final,$(TOP_FINAL))
+
+# Scan and MBIST maps of the assembled design, for chip integration
+maps: top-final
+	MAP_DIR=build/views MAP_TOP_ODB=$(TOP_RESULTS)/6_final.odb MAP_PORT_ODB=$(PORT_RESULTS)/6_final.odb \
+	  MAP_PORT_CHAINS=build/flow_port/reports/asap7/mtp_port/base/scan_chains.txt \
+	  MAP_TOP_CHAINS=build/flow_top/reports/asap7/mtp_top/base/scan_chains_top.txt \
+	  openroad -no_init -no_splash -exit flow/scripts/maps.tcl
 
 # ----------------------------------------------------------------------------
 # Checks

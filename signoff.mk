@@ -25,7 +25,7 @@ endef
 # The partition runs first, because the top's levels check reads its
 # verdict. Every own script reads the final database of the flow or the
 # netlists and parasitics that signoff wrote from it.
-signoff: port-final top-final
+signoff: port-final top-final maps
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,signoff/mtp_port,signoff run signoff/mtp_port.toml --out $(SIGNOFF_PORT))

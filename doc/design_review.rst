@@ -12,8 +12,8 @@ Pisolite-MTP design review
 The architecture was reviewed before design work by working concrete cases
 through it. Rows R1 to R12 come from the first review, S1 to S4 from a
 second reading, T1 to T10 from a reading of the architecture against the
-specification and the interface, and U1 to U5 from the first layout runs. Each finding is listed in the following
-table with its failing case, its severity, the fix now in the documents or
+specification and the interface, and U1 to U6 from the first layout runs.
+Each finding is listed in the following table with its failing case, its severity, the fix now in the documents or
 the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -248,11 +248,11 @@ the reason for none, and the test or run that covers it.
        difference, and the ingress write gates missed setup by 190 ps
        before repair.
      - High
-     - Open. The enables of the ingress gates are to be registered, or the
-       gates cloned next to their flops so their clock pins sit low in the
-       tree. At 32 destinations the gates are the only failing endpoints
-       after the tree (-42.2 ps).
-     - Partition clock-tree stage timing (run port_d32)
+     - The four queue-RAM write registers of the ingress load through an
+       enable instead of a clock gate, so the late enable from the header
+       decode reaches a flop clocked with the rest of the tree. The other
+       ingress gates take enables that are known early.
+     - Partition clock-tree stage timing (runs port_d32, port_s8)
    * - U3
      - At 32 destinations the storage-pressure tree read a third
        second-level entry that does not exist, so no pressure close was made
@@ -269,9 +269,11 @@ the reason for none, and the test or run that covers it.
        grew from 17.7 fF of wire at placement to 49 fF at global route, and
        the partition fell from -42 ps to -101 ps.
      - High
-     - Open. Channels sized for the collars and hold buffers only, or
-       partial placement blockages in them, at the next floorplan.
-     - Global-route timing of the partition (run port_d32)
+     - The channels are 16 um wide, the shortest row that still gets
+       taps, which holds the collars, the RAM registers and the hold
+       buffers. The freed width goes to the west column. Stacked RAMs keep
+       two rows between their halos.
+     - Global-route timing of the partition (runs port_d32, port_s8)
    * - U5
      - A top input's minimum delay counts from a register's clock with the
        early derate, while the capturing register takes the late one, with
@@ -283,3 +285,13 @@ the reason for none, and the test or run that covers it.
        them. Sign-off's own corner sessions decide whether buffers or a
        different reference are needed.
      - Top clock-tree stage hold (run top_cts_2)
+   * - U6
+     - The eight per-partition copies of the MBIST broadcast, reset and
+       ``test_bist`` edge registers load equal values, and synthesis folded
+       each group into one flop. That flop drove a net to all eight
+       partitions along the strip, the worst top path at global route
+       (``u_port7/bist_addr[5]``, -923 ps).
+     - High
+     - Each copy is its own register and is kept through synthesis, so
+       every side-edge input of a partition has its own net and driver.
+     - Top synthesis netlist, top place and route timing (run top_s8)

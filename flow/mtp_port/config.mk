@@ -39,6 +39,7 @@ export SDC_FILE           = $(CONSTRAINTS_DIR)/mtp_port_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS         = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/keep_port.tcl
 export ADDER_MAP_FILE     =
 
 # LVT comes first, so flops, clock gates and clock buffers are LVT. ABC takes
@@ -82,6 +83,9 @@ export MACRO_ORIENTATIONS   = R0 MY
 export MACRO_ROWS_HALO_X    = 1
 export MACRO_ROWS_HALO_Y    = 1
 export MACRO_MIN_ROW_UM     = 14
+
+# Channel between the RAMs of a pair, the shortest that still gets taps
+export PORT_RAM_CHANNEL_UM  = 16
 
 export PDN_TCL      = $(FLOW_SCRIPTS)/pdn_port.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl

@@ -58,21 +58,31 @@ proc macro_height {inst} { return [[$inst getMaster] getHeight] }
 # ----------------------------------------------------------------------------
 # Macros sit on the M4 pitch, so their M4 pins land on tracks. A row beside
 # a macro gets taps only if it is at least MACRO_MIN_ROW_UM long after the
-# row halo, so a channel is that wide plus a halo on each side. The queue
-# row leaves the rest of the width to the channels and the west column.
+# row halo, so a channel is that wide plus a halo on each side.
+#
+# The channels hold only the collars, the RAM write and read registers and
+# the hold buffers at the pins. In wider channels the placer also puts
+# logic whose nets then detour around the RAMs, which block M1 to M4. The
+# rest of the width goes to the west column.
 set y_step    [[$tech findLayer M4] getPitch]
 set site      [[lindex [$block getRows] 0] getSite]
 set halo      [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set min_row   [expr {round($::env(MACRO_MIN_ROW_UM) * $dbu)}]
 set edge_band [expr {round($::env(PORT_EDGE_BAND_UM) * $dbu / $y_step) * $y_step}]
+set channel   [expr {int(ceil($::env(PORT_RAM_CHANNEL_UM) * $dbu / double([$site getWidth]))) * [$site getWidth]}]
 
 set queue_width [expr {8 * [macro_width [dict get $macros u_qram0]]}]
-set free_width  [expr {[$core dx] - $queue_width}]
-set channel     [expr {($free_width - $min_row - $halo) / 4 / [$site getWidth] * [$site getWidth]}]
-set column      [expr {$free_width - 4 * $channel}]
+set column      [expr {[$core dx] - $queue_width - 4 * $channel}]
 if {$channel < $min_row + 2 * $halo} {
   utl::error FLW 933 "Queue channels of [expr {$channel / double($dbu)}] um leave rows too short for taps"
 }
+if {$column < $min_row + $halo} {
+  utl::error FLW 934 "Queue row of [expr {($queue_width + 4 * $channel) / double($dbu)}] um leaves no west column"
+}
+
+# Stacked RAMs keep a gap of two rows beyond their halos, so the router
+# reaches the pins at their corners.
+set stack_gap [expr {((2 * round($::env(MACRO_ROWS_HALO_Y) * $dbu) + 2 * [$site getHeight]) / $y_step + 1) * $y_step}]
 
 proc place_sram {inst x y orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -123,13 +133,13 @@ set ring_top [expr {$y + [macro_height [dict get $macros u_ring0]]}]
 # west of the link RAM. All face their pins west into the band.
 set link [dict get $macros u_link]
 set link_x [expr {[$core xMax] - [macro_width $link]}]
-place_sram $link $link_x $ring_top R0
+place_sram $link $link_x [expr {$ring_top + $stack_gap}] R0
 
 set column_east [expr {$link_x - $channel}]
 set y $queue_bottom
 foreach wrapper {u_dtab1 u_dtab0 u_desc} {
   set inst [dict get $macros $wrapper]
-  set y [expr {($y - [macro_height $inst]) / $y_step * $y_step}]
+  set y [expr {($y - $stack_gap - [macro_height $inst]) / $y_step * $y_step}]
   place_sram $inst [expr {$column_east - [macro_width $inst]}] $y R0
 }
 

@@ -16,13 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 follow the rows. M5 straps run north to south over the
 # whole partition, macros included, and are the pins that the top reaches
-# with its via stacks. A pitch of 5.4 um puts a VDD and a VSS strap over
-# every macro, the narrowest being 6.08 um wide.
+# with its via stacks. The static drop is mostly in the thin M2 rails and
+# their via stacks between straps, and it grows with the square of the
+# strap pitch. At 5.4 um it read 1.1% against the partition's 0.6% share,
+# so the pitch is 2.7 um, which also puts a VDD and a VSS strap over every
+# macro.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

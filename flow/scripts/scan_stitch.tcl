@@ -41,6 +41,22 @@ proc port_buffer {net direction} {
   return ""
 }
 
+# The flow buffers every port before global placement, when the scan ports
+# have no load yet, so their buffers are added here. A flow that buffers
+# its ports later (DONT_BUFFER_PORTS) gets them there.
+proc new_port_buffer {bterm} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst   [odb::dbInst_create $block $master "port_buffer_[regsub -all {\W} [$bterm getName] _]"]
+  set pin    [$bterm getBBox]
+  set core   [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc scan_source {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -50,6 +66,11 @@ proc scan_source {name} {
     $bterm connect $net
   }
   set buffer [port_buffer $net input]
+  if {$buffer eq "" && !$::env(DONT_BUFFER_PORTS)} {
+    set buffer [new_port_buffer $bterm]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect [odb::dbNet_create $block "[$buffer getName]_out"]
+  }
   if {$buffer ne ""} {
     return [[$buffer findITerm Y] getNet]
   }
@@ -65,6 +86,15 @@ proc scan_sink {name last_net} {
     set net [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $last_net
+  } elseif {!$::env(DONT_BUFFER_PORTS)} {
+    set buffer [new_port_buffer $bterm]
+    [$buffer findITerm A] connect $last_net
+    set net [odb::dbNet_create $block "[$buffer getName]_tie"]
+    foreach iterm [[$bterm getNet] getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect [$bterm getNet]
   } else {
     $bterm connect $last_net
   }

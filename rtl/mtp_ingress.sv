@@ -11,7 +11,6 @@ module mtp_ingress
 (
   input  logic                                              clk,
   input  logic                                              func_rst_n,
-  input  logic                                              clock_test_enable,
 
   // Message stream
   input  logic                                              in_valid,
@@ -86,8 +85,6 @@ module mtp_ingress
   logic                  word_from_skid;
   logic                  word_from_input;
   logic                  skid_from_input;
-  logic                  word_clk;
-  logic                  skid_clk;
 
   assign in_ready        = in_ready_q;
   assign take            = in_valid && in_ready_q;
@@ -122,26 +119,15 @@ module mtp_ingress
     end
   end
 
-  mtp_icg u_word_gate (
-    .clk         (clk),
-    .enable      (word_from_skid || word_from_input),
-    .test_enable (clock_test_enable),
-    .gated_clk   (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    word_data_q <= skid_valid_q ? skid_data_q : in_data;
-  end
-
-  mtp_icg u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_from_input),
-    .test_enable (clock_test_enable),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= in_data;
+  // Load enables, not clock gates: word_load comes late from the queue
+  // commit, and a gate's clock pin sits about 200 ps ahead of the flops.
+  always_ff @(posedge clk) begin
+    if (word_from_skid || word_from_input) begin
+      word_data_q <= skid_valid_q ? skid_data_q : in_data;
+    end
+    if (skid_from_input) begin
+      skid_data_q <= in_data;
+    end
   end
 
   // --------------------------------------------------------------------------

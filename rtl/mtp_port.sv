@@ -170,7 +170,6 @@ module mtp_port
   mtp_ingress u_ingress (
     .clk                (clk),
     .func_rst_n         (func_rst_n),
-    .clock_test_enable  (clock_test_enable),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
     .in_sop             (in_sop),

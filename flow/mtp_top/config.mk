@@ -90,6 +90,12 @@ export GPL_KEEP_OVERFLOW      = 0
 # Port buffers and channel repeaters are added after global placement,
 # because the timing-driven placer first removes every buffer.
 export DONT_BUFFER_PORTS      = 1
+
+# The first placement, which only orders the centre pins, is fenced too.
+# Unfenced, it diverged (GPL-0305) once every partition had its own edge
+# registers, each pulled toward its partition across the strip.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/centre_top.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/unfence_top.tcl
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/centre_top.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_top.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/buffers_top.tcl

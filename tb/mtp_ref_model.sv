@@ -19,6 +19,11 @@ package mtp_ref_model;
   localparam logic [31:0] PORT_ID_VALUE    = {24'h4D_5450, 8'(DESTINATIONS)};
   localparam logic [15:0] TPID_VALUE       = 16'h8100;
   localparam int          MBIST_MIN_CYCLES = 10 * 256 * 4;
+  // Cycles from a NAK at ack_data to the first replayed word on an idle
+  // port, at most by the interface and exactly by the stage table of the
+  // specification
+  localparam int          REPLAY_LIMIT     = 12;
+  localparam int          REPLAY_STAGES    = 10;
 
   // Partition registers
   localparam logic [11:0] REG_PORT_ID      = 12'h000;

@@ -30,6 +30,7 @@ package mtp_tb_pkg;
   localparam int WRAP_CONN   = DESTINATIONS - 7;
   localparam int SPLICE_CONN = DESTINATIONS - 6;
   localparam int WINDOW_CONN = DESTINATIONS - 5;
+  localparam int DEEP_CONN   = DESTINATIONS - 10;
 
   class mtp_tb_words;
     fab_item_t item [$];
@@ -1154,6 +1155,7 @@ package mtp_tb_pkg;
       mtp_ref_frame frame [PORTS];
       int           replays [PORTS];
       int           size;
+      int           conn;
 
       set_phase("replay latency");
       set_age(ports, 8);
@@ -1162,7 +1164,8 @@ package mtp_tb_pkg;
           if (!ports[p]) continue;
           acker_on[p] = 1'b0;
           size = (round == 0) ? 0 : 2;
-          single_frame(p, p % DESTINATIONS, size, frame[p]);
+          conn = (round == 0) ? p % DESTINATIONS : DESTINATIONS - 1 - p % DESTINATIONS;
+          single_frame(p, conn, size, frame[p]);
         end
         step(24);
         for (int p = 0; p < PORTS; p += 2) begin
@@ -1176,7 +1179,10 @@ package mtp_tb_pkg;
           if (!ports[p]) continue;
           wait_replays(p, replays[p] + 1);
           if (model.port[p].last_latency > figure_latency) figure_latency = model.port[p].last_latency;
-          $display("NOTE port %0d: replay %0d cycles after its NAK", p, model.port[p].last_latency);
+          $display("NOTE port %0d: replay of connection %0d %0d cycles after its NAK", p, frame[p].conn, model.port[p].last_latency);
+          if (model.port[p].last_latency > REPLAY_LIMIT)
+            mismatch($sformatf("port %0d connection %0d seq %0d: first replayed word %0d cycles after the NAK on an idle port, more than %0d",
+                               p, frame[p].conn, frame[p].seq, model.port[p].last_latency, REPLAY_LIMIT));
           acker_on[p] = 1'b1;
         end
       end
@@ -2172,6 +2178,370 @@ package mtp_tb_pkg;
       set_age(ports, 4);
     endtask
 
+    // A replay may take REPLAY_LIMIT cycles from its NAK, so one whose NAK is
+    // taken at least REPLAY_LIMIT - 1 cycles before the last word of a new
+    // frame must follow that frame with no idle cycle. Each port takes its
+    // NAK one cycle later into a 17-word frame, from 15 down to 8 cycles
+    // before its end, on connections at the top of the range.
+    task case_tight_nak(logic [PORTS-1:0] ports);
+      mtp_ref_frame first [PORTS];
+      mtp_ref_frame busy [PORTS];
+      mtp_ref_port  target;
+      longint       deadline;
+      longint       lead;
+      bit           waiting;
+      int           place;
+      int           checked;
+      int           conn;
+
+      set_phase("NAK just in time to follow a new frame");
+      conn = WRAP_CONN;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        start_conn(p, conn, 16'(random.next()));
+        start_conn(p, conn - 1, 16'(random.next()));
+      end
+      set_age(ports, 32);
+      for (int p = 0; p < PORTS; p++) begin
+        busy[p] = null;
+        if (!ports[p]) continue;
+        acker_hold[p][conn]     = 1'b1;
+        acker_hold[p][conn - 1] = 1'b1;
+      end
+      frame_each(ports, conn, 1'b0, first);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) push_full(p, conn - 1);
+
+      deadline = cycle + 600;
+      do begin
+        step();
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p] || busy[p] != null) continue;
+          target = model.port[p];
+          if (target.in_frame && target.frame_new && target.frame != null && target.frame.conn == conn - 1) begin
+            busy[p] = target.frame;
+            record_at(target.sof_cycle + p, nak_of(p, conn, first[p].seq));
+          end else begin
+            waiting = 1'b1;
+          end
+        end
+        if (waiting && cycle > deadline) fail_now("tight NAK: 17-word frames never started");
+      end while (waiting);
+      step(2 * FRAME_WORDS_MAX + 60);
+      ack_sync();
+
+      checked = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        target = model.port[p];
+        if (first[p].nak_cycle.size() == 0) continue;
+        lead  = busy[p].eof_cycle - first[p].nak_cycle[0];
+        place = -1;
+        foreach (target.sent_sof[i]) begin
+          if (target.sent_new[i] && target.sent_conn[i] == conn - 1 && target.sent_seq[i] == busy[p].seq) place = i;
+        end
+        $display("NOTE port %0d: NAK %0d cycles before the last word of the new frame, replay at cycle %0d after its end at %0d",
+                 p, lead, first[p].replay_sof.size() > 0 ? first[p].replay_sof[0] : -1, busy[p].eof_cycle);
+        if (lead < REPLAY_LIMIT - 1 || place < 0) continue;
+        checked++;
+        if (place + 1 >= target.sent_sof.size() || target.sent_new[place + 1] || target.sent_conn[place + 1] != conn ||
+            target.sent_seq[place + 1] != first[p].seq || target.sent_sof[place + 1] != target.sent_eof[place] + 1)
+          mismatch($sformatf("port %0d: NAK of seq %0d taken %0d cycles before the last word of the new frame, but its replay did not follow that frame without an idle cycle",
+                             p, first[p].seq, lead));
+      end
+      if (checked == 0) mismatch("tight NAK: no NAK was taken early enough to be checked");
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        push_beat(ack_of(p, conn, first[p].seq), ack_of(p, conn - 1, busy[p].seq));
+      end
+      ack_sync();
+      for (int p = 0; p < PORTS; p++) begin
+        acker_hold[p][conn]     = 1'b0;
+        acker_hold[p][conn - 1] = 1'b0;
+      end
+      set_age(ports, 4);
+    endtask
+
+    // A NAK of one frame on an idle port, once for every tag, on a connection
+    // at the top of the range. Every replay must keep to the stage table,
+    // since a tag that misses the early descriptor read still meets the
+    // looser bound of the interface.
+    task case_nak_every_tag(logic [PORTS-1:0] ports);
+      mtp_ref_frame frame [PORTS];
+      int           replays [PORTS];
+      longint       worst [PORTS];
+
+      set_phase("replay latency on every tag");
+      for (int p = 0; p < PORTS; p++) begin
+        worst[p] = 0;
+        if (ports[p]) acker_hold[p][WRAP_CONN] = 1'b1;
+      end
+      set_age(ports, 2);
+      for (int round = 0; round < DESCRIPTORS; round++) begin
+        frame_each(ports, WRAP_CONN, 1'b0, frame);
+        step(24);
+        for (int p = 0; p < PORTS; p++) begin
+          replays[p] = model.port[p].replay_frames;
+          if (ports[p]) record_at(cycle + 2 + p / 2, nak_of(p, WRAP_CONN, frame[p].seq));
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          wait_replays(p, replays[p] + 1, 400);
+          if (model.port[p].last_latency > worst[p]) worst[p] = model.port[p].last_latency;
+          if (model.port[p].last_latency > REPLAY_STAGES)
+            mismatch($sformatf("port %0d connection %0d seq %0d: first replayed word %0d cycles after the NAK on an idle port, the stage table gives %0d",
+                               p, WRAP_CONN, frame[p].seq, model.port[p].last_latency, REPLAY_STAGES));
+          push_beat(ack_of(p, WRAP_CONN, frame[p].seq), empty_record());
+        end
+        ack_sync();
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        acker_hold[p][WRAP_CONN] = 1'b0;
+        $display("NOTE port %0d: longest replay latency over every tag %0d cycles", p, worst[p]);
+      end
+      set_age(ports, 4);
+    endtask
+
+    // Records one cycle apart on one connection, where the second is an ACK or
+    // NAK 17 past the first and so outside the window, which an offset
+    // compare on its low four bits would miss. Then ACKs that leave newer
+    // frames in flight, swept over all 32 tags, each followed by NAKs of the
+    // frames left.
+    task case_ack_reach(logic [PORTS-1:0] ports);
+      mtp_ref_frame frame [5][PORTS];
+      mtp_ref_frame newer [3][PORTS];
+      int           replays [PORTS];
+      int           conn;
+
+      set_phase("second record of a pair 17 past the first");
+      conn = 3;
+      for (int p = 0; p < PORTS; p++) if (ports[p]) acker_hold[p][conn] = 1'b1;
+      set_age(ports, 4);
+      for (int i = 0; i < 5; i++) frame_each(ports, conn, 1'b0, frame[i]);
+      step(30);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        push_beat(ack_of(p, conn, frame[0][p].seq), ack_of(p, conn, frame[0][p].seq + 16'd17));
+        push_beat(ack_of(p, conn, frame[1][p].seq), nak_of(p, conn, frame[1][p].seq + 16'd17));
+      end
+      ack_sync();
+      step(30);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        mgmt_check(p, REG_STATE_BASE + 12'(conn));
+        mgmt_check(p, REG_ACK_STALE);
+        mgmt_check(p, REG_NAK_DROPPED);
+        push_beat(ack_of(p, conn, frame[4][p].seq), empty_record());
+      end
+      mgmt_sync();
+      ack_sync();
+
+      set_phase("ACK with newer frames in flight, over every tag");
+      for (int round = 0; round < DESCRIPTORS; round++) begin
+        for (int i = 0; i < 3; i++) frame_each(ports, conn, 1'b0, newer[i]);
+        step(20);
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          replays[p] = model.port[p].replay_frames;
+          push_beat(ack_of(p, conn, newer[0][p].seq), nak_of(p, conn, newer[1][p].seq));
+          push_beat(nak_of(p, conn, newer[2][p].seq), empty_record());
+        end
+        ack_sync();
+        for (int p = 0; p < PORTS; p++) if (ports[p]) wait_replays(p, replays[p] + 2, 400);
+        for (int p = 0; p < PORTS; p++) if (ports[p]) push_beat(ack_of(p, conn, newer[2][p].seq), empty_record());
+        ack_sync();
+      end
+      for (int p = 0; p < PORTS; p++) if (ports[p]) acker_hold[p][conn] = 1'b0;
+      mgmt_sync();
+    endtask
+
+    // Twenty frames in flight on one connection of every port, so that its
+    // window count passes 16 by new frames alone
+    task case_deep_window(logic [PORTS-1:0] ports);
+      mtp_ref_frame frame [PORTS];
+      mtp_ref_frame first [PORTS];
+
+      set_phase("twenty frames in flight on one connection");
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        load_entry(p, DEEP_CONN);
+        start_conn(p, DEEP_CONN, 16'(random.next()));
+        acker_hold[p][DEEP_CONN] = 1'b1;
+      end
+      mgmt_sync();
+      set_age(ports, 2);
+      frame_each(ports, DEEP_CONN, 1'b0, first);
+      for (int i = 1; i < 20; i++) frame_each(ports, DEEP_CONN, 1'b0, frame);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        if (frame[p].seq != first[p].seq + 16'd19)
+          mismatch($sformatf("port %0d: twentieth frame on connection %0d has seq %04h, expected %04h", p, DEEP_CONN,
+                             frame[p].seq, first[p].seq + 16'd19));
+        mgmt_check(p, REG_STATE_BASE + 12'(DEEP_CONN));
+      end
+      mgmt_sync();
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        push_beat(ack_of(p, DEEP_CONN, frame[p].seq), empty_record());
+        acker_hold[p][DEEP_CONN] = 1'b0;
+      end
+      ack_sync();
+      set_age(ports, 4);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Storage-pressure order
+    // ------------------------------------------------------------------------
+    // Queues exactly this many granules for one destination, largest
+    // messages first
+    function void push_granules(int p, int dest, int granules);
+      while (granules >= 5) begin
+        push_message(p, dest, 2, 1'b0, -1);
+        granules -= 5;
+      end
+      if (granules >= 3) begin
+        push_message(p, dest, 1, 1'b0, -1);
+        granules -= 3;
+      end
+      repeat (granules) push_message(p, dest, 0, 1'b0, -1);
+    endfunction
+
+    // Each round opens a 25-granule frame on the target, 24 granules on the
+    // destination below it and 21 on seventeen others, 115 blocks in all.
+    // The last filler takes the queue past the pressure threshold, and only
+    // the target may close. Targets 1 to 31 put the largest frame on every
+    // side of every compare in the largest-frame search, and the runner-up
+    // one granule behind it catches a compare that loses the low bit.
+    task case_pressure_order(logic [PORTS-1:0] ports);
+      int     fillers [$];
+      int     frames_before [PORTS];
+      int     runner;
+      int     dest;
+      int     wrong;
+      longint deadline;
+      bit     waiting;
+
+      set_phase("storage pressure closes the largest open frame");
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mac_ready_pct[p] = 100;
+      wrong = 0;
+      for (int target = 1; target < DESTINATIONS; target++) begin
+        set_age(ports, 65535);
+        runner = target - 1;
+        fillers.delete();
+        while (fillers.size() < 17) begin
+          dest = random.below(DESTINATIONS);
+          if (dest == target || dest == runner || dest inside {fillers}) continue;
+          fillers.push_back(dest);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          frames_before[p] = model.port[p].new_frames;
+          push_granules(p, target, 25);
+          push_granules(p, runner, 24);
+          foreach (fillers[i]) push_granules(p, fillers[i], 21);
+        end
+        wait_fabric_idle(2000);
+
+        deadline = cycle + 400;
+        do begin
+          step();
+          waiting = 1'b0;
+          for (int p = 0; p < PORTS; p++) begin
+            if (ports[p] && (model.port[p].new_frames == frames_before[p] || model.port[p].in_frame)) waiting = 1'b1;
+          end
+        end while (waiting && cycle < deadline);
+        step(40);
+
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          if (model.port[p].new_frames != frames_before[p] + 1 || model.port[p].sent_conn[$] != target ||
+              !model.port[p].sent_new[$]) begin
+            mismatch($sformatf("port %0d: %0d new frames under storage pressure, the last on connection %0d, expected one on connection %0d with the most granules (25, next 24 on %0d)",
+                               p, model.port[p].new_frames - frames_before[p],
+                               model.port[p].sent_conn.size() > 0 ? model.port[p].sent_conn[$] : -1, target, runner));
+            wrong++;
+          end
+        end
+        set_age(ports, 2);
+        drain();
+        if (wrong > 4) break;
+      end
+      set_age(ports, 32);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Link write bursts
+    // ------------------------------------------------------------------------
+    // Link reads have priority over the buffered link writes, and the frame
+    // builder reads discarded frames at one word a cycle whatever the MAC
+    // does. Each round fills all 32 descriptors with unacknowledged frames,
+    // queues seven 29-granule frames on one connection behind them and
+    // leaves every other destination with a full tail block. The flush of
+    // that connection then starts the discard reads, and one 16-byte message
+    // to each of the 31 other destinations makes a link write in every cycle
+    // while they last. The burst moves against the flush by a cycle a round.
+    task case_link_burst(logic [PORTS-1:0] ports, int rounds);
+      logic [31:0] data;
+      int          flushed;
+      longint      deadline;
+      bit          waiting;
+
+      set_phase("link write bursts over discarded frames");
+      for (int round = 0; round < rounds; round++) begin
+        flushed = (5 + 7 * round) % DESTINATIONS;
+        set_age(ports, 2);
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          acker_on[p]      = 1'b0;
+          mac_ready_pct[p] = 100;
+        end
+        deadline = cycle + 2000;
+        do begin
+          waiting = 1'b0;
+          for (int p = 0; p < PORTS; p++) begin
+            if (!ports[p] || model.port[p].in_flight() >= DESCRIPTORS) continue;
+            waiting = 1'b1;
+            if (fab_queue[p].item.size() > 0 || model.port[p].queued_messages() > 0) continue;
+            for (int i = model.port[p].in_flight(); i < DESCRIPTORS && i < model.port[p].in_flight() + DESTINATIONS - 1; i++)
+              push_message(p, (flushed + 1 + i % (DESTINATIONS - 1)) % DESTINATIONS, 0, 1'b0, -1);
+          end
+          if (waiting && cycle > deadline) fail_now("link burst: descriptors never filled");
+          step();
+        end while (waiting);
+
+        set_age(ports, 65535);
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          for (int k = 0; k < 7; k++) push_granules(p, flushed, 29);
+          push_message(p, flushed, 2, 1'b0, -1);
+          for (int m = 0; m < 4; m++) begin
+            for (int d = 1; d < DESTINATIONS; d++) push_message(p, (flushed + d) % DESTINATIONS, 0, 1'b0, -1);
+          end
+        end
+        wait_fabric_idle(1000);
+        step(8);
+
+        for (int p = 0; p < PORTS; p++) if (ports[p]) mgmt_write(p, REG_CONN_FLUSH, 32'(flushed));
+        step(round % 32);
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          for (int d = 1; d < DESTINATIONS; d++) push_message(p, (flushed + d) % DESTINATIONS, 0, 1'b0, -1);
+        end
+        mgmt_sync();
+        wait_fabric_idle(1000);
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p]) continue;
+          mgmt_read(p, REG_STATE_BASE + 12'(flushed), data);
+          start_conn(p, flushed, data[31:16]);
+        end
+        mgmt_sync();
+        set_age(ports, 2);
+        drain();
+      end
+      set_age(ports, 32);
+    endtask
+
     // ------------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------------
@@ -2593,6 +2963,10 @@ package mtp_tb_pkg;
       case_duplicate_nak();
       case_ack_in_replay();
       case_replay_pair(8'h55);
+      case_tight_nak('1);
+      case_nak_every_tag('1);
+      case_ack_reach('1);
+      case_deep_window('1);
       set_retx(all, 32'h10000);
 
       set_phase("records to every port in one beat stream");
@@ -2691,6 +3065,8 @@ package mtp_tb_pkg;
       wait_fabric_idle(2000);
       set_age(pair, 32);
       drain();
+      case_pressure_order(pair);
+      case_link_burst(pair, 24);
 
       for (int age = 0; age < 2; age++) begin
         set_phase($sformatf("AGE_LIMIT %0d", age));
@@ -2740,7 +3116,9 @@ package mtp_tb_pkg;
       set_phase("bring-up");
       bring_up(all, dest_mask(8), 1'b1, TABLE_SHARED, 1'b1);
       set_age(all, 16);
-      set_retx('1, 400);
+      // An odd limit, so that a count-down with a wrong high bit cannot hit
+      // its expiry value on the way down
+      set_retx('1, 401);
 
       set_phase($sformatf("lost frame on port %0d", p));
       acker_hold[p][conn] = 1'b1;

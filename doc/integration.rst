@@ -204,8 +204,8 @@ The block has 136 scan chains between ``scan_in`` and ``scan_out``. Chain
 to 135 hold the top's flops. Scan shift runs at up to 200 MHz with
 ``test_mode`` = 1, ``test_bist`` = 0 and ``scan_en`` = 1. The chain order
 and lengths are given in the scan map, and the chains of a partition are
-balanced within 5%. About 375 flops a chain are expected until the scan map
-of the final netlist exists.
+balanced within 5%. At 32 destinations a partition chain holds 631 or 632
+flops and a top chain 374 or 375 (runs port_s9 and top_s8).
 
 7.2 MBIST
 ---------
@@ -272,10 +272,14 @@ the installed tools.
      - Constraints for ``func``, ``shift`` and ``mbist``
    * - Scan map
      - both
-     - Order and length of the 136 chains
+     - ``mtp_scan_map.csv`` from ``make maps``: ports, level, length and
+       end flops of each of the 136 chains, with the stitched flop order of
+       each level
    * - MBIST map
      - both
-     - ``BIST_FAIL`` bit to macro instance path for each partition
+     - ``mtp_mbist_map.csv`` from ``make maps``: partition, instance path,
+       master, collar fail flag, ``BIST_FAIL`` bit and position of each of
+       the 128 macros
    * - Flat timing reports
      - both
      - Setup and hold across both levels with extracted parasitics

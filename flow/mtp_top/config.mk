@@ -140,6 +140,9 @@ export SKIP_LAST_GASP         = 1
 # pdn_top.tcl.
 export MIN_CLK_ROUTING_LAYER  = M4
 
+# A few gcells still overflowing after the last round are left to the
+# detailed router instead of stopping the flow.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_top.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_report_top.tcl
 

@@ -227,11 +227,11 @@ pictures: port-grt top-cts
 	openroad -python -exit flow/scripts/picture.py $(PORT_RESULTS)/5_1_grt.odb runs/mtp_port_place.png 400
 	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/4_cts.odb runs/mtp_top_place.png 1400
 
-# The landing checks: function at both levels, the partition through
-# detailed placement with its floorplan checks, and the early constraint
-# checks of both levels.
+# The landing checks: function, mutants and coverage at both levels, the
+# partition through detailed placement with its floorplan checks, and the
+# early constraint checks of both levels.
 ci test:
-	signoff run signoff/mtp_top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run signoff/mtp_top.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 	signoff run signoff/mtp_port.toml -j 6 --only lock,design,bench --out build/signoff/ci_port
 	$(MAKE) checks-placed
 	$(MAKE) signoff-early

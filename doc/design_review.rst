@@ -239,8 +239,8 @@ the reason for none, and the test or run that covers it.
        (about 200 um wide). A register stage in the channels on the
        side-edge nets of the outer partitions may still be needed, which
        changes the plan and needs its own review.
-     - Top clock-tree stage, worst path ``u_port7/bist_addr[4]`` at
-       -54.6 ps (run top_cts_2)
+     - Top clock-tree stage: with one edge register per partition (row
+       U6) the side-edge pins miss by 44 to 73 ps (run top_s8)
    * - U2
      - After the partition's clock tree, each clock gate's clock pin is
        clocked at about 141 ps and the flops at 330 to 380 ps (SS). An

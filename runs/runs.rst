@@ -35,6 +35,15 @@ port_d32 (route)       mtp_port  global route       -100.7      -17.1         -3
 port_d32 (final)       mtp_port  GDS, extracted     -146.6      -37.9         -22.5   0         4      15,351 incl. macros (49%)
 top_cts_2              mtp_top   clock tree         -54.6       -1.7          +10.0   n/r       n/r    n/r
 top_cts_2 (route)      mtp_top   global route       -829.7      -181.6        n/r     0         n/r    n/r (stopped)
+port_s8 (tree)         mtp_port  clock tree         -55.7       -0.17         +1.7    n/r       n/r    14,548 incl. macros (46%)
+port_s8 (route)        mtp_port  global route       -34.7       -1.25         +9.6    0         n/r    15,095 incl. macros (48%)
+port_s9 (tree)         mtp_port  clock tree         -6.4        -0.10         +7.2    n/r       n/r    14,638 incl. macros (47%)
+port_s9 (route)        mtp_port  global route       -27.4       -2.66         +9.6    0         n/r    15,121 incl. macros (48%)
+port_s9 (final)        mtp_port  GDS, extracted     -46.2       -2.87         -5.1    0         0      15,180 incl. macros (48%)
+top_s8 (place)         mtp_top   place and repair   +27.1       0             n/r     n/r       n/r    centre 48.4%
+top_s8 (tree)          mtp_top   clock tree         -199.8      -7.16         +10.0   n/r       n/r    n/r
+top_s8 (route)         mtp_top   global route       n/r         n/r           n/r     18        n/r    n/r (failed)
+top_s8 (route 2)       mtp_top   global route       n/r         n/r           n/r     0         n/r    n/r
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -49,3 +58,6 @@ Records:
 - `port_grt_1 <port_grt_1.rst>`_ and `port_grt_2 <port_grt_2.rst>`_
 - `port_d32 <port_d32.rst>`_, the partition at 32 destinations
 - `top_cts_2 <top_cts_2.rst>`_, the top at 32 destinations
+- `port_s8 <port_s8.rst>`_, narrow RAM channels, and `port_s9 <port_s9.rst>`_,
+  the committed partition to GDS
+- `top_s8 <top_s8.rst>`_, the top with one edge register per partition

@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. top_s8.rst : top level routed on the views of run port_d32
+.. ===========================================================================
+
+==============================================
+top_s8: top level through routing and GDS
+==============================================
+
+Run top_cts_2 stopped at global routing with the side-edge nets to the
+outer partitions about 830 ps short. The synthesized top showed why: the
+eight equal copies of the MBIST broadcast, reset and ``test_bist`` edge
+registers had been merged into one flop each, and every one of those flops
+drove all eight partitions along the whole strip (design review row U6)::
+
+    bist_addr   1 distinct net for 8 partitions   { \bist_addr[15] , \bist_addr[14] , ...
+    rst_n       1 distinct net for 8 partitions   top_rst_n
+    test_bist   1 distinct net for 8 partitions   bist_mode
+
+Each copy is now its own register in a generate loop, marked keep before
+opt_merge (``flow/scripts/keep_top.tcl``). The synthesized top has 2,998
+flops instead of 2,886, and every side-edge input of every partition has
+its own driver. This run placed and routed that top on the views of the
+routed partition of run port_d32 (``mtp_port`` at 32 destinations, before
+the narrow RAM channels).
+
+The first placement, which orders the centre pins, diverged once the
+registers were split (``GPL-0305`` after 14 minutes), since each register
+pulls toward its own partition. It is now fenced into the centre like the
+main placement and finishes in 40 s.
+
+Placement read a worst setup slack of +27.1 ps with ideal clocks, against
+-54.6 ps after the tree in run top_cts_2. The clock trunk kept the
+partitions' pins within 5.1 ps at SS and 4.7 ps at FF. The views of the
+routed partition carry an insertion delay of 431 ps at SS and 280 ps at FF,
+against 245 and 140 ps from the clock-tree stage views of top_cts_2, and
+the ratio of the two corners differs from that of a delay buffer, so the
+balance left the top's registers +11.2 ps late at SS and 30.7 ps early at
+FF::
+
+    Clock balance: registers against partitions before slow -305.5, fast -204.0 ps
+    Clock balance: 17 delay buffers, registers against partitions after slow 11.2, fast -30.7 ps
+
+After the tree and its repair the worst setup paths were grouped by
+endpoint (placement parasitics, SS)::
+
+    u_port*/in_valid           8 endpoints   worst -248.5 ps
+    u_port*/in_sop             8             -201.8
+    u_port*/out_ready          8             -198.8
+    u_port*/scan_in[*]        50             -109.9
+    u_port*/in_data[*]        48              -90.1
+    u_port*/cfg_wdata[*]      59              -73.4
+    u_port*/ack_seq[*]        32              -61.3
+    u_port*/bist_*            13              -59.9 to -43.9
+
+The stream pins fail inside the partition view: in port_d32 they still
+drive the enables of the ingress and egress clock gates, whose clock pins
+sit about 200 ps ahead of the flops (review row U2, removed in the RTL of
+run port_s9). The side-edge pins (cfg, ack, bist) miss by 44 to 73 ps, the
+remainder of review row U1. ``scan_in`` misses only against the flow's
+188 ps test budget at the functional period.
+
+Global routing with 5% of M6 reserved needed all 30 extra rounds and ended
+with 18 overflowing gcells, all on M6, at two spots over ``u_port3`` and
+``u_port4``::
+
+    M6             2318271        549674           23.71%             1 /  0 / 18
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The failed database holds its guides flagged as congested, which the
+detailed router refuses. Global routing was run again with M6 unreserved
+and with the remaining overflow left to the detailed router
+(``-allow_congestion``), and without the global-route repair, which in run
+top_cts_2 had made no progress in 850 rounds.

@@ -11,111 +11,122 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 ![mtp_top after the clock tree, 32 destinations](runs/mtp_top_place.png)
 
-![mtp_port at global route, 32 destinations](runs/mtp_port_place.png)
+![mtp_port routed, 32 destinations](runs/mtp_port_place.png)
 
-The design is **not signed off**. At 32 destinations the partition has
-been routed to GDS (4 router violations left) and misses setup by 146.6
-ps after extraction. The top has its balanced clock trunk and a global
-route without overflow, but misses setup by about 830 ps on the side-edge
-nets to the outer partitions, and was not detail-routed. The pictures come
-from runs port_d32 and top_cts_2, made by `flow/scripts/picture.py`.
+The design is **not signed off**. The partition at 32 destinations has
+been routed to GDS on the committed flow without a router violation and
+misses setup by 46.2 ps (run port_s9). Its sign-off run ends SIGNOFF FAIL
+with 20 checks passed, lvs, drc, equiv and mutants among them. The rtl,
+gatesim, routing, ir and record checks passed every item of their own and
+failed only on their pending rows, which that run showed to be stale and
+which are removed. Slack, clocks and electrical stay open. The top, with
+one edge register per partition, has been placed, given its balanced
+clock trunk and globally routed without overflow on the views of the
+earlier partition of run port_d32. Its detailed routing was still running
+when these figures were taken, so the top has no GDS or sign-off run yet.
+The pictures come from runs top_s8 (after the clock tree) and port_s9
+(routed), made by `flow/scripts/picture.py`.
+
+The RTL is frozen at commit 594abae. From there on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures from the flow come from placement, clock-tree or global-route
-parasitics, or from the flow's own extraction of the routed partition,
-so they are estimates until sign-off judges them. Layout figures are from
-commit a4a9e90 (runs port_d32 and top_cts_2). The bench figures come from `signoff run
-signoff/mtp_top.toml --only lock,design,bench,mutants` at commit 24ffb80,
-and coverage from `--only lock,design,bench,coverage` on the bench of
-commit 07f33bd at 48 destinations.
+parasitics, or from the flow's own extraction of the routed layout, so
+they are estimates until sign-off judges them. Layout figures are from
+runs port_s9 and top_s8 at commit 594abae for the partition and commit
+4f751ef for the top, whose run read the partition views of run port_d32
+(commit a4a9e90). The bench, mutant and coverage figures come from
+`signoff run` on the bench of commit 890485d. The sign-off figures of the
+partition are kept in `runs/signoff.csv`, which `signoff run --record`
+writes.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist | 941 ps | partition WNS -146.6 ps, TNS -37.9 ns routed and extracted (+2.4 ps placed, -42.2 ps after the clock tree); top WNS -54.6 ps after the clock tree, -829.7 ps at global route | runs/port_d32, runs/top_cts_2 | open |
-| Hold at FF | 0 ps or better | partition -22.5 ps routed, 54 endpoints; top +10.0 ps after the clock tree without its input ports, -51.2 ps on them | runs/port_d32, runs/top_cts_2 | open |
+| Clock, func and mbist | 941 ps | partition WNS -46.2 ps, TNS -2.14 ns over 186 endpoints in sign-off at SS (-6.4 ps after the clock tree, -27.4 ps at global route); top +27.1 ps placed, -199.8 ps after the clock tree on the port_d32 views | runs/port_s9, runs/top_s8 | open |
+| Hold at FF | 0 ps or better | partition -2.6 ps over 9 endpoints in sign-off; top +10.0 ps after the clock tree without its input ports, -67.7 ps on them | runs/port_s9, runs/top_s8 | open |
 | Message words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 10 | bench, `+test=workload` | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench, `+test=workload` | met |
-| MBIST reports a stuck bit by partition and macro | every instance | u_port5 u_qram5, u_port2 u_dtab1, all 128 at once | bench, `+test=mbist` runs | met on RTL |
-| Coverage over all runs | 90% of lines and branches | 99.86% lines, 99.42% branches at 48 destinations | signoff coverage check | met, not yet in CI |
-| SRAM-pin setup slack in func | at least 40 ps | 89.2 ps worst, at a ring RAM input (placed, clocks ideal, 32 destinations) | runs/port_d32 | met at placement, not measured on routed data |
-| SLVT share | at most 35% | partition 8.5%, top 18.1% (placed, 48 destinations) | runs/port_place_3, runs/top_place_1 | not measured on routed data |
-| Partition utilization | 53% | 45% placed, 49% routed | runs/port_d32 | met on the routed partition |
+| MBIST reports a stuck bit by partition and macro | every instance | all 128 at once and u_port5 u_ring2 alone on the final partition netlist inside the top RTL; u_port5 u_qram5, u_port2 u_dtab1 and all 128 on the synthesized and final netlists in sign-off gatesim | `scripts/mbist_netlist` and sign-off gatesim on run port_s9 | met on the partition netlist, the top netlist not run |
+| Mutants caught | 85% (control 70%) | partition 96.7% (90%), top 96.7% (85%) | signoff mutants | met |
+| Coverage over all runs | 90% of lines and branches | 99.87% lines, 99.43% branches | signoff coverage, in CI | met |
+| SRAM-pin setup slack in func | at least 40 ps | 53.0 ps worst, at the inputs of u_qram6 (routed, extracted, SS) | `scripts/sram_slack.tcl` on run port_s9 | met |
+| SLVT share | at most 35% | partition 11.4% routed, top 18.5% placed | `scripts/vt_share.tcl` on run port_s9, run top_s8 | met |
+| Partition utilization | 53% | 45% placed, 48% routed | runs/port_s9 | met |
 | Channels between partitions | at most 12 um | 10.368 um | top floorplan | met |
-| Scan chains per partition | 16, within 5% | 16 of 620 or 621 flops | floorplan check, 32 destinations | met at placement |
-| Top scan chains | own chains | 8 of 360 or 361 flops | runs/top_place_1 | met at placement |
-| Cells per partition | nearest 27,000 within 32 to 56 destinations | 59,194 at 32 destinations (73,393 at 48) | runs/destinations_32, runs/port_d32 | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 1.07% VDD, 1.13% VSS (sign-off, fed at its M5 pins) | `signoff run signoff/mtp_port.toml` | open |
-| Routing | no violation | partition 4 router violations at stacked RAM corners | runs/port_d32 | open |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed (lvs, drc, equiv, crossings, grid, placement, parasitics, corners, coverage, power, sdc, constrained, exceptions, bench and others); failed: slack (setup -146.6 ps, hold -20.4 ps at FF), electrical (224 slew misses, 18 unbuffered scan ports), ir (1.13%), clocks (clock slew 169.8 ps at TT), routing (4 faults), gatesim (a stuck bit of `u_dtab1` missed on the netlists), rtl (2,150 registers not shown equal to the RTL), mutants (70% of 30) and record (no `runs/signoff.csv`) | `signoff run signoff/mtp_port.toml` on run port_d32, commit 86f0e61 | open |
-| Flat timing, top sign-off | clean | not run | | open |
+| Scan chains per partition | 16, within 5% | 16 of 631 or 632 flops, shifted through on the routed partition | floorplan check, `scripts/scan_shift` | met |
+| Top scan chains | own chains | 8 of 374 or 375 flops | run top_s8 | met at placement |
+| Cells per partition | nearest 27,000 within 32 to 56 destinations | 60,664 at 32 destinations | run port_s9 | 32 chosen |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.39%, fed at its M5 pins; top not run | `signoff run signoff/mtp_port.toml` on run port_s9 | met on the partition |
+| Routing | no violation | partition 0 router violations | run port_s9 | met on the partition |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed (lock, placement, size, structure, design, grid, equiv, lvs, crossings, parasitics, corners, coverage, bench, macros, exceptions, constrained, sdc, drc, power, mutants); open: slack (setup -46.2 ps over 186 endpoints at SS, hold -2.6 ps over 9 at FF), clocks (clock slew 89.2 ps at TT on 19 pins, port skew 54.8 ps at one register), electrical (29 slew misses, worst 355.7 ps); gatesim, rtl, routing, ir and record now pass but failed only on their stale pending rows, which are removed | `signoff run signoff/mtp_port.toml --record` on run port_s9, commit 594abae | open |
+| Top sign-off and flat timing | SIGNOFF PASS, clean | not run, the top is not yet detail-routed | | open |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the two Murphi models (`make model`),
-the full RTL of both levels at 32 destinations, the self-checking bench
-with its runs passing at 32 destinations, constraints by mode for both
-levels, the flow through global routing at both levels with scan
-insertion, floorplan, macro placement, pins, power grid, the partition's
-clock tree with the SRAMs on the register tree, and the top's clock trunk
-balanced against the partitions' insertion delay at SS and FF, and
-`make signoff` with every own check written for final data.
+the full RTL of both levels at 32 destinations (frozen), the
+self-checking bench with its runs and mutant and coverage checks passing,
+constraints by mode for both levels, the partition's flow to GDS and
+abstracts with scan insertion, floorplan, macro placement, pins, power
+grid, clock tree with the SRAMs on the register tree and routing without
+violations, the top's flow through global routing with the clock trunk
+balanced against the partitions' insertion delay, the scan and MBIST maps
+(`make maps`), and `make signoff` with every own check written for final
+data.
 
 Open, with the cause:
 
-- The routed partition misses setup by 146.6 ps (TNS -37.9 ns), and by
-  100.7 ps over 669 endpoints already at global route. Logic in the 35 um channels between the queue RAM pairs
-  is wired across the RAMs, which block M1 to M4, and detours that the
-  placer does not see triple such nets (runs/port_d32). The floorplan must
-  keep that logic out of the channels.
-- The ingress clock gates take their enables from the message port and the
-  header decode while their clock pins sit about 200 ps ahead of the
-  registers (design review row U2).
-- The partition outline of 224.640 x 140.400 um was set at 48 destinations
-  and is kept for the first pass. The strip is 1,895.616 um long and the
-  side-edge nets to the outer partitions run about 705 um against the 480
-  um that their budget covers (design review row U1). On global-route
-  parasitics they miss by about 830 ps, repair made no progress, and the
-  top was not detail-routed (runs/top_cts_2).
-- Hold from the top's input ports to its registers misses by up to 51 ps
+- The routed partition misses setup by 46.2 ps over 186 endpoints in
+  sign-off, mostly at the queue-RAM write registers of the ingress, whose
+  load enable comes from the header decode, and misses hold by 2.6 ps at
+  nine queue-RAM write-data pins (run port_s9). A scripted ECO stage on
+  the routed database has not been written.
+- The partition's clock tree leaves 19 clock pins of those write
+  registers at 89.2 ps of slew at TT against 60 ps, and one port register
+  54.8 ps from the mean against 47.05 ps; 29 data pins exceed the 320 ps
+  slew limit at SS (run port_s9).
+- The top of run top_s8 was built on the views of run port_d32, in which
+  the stream pins (`in_valid`, `in_sop`, `out_ready`, `in_data`) still
+  drive clock-gate enables inside the partition; those paths miss by up
+  to 248 ps after the top's tree. The top has to be built again on the
+  views of run port_s9.
+- The side-edge nets to the outer partitions (cfg, ack and bist pins) miss
+  by 44 to 73 ps after the top's tree, the remainder of design review row
+  U1, since the strip is 1,895.616 um long and those nets run about 705 um
+  against the 480 um that their budget covers.
+- The top's registers sit 30.7 ps early at FF against the partitions
+  after the balance, because the routed partition's insertion delay
+  scales between the corners unlike a delay buffer (run top_s8).
+- Hold from the top's input ports to its registers misses by up to 68 ps
   at FF and is left out of hold repair in the flow, because the input
   budget counts from the early-derated clock of a register whose tree the
-  capturing register shares (runs/top_cts_2).
-- The global router left no track in the gcells that hold the small RAMs'
-  pins. The route hook moves the gcell origin; the floorplan should place
-  the pin edges on the grid instead (runs/port_grt_2).
-- Hold repair on global-route parasitics stops at 3% of the instances,
-  with `u_desc.u_macro/addr_in[4]` at -28.9 ps.
-- On the synthesized and the final netlist of the partition, MBIST does
-  not report a stuck-at-0 on bit 27 of `u_dtab1` in partition 2, which
-  it reports on the RTL (sign-off gatesim), and sign-off's rtl check does
-  not show 2,150 of 9,852 registers and the ring RAMs' `ce_in` equal to
-  the RTL. Both point at a disagreement between the synthesized netlist
-  and the RTL that is not yet located.
-- The bench catches 70% of the partition's own 30 mutants against 85%
-  (sign-off mutants at `mtp_port`), with nine survivors in the ingress,
-  queue manager, scheduler, acknowledge unit and replay reader.
-- Synthesis merges the eight per-partition reset and `test_bist` edge
-  registers of the top into one flop each.
-- MBIST on the full final netlist and flat timing of both levels have not
-  run: the Verilator build of the whole netlist did not finish in 32
-  minutes, and a flat session grew past 21 GB on placed data.
+  capturing register shares (design review row U5).
+- Hold repair on global-route parasitics of the partition spends its 3%
+  buffer bound on scan inputs (`u_replay.ring_wr_data[201]`).
+- MBIST on the final netlists of both levels, the four-state reset check
+  on final netlists and flat timing of both levels have not run; the
+  partition's sign-off run keeps no SPEF for the flat session.
+- Survivors of the mutant checks, each with its reason: `mtp_queue.sv:463`
+  (a drain-slot flag stuck at 1, reachable but not reached), 
+  `mtp_scheduler.sv:296` and `mtp_replay.sv:219`, `:221` and `:359` (not
+  observable at the ports or equivalent), `mtp_queue.sv:454` (the top's
+  port-7 input rate is not measured) and `mtp_framer.sv:383` (a timing
+  effect only).
+- A NAK taken 10 cycles before the last word of a new frame gets its
+  replay with one idle cycle, while 9 or 11 cycles give none; this is
+  within the 12-cycle bound but not monotonic.
+- Bench phases outside the listed runs fail the age bound of interface
+  section 4.1 under load (`config` seeds 7, 8, 10, 13 and 15 at 48
+  destinations, and a round-robin phase with an age limit of 32 after a
+  held backlog, 60 mismatches on six ports); the cause is not found.
 - The top's early check in CI reads no partition Liberty, because top
-  synthesis now uses a view of the placed partition in another folder, so
-  the partition's paths are not judged there.
-- Seven mutants survive at 32 destinations, and each needs a better test:
-  `mtp_queue.sv:437` (link-buffer slot count), `mtp_ackfree.sv:299`
-  (outstanding count bit 4), `mtp_ackfree.sv:115` (bit 5 of a tag's
-  connection in the flush match), `mtp_ackfree.sv:243` (an ACK's cover
-  bound stuck true), `mtp_framer.sv:383` (`new_ending`), and
-  `mtp_replay.sv:219` and `:221` (descriptor fields read only by an
-  assertion).
-- Extra bench seeds outside the listed runs fail the age bound of
-  interface section 4.1 under load (`config` seeds 7, 8, 10, 13 and 15 at
-  48 destinations); the cause is not found.
+  synthesis uses a view of the placed partition in another folder, so the
+  partition's paths are not judged there.
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
   check runs on a synthesized netlist.
 
@@ -125,17 +136,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top and
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and
 `--only lock,design,bench` on the partition, takes the partition through
 detailed placement with the floorplan check `scripts/check_floorplan.tcl`
 (and its bad-input case), synthesizes the top on views of the placed
 partition, and runs `signoff run --early` on both levels. It takes about
-75 minutes. Misses of the project's own checks that are not met yet stand
+85 minutes. Misses of the project's own checks that are not met yet stand
 in `signoff/pending` with their figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make
 port-views` (its LEF and one Liberty view per corner, each in a session of
-its own), `make top-place`, `make signoff` (both levels to GDS, `signoff
+its own), `make top-place`, `make top-final` (the assembled GDS), `make
+maps` (the scan and MBIST maps), `make signoff` (both levels to GDS, `signoff
 run` on each, then every own check on the final data; outside CI, it takes
 hours), `make model` (the Murphi models, outside CI), `make checks-own`
 (the own scripts on the placed databases), `make pictures`. Each flow stage

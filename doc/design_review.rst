@@ -240,7 +240,7 @@ the reason for none, and the test or run that covers it.
        side-edge nets of the outer partitions may still be needed, which
        changes the plan and needs its own review.
      - Top clock-tree stage: with one edge register per partition (row
-       U6) the side-edge pins miss by 44 to 73 ps (run top_s8)
+       U6) the side-edge pins miss by about 44 to 73 ps (run top_s8)
    * - U2
      - After the partition's clock tree, each clock gate's clock pin is
        clocked at about 141 ps and the flops at 330 to 380 ps (SS). An

@@ -44,6 +44,7 @@ top_s8 (place)         mtp_top   place and repair   +27.1       0             n/
 top_s8 (tree)          mtp_top   clock tree         -199.8      -7.16         +10.0   n/r       n/r    n/r
 top_s8 (route)         mtp_top   global route       n/r         n/r           n/r     18        n/r    n/r (failed)
 top_s8 (route 2)       mtp_top   global route       n/r         n/r           n/r     0         n/r    n/r
+top_s9 (tree)          mtp_top   clock tree         -104.5      -6.88         +9.0    n/r       n/r    n/r (views of port_s9)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.

@@ -40,8 +40,12 @@ FF::
     Clock balance: registers against partitions before slow -305.5, fast -204.0 ps
     Clock balance: 17 delay buffers, registers against partitions after slow 11.2, fast -30.7 ps
 
-After the tree and its repair the worst setup paths were grouped by
-endpoint (placement parasitics, SS)::
+After the tree and its repair the flow reported WNS -199.8 ps at
+``u_port7/in_valid``, TNS -7.16 ns. The failing endpoints were then grouped
+in a timing session of its own on the tree-stage database (placement
+parasitics, SS). That session estimated the clock wires with the
+platform's default resistance, not the M5 value of the flow, so its
+figures are only a ranking::
 
     u_port*/in_valid           8 endpoints   worst -248.5 ps
     u_port*/in_sop             8             -201.8
@@ -52,12 +56,25 @@ endpoint (placement parasitics, SS)::
     u_port*/ack_seq[*]        32              -61.3
     u_port*/bist_*            13              -59.9 to -43.9
 
-The stream pins fail inside the partition view: in port_d32 they still
-drive the enables of the ingress and egress clock gates, whose clock pins
-sit about 200 ps ahead of the flops (review row U2, removed in the RTL of
-run port_s9). The side-edge pins (cfg, ack, bist) miss by 44 to 73 ps, the
-remainder of review row U1. ``scan_in`` misses only against the flow's
-188 ps test budget at the functional period.
+In port_d32 the stream pins still drive the enables of the ingress clock
+gates (review row U2, removed in the RTL of run port_s9). The same top on
+the views of port_s9, taken to the clock tree in a build folder of its own
+(run top_s9), shows that the gates were not the whole cause::
+
+    port_d32 views   final | ... | -199.791 | ... |  -7157.5 |  173 | u_port7/in_valid
+    port_s9 views    final | ... | -103.135 | ... |  -6718.1 |  145 | u_port7/in_valid
+
+The path to ``u_port7/in_valid`` on the port_s9 views carries the 420 ps
+fabric budget and 31 ps of port buffer and wire, against the 450 ps that
+the partition assumes, into a pin whose view has a setup time of 87.5 ps.
+The partition meets its own budget with no margin, and the input delay
+counts from a top register's late-derated clock while the capture takes
+the partition's pin clock, with no reconvergence credit for the trunk they
+share. The same lack of credit gives the hold misses of review row U5.
+
+In the ranking the side-edge pins (cfg, ack, bist) miss by about 44 to
+73 ps, the remainder of review row U1, and ``scan_in`` misses only against
+the flow's 188 ps test budget at the functional period.
 
 Global routing with 5% of M6 reserved needed all 30 extra rounds and ended
 with 18 overflowing gcells, all on M6, at two spots over ``u_port3`` and
@@ -71,3 +88,8 @@ detailed router refuses. Global routing was run again with M6 unreserved
 and with the remaining overflow left to the detailed router
 (``-allow_congestion``), and without the global-route repair, which in run
 top_cts_2 had made no progress in 850 rounds.
+
+With M6 unreserved the global route ended without overflow after 2,268 s.
+The detailed router then took 85 minutes for its first round (8,377
+violations left) and was still in its second round when this record was
+written, so the top has no final database, GDS or sign-off run yet.

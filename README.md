@@ -90,13 +90,15 @@ Open, with the cause:
   registers at 89.2 ps of slew at TT against 60 ps, and one port register
   54.8 ps from the mean against 47.05 ps; 29 data pins exceed the 320 ps
   slew limit at SS (run port_s9).
-- The top of run top_s8 was built on the views of run port_d32, in which
-  the stream pins (`in_valid`, `in_sop`, `out_ready`, `in_data`) still
-  drive clock-gate enables inside the partition; those paths miss by up
-  to 248 ps after the top's tree. The top has to be built again on the
-  views of run port_s9.
+- The stream pins of the partitions (`in_valid`, `in_sop`, `out_ready`,
+  `in_data`) miss setup after the top's tree, by 199.8 ps on the views of
+  run port_d32 and still by 103.1 ps on those of run port_s9 (run top_s9,
+  to the tree only). The partition meets its 450 ps input budget with no
+  margin, the top adds 31 ps of port buffer and wire to its 420 ps, and
+  the input delay counts from a top register's late clock with no
+  reconvergence credit for the shared trunk (runs/top_s8).
 - The side-edge nets to the outer partitions (cfg, ack and bist pins) miss
-  by 44 to 73 ps after the top's tree, the remainder of design review row
+  by about 44 to 73 ps after the top's tree (a ranking session, run top_s8), the remainder of design review row
   U1, since the strip is 1,895.616 um long and those nets run about 705 um
   against the 480 um that their budget covers.
 - The top's registers sit 30.7 ps early at FF against the partitions

@@ -101,6 +101,10 @@ Open, with the cause:
   by about 44 to 73 ps after the top's tree (a ranking session, run top_s8), the remainder of design review row
   U1, since the strip is 1,895.616 um long and those nets run about 705 um
   against the 480 um that their budget covers.
+- The partition outline is still the one set at 48 destinations. At 53%
+  the routed area of run port_s9 (15,180 um2 with macros) needs a core of
+  about 28,640 um2, an outline of 205.632 x 140.400 um, which would shorten
+  the strip from 1,895.616 to about 1,743.6 um.
 - The top's registers sit 30.7 ps early at FF against the partitions
   after the balance, because the routed partition's insertion delay
   scales between the corners unlike a delay buffer (run top_s8).

@@ -222,9 +222,9 @@ checks-own: port-place top-place
 	scripts/mbist_netlist
 	scripts/reset_xcheck --synth
 
-pictures: port-grt top-cts
+pictures: port-final top-cts
 	mkdir -p runs
-	openroad -python -exit flow/scripts/picture.py $(PORT_RESULTS)/5_1_grt.odb runs/mtp_port_place.png 400
+	openroad -python -exit flow/scripts/picture.py $(PORT_RESULTS)/6_final.odb runs/mtp_port_place.png 400
 	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/4_cts.odb runs/mtp_top_place.png 1400
 
 # The landing checks: function, mutants and coverage at both levels, the

@@ -44,6 +44,7 @@ top_s8 (place)         mtp_top   place and repair   +27.1       0             n/
 top_s8 (tree)          mtp_top   clock tree         -199.8      -7.16         +10.0   n/r       n/r    n/r
 top_s8 (route)         mtp_top   global route       n/r         n/r           n/r     18        n/r    n/r (failed)
 top_s8 (route 2)       mtp_top   global route       n/r         n/r           n/r     0         n/r    n/r
+top_s8 (final)         mtp_top   GDS, extracted     -508.1      -241.1        -81.7   0         0      256,064 incl. partitions (94%)
 top_s9 (tree)          mtp_top   clock tree         -104.5      -6.88         +9.0    n/r       n/r    n/r (views of port_s9)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 

@@ -90,6 +90,24 @@ and with the remaining overflow left to the detailed router
 top_cts_2 had made no progress in 850 rounds.
 
 With M6 unreserved the global route ended without overflow after 2,268 s.
-The detailed router then took 85 minutes for its first round (8,377
-violations left) and was still in its second round when this record was
-written, so the top has no final database, GDS or sign-off run yet.
+The detailed router needed 2 h 53 min at 6 threads, 8,377 violations after
+its first round and none at the end, with 623,943 um of wire. The GDS merge
+first stopped because the top did not allow the kit's SRAM cells inside the
+partition GDS to be empty (``fakeregfile_128x64`` has no layout); with
+``GDS_ALLOW_EMPTY = fake.*`` as in the partition the assembled GDS was
+written (153.8 MB).
+
+The flow's own extraction of the routed top reads, with each corner in a
+session of its own::
+
+    slow   setup WNS -508.1 ps   TNS -241082.5 ps   hold worst -81.7 ps   input ports left out 11.6 ps
+    fast   setup WNS -246.4 ps   TNS  -56730.3 ps   hold worst -50.7 ps   input ports left out  5.1 ps
+
+with 1,469 setup and 246 hold endpoints failing and 1,090 slew misses at
+SS. The worst path runs from ``scan_in[125]`` to ``u_port7`` against the
+flow's 188 ps test budget, and the worst functional ones from the
+management decoder's ``cfg_addr`` registers to ``u_port0`` (-323.5 ps).
+Both are side-edge nets across the strip that the skipped global-route
+repair would have buffered, and the slew misses lie on the same nets. The
+top's registers ended 7.3 ps late at SS and 31.0 ps early at FF against
+the partitions. The top was not run through sign-off.

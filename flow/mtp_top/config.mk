@@ -157,3 +157,6 @@ export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_top.tcl
 # the partition is routed passes PORT_GDS= and GDS_ALLOW_EMPTY=mtp_port.
 export PORT_GDS              ?= $(REPOSITORY)/build/flow_port/results/asap7/mtp_port/base/6_final.gds
 export ADDITIONAL_GDS         = $(PORT_GDS)
+
+# The kit's SRAMs, inside every partition, have a LEF view and no layout.
+export GDS_ALLOW_EMPTY        = fake.*

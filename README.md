@@ -9,7 +9,7 @@ in a strip around the top level `mtp_top`, which holds the management
 decoder, the acknowledge fan-out, the MBIST controller, test control and
 reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
-![mtp_top after the clock tree, 32 destinations](runs/mtp_top_place.png)
+![mtp_top routed, 32 destinations](runs/mtp_top_place.png)
 
 ![mtp_port routed, 32 destinations](runs/mtp_port_place.png)
 
@@ -22,10 +22,11 @@ failed only on their pending rows, which that run showed to be stale and
 which are removed. Slack, clocks and electrical stay open. The top, with
 one edge register per partition, has been placed, given its balanced
 clock trunk and globally routed without overflow on the views of the
-earlier partition of run port_d32. Its detailed routing was still running
-when these figures were taken, so the top has no GDS or sign-off run yet.
-The pictures come from runs top_s8 (after the clock tree) and port_s9
-(routed), made by `flow/scripts/picture.py`.
+earlier partition of run port_d32, then detail-routed without a
+violation and assembled into GDS, but without the global-route repair, so
+its side-edge nets miss setup by up to 508 ps. It has no sign-off run
+yet. The pictures come from runs top_s8 and port_s9, both routed, made by
+`flow/scripts/picture.py`.
 
 The RTL is frozen at commit 594abae. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -44,7 +45,7 @@ writes.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist | 941 ps | partition WNS -46.2 ps, TNS -2.14 ns over 186 endpoints in sign-off at SS (-6.4 ps after the clock tree, -27.4 ps at global route); top +27.1 ps placed, -199.8 ps after the clock tree on the port_d32 views | runs/port_s9, runs/top_s8 | open |
+| Clock, func and mbist | 941 ps | partition WNS -46.2 ps, TNS -2.14 ns over 186 endpoints in sign-off at SS (-6.4 ps after the clock tree, -27.4 ps at global route); top +27.1 ps placed, -199.8 ps after the clock tree on the port_d32 views (-104.5 ps on the port_s9 views), -508.1 ps routed and extracted without the global-route repair | runs/port_s9, runs/top_s8 | open |
 | Hold at FF | 0 ps or better | partition -2.6 ps over 9 endpoints in sign-off; top +10.0 ps after the clock tree without its input ports, -67.7 ps on them | runs/port_s9, runs/top_s8 | open |
 | Message words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
@@ -62,9 +63,9 @@ writes.
 | Top scan chains | own chains | 8 of 374 or 375 flops | run top_s8 | met at placement |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 60,664 at 32 destinations | run port_s9 | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.39%, fed at its M5 pins; top not run | `signoff run signoff/mtp_port.toml` on run port_s9 | met on the partition |
-| Routing | no violation | partition 0 router violations | run port_s9 | met on the partition |
+| Routing | no violation | partition 0 router violations, top 0 | runs port_s9, top_s8 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed (lock, placement, size, structure, design, grid, equiv, lvs, crossings, parasitics, corners, coverage, bench, macros, exceptions, constrained, sdc, drc, power, mutants); open: slack (setup -46.2 ps over 186 endpoints at SS, hold -2.6 ps over 9 at FF), clocks (clock slew 89.2 ps at TT on 19 pins, port skew 54.8 ps at one register), electrical (29 slew misses, worst 355.7 ps); gatesim, rtl, routing, ir and record now pass but failed only on their stale pending rows, which are removed | `signoff run signoff/mtp_port.toml --record` on run port_s9, commit 594abae | open |
-| Top sign-off and flat timing | SIGNOFF PASS, clean | not run, the top is not yet detail-routed | | open |
+| Top sign-off and flat timing | SIGNOFF PASS, clean | not run; the top is routed with its assembled GDS | run top_s8 | open |
 
 ## What is closed and what is open
 
@@ -74,7 +75,7 @@ self-checking bench with its runs and mutant and coverage checks passing,
 constraints by mode for both levels, the partition's flow to GDS and
 abstracts with scan insertion, floorplan, macro placement, pins, power
 grid, clock tree with the SRAMs on the register tree and routing without
-violations, the top's flow through global routing with the clock trunk
+violations, the top's flow to the assembled GDS with the clock trunk
 balanced against the partitions' insertion delay, the scan and MBIST maps
 (`make maps`), and `make signoff` with every own check written for final
 data.
@@ -90,6 +91,12 @@ Open, with the cause:
   registers at 89.2 ps of slew at TT against 60 ps, and one port register
   54.8 ps from the mean against 47.05 ps; 29 data pins exceed the 320 ps
   slew limit at SS (run port_s9).
+- The top of run top_s8 was routed without the global-route repair, which
+  had made no progress in run top_cts_2, so its side-edge nets are
+  unbuffered across the strip: -508.1 ps at SS from `scan_in[125]` to
+  `u_port7`, -323.5 ps from the management decoder to `u_port0`, 1,090
+  slew misses. The top must be routed again with the repair, on the views
+  of run port_s9.
 - The stream pins of the partitions (`in_valid`, `in_sop`, `out_ready`,
   `in_data`) miss setup after the top's tree, by 199.8 ps on the views of
   run port_d32 and still by 103.1 ps on those of run port_s9 (run top_s9,

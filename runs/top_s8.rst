@@ -110,4 +110,14 @@ management decoder's ``cfg_addr`` registers to ``u_port0`` (-323.5 ps).
 Both are side-edge nets across the strip that the skipped global-route
 repair would have buffered, and the slew misses lie on the same nets. The
 top's registers ended 7.3 ps late at SS and 31.0 ps early at FF against
-the partitions. The top was not run through sign-off.
+the partitions.
+
+A partial sign-off run (``--only lock,placement,size,structure,grid,routing``)
+passed lock, placement, size and grid, and found two faults of the flow::
+
+    ERROR structure  Cannot add cell `\clock_registers_leaf_1' because a signal with the same name was already created
+    FAIL  routing    8 shorts: VDD to the obstruction of u_port0 on M2 at 112.365 2.164 um, ...
+
+The clock trunk script names a buffer and a net alike, and the south
+band's M2 rails run into the bottom of each partition abstract. The other
+checks of the top were not run.

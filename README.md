@@ -65,7 +65,7 @@ writes.
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.39%, fed at its M5 pins; top not run | `signoff run signoff/mtp_port.toml` on run port_s9 | met on the partition |
 | Routing | no violation | partition 0 router violations, top 0 | runs port_s9, top_s8 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed (lock, placement, size, structure, design, grid, equiv, lvs, crossings, parasitics, corners, coverage, bench, macros, exceptions, constrained, sdc, drc, power, mutants); open: slack (setup -46.2 ps over 186 endpoints at SS, hold -2.6 ps over 9 at FF), clocks (clock slew 89.2 ps at TT on 19 pins, port skew 54.8 ps at one register), electrical (29 slew misses, worst 355.7 ps); gatesim, rtl, routing, ir and record now pass but failed only on their stale pending rows, which are removed | `signoff run signoff/mtp_port.toml --record` on run port_s9, commit 594abae | open |
-| Top sign-off and flat timing | SIGNOFF PASS, clean | not run; the top is routed with its assembled GDS | run top_s8 | open |
+| Top sign-off and flat timing | SIGNOFF PASS, clean | partial run only: lock, placement, size and grid pass; structure (a trunk buffer and a net share one name) and routing (8 VDD shorts on M2 at the partition bottoms) fail; the rest not run, flat timing not run | run top_s8 | open |
 
 ## What is closed and what is open
 
@@ -96,7 +96,8 @@ Open, with the cause:
   unbuffered across the strip: -508.1 ps at SS from `scan_in[125]` to
   `u_port7`, -323.5 ps from the management decoder to `u_port0`, 1,090
   slew misses. The top must be routed again with the repair, on the views
-  of run port_s9.
+  of run port_s9, after the trunk's net names and the band rails at the
+  partition bottoms are mended.
 - The stream pins of the partitions (`in_valid`, `in_sop`, `out_ready`,
   `in_data`) miss setup after the top's tree, by 199.8 ps on the views of
   run port_d32 and still by 103.1 ps on those of run port_s9 (run top_s9,

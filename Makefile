@@ -35,12 +35,13 @@ PORT_VIEW  := $(call digest,$(PORT_FINAL),flow/scripts/abstract_port.tcl)
 PORT_FACE  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
 TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc flow/scripts/keep_top.tcl)
 TOP_LATE   := $(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl fastroute_top.tcl grt_top.tcl grt_report_top.tcl \
+                repair_grt_top.tcl \
                 final_top.tcl clock_report_top.tcl)
 TOP_FLOOR  := $(call digest,$(TOP_SYNTH) $(PORT_VIEW),$(filter-out $(TOP_LATE),$(wildcard flow/scripts/*_top.tcl)) \
                 flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
 TOP_PLACE  := $(call digest,$(TOP_FLOOR),flow/scripts/scan_stitch.tcl)
 TOP_CTS    := $(call digest,$(TOP_PLACE),$(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl))
-TOP_GRT    := $(call digest,$(TOP_CTS),$(addprefix flow/scripts/,fastroute_top.tcl grt_top.tcl grt_report_top.tcl))
+TOP_GRT    := $(call digest,$(TOP_CTS),$(addprefix flow/scripts/,fastroute_top.tcl grt_top.tcl grt_report_top.tcl repair_grt_top.tcl))
 TOP_ROUTE  := $(call digest,$(TOP_GRT),)
 TOP_FINAL  := $(call digest,$(TOP_ROUTE),$(addprefix flow/scripts/,final_top.tcl clock_report_top.tcl))
 

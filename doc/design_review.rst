@@ -12,7 +12,7 @@ Pisolite-MTP design review
 The architecture was reviewed before design work by working concrete cases
 through it. Rows R1 to R12 come from the first review, S1 to S4 from a
 second reading, T1 to T10 from a reading of the architecture against the
-specification and the interface, and U1 to U6 from the first layout runs.
+specification and the interface, and U1 to U7 from the first layout runs.
 Each finding is listed in the following table with its failing case, its severity, the fix now in the documents or
 the reason for none, and the test or run that covers it.
 
@@ -240,7 +240,13 @@ the reason for none, and the test or run that covers it.
        side-edge nets of the outer partitions may still be needed, which
        changes the plan and needs its own review.
      - Top clock-tree stage: with one edge register per partition (row
-       U6) the side-edge pins miss by about 44 to 73 ps (run top_s8)
+       U6) the side-edge pins miss by about 44 to 73 ps (run top_s8). On
+       global-route parasitics they miss by up to 399 ps
+       (``u_port*/cfg_addr``, run top_s10), because the centre fence holds
+       the edge registers 705 um from the outer partitions. The registers
+       are to be placed beside their partition's side edge, with channel
+       repeaters on their inputs, which keeps the long wire on a
+       register-to-register path of a whole cycle.
    * - U2
      - After the partition's clock tree, each clock gate's clock pin is
        clocked at about 141 ps and the flops at 330 to 380 ps (SS). An
@@ -295,3 +301,19 @@ the reason for none, and the test or run that covers it.
      - Each copy is its own register and is kept through synthesis, so
        every side-edge input of a partition has its own net and driver.
      - Top synthesis netlist, top place and route timing (run top_s8)
+   * - U7
+     - A fabric input reaches the partition's ``in_`` pin through one
+       port buffer. Its 420 ps budget counts from a top register's late
+       clock, which matches the partition's insertion (about 790 ps at SS),
+       and the pin is captured on the trunk's early clock. An input delay
+       gets no reconvergence credit for the shared trunk, so the path
+       carries the 5% derate of both clock paths besides the 31 ps of
+       buffer and wire that the 450 ps partition budget assumes.
+       ``u_port7/in_valid`` misses by 104 ps after the tree, and outputs
+       to ``mac_`` miss hold by about 60 ps for the same reason.
+     - High
+     - Open. The partition's ``in_`` and ``out_`` budgets are to cover
+       the derate of the top's clock latency, or the top's registers are
+       to be clocked earlier. Either change needs its own review.
+     - Top clock-tree and global-route timing (runs top_s9, top_s10),
+       top sign-off slack

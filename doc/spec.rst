@@ -482,7 +482,10 @@ it, in the MAC's port order. The four western partitions are placed mirrored
 Channels of 10.368 um (6 x 1.728 um) between the partitions hold the top's
 repeaters and clock buffers. A band of 2.16 um (8 rows) along the north and
 south die edges holds the top's port buffers, and the partitions sit between
-the bands.
+the bands. The band row that touches a partition is cut over the
+partition, so seven rows of each band lie beside a partition and eight in
+the channels. The rail of that row would otherwise lie half inside the
+partition abstract, which obstructs M1 to M5 up to its outline.
 
 Each partition must land on the top's sites and tracks, including the
 mirrored copies. Its width is therefore a multiple of 1.728 um, the least

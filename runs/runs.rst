@@ -46,6 +46,8 @@ top_s8 (route)         mtp_top   global route       n/r         n/r           n/
 top_s8 (route 2)       mtp_top   global route       n/r         n/r           n/r     0         n/r    n/r
 top_s8 (final)         mtp_top   GDS, extracted     -508.1      -241.1        -81.7   0         0      256,064 incl. partitions (94%)
 top_s9 (tree)          mtp_top   clock tree         -104.5      -6.88         +9.0    n/r       n/r    n/r (views of port_s9)
+top_s10 (tree)         mtp_top   clock tree         -104.0      -7.01         +9.9    n/r       n/r    n/r (views of port_s9)
+top_s10 (route)        mtp_top   global route       -526.6      -460.6        -123.7  0         n/r    n/r (flow SDC, scan at 188 ps)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -63,3 +65,4 @@ Records:
 - `port_s8 <port_s8.rst>`_, narrow RAM channels, and `port_s9 <port_s9.rst>`_,
   the committed partition to GDS
 - `top_s8 <top_s8.rst>`_, the top with one edge register per partition
+- `top_s10 <top_s10.rst>`_, the top on the views of port_s9

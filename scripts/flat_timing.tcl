@@ -17,6 +17,336 @@ proc inputs {corner} {
     $port_dir/parasitics/$corner.spef]
 }
 
+# ----------------------------------------------------------------------------
+# Parasitics joined at the partition pins
+# ----------------------------------------------------------------------------
+# A net through a partition pin has one half in the top's SPEF and one in the
+# partition's. sta keeps one network per net, so each half would be timed
+# without the wire and loads of the other. Every such net is joined here into
+# one network under its top-level name, where sta looks for it even when the
+# driver is inside a partition, and the halves are left out of the files
+# that sta reads.
+
+# Header, name map and net sections of one SPEF
+proc spef_load {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set first [string first "\n*D_NET " $text]
+  if {$first < 0} {
+    error "$path holds no net"
+  }
+  set head  [string range $text 0 $first]
+  set names [dict create]
+  set map_end [string first "\n*PORTS" $head]
+  foreach {-> index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} \
+                             [string range $head 0 [expr {$map_end < 0 ? "end" : $map_end}]]] {
+    dict set names $index $name
+  }
+  set nets {}
+  foreach section [split [string map [list "\n*END" \x01] [string range $text $first end]] \x01] {
+    if {[regexp {\*D_NET \*(\d+) (\S+)} $section -> index total]} {
+      lappend nets [list $index $total [string trim $section]]
+    }
+  }
+  return [list $head $names $nets]
+}
+
+# Node of a joined net, for a token of one half. A half's own nodes are
+# numbered from its offset, the partition pins from 99000000.
+proc joined_node {token context} {
+  dict with context {}
+  if {[string index $token 0] ne "*"} {
+    if {$instance eq ""} {
+      return [list [expr {$token in $pins}] $token]
+    }
+    if {[dict exists $boundary "$instance $token"]} {
+      return [list 1 "$joined:[dict get $boundary "$instance $token"]"]
+    }
+    return [list 0 ""]
+  }
+  set colon  [string last ":" $token]
+  set index  [string range $token 1 [expr {$colon - 1}]]
+  set suffix [string range $token [expr {$colon + 1}] end]
+  if {$index eq $own} {
+    if {![string is digit -strict $suffix] || $suffix >= 100000} {
+      error "node $token of net $own cannot be renumbered"
+    }
+    return [list 1 "$joined:[expr {$offset + $suffix}]"]
+  }
+  if {$instance eq "" && [dict exists $partitions $index]} {
+    set key "[dict get $partitions $index] $suffix"
+    if {[dict exists $boundary $key]} {
+      return [list 1 "$joined:[dict get $boundary $key]"]
+    }
+    return [list 0 ""]
+  }
+  if {![dict exists $names $index]} {
+    error "name *$index is not in the name map"
+  }
+  set pin "[expr {$instance eq "" ? "" : "$instance/"}][dict get $names $index]:$suffix"
+  return [list [expr {$token in $pins}] $pin]
+}
+
+# One half rewritten for the joined net: connections, grounded and coupling
+# capacitors (coupling is grounded on its own side, as read_spef does by
+# default), and resistors.
+proc joined_half {section context connections capacitors resistors} {
+  upvar $connections conn $capacitors caps $resistors res
+  dict with context {}
+  set part ""
+  foreach line [split $section \n] {
+    set fields [split [string trim $line]]
+    switch -glob -- [lindex $fields 0] {
+      "\*CONN" - "\*CAP" - "\*RES" {
+        set part [lindex $fields 0]
+        continue
+      }
+      "\*D_NET" - "" {
+        continue
+      }
+    }
+    switch -- $part {
+      *CONN {
+        set token [lindex $fields 1]
+        if {[lindex $fields 0] eq "*P" && $instance ne ""} {
+          continue
+        }
+        if {[lindex $fields 0] eq "*I" && $instance eq ""} {
+          set index [string range $token 1 [expr {[string last ":" $token] - 1}]]
+          if {[dict exists $partitions $index]} {
+            continue
+          }
+        }
+        lassign [joined_node $token [dict replace $context pins [list $token]]] -> name
+        lappend conn [lreplace $fields 1 1 $name]
+      }
+      *CAP {
+        if {[llength $fields] == 3} {
+          lassign [joined_node [lindex $fields 1] $context] -> node
+          lappend caps "$node [lindex $fields 2]"
+        } elseif {[llength $fields] == 4} {
+          lassign [joined_node [lindex $fields 1] $context] first node
+          if {!$first} {
+            lassign [joined_node [lindex $fields 2] $context] second node
+            if {!$second} {
+              error "capacitor $line of net *$own touches none of its nodes"
+            }
+          }
+          lappend caps "$node [lindex $fields 3]"
+        } else {
+          error "capacitor line $line not understood"
+        }
+      }
+      *RES {
+        lassign [joined_node [lindex $fields 1] $context] first from
+        lassign [joined_node [lindex $fields 2] $context] second to
+        if {!$first || !$second} {
+          error "resistor $line of net *$own leaves the net"
+        }
+        lappend res "$from $to [lindex $fields 3]"
+      }
+      default {
+        error "line $line of net *$own not understood"
+      }
+    }
+  }
+}
+
+proc join_parasitics {top_spef port_spef top_out port_out} {
+  lassign [spef_load $top_spef]  top_head  top_names  top_nets
+  lassign [spef_load $port_spef] port_head port_names port_sections
+
+  # partition instances and the pins that each top net reaches
+  set partitions [dict create]
+  set top_pins [dict create]
+  set top_kept {}
+  foreach net $top_nets {
+    lassign $net index total section
+    set pins {}
+    foreach {-> partition port} [regexp -all -inline {\n\*I \*(\d+):(\S+) [IOB] \*D mtp_port\M} $section] {
+      dict set partitions $partition [dict get $top_names $partition]
+      lappend pins "[dict get $top_names $partition] $port"
+    }
+    if {$pins eq ""} {
+      lappend top_kept $section
+    } else {
+      dict set top_pins $index [list $pins $total $section]
+    }
+  }
+
+  # partition nets that reach a port
+  set port_nets [dict create]
+  set port_kept {}
+  foreach net $port_sections {
+    lassign $net index total section
+    set ports {}
+    foreach {-> port} [regexp -all -inline {\n\*P (\S+) [IOB]} $section] {
+      lappend ports $port
+    }
+    if {$ports eq ""} {
+      lappend port_kept $section
+    } else {
+      dict set port_nets $index [list $ports $total $section]
+    }
+  }
+  set net_of_port [dict create]
+  dict for {index entry} $port_nets {
+    foreach port [lindex $entry 0] {
+      dict set net_of_port $port $index
+    }
+  }
+
+  # groups of halves joined through partition pins
+  set group_of [dict create]
+  set groups {}
+  set instances [lsort -unique [dict values $partitions]]
+  set pending {}
+  dict for {index entry} $top_pins {
+    lappend pending "top $index"
+  }
+  foreach instance $instances {
+    dict for {index entry} $port_nets {
+      lappend pending "$instance $index"
+    }
+  }
+  set port_users [dict create]
+  dict for {index entry} $top_pins {
+    foreach pin [lindex $entry 0] {
+      dict lappend port_users $pin $index
+    }
+  }
+  foreach start $pending {
+    if {[dict exists $group_of $start]} {
+      continue
+    }
+    set group {}
+    set queue [list $start]
+    dict set group_of $start [llength $groups]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue half]
+      lappend group $half
+      lassign $half owner index
+      set next {}
+      if {$owner eq "top"} {
+        foreach pin [lindex [dict get $top_pins $index] 0] {
+          lassign $pin instance port
+          if {![dict exists $net_of_port $port]} {
+            error "partition pin $instance $port has no net in $port_spef"
+          }
+          lappend next "$instance [dict get $net_of_port $port]"
+        }
+      } else {
+        foreach port [lindex [dict get $port_nets $index] 0] {
+          if {[dict exists $port_users "$owner $port"]} {
+            foreach top_index [dict get $port_users "$owner $port"] {
+              lappend next "top $top_index"
+            }
+          }
+        }
+      }
+      foreach half $next {
+        if {![dict exists $group_of $half]} {
+          dict set group_of $half [llength $groups]
+          lappend queue $half
+        }
+      }
+    }
+    lappend groups $group
+  }
+
+  # joined nets
+  set joined_text {}
+  foreach group $groups {
+    set boundary [dict create]
+    set top_net_names {}
+    set port_name ""
+    set total 0.0
+    foreach half $group {
+      lassign $half owner index
+      if {$owner eq "top"} {
+        lassign [dict get $top_pins $index] pins net_total
+        lappend top_net_names [dict get $top_names $index]
+      } else {
+        lassign [dict get $port_nets $index] pins net_total
+        set pins [lmap port $pins {string cat $owner " " $port}]
+        set port_name "$owner/[dict get $port_names $index]"
+      }
+      foreach pin $pins {
+        if {![dict exists $boundary $pin]} {
+          dict set boundary $pin [expr {99000000 + [dict size $boundary]}]
+        }
+      }
+      set total [expr {$total + $net_total}]
+    }
+    if {[llength $top_net_names] > 1} {
+      error "top nets $top_net_names meet in one partition net"
+    }
+    set joined [expr {[llength $top_net_names] ? [lindex $top_net_names 0] : $port_name}]
+
+    set conn {}
+    set caps {}
+    set res  {}
+    set offset 0
+    foreach half $group {
+      lassign $half owner index
+      if {$owner eq "top"} {
+        set section [lindex [dict get $top_pins $index] 2]
+        set context [dict create instance "" names $top_names]
+      } else {
+        set section [lindex [dict get $port_nets $index] 2]
+        set context [dict create instance $owner names $port_names]
+      }
+      dict set context own        $index
+      dict set context offset     $offset
+      dict set context joined     $joined
+      dict set context boundary   $boundary
+      dict set context partitions $partitions
+      set pins {}
+      foreach {-> token} [regexp -all -inline -line {^\*[IP] (\S+)} $section] {
+        lappend pins $token
+      }
+      dict set context pins $pins
+      joined_half $section $context conn caps res
+      incr offset 100000
+    }
+
+    set lines [list "*D_NET $joined $total" "*CONN" {*}[lmap line $conn {join $line " "}] "*CAP"]
+    set number 0
+    foreach line $caps {
+      lappend lines "[incr number] $line"
+    }
+    lappend lines "*RES"
+    set number 0
+    foreach line $res {
+      lappend lines "[incr number] $line"
+    }
+    lappend lines "*END"
+    lappend joined_text [join $lines \n]
+  }
+
+  set file [open $top_out w]
+  puts $file $top_head
+  foreach section $top_kept {
+    puts $file "$section\n*END\n"
+  }
+  puts $file [join $joined_text "\n\n"]
+  close $file
+  set file [open $port_out w]
+  puts $file $port_head
+  foreach section $port_kept {
+    puts $file "$section\n*END\n"
+  }
+  close $file
+  return [list [llength $groups] [dict size $top_pins] [dict size $port_nets]]
+}
+
+# Joined parasitics of one corner, written by the driver
+proc joined_inputs {corner} {
+  global work
+  return [list $work/parasitics/${corner}_top.spef $work/parasitics/${corner}_port.spef]
+}
+
 # ============================================================================
 # Driver, run by tclsh
 # ============================================================================
@@ -51,7 +381,18 @@ if {[info commands read_liberty] eq ""} {
   set summary [open $work/excerpts/summary.txt w]
   puts $summary "Flat timing of mtp_top with eight mtp_port, from $top_dir and $port_dir"
   set failures 0
+  file mkdir $work/parasitics
   foreach corner $corners {
+    lassign [inputs $corner] top_netlist port_netlist top_spef port_spef
+    if {[catch {join_parasitics $top_spef $port_spef {*}[joined_inputs $corner]} counts]} {
+      puts "$corner spef   not joined at the partition pins: $counts   FAIL"
+      puts $summary "$corner spef   not joined at the partition pins: $counts   FAIL"
+      incr failures [llength $modes]
+      continue
+    }
+    lassign $counts joined top_halves port_halves
+    puts "$corner spef   $joined nets joined at the partition pins from $top_halves top and $port_halves partition nets"
+    puts $summary "$corner spef   $joined nets joined at the partition pins from $top_halves top and $port_halves partition nets"
     foreach mode $modes {
       set ::env(FLAT_MODE)   $mode
       set ::env(FLAT_CORNER) $corner
@@ -90,7 +431,8 @@ set mode     $::env(FLAT_MODE)
 set corner   $::env(FLAT_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros   {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32 fakeram_32x46 fakeram7_64x28}
-lassign [inputs $corner] top_netlist port_netlist top_spef port_spef
+lassign [inputs $corner] top_netlist port_netlist
+lassign [joined_inputs $corner] top_spef port_spef
 file mkdir $work/excerpts
 
 # ----------------------------------------------------------------------------
@@ -134,17 +476,43 @@ read_spef $top_spef
 
 set failures 0
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+
+# A driver without a net has no wire to annotate, such as the output of a
+# clock tree's dummy load or an input port that nothing reads. Every other
+# miss counts.
+set unannotated 0
+set unloaded    0
+set listed      -1
+set partial     -1
+set section     ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> listed]} {
+    set section drivers
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+    set section partial
+  } elseif {$section eq "drivers" && [string trim $line] ne ""} {
+    set name [string trim $line]
+    set pin  [get_pins -quiet $name]
+    if {$pin ne "" && [$pin net] eq "NULL"} {
+      incr unloaded
+    } elseif {$pin eq "" && [get_ports -quiet $name] ne ""
+              && ([get_nets -quiet $name] eq "" || [get_pins -quiet -of_objects [get_nets -quiet $name]] eq "")} {
+      incr unloaded
+    } else {
+      incr unannotated
+    }
+  }
+}
+if {$listed < 0 || $partial < 0 || $unannotated + $unloaded != $listed} {
   puts "$mode $corner spef   annotation report not understood   FAIL"
   incr failures
 } elseif {$unannotated + $partial > 0} {
   puts "$mode $corner spef   $unannotated drivers without parasitics, $partial partly   FAIL"
   incr failures
 } else {
-  puts "$mode $corner spef   every driver annotated"
+  puts "$mode $corner spef   every driver annotated, $unloaded without a load need none"
 }
 
 # ----------------------------------------------------------------------------

@@ -60,11 +60,14 @@ export TOP_BAND_UM       = 3
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Rows run up to the partition edges, so the bands keep their rows. The
-# partitions are placed before the macro placer runs, which then only finds
-# them fixed; a halo would push them out of the core.
+# Rows run up to the partitions' side edges, so the channels keep their
+# rows. The band row next to a partition's north or south edge is cut over
+# the partition, because that row's rail would lie half inside the
+# partition abstract, which obstructs M1 to M5 up to its outline.
+# The partitions are placed before the macro placer runs, which then only
+# finds them fixed; a placement halo would push them out of the core.
 export MACRO_ROWS_HALO_X = 0
-export MACRO_ROWS_HALO_Y = 0
+export MACRO_ROWS_HALO_Y = 0.2
 export MACRO_PLACE_HALO  = 0 0
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan_top.tcl
@@ -144,7 +147,8 @@ export MIN_CLK_ROUTING_LAYER  = M4
 # detailed router instead of stopping the flow.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_top.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_report_top.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/repair_grt_top.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

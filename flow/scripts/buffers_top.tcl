@@ -23,7 +23,8 @@ proc place_at {inst x y} {
 # under its pin.
 buffer_ports -buffer_cell $cell
 
-set north_row [$partition yMax]
+# The band row next to the partitions is cut over them, see MACRO_ROWS_HALO_Y.
+set north_row [expr {[$partition yMax] + $row_height}]
 set south_row [$core yMin]
 
 set port_buffers 0

@@ -29,14 +29,15 @@ proc place_cell {block inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer at (x, y) in dbu, fed by the net input. Its output net takes the
-# buffer's name and is returned.
+# A buffer at (x, y) in dbu, fed by the net input. Its output net, named
+# after the buffer with the suffix _out, is returned. A net and a cell of
+# one name make the written netlist unreadable to Yosys.
 proc add_buffer {block name master_name x y input} {
   set master [[ord::get_db] findMaster $master_name]
   set inst   [odb::dbInst_create $block $master $name]
   place_cell $block $inst $x $y
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output

@@ -11,6 +11,7 @@ ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 PORT     := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_port/config.mk
 TOP      := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_top/config.mk
 PORT_RESULTS := build/flow_port/results/asap7/mtp_port/base
+PORT_ECO_RESULTS := build/flow_port/results/asap7/mtp_port/eco
 TOP_RESULTS  := build/flow_top/results/asap7/mtp_top/base
 
 # A stage runs again when the content of its inputs or of an earlier stage's
@@ -31,7 +32,8 @@ PORT_CTS   := $(call digest,$(PORT_PLACE),flow/scripts/clock_*_port.tcl)
 PORT_GRT   := $(call digest,$(PORT_CTS),flow/scripts/route_*port.tcl)
 PORT_ROUTE := $(call digest,$(PORT_GRT),)
 PORT_FINAL := $(call digest,$(PORT_ROUTE),)
-PORT_VIEW  := $(call digest,$(PORT_FINAL),flow/scripts/abstract_port.tcl)
+PORT_ECO   := $(call digest,$(PORT_FINAL),flow/scripts/eco_port.tcl flow/scripts/route_pre_port.tcl)
+PORT_VIEW  := $(call digest,$(PORT_ECO),flow/scripts/abstract_port.tcl)
 PORT_FACE  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
 TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc flow/scripts/keep_top.tcl)
 TOP_LATE   := $(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl fastroute_top.tcl grt_top.tcl grt_report_top.tcl \
@@ -55,7 +57,7 @@ endef
 
 .PHONY: checks-own pictures maps
 .PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
-        port-route port-final port-views port-interface \
+        port-route port-final port-eco port-views port-interface \
         top-synth top-floorplan top-place top-cts top-grt top-route top-final checks-placed signoff-early clean
 
 all: port-place top-place
@@ -106,14 +108,31 @@ $(STAMPS)/port-final-$(PORT_FINAL): $(STAMPS)/port-route-$(PORT_ROUTE)
 	$(PORT) do-gds
 	$(call stamp,port-final,$(PORT_FINAL))
 
+# The last misses are repaired on the routed database, in a flow variant
+# of its own that leaves the routed base as it is. The database after the
+# ECO is timed again at SS and FF in each functional mode.
+port-eco: $(STAMPS)/port-eco-$(PORT_ECO)
+$(STAMPS)/port-eco-$(PORT_ECO): $(STAMPS)/port-final-$(PORT_FINAL)
+	$(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_repair \
+	  ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(PORT_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef run
+	for mode in func mbist; do \
+	  for corner in SS FF; do \
+	    $(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_after_$${mode}_$$corner \
+	      ECO_STEP=measure ECO_LABEL=after ECO_MODE=$$mode ECO_CORNER=$$corner \
+	      ECO_ODB=$(CURDIR)/$(PORT_ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(PORT_ECO_RESULTS)/6_eco.spef run; \
+	  done; \
+	done
+	$(PORT) FLOW_VARIANT=eco do-6_report do-gds
+	$(call stamp,port-eco,$(PORT_ECO))
+
 # Each corner's view is written in a session of its own, because with
 # several corners loaded the fast view takes the slow clock-to-output.
 port-views: $(STAMPS)/port-views-$(PORT_VIEW)
-$(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-final-$(PORT_FINAL)
+$(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-eco-$(PORT_ECO)
 	for corner in SS TT FF; do \
 	  $(PORT) WORK_HOME=$(CURDIR)/build/flow_top/port RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_port.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/build/flow_top/abstract \
-	    PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/6_final.odb PORT_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef \
+	    PORT_ODB=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.odb PORT_SPEF=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.spef \
 	    PORT_SDC=$(CURDIR)/constraints/mtp_port_flow.sdc run; \
 	done
 	$(call stamp,port-views,$(PORT_VIEW))
@@ -174,7 +193,7 @@ $(STAMPS)/top-route-$(TOP_ROUTE): $(STAMPS)/top-grt-$(TOP_GRT)
 
 # The GDS merge takes the partition's GDS from PORT_GDS.
 top-final: $(STAMPS)/top-final-$(TOP_FINAL)
-$(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE) $(STAMPS)/port-final-$(PORT_FINAL)
+$(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE) $(STAMPS)/port-eco-$(PORT_ECO)
 	$(TOP) do-finish
 	for corner in slow fast; do \
 	  $(TOP) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report_top.tcl REPORT_STAGE=6_final \
@@ -185,7 +204,7 @@ $(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE) $(STAMPS)/por
 
 # Scan and MBIST maps of the assembled design, for chip integration
 maps: top-final
-	MAP_DIR=build/views MAP_TOP_ODB=$(TOP_RESULTS)/6_final.odb MAP_PORT_ODB=$(PORT_RESULTS)/6_final.odb \
+	MAP_DIR=build/views MAP_TOP_ODB=$(TOP_RESULTS)/6_final.odb MAP_PORT_ODB=$(PORT_ECO_RESULTS)/6_final.odb \
 	  MAP_PORT_CHAINS=build/flow_port/reports/asap7/mtp_port/base/scan_chains.txt \
 	  MAP_TOP_CHAINS=build/flow_top/reports/asap7/mtp_top/base/scan_chains_top.txt \
 	  openroad -no_init -no_splash -exit flow/scripts/maps.tcl
@@ -223,10 +242,10 @@ checks-own: port-place top-place
 	scripts/mbist_netlist
 	scripts/reset_xcheck --synth
 
-pictures: port-final top-cts
+pictures: port-eco top-final
 	mkdir -p runs
-	openroad -python -exit flow/scripts/picture.py $(PORT_RESULTS)/6_final.odb runs/mtp_port_place.png 400
-	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/4_cts.odb runs/mtp_top_place.png 1400
+	openroad -python -exit flow/scripts/picture.py $(PORT_ECO_RESULTS)/6_final.odb runs/mtp_port_place.png 400
+	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/6_final.odb runs/mtp_top_place.png 1400
 
 # The landing checks: function, mutants and coverage at both levels, the
 # partition through detailed placement with its floorplan checks, and the

@@ -5,7 +5,7 @@
 SIGNOFF_PORT     := build/signoff/mtp_port
 SIGNOFF_TOP      := build/signoff/mtp_top
 SIGNOFF_LOGS     := build/checks/signoff
-SIGNOFF_PORT_ODB := build/flow_port/results/asap7/mtp_port/base/6_final.odb
+SIGNOFF_PORT_ODB := build/flow_port/results/asap7/mtp_port/eco/6_final.odb
 SIGNOFF_TOP_ODB  := build/flow_top/results/asap7/mtp_top/base/6_final.odb
 SIGNOFF_NETLISTS := $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PORT)/layout/final.v
 
@@ -25,7 +25,7 @@ endef
 # The partition runs first, because the top's levels check reads its
 # verdict. Every own script reads the final database of the flow or the
 # netlists and parasitics that signoff wrote from it.
-signoff: port-final top-final maps
+signoff: port-eco top-final maps
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,signoff/mtp_port,signoff run signoff/mtp_port.toml --out $(SIGNOFF_PORT))

@@ -48,6 +48,7 @@ top_s8 (final)         mtp_top   GDS, extracted     -508.1      -241.1        -8
 top_s9 (tree)          mtp_top   clock tree         -104.5      -6.88         +9.0    n/r       n/r    n/r (views of port_s9)
 top_s10 (tree)         mtp_top   clock tree         -104.0      -7.01         +9.9    n/r       n/r    n/r (views of port_s9)
 top_s10 (route)        mtp_top   global route       -526.6      -460.6        -123.7  0         n/r    n/r (flow SDC, scan at 188 ps)
+top_edge_1 (tree)      mtp_top   clock tree         n/r         n/r           n/r     n/r       n/r    n/r (stopped, register skew)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -66,3 +67,5 @@ Records:
   the committed partition to GDS
 - `top_s8 <top_s8.rst>`_, the top with one edge register per partition
 - `top_s10 <top_s10.rst>`_, the top on the views of port_s9
+- `top_edge_1 <top_edge_1.rst>`_, side-edge registers beside their partitions, a trial
+- `port_eco <port_eco.rst>`_, the ECO stage on the routed partition

@@ -8,8 +8,9 @@ patience = 4
 
 [files]
 synth = "build/flow_port/results/asap7/mtp_port/base/1_2_yosys.v"
-odb   = "build/flow_port/results/asap7/mtp_port/base/6_final.odb"
-gds   = "build/flow_port/results/asap7/mtp_port/base/6_final.gds"
+# The routed database after the ECO stage (make port-eco)
+odb   = "build/flow_port/results/asap7/mtp_port/eco/6_final.odb"
+gds   = "build/flow_port/results/asap7/mtp_port/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -159,7 +159,7 @@ export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_top.tcl
 
 # The partition's GDS is merged into the top's. A development run before
 # the partition is routed passes PORT_GDS= and GDS_ALLOW_EMPTY=mtp_port.
-export PORT_GDS              ?= $(REPOSITORY)/build/flow_port/results/asap7/mtp_port/base/6_final.gds
+export PORT_GDS              ?= $(REPOSITORY)/build/flow_port/results/asap7/mtp_port/eco/6_final.gds
 export ADDITIONAL_GDS         = $(PORT_GDS)
 
 # The kit's SRAMs, inside every partition, have a LEF view and no layout.

@@ -1,0 +1,705 @@
+# ============================================================================
+# eco_port.tcl : timing ECO on the routed partition
+# ============================================================================
+
+# Runs in the partition's flow settings (make run RUN_SCRIPT=...). ECO_STEP
+# is repair for the session that edits and reroutes the database, or measure
+# for one database at one corner and mode.
+set step       $::env(ECO_STEP)
+set start_time [clock seconds]
+
+proc elapsed {} {
+  return [expr {[clock seconds] - $::start_time}]
+}
+
+proc note {text} {
+  puts [format "ECO %5d s  %s" [elapsed] $text]
+}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# Register clock pins of standard cells, with their worst slew in ps
+proc clock_pin_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    dict set slews $pin [ps [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+  }
+  return $slews
+}
+
+# Registers that an input port reaches or that reach an output port, by
+# their clock pins
+proc port_register_clock_pins {} {
+  set instances {}
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set instances [$pin instance] 1
+    }
+  }
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $instances [$pin instance]]} {
+      lappend clock_pins $pin
+    }
+  }
+  return $clock_pins
+}
+
+# Clock arrival in ps at each port register, midway between early and late,
+# against the mean arrival at every register. With several corners the slow
+# one, whose mean arrival is the latest, is taken.
+proc port_register_offsets {} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  lassign [lsort -real -stride 2 -index 1 -decreasing $means] corner mean
+  set offsets {}
+  foreach pin [port_register_clock_pins] {
+    if {[dict exists $latencies $pin $corner]} {
+      dict set offsets $pin [ps [expr {[dict get $latencies $pin $corner] - $mean}]]
+    }
+  }
+  return $offsets
+}
+
+proc vt_share {} {
+  set counts {LVT 0 RVT 0 SLVT 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    switch -regexp -- $master {
+      {_ASAP7_75t_L$}  { dict incr counts LVT }
+      {_ASAP7_75t_R$}  { dict incr counts RVT }
+      {_ASAP7_75t_SL$} { dict incr counts SLVT }
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  return [list $total [expr {100.0 * [dict get $counts SLVT] / $total}]]
+}
+
+if {$step eq "repair"} {
+
+  # --------------------------------------------------------------------------
+  # Routed database with its extracted parasitics
+  # --------------------------------------------------------------------------
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(ECO_SOURCE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # ASAP7 has one set of extraction rules, so every corner takes the same
+  # SPEF. It is read before the constraints, because the port budgets count
+  # from the mean clock arrival of this layout.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(PORT_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  note "database and parasitics read"
+
+  set block [ord::get_db_block]
+
+  proc timing_summary {label} {
+    note [format "%-7s setup %8.2f ps %4d endpoints TNS %9.2f ps, hold %7.2f ps %4d endpoints, slew %3d pins" \
+      $label [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::total_negative_slack -max] \
+      [sta::worst_slack -min] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+  }
+  timing_summary before
+  lassign [vt_share] cells slvt_before
+
+  # --------------------------------------------------------------------------
+  # State before the edits
+  # --------------------------------------------------------------------------
+  # Kept to find the cells that the edits move or reshape, the nets whose
+  # pins change, and afterwards the nets that the router rewired anyway.
+  proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { $iterm getName }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+  }
+
+  proc is_signal {net} {
+    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+  }
+
+  proc wire_entries {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+  }
+
+  # Fill goes back in after routing, from FILL_CELLS, decaps included.
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+
+  set placed_before {}
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before  {}
+  set wires_before {}
+  foreach net [$block getNets] {
+    if {[is_signal $net]} {
+      dict set pins_before  [$net getName] [net_pins $net]
+      dict set wires_before [$net getName] [wire_entries $net]
+    }
+  }
+  note "[dict size $placed_before] instances and [dict size $pins_before] signal nets recorded"
+
+  # --------------------------------------------------------------------------
+  # Incremental global routing
+  # --------------------------------------------------------------------------
+  # On a routed design repair_timing takes its parasitics from the global
+  # router's incremental mode. In a session that has not started the router,
+  # the first resized cell then crashes in GlobalRouter::addDirtyNet, called
+  # from the router's database callback, on a router that was never set up.
+  # The router is started here from the guides stored in the database, with
+  # the flow's own grid, which also gives the changed nets new guides.
+  if {![info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+    set ::env(GLOBAL_ROUTE_ARGS) ""
+  }
+  source $::env(FLOW_SCRIPTS)/route_pre_port.tcl
+  global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+  note "incremental global routing started"
+
+  # --------------------------------------------------------------------------
+  # Clock leaves
+  # --------------------------------------------------------------------------
+  # Sign-off limits register clock pin slew to 60 ps at TT. The tree is held
+  # to that limit at the slow corner, which covers TT, so every leaf with a
+  # sink above it is upsized within the tree's own LVT buffers. The same is
+  # done for a port register whose clock arrives more than 5% of the period
+  # after the mean, because a stronger leaf shortens its insertion delay.
+  set clock_slew_limit 60.0
+  set port_skew_limit  [expr {0.05 * [[lindex [all_clocks] 0] period] * 1e12}]
+  set leaf_sizes       {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+  proc clock_driver {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return NULL
+  }
+
+  for {set round 1} {$round <= 3} {incr round} {
+    set leaves {}
+    dict for {pin slew} [clock_pin_slews] {
+      if {$slew > $clock_slew_limit} {
+        dict set leaves [clock_driver $pin] "slew [format %.1f $slew] ps at [get_full_name $pin]"
+      }
+    }
+    dict for {pin offset} [port_register_offsets] {
+      if {$offset > $port_skew_limit} {
+        dict set leaves [clock_driver $pin] "offset [format %.1f $offset] ps at [get_full_name $pin]"
+      }
+    }
+    set resized 0
+    dict for {leaf reason} $leaves {
+      if {$leaf eq "NULL"} {
+        continue
+      }
+      set size [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
+      if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+        note "clock leaf [$leaf getName] ([[$leaf getMaster] getName]) left as it is, $reason"
+        continue
+      }
+      set larger [lindex $leaf_sizes [expr {$size + 1}]]
+      note "clock leaf [$leaf getName] [[$leaf getMaster] getName] to $larger, $reason"
+      $leaf swapMaster [[ord::get_db] findMaster $larger]
+      incr resized
+    }
+    if {!$resized} {
+      break
+    }
+  }
+
+  # A sink far out on its leaf, or a port register still late, moves to the
+  # nearest leaf of the same gating whose registers are clocked no later than
+  # the sink is now, and at most 20 ps earlier. The new driver must be nearer
+  # than the old one, or for a port register no more than 20 um farther. A
+  # port register moves only to a leaf that takes at least the excess off its
+  # arrival, with 5 ps to spare.
+  proc tree_source {inst} {
+    while {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        return port
+      }
+      set inst [$driver getInst]
+    }
+    return [$inst getName]
+  }
+
+  proc slow_arrival {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [ps [lindex [lsort -real [dict values [dict get $arrivals clk]]] end]]
+  }
+
+  # A leaf's arrival is that of its earliest register clock pin
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [[sta::sta_to_db_pin $pin] getName] $pin
+  }
+  set leaf_times {}
+  proc leaf_arrival {net} {
+    if {[dict exists $::leaf_times $net]} {
+      return [dict get $::leaf_times $net]
+    }
+    set earliest ""
+    foreach iterm [$net getITerms] {
+      if {[dict exists $::sinks [$iterm getName]]} {
+        set arrival [slow_arrival [dict get $::sinks [$iterm getName]]]
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+      }
+    }
+    dict set ::leaf_times $net $earliest
+    return $earliest
+  }
+
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaf_nets $net
+        break
+      }
+    }
+  }
+
+  set moves {}
+  dict for {pin slew} [clock_pin_slews] {
+    if {$slew > $clock_slew_limit} {
+      dict set moves $pin 0.0
+    }
+  }
+  dict for {pin offset} [port_register_offsets] {
+    if {$offset > $port_skew_limit} {
+      dict set moves $pin [expr {$offset - $port_skew_limit + 5.0}]
+    }
+  }
+  dict for {pin gain} $moves {
+    set iterm   [sta::sta_to_db_pin $pin]
+    set current [$iterm getNet]
+    set source  [tree_source [[$current getFirstOutput] getInst]]
+    set arrival [slow_arrival $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [[[$current getFirstOutput] getInst] getLocation] driver_x driver_y
+    set best          ""
+    set best_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$gain > 0} {
+      incr best_distance [expr {20 * [$block getDbUnitsPerMicron]}]
+    }
+    foreach net $leaf_nets {
+      set driver [[$net getFirstOutput] getInst]
+      if {$net eq $current || [tree_source $driver] ne $source} {
+        continue
+      }
+      set leaf_time [leaf_arrival $net]
+      if {$leaf_time eq "" || $leaf_time > $arrival - $gain || $leaf_time < $arrival - $gain - 20.0} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      note "clock pin [get_full_name $pin] has no nearer leaf"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    note [format "clock pin %s from %s to %s, %.1f um from its driver" [get_full_name $pin] \
+      [$current getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  timing_summary clock
+
+  # --------------------------------------------------------------------------
+  # Slew, setup and hold
+  # --------------------------------------------------------------------------
+  # Each repair sizes first. Buffering is allowed only where sizing leaves a
+  # slew, a setup or a hold miss.
+
+  # Pins over their slew limit, by instance and pin name as odb spells them
+  proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst pin]} {
+        lappend pins [list [string map {[ \\[ ] \\]} $inst] $pin]
+      }
+    }
+    return $pins
+  }
+
+  # The next wider cell of the same family and threshold voltage that the
+  # flow may use (BUFx5 to BUFx6f, INVx1 to INVx2)
+  proc larger_cell {master} {
+    if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family flavour]} {
+      return ""
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        set name [$other getName]
+        if {![regexp "^${family}x\[0-9p\]+f?${flavour}\$" $name] || [$other getWidth] <= [$master getWidth]} {
+          continue
+        }
+        if {[llength [lmap pattern $::env(DONT_USE_CELLS) { if {![string match $pattern $name]} continue; set pattern }]]} {
+          continue
+        }
+        if {$best eq "" || [$other getWidth] < [$best getWidth]} {
+          set best $other
+        }
+      }
+    }
+    return $best
+  }
+
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach violator [slew_violators] {
+      lassign $violator inst_name pin_name
+      set iterm [$block findITerm $inst_name/$pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [$driver getInst] 1
+      }
+    }
+    set resized 0
+    foreach inst [dict keys $drivers] {
+      set larger [larger_cell [$inst getMaster]]
+      if {$larger ne ""} {
+        note "slew: [$inst getName] [[$inst getMaster] getName] to [$larger getName]"
+        $inst swapMaster $larger
+        incr resized
+      }
+    }
+    if {!$resized} {
+      break
+    }
+  }
+  timing_summary sized
+
+  # The repairs keep the extracted parasitics (EST-0027 warns of that), so
+  # design_is_routed answers no while they run, which keeps repair_timing
+  # from switching to the router's estimates. With those estimates
+  # repair_design stopped on RSZ-0074, where a net's guides from the database
+  # form no connected route.
+  #
+  # A net whose pins an edit changes (a pin swap, a split, a new buffer)
+  # loses its parasitics and reads as a bare pin load, so slack read here is
+  # optimistic on such nets. The in_valid fanout read +0.4 ps here and
+  # -10.8 ps once extracted (run port_s9).
+  rename design_is_routed flow_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+
+  repair_design -verbose
+  timing_summary design
+
+  repair_timing -setup -setup_margin 3 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
+  timing_summary sizing
+
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -skip_last_gasp -skip_vt_swap -skip_buffer_removal -verbose
+    timing_summary buffers
+  }
+
+  # A margin of 3 ps at the fast corner covers the few endpoints that miss,
+  # and leaves the rest of the flow's hold repair alone.
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 1 -verbose
+  timing_summary hold
+
+  rename design_is_routed {}
+  rename flow_design_is_routed design_is_routed
+
+  lassign [vt_share] cells slvt_after
+  if {$slvt_after > 35.0} {
+    utl::error FLW 950 [format "SLVT share %.1f%% is over 35%%" $slvt_after]
+  }
+
+  # --------------------------------------------------------------------------
+  # Legalisation of the changed cells
+  # --------------------------------------------------------------------------
+  # Every cell that kept its master is locked, so the placer moves only
+  # resized and new cells. Cells of another threshold voltage have the same
+  # outline and pins, so a swap leaves them legal and their wiring valid.
+  proc footprint {master} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shape [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    return $shape
+  }
+
+  set reshaped {}
+  set locked   {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} {
+      continue
+    }
+    set master_before [lindex [dict get $placed_before $name] 0]
+    set master        [$inst getMaster]
+    if {$master_before ne [$master getName]} {
+      if {[footprint [[ord::get_db] findMaster $master_before]] ne [footprint $master]} {
+        dict set reshaped $name 1
+        continue
+      }
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  note "[dict size $reshaped] resized cells legalised, [llength $locked] cells locked"
+
+  # --------------------------------------------------------------------------
+  # Changed nets
+  # --------------------------------------------------------------------------
+  set touched   {}
+  set swapped   0
+  set moved     0
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} {
+      incr new_cells
+    } else {
+      lassign [dict get $placed_before $name] master x y orient
+      set same_place [expr {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
+      if {$master ne [[$inst getMaster] getName] && ![dict exists $reshaped $name] && $same_place} {
+        incr swapped
+        continue
+      }
+      if {$master eq [[$inst getMaster] getName] && $same_place} {
+        continue
+      }
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [is_signal $net]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[is_signal $net] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set touched $name 1
+    }
+  }
+
+  set ripped 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  note "$swapped cells swapped in place, $moved moved or resized, $new_cells new; [dict size $touched] nets changed, $ripped wires removed"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  note "incremental global routing ended"
+
+  # --------------------------------------------------------------------------
+  # Detailed routing on the existing wiring
+  # --------------------------------------------------------------------------
+  set route_start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+  set drc_count     [drt::detailed_route_num_drvs]
+  set route_seconds [expr {[clock seconds] - $route_start}]
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+  set rewired 0
+  dict for {name entries} $wires_before {
+    if {[dict exists $touched $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [wire_entries $net] != $entries} {
+      incr rewired
+    }
+  }
+  note "detailed route: $drc_count violations in $route_seconds s, $rewired untouched nets rewired"
+  if {![design_is_routed]} {
+    utl::error FLW 951 "Nets are left unrouted after the ECO"
+  }
+
+  # --------------------------------------------------------------------------
+  # Fill and database
+  # --------------------------------------------------------------------------
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  timing_summary routed
+
+  write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  # --------------------------------------------------------------------------
+  # Extraction as the flow's final report does it
+  # --------------------------------------------------------------------------
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+
+  set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
+  puts $report [format "%-32s %s" "Source database" $::env(ECO_SOURCE)]
+  puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
+  puts $report [format "%-32s %d" "Cells resized or moved" $moved]
+  puts $report [format "%-32s %d" "New cells" $new_cells]
+  puts $report [format "%-32s %d" "Nets changed" [dict size $touched]]
+  puts $report [format "%-32s %d" "Untouched nets rewired" $rewired]
+  puts $report [format "%-32s %d" "Signal nets" [dict size $wires_before]]
+  puts $report [format "%-32s %d" "Detailed route violations" $drc_count]
+  puts $report [format "%-32s %d s" "Detailed route time" $route_seconds]
+  puts $report [format "%-32s %.2f%% before, %.2f%% after" "SLVT share" $slvt_before $slvt_after]
+  puts $report [format "%-32s %d s" "Session time" [elapsed]]
+  close $report
+  note "done"
+
+} elseif {$step eq "measure"} {
+
+  # --------------------------------------------------------------------------
+  # One corner and mode, as sign-off times it
+  # --------------------------------------------------------------------------
+  set corner $::env(ECO_CORNER)
+  set mode   $::env(ECO_MODE)
+  set label  $::env(ECO_LABEL)
+  set library_key [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach library [concat $::env($library_key) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $library
+  }
+  read_db $::env(ECO_ODB)
+
+  # The constraints ask for clock arrivals, after which the timer keeps its
+  # reduced nets, so the parasitics are read again once they are in.
+  read_spef $::env(ECO_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_DIR)/mtp_port_$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ECO_SPEF)
+
+  set clock_slews [clock_pin_slews]
+  set slews_over  [llength [lmap {pin slew} $clock_slews { if {$slew <= 60.0} continue; set pin }]]
+  set offsets     [port_register_offsets]
+  set skew_limit  [expr {0.05 * [[lindex [all_clocks] 0] period] * 1e12}]
+  set skew_over   [llength [lmap {pin offset} $offsets { if {abs($offset) <= $skew_limit} continue; set pin }]]
+  lassign [vt_share] cells slvt
+
+  set figures [list \
+    setup_wns_ps        [sta::worst_slack -max] \
+    setup_tns_ps        [sta::total_negative_slack -max] \
+    setup_failing       [sta::endpoint_violation_count max] \
+    hold_wns_ps         [sta::worst_slack -min] \
+    hold_tns_ps         [sta::total_negative_slack -min] \
+    hold_failing        [sta::endpoint_violation_count min] \
+    slew_failing        [sta::max_slew_violation_count] \
+    clock_slew_ps       [tcl::mathfunc::max {*}[dict values $clock_slews]] \
+    clock_slew_over_60  $slews_over \
+    port_skew_ps        [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] { expr {abs($offset)} }]] \
+    port_skew_over      $skew_over \
+    port_registers      [dict size $offsets] \
+    slvt_pct            $slvt]
+
+  set name $::env(REPORTS_DIR)/eco_${label}_${mode}_$corner
+  set table [open $name.tsv w]
+  foreach {figure value} $figures {
+    puts $table "$label\t$mode\t$corner\t$figure\t[format [expr {[string is integer $value] ? "%d" : "%.2f"}] $value]"
+  }
+  close $table
+
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 2 > $name.rpt
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 2 >> $name.rpt
+  report_check_types -max_slew -violators -digits 2 >> $name.rpt
+  set over [open $name.rpt a]
+  dict for {pin slew} $clock_slews {
+    if {$slew > 60.0} {
+      puts $over [format "clock pin slew %7.2f ps %s" $slew [get_full_name $pin]]
+    }
+  }
+  dict for {pin offset} $offsets {
+    if {abs($offset) > $skew_limit} {
+      puts $over [format "port register clock %+7.2f ps from the mean %s" $offset [get_full_name $pin]]
+    }
+  }
+  close $over
+
+  # Every measurement so far, as one table
+  set rows {}
+  set columns {}
+  foreach file [lsort [glob $::env(REPORTS_DIR)/eco_*.tsv]] {
+    set handle [open $file]
+    foreach line [split [string trim [read $handle]] \n] {
+      lassign [split $line \t] row_label row_mode row_corner figure value
+      set column "$row_label/$row_mode/$row_corner"
+      if {$column ni $columns} {
+        lappend columns $column
+      }
+      dict set rows $figure $column $value
+    }
+    close $handle
+  }
+  set summary [open $::env(REPORTS_DIR)/eco_summary.rpt w]
+  puts $summary [format "%-20s%s" "" [join [lmap column $columns { format "%20s" $column }] ""]]
+  dict for {figure values} $rows {
+    puts $summary [format "%-20s%s" $figure [join [lmap column $columns {
+      format "%20s" [expr {[dict exists $values $column] ? [dict get $values $column] : "-"}]
+    }] ""]]
+  }
+  close $summary
+  foreach {figure value} $figures {
+    note [format "%-20s %10s" $figure $value]
+  }
+
+} else {
+  utl::error FLW 952 "ECO_STEP is $step, not repair or measure"
+}

@@ -52,7 +52,9 @@ port_budget $outside {scan_* test_*} 188
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# rst_n takes the clock's own edge, not a register's arrival, because its
+# bound below leaves clock latency out.
+set_input_delay -clock clk 0 [get_ports rst_n]
 
 # rst_n is asynchronous and reaches only the first stage of the two-flop
 # synchronizer in mtp_reset_sync. Its wire is bounded to one period, and the

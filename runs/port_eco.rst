@@ -71,3 +71,15 @@ wire costs about 115 ps, which sizing does not recover. The three slew
 misses (worst 328.6 ps) and one clock pin at 61.4 ps on a leaf that took
 moved pins remain. Sign-off of the database after the ECO is recorded in
 the run table.
+
+Sign-off of the database after the ECO (``signoff run
+signoff/mtp_port.toml --record``, run port_eco) ends SIGNOFF OPEN with 24
+checks passed, drc, lvs, routing, ir (0.39%), gatesim, rtl, equiv and
+mutants among them::
+
+    OPEN  slack        52 of 54 items passed   setup/func/SS -10.807 ps, 21 of 21325 endpoints, in_valid to u_ingress.word_data_q[167]
+    OPEN  clocks       12 of 15 items passed   slew/func/TT 61.438 ps (at most 60), u_ingress.g_pair[2].data_q[33]
+    OPEN  electrical   16 of 19 items passed   slew/func/SS 3 pins over, worst 328.6 ps
+    hold at FF +1.16 ps, port skew 43.0 ps, cell area 9,408.9 um2 and macros 5,650.9 um2 (48.4%)
+
+The figures are kept in ``runs/signoff.csv``.

@@ -40,6 +40,7 @@ port_s8 (route)        mtp_port  global route       -34.7       -1.25         +9
 port_s9 (tree)         mtp_port  clock tree         -6.4        -0.10         +7.2    n/r       n/r    14,638 incl. macros (47%)
 port_s9 (route)        mtp_port  global route       -27.4       -2.66         +9.6    0         n/r    15,121 incl. macros (48%)
 port_s9 (final)        mtp_port  GDS, extracted     -46.2       -2.87         -5.1    0         0      15,180 incl. macros (48%)
+port_eco (final)       mtp_port  ECO, sign-off      -10.8       -0.10         +1.2    0         0      15,060 incl. macros (48%)
 top_s8 (place)         mtp_top   place and repair   +27.1       0             n/r     n/r       n/r    centre 48.4%
 top_s8 (tree)          mtp_top   clock tree         -199.8      -7.16         +10.0   n/r       n/r    n/r
 top_s8 (route)         mtp_top   global route       n/r         n/r           n/r     18        n/r    n/r (failed)

@@ -63,6 +63,40 @@ name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
 # ----------------------------------------------------------------------------
+# Constant and unread ports
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["mgmt_out_data[58]", "mgmt_out_data[59]", "mgmt_out_data[60]", "mgmt_out_data[61]", "mgmt_out_data[62]", "mgmt_out_data[63]"]
+reason = "the answer status is 0x00, 0x01 or 0x02, so its bits 7 to 2 (mgmt_out_data[63:58]) are always zero"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ack_data[5]", "ack_data[6]", "ack_data[7]", "ack_data[14]", "ack_data[15]", "ack_data[32]",
+  "ack_data[33]", "ack_data[34]", "ack_data[35]", "ack_data[36]", "ack_data[37]", "ack_data[38]",
+  "ack_data[39]", "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]",
+  "ack_data[45]", "ack_data[46]", "ack_data[47]", "ack_data[48]", "ack_data[49]", "ack_data[50]",
+  "ack_data[51]", "ack_data[52]", "ack_data[53]", "ack_data[54]", "ack_data[55]", "ack_data[56]",
+  "ack_data[57]", "ack_data[58]", "ack_data[59]", "ack_data[60]", "ack_data[61]", "ack_data[62]",
+  "ack_data[63]", "ack_data[69]", "ack_data[70]", "ack_data[71]", "ack_data[78]", "ack_data[79]",
+  "ack_data[96]", "ack_data[97]", "ack_data[98]", "ack_data[99]", "ack_data[100]", "ack_data[101]",
+  "ack_data[102]", "ack_data[103]", "ack_data[104]", "ack_data[105]", "ack_data[106]", "ack_data[107]",
+  "ack_data[108]", "ack_data[109]", "ack_data[110]", "ack_data[111]", "ack_data[112]", "ack_data[113]",
+  "ack_data[114]", "ack_data[115]", "ack_data[116]", "ack_data[117]", "ack_data[118]", "ack_data[119]",
+  "ack_data[120]", "ack_data[121]", "ack_data[122]", "ack_data[123]", "ack_data[124]", "ack_data[125]",
+  "ack_data[126]", "ack_data[127]",
+]
+reason = "bits 7:5, 15:14 and 63:32 of each 64-bit acknowledge record are ignored by the interface"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_port*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "scan_in is held by the tester outside shift mode, so the SDC leaves it untimed there and it reaches the partitions' chain inputs unchanged"
+
+# ----------------------------------------------------------------------------
 # Reset and scan
 # ----------------------------------------------------------------------------
 [[crossing]]

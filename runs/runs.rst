@@ -49,6 +49,7 @@ top_s8 (final)         mtp_top   GDS, extracted     -508.1      -241.1        -8
 top_s9 (tree)          mtp_top   clock tree         -104.5      -6.88         +9.0    n/r       n/r    n/r (views of port_s9)
 top_s10 (tree)         mtp_top   clock tree         -104.0      -7.01         +9.9    n/r       n/r    n/r (views of port_s9)
 top_s10 (route)        mtp_top   global route       -526.6      -460.6        -123.7  0         n/r    n/r (flow SDC, scan at 188 ps)
+top_s10 (final)        mtp_top   GDS, sign-off      -303.8      -37.2         -73.8   0         0      256,132 incl. partitions (94%)
 top_edge_1 (tree)      mtp_top   clock tree         n/r         n/r           n/r     n/r       n/r    n/r (stopped, register skew)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 

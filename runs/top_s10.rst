@@ -61,4 +61,94 @@ After repair the global route reads::
     repair_design: 228 slew violations, 36 cells resized, 244 buffers in 213 nets
     hold repair: 184 endpoints, ports left out
 
-Detailed routing, the GDS and sign-off follow below.
+The detailed router needed 1 h 19 min at 10 threads, against 2 h 53 min
+at 6 threads in run top_s8, with 627,736 um of wire (326,979 um on M6)
+and 260,064 vias::
+
+    violations after each round   8754, 729, 380, 20, 1, 1, 0
+
+The assembled GDS is 157.3 MB. The flow's own extraction, each corner in a
+session of its own with the flow SDC, reads::
+
+    slow   setup WNS -506.7 ps   TNS -322957.1 ps   hold worst -119.6 ps   input ports left out -59.7 ps
+    fast   setup WNS -202.3 ps   TNS  -35716.2 ps   hold worst  -83.4 ps   input ports left out -55.6 ps
+
+The trunk that kept the partitions' clock pins within 5.5 ps after the
+tree stage spreads them over 475.4 to 567.6 ps at SS once routed, the
+inner partitions latest, and the top's registers end 74.1 ps late at SS
+and 29.6 ps at FF against the partitions' pins plus their insertion. The
+balance is made on placement parasitics that estimate the trunk on M6 and
+M7, while the routed trunk runs partly on M2 to M5 along the north band,
+as the wire segments of its nets show::
+
+    clock_trunk_e_4_out       M5 72   M4 89   M3 21
+    clock_trunk_ea_2_out      M7 30   M6 36   M5 24   M4 60   M3 95   M2 48
+    clock_tap_u_port7_1_out   M5 3    M4 6    M3 8
+
+The trunk's nets must be held to M6 and M7, and the balance repeated on
+global-route parasitics.
+
+The own scripts ran on this run's final data, the sign-off netlist and
+SPEF of the partition of run port_s9 beside it::
+
+    scan_shift      PASS  16 partition chains of 631 or 632 flops, 128 chains through the partitions and 8 top chains of 374 or 375 flops
+    mbist_netlist   PASS  10,516 cycles, all 128 macros at once and u_port5 u_ring2 alone, each reported by partition and macro
+    reset_xcheck    PASS  every control output known in the 200 cycles after reset
+    floorplan       PASS  channels 10.368 um, top chains within 5%, every SE pin on scan_en
+    vt_share        PASS  SLVT 18.8% of 24,672 cells
+
+Flat timing (``scripts/flat_timing.tcl``) read both netlists with every
+driver annotated, the nets that cross a partition pin joined into one
+network each (5,388 nets). Its excerpts are in ``runs/flat_timing/``::
+
+    func  SS  setup -423.0 ps   hold -187.0 ps
+    func  FF  setup  -13.4 ps   hold -150.4 ps
+    shift SS  setup  -26.2 ps   hold -222.9 ps
+    shift FF  setup +292.5 ps   hold -145.0 ps
+
+The worst functional setup path runs from ``u_mgmt.cfg_addr[5]`` to the
+register behind ``u_port0/cfg_addr``, the side-edge miss of review row U1
+with the partition's own input wire added. The sessions read the rst_n
+constraint before its correction (below), so a -46.1 ps rst_n path leads
+the func SS report and the shift SS setup figure is that path.
+
+Sign-off
+========
+
+A first sign-off run with 10 jobs, beside the partition's run and the
+own scripts, was stopped by the kernel's out-of-memory killer after its
+timing checks. It showed two more faults of the configuration, now
+mended: the crossing check took ``scan_in`` into the partitions as an
+asynchronous input in func and mbist (it is listed as static there), and
+the structure check found the six constant answer-status bits
+``mgmt_out_data[63:58]`` and the 74 acknowledge record bits that the
+interface ignores, now listed with their reasons. Its shift-mode setup
+also failed by 154.7 ps on ``rst_n``, whose input delay counted from a
+register's clock while its ``set_max_delay -ignore_clock_latency`` bound
+left clock latency out. ``rst_n`` now takes the clock's own edge.
+
+The second run (6 jobs, ``--record``) had judged 25 checks when this
+record was written::
+
+    PASS  structure    7 of 7     (the trunk's nets now have names of their own)
+    PASS  routing      6 of 6     (no short at the band rails)
+    PASS  ir           2 of 2     VDD 2.29%, VSS 2.17%
+    PASS  lvs          7 of 7
+    PASS  clocks       15 of 15
+    OPEN  electrical   10 of 19   144 pins over 320 ps at SS, worst side_repeater_16470/A 904.7 ps
+    OPEN  slack        21 of 45   setup/func/SS -303.8 ps, u_mgmt.cfg_wdata[236] to u_port7/cfg_wdata[12], 750 of 8740 endpoints
+                                  setup/func/TT -79.7 ps, fab_valid[7] to u_port7/in_valid
+                                  hold/func/SS -97.4 ps, mgmt_in_data[51] to u_mgmt.skid_data[115], 191 endpoints
+                                  output_hold/func/FF -55.5 ps, u_port7/out_data[177] to mac_data[1969], 1283 of 2149 endpoints
+                                  hold/shift/SS -119.5 ps, scan_in[135] to u_mgmt.cfg_addr[60]/SI
+    FAIL  gatesim      0 of 24    mtp_port_regs.sv:396: Assertion failed in mtp_tb.dut.u_u_port1.u_regs
+
+Lock, placement, size, design, grid, equiv, macros, crossings,
+parasitics, corners, bench, power, coverage, rtl, exceptions, constrained
+and sdc passed as well. Gate simulation stops at time 0 in every run. The
+top is simulated with the partition's RTL, whose checks in
+``mtp_port_regs`` run whenever the partition's ``rst_n`` is high. From a
+random or all-ones start the top's ``port_rst_n`` register is high before
+the first reset reaches it, so the checks see a random state. DRC had
+finished 138 of its 570 windows and mutants were running, so the top's
+verdict is not known from this run.

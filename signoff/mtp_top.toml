@@ -39,7 +39,7 @@ output_ns = [0.0, 1.0]
 [[macro]]
 name = "mtp_port"
 lef  = "build/flow_top/abstract/mtp_port.lef"
-gds  = "build/flow_port/results/asap7/mtp_port/base/6_final.gds"
+gds  = "build/flow_port/results/asap7/mtp_port/eco/6_final.gds"
 lib  = { slow = "build/flow_top/abstract/mtp_port_SS.lib", typical = "build/flow_top/abstract/mtp_port_TT.lib", fast = "build/flow_top/abstract/mtp_port_FF.lib" }
 
 [[macro]]

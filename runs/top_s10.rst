@@ -127,7 +127,7 @@ also failed by 154.7 ps on ``rst_n``, whose input delay counted from a
 register's clock while its ``set_max_delay -ignore_clock_latency`` bound
 left clock latency out. ``rst_n`` now takes the clock's own edge.
 
-The second run (6 jobs, ``--record``) had judged 25 checks when this
+The second run (6 jobs, ``--record``) had judged 26 checks when this
 record was written::
 
     PASS  structure    7 of 7     (the trunk's nets now have names of their own)
@@ -144,11 +144,11 @@ record was written::
     FAIL  gatesim      0 of 24    mtp_port_regs.sv:396: Assertion failed in mtp_tb.dut.u_u_port1.u_regs
 
 Lock, placement, size, design, grid, equiv, macros, crossings,
-parasitics, corners, bench, power, coverage, rtl, exceptions, constrained
-and sdc passed as well. Gate simulation stops at time 0 in every run. The
+parasitics, corners, bench, power, coverage, rtl, exceptions, constrained,
+sdc and mutants passed as well. Gate simulation stops at time 0 in every run. The
 top is simulated with the partition's RTL, whose checks in
 ``mtp_port_regs`` run whenever the partition's ``rst_n`` is high. From a
 random or all-ones start the top's ``port_rst_n`` register is high before
 the first reset reaches it, so the checks see a random state. DRC had
-finished 138 of its 570 windows and mutants were running, so the top's
+finished 170 of its 570 windows, about 2.7 windows a minute, so the top's
 verdict is not known from this run.

@@ -22,7 +22,7 @@ one clock pin at 61.4 ps of slew against 60 ps and three pins at 328.6 ps
 against 320 ps (run port_eco). The top was placed, given its balanced
 clock trunk, routed without a violation and assembled into GDS on the
 views of the partition before the ECO stage (run top_s10). Its sign-off
-run had passed 22 checks when this commit was made. Its side-edge nets to
+run had passed 23 checks when this commit was made. Its side-edge nets to
 the outer partitions miss setup by up to 304 ps, and its ports miss by up
 to 80 ps of setup and 120 ps of hold, for the causes given in design
 review rows U1, U5 and U7. The pictures come from runs top_s10 and
@@ -66,19 +66,19 @@ same sign-off runs.
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.39%, top 2.29% (VDD) and 2.17% (VSS) | signoff ir on runs port_eco and top_s10 | met |
 | Routing | no violation | partition 0 router violations, top 0 | runs port_eco, top_s10 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; open: slack, clocks, electrical | `signoff run signoff/mtp_port.toml --record` on run port_eco | open |
-| Top sign-off | SIGNOFF PASS | 22 checks passed; open: slack, electrical; failed: gatesim; drc and mutants unfinished (see below) | `signoff run signoff/mtp_top.toml --record` on run top_s10 | open |
+| Top sign-off | SIGNOFF PASS | 23 checks passed; open: slack, electrical; failed: gatesim; drc unfinished (see below) | `signoff run signoff/mtp_top.toml --record` on run top_s10 | open |
 | Flat timing | clean at SS and FF in every mode | every driver annotated; func SS setup -423.0 ps, hold -187.0 ps; FF setup -13.4 ps, hold -150.4 ps; shift FF setup +292.5 ps | `scripts/flat_timing.tcl`, excerpts in `runs/flat_timing/` | open |
 
-The top's sign-off run on run top_s10 had judged 25 checks when this
-commit was made. 22 passed: lock, placement, size, structure, design,
+The top's sign-off run on run top_s10 had judged 26 checks when this
+commit was made. 23 passed: lock, placement, size, structure, design,
 grid, equiv, macros, crossings, parasitics, corners, bench, power,
 coverage, routing (the band rails no longer short the partitions), ir
 (2.29% on VDD and 2.17% on VSS), rtl, lvs, exceptions, clocks,
-constrained and sdc. Slack and electrical are open (144 slew misses at
+constrained, sdc and mutants. Slack and electrical are open (144 slew misses at
 SS, worst 905 ps), and gatesim fails (every run stops at time 0 on an
-assertion inside the partition RTL, see `signoff/pending`). DRC (138 of
-570 windows done) and mutants were still running, and levels, goals and
-record had not run, so the top's verdict is not known yet.
+assertion inside the partition RTL, see `signoff/pending`). DRC (170 of
+570 windows done) was still running, and levels, goals and record had not
+run, so the top's verdict is not known yet.
 
 ## What is closed and what is open
 

@@ -251,7 +251,8 @@ the installed tools.
    * - Partition abstract and GDS
      - ``mtp_port``
      - LEF abstract, timing models at the sign-off corners, and GDS of the
-       hardened partition
+       hardened partition, written from its routed database after the ECO
+       stage (``make port-eco``)
    * - Assembled GDS
      - ``mtp_top``
      - The block with the eight partitions merged

@@ -96,6 +96,7 @@ SPEF of the partition of run port_s9 beside it::
     reset_xcheck    PASS  every control output known in the 200 cycles after reset
     floorplan       PASS  channels 10.368 um, top chains within 5%, every SE pin on scan_en
     vt_share        PASS  SLVT 18.8% of 24,672 cells
+    maps            128 macros in 8 partitions, 136 chains (flow/scripts/maps.tcl, with the partition after the ECO stage)
 
 Flat timing (``scripts/flat_timing.tcl``) read both netlists with every
 driver annotated, the nets that cross a partition pin joined into one

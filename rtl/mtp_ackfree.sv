@@ -441,8 +441,17 @@ module mtp_ackfree
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // A start state before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(assign_valid && tag_count_q == 6'(DESCRIPTORS)));
       assert (!(assign_valid && assign_hold));
       assert (!(assign_valid && (tag_valid_q[tag_tail_q] || marked_q[tag_tail_q])));

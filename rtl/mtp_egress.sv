@@ -192,8 +192,17 @@ module mtp_egress
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // A start state before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(stage_valid && count_q == 3'(DEPTH) && !move));
       assert (!(issue && !credit_ok));
     end

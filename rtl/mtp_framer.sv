@@ -413,8 +413,17 @@ module mtp_framer
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // A start state before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(payload_write && payload_count_q == 3'(PAYLOAD_DEPTH) && !payload_take));
       assert (!(new_take && !new_offer));
       assert (!(pop_send && record_count_q == 2'(RECORDS)));

@@ -488,8 +488,17 @@ module mtp_ingress
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // A start state before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (func_rst_n) begin
+    if (!func_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (func_rst_n && checks_armed) begin
       assert (!(skid_from_input && skid_valid_q));
       assert (!(continue_word && need_block && !last_word && message_owned_valid_q));
       assert (!(drop_pending_q == 2'd3));

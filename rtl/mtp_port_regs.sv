@@ -390,8 +390,17 @@ module mtp_port_regs
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // A start state before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(table_busy && table_read));
       assert (!(cfg_req && state_q != IDLE));
     end

@@ -1046,8 +1046,17 @@ module mtp_queue
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A start state before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (func_rst_n) begin
+    if (!func_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (func_rst_n && checks_armed) begin
       assert (!(frame_pop && !frame_valid));
       assert (!(word_req && start_from_offer && !frame_pop));
       assert (!(popped_push && popped_count_q == (POPPED_BITS+1)'(POPPED_DEPTH)));

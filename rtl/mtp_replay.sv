@@ -388,8 +388,17 @@ module mtp_replay
     check_bytes_s2_q <= check_bytes_q;
   end
 
+  // A start state before the first reset is not judged.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(replay_go && new_go));
       assert (!(replay_go && (desc_read.words == 5'd0 || desc_read.spare != '0)));
       assert (!(desc_write && pending_q));

@@ -36,11 +36,14 @@ output_ns = [0.0, 1.0]
 # ----------------------------------------------------------------------------
 # Partition and memories
 # ----------------------------------------------------------------------------
+# The partition's verdict is read from its own run, which make signoff
+# writes to build/signoff/mtp_port.
 [[macro]]
-name = "mtp_port"
-lef  = "build/flow_top/abstract/mtp_port.lef"
-gds  = "build/flow_port/results/asap7/mtp_port/eco/6_final.gds"
-lib  = { slow = "build/flow_top/abstract/mtp_port_SS.lib", typical = "build/flow_top/abstract/mtp_port_TT.lib", fast = "build/flow_top/abstract/mtp_port_FF.lib" }
+name   = "mtp_port"
+lef    = "build/flow_top/abstract/mtp_port.lef"
+gds    = "build/flow_port/results/asap7/mtp_port/eco/6_final.gds"
+lib    = { slow = "build/flow_top/abstract/mtp_port_SS.lib", typical = "build/flow_top/abstract/mtp_port_TT.lib", fast = "build/flow_top/abstract/mtp_port_FF.lib" }
+report = "build/signoff/mtp_port/report.json"
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -236,17 +236,28 @@ the reason for none, and the test or run that covers it.
      - High
      - Open. The partition is built at 32 destinations (59,194 cells), and
        its outline is to be set again from the routed area at RTL freeze
-       (about 200 um wide). A register stage in the channels on the
-       side-edge nets of the outer partitions may still be needed, which
-       changes the plan and needs its own review.
+       (about 200 um wide). The top register that alone drives or samples
+       a side-edge pin of an outer partition is placed beside that pin,
+       on a clock tap of its own ahead of the partition's tap, delayed by
+       the partition's insertion delay, and its far net gets a repeater
+       in each channel. The path from the centre to that register then
+       carries up to 750 um of wire in one cycle, which only fits if
+       every long top net is repeated in every channel it crosses and the
+       trunk stays balanced once routed. Otherwise a register stage in the
+       channels is needed, which changes the plan and needs its own
+       review.
      - Top clock-tree stage: with one edge register per partition (row
        U6) the side-edge pins miss by about 44 to 73 ps (run top_s8). On
        global-route parasitics they miss by up to 399 ps
        (``u_port*/cfg_addr``, run top_s10), because the centre fence holds
-       the edge registers 705 um from the outer partitions. The registers
-       are to be placed beside their partition's side edge, with channel
-       repeaters on their inputs, which keeps the long wire on a
-       register-to-register path of a whole cycle.
+       the edge registers 705 um from the outer partitions. With the
+       registers beside their partitions (runs top_s11 to top_s14) the
+       side-edge class falls from 285 to 42 endpoints and the func TNS at
+       global route from -101.6 to -27.5 ns, but the worst path, from the
+       centre to such a register, reads -390 to -540 ps: repair leaves
+       spans of about 415 um unbuffered over two partitions, and the
+       routed trunk spreads the partitions' clock pins over 110 to
+       190 ps.
    * - U2
      - After the partition's clock tree, each clock gate's clock pin is
        clocked at about 141 ps and the flops at 330 to 380 ps (SS). An

@@ -351,9 +351,16 @@ is 155 pins.
 ====================
 
 There is one clock, ``clk``, at 941 ps, and no asynchronous domain. The
-clock is buffered in the channels between the partitions, and each partition
-carries a tree of its own. The block is timed in the three modes of the
-following table, each held by case analysis on the test ports.
+clock enters at the centre of the north edge and runs in a balanced trunk
+along the north band and down the channels to a tap beside each
+partition's clock pin, and each partition carries a tree of its own. The
+top's registers in the centre region hang on one node of the trunk. The
+registers beside an outer partition hang on a tap of their own, ahead of
+that partition's tap. Both are delayed so that the registers behind them
+are clocked with the partitions' registers, whose clock arrives after the
+insertion delay that the partition's view gives. The block is timed in the
+three modes of the following table, each held by case analysis on the
+test ports.
 
 =========  ================  ===========  ===========  =========
 Mode       Period            test_mode    test_bist    scan_en
@@ -514,16 +521,19 @@ u_port7       1,670.976    1,895.616    R0
 ============  ===========  ===========  ===========
 
 The channel between ``u_port3`` and ``u_port4`` is the centre region,
-36.27 um wide. The side-edge nets to the outer partitions run along the
-strip on M6 and M7 over the partitions. Each net leaves its register at the
-edge of the centre region that faces the partition, and the longest, to
-``u_port0`` or ``u_port7``, is 929.682 - 224.658 = 705.0 um. This is more
-than the 480 um that the side-edge budget allows, because the partition
-was widened to 224.640 um for 53% utilization (section 7.2). The first top
-repair after the clock tree reads -122 ps on ``u_port7/bist_addr[5]``. The
-fix is open (design review row U1). Repeaters can only be placed in the
-channels, and each repeated span is therefore one partition pitch of
-235.008 um.
+36.27 um wide. The side-edge nets to the outer partitions would run up to
+929.682 - 224.658 = 705.0 um from the centre region to ``u_port0`` or
+``u_port7``, more than the 480 um that the side-edge budget allows,
+because the partition was widened for 53% utilization (section 7.2).
+Each top register that alone drives or samples a side-edge pin is
+therefore placed in the channel beside that pin, so the side-edge budget
+covers only a few um of wire. The long wire lies between the centre's
+logic and that register, in a path of a whole cycle. It runs on M6 and M7
+over the partitions, with one repeater in each channel and one just inside
+the centre region, so each repeated span is at most one partition pitch of
+235.008 um. The registers beside each outer partition take their clock
+from a tap of their own (section 4). The fix is not yet closed (design
+review row U1).
 
 7.2 Partition outline and area
 ------------------------------

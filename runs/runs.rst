@@ -51,6 +51,12 @@ top_s10 (tree)         mtp_top   clock tree         -104.0      -7.01         +9
 top_s10 (route)        mtp_top   global route       -526.6      -460.6        -123.7  0         n/r    n/r (flow SDC, scan at 188 ps)
 top_s10 (final)        mtp_top   GDS, sign-off      -303.8      -37.2         -73.8   0         0      256,132 incl. partitions (94%)
 top_edge_1 (tree)      mtp_top   clock tree         n/r         n/r           n/r     n/r       n/r    n/r (stopped, register skew)
+top_s10 (sign-off)     mtp_top   sign-off           -303.6      -35.9         -73.8   0         0      256,132 incl. partitions (port_eco)
+top_s11 (tree)         mtp_top   clock tree         -72.5       -3.58         +10.0   n/r       n/r    n/r (side-edge registers moved)
+top_s11 (route)        mtp_top   global route       -434.0      -27.5         n/r     0         n/r    n/r (func SDC)
+top_s12 (tree)         mtp_top   clock tree         -91.2       -4.02         +10.0   n/r       n/r    n/r
+top_s12 (route)        mtp_top   global route       -580.8      -32.1         n/r     0         n/r    n/r (func SDC)
+top_s13 (route)        mtp_top   global route       -756.9      -38.8         n/r     0         n/r    n/r (func SDC, balance in rounds)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -71,3 +77,6 @@ Records:
 - `top_s10 <top_s10.rst>`_, the top on the views of port_s9
 - `top_edge_1 <top_edge_1.rst>`_, side-edge registers beside their partitions, a trial
 - `port_eco <port_eco.rst>`_, the ECO stage on the routed partition
+- `top_s11 <top_s11.rst>`_, side-edge registers on clock taps of their own,
+  and `top_s12 <top_s12.rst>`_, channel repeaters kept out of repair, with
+  top_s13 and top_s14

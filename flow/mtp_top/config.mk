@@ -100,7 +100,7 @@ export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/centre_top.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/unfence_top.tcl
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/centre_top.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_top.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/edge_top.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/buffers_top.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/relocate_top.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/check_constraints.tcl
@@ -112,14 +112,16 @@ export SCAN_FIRST_CHAIN       = 128
 # Clock tree
 # ----------------------------------------------------------------------------
 # trunk_top.tcl builds a binary trunk along the top band to a tap beside
-# each partition's clock pin, and a register tap on one of its nodes. The
-# tree builder buffers only clock_registers, the net of the top's
-# registers. balance_top.tcl then matches the registers' mean arrival to
-# the partitions' pin arrival plus their insertion delay, before timing
+# each partition's clock pin, a register tap on one of its nodes, and a
+# side-edge tap ahead of each outer partition's tap for the registers that
+# edge_top.tcl placed beside it. The tree builder buffers only the
+# registers' nets. balance_top.tcl then matches the registers' mean arrival
+# to the partitions' pin arrival plus their insertion delay, before timing
 # repair.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/trunk_top.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/balance_top.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -clk_nets clock_registers \
+TOP_CLOCK_NETS                = clock_registers $(foreach port,0 1 2 5 6 7,clock_edge_u_port$(port))
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -clk_nets {$(TOP_CLOCK_NETS)} \
                                 -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC           = $(SDC_FILE)
@@ -140,7 +142,8 @@ export SKIP_LAST_GASP         = 1
 # Routing
 # ----------------------------------------------------------------------------
 # Signals and clocks route on M2 to M7. M8 and M9 carry only the grid of
-# pdn_top.tcl.
+# pdn_top.tcl. Holding the clock nets on M6 and M7 did not narrow the
+# spread of the partitions' clock pins at global route (run top_s12).
 export MIN_CLK_ROUTING_LAYER  = M4
 
 # A few gcells still overflowing after the last round are left to the

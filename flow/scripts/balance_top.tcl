@@ -58,7 +58,7 @@ proc register_offset {partition_pins insertion} {
       dict lappend partitions $corner $time
     }
   }
-  set registers [register_arrivals]
+  set registers [register_arrivals 1]
   return [dict map {corner times} $partitions {
     expr {[lindex [dict get $registers $corner] 0] - [tcl::mathop::+ {*}$times] / [llength $times] - [dict get $insertion $corner]}
   }]
@@ -149,6 +149,77 @@ if {[llength $sites]} {
   incr pads [expr {$count * [llength $sites]}]
   puts "Clock balance: $count delay buffers at each of [llength $sites] taps, step [format_corners $local] ps"
 }
+
+# ----------------------------------------------------------------------------
+# Side-edge registers against their partition
+# ----------------------------------------------------------------------------
+# Each side-edge net hangs ahead of its partition's tap, so it is early by
+# about the tap and the insertion delay. Its delay buffers go ahead of its
+# own tap, which leaves the partitions where they are.
+proc mean_arrivals {pins} {
+  set sums {}
+  foreach arrivals [all_arrivals $pins] {
+    dict for {corner time} $arrivals {
+      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+      dict set sums $corner [expr {$sum + $time}]
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / [llength $pins]}}]
+}
+
+proc edge_offset {sinks iterm insertion} {
+  set target [dict map {corner time} [pin_arrivals $iterm] {expr {$time + [dict get $insertion $corner]}}]
+  return [corner_difference [mean_arrivals $sinks] $target]
+}
+
+# Register clock pins below a net of the tree, through its buffers
+proc tree_sinks {block net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+    } elseif {![[$inst getMaster] isBlock]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[tree_sinks $block [$output getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The buffers' delay falls more from the slow to the fast corner than the
+# partition's insertion does, so both corners cannot match. The slow corner
+# is matched, and the registers stay early at the fast corner, where hold
+# repair covers their paths into the partition. A buffer's delay depends on
+# what it drives, so the count is measured again after each addition.
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  set edge_tap [$block findInst clock_edge_tap_$name]
+  if {$edge_tap eq "NULL"} {
+    continue
+  }
+  set sinks  [tree_sinks $block [[$edge_tap findITerm Y] getNet]]
+  set before [edge_offset $sinks $iterm $insertion]
+  set added  0
+  for {set round 0} {$round < 4} {incr round} {
+    set needed [expr {-[dict get [edge_offset $sinks $iterm $insertion] slow]}]
+    set count  [expr {round($needed / [dict get $step slow])}]
+    if {$count <= 0} {
+      break
+    }
+    add_pads $block [$edge_tap findITerm A] $count clock_pad_edge_${name}_
+    estimate_parasitics -placement
+    incr added $count
+  }
+  incr pads $added
+  puts "Clock balance: [llength $sinks] side-edge registers of $name before [format_corners $before] ps, $added delay buffers, after [format_corners [edge_offset $sinks $iterm $insertion]] ps"
+}
+
 detailed_placement
 estimate_parasitics -placement
 puts "Clock balance: $pads delay buffers, registers against partitions after [format_corners [register_offset $partition_pins $insertion]] ps"

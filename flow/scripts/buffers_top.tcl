@@ -2,6 +2,8 @@
 # buffers_top.tcl : port buffers in the bands, repeaters in the channels
 # ============================================================================
 
+source $::env(FLOW_SCRIPTS)/side_edge_top.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -51,15 +53,25 @@ puts "Placed $port_buffers port buffers in the bands"
 # Channel repeaters
 # ----------------------------------------------------------------------------
 # A side-edge net between one partition and the top logic gets a repeater in
-# every channel that lies between its two ends, so no unbuffered stretch runs
-# over more than one partition. Nets shared by all partitions are left to
-# repair.
+# every channel that lies between its two ends, and one just inside the
+# centre region, so no unbuffered stretch runs over more than one
+# partition. Where edge_top.tcl placed a register beside the partition, the
+# repeaters go on that register's other net instead. Nets shared by all
+# partitions are left to repair. Repair would otherwise remove the
+# repeaters again, or add its own beside them where it finds rows, so the
+# nets between them are not touched later.
+set repeater_cell BUFx16f_ASAP7_75t_L
 set channels {}
 for {set c 0} {$c < 7} {incr c} {
   if {$c != 3} {
     dict set channels $c [list [[[$block findInst u_port$c] getBBox] xMax] [[[$block findInst u_port[expr {$c + 1}]] getBBox] xMin]]
   }
 }
+set inside [expr {round(4.0 * $dbu)}]
+set centre_west [[[$block findInst u_port3] getBBox] xMax]
+set centre_east [[[$block findInst u_port4] getBBox] xMin]
+dict set channels centre_west [list $centre_west [expr {$centre_west + $inside}]]
+dict set channels centre_east [list [expr {$centre_east - $inside}] $centre_east]
 
 # Channels from the partition toward the centre, leaving out the one that
 # its own side edge faces.
@@ -69,12 +81,25 @@ proc channels_toward_centre {p} {
     for {set c [expr {$p + 1}]} {$c <= 2} {incr c} {
       lappend crossed $c
     }
+    lappend crossed centre_west
   } else {
     for {set c [expr {$p - 2}]} {$c >= 4} {incr c -1} {
       lappend crossed $c
     }
+    lappend crossed centre_east
   }
   return $crossed
+}
+
+# The register's output pin that has a net
+proc driving_pin {inst} {
+  foreach pin {Q QN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] drives no net"
 }
 
 # The far end is the driver of a partition input, or the farthest load of
@@ -100,6 +125,7 @@ proc far_end {iterm pin_x} {
 }
 
 set repeaters 0
+set kept {}
 for {set p 0} {$p < 8} {incr p} {
   set inst [$block findInst u_port$p]
   foreach iterm [$inst getITerms] {
@@ -118,11 +144,19 @@ for {set p 0} {$p < 8} {incr p} {
       continue
     }
 
+    set cells [partner $iterm]
+    if {$cells ne "" && $p ni {3 4}} {
+      set register [lindex $cells 0]
+      set start [expr {[$iterm isInputSignal] ? [$register findITerm D] : [driving_pin $register]}]
+    } else {
+      set start $iterm
+    }
+
     # Repeaters go in from the partition toward the far end.
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set far  [far_end $iterm $pin_x]
+    lassign [$start getAvgXY] found pin_x pin_y
+    set far  [far_end $start $pin_x]
     set row  [expr {max([$core yMin], min([$core yMax] - $row_height, $pin_y / $row_height * $row_height))}]
-    set next $iterm
+    set next $start
     foreach c [channels_toward_centre $p] {
       lassign [dict get $channels $c] west east
       set x [expr {($west + $east) / 2}]
@@ -130,20 +164,29 @@ for {set p 0} {$p < 8} {incr p} {
         continue
       }
       set location [list [expr {$x / double($dbu)}] [expr {$row / double($dbu)}]]
-      if {[$iterm isInputSignal]} {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$next getName]] \
+      if {[$start isInputSignal]} {
+        set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$next getName]] \
           -buffer_name side_repeater_ -net_name side_repeater_net_ -location $location]
         set buffer [sta::sta_to_db_inst $buffer]
         set next   [$buffer findITerm A]
+        lappend kept [$buffer findITerm Y]
       } else {
-        set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins [$next getName]]] \
+        set buffer [insert_buffer -buffer_cell $repeater_cell -net [get_nets -of_objects [get_pins [$next getName]]] \
           -buffer_name side_repeater_ -net_name side_repeater_net_ -location $location]
         set buffer [sta::sta_to_db_inst $buffer]
         set next   [$buffer findITerm Y]
+        lappend kept [$buffer findITerm A]
       }
       place_at $buffer $x $row
       incr repeaters
     }
   }
+}
+
+# Marked only now, since a buffer cannot be inserted ahead of a marked one.
+# Only the nets are marked, because repair stops on a marked load when it
+# buffers the net ahead of the first repeater.
+foreach iterm $kept {
+  [$iterm getNet] setDoNotTouch 1
 }
 puts "Inserted $repeaters channel repeaters on side-edge nets"

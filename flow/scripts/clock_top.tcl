@@ -110,11 +110,16 @@ proc report_partition_arrivals {stream} {
 }
 
 # Mean, earliest and latest arrival at the top's registers in ps, for each
-# corner, with the partitions left out as sign-off does
-proc register_arrivals {} {
+# corner, with the partitions left out as sign-off does. The side-edge
+# registers are left out too where only the centre's are asked for.
+proc register_arrivals {{centre_only 0}} {
   lassign [::clock_arrival::measure [get_name [lindex [all_clocks] 0]]] name pins means
+  set block [ord::get_db_block]
   set times {}
   dict for {pin corners} $pins {
+    if {$centre_only && ![in_centre $block [sta::sta_to_db_pin $pin]]} {
+      continue
+    }
     dict for {corner time} $corners {
       dict lappend times $corner [expr {$time * 1e12}]
     }
@@ -123,6 +128,57 @@ proc register_arrivals {} {
     list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]
   }]
+}
+
+# ----------------------------------------------------------------------------
+# Side-edge registers
+# ----------------------------------------------------------------------------
+# The group of a point along the strip: "centre" inside the centre region,
+# else the partition whose side edge lies nearest
+# The partitions are fixed, so their edges are read once.
+proc side_edge_group {block x} {
+  if {![info exists ::side_edges]} {
+    set edges {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict set edges [$inst getName] [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+      }
+    }
+    set ::side_edges [list [dict get $edges u_port3] [dict get $edges u_port4] $edges]
+  }
+  lassign $::side_edges west east edges
+  if {$x >= $west && $x <= $east} {
+    return centre
+  }
+  set nearest ""
+  dict for {name edge} $edges {
+    if {$nearest eq "" || abs($x - $edge) < $distance} {
+      set nearest  $name
+      set distance [expr {abs($x - $edge)}]
+    }
+  }
+  return $nearest
+}
+
+# Registers outside the centre region, which only edge_top.tcl puts there,
+# grouped by the partition whose side edge lies nearest
+proc side_edge_registers {block register_pins} {
+  set found {}
+  foreach iterm $register_pins {
+    lassign [$iterm getAvgXY] ok x y
+    set group [side_edge_group $block $x]
+    if {$group ne "centre"} {
+      dict lappend found $group $iterm
+    }
+  }
+  return $found
+}
+
+# Whether a pin lies in the centre region
+proc in_centre {block iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [expr {[side_edge_group $block $x] eq "centre"}]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,21 +1,35 @@
 # ============================================================================
-# report_place_top.tcl : placed top timing, regions and failing paths
+# report_place_top.tcl : top timing, regions and failing paths
 # ============================================================================
 
 # Runs in the flow settings (make run RUN_SCRIPT=...) at the slow corner, in
-# the signoff mode given by REPORT_MODE, with that mode's own SDC.
-set mode     [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
-set database [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$::env(RESULTS_DIR)/3_place.odb"}]
-set output   $::env(REPORTS_DIR)/place_$mode.rpt
+# the signoff mode given by REPORT_MODE, with that mode's own SDC. A
+# database after the clock tree is timed with propagated clocks, and one
+# after global route may be timed on its routes (REPORT_PARASITICS =
+# global_routing).
+set mode       [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
+set database   [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
+set stage      [string index [file tail $database] 0]
+set output     $::env(REPORTS_DIR)/[expr {$stage < 4 ? "place" : "stage${stage}"}]_$mode.rpt
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
 read_db $database
+
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints measure only once the tree is built.
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CONSTRAINTS_DIR)/mtp_top_$mode.sdc
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+estimate_parasitics -$parasitics
 
 set report [open $output w]
 proc line {text} {
@@ -29,7 +43,7 @@ proc line {text} {
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
-line [format "Mode %s, slow corner, placement parasitics" $mode]
+line [format "Mode %s, slow corner, %s parasitics, %s" $mode $parasitics [file tail $database]]
 line [format "WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $wns $tns [llength $failing]]
 
 # ----------------------------------------------------------------------------

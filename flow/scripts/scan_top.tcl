@@ -63,12 +63,20 @@ proc release_output {block name} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
+# Registers that edge_top.tcl placed beside a partition form a group of
+# their own, and the centre another. A chain runs through one group before
+# it moves to the next, west to east, so it crosses between groups once.
+source $::env(FLOW_SCRIPTS)/clock_top.tcl
+set group_order {u_port0 u_port1 u_port2 u_port3 centre u_port4 u_port5 u_port6 u_port7}
+
 set map [open $::env(REPORTS_DIR)/scan_chains_top.txt w]
 puts $map "# chain position instance"
 set lengths {}
 for {set k 0} {$k < $chains} {incr k} {
   set column [lrange $flops [expr {$k * $count / $chains}] [expr {($k + 1) * $count / $chains - 1}]]
-  set chain  [lmap entry [lsort -integer -decreasing -index 2 $column] {lindex $entry 0}]
+  set column [lmap entry $column {lappend entry [lsearch -exact $group_order [side_edge_group $block [lindex $entry 1]]]}]
+  set column [lsort -integer -increasing -index 3 [lsort -integer -decreasing -index 2 $column]]
+  set chain  [lmap entry $column {lindex $entry 0}]
   if {[first_stage [lindex $chain end] $rst_net]} {
     set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
   }

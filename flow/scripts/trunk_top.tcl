@@ -149,6 +149,28 @@ build_branch $block clock_trunk_w $root $clock_x $west  1
 build_branch $block clock_trunk_e $root $clock_x $east -1
 
 # ----------------------------------------------------------------------------
+# Side-edge taps
+# ----------------------------------------------------------------------------
+# The registers that edge_top.tcl placed beside an outer partition take
+# their clock from that partition's leaf, just ahead of its tap, on a net of
+# their own that the tree builder buffers. balance_top.tcl then delays it
+# by the partition's insertion delay.
+set edge_registers [side_edge_registers $block $register_pins]
+set clock_pin [[[lindex $partition_pins 0] getMTerm] getName]
+dict for {name pins} $edge_registers {
+  set tap [[[[$block findInst $name] findITerm $clock_pin] getNet] getFirstDriverInst]
+  lassign [[$tap findITerm Y] getAvgXY] found x y
+  set net [add_buffer $block clock_edge_tap_$name $::clock_trunk_cell $x $y [[$tap findITerm A] getNet]]
+  $net rename clock_edge_$name
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Clock trunk: [llength $pins] side-edge registers of $name on clock_edge_$name"
+}
+set register_pins [lmap iterm $register_pins {expr {[$iterm getNet] eq $clock_net ? $iterm : [continue]}}]
+
+# ----------------------------------------------------------------------------
 # Register tap
 # ----------------------------------------------------------------------------
 # The registers hang on the node that feeds the two inner eastern

@@ -1,0 +1,59 @@
+.. ===========================================================================
+.. top_s12.rst : channel repeaters kept out of repair
+.. ===========================================================================
+
+=============================================
+top_s12: channel repeaters kept out of repair
+=============================================
+
+This run follows run top_s11 with the fixes that its path reports called
+for. The nets between the channel repeaters, and from the last repeater to
+the side-edge register, are marked do-not-touch after ``buffers_top.tcl``
+has inserted every repeater, and the repeaters are ``BUFx16f``. Clock nets
+were held on M6 and M7 in global routing. The side-edge taps were to match
+the slow corner only.
+
+Two first attempts stopped in placement repair, because an instance that
+is marked do-not-touch refuses a buffer ahead of it::
+
+    [ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before load for load pin 'side_repeater_15883/A'
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _07954_
+
+Only the nets are marked now, and only after the last insertion.
+
+The side-edge taps ended early by 93 ps at SS, worse than the 76 ps of run
+top_s11. The single delay buffer that measured the step drove the tap's
+input, which loads it more than one buffer of the chain loads the next,
+so the count came out five short. ``balance_top.tcl`` now adds buffers in
+rounds and measures again after each; on the placement of this run that
+gives 18 buffers and -6.9 ps at SS and -40.3 ps at FF (run top_s13, tree
+stage only).
+
+Global routing ended without overflow with 793,780 um of wire. Timed on
+its routes in the func mode at SS (``report_place_top.tcl``):
+
+==================================  ==============  ==============  ==============
+Global route, func, SS              top_s10         top_s11         top_s12
+==================================  ==============  ==============  ==============
+WNS                                 -380.4 ps       -434.0 ps       -580.8 ps
+TNS                                 -101.6 ns       -27.5 ns        -32.1 ns
+Failing endpoints                   1,842           437             293
+Partition clock pins, SS            517 to 604 ps   581 to 750 ps   473 to 662 ps
+==================================  ==============  ==============  ==============
+
+The five worst paths are scan connections in the func mode, which the
+column stitching of ``scan_top.tcl`` now draws between registers in
+different channels::
+
+    -580.8 ps  u_mgmt.cfg_rdata_q[16]/QN -> u_mgmt.cfg_rdata_q[48]/SI
+    -511.2 ps  u_mgmt.cfg_rdata_q[206]/QN -> u_mgmt.cfg_rdata_q[238]/SI
+    -391.2 ps  u_mbist_ctrl.element[0]/QN -> u_mbist_ctrl.port_bist_op[0]/D
+
+The stitching now takes the registers beside one partition, and the
+centre's, as groups, and a chain crosses between groups once.
+
+Holding the clock nets on M6 and M7 did not narrow the spread of the
+partitions' clock pins, and the west arm's wires read about twice the
+delay of the east arm's (for example 62.4 ps against 26.5 ps from the
+second to the third trunk buffer), although the arms are symmetric. The
+cause is not found. The setting is back at M4 to M7.

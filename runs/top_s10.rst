@@ -153,3 +153,32 @@ random or all-ones start the top's ``port_rst_n`` register is high before
 the first reset reaches it, so the checks see a random state. DRC had
 finished 170 of its 570 windows, about 2.7 windows a minute, so the top's
 verdict is not known from this run.
+
+Sign-off with the partition after its ECO stage
+-----------------------------------------------
+
+The GDS was assembled again with the partition of run port_eco (the merge
+stage alone, 32 s), and the partition's views were written from that run,
+each corner in a session of its own. The partition's assertions now start
+at its first reset, and the top's gate simulation passes from all four
+starts. The first full run (8 jobs) failed only on levels, which had read
+an older partition run whose RTL predates that change::
+
+    FAIL  levels   build/signoff/port_eco/report.json says OPEN, but changed since: rtl/mtp_ingress.sv, ...
+
+The top's configuration now names the partition's own run
+(``build/signoff/mtp_port``), and the second full run ends::
+
+    PASS  drc          3 of 3     570 of 2850 windows drawn, 400,072 markers in 17 rules that stock blocks break too
+    OPEN  slack        setup/func/SS -303.6 ps, u_mgmt.cfg_wdata[236] to u_port7/cfg_wdata[12], 707 of 8740 endpoints
+                       setup/func/TT -74.2 ps, fab_valid[7] to u_port7/in_valid, 25 endpoints
+                       hold/func/SS -97.4 ps, 191 input-port endpoints; hold/shift/SS -119.5 ps from scan_in
+                       output_hold/func/FF -55.4 ps, u_port7/out_data[177] to mac_data[1969], 1281 of 2149 endpoints
+    OPEN  electrical   144 pins over 320 ps at SS, worst side_repeater_16470/A 904.7 ps
+    OPEN  levels       build/signoff/mtp_port/report.json says OPEN
+    SIGNOFF OPEN mtp_top (not signed off): 26 passed; open: slack, electrical, levels
+
+DRC took 1 h 42 min at 8 jobs. Flat timing on the two levels' sign-off
+netlists and SPEF, with the corrected ``rst_n`` constraint, reads -422.8 ps
+of setup at SS on the side-edge nets, -13.3 ps at FF, and hold -187.0 ps at
+SS and -155.5 ps at FF from the input ports (``runs/flat_timing/``).

@@ -20,34 +20,44 @@ routed to GDS and repaired by a scripted ECO stage on the routed database
 the three that stay open miss by little, setup by 10.8 ps on 21 endpoints,
 one clock pin at 61.4 ps of slew against 60 ps and three pins at 328.6 ps
 against 320 ps (run port_eco). The top was placed, given its balanced
-clock trunk, routed without a violation and assembled into GDS on the
-views of the partition before the ECO stage (run top_s10). Its sign-off
-run had passed 23 checks when this commit was made. Its side-edge nets to
-the outer partitions miss setup by up to 304 ps, and its ports miss by up
-to 80 ps of setup and 120 ps of hold, for the causes given in design
-review rows U1, U5 and U7. The pictures come from runs top_s10 and
-port_eco, made by `flow/scripts/picture.py`.
+clock trunk and routed without a violation (run top_s10), and assembled
+into GDS with the partition after its ECO stage. Its sign-off run ends
+SIGNOFF OPEN: 26 checks pass (drc, lvs, ir, routing, gatesim, clocks and
+mutants among them), and slack, electrical and levels stay open. Its
+side-edge nets to the outer partitions miss setup by up to 304 ps, and its
+ports miss by up to 74 ps of setup and 120 ps of hold, for the causes
+given in design review rows U1, U5 and U7. The pictures come from runs
+top_s10 and port_eco, made by `flow/scripts/picture.py`.
 
 The RTL is frozen at commit 594abae. From there on an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. It changed once since,
+at commit 44c989f: the partition's assertions are judged only after the
+first reset, because the top's gate-level runs from a random start stopped
+on them at time 0 (signoff gatesim). The logic is unchanged.
+
+The top's flow has moved on since run top_s10. The registers that serve
+one side-edge pin of an outer partition are now placed beside it, on a
+clock tap of their own, and their channel repeaters are kept out of
+repair. This flow was taken through global routing only (runs top_s11 to
+top_s14), where it cuts the func TNS from -101.6 to about -30 ns but not
+yet the worst slack (see "What is closed and what is open").
 
 ## Targets and results
 
-Sign-off figures come from `signoff run` on run port_eco (the partition
-of commit 594abae with the ECO stage of commit 2d56968) and on run top_s10
-(the top of commit ba16b7e on the views of run port_s9, before the ECO
-stage). The partition's figures are kept in `runs/signoff.csv`. The top's sign-off
-configuration now reads the partition after the ECO stage, as `make
-signoff` builds it, while run top_s10 read the one before. Flat
-timing and the own scripts ran on the sign-off netlists, SPEF and
-databases of runs top_s10 and port_s9, and the partition's own scripts
-also on run port_eco. The bench, mutant and coverage figures come from the
-same sign-off runs.
+Sign-off figures come from `signoff run` at commit f8a1ddd on run
+port_eco (the partition of commit 594abae with the ECO stage of commit
+2d56968) and on run top_s10 (the top routed by the flow of commit ba16b7e
+on the views of run port_s9, its GDS assembled with the partition of run
+port_eco and timed with that partition's views). Both levels' figures are
+kept in `runs/signoff.csv`. Flat timing ran on the sign-off netlists and
+SPEF of those two runs. The own scripts ran on the final databases of
+runs top_s10 and port_s9, and the partition's also on run port_eco. The
+bench, mutant and coverage figures come from the same sign-off runs.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist | 941 ps | partition WNS -10.8 ps, TNS -0.10 ns over 21 endpoints at SS (-46.2 ps before the ECO stage); top -303.8 ps over 750 endpoints at SS on the side-edge nets, -79.7 ps at TT on the stream pins; flat -423.0 ps at SS | signoff on runs port_eco and top_s10, `scripts/flat_timing.tcl` | open |
-| Hold at FF | 0 ps or better | partition +1.2 ps; top -73.8 ps on 191 input-port endpoints and -55.5 ps on 1,283 `mac_data` outputs; flat -150.4 ps | signoff on runs port_eco and top_s10, flat timing | open |
+| Clock, func and mbist | 941 ps | partition WNS -10.8 ps, TNS -0.10 ns over 21 endpoints at SS (-46.2 ps before the ECO stage); top -303.6 ps over 707 endpoints at SS on the side-edge nets, -74.2 ps at TT on the stream pins; flat -422.8 ps at SS | signoff on runs port_eco and top_s10, `scripts/flat_timing.tcl` | open |
+| Hold at FF | 0 ps or better | partition +1.2 ps; top -73.8 ps on 191 input-port endpoints and -55.4 ps on 1,281 `mac_data` outputs; flat -155.5 ps | signoff on runs port_eco and top_s10, flat timing | open |
 | Message words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
@@ -66,19 +76,17 @@ same sign-off runs.
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.39%, top 2.29% (VDD) and 2.17% (VSS) | signoff ir on runs port_eco and top_s10 | met |
 | Routing | no violation | partition 0 router violations, top 0 | runs port_eco, top_s10 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; open: slack, clocks, electrical | `signoff run signoff/mtp_port.toml --record` on run port_eco | open |
-| Top sign-off | SIGNOFF PASS | 23 checks passed; open: slack, electrical; failed: gatesim; drc unfinished (see below) | `signoff run signoff/mtp_top.toml --record` on run top_s10 | open |
-| Flat timing | clean at SS and FF in every mode | every driver annotated; func SS setup -423.0 ps, hold -187.0 ps; FF setup -13.4 ps, hold -150.4 ps; shift FF setup +292.5 ps | `scripts/flat_timing.tcl`, excerpts in `runs/flat_timing/` | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open: slack, electrical, levels | `signoff run signoff/mtp_top.toml --record` on run top_s10 | open |
+| Flat timing | clean at SS and FF in every mode | every driver annotated; func SS setup -422.8 ps, hold -187.0 ps; FF setup -13.3 ps, hold -155.5 ps; shift SS hold -223.1 ps | `scripts/flat_timing.tcl`, excerpts in `runs/flat_timing/` | open |
 
-The top's sign-off run on run top_s10 had judged 26 checks when this
-commit was made. 23 passed: lock, placement, size, structure, design,
-grid, equiv, macros, crossings, parasitics, corners, bench, power,
-coverage, routing (the band rails no longer short the partitions), ir
-(2.29% on VDD and 2.17% on VSS), rtl, lvs, exceptions, clocks,
-constrained, sdc and mutants. Slack and electrical are open (144 slew misses at
-SS, worst 905 ps), and gatesim fails (every run stops at time 0 on an
-assertion inside the partition RTL, see `signoff/pending`). DRC (170 of
-570 windows done) was still running, and levels, goals and record had not
-run, so the top's verdict is not known yet.
+The top's sign-off run on run top_s10 passed 26 checks: lock, placement,
+size, structure, design, grid, equiv, macros, crossings, parasitics,
+corners, bench, power, coverage, gatesim, routing, ir (2.29% on VDD and
+2.17% on VSS), rtl, lvs, exceptions, clocks, constrained, sdc, mutants,
+drc (on the 570 of the die's 2,850 windows that the command draws, no class of error beyond a stock block's) and goals.
+Slack is open as in the table, electrical is open with 144 slew misses at
+SS (worst 905 ps, on the channel repeaters), and levels is open because
+the partition's verdict is OPEN.
 
 ## What is closed and what is open
 
@@ -97,12 +105,18 @@ floorplan, flat timing), and `make signoff`.
 Open, with the cause:
 
 - The top's side-edge nets to the outer partitions miss setup by up to
-  304 ps (cfg, ack and bist pins of `u_port0`, `u_port1`, `u_port6` and
-  `u_port7`), because the centre fence keeps their edge registers about
-  705 um from those partitions (design review U1). A trial that moved them
-  beside their partitions failed on the top's clock tree, which then
-  spread over the strip (run top_edge_1). The registers need clock taps of
-  their own beside each partition.
+  304 ps in run top_s10 (cfg, ack and bist pins of `u_port0`, `u_port1`,
+  `u_port6` and `u_port7`), because the centre fence keeps their edge
+  registers about 705 um from those partitions (design review U1). The
+  flow now places those registers beside their partitions on clock taps
+  of their own (runs top_s11 to top_s14). At global route that leaves 42
+  instead of 285 failing side-edge pins, but the path from the centre to
+  a moved register misses by 390 to 540 ps, because repair leaves spans
+  of about 415 um unbuffered over two partitions and the routed trunk
+  spreads the partitions' clock pins by 110 to 190 ps. Every long top net
+  needs a repeater in each channel it crosses, and the trunk a balance on
+  its routes, or the side edge needs a register stage in the channels,
+  which changes the plan.
 - The stream pins (`in_valid`, `in_sop`, `in_data`, `out_ready`) miss
   setup by up to 80 ps at TT and the `mac_data` outputs miss hold by up to
   60 ps, because their budgets count from a top register's late clock with
@@ -110,10 +124,17 @@ Open, with the cause:
   top's input ports misses by up to 120 ps for the same reason (review
   U5). Both need a change of budget or clocking with its own review.
 - The routed trunk spreads the partitions' clock pins over 92 ps at SS
-  and leaves the top's registers 74 ps late, because it was balanced on
-  placement parasitics and is routed partly on M2 to M5 (run top_s10).
+  and leaves the top's registers 74 ps late (run top_s10), because it is
+  balanced on placement parasitics. Holding the clock nets on M6 and M7
+  did not help (run top_s12), and the west arm's routed wires read about
+  twice the delay of the east arm's, for a cause not yet found.
 - 144 pins of the top miss the 320 ps slew limit at SS, worst 905 ps, on
-  the BUFx4 channel repeaters of the side-edge nets.
+  the BUFx4 channel repeaters of the side-edge nets (run top_s10). The
+  flow now uses BUFx16f there and keeps repair off their nets; this is
+  not yet measured on a routed top.
+- In the current flow the scan chains of the top cross between the
+  channels once per group; the worst scan hop in the func mode read
+  -580.8 ps at global route before that change (run top_s12).
 - The partition misses setup by 10.8 ps on 21 endpoints from `in_valid`
   to the ingress word register, through one net of 53 loads; one clock pin
   at 61.4 ps of slew and three data pins at 328.6 ps remain (run
@@ -122,9 +143,9 @@ Open, with the cause:
   routed). At 53% the routed area (15,060 um2 with macros) needs a core of
   about 28,410 um2, an outline of 203.904 x 140.400 um, which would
   shorten the strip from 1,895.616 to about 1,730 um.
-- Flat timing ran before the rst_n constraint was corrected, so its shift
-  and func sessions still show the old rst_n path (-46.1 ps func SS,
-  -26.2 ps shift SS) ahead of the real misses.
+- Flat timing misses by the same causes as the top: setup on the side-edge
+  nets at SS, and hold from the input ports (-187.0 ps at SS, -155.5 ps at
+  FF) and from `scan_in` in shift (-223.1 ps at SS).
 - Survivors of the mutant checks, each with its reason: `mtp_queue.sv:463`
   (a drain-slot flag stuck at 1, reachable but not reached),
   `mtp_scheduler.sv:296` and `mtp_replay.sv:219`, `:221` and `:359` (not

@@ -57,6 +57,7 @@ top_s11 (route)        mtp_top   global route       -434.0      -27.5         n/
 top_s12 (tree)         mtp_top   clock tree         -91.2       -4.02         +10.0   n/r       n/r    n/r
 top_s12 (route)        mtp_top   global route       -580.8      -32.1         n/r     0         n/r    n/r (func SDC)
 top_s13 (route)        mtp_top   global route       -756.9      -38.8         n/r     0         n/r    n/r (func SDC, balance in rounds)
+top_s14 (route)        mtp_top   global route       -513.7      -41.9         n/r     0         n/r    n/r (func SDC, scan by group)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.

@@ -57,3 +57,37 @@ partitions' clock pins, and the west arm's wires read about twice the
 delay of the east arm's (for example 62.4 ps against 26.5 ps from the
 second to the third trunk buffer), although the arms are symmetric. The
 cause is not found. The setting is back at M4 to M7.
+
+Runs top_s13 and top_s14
+------------------------
+
+Run top_s13 took the placement of this run and built the tree again with
+the side-edge taps balanced in rounds (18 buffers each, -6.9 ps at SS and
+-40.3 ps at FF). Run top_s14 started again from the floorplan with the
+clock nets back on M4 to M7 and the scan chains stitched group by group.
+At global route, func mode, SS:
+
+==================================  ==============  ==============
+Global route, func, SS              top_s13         top_s14
+==================================  ==============  ==============
+WNS                                 -756.9 ps       -513.7 ps
+TNS                                 -38.8 ns        -41.9 ns
+Failing endpoints                   408             320
+Partition clock pins, SS            480 to 591 ps   488 to 546 ps
+==================================  ==============  ==============
+
+The partitions' clock pins lie within 58 ps in run top_s14, against 87 ps
+in run top_s10 and 189 ps in run top_s12. The worst paths are still scan
+connections, now between neighbours beside one partition::
+
+    -513.7 ps  u_mgmt.cfg_rdata_q[234]/QN -> u_mgmt.cfg_rdata_q[235]/SI
+    -471.7 ps  u_mbist_ctrl.state[1]/QN -> u_mbist_ctrl.port_bist_bg[15]/D
+    -354.0 ps  u_mgmt.cfg_wdata[244]/QN -> u_port7/cfg_wdata[20]
+
+The register beside the partition drives its far net through the channel
+repeaters, and the first repeater took every load of that net, the
+neighbour's scan input beside the register among them, so the scan
+connection runs out to the next channel and back. The repeater now takes
+only the loads beyond it (run top_s15). The broadcast paths from the
+MBIST controller and the side-edge pins whose register was not moved
+remain.

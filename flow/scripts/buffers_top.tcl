@@ -171,7 +171,19 @@ for {set p 0} {$p < 8} {incr p} {
         set next   [$buffer findITerm A]
         lappend kept [$buffer findITerm Y]
       } else {
-        set buffer [insert_buffer -buffer_cell $repeater_cell -net [get_nets -of_objects [get_pins [$next getName]]] \
+        # Only the loads beyond the repeater go behind it. A scan neighbour
+        # beside the register stays on its own side.
+        set loads {}
+        foreach load [[$next getNet] getITerms] {
+          lassign [$load getAvgXY] found load_x load_y
+          if {[$load isInputSignal] && ($load_x - $x) * ($far - $x) > 0} {
+            lappend loads [$load getName]
+          }
+        }
+        if {$loads eq ""} {
+          continue
+        }
+        set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $loads] \
           -buffer_name side_repeater_ -net_name side_repeater_net_ -location $location]
         set buffer [sta::sta_to_db_inst $buffer]
         set next   [$buffer findITerm Y]

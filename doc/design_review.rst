@@ -256,8 +256,8 @@ the reason for none, and the test or run that covers it.
        global route from -101.6 to -27.5 ns, but the worst path, from the
        centre to such a register, reads -390 to -540 ps: repair leaves
        spans of about 415 um unbuffered over two partitions, and the
-       routed trunk spreads the partitions' clock pins over 110 to
-       190 ps.
+       routed trunk spread the partitions' clock pins over 58 to
+       189 ps.
    * - U2
      - After the partition's clock tree, each clock gate's clock pin is
        clocked at about 141 ps and the flops at 330 to 380 ps (SS). An

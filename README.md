@@ -113,7 +113,7 @@ Open, with the cause:
   instead of 285 failing side-edge pins, but the path from the centre to
   a moved register misses by 390 to 540 ps, because repair leaves spans
   of about 415 um unbuffered over two partitions and the routed trunk
-  spreads the partitions' clock pins by 110 to 190 ps. Every long top net
+  spread the partitions' clock pins by 58 to 189 ps. Every long top net
   needs a repeater in each channel it crosses, and the trunk a balance on
   its routes, or the side edge needs a register stage in the channels,
   which changes the plan.
@@ -125,9 +125,10 @@ Open, with the cause:
   U5). Both need a change of budget or clocking with its own review.
 - The routed trunk spreads the partitions' clock pins over 92 ps at SS
   and leaves the top's registers 74 ps late (run top_s10), because it is
-  balanced on placement parasitics. Holding the clock nets on M6 and M7
-  did not help (run top_s12), and the west arm's routed wires read about
-  twice the delay of the east arm's, for a cause not yet found.
+  balanced on placement parasitics. In the current flow the spread is
+  58 ps at global route (run top_s14). Holding the clock nets on M6 and
+  M7 made it 189 ps, with the west arm's wires at about twice the delay
+  of the east arm's (run top_s12), for a cause not yet found.
 - 144 pins of the top miss the 320 ps slew limit at SS, worst 905 ps, on
   the BUFx4 channel repeaters of the side-edge nets (run top_s10). The
   flow now uses BUFx16f there and keeps repair off their nets; this is

@@ -58,6 +58,7 @@ top_s12 (tree)         mtp_top   clock tree         -91.2       -4.02         +1
 top_s12 (route)        mtp_top   global route       -580.8      -32.1         n/r     0         n/r    n/r (func SDC)
 top_s13 (route)        mtp_top   global route       -756.9      -38.8         n/r     0         n/r    n/r (func SDC, balance in rounds)
 top_s14 (route)        mtp_top   global route       -513.7      -41.9         n/r     0         n/r    n/r (func SDC, scan by group)
+top_s15 (route)        mtp_top   global route       -415.0      -20.0         n/r     0         n/r    n/r (func SDC, repeaters take far loads)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -80,4 +81,4 @@ Records:
 - `port_eco <port_eco.rst>`_, the ECO stage on the routed partition
 - `top_s11 <top_s11.rst>`_, side-edge registers on clock taps of their own,
   and `top_s12 <top_s12.rst>`_, channel repeaters kept out of repair, with
-  top_s13 and top_s14
+  top_s13 to top_s15

@@ -91,3 +91,22 @@ connection runs out to the next channel and back. The repeater now takes
 only the loads beyond it (run top_s15). The broadcast paths from the
 MBIST controller and the side-edge pins whose register was not moved
 remain.
+
+Run top_s15
+-----------
+
+Run top_s15 takes the global placement of run top_s14 and the repeaters
+that take only the loads beyond them. Global routing ends without overflow
+(979,626 gcell resources in use, 8.8%), and the partitions' clock pins lie
+within 42 ps (484 to 526 ps at SS). Timed on its routes, func mode, SS::
+
+    WNS -415.0 ps   TNS -20.0 ns   187 failing endpoints
+    -415.0 ps  u_mbist_ctrl.element[0]/QN -> u_mbist_ctrl.port_bist_op[0]/D
+    -382.5 ps  u_reset_sync.ack_rst_n/QN -> u_ack_fanout.g_queue[7].out_valid_q/D
+    -256.9 ps  u_mgmt.cfg_addr[88]/QN -> u_port7/cfg_addr[4]
+
+No scan connection is among the worst 25 paths any more. What remains is
+the MBIST broadcast and the acknowledge queue heads, paths of one cycle
+from the centre's logic to a register beside an outer partition, and a few
+configuration address bits of ``u_port7`` whose register was not moved
+(it fails the one-pin test of ``edge_top.tcl``).

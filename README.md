@@ -39,8 +39,9 @@ The top's flow has moved on since run top_s10. The registers that serve
 one side-edge pin of an outer partition are now placed beside it, on a
 clock tap of their own, and their channel repeaters are kept out of
 repair. This flow was taken through global routing only (runs top_s11 to
-top_s14), where it cuts the func TNS from -101.6 to about -30 ns but not
-yet the worst slack (see "What is closed and what is open").
+top_s15). There it cuts the func TNS from -101.6 to -20.0 ns and the
+failing endpoints from 1,842 to 187, but not yet the worst slack, -415.0
+against -380.4 ps (see "What is closed and what is open").
 
 ## Targets and results
 
@@ -109,11 +110,12 @@ Open, with the cause:
   `u_port6` and `u_port7`), because the centre fence keeps their edge
   registers about 705 um from those partitions (design review U1). The
   flow now places those registers beside their partitions on clock taps
-  of their own (runs top_s11 to top_s14). At global route that leaves 42
+  of their own (runs top_s11 to top_s15). At global route that leaves 42
   instead of 285 failing side-edge pins, but the path from the centre to
-  a moved register misses by 390 to 540 ps, because repair leaves spans
-  of about 415 um unbuffered over two partitions and the routed trunk
-  spread the partitions' clock pins by 58 to 189 ps. Every long top net
+  a moved register (the MBIST broadcast and the acknowledge queue heads)
+  misses by up to 415 ps (run top_s15), because repair leaves spans of
+  about 415 um unbuffered over two partitions on the nets that serve
+  several partitions. Every long top net
   needs a repeater in each channel it crosses, and the trunk a balance on
   its routes, or the side edge needs a register stage in the channels,
   which changes the plan.
@@ -126,16 +128,16 @@ Open, with the cause:
 - The routed trunk spreads the partitions' clock pins over 92 ps at SS
   and leaves the top's registers 74 ps late (run top_s10), because it is
   balanced on placement parasitics. In the current flow the spread is
-  58 ps at global route (run top_s14). Holding the clock nets on M6 and
+  42 ps at global route (run top_s15). Holding the clock nets on M6 and
   M7 made it 189 ps, with the west arm's wires at about twice the delay
   of the east arm's (run top_s12), for a cause not yet found.
 - 144 pins of the top miss the 320 ps slew limit at SS, worst 905 ps, on
   the BUFx4 channel repeaters of the side-edge nets (run top_s10). The
   flow now uses BUFx16f there and keeps repair off their nets; this is
   not yet measured on a routed top.
-- In the current flow the scan chains of the top cross between the
-  channels once per group; the worst scan hop in the func mode read
-  -580.8 ps at global route before that change (run top_s12).
+- The top's scan chains now cross between the channels once per group,
+  and no scan connection is among the worst paths at global route (run
+  top_s15, against -580.8 ps in run top_s12).
 - The partition misses setup by 10.8 ps on 21 endpoints from `in_valid`
   to the ingress word register, through one net of 53 loads; one clock pin
   at 61.4 ps of slew and three data pins at 328.6 ps remain (run

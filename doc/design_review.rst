@@ -251,13 +251,13 @@ the reason for none, and the test or run that covers it.
        global-route parasitics they miss by up to 399 ps
        (``u_port*/cfg_addr``, run top_s10), because the centre fence holds
        the edge registers 705 um from the outer partitions. With the
-       registers beside their partitions (runs top_s11 to top_s14) the
+       registers beside their partitions (runs top_s11 to top_s15) the
        side-edge class falls from 285 to 42 endpoints and the func TNS at
-       global route from -101.6 to -27.5 ns, but the worst path, from the
-       centre to such a register, reads -390 to -540 ps: repair leaves
-       spans of about 415 um unbuffered over two partitions, and the
-       routed trunk spread the partitions' clock pins over 58 to
-       189 ps.
+       global route from -101.6 to -20.0 ns, but the worst path, from the
+       centre to such a register, reads -415 to -540 ps: repair leaves
+       spans of about 415 um unbuffered over two partitions on the nets
+       that serve several partitions, and the routed trunk spread the
+       partitions' clock pins over 42 to 189 ps.
    * - U2
      - After the partition's clock tree, each clock gate's clock pin is
        clocked at about 141 ps and the flops at 330 to 380 ps (SS). An

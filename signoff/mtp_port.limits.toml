@@ -30,3 +30,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at 53% utilization of the frozen design's routed area
+[[goal]]
+figure = "die_area_um2"
+max = 28850

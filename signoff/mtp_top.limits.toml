@@ -67,3 +67,8 @@ max = 12
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 29999
+
+# Strip outline: eight partitions at 53%, channels of at most 12 um, centre and port-buffer bands
+[[goal]]
+figure = "die_area_um2"
+max = 255000

@@ -28,23 +28,27 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
+# Stream budgets are the top's port delay, 30 ps of port buffer and wire,
+# and the 80 ps by which the top's slack on these pins fell short of the
+# partition's own, because the partition's analysis gives the shared clock
+# path no credit.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Fabric stream, north edge
 set fabric_inputs  [get_ports {in_valid in_sop in_data[*]}]
 set fabric_outputs [get_ports in_ready]
-set_input_delay  {*}$outside -max 450 $fabric_inputs
+set_input_delay  {*}$outside -max 530 $fabric_inputs
 set_input_delay  {*}$outside -min 0   $fabric_inputs
-set_output_delay {*}$outside -max 450 $fabric_outputs
+set_output_delay {*}$outside -max 530 $fabric_outputs
 set_output_delay {*}$outside -min 0   $fabric_outputs
 
 # MAC stream, south edge
 set mac_inputs  [get_ports out_ready]
 set mac_outputs [get_ports {out_valid out_sof out_eof out_half out_data[*]}]
-set_input_delay  {*}$outside -max 410 $mac_inputs
+set_input_delay  {*}$outside -max 490 $mac_inputs
 set_input_delay  {*}$outside -min 0   $mac_inputs
-set_output_delay {*}$outside -max 410 $mac_outputs
+set_output_delay {*}$outside -max 490 $mac_outputs
 set_output_delay {*}$outside -min 0   $mac_outputs
 
 # Side edge toward the top, registered on both sides

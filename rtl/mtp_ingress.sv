@@ -68,54 +68,101 @@ module mtp_ingress
 );
 
   // --------------------------------------------------------------------------
-  // Input register and skid buffer
+  // Capture register
   // --------------------------------------------------------------------------
+  // The pins go straight into flops without enable or reset, so each pin
+  // sees one load and no logic. The ready that went with a word is kept
+  // beside it, and the word counts as taken one cycle after the pins.
   logic                  in_ready_q;
+  logic                  capture_valid_q;
+  logic                  capture_ready_q;
+  logic                  capture_sop_q;
+  logic [WORD_BITS-1:0]  capture_data_q;
+  logic [STAMP_BITS-1:0] capture_stamp_q;
   logic                  take;
-  logic                  word_valid_q;
-  logic                  word_sop_q;
-  logic [WORD_BITS-1:0]  word_data_q;
-  logic [STAMP_BITS-1:0] word_stamp_q;
-  logic                  skid_valid_q;
-  logic                  skid_sop_q;
-  logic [WORD_BITS-1:0]  skid_data_q;
-  logic [STAMP_BITS-1:0] skid_stamp_q;
-  logic                  word_advance;
-  logic                  word_load;
-  logic                  word_from_skid;
-  logic                  word_from_input;
-  logic                  skid_from_input;
 
-  assign in_ready        = in_ready_q;
-  assign take            = in_valid && in_ready_q;
+  always_ff @(posedge clk) begin
+    capture_valid_q <= in_valid;
+    capture_sop_q   <= in_sop;
+    capture_data_q  <= in_data;
+    capture_stamp_q <= time_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      capture_ready_q <= 1'b0;
+    end else begin
+      capture_ready_q <= in_ready_q;
+    end
+  end
+
+  assign in_ready = in_ready_q;
+  assign take     = capture_valid_q && capture_ready_q;
+
+  // --------------------------------------------------------------------------
+  // Stage register and skid buffer
+  // --------------------------------------------------------------------------
+  // Two skid entries cover the two words that can follow a stall, the one
+  // in the capture register and the one taken at the pins while the ready
+  // falls. in_ready assumes a word in flight whenever it was high, so it
+  // does not depend on in_valid.
+  logic                       word_valid_q;
+  logic                       word_sop_q;
+  logic [WORD_BITS-1:0]       word_data_q;
+  logic [STAMP_BITS-1:0]      word_stamp_q;
+  logic [1:0]                 skid_valid_q;
+  logic [1:0]                 skid_sop_q;
+  logic [1:0][WORD_BITS-1:0]  skid_data_q;
+  logic [1:0][STAMP_BITS-1:0] skid_stamp_q;
+  logic                       word_advance;
+  logic                       word_load;
+  logic                       word_from_skid;
+  logic                       word_from_input;
+  logic                       skid_push;
+  logic                       skid_pop;
+  logic [1:0]                 skid_count;
+  logic [1:0]                 skid_count_next;
+  logic [1:0]                 skid_load;
+  logic                       skid_shift;
+
   assign word_load       = !word_valid_q || word_advance;
-  assign word_from_skid  = word_load && skid_valid_q;
-  assign word_from_input = word_load && !skid_valid_q && take;
-  assign skid_from_input = take && !word_load;
+  assign word_from_skid  = word_load && skid_valid_q[0];
+  assign word_from_input = word_load && !skid_valid_q[0] && take;
+  assign skid_push       = take && !word_from_input;
+  assign skid_pop        = word_from_skid;
+  assign skid_count      = 2'(skid_valid_q[0]) + 2'(skid_valid_q[1]);
+  assign skid_count_next = skid_count - 2'(skid_pop) + 2'(skid_push);
+  assign skid_shift      = skid_pop && skid_valid_q[1];
+  assign skid_load[0]    = skid_pop || (skid_push && !skid_valid_q[0]);
+  assign skid_load[1]    = skid_push && (skid_pop ? skid_valid_q[1] : skid_valid_q[0]);
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
       in_ready_q   <= 1'b0;
       word_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      skid_valid_q <= '0;
     end else begin
-      in_ready_q   <= !skid_from_input && !(skid_valid_q && !word_load);
-      word_valid_q <= word_load ? (skid_valid_q || take) : 1'b1;
-      skid_valid_q <= skid_from_input || (skid_valid_q && !word_load);
+      in_ready_q   <= (skid_count_next + 2'(in_ready_q)) <= 2'd1;
+      word_valid_q <= word_load ? (skid_valid_q[0] || take) : 1'b1;
+      skid_valid_q <= {skid_count_next >= 2'd2, skid_count_next >= 2'd1};
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_from_skid) begin
-      word_sop_q   <= skid_sop_q;
-      word_stamp_q <= skid_stamp_q;
+      word_sop_q   <= skid_sop_q[0];
+      word_stamp_q <= skid_stamp_q[0];
     end else if (word_from_input) begin
-      word_sop_q   <= in_sop;
-      word_stamp_q <= time_now;
+      word_sop_q   <= capture_sop_q;
+      word_stamp_q <= capture_stamp_q;
     end
-    if (skid_from_input) begin
-      skid_sop_q   <= in_sop;
-      skid_stamp_q <= time_now;
+    if (skid_load[0]) begin
+      skid_sop_q[0]   <= skid_shift ? skid_sop_q[1]   : capture_sop_q;
+      skid_stamp_q[0] <= skid_shift ? skid_stamp_q[1] : capture_stamp_q;
+    end
+    if (skid_load[1]) begin
+      skid_sop_q[1]   <= capture_sop_q;
+      skid_stamp_q[1] <= capture_stamp_q;
     end
   end
 
@@ -123,10 +170,13 @@ module mtp_ingress
   // commit, and a gate's clock pin sits about 200 ps ahead of the flops.
   always_ff @(posedge clk) begin
     if (word_from_skid || word_from_input) begin
-      word_data_q <= skid_valid_q ? skid_data_q : in_data;
+      word_data_q <= skid_valid_q[0] ? skid_data_q[0] : capture_data_q;
     end
-    if (skid_from_input) begin
-      skid_data_q <= in_data;
+    if (skid_load[0]) begin
+      skid_data_q[0] <= skid_shift ? skid_data_q[1] : capture_data_q;
+    end
+    if (skid_load[1]) begin
+      skid_data_q[1] <= capture_data_q;
     end
   end
 
@@ -224,8 +274,8 @@ module mtp_ingress
 
   assign message_dest_next = (word_advance && header_valid) ? header_dest : message_dest_q;
   assign message_hot_next  = (word_advance && header_valid) ? lookup_hot_q : message_hot_q;
-  assign next_sop          = skid_valid_q ? skid_sop_q : in_sop;
-  assign next_header_dest  = skid_valid_q ? skid_data_q[HDR_DEST_LSB +: CONN_BITS] : in_data[HDR_DEST_LSB +: CONN_BITS];
+  assign next_sop          = skid_valid_q[0] ? skid_sop_q[0] : capture_sop_q;
+  assign next_header_dest  = skid_valid_q[0] ? skid_data_q[0][HDR_DEST_LSB +: CONN_BITS] : capture_data_q[HDR_DEST_LSB +: CONN_BITS];
 
   always_comb begin
     for (int dest = 0; dest < DESTINATIONS; dest++) begin
@@ -238,8 +288,8 @@ module mtp_ingress
       lookup_dest_q <= '0;
       lookup_hot_q  <= DESTINATIONS'(1);
     end else if (word_load) begin
-      lookup_dest_q <= ((skid_valid_q || take) && next_sop) ? next_header_dest : message_dest_next;
-      lookup_hot_q  <= ((skid_valid_q || take) && next_sop) ? next_header_hot  : message_hot_next;
+      lookup_dest_q <= ((skid_valid_q[0] || take) && next_sop) ? next_header_dest : message_dest_next;
+      lookup_hot_q  <= ((skid_valid_q[0] || take) && next_sop) ? next_header_hot  : message_hot_next;
     end
   end
 
@@ -488,8 +538,13 @@ module mtp_ingress
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  // A start state before the first reset is not judged.
+  // A start state before the first reset is not judged. The lookup of a
+  // stray word after reset, neither a header nor part of a message, is
+  // never used and is not judged either.
   logic checks_armed = 1'b0;
+  logic lookup_used;
+
+  assign lookup_used = word_valid_q && (header_valid || message_active_q);
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
@@ -499,12 +554,12 @@ module mtp_ingress
 
   always_ff @(posedge clk) begin
     if (func_rst_n && checks_armed) begin
-      assert (!(skid_from_input && skid_valid_q));
+      assert (!(skid_push && !skid_pop && skid_valid_q[1]));
       assert (!(continue_word && need_block && !last_word && message_owned_valid_q));
       assert (!(drop_pending_q == 2'd3));
       assert (!(message_active_q && message_dropping_q));
-      assert (!(word_valid_q && lookup_dest_q != (header_valid ? header_dest : message_dest_q)));
-      assert (!(word_valid_q && int'(lookup_dest_q) < DESTINATIONS && !lookup_hot_q[lookup_dest_q]));
+      assert (!(lookup_used && lookup_dest_q != (header_valid ? header_dest : message_dest_q)));
+      assert (!(lookup_used && int'(lookup_dest_q) < DESTINATIONS && !lookup_hot_q[lookup_dest_q]));
       assert (!(message_active_q && !message_hot_q[message_dest_q]));
     end
   end

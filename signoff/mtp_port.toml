@@ -30,21 +30,22 @@ sdc  = ["constraints/mtp_port_mbist.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
-# The top keeps 420 ps of the fabric budget and 380 ps of the MAC budget and
-# adds 30 ps for its port buffer and wire. The side edge is registered on
+# The fabric and MAC budgets are the top's 420 and 380 ps, 30 ps of port
+# buffer and wire and the 80 ps gap between the top's and the partition's
+# slack on the stream pins. The side edge is registered on
 # both sides, and the top's 520 ps cover its clock-to-output and up to
 # 480 um of repeated wire.
 [[timing.port]]
 name      = ["*"]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
-input_ns  = [0.0, 0.410]
-output_ns = [0.0, 0.410]
+input_ns  = [0.0, 0.490]
+output_ns = [0.0, 0.490]
 
 [[timing.port]]
 name      = ["in_*"]
-input_ns  = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name      = ["ack_*", "cfg_*", "bist_*", "test_bist", "rst_n"]

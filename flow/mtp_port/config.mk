@@ -65,9 +65,11 @@ export PORT_SOUTH_PINS       = out_*
 export PORT_STREAM_PIN_LAYER = M3
 export PORT_SIDE_PIN_LAYER   = M4
 
-# Outline targets, rounded onto the grid by floorplan_port.tcl
-export PORT_WIDTH_UM      = 225
-export PORT_HEIGHT_UM     = 140
+# Outline targets, rounded onto the grid by floorplan_port.tcl. The width
+# is one 1.728 um column over 53% of the first routed area, for the input
+# capture stage and the hold buffers of the new port budgets.
+export PORT_WIDTH_UM      = 177.984
+export PORT_HEIGHT_UM     = 162
 
 # The ingress and egress registers take a band of this height along the
 # north and south edges, between the edge and the macro rows.

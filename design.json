@@ -23,6 +23,7 @@
     "rtl/mtp_mgmt.sv",
     "rtl/mtp_ack_fanout.sv",
     "rtl/mtp_mbist_ctrl.sv",
+    "rtl/mtp_side_relay.sv",
     "rtl/mtp_top.sv"
   ],
   "inc": [],
@@ -53,8 +54,8 @@
       "+test=workload +seed=1",
       "+test=reset +seed=2",
       "+test=reset +seed=3",
-      "+test=mbist +seed=4 +stuck_port=5 +stuck_ram=u_qram5 +stuck_bit=17 +stuck_value=1",
-      "+test=mbist +seed=5 +stuck_port=2 +stuck_ram=u_dtab1 +stuck_bit=27 +stuck_value=0",
+      "+test=mbist +seed=4 +stuck_port=0 +stuck_ram=u_qram5 +stuck_bit=17 +stuck_value=1",
+      "+test=mbist +seed=5 +stuck_port=7 +stuck_ram=u_dtab1 +stuck_bit=27 +stuck_value=0",
       "+test=mbist +seed=11 +stuck_all +stuck_bit=40 +stuck_value=1",
       "+test=config +seed=6",
       "+test=config +seed=12",

@@ -12,7 +12,9 @@ Pisolite-MTP design review
 The architecture was reviewed before design work by working concrete cases
 through it. Rows R1 to R12 come from the first review, S1 to S4 from a
 second reading, T1 to T10 from a reading of the architecture against the
-specification and the interface, and U1 to U7 from the first layout runs.
+specification and the interface, U1 to U7 from the first layout runs, and
+R13 to R15 from the review of the plan's revision after the first full
+pass (relay stage, outline and port budgets).
 Each finding is listed in the following table with its failing case, its severity, the fix now in the documents or
 the reason for none, and the test or run that covers it.
 
@@ -234,18 +236,15 @@ the reason for none, and the test or run that covers it.
        ``u_port7`` run about 705 um from the centre, against the 480 um that
        the 520 ps side-edge budget covers.
      - High
-     - Open. The partition is built at 32 destinations (59,194 cells), and
-       its outline is to be set again from the routed area at RTL freeze
-       (about 200 um wide). The top register that alone drives or samples
-       a side-edge pin of an outer partition is placed beside that pin,
-       on a clock tap of its own ahead of the partition's tap, delayed by
-       the partition's insertion delay, and its far net gets a repeater
-       in each channel. The path from the centre to that register then
-       carries up to 750 um of wire in one cycle, which only fits if
-       every long top net is repeated in every channel it crosses and the
-       trunk stays balanced once routed. Otherwise a register stage in the
-       channels is needed, which changes the plan and needs its own
-       review.
+     - The partition outline is set from the routed area at 53%, 177.984 x
+       162.000 um, so the strip is 1,522.368 um long (9.15 to 1). Every
+       side-edge signal of ``u_port0``, ``u_port1``, ``u_port6`` and
+       ``u_port7`` except the scan ports passes a relay register in the
+       second channel from the centre on its side, the centre drives every
+       side-edge net from a register, and every net along the strip gets a
+       repeater in each channel it crosses. No one-cycle net spans more than
+       two partitions (about 372 um). This changes the plan and was reviewed
+       (rows R13 to R15).
      - Top clock-tree stage: with one edge register per partition (row
        U6) the side-edge pins miss by about 44 to 73 ps (run top_s8). On
        global-route parasitics they miss by up to 399 ps
@@ -298,9 +297,9 @@ the reason for none, and the test or run that covers it.
        carries about 10% of the 400 to 640 ps clock latency, and 297 input
        paths miss hold by up to 51 ps at FF.
      - Medium
-     - Open. The flow leaves these paths out of hold repair and reports
-       them. Sign-off's own corner sessions decide whether buffers or a
-       different reference are needed.
+     - The top repairs hold at its ports with delay buffers ahead of each
+       port buffer in the bands (``pad_port_hold``), keeping 20 ps of
+       setup slack on each port.
      - Top clock-tree stage hold (run top_cts_2)
    * - U6
      - The eight per-partition copies of the MBIST broadcast, reset and
@@ -323,8 +322,45 @@ the reason for none, and the test or run that covers it.
        ``u_port7/in_valid`` misses by 104 ps after the tree, and outputs
        to ``mac_`` miss hold by about 60 ps for the same reason.
      - High
-     - Open. The partition's ``in_`` and ``out_`` budgets are to cover
-       the derate of the top's clock latency, or the top's registers are
-       to be clocked earlier. Either change needs its own review.
+     - The partition captures ``in_*`` in a register at the pins, and its
+       stream budgets add the measured 80 ps gap (530 and 490 ps, row R13).
+       Output hold to ``mac_`` is repaired at the top like the inputs' (row
+       U5).
      - Top clock-tree and global-route timing (runs top_s9, top_s10),
        top sign-off slack
+   * - R13
+     - A 10% credit on the trunk alone does not cover the measured loss
+       between the partition's sign-off and the top's (80 ps of stream-pin
+       setup, 60 ps of ``mac_`` hold at FF). With a 400 ps trunk,
+       ``u_port7/in_valid`` closes at 0 ps against a 490 ps budget and
+       misses flat timing by about 30 ps.
+     - Medium
+     - The partition always captures ``in_*`` in a register at the pins
+       with no enable or decode ahead of it, with one more skid entry. The
+       ``in_`` and ``out_`` budgets take the measured gap (530 and 490
+       ps), taken again from the final runs.
+     - Flat timing on the final parasitics of both levels (stream pins at
+       SS and FF), ``+test=workload`` (one word a cycle on every port) and
+       the bench's back-pressure phase, which counts the two words taken
+       after a stall at the pins
+   * - R14
+     - A ``mtp_port`` area goal of 28,650 um2 left 73 um2 of growth over run
+       port_eco, while the input capture register alone adds about 94 um2,
+       and the next grid point breaks both area goals.
+     - Medium
+     - Goals raised by one 1.728 um column: ``mtp_port`` at most 28,850 um2
+       (177.984 x 162.000 um is 28,833 um2), ``mtp_top`` at most 255,000
+       um2 (253,200 um2). Utilization is held at 53% within 0.5 by the
+       floorplan check.
+     - Sign-off goals at both levels, floorplan check on the final
+       partition with bad-input cases for utilization, stage, outline and
+       aspect ratio in ``tests/cases``
+   * - R15
+     - The revision said that the locked cell ceilings stand without giving
+       them. Against the requirement's 27,000 and 15,000 cells with the 1.5
+       allowance, 62,000 cells per partition would fail the size check.
+     - Low
+     - The specification states the locked settings of 54,000 and 30,000
+       cells, the 1.5 allowance (81,000 and 45,000 synthesized cells,
+       buffers and ties aside) and the measured 61,556 and 17,210.
+     - Sign-off size at both levels

@@ -121,7 +121,34 @@ scan_out          out    16       Scan chain outputs
 The partition takes one acknowledge record in every cycle in which
 ``ack_valid`` is high and has no ready. The top sends at most one access at
 a time on the configuration bus and waits for ``cfg_resp`` before the next.
-``cfg_resp`` follows ``cfg_req`` within 16 cycles.
+At the partition pins ``cfg_resp`` follows ``cfg_req`` within 16 cycles.
+
+Every side-edge signal except ``scan_in``, ``scan_out``, ``scan_en`` and
+``test_mode`` passes one register in the top on its way to or from an inner
+partition, and two at the outer partitions ``u_port0``, ``u_port1``,
+``u_port6`` and ``u_port7``. An outer partition therefore sees the same
+sequence on its side-edge pins one cycle later than an inner one, and its
+``cfg_rdata``, ``cfg_resp`` and ``bist_fail`` reach the top one cycle later.
+The side-edge latency of each port, which is the number of top registers on
+a side-edge path, is listed in the following table with its effect on the
+replay latency of section 5.2 and on the time a configuration access takes.
+
+=====  ==================  ===================  =====================
+Port   Side-edge latency   Replay latency       Configuration access
+       (cycles)            (cycles, at most)    (cycles added)
+=====  ==================  ===================  =====================
+0      2                   11                   2
+1      2                   11                   2
+2      1                   10                   0
+3      1                   10                   0
+4      1                   10                   0
+5      1                   10                   0
+6      2                   11                   2
+7      2                   11                   2
+=====  ==================  ===================  =====================
+
+An access to an outer partition takes two cycles more than one to an inner
+partition, one on the way out and one on the way back.
 
 3 Messages
 ==========
@@ -445,9 +472,10 @@ Bit       Macro instance     Type
 ======================
 
 ``rst_n`` is asynchronous at the port and is synchronized by two flops, so
-it must be held low for at least 8 cycles of ``clk``. That covers the
-synchronizer, the reset pipeline to the farthest partition and one clear
-cycle. While the synchronized reset is asserted, no port is ready:
+it must be held low for at least 9 cycles of ``clk``. That covers the
+synchronizer, the reset pipeline to the outer partitions, which is one
+stage longer than to the inner ones, and one clear cycle. While the
+synchronized reset is asserted, no port is ready:
 ``fab_ready``, ``mgmt_in_ready`` and ``ack_ready`` are low and
 ``mac_valid`` and ``mgmt_out_valid`` are low. A transfer taken between the
 fall of ``rst_n`` and the synchronized reset reaching the port's logic is

@@ -103,6 +103,22 @@ following table.
 SRAMs, clock gates and the reset synchronizer are placed behind wrappers.
 Each SRAM wrapper contains the MBIST collar of its macro.
 
+The ingress takes ``in_valid``, ``in_sop`` and ``in_data`` into a capture
+register at the pins, with no enable, reset or decode ahead of it, so that
+the 383 ps left inside the partition (section 8.1) hold only wire. The
+ready that went with a word is registered beside it, and the word counts as
+taken one cycle after the pins, with the time stamp of the cycle in which it
+was at the pins. Behind the capture register, a stage register and a skid
+buffer of two entries absorb the two words that can follow a stall, the one
+in the capture register and the one taken at the pins while ``in_ready``
+falls. ``in_ready`` is a register and assumes a word in flight whenever it
+was high, so it never depends on ``in_valid``. It is high in the next cycle
+when the skid entries still in use after this cycle, plus one if
+``in_ready`` is high now, are at most one. Under a sustained stall the port
+therefore takes exactly two words after the first stalled cycle, and the
+skid buffer fills to its second entry. With no stall, one word is taken
+every cycle.
+
 2.2 Queueing and frame closing
 ------------------------------
 
@@ -229,26 +245,31 @@ from a new frame to a replay costs no cycle.
 
 The replay latency is counted from the cycle in which the NAK is taken at
 the top port ``ack_data``, with no other frame being sent or replayed on the
-port and ``mac_ready`` high. The stages are listed in the following table.
+port and ``mac_ready`` high. The record reaches the outer partitions
+(``u_port0``, ``u_port1``, ``u_port6``, ``u_port7``) through the relay stage
+of section 3, one cycle after the inner ones. The stages are listed in the
+following table.
 
-=====  ===========================================================
-Cycle  Stage
-=====  ===========================================================
-0      Acknowledge beat registered at the top port
-1      Lane decode, record written into the port's queue
-2      Queue head registered at the top's edge toward the partition
-3      Record registered at the partition's ``ack_`` pins
-4      Tag match, replay request registered
-5      Replay pick, descriptor address at the RAM
-6      Descriptor registered
-7      First ring address at the RAM
-8      Ring word registered
-9      Egress select, ``out_*`` registered
-10     First replayed word valid on ``mac_data``
-=====  ===========================================================
+============  ============  ===========================================================
+Cycle, ports  Cycle, ports  Stage
+2 to 5        0, 1, 6, 7
+============  ============  ===========================================================
+0             0             Acknowledge beat registered at the top port
+1             1             Lane decode, record written into the port's queue
+2             2             Queue head registered at the top's edge toward the partition
+\-            3             Record registered in the relay
+3             4             Record registered at the partition's ``ack_`` pins
+4             5             Tag match, replay request registered
+5             6             Replay pick, descriptor address at the RAM
+6             7             Descriptor registered
+7             8             First ring address at the RAM
+8             9             Ring word registered
+9             10            Egress select, ``out_*`` registered
+10            11            First replayed word valid on ``mac_data``
+============  ============  ===========================================================
 
-The first word arrives in cycle 10, which leaves two of the 12 allowed
-cycles.
+The first word arrives in cycle 10 at the inner ports and in cycle 11 at
+the outer ports, so the worst port leaves one of the 12 allowed cycles.
 
 2.6 Memories
 ------------
@@ -332,6 +353,10 @@ The top holds the units in the following table.
      - ``mtp_reset_sync``
      - Two-flop synchronizer on ``rst_n`` and a registered synchronous reset
        to each partition
+   * - Side-edge relay
+     - ``mtp_side_relay``
+     - One register on each side-edge signal of an outer partition, placed
+       in a channel
 
 ``ack_ready`` is a register. It is computed from the occupancy of each queue
 and the records already taken but not yet written, and is high only while
@@ -346,6 +371,86 @@ and a partition is registered on both sides. It carries one acknowledge
 record, the configuration bus, the 14-bit MBIST broadcast and the fail flag,
 16 scan inputs and outputs, the test controls, ``clk`` and ``rst_n``, which
 is 155 pins.
+
+The centre drives each side-edge net from a register of its own with no
+logic after it: the configuration registers of ``mtp_mgmt``, the broadcast
+registers of ``mtp_mbist_ctrl``, the queue-head registers of
+``mtp_ack_fanout``, the partition reset registers of ``mtp_reset_sync`` and
+the ``test_bist`` registers of ``mtp_test_ctrl``. Their synchronous resets,
+enables and the queue's read mux lie ahead of them. ``scan_en`` and
+``test_mode`` are not registered, since they are static outside shift.
+
+A one-cycle net from the centre to ``u_port0`` or ``u_port7`` would run 700
+to 850 um, much of it over partitions, where the top can place no repeater.
+The outer partitions ``u_port0``, ``u_port1``, ``u_port6`` and ``u_port7``
+therefore take one more register on every side-edge signal except
+``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``. This relay stage
+is the instances ``u_relay_port0``, ``u_relay_port1``, ``u_relay_port6`` and
+``u_relay_port7``, which the flow finds by name. Each relay is placed in the
+second channel from the centre on its side, between ``u_port1`` and
+``u_port2`` or between ``u_port5`` and ``u_port6``, so that no one-cycle top
+net spans more than two partitions (about 375 um). Its registers are top
+flops on the top's scan chains. The inner partitions keep the one-cycle
+side edge, and the partition and its side-edge budgets do not change.
+
+Every relayed signal passes exactly one register, so an outer partition
+sees the same sequence on its pins as an inner one, one cycle later, and its
+answers return one cycle later. The latency of each port is given in
+Pisolite-MTP interface, section 2. The decoder waits for ``cfg_resp`` with no
+time-out, so an access to an outer partition only takes two cycles longer.
+The effects on replay, reset and MBIST are given in sections 2.5, 5 and 6.2.
+
+The relay registers have no reset. Each copies a register that is reset at
+its source, the static ``test_bist`` or the reset itself, and the minimum
+reset length of section 5 covers the relay. A reset would also bring a net
+from the centre's reset register out to the channel. The reason for each
+signal is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Signal
+     - Toward
+     - Why no reset is needed
+   * - ``ack_valid``
+     - partition
+     - The queue head is held low while the fan-out is in reset, and the
+       partition clears its own ``ack_valid`` register with its functional
+       reset
+   * - ``ack_nak``, ``ack_conn``, ``ack_seq``
+     - partition
+     - Qualified by ``ack_valid``
+   * - ``cfg_req``
+     - partition
+     - Reset low in ``mtp_mgmt``. The partition's register sequencer is
+       reset by ``rst_n`` and takes no request during reset
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - partition
+     - Qualified by ``cfg_req``
+   * - ``bist_op``, ``bist_addr``, ``bist_bg``, ``bist_invert``,
+       ``bist_clear``
+     - partition
+     - Reset to idle in ``mtp_mbist_ctrl``, and acted on only while
+       ``test_bist`` is high. Reset clears the fail flags in the partition
+   * - ``test_bist``
+     - partition
+     - Static. A reset would take the collars out of MBIST during reset
+   * - ``rst_n``
+     - partition
+     - The reset itself
+   * - ``cfg_rdata``
+     - centre
+     - Qualified by ``cfg_resp``
+   * - ``cfg_resp``
+     - centre
+     - Reset low in the partition. A response that is in the relay when a
+       reset starts reaches the decoder while the decoder is still in
+       reset, and the decoder takes a response only while it waits for one
+   * - ``bist_fail``
+     - centre
+     - Reset low in the partition, and read into the MBIST summary only at
+       the end of a run
 
 4 Clocking and modes
 ====================
@@ -381,39 +486,49 @@ gates use the ICG wrapper, whose test enable is ``scan_en`` or
 the synchronizer, because the ASAP7 scan flops have no asynchronous reset.
 There is one clock, and no reset crosses between clocks. The reset takes the
 path in the following table, counted in clock edges after the fall of
-``rst_n``.
+``rst_n``. The outer partitions take it through their relay register.
 
-====  ==============================================  ===========================
-Edge  Register                                        Effect
-====  ==============================================  ===========================
-1     First synchronizer flop                         Can miss a fall close to
-                                                      the edge
-2     First synchronizer flop                         Samples ``rst_n`` low
-3     Second synchronizer flop                        Synchronized reset
-4     Top reset register, one per partition           Drives the side-edge net
-5     Partition input register (``rst_n_q``)          Holds the partition's reset
-6     Partition functional reset (``func_rst_n``)     Drives the functional
-                                                      flops
-7     Functional flops                                Reset values taken, ports
-                                                      not ready
-====  ==============================================  ===========================
+============  ============  ==============================================  ===========================
+Edge, ports   Edge, ports   Register                                        Effect
+2 to 5        0, 1, 6, 7
+============  ============  ==============================================  ===========================
+1             1             First synchronizer flop                         Can miss a fall close to
+                                                                            the edge
+2             2             First synchronizer flop                         Samples ``rst_n`` low
+3             3             Second synchronizer flop                        Synchronized reset
+4             4             Top reset register, one per partition           Drives the side-edge net
+\-            5             Relay register (``u_relay_port<p>``)            Drives the outer
+                                                                            partition's pin
+5             6             Partition input register (``rst_n_q``)          Holds the partition's reset
+6             7             Partition functional reset (``func_rst_n``)     Drives the functional
+                                                                            flops
+7             8             Functional flops                                Reset values taken, ports
+                                                                            not ready
+============  ============  ==============================================  ===========================
 
-Because the fall of ``rst_n`` can come just after an edge, edge 7 can be
-nearly seven cycles later. The minimum low time is therefore 8 cycles of a
+Because the fall of ``rst_n`` can come just after an edge, edge 8 can be
+nearly eight cycles later. The minimum low time is therefore 9 cycles of a
 running ``clk``. It covers the synchronizer, the reset pipeline to the
-farthest partition and one clear cycle, and the reset has reached
-``u_port0`` and ``u_port7`` before the first synchronizer flop can see
-``rst_n`` rise. The pipeline has the same length to all partitions. The
-farthest only sets the wire that the edge 4 register drives, which is timed
-as a side-edge path.
+outer partitions, which is one stage longer than to the inner ones, and one
+clear cycle, and the reset has reached every partition before the first
+synchronizer flop can see ``rst_n`` rise.
 
 Reset clears the registers, counters, queues and connections. Queued frames
 and frames in flight are lost with their state. SRAM contents survive reset,
 and the MAC table keeps its entries. While the reset is asserted, no port is
-ready and no valid output is high. Until edge 7 the ports keep their
-previous state, and a transfer taken in that window is discarded with the
-logic behind the port. The ports are ready again within 8 cycles of
-``rst_n`` rising.
+ready and no valid output is high. Until edge 7, or edge 8 at the outer
+ports, the ports keep their previous state, and a transfer taken in that
+window is discarded with the logic behind the port. The ports are ready
+again within 8 cycles of ``rst_n`` rising.
+
+The reset is released along the same path. The top's units, the
+acknowledge fan-out among them, leave reset with the partition reset
+registers, and the functional flops of a partition three edges later, or
+four at the outer ports. The first record reaches the partition's ``ack_``
+register five edges after the fan-out leaves reset, or six at the outer
+ports, because the record and the reset pass the same relay. Every
+partition has therefore left reset two edges before its first record. When
+``test_bist`` falls, the margin is three edges.
 
 While ``test_bist`` is high, the functional logic of all partitions and the
 acknowledge fan-out are held in reset through the same registers, and their
@@ -460,13 +575,51 @@ of a background word is 0, or bit 0, 1 or 2 of *i*, which gives a solid word
 and stripes one, two and four bits wide. The march takes 10 x 256 x 4 =
 10,240 cycles. Two passes over the queue RAMs then write one address and
 read the previous one in the same cycle, first with the pattern inverted and
-then true, each 129 cycles for the 128 addresses. With one clear cycle and a
-drain of 16 cycles for the broadcast, read, compare and return registers,
-MBIST takes about 10,240 + 258 + 17 = 10,515 cycles against the limit of
-29,999. This is an estimate until the testbench reports ``mbist_cycles``.
+then true, each 129 cycles for the 128 addresses.
 
 The top broadcasts each operation through a register at its edge and one at
-the partition pins. All 16 macros of a partition take the same operation. A
+the partition pins, and at the outer partitions through the relay register
+between them, so the outer partitions run one cycle behind the inner ones.
+Each partition returns the OR of its fail flags from a register, again
+through the relay at the outer partitions, to the controller's fail
+register. The stages are listed in the following table, counted from the
+cycle in which the sequencer issues an operation.
+
+=============  =============  ====================================================
+Cycle, ports   Cycle, ports   Register holding the operation or its result
+2 to 5         0, 1, 6, 7
+=============  =============  ====================================================
+1              1              Broadcast register at the top's edge
+\-             2              Relay register
+2              3              Partition pin register, macro read at the end
+3              4              Read data and compare
+4              5              Sticky fail flag of the macro
+5              6              Partition fail register (``bist_fail``)
+\-             7              Relay register
+6              8              Controller fail register
+=============  =============  ====================================================
+
+The controller sets done and the fail summary together at the end of a
+drain of 16 cycles after the last operation. The last flags of the outer
+partitions reach its fail register in cycle 8, so a drain of 8 cycles would
+just cover them and 8 cycles are spare. The cycle count is given in the
+following table.
+
+=================================================  ===========
+Phase                                              Cycles
+=================================================  ===========
+Clear of the fail flags                            1
+March C-, 10 x 256 x 4                             10,240
+Same-cycle passes over the queue RAMs, 2 x 129     258
+Drain                                              16
+Start command                                      1
+Total, ``mbist_cycles`` of the testbench           10,516
+=================================================  ===========
+
+The relay stage does not change the count, which is 10,516 against the
+limit of 29,999.
+
+All 16 macros of a partition take the same operation. A
 macro ignores an operation whose full 8-bit address is at or beyond its
 depth, with no access and no compare. In the same-cycle pass each half is
 judged by its address. The write at address 0 therefore has no read, and the
@@ -482,17 +635,18 @@ bit order is given in Pisolite-MTP interface, section 7.
 7.1 Strip
 ---------
 
-The die is a strip of 1,895.616 x 144.720 um (13.1 times as long as it is
-tall). Ports 0 to 3 lie west of the centre region and ports 4 to 7 east of
+The die is a strip of 1,522.368 x 166.320 um, 9.15 times as long as it is
+tall. Ports 0 to 3 lie west of the centre region and ports 4 to 7 east of
 it, in the MAC's port order. The four western partitions are placed mirrored
 (MY), which turns the side edge of each partition toward the centre.
 Channels of 10.368 um (6 x 1.728 um) between the partitions hold the top's
-repeaters and clock buffers. A band of 2.16 um (8 rows) along the north and
-south die edges holds the top's port buffers, and the partitions sit between
-the bands. The band row that touches a partition is cut over the
-partition, so seven rows of each band lie beside a partition and eight in
-the channels. The rail of that row would otherwise lie half inside the
-partition abstract, which obstructs M1 to M5 up to its outline.
+repeaters, relay registers and clock buffers. A band of 2.16 um (8 rows)
+along the north and south die edges holds the top's port buffers and their
+hold delay buffers, and the partitions sit between the bands. The band row
+that touches a partition is cut over the partition, so seven rows of each
+band lie beside a partition and eight in the channels. The rail of that row
+would otherwise lie half inside the partition abstract, which obstructs M1
+to M5 up to its outline.
 
 Each partition must land on the top's sites and tracks, including the
 mirrored copies. Its width is therefore a multiple of 1.728 um, the least
@@ -509,98 +663,111 @@ partitions are placed at y = 2.16 um.
 ============  ===========  ===========  ===========
 Region        West (um)    East (um)    Placement
 ============  ===========  ===========  ===========
-u_port0       0.018        224.658      MY
-u_port1       235.026      459.666      MY
-u_port2       470.034      694.674      MY
-u_port3       705.042      929.682      MY
-centre        929.682      965.952      top logic
-u_port4       965.952      1,190.592    R0
-u_port5       1,200.960    1,425.600    R0
-u_port6       1,435.968    1,660.608    R0
-u_port7       1,670.976    1,895.616    R0
+u_port0       0.018        178.002      MY
+u_port1       188.370      366.354      MY
+u_port2       376.722      554.706      MY
+u_port3       565.074      743.058      MY
+centre        743.058      779.328      top logic
+u_port4       779.328      957.312      R0
+u_port5       967.680      1,145.664    R0
+u_port6       1,156.032    1,334.016    R0
+u_port7       1,344.384    1,522.368    R0
 ============  ===========  ===========  ===========
 
-The channel between ``u_port3`` and ``u_port4`` is the centre region,
-36.27 um wide. The side-edge nets to the outer partitions would run up to
-929.682 - 224.658 = 705.0 um from the centre region to ``u_port0`` or
-``u_port7``, more than the 480 um that the side-edge budget allows,
-because the partition was widened for 53% utilization (section 7.2).
-Each top register that alone drives or samples a side-edge pin is
-therefore placed in the channel beside that pin, so the side-edge budget
-covers only a few um of wire. The long wire lies between the centre's
-logic and that register, in a path of a whole cycle. It runs on M6 and M7
-over the partitions, with one repeater in each channel and one just inside
-the centre region, so each repeated span is at most one partition pitch of
-235.008 um. The registers beside each outer partition take their clock
-from a tap of their own (section 4). The fix is not yet closed (design
-review row U1).
+The strip's length follows from eight partitions of 177.984 um, six
+channels of 10.368 um and the centre region of 36.288 um, and its height
+from the 162.000 um partition and the two bands. The die area is
+253,200 um2.
+
+The top can place cells only in the centre region, the channels and the
+bands. A net that runs along the strip therefore gets a repeater in every
+channel between its driver and its farthest load, and one just inside the
+centre region where it leaves it, which the flow finds by query for every
+net. The relay registers of ``u_port0`` and ``u_port1`` stand in the
+channel between ``u_port1`` and ``u_port2``, and those of ``u_port6`` and
+``u_port7`` in the channel between ``u_port5`` and ``u_port6`` (section 3).
+No one-cycle net then spans more than two partitions, as the following table
+shows.
+
+=================================  ==================  ========================
+Net                                Length (um)         Repeaters
+=================================  ==================  ========================
+Centre to a relay channel          about 372           centre edge, one channel
+Relay channel to ``u_port0``       about 194           none
+Centre to ``u_port2``              about 188           centre edge
+Centre to ``u_port3``              a few               none
+=================================  ==================  ========================
+
+The relay registers take their clock from a tap of their own ahead of the
+tap of the partition whose side edge faces their channel (section 4).
 
 7.2 Partition outline and area
 ------------------------------
 
-The area is budgeted from the cell estimate, the growth from synthesis to
-routing and the macro sizes, as in the following table. Flops are counted as
-scan flops of 0.36 um2 (``SDFHx1``) and other cells at an average of 0.09
-um2.
+The partition synthesizes to 61,556 cells at 32 destinations (73,393 at the
+planned 48), with about 9,900 flops, and the top to 17,210 cells, because
+most cells sit in the 256-bit word paths and do not scale with the
+destination count. ``DESTINATIONS`` is 32, the allowed value nearest the
+estimate of 27,000 cells. The locked cell settings are 54,000 for the
+partition and 30,000 for the top, and the size check allows 1.5 times them
+in the synthesized netlist, 81,000 and 45,000 cells with buffers and ties
+aside.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+The outline is set from the measured area of the first routed partition
+(run port_eco), as the following table shows. The input capture register
+and the second skid entry (section 2.1) add about 550 scan flops.
 
-   * - Item
-     - Partition
-     - Top
-   * - Flops
-     - 6,000 x 0.36 = 2,190 um2
-     - 3,000 x 0.36 = 1,100 um2
-   * - Other cells
-     - 21,000 x 0.09 = 1,890 um2
-     - 12,000 x 0.09 = 1,080 um2
-   * - Growth to routing (16%), hold buffers at SRAM inputs, taps
-     - about 1,210 um2
-     - about 400 um2
-   * - Macros
-     - 5,651 um2
-     - eight partitions
-   * - Core at 53%
-     - 20,643 um2, outline 146.880 x 140.400 um
-     - centre region 36.27 x 140.40 um
+=================================================  ===============
+Item                                               Area (um2)
+=================================================  ===============
+Standard cells, routed, run port_eco               9,409
+Macros                                             5,651
+Input capture register and second skid entry       about 250
+Total                                              about 15,310
+Core at 53%                                        about 28,890
+=================================================  ===============
 
-The growth of 16% is the middle of the usual range of 8 to 24% from
-synthesis to routing. The hold buffers serve the 1,615 SRAM inputs, of which
-the 512 write-mask inputs are tied, so at most 1,103 need one. The partition
-needs (2,190 + 1,890 + 1,210 + 5,651) / 0.53 = 20,643 um2. The height is
-taken as 65 x 2.16 = 140.40 um, and with the two bands and one row of
-core inset the die is 144.72 um tall.
+The height is taken as 75 x 2.16 = 162.000 um, which gives a strip about nine
+times as long as it is tall. The core lies one row inside the north and
+south edges and one site inside the west and east edges, so it is 161.460 um
+tall, and a core of 28,890 um2 needs a width of 178.9 um. The width is
+103 x 1.728 = 177.984 um, whose core of 177.876 x 161.460 um = 28,720 um2
+holds the estimate at 53.3%. At 102 columns (176.256 um) the same cells
+would fill 53.8% of the core, beyond the 0.5% allowed.
 
-The first synthesis at the planned 48 destinations gave 73,393 cells, far
-above the estimate of about 27,000, because most cells sit in the 256-bit
-word paths and do not scale with the destination count. At 32 destinations
-the partition has 59,194 cells, the nearest of the allowed sizes to 27,000,
-so ``DESTINATIONS`` is 32. The outline was set from the measured area at 48
-destinations, when the placed partition had 9,940 um2 of cells. At 53% the
-core had to hold (9,940 x 1.08 + 5,651) / 0.53 = 30,920 um2, where the 8%
-covers the clock tree and hold buffers. The width is 130 x 1.728 = 224.640
-um. At 32 destinations the placed partition fills 45% of this core, and the
-outline is kept for the first pass to GDS. It is set again from the routed
-area at RTL freeze, which gives about 200 um at 32 destinations. The wider
-partition lengthens the strip and the side-edge nets to the outer partitions
-(section 7.1), which is an open finding of the design review (U1).
+The partition's utilization is the area of its netlist cells and macros
+divided by its core area. Netlist cells are all standard cells of the
+netlist, buffers, clock cells, hold buffers and tie cells included. Well
+taps, fill and decap cells are not counted, because the flow adds them by
+rule to whatever rows the core has, so they follow the outline and not the
+design. The target is 53% within 0.5% on the final routed database. Before
+routing, the clock tree, hold repair and routing repair have not yet added
+their cells (2.9 points in the first pass, from 45.1% placed to 48.0%
+routed), so a database that is not yet routed is held only to at most 53.5%.
+The floorplan check takes the stage from the database, and a database after
+global placement alone is named as such. The die outline must equal the
+outline in the partition's settings, rounded onto the 1.728 x 2.16 um grid.
+At the top, the strip's aspect ratio (die width over die height) must lie
+between 8.5 and 9.5, and every channel between neighbouring partitions must
+be at most 12 um wide.
 
 7.3 Inside the partition
 ------------------------
 
-Inside the partition the data flows from north to south. The ingress
-registers lie along the north edge. The eight queue RAMs form a row below
-them as four mirrored pairs. The pins of each pair face a shared channel
-that holds their collars and write muxes. The row takes 8 x 8.36 = 66.9 um
-of the 148.6 um width and is 33.6 um tall. The queue manager, the scheduler,
-the frame builder, the connection state, the tags and the small RAMs fill
-the middle band. The four ring RAMs form a row above the south edge as two
-pairs facing their channels, 66.9 um wide and 42.0 um tall. The egress
-registers lie along the south edge. The side-edge logic forms a column along
-the edge that faces the top. Macros are placed flush with the core edge or
-with enough rows between them for taps.
+Inside the partition the data flows from north to south. The input capture
+register and the ingress registers lie along the north edge. The eight queue
+RAMs form a row below them as four mirrored pairs, flush with the east
+edge. The pins of each pair face a shared channel that holds their collars
+and write muxes. The row takes 8 x 8.36 = 66.9 um of macro width and four
+channels, and is 33.6 um tall. The four ring RAMs form a row above the south
+edge as two pairs facing their channels, 42.0 um tall, and the egress
+registers lie along the south edge. The middle band between the two rows is
+about 68 um tall and holds the queue manager, the scheduler, the frame
+builder, the connection state, the tags and the small RAMs, which stand
+against the east edge. West of the queue row a column of about 45 um holds
+the side-edge logic, and west of the ring row the band continues down to the
+egress registers. Macros are placed flush with the core edge or with enough
+rows between them for taps.
 
 7.4 Pins
 --------
@@ -672,12 +839,12 @@ the share outside the partition.
      - Left inside the level
    * - Fabric, ``fab_`` and ``in_``
      - 420 ps in and out
-     - 450 ps
-     - 463 ps in the partition
+     - 530 ps
+     - 383 ps in the partition
    * - MAC, ``mac_`` and ``out_``
      - 380 ps in and out
-     - 410 ps
-     - 503 ps in the partition
+     - 490 ps
+     - 423 ps in the partition
    * - Management and acknowledge
      - 470 ps in and out
      - not a partition port
@@ -687,15 +854,24 @@ the share outside the partition.
      - 520 ps in and out
      - 393 ps in the partition
 
-Each figure inside a level is 941 - 28 ps less the delay outside. The 30 ps
-between the top and partition delays of the fabric and MAC ports cover the
-top's port buffer in the band and the short wire to the partition pin. The
-side-edge budget was derived from a longest net of 471.7 um in the plan's
-outline, and the wide partition now gives 705.0 um (section 7.1). The
-top's 520 ps cover the clock-to-output of its edge register, about 60 ps at
-SS, and about 460 ps for the repeated wire. The partition keeps 941 - 28 -
-520 = 393 ps for the path between its pin and its flop. The wire share is an
-estimate until the first top placement.
+Each figure inside a level is 941 - 28 ps less the delay outside. The top's
+budgets count from the mean clock arrival at its own registers, while the
+partition's own analysis gives the clock path that both levels share no
+credit. In the first pass the stream pins therefore lost about 80 ps of
+slack between the partition's sign-off and the top's (setup on ``in_valid``
+at TT, hold on ``mac_data`` at FF). The partition's stream budgets are the
+top's port delay, 30 ps for the top's port buffer in the band and the short
+wire to the partition pin, and that 80 ps: 420 + 30 + 80 = 530 ps for the
+fabric and 380 + 30 + 80 = 490 ps for the MAC. The gap is taken again from
+the final runs of both levels. The 383 ps left for ``in_*`` hold only the
+wire to the capture register, which has no logic ahead of it (section 2.1),
+and every ``out_*`` pin is driven by a register.
+
+The side-edge budget covers a net of at most two partition spans (section
+7.1). The top's 520 ps cover the clock-to-output of its register, about
+60 ps at SS, and about 460 ps for the repeated wire, about 85 ps for each
+partition span. The partition keeps 941 - 28 - 520 = 393 ps for the path
+between its pin and its flop.
 
 The partition budgets are derived here and stand in the sign-off
 configuration of the partition, not in its locked limits. The test ports are

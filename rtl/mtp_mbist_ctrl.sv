@@ -29,8 +29,11 @@ module mtp_mbist_ctrl
   // March C- per background, elements 0 to 5:
   //   up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   // then two write-and-read passes over the queue RAMs, inverted and true.
-  // The drain covers the broadcast register, the partition register, the
-  // read, the compare, the flag and its return register, with margin.
+  // Done and the summary wait for the last operation's flags. An outer
+  // partition returns them to fail_q 8 cycles after the operation (the
+  // broadcast register, the relay, the pin register, the read, the flag,
+  // the partition's fail register, the relay and fail_q), an inner one
+  // after 6, so the drain of 16 cycles leaves 8 spare.
   typedef enum logic [2:0] {
     SEQ_IDLE,
     SEQ_CLEAR,

@@ -33,8 +33,15 @@ module mtp_reset_sync
   logic top_rst_n_q;
   logic ack_rst_n_q;
 
+  // Kept apart from the partition copies below, which load the same value.
+  // Synthesis would otherwise fold it into one of them, and that side-edge
+  // net would carry the top's reset loads as well.
+  (* keep *)
   always_ff @(posedge clk) begin
     top_rst_n_q <= sync_q;
+  end
+
+  always_ff @(posedge clk) begin
     ack_rst_n_q <= sync_q && !bist_mode;
   end
 

@@ -21,10 +21,13 @@ module mtp_test_ctrl
   // MBIST mode
   // --------------------------------------------------------------------------
   // test_bist is static, so it is registered without reset. The partition
-  // copies drive the side-edge nets and nothing else.
+  // copies drive the side-edge nets and nothing else. bist_mode_q loads the
+  // same value and is kept apart, so synthesis does not fold it into a
+  // partition copy.
   logic                 bist_mode_q;
   logic [PORTS-1:0]     port_test_bist_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     bist_mode_q <= test_bist;
   end

@@ -34,7 +34,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PORT_ABSTRACT)/mtp_port_FF.lib
 # ----------------------------------------------------------------------------
 # mtp_port is a black box whose ports come from its Liberty view, so its RTL
 # is not read here.
-TOP_UNITS                 = mtp_pkg mtp_reset_sync mtp_test_ctrl mtp_mgmt mtp_ack_fanout mtp_mbist_ctrl mtp_top
+TOP_UNITS                 = mtp_pkg mtp_reset_sync mtp_test_ctrl mtp_mgmt mtp_ack_fanout mtp_mbist_ctrl mtp_side_relay mtp_top
 export VERILOG_FILES      = $(foreach unit,$(TOP_UNITS),$(REPOSITORY)/rtl/$(unit).sv)
 export SDC_FILE           = $(CONSTRAINTS_DIR)/mtp_top_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
@@ -55,7 +55,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # and sizes the die around eight partitions.
 export TOP_CHANNEL_UM    = 10
 export TOP_CENTRE_UM     = 35
-export TOP_BAND_UM       = 3
+export TOP_BAND_UM       = 2.16
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -113,14 +113,14 @@ export SCAN_FIRST_CHAIN       = 128
 # ----------------------------------------------------------------------------
 # trunk_top.tcl builds a binary trunk along the top band to a tap beside
 # each partition's clock pin, a register tap on one of its nodes, and a
-# side-edge tap ahead of each outer partition's tap for the registers that
-# edge_top.tcl placed beside it. The tree builder buffers only the
-# registers' nets. balance_top.tcl then matches the registers' mean arrival
+# relay tap ahead of the tap of u_port1 and of u_port6, whose side edges
+# face the relay channels, for the relay registers that edge_top.tcl
+# placed there. The tree builder buffers only the registers' nets. balance_top.tcl then matches the registers' mean arrival
 # to the partitions' pin arrival plus their insertion delay, before timing
 # repair.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/trunk_top.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/balance_top.tcl
-TOP_CLOCK_NETS                = clock_registers $(foreach port,0 1 2 5 6 7,clock_edge_u_port$(port))
+TOP_CLOCK_NETS                = clock_registers $(foreach port,1 6,clock_edge_u_port$(port))
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -clk_nets {$(TOP_CLOCK_NETS)} \
                                 -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -19,12 +19,13 @@ TOP_RESULTS  := build/flow_top/results/asap7/mtp_top/base
 # fresh checkout do not matter.
 digest = $(shell (echo $(1); cat $(sort $(wildcard $(2))) /dev/null) | sha1sum | cut -c1-12)
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PORT_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mtp_port.json'))['files']))")
 
 # ----------------------------------------------------------------------------
 # Stage digests
 # ----------------------------------------------------------------------------
-PORT_SYNTH := $(call digest,,$(RTL) flow/mtp_port/config.mk constraints/mtp_port_*.sdc)
+PORT_SYNTH := $(call digest,,$(PORT_RTL) flow/mtp_port/config.mk constraints/mtp_port_*.sdc)
 PORT_FLOOR := $(call digest,$(PORT_SYNTH),$(addprefix flow/scripts/,floorplan_port.tcl pins_port.tcl macros_port.tcl pdn_port.tcl scan_swap.tcl check_*.tcl))
 PORT_GP    := $(call digest,$(PORT_FLOOR),flow/scripts/scan_stitch.tcl)
 PORT_PLACE := $(call digest,$(PORT_GP),flow/scripts/place_port.tcl)
@@ -34,7 +35,7 @@ PORT_ROUTE := $(call digest,$(PORT_GRT),)
 PORT_FINAL := $(call digest,$(PORT_ROUTE),)
 PORT_ECO   := $(call digest,$(PORT_FINAL),flow/scripts/eco_port.tcl flow/scripts/route_pre_port.tcl)
 PORT_VIEW  := $(call digest,$(PORT_ECO),flow/scripts/abstract_port.tcl)
-PORT_FACE  := $(call digest,$(PORT_PLACE),flow/scripts/abstract_port.tcl)
+PORT_FACE  := $(call digest,$(PORT_GP),flow/scripts/abstract_port.tcl)
 TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc flow/scripts/keep_top.tcl)
 TOP_LATE   := $(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl fastroute_top.tcl grt_top.tcl grt_report_top.tcl \
                 repair_grt_top.tcl \
@@ -56,7 +57,7 @@ endef
 
 
 .PHONY: checks-own pictures maps
-.PHONY: all ci test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
+.PHONY: all ci ci-function ci-flow test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
         port-route port-final port-eco port-views port-interface \
         top-synth top-floorplan top-place top-cts top-grt top-route top-final checks-placed signoff-early clean
 
@@ -137,13 +138,16 @@ $(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-eco-$(PORT_ECO)
 	done
 	$(call stamp,port-views,$(PORT_VIEW))
 
-# Top synthesis needs only the partition's ports, so it reads a view of the
-# placed partition and can run before the partition is routed.
+# Top synthesis and the top's early check need only the partition's ports
+# and estimated arcs, so they read views of the partition after global
+# placement, one Liberty view per corner, and can run before it is routed.
 port-interface: $(STAMPS)/port-interface-$(PORT_FACE)
-$(STAMPS)/port-interface-$(PORT_FACE): $(STAMPS)/port-place-$(PORT_PLACE)
-	$(PORT) WORK_HOME=$(CURDIR)/build/flow_top/port RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_port.tcl \
-	  RUN_LOG_NAME_STEM=interface_SS ABSTRACT_CORNER=SS ABSTRACT_DIR=$(CURDIR)/build/flow_top/interface \
-	  PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/3_place.odb PORT_SDC=$(CURDIR)/constraints/mtp_port_flow.sdc run
+$(STAMPS)/port-interface-$(PORT_FACE): $(STAMPS)/port-gp-$(PORT_GP)
+	for corner in SS TT FF; do \
+	  $(PORT) WORK_HOME=$(CURDIR)/build/flow_top/port RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_port.tcl \
+	    RUN_LOG_NAME_STEM=interface_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/build/flow_top/interface \
+	    PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/3_3_place_gp.odb PORT_SDC=$(CURDIR)/constraints/mtp_port_flow.sdc run; \
+	done
 	$(call stamp,port-interface,$(PORT_FACE))
 
 # ----------------------------------------------------------------------------
@@ -221,17 +225,34 @@ model:
 bench:
 	signoff run signoff/mtp_top.toml --only lock,design,bench --out build/signoff/bench
 
-# Halos and keep-outs are judged on legal positions, so the check reads the
-# detailed placement.
-checks-placed: port-place
-	CHECK_DB=$(PORT_RESULTS)/3_place.odb CHECK_SETTINGS=flow/mtp_port/config.mk \
+# CI takes the partition through global placement only. Halos need legal
+# positions, so they are judged on the final database in make signoff.
+# Each bad case must fail on the check it was made for.
+checks-placed: port-gp
+	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/mtp_port/config.mk CHECK_STAGE=global \
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
-	! CHECK_DB=$(PORT_RESULTS)/3_place.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_side.mk \
+	! CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_side.mk CHECK_STAGE=global \
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > build/check_floorplan_bad.log
+	grep '^FAIL sides in settings' build/check_floorplan_bad.log
+	! CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_outline.mk CHECK_STAGE=global \
+	  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_wrong_outline.log
+	grep '^FAIL outline settings' build/check_floorplan_wrong_outline.log
+	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_DB_OUT=build/check_floorplan_overfull.odb \
+	  openroad -exit -no_init -threads 2 tests/cases/check_floorplan_overfull.tcl
+	! CHECK_DB=build/check_floorplan_overfull.odb CHECK_SETTINGS=flow/mtp_port/config.mk CHECK_STAGE=global \
+	  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_overfull.log
+	grep '^FAIL utilization' build/check_floorplan_overfull.log
+	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_DB_OUT=build/check_floorplan_between_stages.odb \
+	  openroad -exit -no_init -threads 2 tests/cases/check_floorplan_between_stages.tcl
+	! CHECK_DB=build/check_floorplan_between_stages.odb CHECK_SETTINGS=flow/mtp_port/config.mk \
+	  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_between_stages.log
+	grep '^FAIL stage' build/check_floorplan_between_stages.log
 
-signoff-early: port-place top-synth
-	signoff run signoff/mtp_port.toml --early $(PORT_RESULTS)/3_place.odb
-	signoff run signoff/mtp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+# The top's early check times the partition's paths through the views of
+# port-interface.
+signoff-early: port-gp top-synth
+	signoff run signoff/mtp_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/mtp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D port_views=build/flow_top/interface
 
 # Own sign-off scripts on the placed databases
 checks-own: port-place top-place
@@ -247,12 +268,18 @@ pictures: port-eco top-final
 	openroad -python -exit flow/scripts/picture.py $(PORT_ECO_RESULTS)/6_final.odb runs/mtp_port_place.png 400
 	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/6_final.odb runs/mtp_top_place.png 1400
 
-# The landing checks: function, mutants and coverage at both levels, the
-# partition through detailed placement with its floorplan checks, and the
-# early constraint checks of both levels.
+# The landing checks: function, mutants and coverage at both levels beside
+# the partition through global placement with its floorplan checks, the top
+# synthesized on views of that partition, and the early constraint checks of
+# both levels. The two halves run side by side.
 ci test:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
 	signoff run signoff/mtp_top.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 	signoff run signoff/mtp_port.toml -j 6 --only lock,design,bench --out build/signoff/ci_port
+
+ci-flow:
 	$(MAKE) checks-placed
 	$(MAKE) signoff-early
 

@@ -4,6 +4,9 @@
 
 # The database comes from CHECK_DB and the flow settings from CHECK_SETTINGS.
 # A database of mtp_top takes the checks in check_floorplan_top.tcl.
+# CHECK_STAGE (global, placed or final) names the stage of a partition
+# database whose stage the database itself does not show. A database after
+# global placement looks placed and must be named global.
 
 set failures 0
 
@@ -51,6 +54,8 @@ foreach variable {CHECK_DB CHECK_SETTINGS} {
 # Targets of the floorplan
 # ----------------------------------------------------------------------------
 set target_utilization 53.0
+set target_tolerance   0.5
+set target_stages      {global placed final}
 set target_layers      {M1 M2 M3 M4 M5}
 set target_sides       {in_ north out_ south}
 set target_chains      16
@@ -86,7 +91,8 @@ if {[$block getName] eq "mtp_top"} {
   set keys {MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_CHANNEL_UM SCAN_CHAINS SCAN_FIRST_CHAIN}
 } else {
   set keys {MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_STREAM_PIN_LAYER PORT_SIDE_PIN_LAYER
-            PORT_NORTH_PINS PORT_SOUTH_PINS MACRO_ORIENTATIONS MACRO_ROWS_HALO_X SCAN_CHAINS}
+            PORT_NORTH_PINS PORT_SOUTH_PINS PORT_WIDTH_UM PORT_HEIGHT_UM
+            MACRO_ORIENTATIONS MACRO_ROWS_HALO_X SCAN_CHAINS}
 }
 foreach key $keys {
   if {![dict exists $settings $key]} {
@@ -194,29 +200,133 @@ foreach pitch $y_pitches {
 }
 report outline $on_grid "[um [$die dx]] x [um [$die dy]] um"
 
+# The settings give the outline in um, which floorplan_port.tcl rounds to
+# the least common multiple of each list of pitches.
+set steps {}
+foreach pitches [list $x_pitches $y_pitches] {
+  set step [lindex $pitches 0]
+  foreach pitch $pitches {
+    set multiple $step
+    while {$multiple % $pitch} {
+      incr multiple $step
+    }
+    set step $multiple
+  }
+  lappend steps $step
+}
+set stated {}
+foreach key {PORT_WIDTH_UM PORT_HEIGHT_UM} step $steps {
+  set value [dict get $settings $key]
+  lappend stated [expr {[string is double -strict $value] ? round($value * $dbu / double($step)) * $step : -1}]
+}
+lassign $stated stated_width stated_height
+report "outline settings" [expr {[$die dx] == $stated_width && [$die dy] == $stated_height}] \
+  "[um [$die dx]] x [um [$die dy]] um, settings [dict get $settings PORT_WIDTH_UM] x [dict get $settings PORT_HEIGHT_UM] um"
+
 # ----------------------------------------------------------------------------
-# Utilization
+# Stage
 # ----------------------------------------------------------------------------
-set cell_area  0.0
-set macro_area 0.0
-set unplaced   0
+# Clock tree, hold repair and routing repair add cells after placement, so
+# the utilization window holds only on a routed database. A database with
+# every signal net routed is final. One with no routed net, no fill and
+# every cell placed is placed. Any other needs CHECK_STAGE.
+set connected 0
+set routed    0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+      || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  incr connected
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+
+set fill     0
+set unplaced 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
   if {![$inst isPlaced]} {
     incr unplaced
   }
-  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill
+  }
+}
+report placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
+
+if {$connected > 0 && $routed == $connected} {
+  set shown final
+} elseif {$routed == 0 && $fill == 0 && $unplaced == 0} {
+  set shown placed
+} else {
+  set shown ""
+}
+set given [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+set found "$routed of $connected nets routed, $fill fill cells"
+if {$given ne "" && $given ni $target_stages} {
+  set stage ""
+  report stage 0 "CHECK_STAGE $given is not one of $target_stages, database shows $found"
+} elseif {$shown ne "" && $given ne "" && $given ne $shown && !($given eq "global" && $shown eq "placed")} {
+  set stage ""
+  report stage 0 "CHECK_STAGE $given, but the database is $shown ($found)"
+} elseif {$shown ne "" && $given ne "global"} {
+  set stage $shown
+  report stage 1 "$stage, from the database ($found)"
+} elseif {$given ne ""} {
+  set stage $given
+  report stage 1 "$stage, from CHECK_STAGE (database shows $found)"
+} else {
+  set stage ""
+  report stage 0 "not told by the database ($found) and CHECK_STAGE is not set"
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+# Every netlist cell counts, tie cells included, and so does every macro.
+# Taps, fill and decap are left out, because the flow adds them by rule to
+# whatever rows there are.
+set counted_types {CORE CORE_TIEHIGH CORE_TIELOW}
+set left_types    {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT
+                   ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
+set cell_area   0.0
+set macro_area  0.0
+set left_area   0.0
+set other_types {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type   [$master getType]
+  set area   [expr {[$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ni {CORE_SPACER}} {
+  } elseif {$type in $counted_types} {
     set cell_area [expr {$cell_area + $area}]
+  } elseif {$type in $left_types} {
+    set left_area [expr {$left_area + $area}]
+  } else {
+    dict incr other_types $type
   }
 }
 set core_area   [expr {[$core dx] * double([$core dy])}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
-report utilization [expr {$utilization <= $target_utilization}] [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f um2), target %.0f%%" \
-  $utilization [expr {$core_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] $target_utilization]
+set highest_utilization [expr {$target_utilization + $target_tolerance}]
+set lowest_utilization  [expr {$target_utilization - $target_tolerance}]
+
+set figure [format "%.2f%% of %.0f um2 core (cells %.0f, macros %.0f um2, taps and fill %.0f um2 left out)" \
+  $utilization [expr {$core_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] \
+  [expr {$macro_area / $dbu / $dbu}] [expr {$left_area / $dbu / $dbu}]]
+if {[dict size $other_types]} {
+  report utilization 0 "$figure, cells of an uncounted kind: $other_types"
+} elseif {$stage eq "final"} {
+  report utilization [expr {$utilization >= $lowest_utilization && $utilization <= $highest_utilization}] \
+    "$figure, final, target $lowest_utilization to $highest_utilization%"
+} elseif {$stage in {global placed}} {
+  report utilization [expr {$utilization <= $highest_utilization}] \
+    "$figure, placed, target at most $highest_utilization% until routed"
+} else {
+  report utilization 0 "$figure, not judged without a stage"
+}
 
 # ----------------------------------------------------------------------------
 # Pin sides and layers
@@ -360,7 +470,13 @@ dict for {wrapper macro} $macros {
     }
   }
 }
-report "halo clear" [expr {![llength $in_halo]}] "[llength $in_halo] cells inside a macro halo [lrange $in_halo 0 2]"
+# Global placement leaves cells off the rows, so halos are judged from
+# detailed placement on.
+if {$stage eq "global"} {
+  puts [format "%-4s %-22s %s" SKIP "halo clear" "not judged after global placement alone, [llength $in_halo] cells overlap a halo before legalization"]
+} else {
+  report "halo clear" [expr {![llength $in_halo]}] "[llength $in_halo] cells inside a macro halo [lrange $in_halo 0 2]"
+}
 
 set missing_strip {}
 dict for {wrapper macro} $macros {

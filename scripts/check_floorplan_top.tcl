@@ -3,10 +3,12 @@
 # ============================================================================
 
 # Sourced by check_floorplan.tcl, which has read the database and settings.
+# Each partition's utilization is judged on the partition's own database.
 
 # ----------------------------------------------------------------------------
 # Targets of the floorplan
 # ----------------------------------------------------------------------------
+set target_aspect     {8.5 9.5}
 set target_channel_um 12.0
 set target_ports      8
 set target_port_chains 16
@@ -22,6 +24,14 @@ report "chains in settings" [expr {[dict get $settings SCAN_CHAINS] == $target_c
 report "channel in settings" [expr {[string is double -strict [dict get $settings TOP_CHANNEL_UM]]
                                     && [dict get $settings TOP_CHANNEL_UM] <= $target_channel_um}] \
   "TOP_CHANNEL_UM [dict get $settings TOP_CHANNEL_UM], at most $target_channel_um"
+
+# ----------------------------------------------------------------------------
+# Strip
+# ----------------------------------------------------------------------------
+set aspect [expr {[$die dx] / double([$die dy])}]
+lassign $target_aspect lowest_aspect highest_aspect
+report "aspect ratio" [expr {$aspect >= $lowest_aspect && $aspect <= $highest_aspect}] \
+  [format "%.2f to 1, die %s x %s um, target %s to %s" $aspect [um [$die dx]] [um [$die dy]] $lowest_aspect $highest_aspect]
 
 # ----------------------------------------------------------------------------
 # Partitions and channels

@@ -6,6 +6,11 @@ include  = "signoff/mtp_top.limits.toml"
 design   = "design.json"
 patience = 8
 
+# Views of the partition. CI points them at the views of the partition after
+# global placement (-D port_views=build/flow_top/interface).
+[vars]
+port_views = "build/flow_top/abstract"
+
 [files]
 synth = "build/flow_top/results/asap7/mtp_top/base/1_2_yosys.v"
 odb   = "build/flow_top/results/asap7/mtp_top/base/6_final.odb"
@@ -40,9 +45,9 @@ output_ns = [0.0, 1.0]
 # writes to build/signoff/mtp_port.
 [[macro]]
 name   = "mtp_port"
-lef    = "build/flow_top/abstract/mtp_port.lef"
+lef    = "$port_views/mtp_port.lef"
 gds    = "build/flow_port/results/asap7/mtp_port/eco/6_final.gds"
-lib    = { slow = "build/flow_top/abstract/mtp_port_SS.lib", typical = "build/flow_top/abstract/mtp_port_TT.lib", fast = "build/flow_top/abstract/mtp_port_FF.lib" }
+lib    = { slow = "$port_views/mtp_port_SS.lib", typical = "$port_views/mtp_port_TT.lib", fast = "$port_views/mtp_port_FF.lib" }
 report = "build/signoff/mtp_port/report.json"
 
 [[macro]]

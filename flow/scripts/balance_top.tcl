@@ -151,9 +151,9 @@ if {[llength $sites]} {
 }
 
 # ----------------------------------------------------------------------------
-# Side-edge registers against their partition
+# Relay registers against their partition
 # ----------------------------------------------------------------------------
-# Each side-edge net hangs ahead of its partition's tap, so it is early by
+# Each relay net hangs ahead of its partition's tap, so it is early by
 # about the tap and the insertion delay. Its delay buffers go ahead of its
 # own tap, which leaves the partitions where they are.
 proc mean_arrivals {pins} {
@@ -217,7 +217,7 @@ foreach iterm $partition_pins {
     incr added $count
   }
   incr pads $added
-  puts "Clock balance: [llength $sinks] side-edge registers of $name before [format_corners $before] ps, $added delay buffers, after [format_corners [edge_offset $sinks $iterm $insertion]] ps"
+  puts "Clock balance: [llength $sinks] relay registers beside $name before [format_corners $before] ps, $added delay buffers, after [format_corners [edge_offset $sinks $iterm $insertion]] ps"
 }
 
 detailed_placement
@@ -253,10 +253,8 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 # design, so setup is repaired without the last gasp moves.
 repair_timing_helper -setup -repair_tns 100 -skip_last_gasp
 
-# Hold from the input ports is left unrepaired, see hold_exclude_ports.
-hold_exclude_ports
+pad_port_hold $::env(HOLD_SLACK_MARGIN) 8 placement
 repair_timing_helper -hold
-hold_include_ports
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -2,8 +2,6 @@
 # buffers_top.tcl : port buffers in the bands, repeaters in the channels
 # ============================================================================
 
-source $::env(FLOW_SCRIPTS)/side_edge_top.tcl
-
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -52,144 +50,124 @@ puts "Placed $port_buffers port buffers in the bands"
 # ----------------------------------------------------------------------------
 # Channel repeaters
 # ----------------------------------------------------------------------------
-# A side-edge net between one partition and the top logic gets a repeater in
-# every channel that lies between its two ends, and one just inside the
-# centre region, so no unbuffered stretch runs over more than one
-# partition. Where edge_top.tcl placed a register beside the partition, the
-# repeaters go on that register's other net instead. Nets shared by all
-# partitions are left to repair. Repair would otherwise remove the
-# repeaters again, or add its own beside them where it finds rows, so the
-# nets between them are not touched later.
+# The top has rows only in the centre, the channels and the bands, so a net
+# that runs along the strip gets a repeater in every channel between its
+# driver and a load beyond it, and one just inside the centre region where
+# it leaves the centre. No unbuffered stretch then runs over more than one
+# partition. Repair would otherwise remove the repeaters again, or add its
+# own beside them where it finds rows, so the nets between them are not
+# touched later.
 set repeater_cell BUFx16f_ASAP7_75t_L
-set channels {}
-for {set c 0} {$c < 7} {incr c} {
-  if {$c != 3} {
-    dict set channels $c [list [[[$block findInst u_port$c] getBBox] xMax] [[[$block findInst u_port[expr {$c + 1}]] getBBox] xMin]]
-  }
-}
 set inside [expr {round(4.0 * $dbu)}]
 set centre_west [[[$block findInst u_port3] getBBox] xMax]
 set centre_east [[[$block findInst u_port4] getBBox] xMin]
-dict set channels centre_west [list $centre_west [expr {$centre_west + $inside}]]
-dict set channels centre_east [list [expr {$centre_east - $inside}] $centre_east]
 
-# Channels from the partition toward the centre, leaving out the one that
-# its own side edge faces.
-proc channels_toward_centre {p} {
-  set crossed {}
-  if {$p < 4} {
-    for {set c [expr {$p + 1}]} {$c <= 2} {incr c} {
-      lappend crossed $c
-    }
-    lappend crossed centre_west
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set partitions [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $partitions]
+
+# Channels as {west east}, west to east, with the two strips at the centre
+# region's edges
+set channels {}
+foreach box [lrange $partitions 0 end-1] next [lrange $partitions 1 end] {
+  if {[$box xMax] == $centre_west} {
+    lappend channels [list $centre_west [expr {$centre_west + $inside}]]
+    lappend channels [list [expr {$centre_east - $inside}] $centre_east]
   } else {
-    for {set c [expr {$p - 2}]} {$c >= 4} {incr c -1} {
-      lappend crossed $c
-    }
-    lappend crossed centre_east
+    lappend channels [list [$box xMax] [$next xMin]]
   }
-  return $crossed
 }
 
-# The register's output pin that has a net
-proc driving_pin {inst} {
-  foreach pin {Q QN} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] drives no net"
-}
-
-# The far end is the driver of a partition input, or the farthest load of
-# a partition output.
-proc far_end {iterm pin_x} {
-  set far $pin_x
-  foreach other [[$iterm getNet] getITerms] {
-    if {$other eq $iterm || [$iterm isInputSignal] != [$other isOutputSignal]} {
+# Channels met on the way from x to beyond far, nearest first. A channel
+# that holds either end is not crossed.
+proc crossed {channels x far} {
+  set found {}
+  foreach channel $channels {
+    lassign $channel west east
+    set middle [expr {($west + $east) / 2}]
+    if {($middle - $x) * ($middle - $far) >= 0 || ($x >= $west && $x <= $east) || ($far >= $west && $far <= $east)} {
       continue
     }
-    lassign [$other getAvgXY] found x y
-    if {abs($x - $pin_x) > abs($far - $pin_x)} {
-      set far $x
-    }
+    lappend found [list $middle [expr {abs($middle - $x)}]]
   }
-  foreach bterm [[$iterm getNet] getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    if {abs($x - $pin_x) > abs($far - $pin_x)} {
-      set far $x
-    }
+  return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
+}
+
+proc pin_x {object} {
+  if {[string match *dbBTerm* $object]} {
+    lassign [$object getFirstPinLocation] found x y
+  } else {
+    lassign [$object getAvgXY] found x y
   }
-  return $far
+  return $x
+}
+
+proc pin_y {object} {
+  if {[string match *dbBTerm* $object]} {
+    lassign [$object getFirstPinLocation] found x y
+  } else {
+    lassign [$object getAvgXY] found x y
+  }
+  return $y
+}
+
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lappend candidates $net
 }
 
 set repeaters 0
 set kept {}
-for {set p 0} {$p < 8} {incr p} {
-  set inst [$block findInst u_port$p]
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    set net  [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(in_|out_|clk$)} $name]} {
-      continue
-    }
-    set partitions 0
-    foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] isBlock]} {
-        incr partitions
-      }
-    }
-    if {$partitions != 1} {
-      continue
-    }
-
-    set cells [partner $iterm]
-    if {$cells ne "" && $p ni {3 4}} {
-      set register [lindex $cells 0]
-      set start [expr {[$iterm isInputSignal] ? [$register findITerm D] : [driving_pin $register]}]
-    } else {
-      set start $iterm
-    }
-
-    # Repeaters go in from the partition toward the far end.
-    lassign [$start getAvgXY] found pin_x pin_y
-    set far  [far_end $start $pin_x]
-    set row  [expr {max([$core yMin], min([$core yMax] - $row_height, $pin_y / $row_height * $row_height))}]
-    set next $start
-    foreach c [channels_toward_centre $p] {
-      lassign [dict get $channels $c] west east
-      set x [expr {($west + $east) / 2}]
-      if {($x - $pin_x) * ($x - $far) >= 0} {
+foreach net $candidates {
+  set driver [$net getFirstOutput]
+  set driver_x [pin_x $driver]
+  foreach direction {-1 1} {
+    set loads {}
+    set far $driver_x
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
         continue
       }
-      set location [list [expr {$x / double($dbu)}] [expr {$row / double($dbu)}]]
-      if {[$start isInputSignal]} {
-        set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$next getName]] \
-          -buffer_name side_repeater_ -net_name side_repeater_net_ -location $location]
-        set buffer [sta::sta_to_db_inst $buffer]
-        set next   [$buffer findITerm A]
-        lappend kept [$buffer findITerm Y]
-      } else {
-        # Only the loads beyond the repeater go behind it. A scan neighbour
-        # beside the register stays on its own side.
-        set loads {}
-        foreach load [[$next getNet] getITerms] {
-          lassign [$load getAvgXY] found load_x load_y
-          if {[$load isInputSignal] && ($load_x - $x) * ($far - $x) > 0} {
-            lappend loads [$load getName]
-          }
+      set x [pin_x $iterm]
+      if {($x - $driver_x) * $direction > 0} {
+        lappend loads $iterm
+        if {abs($x - $driver_x) > abs($far - $driver_x)} {
+          set far $x
+          set far_y [pin_y $iterm]
         }
-        if {$loads eq ""} {
-          continue
-        }
-        set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $loads] \
-          -buffer_name side_repeater_ -net_name side_repeater_net_ -location $location]
-        set buffer [sta::sta_to_db_inst $buffer]
-        set next   [$buffer findITerm Y]
-        lappend kept [$buffer findITerm A]
       }
+    }
+    if {$far == $driver_x} {
+      continue
+    }
+
+    # Repeaters go in from the driver toward the far end, at the height of
+    # the farthest load, each taking only the loads beyond it.
+    set row [expr {max([$core yMin], min([$core yMax] - $row_height, $far_y / $row_height * $row_height))}]
+    set source $driver
+    foreach x [crossed $channels $driver_x $far] {
+      set beyond [lmap load $loads {expr {([pin_x $load] - $x) * $direction > 0 ? [$load getName] : [continue]}}]
+      if {$beyond eq ""} {
+        break
+      }
+      set location [list [expr {$x / double($dbu)}] [expr {$row / double($dbu)}]]
+      set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $beyond] \
+        -buffer_name channel_repeater_ -net_name channel_repeater_net_ -location $location]
+      set buffer [sta::sta_to_db_inst $buffer]
       place_at $buffer $x $row
+      lappend kept [$buffer findITerm A]
+      set loads [lmap load $loads {expr {([pin_x $load] - $x) * $direction > 0 ? $load : [continue]}}]
       incr repeaters
     }
   }
@@ -197,8 +175,9 @@ for {set p 0} {$p < 8} {incr p} {
 
 # Marked only now, since a buffer cannot be inserted ahead of a marked one.
 # Only the nets are marked, because repair stops on a marked load when it
-# buffers the net ahead of the first repeater.
+# buffers the net ahead of the first repeater. The last stretch to the
+# loads stays free for hold repair.
 foreach iterm $kept {
   [$iterm getNet] setDoNotTouch 1
 }
-puts "Inserted $repeaters channel repeaters on side-edge nets"
+puts "Inserted $repeaters channel repeaters on [llength $candidates] nets"

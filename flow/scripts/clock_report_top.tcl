@@ -32,7 +32,6 @@ set report [open $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_clock_$corner.rpt w]
 puts $report "Stage $::env(REPORT_STAGE), $corner corner alone, $parasitics\n"
 report_balance $report [port_insertion [partition_pins [ord::get_db_block]]]
 
-set hold_ports  [hold_input_ports]
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst  [sta::worst_slack_cmd min]
 puts $report ""
@@ -41,10 +40,6 @@ puts $report [format "%-34s %10.1f ps" "setup TNS" [expr {[sta::total_negative_s
 puts $report [format "%-34s %10.1f ps" "hold worst" [expr {$hold_worst * 1e12}]]
 puts $report [format "%-34s %10.1f ps" "hold TNS" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 
-# Hold from the input ports apart from the rest, see hold_exclude_ports
-hold_exclude_ports
-puts $report [format "%-34s %10.1f ps" "hold worst, input ports left out" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-hold_include_ports
 close $report
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

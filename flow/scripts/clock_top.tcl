@@ -255,30 +255,81 @@ proc report_balance {stream insertion} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Hold at the ports
 # ----------------------------------------------------------------------------
-# An input's -min budget counts from the reference register's early clock
-# arrival, while the capturing register takes its late one, and the timer
-# gives the shared tree no reconvergence credit there. Each input path
-# thus carries the full derate spread of the tree (about 10% of the
-# latency) on top of the register skew, which the flow SDC, not the
-# layout, must settle. Hold repair skips those paths and leaves them in
-# the reports. The clock and rst_n keep their own constraints.
-proc hold_input_ports {} {
-  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
-  set ports {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni [concat $clock_ports rst_n]} {
-      lappend ports $port
-    }
+# An input's -min budget counts from the registers' early mean clock
+# arrival while the capturing register takes its late one, and an output's
+# from their late arrival while the launching partition flop takes its
+# early one. The timer gives the shared trunk no reconvergence credit, so
+# these paths carry the derate spread of the whole tree. Each failing port
+# gets delay buffers ahead of its port buffer in the band, about one per
+# 25 ps missing in each round, since the stock repair ran for hours over
+# the 2,048 mac_data bits. A buffer adds about 25 ps at SS as well, so a
+# port keeps 20 ps of setup slack.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
   }
-  return $ports
+  set iterm [lindex [$net getITerms] 0]
+  return [expr {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : ""}]
 }
 
-proc hold_exclude_ports {} {
-  set_false_path -hold -from [hold_input_ports]
-}
-
-proc hold_include_ports {} {
-  unset_path_exceptions -hold -from [hold_input_ports]
+proc pad_port_hold {margin rounds parasitics} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cell  [lindex $::env(HOLD_BUF_CELL) 0]
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set added 0
+    set worst 0.0
+    set refused {}
+    set short {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] ne "SIGNAL" || $name in $clock_ports || $name eq "rst_n"} {
+        continue
+      }
+      set slack [get_property [get_ports $name] slack_min]
+      if {$slack eq "" || $slack >= $margin} {
+        continue
+      }
+      set worst  [expr {min($worst, $slack)}]
+      set buffer [port_buffer $bterm]
+      if {$buffer eq ""} {
+        continue
+      }
+      lassign [[$buffer findITerm A] getAvgXY] found x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set count [expr {max(1, min(4, int(ceil(($margin - $slack) / 25.0))))}]
+      set count [expr {min($count, int(floor(([get_property [get_ports $name] slack_max] - 20.0) / 30.0)))}]
+      if {$count < 1} {
+        lappend short $name
+        continue
+      }
+      for {set k 0} {$k < $count} {incr k} {
+        set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins [[$buffer findITerm A] getName]] \
+          -buffer_name port_hold_ -net_name port_hold_net_ -location $location]
+        set pad [sta::sta_to_db_inst $pad]
+        if {$pad eq "NULL"} {
+          lappend refused $name
+          break
+        }
+        $pad setLocation [expr {$x - [[$pad getMaster] getWidth] / 2}] [[$buffer getBBox] yMin]
+        $pad setPlacementStatus PLACED
+        incr added
+      }
+    }
+    puts [format "Port hold round %d: worst %.1f ps, %d delay buffers" $round $worst $added]
+    if {$refused ne ""} {
+      puts "Port hold: no buffer could go ahead of [llength $refused] ports: [lrange $refused 0 9]"
+    }
+    if {$short ne ""} {
+      puts "Port hold: [llength $short] ports keep their setup margin instead: [lrange $short 0 9]"
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -$parasitics
+  }
 }

@@ -5,7 +5,6 @@
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_SCRIPTS)/clock_top.tcl
 
-hold_include_ports
 estimate_parasitics -global_routing
 
 set report [open $::env(REPORTS_DIR)/5_clock_top.rpt w]

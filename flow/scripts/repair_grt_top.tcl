@@ -29,17 +29,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-# Hold from the input ports is left unrepaired, see hold_exclude_ports.
-# So is hold to the output ports. An output's -min budget counts from a top
-# register's late clock, about 790 ps at SS, whose derate puts it some
-# 60 ps after the partition's launch with no credit for the shared trunk.
-# Buffering the 2,048 mac_data bits ran for hours at this stage.
+# The ports get their delay buffers first, see pad_port_hold.
 estimate_parasitics -global_routing
-hold_exclude_ports
-set_false_path -hold -to [all_outputs]
+pad_port_hold $::env(HOLD_SLACK_MARGIN) 8 global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-unset_path_exceptions -hold -to [all_outputs]
-hold_include_ports
 
 global_route -start_incremental
 detailed_placement

@@ -63,8 +63,8 @@ proc release_output {block name} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-# Registers that edge_top.tcl placed beside a partition form a group of
-# their own, and the centre another. A chain runs through one group before
+# The relay registers in each channel form a group of their own, named
+# after the partition whose side edge faces them, and the centre another. A chain runs through one group before
 # it moves to the next, west to east, so it crosses between groups once.
 source $::env(FLOW_SCRIPTS)/clock_top.tcl
 set group_order {u_port0 u_port1 u_port2 u_port3 centre u_port4 u_port5 u_port6 u_port7}

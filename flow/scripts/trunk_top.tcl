@@ -149,11 +149,12 @@ build_branch $block clock_trunk_w $root $clock_x $west  1
 build_branch $block clock_trunk_e $root $clock_x $east -1
 
 # ----------------------------------------------------------------------------
-# Side-edge taps
+# Relay taps
 # ----------------------------------------------------------------------------
-# The registers that edge_top.tcl placed beside an outer partition take
-# their clock from that partition's leaf, just ahead of its tap, on a net of
-# their own that the tree builder buffers. balance_top.tcl then delays it
+# The relay registers that edge_top.tcl placed in a channel take their
+# clock from the leaf of the partition whose side edge faces that channel,
+# just ahead of its tap, on a net of their own that the tree builder
+# buffers. balance_top.tcl then delays it
 # by the partition's insertion delay.
 set edge_registers [side_edge_registers $block $register_pins]
 set clock_pin [[[lindex $partition_pins 0] getMTerm] getName]
@@ -166,7 +167,7 @@ dict for {name pins} $edge_registers {
     $iterm disconnect
     $iterm connect $net
   }
-  puts "Clock trunk: [llength $pins] side-edge registers of $name on clock_edge_$name"
+  puts "Clock trunk: [llength $pins] relay registers beside $name on clock_edge_$name"
 }
 set register_pins [lmap iterm $register_pins {expr {[$iterm getNet] eq $clock_net ? $iterm : [continue]}}]
 

@@ -287,3 +287,4 @@ clean:
 	rm -rf build/*
 
 include signoff.mk
+include handoff.mk

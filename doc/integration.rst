@@ -9,16 +9,19 @@ Pisolite-MTP integration notes
 1 Placement
 ===========
 
-Pisolite-MTP is a hard block of 1,895.616 x 144.720 um, placed as a strip
-between the fabric to the north and the MAC and SerDes column to the south.
-It holds eight partitions, ``u_port0`` to ``u_port7`` from west to east in
-the MAC's port order, with the top logic in a centre region of 36.27 um
-between ``u_port3`` and ``u_port4``. The western partitions are mirrored
-(MY), which turns their side edge toward the centre. The chip sees this only
-in the positions of the port pins.
+Pisolite-MTP is a hard block placed as a strip between the fabric to the
+north and the MAC and SerDes column to the south. It holds eight
+partitions, ``u_port0`` to ``u_port7`` from west to east in the MAC's port
+order, with the top logic in a centre region between ``u_port3`` and
+``u_port4``. The western partitions are mirrored (MY), which turns their
+side edge toward the centre. The chip sees this only in the positions of
+the port pins. In run top_s10 the block measures 1,895.616 x 144.720 um and
+the centre region is 36.27 um wide. The partition outline is now set to
+177.984 x 162.000 um in its flow settings, which makes the strip shorter
+and taller, and the size of a build is the outline of its GDS.
 
-The pin sides of the block are listed in the following table. The exact pin
-positions are given in the LEF of ``mtp_top``.
+The pin sides of the block are listed in the following table. The pin
+shapes and their labels are in the block's GDS.
 
 =====================  ======================================================
 Edge                   Ports
@@ -33,25 +36,64 @@ Centre, both edges     ``clk``, ``rst_n``, ``test_*``, ``scan_*``
 
 The block uses M1 to M7 for signals and M8 and M9 for power. Supplies are
 taken from VDD and VSS bumps with 16 um pads on a 50 um pitch for each rail.
-The block keeps its static IR drop within 2.4% at the top and 0.6% in each
-partition, which assumes that the bumps deliver the nominal supply.
+The static IR drop is shared as 2.4% for the top and 0.6% for each
+partition, on the assumption that the bumps deliver the nominal supply.
+Sign-off measured 2.29% on VDD and 2.17% on VSS at the top (run top_s10)
+and 0.39% in the partition (run port_eco).
 
 2 Clock and reset
 =================
 
+2.1 Clock
+---------
+
 The block has one clock, ``clk``, with a period of 941 ps in functional use
 and MBIST, and 5 ns in scan shift. It has no other clock and no asynchronous
-domain. The clock must run during reset, because the reset is synchronous
-behind the synchronizer.
+domain. The clock runs from its pin in a balanced trunk to a tap beside each
+partition and through each partition's own tree. The port budgets of
+section 3 count from the mean arrival of ``clk`` at the block's registers,
+not from its pin. The chip's registers that face the block must therefore
+be clocked in step with the block's registers, so the clock must reach the
+block's ``clk`` pin earlier than those registers by the block's insertion
+delay. The mean arrivals measured by sign-off are listed in the following
+table.
+
+===========  =======================  ==========================
+Corner       mtp_top (run top_s10)    mtp_port (run port_eco)
+===========  =======================  ==========================
+SS           976 ps                   321 ps
+TT           769 ps                   243 ps
+FF           650 ps                   199 ps
+===========  =======================  ==========================
+
+The clock must run during reset, because the reset is synchronous behind the
+synchronizer.
+
+2.2 Reset
+---------
 
 ``rst_n`` is active low and may be asserted and released asynchronously. It
-must stay low for at least 8 cycles of ``clk``. Up to seven cycles pass
-between the fall of ``rst_n`` and the reset reaching the port logic of the
-partitions and the top, and during that time the ports can still accept
-transfers. Such a transfer is discarded by the reset. A sender must
-therefore stop before it asserts ``rst_n``, or treat whatever it hands over
-in the first 8 cycles of a reset as lost. The ports are ready again within 8
-cycles of ``rst_n`` rising.
+is synchronized by two flops and reaches the partitions through a reset
+register in the top, and the outer partitions (``u_port0``, ``u_port1``,
+``u_port6`` and ``u_port7``) through one more relay register. The reset
+path and its minimum length are given in Pisolite-MTP specification,
+section 5. The sequence is listed in the following table.
+
+====  =====================================================================
+Step  Action
+====  =====================================================================
+1     Stop the senders on ``fab_*``, ``mgmt_in_*`` and ``ack_*``.
+2     Hold ``rst_n`` low for at least 9 cycles of a running ``clk``.
+3     Release ``rst_n``. Every port is ready again within 8 cycles.
+4     Configure the block as in section 5.
+====  =====================================================================
+
+Up to seven cycles pass between the fall of ``rst_n`` and the reset reaching
+the port logic of ports 2 to 5, up to eight at ports 0, 1, 6 and 7, and
+fewer at the management and acknowledge ports. During that time the ports
+can still accept transfers, and such a transfer is discarded by the reset.
+A sender that does not stop first must treat whatever it hands over in the
+first 9 cycles of a reset as lost.
 
 When the reset reaches the port logic, ``mac_valid`` and ``mgmt_out_valid``
 fall, also in the middle of a frame or while ``mac_ready`` is low. A frame
@@ -65,8 +107,8 @@ in flight is lost, and the host must time out on it.
 
 The block is timed at SS, 0.63 V and 100 C with 5% OCV, and for hold also at
 FF. The external budgets that the chip must meet are listed in the following
-table. Each figure is the delay outside the block, relative to ``clk`` at
-the block's pin, for inputs and outputs alike.
+table. Each figure is the delay outside the block, counted from the mean
+clock arrival of section 2.1, for inputs and outputs alike.
 
 ================================  ============  =================================
 Ports                             Budget        Modes
@@ -79,12 +121,17 @@ Ports                             Budget        Modes
 ``scan_en``
 ================================  ============  =================================
 
+``rst_n`` is asynchronous. Inside the block its path to the first
+synchronizer flop is bounded to one period and has no hold check.
+
 Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and each
-output to carry 5 fF. Every ready output is a register output and does not
-depend on valid in the same cycle. No path runs from an input port to an
-output port without a register, and the block adds no combinational path to
-the chip. Traffic must be stopped before ``test_mode`` or ``test_bist`` is
-changed, because either one ends the traffic in flight.
+output to carry 5 fF. Every stream uses valid/ready flow control as given in
+Pisolite-MTP interface, section 1. Every ready output is a register output
+and does not depend on valid in the same cycle. No path runs from an input
+port to an output port without a register, so the block adds no
+combinational path to the chip. Traffic must be stopped before
+``test_mode`` or ``test_bist`` is changed, because either one ends the
+traffic in flight.
 
 4 Acknowledge convention
 ========================
@@ -122,6 +169,11 @@ differently loses or duplicates frames.
      - Records are held on ``ack_data`` while ``ack_ready`` is low. The block
        applies one record a cycle per port, so sustained acknowledges to one
        port are taken at one record a cycle.
+   * - A6
+     - The first replayed word leaves on ``mac_data`` at most 10 cycles
+       after its NAK is taken at ports 2 to 5, and at most 11 cycles at the
+       outer ports 0, 1, 6 and 7 (Pisolite-MTP interface, section 2). A
+       receive engine that times out on a replay must allow for this.
 
 The ring holds 256 words and at most 32 frames of a port, and a frame is
 admitted only when a descriptor and 17 words are free. Line rate can only be
@@ -145,7 +197,10 @@ it must be loaded after power-up and after each test mode. Each entry is
 written as ``MAC_LO(d)`` followed by ``MAC_HI(d)``, and the second write
 stores both halves. Writes to the MAC table or to ``CONN_START`` while
 ``test_bist`` is high are lost, so they are made only after ``test_bist``
-has fallen. The sequence in each case is listed in the following table.
+has fallen. An access to an outer partition takes two cycles more than one
+to an inner partition, and the decoder waits for each answer, so the host
+sees only a longer access. The sequence in each case is listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +209,7 @@ has fallen. The sequence in each case is listed in the following table.
    * - After
      - Steps
    * - Power-up
-     - Reset for at least 8 cycles. Write ``SRC_MAC_LO``, ``SRC_MAC_HI``,
+     - Reset as in section 2.2. Write ``SRC_MAC_LO``, ``SRC_MAC_HI``,
        ``VLAN``, ``ETHERTYPE``, ``AGE_LIMIT`` and ``RETX_LIMIT`` where the
        reset values do not fit. Load the MAC table for each destination in
        use. Send ``CONN_START`` for each connection.
@@ -201,19 +256,39 @@ must observe the following points.
 
 The block has 136 scan chains between ``scan_in`` and ``scan_out``. Chain
 16p + k (k = 0 to 15) runs through partition ``u_port<p>``, and chains 128
-to 135 hold the top's flops. Scan shift runs at up to 200 MHz with
-``test_mode`` = 1, ``test_bist`` = 0 and ``scan_en`` = 1. The chain order
-and lengths are given in the scan map, and the chains of a partition are
-balanced within 5%. At 32 destinations a partition chain holds 631 or 632
-flops and a top chain 374 or 375 (runs port_s9 and top_s8).
+to 135 hold the top's flops. No chain crosses a level. The scan ports of
+the partitions pass no relay register, so a partition chain has the same
+length at every port, while the relay registers are top flops on the top's
+chains. The scan map gives each chain's ports,
+length and end flops. In the map of runs top_s10 and port_eco a partition
+chain holds 631 or 632 flops and a top chain 374 or 375. The entry sequence
+is listed in the following table.
+
+====  =====================================================================
+Step  Action
+====  =====================================================================
+1     Stop traffic on every stream.
+2     Set ``test_mode`` to 1 and ``test_bist`` to 0, and run ``clk`` at a
+      period of 5 ns or more.
+3     Set ``scan_en`` to 1 and shift for as many cycles as the longest
+      chain in the scan map.
+4     Set ``scan_en`` to 0 for the capture cycles, then shift out as in
+      step 3.
+5     Set ``scan_en`` and ``test_mode`` to 0, and configure the block as
+      after power-up (section 5).
+====  =====================================================================
+
+The shift is timed in the ``shift`` mode. The capture cycles
+(``test_mode`` = 1, ``scan_en`` = 0) belong to none of the three timed
+modes, so their timing has not been checked.
 
 7.2 MBIST
 ---------
 
 MBIST runs at speed with ``test_bist`` = 1, ``test_mode`` = 0 and
-``scan_en`` = 0, and is controlled over the management stream. The procedure
-is listed in the following table, where target 8 is the top and targets 0 to
-7 are the partitions.
+``scan_en`` = 0, and is controlled over the management stream. The
+procedure is listed in the following table, where target 8 is the top and
+targets 0 to 7 are the partitions.
 
 ====  =====================================================================
 Step  Action
@@ -226,68 +301,162 @@ Step  Action
       is set. Bit 2 is the overall fail, and bits 15:8 show which
       partitions failed.
 4     For each failing partition, read ``BIST_FAIL`` (address 0x010) for
-      the failing macros. The bit order is given in the MBIST map.
+      the failing macros. The MBIST map gives the macro of each bit.
 5     Read ``MBIST_CYCLES`` (target 8, address 0x003) if the run time is
-      wanted. A run is estimated at about 10,500 cycles.
+      wanted.
 6     Set ``test_bist`` to 0 and configure the block as in section 5.
 ====  =====================================================================
 
-The fail flags stay set until the next MBIST start or reset.
+The outer partitions run one cycle behind the inner ones, and the controller
+waits for their flags before it sets done, so the procedure is the same for
+every partition. The bench measured 10,516 cycles from start to done (top
+sign-off on run top_s10), and the relay stage does not change the count
+(Pisolite-MTP specification, section 6.2). The fail flags stay set until the
+next MBIST start or reset.
 
 8 Hand-off views
 ================
 
-The views that are handed to chip integration are listed in the following
-table. They are built by the repository's Makefile from a clean checkout and
-the installed tools.
+8.1 Views
+---------
+
+The views are built by ``make handoff`` into ``build/handoff``, from the
+final databases of both levels. The partition's database is the one after
+its ECO stage. The views and their use are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 56
+   :widths: 30 70
+
+   * - File
+     - Use
+   * - ``mtp_top/mtp_top.gds``
+     - The block with the eight partitions merged, for the chip's GDS
+   * - ``mtp_top/mtp_top.v``
+     - Final netlist of the top with scan. It instantiates ``mtp_port``
+       eight times, whose netlist is ``mtp_port/mtp_port.v``. Both are read
+       for chip netlists, gate-level simulation and flat timing
+   * - ``mtp_top/mtp_top_{SS,TT,FF}.spef``
+     - Parasitics of the top, read at the top
+   * - ``mtp_top/mtp_top_{func,shift,mbist}.sdc``
+     - Constraints of the block in each mode, for timing the block alone
+       with its netlists and parasitics
+   * - ``mtp_port/mtp_port.gds``
+     - The partition, for reference. It is already merged in the top's GDS
+   * - ``mtp_port/mtp_port.lef``
+     - Abstract of the partition, for tools that read the top with the
+       partition as a macro
+   * - ``mtp_port/mtp_port_{SS,TT,FF}.lib``
+     - Timing model of the partition at each corner, for timing the top
+       with the partition as a cell, as the top's sign-off does
+   * - ``mtp_port/mtp_port.v``
+     - Final netlist of the partition with scan
+   * - ``mtp_port/mtp_port_{SS,TT,FF}.spef``
+     - Parasitics of the partition, read once for each instance with
+       ``-path u_port<p>``
+   * - ``mtp_port/mtp_port_{func,shift,mbist}.sdc``
+     - Constraints of the partition in each mode
+   * - ``maps/mtp_scan_map.csv``
+     - Each of the 136 chains with its ``scan_in`` and ``scan_out`` ports,
+       level, instance, length and first and last flop. The flop order of
+       each level is in ``maps/mtp_port_scan_order.txt`` and
+       ``maps/mtp_top_scan_order.txt``
+   * - ``maps/mtp_mbist_map.csv``
+     - Each of the 128 macros with its partition, instance path, master,
+       collar fail flag, ``BIST_FAIL`` bit and position
+   * - ``flat_timing/``
+     - Setup and hold reports of every mode at SS and FF across both levels
+       with extracted parasitics, and their summary
+   * - ``MANIFEST.txt``
+     - Each file with its size, SHA-256 and the run it came from
+
+Each SDC is written by ``write_sdc`` from the mode's constraints, read on
+the final layout with the parasitics of all three corners, so it sources no
+other file. Its port budgets count from the clock pin of one register that
+lies near the mean clock arrival at every corner. Times are in ps and
+capacitances in fF. ASAP7 has one set of extraction rules, so the three
+SPEF files of a level are the same extraction. The SRAM timing comes from
+the typical-only Liberty of the ASAP7 kit with a 10% derate, so every
+figure on an SRAM path is an estimate.
+
+The SRAM macros of the ASAP7 kit have no layout, so the five macro cells
+in both GDS files are empty and the chip's GDS must fill them. No LEF and no Liberty of ``mtp_top`` are built. The
+block's outline and pins are read from its GDS.
+
+8.2 Checks
+----------
+
+The checks behind each view are listed in the following table, with the
+runs in which they were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
    * - View
-     - Level
-     - Content
-   * - Partition abstract and GDS
-     - ``mtp_port``
-     - LEF abstract, timing models at the sign-off corners, and GDS of the
-       hardened partition, written from its routed database after the ECO
-       stage (``make port-eco``)
-   * - Assembled GDS
-     - ``mtp_top``
-     - The block with the eight partitions merged
-   * - LEF
-     - ``mtp_top``
-     - Outline, pins and blockages of the block
-   * - Liberty
-     - ``mtp_top``
-     - Timing model of the block at each corner
-   * - Netlist
-     - both
-     - Final netlist with scan
+     - Checked against
+   * - Both GDS
+     - ``signoff`` drc and lvs pass on the GDS of runs port_eco and top_s10.
+       The DRC deck ran on 69 of the partition's 345 windows and on 570 of
+       the top's 2,850, and did not judge the rules that stock blocks also
+       break. The SRAMs were taken as their LEF pins. ASAP7 has no LVS deck,
+       so the metal was traced to the cell pins, and the top's LVS traces
+       the partitions to their pins only. In packing, the top's GDS must place the partition cell eight
+       times, with the outline, the number of subcells and the shapes of
+       its own that the partition's GDS gives
+   * - Partition LEF and Liberty
+     - The top's sign-off (macros check) found the LEF equal to the one that
+       its layout was made with, and the Liberty pins equal to the LEF's.
+       The top was timed with the Liberty views. The levels check requires
+       the partition's own sign-off run to pass on the same GDS and RTL, and
+       it stays open because that run ends SIGNOFF OPEN. ``signoff`` does
+       not compare the Liberty's timing with the routed partition. Flat
+       timing times the paths across the boundary without the Liberty
+   * - Netlists
+     - ``signoff`` equiv and rtl prove them equal to the synthesized
+       netlist and the RTL with ``scan_en`` and ``test_mode`` at 0, and
+       gatesim passes the bench on them (runs port_eco and top_s10)
    * - SPEF
-     - both
-     - Parasitics extracted from the final layout
+     - ``signoff`` parasitics finds every loaded net annotated, 69,893 in
+       the partition and 29,378 in the top
    * - SDC
-     - both
-     - Constraints for ``func``, ``shift`` and ``mbist``
+     - In packing, each is compared with the constraints that sign-off read
+       at SS, TT and FF, and must be the same apart from the reference
+       register. On runs port_eco and top_s10 the reference register lies
+       within 0.1 ps of the mean clock arrival at every corner. Read alone
+       in a fresh OpenSTA session on the hand-off netlists, the partition's
+       ``func`` SDC and the top's ``shift`` SDC were written back unchanged
    * - Scan map
-     - both
-     - ``mtp_scan_map.csv`` from ``make maps``: ports, level, length and
-       end flops of each of the 136 chains, with the stitched flop order of
-       each level
+     - ``scripts/scan_shift`` shifted through all 136 chains on the final
+       databases of runs top_s10 and port_s9. The map itself comes from run
+       top_s10 with the partition of run port_eco. In packing, every chain
+       must appear once with its ports, length and end flops
    * - MBIST map
-     - both
-     - ``mtp_mbist_map.csv`` from ``make maps``: partition, instance path,
-       master, collar fail flag, ``BIST_FAIL`` bit and position of each of
-       the 128 macros
-   * - Flat timing reports
-     - both
-     - Setup and hold across both levels with extracted parasitics
+     - ``scripts/mbist_netlist`` reported a stuck bit in all 128 macros at
+       once and in ``u_port5`` ``u_ring2`` alone, by partition and macro, on
+       the final netlists of runs top_s10 and port_s9. In packing, every
+       partition must list each of its 16 fail bits once
+   * - Flat timing
+     - ``scripts/flat_timing.tcl`` on the sign-off netlists and SPEF of
+       runs top_s10 and port_eco, every driver annotated
 
-Timing figures on SRAM paths are estimates, because the SRAM timing comes
-from the typical-only Liberty of the ASAP7 kit with a 10% derate. The state
-of sign-off is given in the repository's README.
+8.3 Building the views
+----------------------
+
+``make handoff`` builds the partition views, the top's final database, the
+maps and sign-off, and then packs. ``make handoff-pack`` packs the results
+that are there without building. It fails before copying anything when a
+source is missing, naming each missing file, and also when the GDS, a
+database, the partition views or the partition's sign-off run is not the
+one that the sign-off runs recorded among their inputs. The GDS check and
+the SDC comparison of section 8.2 run after the copy, and a failure there
+leaves the folder without its manifest. The logs of the packing are kept in
+``build/checks/handoff``. The sources can be pointed at the folders of an
+earlier run with the ``HANDOFF_*`` variables of ``handoff.mk``.
+
+The state of sign-off is given in the repository's README. Both levels end
+SIGNOFF OPEN (runs port_eco and top_s10), and flat timing fails, at SS by
+-422.8 ps of setup and -187.0 ps of hold in ``func``.
 
 9 Exclusions
 ============

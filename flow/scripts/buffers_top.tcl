@@ -129,6 +129,7 @@ foreach net [$block getNets] {
 
 set repeaters 0
 set kept {}
+set refused {}
 foreach net $candidates {
   set driver [$net getFirstOutput]
   set driver_x [pin_x $driver]
@@ -162,9 +163,13 @@ foreach net $candidates {
         break
       }
       set location [list [expr {$x / double($dbu)}] [expr {$row / double($dbu)}]]
-      set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $beyond] \
+      set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [lmap name $beyond {sta::find_pin $name}] \
         -buffer_name channel_repeater_ -net_name channel_repeater_net_ -location $location]
       set buffer [sta::sta_to_db_inst $buffer]
+      if {$buffer eq "NULL"} {
+        lappend refused [$net getName]
+        break
+      }
       place_at $buffer $x $row
       lappend kept [$buffer findITerm A]
       set loads [lmap load $loads {expr {([pin_x $load] - $x) * $direction > 0 ? $load : [continue]}}]
@@ -181,3 +186,6 @@ foreach iterm $kept {
   [$iterm getNet] setDoNotTouch 1
 }
 puts "Inserted $repeaters channel repeaters on [llength $candidates] nets"
+if {$refused ne ""} {
+  puts "No repeater could be inserted on [llength $refused] nets: [lrange $refused 0 9]"
+}

@@ -50,7 +50,7 @@ proc add_buffer {block name master_name x y input} {
 proc pad_ahead {block iterm prefix} {
   lassign [$iterm getAvgXY] found x y
   set dbu    [$block getDbUnitsPerMicron]
-  set buffer [insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins [$iterm getName]] \
+  set buffer [insert_buffer -buffer_cell $::clock_pad_cell -load_pins [list [sta::find_pin [$iterm getName]]] \
     -buffer_name $prefix -net_name ${prefix}net_ \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
   set buffer [sta::sta_to_db_inst $buffer]
@@ -77,7 +77,7 @@ proc remove_pad {block pad} {
 # late as sign-off measures it, for each corner
 proc pin_arrivals {iterm} {
   sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins [$iterm getName]] vertices] 0]
+  set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
   set clock  [get_name [lindex [all_clocks] 0]]
   set found  [::clock_arrival::at_vertex $vertex rise 1]
   return [dict map {corner time} [dict get $found $clock] {expr {$time * 1e12}}]
@@ -308,7 +308,7 @@ proc pad_port_hold {margin rounds parasitics} {
         continue
       }
       for {set k 0} {$k < $count} {incr k} {
-        set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins [[$buffer findITerm A] getName]] \
+        set pad [insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin [[$buffer findITerm A] getName]]] \
           -buffer_name port_hold_ -net_name port_hold_net_ -location $location]
         set pad [sta::sta_to_db_inst $pad]
         if {$pad eq "NULL"} {

@@ -103,8 +103,10 @@ if {[regexp -line {^\s*source\M} $text]} {
 # ----------------------------------------------------------------------------
 # Reference register of the port budgets
 # ----------------------------------------------------------------------------
-lassign [::clock_arrival::measure clk] name pins means
-set reference ""
+set reference "the clock edge, with no reference register"
+if {[array exists ::clock_arrival::chosen]} {
+  lassign [::clock_arrival::measure clk] name pins means
+}
 foreach {key pin} [array get ::clock_arrival::chosen] {
   set rising [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
   set offsets {}

@@ -203,10 +203,16 @@ destination closes on any of these rules, and only at a message boundary:
   message was taken. The frame closes no earlier than that and no later
   than ``AGE_LIMIT + 2 * DESTINATIONS + 16`` cycles after it, unless the
   message being written for the destination is still arriving, in which
-  case it closes after the message's last word. The upper bound holds while
-  closed frames can leave. While ``mac_ready`` is low, or while a new frame
-  waits for ring space or a descriptor, a frame that is due closes within
-  ``2 * DESTINATIONS + 16`` cycles after frames leave again.
+  case it closes after the message's last word. The upper bound counts
+  only cycles in which closed frames can leave and fewer than 15 of them
+  wait to be sent. Closed frames cannot leave while ``mac_ready`` is low,
+  or while a new frame waits for ring space or a descriptor, and a frame
+  that is due then closes within ``2 * DESTINATIONS + 16`` counted cycles
+  after frames leave again. A port holds 16 closed frames. While the MAC
+  cannot carry the frames as fast as messages arrive, for example while a
+  backlog drains, these frames wait and a due frame stays open, taking
+  further messages, until there is room. Due frames then close in
+  round-robin order of their destinations.
 - Storage pressure: fewer than 16 of the 128 queue blocks are outside the
   open frames. Blocks of closed frames still waiting to be sent count as
   outside, since they drain without further input. The open frame with the

@@ -127,7 +127,11 @@ module mtp_scheduler
   // ==========================================================================
   // A scan visits one destination a cycle and marks it expired. Expired
   // destinations are then picked in round-robin order, skipping the one being
-  // written until its last word is in.
+  // written until its last word is in. The pointer moves only when an age
+  // close is issued. Moving it with every pick let it run in step with
+  // round-robin input, so the request always named the destination being
+  // written, and while the closed-frame FIFO was full it handed each free
+  // slot to whichever destination the pick had reached.
   logic [CONN_BITS-1:0]    scan_dest_q;
   logic                    scan_valid_q;
   logic [CONN_BITS-1:0]    scan_sample_q;
@@ -148,13 +152,17 @@ module mtp_scheduler
   logic                    candidate_flush_q;
   logic                    candidate_age_q;
   logic                    candidate_pressure_q;
+  logic                    candidate_hold;
+  logic                    candidate_stale;
+  logic                    close_issued;
 
   assign scan_age     = time_q - scan_stamp_q;
   assign scan_expired = scan_valid_q && (scan_age >= STAMP_BITS'(age_limit)) && !recent1_bits[scan_sample_q];
 
   // The picked destination and the one waiting to issue are left out of the
-  // next pick, so expired destinations close one a cycle.
-  assign age_exclude = one_hot(age_pick_valid_q, age_pick_dest_q) |
+  // next pick, so expired destinations close one a cycle. While the request
+  // is held, the pick settles on the next destination in order.
+  assign age_exclude = one_hot(age_pick_valid_q && !candidate_hold, age_pick_dest_q) |
                        one_hot(candidate_valid_q && candidate_age_q, candidate_dest_q);
 
   always_comb begin
@@ -179,8 +187,8 @@ module mtp_scheduler
       scan_valid_q     <= open_granules[scan_dest_q] != '0;
       expired_q        <= (expired_q & ~recent1_bits) | one_hot(scan_expired, scan_sample_q);
       age_pick_valid_q <= |age_candidates;
-      if (|age_candidates) begin
-        age_pointer_q  <= (age_next_pick == CONN_BITS'(DESTINATIONS - 1)) ? '0 : age_next_pick + CONN_BITS'(1);
+      if (close_issued && candidate_age_q) begin
+        age_pointer_q  <= (candidate_dest_q == CONN_BITS'(DESTINATIONS - 1)) ? '0 : candidate_dest_q + CONN_BITS'(1);
       end
     end
   end
@@ -249,7 +257,6 @@ module mtp_scheduler
   logic                    flush_pick_valid_q;
   logic [CONN_BITS-1:0]    flush_pick_dest_q;
   logic [DESTINATIONS-1:0] flush_taken;
-  logic                    close_issued;
 
   assign flush_taken = one_hot(close_issued && candidate_flush_q, candidate_dest_q);
 
@@ -272,6 +279,8 @@ module mtp_scheduler
   // The request is chosen a cycle ahead and held in flops, so the queue
   // manager reads the open frame by a registered destination. Only the
   // write mask and the close of the previous cycle are checked at issue.
+  // A request waiting for FIFO space is kept, unless its destination has
+  // just been closed by a commit, whose next frame is not yet due.
   logic flush_choice;
   logic age_choice;
   logic pressure_choice;
@@ -283,24 +292,30 @@ module mtp_scheduler
                            !(recent1_bits[largest_q.dest] || recent2_bits[largest_q.dest] || recent3_bits[largest_q.dest]) &&
                            !(candidate_valid_q && candidate_pressure_q && candidate_dest_q == largest_q.dest);
 
+  assign candidate_stale = (recent1_valid_q[0] && recent1_dest_q[0] == candidate_dest_q) ||
+                           (recent1_valid_q[1] && recent1_dest_q[1] == candidate_dest_q);
+  assign candidate_hold  = candidate_valid_q && !close_ready && !candidate_stale;
+
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
       candidate_valid_q    <= 1'b0;
       candidate_flush_q    <= 1'b0;
       candidate_age_q      <= 1'b0;
       candidate_pressure_q <= 1'b0;
-    end else begin
+    end else if (!candidate_hold) begin
       candidate_valid_q    <= flush_choice || age_choice || pressure_choice;
       candidate_flush_q    <= flush_choice;
       candidate_age_q      <= !flush_choice && age_choice;
       candidate_pressure_q <= !flush_choice && !age_choice && pressure_choice;
     end
-    if (flush_choice) begin
-      candidate_dest_q <= flush_pick_dest_q;
-    end else if (age_choice) begin
-      candidate_dest_q <= age_pick_dest_q;
-    end else begin
-      candidate_dest_q <= largest_q.dest;
+    if (!candidate_hold) begin
+      if (flush_choice) begin
+        candidate_dest_q <= flush_pick_dest_q;
+      end else if (age_choice) begin
+        candidate_dest_q <= age_pick_dest_q;
+      end else begin
+        candidate_dest_q <= largest_q.dest;
+      end
     end
   end
 

@@ -19,11 +19,48 @@ package mtp_ref_model;
   localparam logic [31:0] PORT_ID_VALUE    = {24'h4D_5450, 8'(DESTINATIONS)};
   localparam logic [15:0] TPID_VALUE       = 16'h8100;
   localparam int          MBIST_MIN_CYCLES = 10 * 256 * 4;
+  localparam int          MBIST_TOTAL      = 10516;
   // Cycles from a NAK at ack_data to the first replayed word on an idle
-  // port, at most by the interface and exactly by the stage table of the
-  // specification
+  // port, at most by the interface. The stage table of the specification
+  // gives the exact count, one cycle more at the outer ports.
   localparam int          REPLAY_LIMIT     = 12;
   localparam int          REPLAY_STAGES    = 10;
+
+  // Side-edge latency, the number of top registers on a side-edge path.
+  // The outer partitions take one more, the relay.
+  localparam logic [7:0]  OUTER_PORTS      = 8'b1100_0011;
+
+  // Reset: minimum low time, and the cycles within which every port is
+  // ready again after rst_n rises
+  localparam int          RESET_MIN        = 9;
+  localparam int          READY_AFTER_RESET = 8;
+
+  function automatic int side_edge_cycles(int p);
+    return OUTER_PORTS[p] ? 2 : 1;
+  endfunction
+
+  function automatic int relay_cycles(int p);
+    return side_edge_cycles(p) - 1;
+  endfunction
+
+  function automatic int replay_stages(int p);
+    return REPLAY_STAGES + relay_cycles(p);
+  endfunction
+
+  // A configuration access to an outer partition passes the relay twice
+  function automatic int access_extra(int p);
+    return 2 * relay_cycles(p);
+  endfunction
+
+  // Cycle of a reset, counting the first with rst_n low as 1, from which a
+  // port shows no ready and no valid. The reset table gives edge 7 in the
+  // worst case, which the management and acknowledge streams meet too, and
+  // edge 8 at the outer ports.
+  localparam int          RESET_QUIET      = 8;
+
+  function automatic int reset_quiet_cycle(int p);
+    return RESET_QUIET + relay_cycles(p);
+  endfunction
 
   // Partition registers
   localparam logic [11:0] REG_PORT_ID      = 12'h000;
@@ -69,10 +106,11 @@ package mtp_ref_model;
   // read taken during traffic is checked against a window this wide.
   localparam int          COUNTER_WINDOW   = 64;
   // A NAK taken this close to the last word of a replay of its frame may or
-  // may not replay it again. The same span bounds how long after an ACK or
-  // flush a replay that was already picked can still start. Cycles with
-  // mac_ready low are left out of that span, because the words already
-  // issued ahead of the replay wait in the egress buffer.
+  // may not replay it again. The same span, with the relay's cycle at the
+  // outer ports, bounds how long after an ACK or flush a replay that was
+  // already picked can still start. Cycles with mac_ready low are left out
+  // of that span, because the words already issued ahead of the replay wait
+  // in the egress buffer.
   localparam int          NAK_REACH        = 12;
   // An owed replay must have started this long after its NAK on an idle port.
   localparam int          REPLAY_WAIT      = 24;
@@ -83,7 +121,8 @@ package mtp_ref_model;
   localparam int          FRAMES_AHEAD     = 3;
   localparam int          RING_NEED        = FRAME_WORDS_MAX;
   // Ring space returns some cycles after the ACK is taken, because the
-  // record crosses the top and the head reclaims one frame a cycle.
+  // record crosses the top and the head reclaims one frame a cycle. The
+  // relay adds its cycle at the outer ports.
   localparam int          RECLAIM_LAG      = 4 + DESCRIPTORS + 4;
   // The ring head moves past freed frames one a cycle, so the timer's notion
   // of the oldest frame trails the acknowledges.
@@ -968,7 +1007,7 @@ package mtp_ref_model;
         frame.pending_naks.delete();
         last_latency = cycle - frame.owed_cycle;
       end else if (frame.optional_replays > 0 &&
-                   (!frame.freed || cycle - (held_cycles - frame.freed_held) <= frame.freed_cycle + NAK_REACH)) begin
+                   (!frame.freed || cycle - (held_cycles - frame.freed_held) <= frame.freed_cycle + NAK_REACH + relay_cycles(index))) begin
         frame.optional_replays--;
         last_latency = -1;
       end else if (timer_allows(frame, cycle)) begin
@@ -1294,7 +1333,7 @@ package mtp_ref_model;
       end
       blocked = ring_frames + FRAMES_AHEAD >= DESCRIPTORS ||
                 ring_words + (FRAMES_AHEAD + 1) * RING_NEED > RING_WORDS;
-      if (blocked) blocked_until = cycle + RECLAIM_LAG;
+      if (blocked) blocked_until = cycle + RECLAIM_LAG + relay_cycles(index);
       if (!can_leave) held_cycles++;
       if (can_leave && cycle > blocked_until) return;
       last = stall_last.size() - 1;
@@ -1680,6 +1719,8 @@ package mtp_ref_model;
           high = mbist_done_high - mbist_start_low + MBIST_SLACK;
           if (longint'(seen) < low || longint'(seen) > high)
             mismatch($sformatf("MBIST_CYCLES %0d, bench saw done after %0d to %0d cycles", seen, low, high));
+          if (longint'(seen) != MBIST_TOTAL)
+            mismatch($sformatf("MBIST_CYCLES %0d, the specification's count is %0d", seen, MBIST_TOTAL));
           mbist_cycles_read = longint'(seen);
         end
         default: ;

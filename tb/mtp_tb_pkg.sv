@@ -137,6 +137,23 @@ package mtp_tb_pkg;
     longint      figure_acks     = -1;
     longint      figure_latency  = -1;
     longint      figure_mbist    = -1;
+    longint      figure_skid     = -1;
+    int          measure_stalls [PORTS];
+    string       stall_note     [PORTS];
+
+    // Acknowledge beats taken, with the cycles in which one waited
+    longint      ack_beat_cycle [$];
+    int          ack_waits       = 0;
+
+    // First transfer on each stream after a reset, for the cases that
+    // present a word in the first cycle a port is ready again
+    bit          watch_first     = 1'b0;
+    longint      first_fab_ready [PORTS];
+    longint      first_fab_take  [PORTS];
+    longint      first_mgmt_ready;
+    longint      first_mgmt_take;
+    longint      first_ack_ready;
+    longint      first_ack_take;
 
     // ------------------------------------------------------------------------
     // Construction
@@ -168,6 +185,10 @@ package mtp_tb_pkg;
         acker_on[p]         = 1'b1;
         measure_fab[p]      = 0;
         measure_mac[p]      = 0;
+        measure_stalls[p]   = 0;
+        stall_note[p]       = "";
+        first_fab_ready[p]  = -1;
+        first_fab_take[p]   = -1;
         fail_expected[p]    = '0;
         for (int d = 0; d < DESTINATIONS; d++) acker_hold[p][d] = 1'b0;
       end
@@ -581,13 +602,15 @@ package mtp_tb_pkg;
       if (!bus.rst_n) begin
         reset_low_cycles++;
         after_reset = 0;
-        if (reset_low_cycles >= 8) begin
-          if (bus.fab_ready != '0 || bus.mgmt_in_ready || bus.ack_ready)
-            mismatch($sformatf("ready in cycle %0d of reset: fab_ready %02h mgmt_in_ready %b ack_ready %b",
-                               reset_low_cycles, bus.fab_ready, bus.mgmt_in_ready, bus.ack_ready));
-          if (bus.mac_valid != '0 || bus.mgmt_out_valid)
-            mismatch($sformatf("valid in cycle %0d of reset: mac_valid %02h mgmt_out_valid %b",
-                               reset_low_cycles, bus.mac_valid, bus.mgmt_out_valid));
+        if (reset_low_cycles >= RESET_QUIET) begin
+          if (bus.mgmt_in_ready || bus.ack_ready || bus.mgmt_out_valid)
+            mismatch($sformatf("ready or valid in cycle %0d of reset: mgmt_in_ready %b ack_ready %b mgmt_out_valid %b",
+                               reset_low_cycles, bus.mgmt_in_ready, bus.ack_ready, bus.mgmt_out_valid));
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (reset_low_cycles >= reset_quiet_cycle(p) && (bus.fab_ready[p] || bus.mac_valid[p]))
+            mismatch($sformatf("port %0d: ready or valid in cycle %0d of reset: fab_ready %b mac_valid %b",
+                               p, reset_low_cycles, bus.fab_ready[p], bus.mac_valid[p]));
         end
         return;
       end
@@ -609,10 +632,10 @@ package mtp_tb_pkg;
         seen_fab_ready  |= bus.fab_ready;
         seen_mgmt_ready |= bus.mgmt_in_ready;
         seen_ack_ready  |= bus.ack_ready;
-        if (after_reset == 9) begin
+        if (after_reset == READY_AFTER_RESET + 1) begin
           if (!seen_mgmt_ready || (!bus.test_bist && (seen_fab_ready != '1 || !seen_ack_ready)))
-            mismatch($sformatf("ports not ready within 8 cycles of rst_n rising: fab %02h mgmt %b ack %b",
-                               seen_fab_ready, seen_mgmt_ready, seen_ack_ready));
+            mismatch($sformatf("ports not ready within %0d cycles of rst_n rising: fab %02h mgmt %b ack %b",
+                               READY_AFTER_RESET, seen_fab_ready, seen_mgmt_ready, seen_ack_ready));
           after_reset = 0;
         end
       end
@@ -669,6 +692,14 @@ package mtp_tb_pkg;
       end
 
       // Acknowledges
+      if (checks_on && functional && bus.ack_valid) begin
+        if (bus.ack_ready) begin
+          ack_beat_cycle.push_back(cycle);
+          if (ack_beat_cycle.size() > 64) void'(ack_beat_cycle.pop_front());
+        end else begin
+          ack_waits++;
+        end
+      end
       if (bus.ack_valid && bus.ack_ready) begin
         ack_taken = 1'b1;
         if (checks_on && functional) begin
@@ -677,8 +708,30 @@ package mtp_tb_pkg;
         end
       end
 
+      // First transfers after a reset
+      if (watch_first && functional) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (first_fab_ready[p] < 0 && bus.fab_ready[p]) begin
+            first_fab_ready[p] = cycle;
+            if (bus.fab_valid[p]) first_fab_take[p] = cycle;
+          end
+        end
+        if (first_mgmt_ready < 0 && bus.mgmt_in_ready) begin
+          first_mgmt_ready = cycle;
+          if (bus.mgmt_in_valid) first_mgmt_take = cycle;
+        end
+        if (first_ack_ready < 0 && bus.ack_ready) begin
+          first_ack_ready = cycle;
+          if (bus.ack_valid) first_ack_take = cycle;
+        end
+      end
+
       // Messages
       for (int p = 0; p < PORTS; p++) begin
+        if (checks_on && functional && measuring && bus.fab_valid[p] && !bus.fab_ready[p]) begin
+          measure_stalls[p]++;
+          if (measure_stalls[p] <= 6) stall_note[p] = {stall_note[p], $sformatf(" %0d", cycle)};
+        end
         if (bus.fab_valid[p] && bus.fab_ready[p]) begin
           fab_taken[p] = 1'b1;
           if (checks_on && functional) begin
@@ -727,7 +780,7 @@ package mtp_tb_pkg;
       bus.rst_n = 1'b1;
     endtask
 
-    // One cycle of rst_n, below the eight-cycle minimum of the interface.
+    // One cycle of rst_n, below the minimum length of the interface.
     // The partitions then see a single clear cycle.
     task pulse_reset_short();
       pulse_window = 16;
@@ -1005,12 +1058,39 @@ package mtp_tb_pkg;
 
     task start_measure();
       for (int p = 0; p < PORTS; p++) begin
-        measure_fab[p] = 0;
-        measure_mac[p] = 0;
+        measure_fab[p]    = 0;
+        measure_mac[p]    = 0;
+        measure_stalls[p] = 0;
+        stall_note[p]     = "";
       end
       measure_acks = 0;
       measuring    = 1'b1;
     endtask
+
+    // Each port takes one message word a cycle while frames drain at the
+    // MAC's full rate, so a port that falls short in a measured window fails.
+    function void check_input_rate(logic [PORTS-1:0] ports, string name);
+      int low_port;
+      low_port = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        $display("NOTE %s: port %0d took %0d message words in 1000 cycles", name, p, measure_fab[p]);
+        if (low_port < 0 || measure_fab[p] < measure_fab[low_port]) low_port = p;
+        if (measure_fab[p] < 1000)
+          mismatch($sformatf("%s: port %0d took %0d message words in 1000 cycles, not one a cycle (fab_ready low under fab_valid in %0d cycles, the first at%s)",
+                             name, p, measure_fab[p], measure_stalls[p], stall_note[p]));
+      end
+      if (low_port >= 0) $display("NOTE %s: lowest port %0d with %0d message words", name, low_port, measure_fab[low_port]);
+    endfunction
+
+    function int first_set(logic [63:0] mask, int skip);
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (!mask[d]) continue;
+        if (skip == 0) return d;
+        skip--;
+      end
+      return -1;
+    endfunction
 
     function longint lowest(longint values [PORTS]);
       longint result;
@@ -1183,6 +1263,9 @@ package mtp_tb_pkg;
           if (model.port[p].last_latency > REPLAY_LIMIT)
             mismatch($sformatf("port %0d connection %0d seq %0d: first replayed word %0d cycles after the NAK on an idle port, more than %0d",
                                p, frame[p].conn, frame[p].seq, model.port[p].last_latency, REPLAY_LIMIT));
+          else if (model.port[p].last_latency != replay_stages(p))
+            mismatch($sformatf("port %0d connection %0d seq %0d: first replayed word %0d cycles after the NAK on an idle port, the stage table gives %0d",
+                               p, frame[p].conn, frame[p].seq, model.port[p].last_latency, replay_stages(p)));
           acker_on[p] = 1'b1;
         end
       end
@@ -1248,7 +1331,7 @@ package mtp_tb_pkg;
         if (model.port[p].in_frame) cut++;
       end
       $display("NOTE reset cuts %0d frames on mac_, with %0d management requests unanswered", cut, model.pending.size());
-      pulse_reset(8);
+      pulse_reset(RESET_MIN);
 
       for (int p = 0; p < PORTS; p++) begin
         fab_hold[p]     = 1'b0;
@@ -1271,6 +1354,118 @@ package mtp_tb_pkg;
         if (!held[p]) $display("NOTE port %0d: no message was held open across this reset", p);
       end
       read_all_counters('1);
+    endtask
+
+    // A reset of the minimum length, alone or in mid-traffic. When rst_n
+    // rises, a message word waits at the outer stream ports 0 and 7, a
+    // request for an outer partition at the management port and a beat with
+    // a record for each of ports 0 and 7 at the acknowledge port, so that
+    // each is taken in the first cycle its port is ready again. After reset
+    // every connection is disabled, so the message and the records are
+    // counted as dropped.
+    task reset_first_access(bit busy, int target, logic [63:0] dests);
+      logic [PORTS-1:0] all;
+      logic [31:0]      data;
+      int               outer [2];
+      int               id;
+      int               conn;
+      longint           rise;
+      bit               waiting;
+
+      all      = '1;
+      outer[0] = 0;
+      outer[1] = PORTS - 1;
+      set_phase(busy ? $sformatf("reset in mid-traffic, first access to port %0d", target)
+                     : $sformatf("reset alone, first access to port %0d", target));
+      if (busy) begin
+        bring_up(all, dests, 1'b1, TABLE_NONE, 1'b1);
+        for (int p = 0; p < PORTS; p++) begin
+          traffic_duty[p]  = 100;
+          mac_ready_pct[p] = random.between(70, 100);
+        end
+        random_nak_pct = 3;
+        traffic(all, 1'b1);
+        step(random.between(200, 600));
+        random_nak_pct = 0;
+      end else begin
+        drain();
+        step(20);
+      end
+      mgmt_sync();
+
+      bus.rst_n = 1'b0;
+      model.reset(cycle);
+      for (int k = 0; k < 2; k++) begin
+        traffic_on[outer[k]] = 1'b0;
+        fab_hold[outer[k]]   = 1'b1;
+      end
+      step(RESET_MIN);
+      bus.rst_n = 1'b1;
+      rise      = cycle;
+
+      // Nothing else waits on the four streams
+      for (int k = 0; k < 2; k++) begin
+        fab_queue[outer[k]].item.delete();
+        bus.fab_valid[outer[k]] = 1'b0;
+        fab_taken[outer[k]]     = 1'b0;
+        fab_hold[outer[k]]      = 1'b0;
+        push_message(outer[k], random.below(DESTINATIONS), random.below(3), 1'b0, -1);
+      end
+      ack_queue.delete();
+      timed_due.delete();
+      timed_record.delete();
+      bus.ack_valid = 1'b0;
+      ack_taken     = 1'b0;
+      for (int p = 0; p < PORTS; p++) acker_on[p] = 1'b0;
+      conn = random.below(DESTINATIONS);
+      push_beat(ack_of(outer[0], conn, 16'(random.next())), nak_of(outer[1], conn, 16'(random.next())));
+      id = mgmt_push(OP_WRITE, target, REG_ETHERTYPE, 32'(random.below(65536)));
+      mgmt_check(target, REG_ETHERTYPE);
+      mgmt_check(target, REG_PORT_ID);
+      watch_first      = 1'b1;
+      first_mgmt_ready = -1;
+      first_mgmt_take  = -1;
+      first_ack_ready  = -1;
+      first_ack_take   = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        first_fab_ready[p] = -1;
+        first_fab_take[p]  = -1;
+      end
+
+      do begin
+        step();
+        waiting = first_mgmt_ready < 0 || first_ack_ready < 0 || first_fab_ready[outer[0]] < 0 || first_fab_ready[outer[1]] < 0;
+      end while (waiting && cycle < rise + 4 * READY_AFTER_RESET);
+      watch_first = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        $display("NOTE port %0d: fab_ready rose in cycle %0d after rst_n, and the waiting word was taken in it: %s",
+                 outer[k], first_fab_ready[outer[k]] - rise,
+                 first_fab_take[outer[k]] == first_fab_ready[outer[k]] && first_fab_ready[outer[k]] >= 0 ? "yes" : "no");
+        if (first_fab_ready[outer[k]] < 0 || first_fab_take[outer[k]] != first_fab_ready[outer[k]])
+          mismatch($sformatf("port %0d: the waiting message word was not taken in the first cycle fab_ready rose after reset", outer[k]));
+      end
+      if (first_mgmt_ready < 0 || first_mgmt_take != first_mgmt_ready)
+        mismatch("the waiting management request was not taken in the first cycle mgmt_in_ready rose after reset");
+      if (first_ack_ready < 0 || first_ack_take != first_ack_ready)
+        mismatch("the waiting acknowledge beat was not taken in the first cycle ack_ready rose after reset");
+      $display("NOTE after reset: mgmt_in_ready rose in cycle %0d and ack_ready in cycle %0d after rst_n",
+               first_mgmt_ready - rise, first_ack_ready - rise);
+
+      mgmt_wait(id);
+      wait_fabric_idle(400);
+      ack_sync();
+      step(COUNTER_WINDOW + 4);
+      for (int k = 0; k < 2; k++) begin
+        mgmt_check(outer[k], REG_MSG_DROPPED);
+        mgmt_check(outer[k], REG_WORD_DROPPED);
+      end
+      mgmt_check(outer[0], REG_ACK_STALE);
+      mgmt_check(outer[1], REG_NAK_DROPPED);
+      mgmt_read(target, REG_ETHERTYPE, data);
+      if (!model.finished.exists(id) || data !== {16'h0, model.finished[id].wdata[15:0]})
+        mismatch($sformatf("port %0d: ETHERTYPE reads %08h after the write taken in the first cycle after reset", target, data));
+      for (int p = 0; p < PORTS; p++) acker_on[p] = 1'b1;
+      read_all_counters(all);
     endtask
 
     // Every port streams a backlog of frames when the pulse arrives, so a word
@@ -1849,6 +2044,101 @@ package mtp_tb_pkg;
       acker_hold[p][conn] = 1'b0;
     endtask
 
+    // Records for an outer and an inner partition share every beat, back to
+    // back on one connection of each, so that the two side-edge latencies
+    // meet in one stream. Each ACK is followed in the next beat by a NAK of
+    // the frame it freed, which only a partition that has applied the ACK
+    // drops. Every port retires one record a cycle, so ack_ready never
+    // falls and the beats are taken in consecutive cycles.
+    task case_relay_pairs(int outer, int inner, int conn);
+      mtp_ref_frame           frame [26][PORTS];
+      mtp_ref_frame           last;
+      logic [PORTS-1:0]       pair;
+      logic [RECORD_BITS-1:0] record [2][28];
+      logic [31:0]            data;
+      int                     port [2];
+      int                     replays [2];
+      int                     waits;
+      longint                 first_beat;
+      longint                 span;
+
+      set_phase($sformatf("records for ports %0d and %0d in the same beats, connection %0d", outer, inner, conn));
+      port[0] = outer;
+      port[1] = inner;
+      pair    = one_port(outer) | one_port(inner);
+      set_age(pair, 4);
+      for (int k = 0; k < 2; k++) acker_hold[port[k]][conn] = 1'b1;
+      for (int i = 0; i < 26; i++) frame_each(pair, conn, 1'b0, frame[i]);
+      step(40);
+      ack_sync();
+
+      // Beat b carries ACK of frame b on even beats and NAK of frame b - 1
+      // on odd beats. Then an ACK, the same ACK again, and two NAKs of the
+      // next frame.
+      for (int k = 0; k < 2; k++) begin
+        for (int b = 0; b < 24; b++) begin
+          record[k][b] = b % 2 == 0 ? ack_of(port[k], conn, frame[b][port[k]].seq)
+                                    : nak_of(port[k], conn, frame[b - 1][port[k]].seq);
+        end
+        record[k][24] = ack_of(port[k], conn, frame[23][port[k]].seq);
+        record[k][25] = ack_of(port[k], conn, frame[23][port[k]].seq);
+        record[k][26] = nak_of(port[k], conn, frame[24][port[k]].seq);
+        record[k][27] = nak_of(port[k], conn, frame[24][port[k]].seq);
+        replays[k]    = model.port[port[k]].replay_frames;
+      end
+      waits = ack_waits;
+      ack_beat_cycle.delete();
+      for (int b = 0; b < 28; b++) begin
+        if (b % 4 < 2) push_beat(record[0][b], record[1][b]);
+        else push_beat(record[1][b], record[0][b]);
+      end
+      ack_sync();
+
+      if (ack_beat_cycle.size() < 28) begin
+        mismatch($sformatf("relay pairs: %0d of 28 beats seen", ack_beat_cycle.size()));
+      end else begin
+        first_beat = ack_beat_cycle[ack_beat_cycle.size() - 28];
+        span       = ack_beat_cycle[ack_beat_cycle.size() - 1] - first_beat + 1;
+        $display("NOTE relay pairs: 28 beats in %0d cycles from cycle %0d, %0d cycles with ack_ready low",
+                 span, first_beat, ack_waits - waits);
+        if (span != 28 || ack_waits != waits)
+          mismatch($sformatf("relay pairs: 28 beats with one record each for ports %0d and %0d took %0d cycles (%0d with ack_ready low), expected one a cycle",
+                             outer, inner, span, ack_waits - waits));
+      end
+
+      for (int k = 0; k < 2; k++) begin
+        wait_replays(port[k], replays[k] + 1, 400);
+        if (model.port[port[k]].replay_frames != replays[k] + 1)
+          mismatch($sformatf("relay pairs: port %0d sent %0d replays for two NAKs in consecutive beats, expected 1",
+                             port[k], model.port[port[k]].replay_frames - replays[k]));
+        $display("NOTE relay pairs: port %0d replayed seq %0d %0d cycles after its NAK", port[k],
+                 frame[24][port[k]].seq, model.port[port[k]].last_latency);
+        if (model.port[port[k]].last_latency != replay_stages(port[k]))
+          mismatch($sformatf("relay pairs: port %0d first replayed word %0d cycles after the NAK on an idle port, the stage table gives %0d",
+                             port[k], model.port[port[k]].last_latency, replay_stages(port[k])));
+      end
+      step(COUNTER_WINDOW + 4);
+      for (int k = 0; k < 2; k++) begin
+        mgmt_check(port[k], REG_ACK_STALE);
+        mgmt_check(port[k], REG_NAK_DROPPED);
+        mgmt_check(port[k], REG_REPLAYS);
+        mgmt_read(port[k], REG_STATE_BASE + 12'(conn), data);
+        expect_state(port[k], conn, data, frame[25][port[k]].seq + 16'd1, frame[24][port[k]].seq, "relay pairs");
+      end
+      mgmt_sync();
+      for (int k = 0; k < 2; k++) begin
+        last = frame[25][port[k]];
+        push_beat(ack_of(port[k], conn, last.seq), empty_record());
+      end
+      ack_sync();
+      for (int k = 0; k < 2; k++) begin
+        acker_hold[port[k]][conn] = 1'b0;
+        if (model.port[port[k]].flight[conn].item.size() != 0)
+          mismatch($sformatf("relay pairs: port %0d has %0d frames of connection %0d in flight after the last ACK",
+                             port[k], model.port[port[k]].flight[conn].item.size(), conn));
+      end
+    endtask
+
     // B4 and B3: NAKs ahead of and behind the window that share their low
     // sequence bits with the frame in flight
     task case_window_naks(int p, int conn, int other);
@@ -2288,9 +2578,9 @@ package mtp_tb_pkg;
           if (!ports[p]) continue;
           wait_replays(p, replays[p] + 1, 400);
           if (model.port[p].last_latency > worst[p]) worst[p] = model.port[p].last_latency;
-          if (model.port[p].last_latency > REPLAY_STAGES)
+          if (model.port[p].last_latency > replay_stages(p))
             mismatch($sformatf("port %0d connection %0d seq %0d: first replayed word %0d cycles after the NAK on an idle port, the stage table gives %0d",
-                               p, WRAP_CONN, frame[p].seq, model.port[p].last_latency, REPLAY_STAGES));
+                               p, WRAP_CONN, frame[p].seq, model.port[p].last_latency, replay_stages(p)));
           push_beat(ack_of(p, WRAP_CONN, frame[p].seq), empty_record());
         end
         ack_sync();
@@ -2542,6 +2832,244 @@ package mtp_tb_pkg;
       set_age(ports, 32);
     endtask
 
+    // Round-robin 16-byte loads over all destinations on every port, behind
+    // a backlog of 80-byte messages that streams out, so that link writes
+    // come in bursts of one a cycle while the frame builder reads
+    task round_robin_all(logic [PORTS-1:0] ports);
+      set_phase("round robin on every port");
+      size_weight[0] = 0;
+      size_weight[1] = 1;
+      size_weight[2] = 3;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        traffic_dests[p] = dest_mask(DESTINATIONS);
+        mac_ready_pct[p] = 0;
+      end
+      traffic(ports, 1'b1);
+      step(300);
+      size_weight[0] = 1;
+      size_weight[1] = 0;
+      size_weight[2] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        round_robin[p]   = 1'b1;
+        mac_ready_pct[p] = 100;
+      end
+      step(100);
+      start_measure();
+      step(1000);
+      measuring = 1'b0;
+      check_input_rate(ports, "round robin on every port");
+      for (int p = 0; p < PORTS; p++) round_robin[p] = 1'b0;
+      size_weight[0] = 34;
+      size_weight[1] = 33;
+      size_weight[2] = 33;
+      drain();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Back-pressure at the partition input
+    // ------------------------------------------------------------------------
+    // With acknowledges held, fifteen 17-word frames of one connection fill
+    // the ring to one word short of the next frame. Single-word messages to
+    // a second connection then fill all 128 queue blocks as sixteen waiting
+    // 512-byte frames, and the port stops taking words. The cycle in which
+    // the ingress first stalls is not seen at the pins, so the two words
+    // that follow it cannot be counted there. The words taken are held
+    // between the queue's capacity and that capacity plus the stage register
+    // and the two skid entries, and the model checks each of them for loss,
+    // duplication and order once the frames leave.
+    task skid_fill(logic [PORTS-1:0] ports, int ring_conn, int queue_conn);
+      localparam int STORED = BLOCKS * GRANULES_PER_BLOCK;
+      localparam int SKID   = 2;
+      int     frames_before [PORTS];
+      longint taken [PORTS];
+      longint deadline;
+      bit     waiting;
+
+      set_phase($sformatf("skid buffer filled by a full queue, connections %0d and %0d", ring_conn, queue_conn));
+      set_age(ports, 65535);
+      set_retx(ports, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        acker_on[p]      = 1'b0;
+        mac_ready_pct[p] = 100;
+        traffic_duty[p]  = 100;
+        frames_before[p] = model.port[p].new_frames;
+        for (int i = 0; i < 15 * FRAME_GRANULES; i++) push_message(p, ring_conn, 0, 1'b0, -1);
+      end
+      deadline = cycle + 2000;
+      do begin
+        step();
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (ports[p] && (model.port[p].new_frames < frames_before[p] + 15 || model.port[p].in_frame)) waiting = 1'b1;
+        end
+        if (waiting && cycle > deadline) fail_now("skid fill: the ring did not take fifteen full frames");
+      end while (waiting);
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        for (int i = 0; i < STORED + 64; i++) push_message(p, queue_conn, 0, 1'b0, -1);
+      end
+      start_measure();
+      wait_stalled(ports, 64, 2000);
+      measuring = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        taken[p] = measure_fab[p];
+        $display("NOTE port %0d: %0d single-word messages taken before fab_ready stayed low, %0d past the queue's %0d granules",
+                 p, taken[p], taken[p] - STORED, STORED);
+        if (taken[p] - STORED > figure_skid) figure_skid = taken[p] - STORED;
+        if (taken[p] < STORED || taken[p] > STORED + 1 + SKID)
+          mismatch($sformatf("port %0d took %0d single-word messages with the ring full, expected at least the %0d the queue holds and at most %0d more for the stage register and the skid buffer",
+                             p, taken[p], STORED, 1 + SKID));
+      end
+      step(200);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p] && bus.fab_ready[p]) mismatch($sformatf("port %0d: fab_ready rose again with the ring and the queue full", p));
+      end
+
+      set_age(ports, 16);
+      drain();
+      set_retx(ports, 32'h10000);
+      set_age(ports, 32);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Configuration across the relay
+    // ------------------------------------------------------------------------
+    // Time from the second word of a request to its answer, on an idle
+    // stream. An outer partition takes the relay's cycle each way, so its
+    // accesses take exactly two cycles more than an inner one's.
+    task access_time_per_port();
+      longint took [PORTS + 1][2];
+      int     id;
+
+      set_phase("access time of every partition");
+      mgmt_sync();
+      mgmt_out_ready_pct = 100;
+      for (int t = 0; t <= PORTS; t++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (k == 0) id = mgmt_push(OP_READ, t, t == TOP_TARGET ? REG_TOP_ID : REG_PORT_ID, '0);
+          else if (t == TOP_TARGET) id = mgmt_push(OP_WRITE, t, 12'h040, 32'(random.next()));
+          else id = mgmt_push(OP_WRITE, t, REG_ETHERTYPE, 32'(random.below(65536)));
+          mgmt_wait(id);
+          took[t][k] = model.finished.exists(id) ? model.finished[id].answer_cycle - model.finished[id].last_cycle : -1;
+        end
+        $display("NOTE target %0d: read answered %0d cycles and write %0d cycles after the request's last word",
+                 t, took[t][0], took[t][1]);
+      end
+      for (int t = 0; t < PORTS; t++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (took[t][k] != took[2][k] + access_extra(t))
+            mismatch($sformatf("port %0d %s answered %0d cycles after the request, port 2 in %0d, the interface gives %0d cycles more",
+                               t, k == 0 ? "read" : "write", took[t][k], took[2][k], access_extra(t)));
+        end
+      end
+      for (int t = 0; t < PORTS; t++) mgmt_check(t, REG_ETHERTYPE);
+      mgmt_sync();
+    endtask
+
+    // Every register of every partition written and read back in one
+    // stream while all eight carry traffic, so that accesses to the outer
+    // partitions cross the relay under load
+    task config_every_port(logic [63:0] dests);
+      logic [PORTS-1:0] all;
+      int               order [PORTS];
+      int               swap;
+      int               pick;
+      int               dest;
+
+      set_phase("configuration of every partition during traffic");
+      all = '1;
+      bring_up(all, dests, 1'b1, TABLE_SHARED, 1'b1);
+      set_age(all, random.between(40, 200));
+      for (int p = 0; p < PORTS; p++) begin
+        order[p]         = p;
+        mac_ready_pct[p] = random.between(80, 100);
+      end
+      for (int p = PORTS - 1; p > 0; p--) begin
+        pick        = random.below(p + 1);
+        swap        = order[p];
+        order[p]    = order[pick];
+        order[pick] = swap;
+      end
+      traffic(all, 1'b1);
+      step(200);
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < PORTS; i++) begin
+          int p;
+          p = order[i];
+          mgmt_write(p, REG_VLAN, 32'(random.below(128)));
+          mgmt_write(p, REG_ETHERTYPE, 32'(random.below(65536)));
+          mgmt_write(p, REG_SRC_MAC_LO, 32'(random.next()));
+          mgmt_write(p, REG_SRC_MAC_HI, 32'(random.below(65536)));
+          mgmt_write(p, REG_RETX_LIMIT, 32'(random.between(20'h08000, 20'hFFFFF)));
+          do dest = random.below(DESTINATIONS); while (!dests[dest]);
+          load_entry(p, dest);
+          for (int a = 2; a <= 6; a++) mgmt_check(p, 12'(a));
+          mgmt_check(p, REG_MAC_BASE + 12'(2 * dest));
+          mgmt_check(p, REG_MAC_BASE + 12'(2 * dest + 1));
+          mgmt_check(p, REG_STATE_BASE + 12'(dest));
+          mgmt_check(p, REG_FRAMES_SENT);
+        end
+        mgmt_sync();
+        step(random.below(60));
+      end
+      step(200);
+      drain();
+      set_retx(all, 32'h10000);
+    endtask
+
+    // Single-granule messages to destinations whose tail blocks are full,
+    // one a cycle, while a backlog of 17-word frames streams to the MAC.
+    // Every word takes a new block and a link write, and the frame builder's
+    // link reads have priority, so link writes wait in their buffer. Frames
+    // drain at the MAC's full rate, so every port must still take one word a
+    // cycle.
+    task link_burst_behind_backlog(logic [PORTS-1:0] ports, int burst);
+      longint deadline;
+      bit     waiting;
+
+      set_phase($sformatf("link write burst over %0d destinations behind a backlog", burst));
+      set_age(ports, 65535);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        mac_ready_pct[p] = 0;
+        traffic_duty[p]  = 100;
+        for (int f = 0; f < 6; f++) push_full(p, 0);
+        for (int d = 1; d <= burst; d++) begin
+          repeat (GRANULES_PER_BLOCK) push_message(p, d, 0, 1'b0, -1);
+        end
+      end
+      wait_fabric_idle(1000);
+      step(20);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mac_ready_pct[p] = 100;
+      step(6);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        for (int d = 1; d <= burst; d++) push_message(p, d, 0, 1'b0, -1);
+      end
+      start_measure();
+      deadline = cycle + 400;
+      do begin
+        step();
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) if (ports[p] && (fab_queue[p].item.size() > 0 || bus.fab_valid[p])) waiting = 1'b1;
+      end while (waiting && cycle < deadline);
+      measuring = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        if (measure_stalls[p] != 0 || measure_fab[p] != burst)
+          mismatch($sformatf("port %0d took %0d of %0d single-word messages with fab_ready low in %0d cycles (the first at%s) while a backlog streamed out",
+                             p, measure_fab[p], burst, measure_stalls[p], stall_note[p]));
+      end
+      $display("NOTE link write burst: every port took its %0d words in consecutive cycles", burst);
+      set_age(ports, 2);
+      drain();
+    endtask
+
     // ------------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------------
@@ -2561,7 +3089,7 @@ package mtp_tb_pkg;
       step(1000);
       measuring  = 1'b0;
       figure_msg = lowest(measure_fab);
-      for (int p = 0; p < PORTS; p++) $display("NOTE port %0d: %0d message words in 1000 cycles", p, measure_fab[p]);
+      check_input_rate(all, "sustained traffic");
 
       set_phase("backlog");
       random_nak_pct = 0;
@@ -2582,6 +3110,8 @@ package mtp_tb_pkg;
       for (int p = 0; p < PORTS; p++) $display("NOTE port %0d: %0d frame words in 1000 cycles", p, measure_mac[p]);
       drain();
 
+      round_robin_all(all);
+      link_burst_behind_backlog(all, 27);
       measure_replay_latency(all);
 
       set_phase("acknowledge flood");
@@ -2598,7 +3128,7 @@ package mtp_tb_pkg;
       run_mbist();
 
       set_phase("reset after MBIST");
-      pulse_reset(8);
+      pulse_reset(RESET_MIN);
       step(12);
       wait_fabric_idle(400);
       bring_up(all, random_mask(4), 1'b1, TABLE_PAIRS, 1'b1);
@@ -2633,9 +3163,12 @@ package mtp_tb_pkg;
         reset_mid_traffic();
       end
 
-      set_phase("traffic after reset");
       random_nak_pct   = 0;
       random_stale_pct = 0;
+      reset_first_access(1'b0, seed % 2 == 0 ? 0 : PORTS - 1, dests);
+      reset_first_access(1'b1, seed % 2 == 0 ? PORTS - 1 : 0, dests);
+
+      set_phase("traffic after reset");
       bring_up(all, dests, 1'b1, TABLE_NONE, 1'b1);
       traffic(all, 1'b1);
       step(600);
@@ -2663,7 +3196,7 @@ package mtp_tb_pkg;
       run_mbist();
 
       set_phase("reset clears the fail flags");
-      pulse_reset(8);
+      pulse_reset(RESET_MIN);
       step(12);
       set_bist(1'b1);
       step(16);
@@ -2672,7 +3205,7 @@ package mtp_tb_pkg;
       mgmt_check(TOP_TARGET, REG_MBIST_CYCLES);
       mgmt_sync();
       set_bist(1'b0);
-      pulse_reset(8);
+      pulse_reset(RESET_MIN);
       step(12);
       wait_fabric_idle(400);
 
@@ -2839,6 +3372,8 @@ package mtp_tb_pkg;
       for (int p = 0; p < PORTS; p++) malformed_pct[p] = 0;
       drain();
       flush_in_message(first);
+      config_every_port(random_mask(6));
+      access_time_per_port();
 
       // Answers are taken in one cycle of four, so requests queue behind them
       set_phase("final reads with a slow answer stream");
@@ -2956,6 +3491,7 @@ package mtp_tb_pkg;
         drain();
       end
 
+      case_relay_pairs(0, 3, 4);
       set_retx(all, 200);
       case_record_pairs(seed % PORTS, 1);
       case_window_naks((seed + 1) % PORTS, 2, WINDOW_CONN);
@@ -3029,6 +3565,7 @@ package mtp_tb_pkg;
       measuring = 1'b0;
       $display("NOTE round robin: %0d and %0d message words in 1000 cycles on ports %0d and %0d",
                measure_fab[first], measure_fab[second], first, second);
+      check_input_rate(pair, "round robin");
       for (int p = 0; p < PORTS; p++) round_robin[p] = 1'b0;
       drain();
 
@@ -3221,9 +3758,11 @@ package mtp_tb_pkg;
 
     task run_malformed();
       logic [PORTS-1:0] all;
-      all = '1;
+      logic [63:0]      dests;
+      all   = '1;
+      dests = random_mask(16);
       set_phase("bring-up");
-      bring_up(all, random_mask(16), 1'b1, TABLE_SHARED, 1'b1);
+      bring_up(all, dests, 1'b1, TABLE_SHARED, 1'b1);
       set_age(all, random.between(8, 120));
 
       set_phase("malformed messages");
@@ -3254,6 +3793,8 @@ package mtp_tb_pkg;
       for (int p = 0; p < PORTS; p++) malformed_pct[p] = 0;
       step(100);
       drain();
+      skid_fill(all, first_set(dests, 0), first_set(dests, 1));
+      $display("FIGURE stall_words_past_storage %0d", figure_skid);
       read_all_counters(all);
       finish_run();
     endtask
@@ -3265,7 +3806,7 @@ package mtp_tb_pkg;
       bus.rst_n = 1'b0;
       step(1);
       checks_on = 1'b1;
-      step(7);
+      step(RESET_MIN - 1);
       bus.rst_n = 1'b1;
       step(12);
 

@@ -964,7 +964,17 @@ Figure                              Meaning                               Bound
 ``FIGURE replay_latency_cycles``    NAK taken to first replayed word,     <= 12
                                     no contention, worst port
 ``FIGURE mbist_cycles``             MBIST start to done                   <= 29999
+``FIGURE stall_words_past_storage`` Message words a port takes beyond     <= 3
+                                    the 512 single-word messages that
+                                    fill its queue, when nothing leaves
 ==================================  ====================================  ==========
+
+The message rate is checked on every port, not only printed. Under a stall
+the capture register, the stage register and the two skid entries hold at
+most three words beyond the queue's 512 blocks, which the pins show as the
+last figure. The cycle in which the stall begins cannot be seen at the pins,
+so the two words taken after it (section 2.1) are checked as this bound and
+by the model's check of every word for loss, duplication and order.
 
 The runs of the testbench are selected with ``+test=`` and are listed in the
 following table.
@@ -977,22 +987,29 @@ following table.
      - Content
    * - ``+test=workload``
      - Sustained traffic on all ports over all destinations with
-       acknowledges and replays, throughput figures, and the activity for
-       power
+       acknowledges and replays, the input rate of every port, a
+       round-robin phase, a link-write burst behind a backlog, throughput
+       figures, and the activity for power
    * - ``+test=reset``
-     - ``rst_n`` of 8 cycles in mid-traffic, in mid-message on both streams
-       and in mid-frame with ``mac_ready`` low, transfers in each cycle after
-       the fall, and an access in the first cycle after the reset ends
+     - ``rst_n`` of the 9-cycle minimum alone and in mid-traffic, in
+       mid-message on both streams and in mid-frame with ``mac_ready`` low,
+       transfers in each cycle after the fall, and a stream word, a
+       configuration access and acknowledges at ports 0 and 7 in the first
+       cycle after the reset ends
    * - ``+test=mbist``
      - MBIST entered in mid-traffic, fault-free and with stuck bits
        (``+stuck_port``, ``+stuck_ram``, ``+stuck_bit``, ``+stuck_value``,
-       ``+stuck_all``), then reset, MAC table reload and traffic
+       ``+stuck_all``), in the listed runs at ``u_port0`` and ``u_port7``
+       and in every macro at once, then reset, MAC table reload and traffic
    * - ``+test=config``
      - All registers, MAC table entries 0 to 55 with VLAN IDs above 255,
-       ``CONN_START`` and ``CONN_FLUSH``, management framing errors
+       ``CONN_START`` and ``CONN_FLUSH``, management framing errors, and
+       every register of all eight partitions during traffic, with the
+       access time of each port
    * - ``+test=acks``
      - All acknowledges at one port, back-to-back records on one
-       connection, NAK then ACK, duplicate and stale NAKs, and a NAK during
+       connection, the same in the same beats at ``u_port0`` and
+       ``u_port3``, NAK then ACK, duplicate and stale NAKs, and a NAK during
        a new frame with no idle cycle at the switch
    * - ``+test=queueing``
      - Round-robin 16-byte loads over all destinations with a backlog,
@@ -1003,7 +1020,8 @@ following table.
        flush followed by ``CONN_START`` and traffic on the same connection
    * - ``+test=malformed``
      - Bad size and destination, disabled connection, missing and early
-       ``in_sop``, acknowledges outside the window
+       ``in_sop``, acknowledges outside the window, and a back-pressure
+       phase that fills the queue of every port
 
 10.3 Sign-off
 -------------
@@ -1039,7 +1057,7 @@ missing.
      - A pattern shifts unchanged through each of the 136 chains
      - Final netlists
    * - Four-state reset simulation
-     - No control output is unknown after an 8-cycle reset (Icarus)
+     - No control output is unknown after a 9-cycle reset (Icarus)
      - Final netlists
    * - Flat timing
      - Setup and hold across both levels with extracted parasitics, in

@@ -8,7 +8,7 @@ module reset_xcheck_tb;
 
   localparam int  PORTS         = 8;
   localparam int  CHAINS        = 136;
-  localparam int  RESET_CYCLES  = 8;
+  localparam int  RESET_CYCLES  = 9;
   localparam int  CHECK_CYCLES  = 200;
   localparam real PERIOD_NS     = 0.941;
 

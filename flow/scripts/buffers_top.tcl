@@ -156,7 +156,7 @@ foreach net $candidates {
     # Repeaters go in from the driver toward the far end, at the height of
     # the farthest load, each taking only the loads beyond it.
     set row [expr {max([$core yMin], min([$core yMax] - $row_height, $far_y / $row_height * $row_height))}]
-    set source $driver
+    set first 1
     foreach x [crossed $channels $driver_x $far] {
       set beyond [lmap load $loads {expr {([pin_x $load] - $x) * $direction > 0 ? [$load getName] : [continue]}}]
       if {$beyond eq ""} {
@@ -171,7 +171,10 @@ foreach net $candidates {
         break
       }
       place_at $buffer $x $row
-      lappend kept [$buffer findITerm A]
+      if {!$first} {
+        lappend kept [$buffer findITerm A]
+      }
+      set first 0
       set loads [lmap load $loads {expr {([pin_x $load] - $x) * $direction > 0 ? $load : [continue]}}]
       incr repeaters
     }
@@ -179,13 +182,19 @@ foreach net $candidates {
 }
 
 # Marked only now, since a buffer cannot be inserted ahead of a marked one.
-# Only the nets are marked, because repair stops on a marked load when it
-# buffers the net ahead of the first repeater. The last stretch to the
-# loads stays free for hold repair.
+# Only a net that joins two repeaters and nothing else is marked. The
+# driver's own net stays free, so repair can size the driver or buffer it
+# in the centre, and so does every net with loads of its own, for slew and
+# hold repair.
+set marked 0
 foreach iterm $kept {
-  [$iterm getNet] setDoNotTouch 1
+  set net [$iterm getNet]
+  if {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 1
+    incr marked
+  }
 }
-puts "Inserted $repeaters channel repeaters on [llength $candidates] nets"
+puts "Inserted $repeaters channel repeaters on [llength $candidates] nets, $marked spans between them kept from repair"
 if {$refused ne ""} {
   puts "No repeater could be inserted on [llength $refused] nets: [lrange $refused 0 9]"
 }

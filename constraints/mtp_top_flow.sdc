@@ -49,6 +49,13 @@ port_budget $outside ack_*  470
 # period that shift mode gives them outside (1 ns of 5 ns).
 port_budget $outside {scan_* test_*} 188
 
+# scan_en and test_mode change only in shift and are held by case analysis
+# in every sign-off mode. Timed at 941 ps against the built tree, their
+# paths into every scan flop and clock gate took setup repair that no mode
+# needs (run top_t1, -435 ps into the SE pins at global route). Hold stays
+# timed, so the shift paths still get hold repair.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------

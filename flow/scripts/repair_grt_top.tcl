@@ -5,11 +5,12 @@
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_SCRIPTS)/clock_top.tcl
 
-# The stock repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR).
-# Its setup pass cycled for hours through the side-edge nets to the outer
-# partitions, which miss by more than buffering recovers (design review
-# U1), so setup keeps the clock-tree stage's repair. Slew, capacitance and
-# hold are repaired here.
+# The stock repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR)
+# and replaced by the passes below. Setup is repaired like after the tree,
+# without the last gasp moves: with the relay stage no one-cycle net spans
+# more than two partitions, and what misses on the routes are a few dozen
+# endpoints behind the input ports and in the management decoder (run
+# top_t1, -63 ps).
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
@@ -25,6 +26,17 @@ global_route -start_incremental
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
+
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 # ----------------------------------------------------------------------------
 # Hold

@@ -59,6 +59,11 @@ top_s12 (route)        mtp_top   global route       -580.8      -32.1         n/
 top_s13 (route)        mtp_top   global route       -756.9      -38.8         n/r     0         n/r    n/r (func SDC, balance in rounds)
 top_s14 (route)        mtp_top   global route       -513.7      -41.9         n/r     0         n/r    n/r (func SDC, scan by group)
 top_s15 (route)        mtp_top   global route       -415.0      -20.0         n/r     0         n/r    n/r (func SDC, repeaters take far loads)
+port_n2 (tree)         mtp_port  clock tree         +0.1        0             +7.6    n/r       n/r    15,000 incl. macros (52%)
+port_n2 (route)        mtp_port  global route       -5.0        n/r           +9.9    0         n/r    15,530 incl. macros (54% with taps)
+top_t1 (place)         mtp_top   place and repair   -25.4       -0.12         n/r     n/r       n/r    centre 42% (func SDC)
+top_t1 (tree)          mtp_top   clock tree         0.0         0             +7.7    n/r       n/r    n/r (flow SDC, views of port_n2)
+top_t1 (route)         mtp_top   global route       -63.1       -2.04         +10.0   0         n/r    n/r (func SDC, relay stage)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -82,3 +87,6 @@ Records:
 - `top_s11 <top_s11.rst>`_, side-edge registers on clock taps of their own,
   and `top_s12 <top_s12.rst>`_, channel repeaters kept out of repair, with
   top_s13 to top_s15
+- `port_n2 <port_n2.rst>`_, the partition at the 177.984 x 162.000 um
+  outline with the input capture register
+- `top_t1 <top_t1.rst>`_, the top with the relay stage on the 9:1 strip

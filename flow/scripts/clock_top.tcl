@@ -291,7 +291,7 @@ proc pad_port_hold {margin rounds parasitics} {
         continue
       }
       set slack [get_property [get_ports $name] slack_min]
-      if {$slack eq "" || $slack >= $margin} {
+      if {![string is double -strict $slack] || $slack >= $margin} {
         continue
       }
       set worst  [expr {min($worst, $slack)}]
@@ -302,7 +302,10 @@ proc pad_port_hold {margin rounds parasitics} {
       lassign [[$buffer findITerm A] getAvgXY] found x y
       set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       set count [expr {max(1, min(4, int(ceil(($margin - $slack) / 25.0))))}]
-      set count [expr {min($count, int(floor(([get_property [get_ports $name] slack_max] - 20.0) / 30.0)))}]
+      set setup [get_property [get_ports $name] slack_max]
+      if {[string is double -strict $setup] && $setup < 1e6} {
+        set count [expr {min($count, int(floor(($setup - 20.0) / 30.0)))}]
+      }
       if {$count < 1} {
         lappend short $name
         continue

@@ -35,6 +35,11 @@ signoff: port-eco top-final maps
 	  openroad -exit -no_init -no_splash -threads 3 scripts/check_floorplan.tcl)
 	$(call signoff_step,floorplan/mtp_top,CHECK_DB=$(SIGNOFF_TOP_ODB) CHECK_SETTINGS=flow/mtp_top/config.mk \
 	  openroad -exit -no_init -no_splash -threads 3 scripts/check_floorplan.tcl)
+	$(call signoff_step,floorplan/long_strip,CHECK_DB=$(SIGNOFF_TOP_ODB) CHECK_DB_OUT=build/check_floorplan_long_strip.odb \
+	  openroad -exit -no_init -no_splash -threads 2 tests/cases/check_floorplan_top_long_strip.tcl \
+	  && ! CHECK_DB=build/check_floorplan_long_strip.odb CHECK_SETTINGS=flow/mtp_top/config.mk \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_long_strip.log \
+	  && grep '^FAIL aspect ratio' build/check_floorplan_long_strip.log)
 	$(call signoff_step,scan_shift,scripts/scan_shift $(SIGNOFF_PORT_ODB) $(SIGNOFF_TOP_ODB))
 	$(call signoff_step,sram_slack,SRAM_DB=$(SIGNOFF_PORT)/layout/final.odb SRAM_SPEF=$(SIGNOFF_PORT)/parasitics/SS.spef \
 	  openroad -no_splash -exit -threads 3 scripts/sram_slack.tcl)

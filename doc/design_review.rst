@@ -12,7 +12,7 @@ Pisolite-MTP design review
 The architecture was reviewed before design work by working concrete cases
 through it. Rows R1 to R12 come from the first review, S1 to S4 from a
 second reading, T1 to T10 from a reading of the architecture against the
-specification and the interface, U1 to U7 from the first layout runs, and
+specification and the interface, U1 to U8 from the layout runs, and
 R13 to R15 from the review of the plan's revision after the first full
 pass (relay stage, outline and port budgets).
 Each finding is listed in the following table with its failing case, its severity, the fix now in the documents or
@@ -328,6 +328,23 @@ the reason for none, and the test or run that covers it.
        U5).
      - Top clock-tree and global-route timing (runs top_s9, top_s10),
        top sign-off slack
+   * - U8
+     - With the relay stage the top's worst paths at global route are
+       ``mgmt_in_valid`` and ``ack_valid`` into the write enables of the
+       management skid buffer and the acknowledge queues (-71.4 ps, 76
+       endpoints, run top_n1). The 470 ps budget counts from the
+       registers' late mean arrival while the capture flop takes its early
+       clock, which leaves about 370 ps for a port buffer, the enable
+       decode and a fanout of about 130. Hold repair on the shared input
+       nets takes a further 20 to 30 ps.
+     - High
+     - Open. The top's input streams are to be captured in a register at
+       the ports with no logic ahead of it, as the partition's ``in_*``
+       are (row R13), with one more skid entry in the management decoder
+       and one more beat of credit in the acknowledge fan-out's
+       ``ack_ready``. This is an RTL change of the top with its own bench
+       runs.
+     - Top global-route timing (run top_n1), top sign-off slack
    * - R13
      - A 10% credit on the trunk alone does not cover the measured loss
        between the partition's sign-off and the top's (80 ps of stream-pin

@@ -127,6 +127,19 @@ package mtp_ref_model;
   // The ring head moves past freed frames one a cycle, so the timer's notion
   // of the oldest frame trails the acknowledges.
   localparam int          TIMER_SLACK      = 48;
+  // The age bound counts only cycles in which fewer than 15 closed frames
+  // wait, a count the pins do not show. A frame that waits in cycle t
+  // starts after t, and its messages and those of its connection's earlier
+  // frames were all taken by t. It also starts before the port next idles
+  // SEND_LAG cycles in a row with frames able to leave, since a waiting
+  // frame reaches mac_ within SEND_LAG cycles of an idle frame builder. The
+  // bench counts such frames and takes the cycle as full at 15. Single idle
+  // cycles prove nothing, because the port can idle between frames ahead of
+  // a replay or behind a short frame.
+  localparam int          CLOSED_FULL      = 15;
+  localparam int          SEND_LAG         = 16;
+  localparam int          FLOW_SPAN        = 65536;
+  localparam int          NEW_FRAMES_KEPT  = 4096;
   localparam int          MBIST_SLACK      = 4;
   localparam longint      FOREVER          = 64'h3FFF_FFFF_FFFF_FFFF;
 
@@ -388,6 +401,17 @@ package mtp_ref_model;
     logic [31:0] rdata;
   endclass
 
+  // A frame that took messages long after it was due, judged once the port
+  // has been quiet after the last of them
+  class mtp_ref_closing;
+    int             conn;
+    logic [15:0]    seq;
+    longint         oldest;
+    longint         due;
+    int             age_limit;
+    longint         taken [$];
+  endclass
+
   class mtp_ref_deferred;
     longint         due;
     int             port;
@@ -450,7 +474,9 @@ package mtp_ref_model;
     bit             seq_loose   [DESTINATIONS];
     longint         conn_cycle  [DESTINATIONS];
 
-    // Flushes, with the messages that they discarded
+    // Connection starts on their way, and flushes with the messages that
+    // they discarded
+    bit              start_pending [DESTINATIONS];
     bit              flush_pending [DESTINATIONS];
     mtp_ref_messages flushed       [DESTINATIONS];
     logic [15:0]     flush_seq     [DESTINATIONS];
@@ -469,15 +495,29 @@ package mtp_ref_model;
     longint         pressure_cycle;
 
     // Ring use as the bench sees it, and the cycles in which closed frames
-    // could not leave
+    // could leave, and those that end SEND_LAG idle cycles in a row in which
+    // they could
     mtp_ref_frame   ring [$];
     int             ring_frames;
     int             ring_words;
     longint         blocked_until;
-    longint         stall_first [$];
-    longint         stall_last  [$];
-    longint         track_start;
     longint         held_cycles;
+    bit             flow_seen [FLOW_SPAN];
+    bit             quiet_seen [FLOW_SPAN];
+    int             idle_run;
+    longint         flow_first;
+    longint         flow_last;
+
+    // New frames in the order they started, each with the newest message
+    // of its connection up to and including it, and the flushes that may
+    // have discarded closed frames unseen
+    longint         new_sof   [$];
+    longint         new_floor [$];
+    longint         new_first;
+    longint         conn_floor [DESTINATIONS];
+    longint         flush_low  [$];
+    longint         flush_high [$];
+    mtp_ref_closing closing    [$];
 
     // Frames in the order they left
     longint         sent_sof  [$];
@@ -536,7 +576,6 @@ package mtp_ref_model;
         flight[d]  = new();
         flushed[d] = new();
       end
-      track_start     = 0;
       for (int d = 0; d < TABLE_SIZE; d++) begin
         table_history[d] = new();
         table_known[d]   = 1'b0;
@@ -589,6 +628,7 @@ package mtp_ref_model;
         queued[d]      = 0;
         queue[d].clear();
         flight[d].clear();
+        start_pending[d] = 1'b0;
         flush_pending[d] = 1'b0;
         flushed[d].clear();
         flush_seq[d]     = '0;
@@ -599,6 +639,16 @@ package mtp_ref_model;
       ring_frames    = 0;
       ring_words     = 0;
       blocked_until  = -1;
+      judge_closing(cycle, 1'b1);
+      idle_run       = 0;
+      flow_first     = cycle + 1;
+      flow_last      = cycle;
+      new_sof.delete();
+      new_floor.delete();
+      new_first      = cycle;
+      for (int d = 0; d < DESTINATIONS; d++) conn_floor[d] = cycle;
+      flush_low.delete();
+      flush_high.delete();
       order.delete();
       retired.delete();
       owed.delete();
@@ -835,7 +885,9 @@ package mtp_ref_model;
     // Connection control, applied when the answer is seen
     // ------------------------------------------------------------------------
     function void conn_start(int conn, logic [15:0] seq, longint cycle);
-      if (conn >= DESTINATIONS || enabled[conn]) return;
+      if (conn >= DESTINATIONS) return;
+      start_pending[conn] = 1'b0;
+      if (enabled[conn]) return;
       enabled[conn]     = 1'b1;
       next_seq[conn]    = seq;
       unacked_seq[conn] = seq;
@@ -1207,10 +1259,9 @@ package mtp_ref_model;
     endfunction
 
     function void check_closing(mtp_ref_frame target);
-      longint oldest;
-      longint due;
-      longint run;
-      longint run_start;
+      longint         oldest;
+      longint         due;
+      mtp_ref_closing late;
       if (target.message.size() == 0) return;
       oldest = target.message[0].first_cycle;
       if (oldest <= age_cycle) return;
@@ -1219,13 +1270,18 @@ package mtp_ref_model;
         mismatch($sformatf("port %0d connection %0d seq %0d: %0d granules exceed 512 bytes",
                            index, target.conn, target.seq, target.granules));
 
+      // Only a message taken more than the bound after the frame was due
+      // can show a late close.
       due = oldest + longint'(age_limit);
-      foreach (target.message[m]) begin
-        run = longest_flow(due, target.message[m].first_cycle, run_start);
-        if (run > AGE_SLACK + 3)
-          mismatch($sformatf("port %0d connection %0d seq %0d: message %0d taken at cycle %0d joined a frame due at cycle %0d (oldest message at %0d, AGE_LIMIT %0d), although closed frames could leave in cycles %0d to %0d",
-                             index, target.conn, target.seq, m, target.message[m].first_cycle, due, oldest, age_limit,
-                             run_start, run_start + run - 1));
+      if (target.message[target.message.size() - 1].first_cycle - due >= AGE_SLACK + 3) begin
+        late = new();
+        late.conn      = target.conn;
+        late.seq       = target.seq;
+        late.oldest    = oldest;
+        late.due       = due;
+        late.age_limit = age_limit;
+        foreach (target.message[m]) late.taken.push_back(target.message[m].first_cycle);
+        closing.push_back(late);
       end
 
       if (!frame_filled && target.sof_cycle < oldest + longint'(age_limit) && pressure_cycle < oldest)
@@ -1234,6 +1290,21 @@ package mtp_ref_model;
     endfunction
 
     function void log_sent(longint cycle);
+      longint floor;
+      if (frame_new) begin
+        floor = conn_floor[frame.conn];
+        foreach (frame.message[m]) begin
+          if (frame.message[m].first_cycle > floor) floor = frame.message[m].first_cycle;
+        end
+        conn_floor[frame.conn] = floor;
+        new_sof.push_back(sof_cycle);
+        new_floor.push_back(floor);
+        if (new_sof.size() > NEW_FRAMES_KEPT) begin
+          new_first = new_sof[0];
+          void'(new_sof.pop_front());
+          void'(new_floor.pop_front());
+        end
+      end
       sent_sof.push_back(sof_cycle);
       sent_eof.push_back(cycle);
       sent_conn.push_back(frame.conn);
@@ -1318,13 +1389,13 @@ package mtp_ref_model;
     // ------------------------------------------------------------------------
     // Per-cycle rules
     // ------------------------------------------------------------------------
-    // The age bound of a frame holds only while closed frames can leave. They
-    // cannot while mac_ready is low, or while the frames in flight leave no
-    // descriptor or 17 ring words for the next one. Space returns in order at
-    // the ring head, so a frame freed behind an older one still holds it.
-    function void track_flow(bit can_leave, longint cycle);
+    // Closed frames cannot leave while mac_ready is low, or while the frames
+    // in flight leave no descriptor or 17 ring words for the next one. Space
+    // returns in order at the ring head, so a frame freed behind an older
+    // one still holds it.
+    function void track_flow(bit can_leave, bit sending, longint cycle);
       bit blocked;
-      int last;
+      bit flow;
       while (ring.size() > 0) begin
         if (!ring[0].freed || ring[0].replaying) break;
         ring_frames--;
@@ -1335,51 +1406,111 @@ package mtp_ref_model;
                 ring_words + (FRAMES_AHEAD + 1) * RING_NEED > RING_WORDS;
       if (blocked) blocked_until = cycle + RECLAIM_LAG + relay_cycles(index);
       if (!can_leave) held_cycles++;
-      if (can_leave && cycle > blocked_until) return;
-      last = stall_last.size() - 1;
-      if (last >= 0 && stall_last[last] == cycle - 1) begin
-        stall_last[last] = cycle;
-        return;
-      end
-      stall_first.push_back(cycle);
-      stall_last.push_back(cycle);
-      while (stall_first.size() > 8192) begin
-        track_start = stall_last[0] + 1;
-        void'(stall_first.pop_front());
-        void'(stall_last.pop_front());
-      end
+      flow     = can_leave && cycle > blocked_until;
+      idle_run = (flow && !sending) ? idle_run + 1 : 0;
+      flow_seen[cycle % FLOW_SPAN] = flow;
+      quiet_seen[cycle % FLOW_SPAN] = idle_run >= SEND_LAG;
+      flow_last = cycle;
+      if (idle_run >= SEND_LAG && closing.size() > 0) judge_closing(cycle, 1'b0);
     endfunction
 
-    // Longest run of cycles between low and high in which closed frames could
-    // leave. Cycles before the kept history count as stalled.
-    function longint longest_flow(longint low, longint high, output longint run_start);
-      longint longest;
-      longint run_end;
-      longint from;
-      longint gap;
-      longest   = 0;
-      run_start = low;
-      run_end   = high;
-      if (low < track_start) low = track_start;
-      if (high < low) return 0;
-      for (int i = stall_first.size() - 1; i >= 0; i--) begin
-        if (stall_first[i] > high) continue;
-        if (stall_last[i] < low) break;
-        from = (stall_last[i] + 1 > low) ? stall_last[i] + 1 : low;
-        gap  = run_end - from + 1;
-        if (gap > longest) begin
-          longest   = gap;
-          run_start = from;
+    // Whether fewer than 15 closed frames surely waited in cycle at. The
+    // frames that started before end_cycle are known, and a port quiet in
+    // end_cycle had sent every frame that waited in cycle at.
+    function bit room_seen(longint at, longint end_cycle, bit quiet_found);
+      int waiting;
+      int middle;
+      int low;
+      int high;
+      if (at < new_first) return 1'b0;
+      foreach (flush_low[i]) begin
+        if (flush_low[i] <= end_cycle && flush_high[i] >= at) return 1'b0;
+      end
+
+      // First new frame that started after at
+      low  = 0;
+      high = new_sof.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (new_sof[middle] > at) high = middle;
+        else low = middle + 1;
+      end
+
+      waiting = 0;
+      for (int i = low; i < new_sof.size() && new_sof[i] < end_cycle; i++) begin
+        if (new_floor[i] <= at) waiting++;
+        if (waiting >= CLOSED_FULL) return 1'b0;
+      end
+      return quiet_found;
+    endfunction
+
+    // Judges the deferred closing checks whose messages all came SEND_LAG
+    // or more cycles before a quiet cycle, or all of them when final. A
+    // cycle counts toward the bound when closed frames could leave and fewer
+    // than 15 surely waited, and the count runs from the cycle in which the
+    // frame was due. Cycles not yet followed by a quiet one do not count.
+    function void judge_closing(longint cycle, bit final_check);
+      mtp_ref_closing late;
+      mtp_ref_closing keep [$];
+      longint         last;
+      longint         low;
+      longint         end_cycle;
+      longint         counted;
+      longint         first_counted;
+      bit             quiet_found;
+      bit             room [$];
+      int             m;
+
+      foreach (closing[k]) begin
+        late = closing[k];
+        last = late.taken[late.taken.size() - 1];
+        if (!final_check && last + SEND_LAG > cycle) begin
+          keep.push_back(late);
+          continue;
         end
-        run_end = stall_first[i] - 1;
-        if (run_end < low) return longest;
+
+        // Room in each cycle of the window, judged from its end back, so that
+        // the first quiet cycle SEND_LAG or more after each one is known
+        low         = late.due;
+        end_cycle   = flow_last;
+        quiet_found = 1'b0;
+        room.delete();
+        for (longint t = last + SEND_LAG + 1; t <= flow_last; t++) begin
+          if (t > flow_last - FLOW_SPAN && quiet_seen[t % FLOW_SPAN]) begin
+            end_cycle   = t;
+            quiet_found = 1'b1;
+            break;
+          end
+        end
+        for (longint at = last; at >= low; at--) begin
+          if (at + SEND_LAG <= flow_last && at + SEND_LAG > flow_last - FLOW_SPAN && quiet_seen[(at + SEND_LAG) % FLOW_SPAN]) begin
+            end_cycle   = at + SEND_LAG;
+            quiet_found = 1'b1;
+          end
+          room.push_front(at >= flow_first && at > flow_last - FLOW_SPAN && flow_seen[at % FLOW_SPAN] &&
+                          room_seen(at, end_cycle, quiet_found));
+        end
+
+        counted       = 0;
+        first_counted = -1;
+        m             = 0;
+        while (m < late.taken.size() && late.taken[m] < low) m++;
+        for (longint at = low; at <= last; at++) begin
+          if (room[at - low]) begin
+            counted++;
+            if (first_counted < 0) first_counted = at;
+          end
+          if (late.taken[m] != at) continue;
+          if (counted > AGE_SLACK + 3) begin
+            mismatch($sformatf("port %0d connection %0d seq %0d: message %0d of %0d taken at cycle %0d joined a frame due at cycle %0d (oldest message at %0d, AGE_LIMIT %0d), after %0d cycles from cycle %0d in which closed frames could leave and fewer than 15 waited",
+                               index, late.conn, late.seq, m, late.taken.size(), late.taken[m], late.due, late.oldest,
+                               late.age_limit, counted, first_counted));
+            break;
+          end
+          m++;
+        end
       end
-      gap = run_end - low + 1;
-      if (gap > longest) begin
-        longest   = gap;
-        run_start = low;
-      end
-      return longest;
+      closing = keep;
     endfunction
 
     function void idle_check(bit ready, bit valid, longint cycle);
@@ -1455,7 +1586,16 @@ package mtp_ref_model;
         REG_ETHERTYPE:  ethertype_history.start(64'(data[15:0]), cycle);
         REG_SRC_MAC_LO: src_lo_history.start(64'(data), cycle);
         REG_SRC_MAC_HI: src_hi_history.start(64'(data[15:0]), cycle);
-        REG_CONN_FLUSH: if (data[5:0] < DESTINATIONS) flush_pending[data[5:0]] = 1'b1;
+        REG_CONN_START: if (data[21:16] < DESTINATIONS) start_pending[data[21:16]] = 1'b1;
+        REG_CONN_FLUSH: begin
+          if (data[5:0] < DESTINATIONS) flush_pending[data[5:0]] = 1'b1;
+          flush_low.push_back(cycle);
+          flush_high.push_back(FOREVER);
+          if (flush_low.size() > 64) begin
+            void'(flush_low.pop_front());
+            void'(flush_high.pop_front());
+          end
+        end
         default: begin
           if (address >= REG_MAC_BASE && address < REG_MAC_BASE + 2 * TABLE_WRITABLE) begin
             entry = int'(address - REG_MAC_BASE) / 2;
@@ -1498,7 +1638,15 @@ package mtp_ref_model;
           src_hi_history.settle(cycle);
         end
         REG_CONN_START: conn_start(int'(data[21:16]), data[15:0], cycle);
-        REG_CONN_FLUSH: conn_flush(int'(data[5:0]), cycle);
+        REG_CONN_FLUSH: begin
+          conn_flush(int'(data[5:0]), cycle);
+          foreach (flush_high[i]) begin
+            if (flush_high[i] == FOREVER) begin
+              flush_high[i] = cycle;
+              break;
+            end
+          end
+        end
         default: begin
           if (address >= REG_MAC_BASE && address < REG_MAC_BASE + 2 * TABLE_WRITABLE) begin
             entry = int'(address - REG_MAC_BASE) / 2;

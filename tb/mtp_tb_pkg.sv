@@ -265,11 +265,13 @@ package mtp_tb_pkg;
       end
     endfunction
 
+    // A connection whose CONN_START is still on its way may already be
+    // enabled in the partition, so it is not used as a disabled one.
     function int disabled_dest(int p);
       int choices [$];
       int dest;
       for (int d = 0; d < DESTINATIONS; d++) begin
-        if (!model.port[p].enabled[d]) choices.push_back(d);
+        if (!model.port[p].enabled[d] && !model.port[p].start_pending[d]) choices.push_back(d);
       end
       if (choices.size() == 0) return -1;
       dest = random.below(choices.size());
@@ -686,7 +688,7 @@ package mtp_tb_pkg;
           end
           model.port[p].idle_check(bus.mac_ready[p], bus.mac_valid[p], cycle);
         end
-        if (checks_on) model.port[p].track_flow(functional && bus.mac_ready[p], cycle);
+        if (checks_on) model.port[p].track_flow(functional && bus.mac_ready[p], bus.mac_valid[p], cycle);
         mac_pending[p] = functional && bus.mac_valid[p] && !bus.mac_ready[p];
         mac_held[p]    = word;
       end
@@ -1035,6 +1037,7 @@ package mtp_tb_pkg;
       mgmt_sync();
       step(COUNTER_WINDOW + 8);
       if (!model.settled()) mismatch("management checks still outstanding at the end of the run");
+      for (int p = 0; p < PORTS; p++) model.port[p].judge_closing(cycle, 1'b1);
       for (int p = 0; p < PORTS; p++) begin
         $display("NOTE port %0d: %0d new frames, %0d replays (%0d by timer), %0d messages, %0d padded and %0d full frames",
                  p, model.port[p].new_frames, model.port[p].replay_frames, model.port[p].timer_replays,
@@ -1069,16 +1072,19 @@ package mtp_tb_pkg;
 
     // Each port takes one message word a cycle while frames drain at the
     // MAC's full rate, so a port that falls short in a measured window fails.
+    // The frame words sent in the window show how much of the MAC's rate the
+    // traffic needed, replays included.
     function void check_input_rate(logic [PORTS-1:0] ports, string name);
       int low_port;
       low_port = -1;
       for (int p = 0; p < PORTS; p++) begin
         if (!ports[p]) continue;
-        $display("NOTE %s: port %0d took %0d message words in 1000 cycles", name, p, measure_fab[p]);
+        $display("NOTE %s: port %0d took %0d message words and sent %0d frame words in 1000 cycles",
+                 name, p, measure_fab[p], measure_mac[p]);
         if (low_port < 0 || measure_fab[p] < measure_fab[low_port]) low_port = p;
         if (measure_fab[p] < 1000)
-          mismatch($sformatf("%s: port %0d took %0d message words in 1000 cycles, not one a cycle (fab_ready low under fab_valid in %0d cycles, the first at%s)",
-                             name, p, measure_fab[p], measure_stalls[p], stall_note[p]));
+          mismatch($sformatf("%s: port %0d took %0d message words in 1000 cycles, not one a cycle, while it sent %0d frame words (fab_ready low under fab_valid in %0d cycles, the first at%s)",
+                             name, p, measure_fab[p], measure_mac[p], measure_stalls[p], stall_note[p]));
       end
       if (low_port >= 0) $display("NOTE %s: lowest port %0d with %0d message words", name, low_port, measure_fab[low_port]);
     endfunction

@@ -200,15 +200,14 @@ destination closes on any of these rules, and only at a message boundary:
   destination would take it past 512 bytes. That message starts the next
   frame.
 - Age: ``AGE_LIMIT`` cycles have passed since the header of its oldest
-  message was taken. The frame closes no earlier than that and no later
-  than ``AGE_LIMIT + 2 * DESTINATIONS + 16`` cycles after it, unless the
-  message being written for the destination is still arriving, in which
-  case it closes after the message's last word. The upper bound counts
-  only cycles in which closed frames can leave and fewer than 15 of them
-  wait to be sent. Closed frames cannot leave while ``mac_ready`` is low,
-  or while a new frame waits for ring space or a descriptor, and a frame
-  that is due then closes within ``2 * DESTINATIONS + 16`` counted cycles
-  after frames leave again. A port holds 16 closed frames. While the MAC
+  message was taken, which makes the frame due. The frame closes no
+  earlier than that and within ``2 * DESTINATIONS + 16`` counted cycles
+  after it is due, unless the message being written for the destination
+  is still arriving, in which case it closes after the message's last
+  word. A cycle counts when closed frames can leave and fewer than 15 of
+  them wait to be sent. Closed frames cannot leave while ``mac_ready`` is
+  low, or while a new frame waits for ring space or a descriptor. A port
+  holds 16 closed frames. While the MAC
   cannot carry the frames as fast as messages arrive, for example while a
   backlog drains, these frames wait and a due frame stays open, taking
   further messages, until there is room. Due frames then close in

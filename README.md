@@ -9,39 +9,36 @@ in a strip around the top level `mtp_top`, which holds the management
 decoder, the acknowledge fan-out, the MBIST controller, test control and
 reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
-![mtp_top routed, 32 destinations](runs/mtp_top_place.png)
+![mtp_top of the first strip, routed (run top_s10)](runs/mtp_top_place.png)
 
-![mtp_port routed after its ECO stage, 32 destinations](runs/mtp_port_place.png)
+![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_n3)](runs/mtp_port_place.png)
 
-The design is **not signed off**. The partition at 32 destinations is
-routed to GDS and repaired by a scripted ECO stage on the routed database
-(`make port-eco`). Its sign-off run ends SIGNOFF OPEN: 24 checks pass
-(lvs, drc, ir, routing, equiv, rtl, gatesim and mutants among them), and
-the three that stay open miss by little, setup by 10.8 ps on 21 endpoints,
-one clock pin at 61.4 ps of slew against 60 ps and three pins at 328.6 ps
-against 320 ps (run port_eco). The top was placed, given its balanced
-clock trunk and routed without a violation (run top_s10), and assembled
-into GDS with the partition after its ECO stage. Its sign-off run ends
-SIGNOFF OPEN: 26 checks pass (drc, lvs, ir, routing, gatesim, clocks and
-mutants among them), and slack, electrical and levels stay open. Its
-side-edge nets to the outer partitions miss setup by up to 304 ps, and its
-ports miss by up to 74 ps of setup and 120 ps of hold, for the causes
-given in design review rows U1, U5 and U7. The pictures come from runs
-top_s10 and port_eco, made by `flow/scripts/picture.py`.
+The design is **not signed off**. The plan's revision after the first full
+pass is built: the partition outline is 177.984 x 162.000 um, so the strip
+is 1,522.368 x 166.320 um (9.15 to 1), every side-edge signal of the four
+outer partitions passes a relay register in the second channel from the
+centre, the partition captures its message stream in a register at the
+pins, and hold at the top's ports is repaired in the bands.
 
-The RTL is frozen at commit 594abae. From there on an RTL change needs a
-reason from a report, a review or a failing test. It changed once since,
-at commit 44c989f: the partition's assertions are judged only after the
-first reset, because the top's gate-level runs from a random start stopped
-on them at time 0 (signoff gatesim). The logic is unchanged.
+The partition of commit 1b6eafc is routed to GDS and repaired by its ECO
+stage (run port_n3). Its sign-off run passes slack and
+electrical in every mode and corner (setup +3.9 ps at SS after the ECO
+stage), drc, lvs, ir, gatesim, equiv, rtl and the bench; it stays open on
+one clock pin at 67.9 ps of slew at TT against 60 ps, and its utilization
+is 53.84% against 53% within 0.5. The top of the same RTL was taken to
+global routing on views of the partition after its clock tree (run
+top_n1): func WNS -71.4 ps over 76 endpoints, none of them on the side
+edge, against -415.0 ps over 187 in the first strip's last run (top_s15).
+Its detailed routing and sign-off follow. The last complete top sign-off
+is that of the first strip (run top_s10, SIGNOFF OPEN). The pictures come
+from runs top_s10 and port_n3, made by `flow/scripts/picture.py`.
 
-The top's flow has moved on since run top_s10. The registers that serve
-one side-edge pin of an outer partition are now placed beside it, on a
-clock tap of their own, and their channel repeaters are kept out of
-repair. This flow was taken through global routing only (runs top_s11 to
-top_s15). There it cuts the func TNS from -101.6 to -20.0 ns and the
-failing endpoints from 1,842 to 187, but not yet the worst slack, -415.0
-against -380.4 ps (see "What is closed and what is open").
+The RTL was frozen at commit 594abae. Each change since has its reason in
+its commit: the partition's assertions judged only after the first reset
+(commit 44c989f, the top's gate-level runs), the input capture register
+and second skid entry (commit 778fce5, design review R13 and U7), the
+relay stage (commit cd5746c, review U1) and the scheduler's age pointer
+(commit 1b6eafc, failing bench runs of interface section 4.1).
 
 ## Targets and results
 

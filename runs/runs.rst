@@ -64,6 +64,11 @@ port_n2 (route)        mtp_port  global route       -5.0        n/r           +9
 top_t1 (place)         mtp_top   place and repair   -25.4       -0.12         n/r     n/r       n/r    centre 42% (func SDC)
 top_t1 (tree)          mtp_top   clock tree         0.0         0             +7.7    n/r       n/r    n/r (flow SDC, views of port_n2)
 top_t1 (route)         mtp_top   global route       -63.1       -2.04         +10.0   0         n/r    n/r (func SDC, relay stage)
+port_n3 (route)        mtp_port  global route       -16.7       n/r           +9.6    0         n/r    15,560 incl. macros (54% with taps)
+port_n3 (final)        mtp_port  GDS, extracted     -20.6       -0.32         -5.8    0         0      n/r
+port_n3 (sign-off)     mtp_port  ECO, sign-off      +3.9        0             +3.0    0         0      15,463 incl. macros (53.84%)
+top_n1 (tree)          mtp_top   clock tree         0.0         0             +10.0   n/r       n/r    n/r (flow SDC, views of port_n3 tree)
+top_n1 (route)         mtp_top   global route       -71.4       -2.87         +10.0   0         n/r    n/r (func SDC)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -90,3 +95,5 @@ Records:
 - `port_n2 <port_n2.rst>`_, the partition at the 177.984 x 162.000 um
   outline with the input capture register
 - `top_t1 <top_t1.rst>`_, the top with the relay stage on the 9:1 strip
+- `port_n3 <port_n3.rst>`_, the partition of the revised plan to GDS and
+  sign-off

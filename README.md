@@ -42,128 +42,84 @@ relay stage (commit cd5746c, review U1) and the scheduler's age pointer
 
 ## Targets and results
 
-Sign-off figures come from `signoff run` at commit f8a1ddd on run
-port_eco (the partition of commit 594abae with the ECO stage of commit
-2d56968) and on run top_s10 (the top routed by the flow of commit ba16b7e
-on the views of run port_s9, its GDS assembled with the partition of run
-port_eco and timed with that partition's views). Both levels' figures are
-kept in `runs/signoff.csv`. Flat timing ran on the sign-off netlists and
-SPEF of those two runs. The own scripts ran on the final databases of
-runs top_s10 and port_s9, and the partition's also on run port_eco. The
-bench, mutant and coverage figures come from the same sign-off runs.
+The partition's figures come from `signoff run` on run port_n3 (the RTL of
+commit 1b6eafc, the flow of commit 41585ed with the fixes up to commit
+3e95caf), kept in `runs/signoff.csv`. The top's come from the flow's own
+reports of run top_n1 at global route, which rest on views of the
+partition after its clock tree and are estimates, and, where the top was
+signed off, from run top_s10 of the first strip. Bench, mutant and
+coverage figures of the top come from CI's checks at commit 165662b.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist | 941 ps | partition WNS -10.8 ps, TNS -0.10 ns over 21 endpoints at SS (-46.2 ps before the ECO stage); top -303.6 ps over 707 endpoints at SS on the side-edge nets, -74.2 ps at TT on the stream pins; flat -422.8 ps at SS | signoff on runs port_eco and top_s10, `scripts/flat_timing.tcl` | open |
-| Hold at FF | 0 ps or better | partition +1.2 ps; top -73.8 ps on 191 input-port endpoints and -55.4 ps on 1,281 `mac_data` outputs; flat -155.5 ps | signoff on runs port_eco and top_s10, flat timing | open |
-| Message words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
+| Clock, func and mbist, partition | 941 ps | setup +3.9 ps at SS after the ECO stage (-20.6 ps routed before it) | signoff on run port_n3 | met |
+| Clock, func and mbist, top | 941 ps | -71.4 ps over 76 endpoints at global route, all behind `mgmt_in_valid` and `ack_valid` (review U8), none on the side edge; signed off on the first strip at -303.6 ps (run top_s10) | run top_n1, `report_place_top.tcl` | open |
+| Hold at FF | 0 ps or better | partition +3.0 ps; top +10.0 ps at global route in the flow's corners (run top_n1) | signoff on run port_n3, run top_n1 | partition met, top open |
+| Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
-| Replay latency, NAK to first word | at most 12 cycles | 10 | bench, `+test=workload` | met |
-| MBIST duration | under 30,000 cycles | 10,516 | bench, `scripts/mbist_netlist` | met |
-| MBIST reports a stuck bit by partition and macro | every instance | all 128 at once and `u_port5 u_ring2` alone on the final netlists of both levels | `scripts/mbist_netlist` on runs top_s10 and port_s9 | met |
-| Mutants caught | 85% (control 70%) | partition 96.7% (90%), top 96.7% (85%) | signoff mutants | met |
-| Coverage over all runs | 90% of lines and branches | 99.84% lines, 99.30% branches | signoff coverage, in CI | met |
-| SRAM-pin setup slack in func | at least 40 ps | 46.8 ps worst, at the inputs of `u_qram7` (53.0 ps before the ECO stage) | `scripts/sram_slack.tcl` on run port_eco | met |
-| SLVT share | at most 35% | partition 11.5%, top 18.8% | `scripts/vt_share.tcl` on runs port_eco and top_s10 | met |
-| Partition utilization | 53% | 48.4% routed | signoff placement on run port_eco | open, outline not reset |
-| Channels between partitions | at most 12 um | 10.368 um | top floorplan check | met |
-| Scan chains per partition | 16, within 5% | 16 of 631 or 632 flops, shifted through on the final partition | `scripts/scan_shift`, floorplan check | met |
-| Top scan chains | own chains | 8 of 374 or 375 flops, all 136 chains shifted through on the final top | `scripts/scan_shift` on run top_s10 | met |
-| Cells per partition | nearest 27,000 within 32 to 56 destinations | 61,556 synthesized at 32 destinations | signoff size | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.39%, top 2.29% (VDD) and 2.17% (VSS) | signoff ir on runs port_eco and top_s10 | met |
-| Routing | no violation | partition 0 router violations, top 0 | runs port_eco, top_s10 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; open: slack, clocks, electrical | `signoff run signoff/mtp_port.toml --record` on run port_eco | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open: slack, electrical, levels | `signoff run signoff/mtp_top.toml --record` on run top_s10 | open |
-| Flat timing | clean at SS and FF in every mode | every driver annotated; func SS setup -422.8 ps, hold -187.0 ps; FF setup -13.3 ps, hold -155.5 ps; shift SS hold -223.1 ps | `scripts/flat_timing.tcl`, excerpts in `runs/flat_timing/` | open |
-
-The top's sign-off run on run top_s10 passed 26 checks: lock, placement,
-size, structure, design, grid, equiv, macros, crossings, parasitics,
-corners, bench, power, coverage, gatesim, routing, ir (2.29% on VDD and
-2.17% on VSS), rtl, lvs, exceptions, clocks, constrained, sdc, mutants,
-drc (on the 570 of the die's 2,850 windows that the command draws, no class of error beyond a stock block's) and goals.
-Slack is open as in the table, electrical is open with 144 slew misses at
-SS (worst 905 ps, on the channel repeaters), and levels is open because
-the partition's verdict is OPEN.
+| Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
+| MBIST duration | under 30,000 cycles | 10,516 | bench | met |
+| MBIST reports a stuck bit by partition and macro | every instance | `u_port0 u_qram5`, `u_port7 u_dtab1` and all 128 at once in the bench; on final netlists only for the first strip (runs top_s10, port_s9) | bench, `scripts/mbist_netlist` | open on the final netlists |
+| Mutants caught | 85% (control 70%) | partition 93.3% (90%), top 96.7% (75%) | signoff on run port_n3, CI | met |
+| Coverage over all runs | 90% of lines and branches | partition 99.84% and 99.33%, top 99.87% and 99.45% | signoff on run port_n3, CI | met |
+| SRAM-pin setup slack in func | at least 40 ps | 46.8 ps on run port_eco; not yet measured on run port_n3 | `scripts/sram_slack.tcl` | open |
+| SLVT share | at most 35% | partition 10.6% (run port_n3, flow report), top 18.8% (run top_s10) | `scripts/vt_share.tcl`, ECO report | met |
+| Partition utilization | 53% within 0.5 | 53.84% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n3 | open |
+| Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
+| Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_n3 | met |
+| Top scan chains | own chains | 8 chains of the top's 3,480 flops, relays included; shifted through only on the first strip (run top_s10) | `scripts/scan_shift` | open on the final netlists |
+| Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 2.29% and 2.17% on the first strip (run top_s10) | signoff ir | partition met, top open |
+| Routing, DRC | no violation | partition 0 router violations, 0 DRC | signoff on run port_n3 | met |
+| Partition sign-off | SIGNOFF PASS | 25 checks passed; clocks open on one pin (67.9 ps at TT against 60 ps); slack and electrical passed all their items and failed only on stale pending rows, now removed | `signoff run signoff/mtp_port.toml --record` on run port_n3 | open |
+| Top sign-off | SIGNOFF PASS | first strip: SIGNOFF OPEN, 26 checks passed (run top_s10); the relay stage's top is in detailed routing | `signoff run signoff/mtp_top.toml` | open |
+| Flat timing | clean at SS and FF in every mode | first strip only: func SS setup -422.8 ps, hold -187.0 ps | `scripts/flat_timing.tcl` | open |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the two Murphi models (`make model`),
-the full RTL of both levels at 32 destinations (frozen), the
-self-checking bench with its runs and mutant and coverage checks passing,
-constraints by mode for both levels, the partition's flow to GDS with scan
-insertion, floorplan, macro placement, pins, power grid, clock tree with
-the SRAMs on the register tree, routing without violations and its ECO
-stage, the partition abstracts, the top's flow to the assembled GDS with
-the clock trunk balanced against the partitions' insertion delay, the scan
-and MBIST maps (`make maps`), the own scripts on final data (scan shift,
-MBIST with stuck-at faults, four-state reset, SRAM-pin slack, SLVT share,
-floorplan, flat timing), and `make signoff`.
+the full RTL of both levels at 32 destinations with the changes of the
+plan's revision, the self-checking bench with its twelve runs, mutant and
+coverage checks passing, constraints by mode for both levels, the
+partition's flow to GDS and its ECO stage at the 177.984 x 162.000 um
+outline, the partition abstracts, the top's flow with the relay
+registers, the channel repeaters on every net along the strip, the port
+hold buffers in the bands and the balanced trunk (to global routing),
+the scan and MBIST maps, the hand-off packing (`make handoff`), the own
+scripts, and `make signoff`.
 
 Open, with the cause:
 
-- The top's side-edge nets to the outer partitions miss setup by up to
-  304 ps in run top_s10 (cfg, ack and bist pins of `u_port0`, `u_port1`,
-  `u_port6` and `u_port7`), because the centre fence keeps their edge
-  registers about 705 um from those partitions (design review U1). The
-  flow now places those registers beside their partitions on clock taps
-  of their own (runs top_s11 to top_s15). At global route that leaves 42
-  instead of 285 failing side-edge pins, but the path from the centre to
-  a moved register (the MBIST broadcast and the acknowledge queue heads)
-  misses by up to 415 ps (run top_s15), because repair leaves spans of
-  about 415 um unbuffered over two partitions on the nets that serve
-  several partitions. Every long top net
-  needs a repeater in each channel it crosses, and the trunk a balance on
-  its routes, or the side edge needs a register stage in the channels,
-  which changes the plan.
-- The stream pins (`in_valid`, `in_sop`, `in_data`, `out_ready`) miss
-  setup by up to 80 ps at TT and the `mac_data` outputs miss hold by up to
-  60 ps, because their budgets count from a top register's late clock with
-  no reconvergence credit for the shared trunk (review U7). Hold from the
-  top's input ports misses by up to 120 ps for the same reason (review
-  U5). Both need a change of budget or clocking with its own review.
-- The routed trunk spreads the partitions' clock pins over 92 ps at SS
-  and leaves the top's registers 74 ps late (run top_s10), because it is
-  balanced on placement parasitics. In the current flow the spread is
-  42 ps at global route (run top_s15). Holding the clock nets on M6 and
-  M7 made it 189 ps, with the west arm's wires at about twice the delay
-  of the east arm's (run top_s12), for a cause not yet found.
-- 144 pins of the top miss the 320 ps slew limit at SS, worst 905 ps, on
-  the BUFx4 channel repeaters of the side-edge nets (run top_s10). The
-  flow now uses BUFx16f there and keeps repair off their nets; this is
-  not yet measured on a routed top.
-- The top's scan chains now cross between the channels once per group,
-  and no scan connection is among the worst paths at global route (run
-  top_s15, against -580.8 ps in run top_s12).
-- The partition misses setup by 10.8 ps on 21 endpoints from `in_valid`
-  to the ingress word register, through one net of 53 loads; one clock pin
-  at 61.4 ps of slew and three data pins at 328.6 ps remain (run
-  port_eco).
-- The partition outline is still the one set at 48 destinations (48.4%
-  routed). At 53% the routed area (15,060 um2 with macros) needs a core of
-  about 28,410 um2, an outline of 203.904 x 140.400 um, which would
-  shorten the strip from 1,895.616 to about 1,730 um.
-- Flat timing misses by the same causes as the top: setup on the side-edge
-  nets at SS, and hold from the input ports (-187.0 ps at SS, -155.5 ps at
-  FF) and from `scan_in` in shift (-223.1 ps at SS).
-- Survivors of the mutant checks, each with its reason: `mtp_queue.sv:463`
-  (a drain-slot flag stuck at 1, reachable but not reached),
-  `mtp_scheduler.sv:296` and `mtp_replay.sv:219`, `:221` and `:359` (not
-  observable at the ports or equivalent), `mtp_queue.sv:454` (the top's
-  port-7 input rate is not measured) and `mtp_framer.sv:383` (a timing
-  effect only).
-- A NAK taken 10 cycles before the last word of a new frame gets its
-  replay with one idle cycle, while 9 or 11 cycles give none; this is
-  within the 12-cycle bound but not monotonic.
-- Bench phases outside the listed runs fail the age bound of interface
-  section 4.1 under load (`config` seeds 7, 8, 10, 13 and 15 at 48
-  destinations, and a round-robin phase with an age limit of 32 after a
-  held backlog, 60 mismatches on six ports); the cause is not found.
-- The top's early check in CI reads no partition Liberty, because top
-  synthesis uses a view of the placed partition in another folder, so the
-  partition's paths are not judged there.
+- The top of the relay stage has not finished detailed routing, so it has
+  no sign-off yet. At global route its only misses are the input streams'
+  enables (review U8), for which the top's input streams need a capture
+  register at the ports like the partition's.
+- Two workload seeds outside the listed runs miss the message rate by up
+  to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
+  out of free blocks while the storage-pressure rule, which counts blocks
+  of closed frames as free, stays off. Three further weaknesses of the
+  bench that the pins cannot show are listed in `signoff/pending`
+  (`bench_replay_gap`, `bench_frame_gap`, `bench_age_backlog`).
+- Partition utilization is 53.84%. The hold buffers at the SRAM inputs
+  (7,625 after the tree) fill the core, and the outline cannot widen
+  within the area goal.
+- One clock pin of the partition reads 67.9 ps of slew at TT, on a leaf
+  that the ECO stage cannot upsize further.
+- Flat timing, the scan shift and MBIST netlist simulations and the
+  SRAM-pin slack have not been run on the final data of the revised plan.
+  `make signoff` has not been run end to end from a clean checkout.
+- Survivors of the mutant checks, each with its reason:
+  `mtp_scheduler.sv:297` (a held request whose destination a fill closes
+  meanwhile, not yet reached by a test), `mtp_ingress.sv:384` (a close
+  condition inverted) and `mtp_ingress.sv:159` (the second skid entry's
+  time stamp, seen only as a late age close), `mtp_replay.sv:219` and
+  `:221` (descriptor fields read only by an assertion), `mtp_queue.sv:463`
+  (a drain-slot flag, reached but masked, since the rewritten link is
+  still in use) and `mtp_framer.sv:383` (a timing effect within what the
+  interface allows).
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
-  check runs on netlists (synthesized in CI, final in `make signoff`).
+  check runs on netlists.
 
 ## Building and testing
 
@@ -171,13 +127,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and
-`--only lock,design,bench` on the partition, takes the partition through
-detailed placement with the floorplan check `scripts/check_floorplan.tcl`
-(and its bad-input case), synthesizes the top on views of the placed
-partition, and runs `signoff run --early` on both levels. It takes about
-85 minutes. Misses of the project's own checks that are not met yet stand
-in `signoff/pending` with their figure and cause.
+It runs two halves side by side. One runs `signoff run --only
+lock,design,bench,mutants,coverage` on the top and `--only
+lock,design,bench` on the partition. The other takes the partition
+through global placement, holds it to the floorplan check
+`scripts/check_floorplan.tcl` and its five bad-input cases in
+`tests/cases/`, writes the partition's views from that placement,
+synthesizes the top on them and runs `signoff run --early` on both
+levels, the top's with the partition's Liberty. Each half took about 23
+minutes on this machine with other runs beside it (commits 165662b and
+666ed9e). Misses that are not met yet stand in `signoff/pending` with
+their figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`
 (the ECO stage on the routed partition), `make
@@ -186,7 +146,9 @@ its own), `make top-place`, `make top-final` (the assembled GDS), `make
 maps` (the scan and MBIST maps), `make signoff` (both levels to GDS, `signoff
 run` on each, then every own check on the final data; outside CI, it takes
 hours), `make model` (the Murphi models, outside CI), `make checks-own`
-(the own scripts on the placed databases), `make pictures`. Each flow stage
+(the own scripts on the placed databases), `make pictures`, `make
+handoff` (the views for chip integration after `make signoff`, or
+`make handoff-pack` from existing results). Each flow stage
 is rerun only when the content of its inputs changes.
 
 Tools needed, all installed on the build machine: the `signoff` command

@@ -80,3 +80,14 @@ Mutants caught (control logic)         93.3% (90%)
 Lines and branches covered             99.84%, 99.33%
 DRC and router violations              0, 0
 =====================================  ==============
+
+The own scripts on the sign-off layout and SPEF: ``scripts/sram_slack.tcl``
+passes every macro, the worst input at 112.1 ps (``u_qram6``) and the worst
+output at 130.0 ps (``u_qram3``), against 40 ps; ``scripts/vt_share.tcl``
+counts 7,624 SLVT cells of 72,207 (10.6%, limit 35%)::
+
+    u_queue.u_qram6.u_macro                  fakeregfile_128x64        112.1      168.0   PASS
+    SLVT           7624 cells  10.6% of 72207, limit 35%   PASS
+
+The scan shift and MBIST netlist simulations and flat timing were not run
+on this run, since the top of the same RTL is not routed yet.

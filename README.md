@@ -63,8 +63,8 @@ coverage figures of the top come from CI's checks at commit 165662b.
 | MBIST reports a stuck bit by partition and macro | every instance | `u_port0 u_qram5`, `u_port7 u_dtab1` and all 128 at once in the bench; on final netlists only for the first strip (runs top_s10, port_s9) | bench, `scripts/mbist_netlist` | open on the final netlists |
 | Mutants caught | 85% (control 70%) | partition 93.3% (90%), top 96.7% (75%) | signoff on run port_n3, CI | met |
 | Coverage over all runs | 90% of lines and branches | partition 99.84% and 99.33%, top 99.87% and 99.45% | signoff on run port_n3, CI | met |
-| SRAM-pin setup slack in func | at least 40 ps | 46.8 ps on run port_eco; not yet measured on run port_n3 | `scripts/sram_slack.tcl` | open |
-| SLVT share | at most 35% | partition 10.6% (run port_n3, flow report), top 18.8% (run top_s10) | `scripts/vt_share.tcl`, ECO report | met |
+| SRAM-pin setup slack in func | at least 40 ps | 112.1 ps worst, at the inputs of `u_qram6`, on the sign-off SPEF at SS | `scripts/sram_slack.tcl` on run port_n3 | met |
+| SLVT share | at most 35% | partition 10.6% (run port_n3), top 18.8% (run top_s10) | `scripts/vt_share.tcl` | met |
 | Partition utilization | 53% within 0.5 | 53.84% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n3 | open |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
 | Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_n3 | met |
@@ -106,8 +106,8 @@ Open, with the cause:
   within the area goal.
 - One clock pin of the partition reads 67.9 ps of slew at TT, on a leaf
   that the ECO stage cannot upsize further.
-- Flat timing, the scan shift and MBIST netlist simulations and the
-  SRAM-pin slack have not been run on the final data of the revised plan.
+- Flat timing and the scan shift and MBIST netlist simulations have not
+  been run on the final data of the revised plan.
   `make signoff` has not been run end to end from a clean checkout.
 - Survivors of the mutant checks, each with its reason:
   `mtp_scheduler.sv:297` (a held request whose destination a fill closes

@@ -231,20 +231,20 @@ bench:
 checks-placed: port-gp
 	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/mtp_port/config.mk CHECK_STAGE=global \
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
-	! CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_side.mk CHECK_STAGE=global \
+	! CHECK_PENDING=/dev/null CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_side.mk CHECK_STAGE=global \
 	  openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl > build/check_floorplan_bad.log
 	grep '^FAIL sides in settings' build/check_floorplan_bad.log
-	! CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_outline.mk CHECK_STAGE=global \
+	! CHECK_PENDING=/dev/null CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_wrong_outline.mk CHECK_STAGE=global \
 	  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_wrong_outline.log
 	grep '^FAIL outline settings' build/check_floorplan_wrong_outline.log
 	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_DB_OUT=build/check_floorplan_overfull.odb \
 	  openroad -exit -no_init -threads 2 tests/cases/check_floorplan_overfull.tcl
-	! CHECK_DB=build/check_floorplan_overfull.odb CHECK_SETTINGS=flow/mtp_port/config.mk CHECK_STAGE=global \
+	! CHECK_PENDING=/dev/null CHECK_DB=build/check_floorplan_overfull.odb CHECK_SETTINGS=flow/mtp_port/config.mk CHECK_STAGE=global \
 	  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_overfull.log
 	grep '^FAIL utilization' build/check_floorplan_overfull.log
 	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_DB_OUT=build/check_floorplan_between_stages.odb \
 	  openroad -exit -no_init -threads 2 tests/cases/check_floorplan_between_stages.tcl
-	! CHECK_DB=build/check_floorplan_between_stages.odb CHECK_SETTINGS=flow/mtp_port/config.mk \
+	! CHECK_PENDING=/dev/null CHECK_DB=build/check_floorplan_between_stages.odb CHECK_SETTINGS=flow/mtp_port/config.mk \
 	  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_between_stages.log
 	grep '^FAIL stage' build/check_floorplan_between_stages.log
 

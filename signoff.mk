@@ -37,7 +37,7 @@ signoff: port-eco top-final maps
 	  openroad -exit -no_init -no_splash -threads 3 scripts/check_floorplan.tcl)
 	$(call signoff_step,floorplan/long_strip,CHECK_DB=$(SIGNOFF_TOP_ODB) CHECK_DB_OUT=build/check_floorplan_long_strip.odb \
 	  openroad -exit -no_init -no_splash -threads 2 tests/cases/check_floorplan_top_long_strip.tcl \
-	  && ! CHECK_DB=build/check_floorplan_long_strip.odb CHECK_SETTINGS=flow/mtp_top/config.mk \
+	  && ! CHECK_PENDING=/dev/null CHECK_DB=build/check_floorplan_long_strip.odb CHECK_SETTINGS=flow/mtp_top/config.mk \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_long_strip.log \
 	  && grep '^FAIL aspect ratio' build/check_floorplan_long_strip.log)
 	$(call signoff_step,scan_shift,scripts/scan_shift $(SIGNOFF_PORT_ODB) $(SIGNOFF_TOP_ODB))

@@ -11,11 +11,14 @@
 set failures 0
 
 # A miss listed in signoff/pending under floorplan/ITEM is printed as OPEN
-# and does not fail the run. Every other miss fails it.
+# and does not fail the run. Every other miss fails it. A bad-input case
+# sets CHECK_PENDING to an empty list, so that an open item cannot hide
+# the failure that the case was made for.
 set pending    {}
 set open_count 0
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^floorplan/(\S+)\s+\S} $line -> item]} {
       lappend pending $item

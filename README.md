@@ -9,7 +9,7 @@ in a strip around the top level `mtp_top`, which holds the management
 decoder, the acknowledge fan-out, the MBIST controller, test control and
 reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
-![mtp_top of the first strip, routed (run top_s10)](runs/mtp_top_place.png)
+![mtp_top routed, 1,522.368 x 166.320 um (run top_n1)](runs/mtp_top_place.png)
 
 ![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_n3)](runs/mtp_port_place.png)
 
@@ -29,9 +29,14 @@ is 53.84% against 53% within 0.5. The top of the same RTL was taken to
 global routing on views of the partition after its clock tree (run
 top_n1): func WNS -71.4 ps over 76 endpoints, none of them on the side
 edge, against -415.0 ps over 187 in the first strip's last run (top_s15).
-Its detailed routing and sign-off follow. The last complete top sign-off
-is that of the first strip (run top_s10, SIGNOFF OPEN). The pictures come
-from runs top_s10 and port_n3, made by `flow/scripts/picture.py`.
+It was then routed without a violation and assembled into GDS with the
+partition of run port_n3. On the partition's final views its registers
+come out 137 ps early at SS, because the partition's insertion delay grew
+from 204 to 323 ps after the views that the trunk was balanced on, so its
+tree stage must run again on the final views. The last complete top
+sign-off is that of the first strip (run top_s10, SIGNOFF OPEN). The
+pictures come from runs top_n1 and port_n3, made by
+`flow/scripts/picture.py`.
 
 The RTL was frozen at commit 594abae. Each change since has its reason in
 its commit: the partition's assertions judged only after the first reset
@@ -73,7 +78,7 @@ coverage figures of the top come from CI's checks at commit 165662b.
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 2.29% and 2.17% on the first strip (run top_s10) | signoff ir | partition met, top open |
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC | signoff on run port_n3 | met |
 | Partition sign-off | SIGNOFF PASS | 25 checks passed; clocks open on one pin (67.9 ps at TT against 60 ps); slack and electrical passed all their items and failed only on stale pending rows, now removed | `signoff run signoff/mtp_port.toml --record` on run port_n3 | open |
-| Top sign-off | SIGNOFF PASS | first strip: SIGNOFF OPEN, 26 checks passed (run top_s10); the relay stage's top is in detailed routing | `signoff run signoff/mtp_top.toml` | open |
+| Top sign-off | SIGNOFF PASS | first strip: SIGNOFF OPEN, 26 checks passed (run top_s10); the relay stage's top is routed (run top_n1, 0 router violations) but not signed off | `signoff run signoff/mtp_top.toml` | open |
 | Flat timing | clean at SS and FF in every mode | first strip only: func SS setup -422.8 ps, hold -187.0 ps | `scripts/flat_timing.tcl` | open |
 
 ## What is closed and what is open
@@ -91,10 +96,13 @@ scripts, and `make signoff`.
 
 Open, with the cause:
 
-- The top of the relay stage has not finished detailed routing, so it has
-  no sign-off yet. At global route its only misses are the input streams'
-  enables (review U8), for which the top's input streams need a capture
-  register at the ports like the partition's.
+- The top of the relay stage is routed (run top_n1) but balanced on the
+  partition's views after its tree, whose insertion delay is 119 ps short
+  of the final one, so its registers are 137 ps early at SS; the tree
+  stage must run again on the final views before sign-off. At global
+  route its only misses were the input streams' enables (review U8), for
+  which the top's input streams need a capture register at the ports like
+  the partition's.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks

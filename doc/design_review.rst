@@ -256,7 +256,10 @@ the reason for none, and the test or run that covers it.
        centre to such a register, reads -415 to -540 ps: repair leaves
        spans of about 415 um unbuffered over two partitions on the nets
        that serve several partitions, and the routed trunk spread the
-       partitions' clock pins over 42 to 189 ps.
+       partitions' clock pins over 42 to 189 ps. With the relay stage the
+       func WNS at global route is -71.4 ps over 76 endpoints, none on the
+       side edge (runs top_t1 and top_n1), and the top routes without a
+       violation (run top_n1).
    * - U2
      - After the partition's clock tree, each clock gate's clock pin is
        clocked at about 141 ps and the flops at 330 to 380 ps (SS). An

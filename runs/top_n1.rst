@@ -52,3 +52,25 @@ are not part of this record.
 
 The partition clock pins lie within 54.3 ps of each other at SS (409.2 to
 463.5 ps), with ``u_port6`` and ``u_port7`` earliest.
+
+Partial sign-off
+----------------
+
+``signoff run signoff/mtp_top.toml -j 8 --only`` with every check of the
+layout and timing but drc, bench, gatesim, mutants, coverage and power
+(``build/signoff/mtp_top_quick``) gave these lines for the routed top on the
+partition's final views::
+
+    fail setup/func/SS: -0.04969 ns (at least 0), mgmt_in_valid to u_mgmt.skid_data[123]$_DFFE_PP_/D; 71 of 9703 endpoints miss
+    fail hold/func/SS: -0.088856 ns (at least 0), mac_ready[1] to u_port1/out_ready; 1894 of 9702 endpoints miss
+    fail hold/func/FF: -0.086156 ns (at least 0), fab_data[429] to u_port1/in_data[173]; 2290 of 9702 endpoints miss
+    fail slew/func/SS: 134 pins over; worst channel_repeater_14256/A 0.641 ns (at most 0.32)
+
+No side-edge path misses setup: the worst setup miss is -49.7 ps, behind
+``mgmt_in_valid`` (review U8), against -303.6 ps on the side edge of the
+first strip (run top_s10). Hold misses by up to 89 ps from the stream
+ports into the partitions' pins, where the top's port budgets count from
+its registers' mean arrival, now 137 ps early against the partitions. The
+slew misses are at the inputs of channel repeaters, at the end of spans
+kept from repair, up to 641 ps. Placement, size, structure, design, grid,
+equiv, crossings, macros, parasitics, corners and routing passed.

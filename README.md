@@ -58,8 +58,8 @@ coverage figures of the top come from CI's checks at commit 165662b.
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
 | Clock, func and mbist, partition | 941 ps | setup +3.9 ps at SS after the ECO stage (-20.6 ps routed before it) | signoff on run port_n3 | met |
-| Clock, func and mbist, top | 941 ps | -71.4 ps over 76 endpoints at global route, all behind `mgmt_in_valid` and `ack_valid` (review U8), none on the side edge; signed off on the first strip at -303.6 ps (run top_s10) | run top_n1, `report_place_top.tcl` | open |
-| Hold at FF | 0 ps or better | partition +3.0 ps; top +10.0 ps at global route in the flow's corners (run top_n1) | signoff on run port_n3, run top_n1 | partition met, top open |
+| Clock, func and mbist, top | 941 ps | routed: -49.7 ps over 71 endpoints at SS, all behind `mgmt_in_valid` and `ack_valid` (review U8), none on the side edge (first strip: -303.6 ps, run top_s10) | partial sign-off of run top_n1 | open |
+| Hold at FF | 0 ps or better | partition +3.0 ps; top -86.2 ps on up to 2,290 stream-port endpoints, from the 137 ps imbalance of its trunk against the final partition views | signoff on run port_n3, partial sign-off of run top_n1 | partition met, top open |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |

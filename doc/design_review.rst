@@ -341,13 +341,14 @@ the reason for none, and the test or run that covers it.
        decode and a fanout of about 130. Hold repair on the shared input
        nets takes a further 20 to 30 ps.
      - High
-     - Open. The top's input streams are to be captured in a register at
-       the ports with no logic ahead of it, as the partition's ``in_*``
-       are (row R13), with one more skid entry in the management decoder
-       and one more beat of credit in the acknowledge fan-out's
-       ``ack_ready``. This is an RTL change of the top with its own bench
-       runs.
-     - Top global-route timing (run top_n1), top sign-off slack
+     - The acknowledge fan-out registers ``ack_data`` in every cycle with
+       no enable, and a taken beat is marked by its valid register only, so
+       the acknowledge path keeps its length. The management decoder
+       registers each request word at the pins ahead of its skid buffer,
+       and ``mgmt_in_ready`` counts the registered word, so words sent back
+       to back are taken at two in three cycles. Both streams then end at a
+       register with at most one gate ahead of it.
+     - Top global-route timing (runs top_n1, top_n3), top sign-off slack, bench runs
    * - R13
      - A 10% credit on the trunk alone does not cover the measured loss
        between the partition's sign-off and the top's (80 ps of stream-pin

@@ -353,7 +353,9 @@ count starts again. ``RETX_LIMIT`` of 0 turns the timer off.
 A request is two words on ``mgmt_in_data``. The first carries
 ``mgmt_in_sop`` and the second does not. Every request gets one answer
 word on ``mgmt_out_data``, and answers come in request order. One request
-is served at a time.
+is served at a time. The top registers each word at the pins before its
+two-entry buffer, and ``mgmt_in_ready`` counts that word, so words sent back
+to back are taken at two in three cycles.
 
 The request fields are listed in the following table.
 

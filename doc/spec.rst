@@ -358,6 +358,16 @@ The top holds the units in the following table.
      - One register on each side-edge signal of an outer partition, placed
        in a channel
 
+The acknowledge beat register takes ``ack_data`` in every cycle with no
+enable, and only its valid bit depends on ``ack_ready``. The management
+decoder registers ``mgmt_in_valid``, ``mgmt_in_sop`` and ``mgmt_in_data`` at
+the pins in the same way, ahead of its two-entry skid buffer. Its ready
+register counts the word held there, so words sent back to back are taken at
+two in three cycles, and a request takes one cycle longer than without that
+register. Both input streams thus end at a register with at most one gate
+ahead of it, because the 470 ps budget counts from the registers' late mean
+clock arrival while the capturing register takes its early one.
+
 ``ack_ready`` is a register. It is computed from the occupancy of each queue
 and the records already taken but not yet written, and is high only while
 each queue can take two more records. When all records target one port, that

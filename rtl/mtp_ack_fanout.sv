@@ -61,11 +61,12 @@ module mtp_ack_fanout
     end
   end
 
+  // The records are registered in every cycle, with no enable, so that the
+  // input budget of ack_data ends at a register. beat_valid_q marks a beat
+  // that was taken.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      record0_q <= unpack_record(ack_data[RECORD_BITS-1:0]);
-      record1_q <= unpack_record(ack_data[2*RECORD_BITS-1:RECORD_BITS]);
-    end
+    record0_q <= unpack_record(ack_data[RECORD_BITS-1:0]);
+    record1_q <= unpack_record(ack_data[2*RECORD_BITS-1:RECORD_BITS]);
   end
 
   assign ack_ready = ready_q;

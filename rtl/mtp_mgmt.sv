@@ -50,31 +50,60 @@ module mtp_mgmt
   localparam logic [31:0] TOP_ID            = 32'h4D54_5400;
 
   // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+  // The request word is registered at the pins with no enable, so that the
+  // input budget of mgmt_in_data ends at a register and not at the skid
+  // buffer's write enables.
+  logic                     in_ready_q;
+  logic                     accept;
+  logic                     capture_valid_q;
+  logic                     capture_sop_q;
+  logic [MGMT_BITS-1:0]     capture_data_q;
+
+  assign accept = mgmt_in_valid && in_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid_q <= 1'b0;
+    end else begin
+      capture_valid_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_sop_q  <= mgmt_in_sop;
+    capture_data_q <= mgmt_in_data;
+  end
+
+  // --------------------------------------------------------------------------
   // Input skid buffer
   // --------------------------------------------------------------------------
-  // Two entries behind a registered ready, so a word sent in the cycle in
-  // which ready falls still has a place.
+  // Two entries behind a registered ready. Ready counts the word held in
+  // the input register, so back-to-back words are taken at two in three
+  // cycles.
   logic [1:0]               skid_sop;
   logic [1:0][MGMT_BITS-1:0] skid_data;
   logic                     skid_write_ptr;
   logic                     skid_read_ptr;
   logic [1:0]               skid_count;
   logic [1:0]               skid_count_next;
-  logic                     in_ready_q;
+  logic [2:0]               held_next;
   logic                     skid_push;
   logic                     skid_pop;
   logic                     head_sop;
   logic [MGMT_BITS-1:0]     head_data;
 
-  assign skid_push       = mgmt_in_valid && in_ready_q;
+  assign skid_push       = capture_valid_q;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  assign held_next       = 3'(skid_count_next) + 3'(accept);
   assign head_sop        = skid_sop[skid_read_ptr];
   assign head_data       = skid_data[skid_read_ptr];
 
   always_ff @(posedge clk) begin
     if (skid_push) begin
-      skid_sop[skid_write_ptr]  <= mgmt_in_sop;
-      skid_data[skid_write_ptr] <= mgmt_in_data;
+      skid_sop[skid_write_ptr]  <= capture_sop_q;
+      skid_data[skid_write_ptr] <= capture_data_q;
     end
   end
 
@@ -88,7 +117,7 @@ module mtp_mgmt
       skid_write_ptr <= skid_write_ptr ^ skid_push;
       skid_read_ptr  <= skid_read_ptr ^ skid_pop;
       skid_count     <= skid_count_next;
-      in_ready_q     <= skid_count_next < 2'd2;
+      in_ready_q     <= held_next < 3'd2;
     end
   end
 

@@ -177,6 +177,57 @@ if {$step eq "repair"} {
   note "incremental global routing started"
 
   # --------------------------------------------------------------------------
+  # Macro clock pins
+  # --------------------------------------------------------------------------
+  # The tree builder clusters SRAM clock pins with the registers beside
+  # them. A macro clock pin loads its leaf like several registers, and once
+  # such a leaf is routed again its registers read over the slew limit
+  # (76.8 ps at SS at u_ingress.skid_data_q[247] after the ECO of run
+  # port_n3). The macro keeps the leaf, and its registers move to a new
+  # buffer of the same size on the same input net, placed at their centre.
+  set split_leaves 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set macros    {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros $iterm
+      } elseif {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$macros eq "" || $registers eq ""} {
+      continue
+    }
+
+    set leaf   [$driver getInst]
+    set name   clkbuf_split_$split_leaves
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$x_sum / [llength $registers]}] [expr {$y_sum / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    note "clock leaf [$leaf getName] keeps [llength $macros] macro pins, [llength $registers] registers move to $name"
+    incr split_leaves
+  }
+
+  # --------------------------------------------------------------------------
   # Clock leaves
   # --------------------------------------------------------------------------
   # Sign-off limits register clock pin slew to 60 ps at TT. The tree is held
@@ -338,6 +389,48 @@ if {$step eq "repair"} {
       [$current getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
   timing_summary clock
+
+  # --------------------------------------------------------------------------
+  # Hold cells
+  # --------------------------------------------------------------------------
+  # Hold repair after the tree pads the SRAM inputs with about 8,000 BUFx2,
+  # and the cells of run port_n3 came to 53.84% of the core against 53%
+  # within 0.5. HB1xp67 is 20% narrower than BUFx2 and slower, so every
+  # hold buffer with setup slack to spare becomes one. The platform keeps
+  # the xp cells from synthesis and repair, and only this swap places them.
+  # A swapped cell on a path left under the SRAM margin goes back.
+  set hold_cell_slack  60.0
+  set hold_cell_keep   45.0
+  set hold_cells {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || ![regexp {^BUFx2_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      continue
+    }
+    if {[ps [get_property [get_pins [$inst getName]/Y] slack_max]] >= $hold_cell_slack} {
+      lappend hold_cells $inst [[$inst getMaster] getName] HB1xp67_ASAP7_75t_$flavour
+    }
+  }
+  foreach {inst original delay_cell} $hold_cells {
+    $inst swapMaster [[ord::get_db] findMaster $delay_cell]
+  }
+  set restored 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set short {}
+    foreach {inst original delay_cell} $hold_cells {
+      if {[[$inst getMaster] getName] eq $delay_cell && [ps [get_property [get_pins [$inst getName]/Y] slack_max]] < $hold_cell_keep} {
+        lappend short $inst $original
+      }
+    }
+    if {$short eq ""} {
+      break
+    }
+    foreach {inst original} $short {
+      $inst swapMaster [[ord::get_db] findMaster $original]
+      incr restored
+    }
+  }
+  note "[expr {[llength $hold_cells] / 3 - $restored}] hold buffers became HB1xp67, $restored restored"
+  timing_summary delay
 
   # --------------------------------------------------------------------------
   # Slew, setup and hold

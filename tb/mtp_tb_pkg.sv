@@ -2838,6 +2838,92 @@ package mtp_tb_pkg;
       set_age(ports, 32);
     endtask
 
+    // One link burst over discarded frames, as in case_link_burst, while the
+    // frame builder's link reads keep the buffer full. The frames of the
+    // first destinations of the burst are then filled and sent, so their
+    // blocks return to the free map, and the last destinations keep their
+    // frames open, with links written late in the burst and not yet read. A
+    // backlog of full frames then takes nearly every free block, so that
+    // the blocks freed after the burst are linked again before the frames
+    // are read and checked against the model. Destinations 1 to filled are
+    // sent and the others stay open.
+    task case_link_reuse(logic [PORTS-1:0] ports, int filled);
+      localparam int FLUSHED = 0;
+      logic [31:0] data;
+      longint      deadline;
+      bit          waiting;
+
+      set_phase("blocks linked again while late links wait in the buffer");
+      set_age(ports, 2);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        acker_on[p]      = 1'b0;
+        mac_ready_pct[p] = 100;
+      end
+      deadline = cycle + 2000;
+      do begin
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!ports[p] || model.port[p].in_flight() >= DESCRIPTORS) continue;
+          waiting = 1'b1;
+          if (fab_queue[p].item.size() > 0 || model.port[p].queued_messages() > 0) continue;
+          for (int i = model.port[p].in_flight(); i < DESCRIPTORS && i < model.port[p].in_flight() + DESTINATIONS - 1; i++)
+            push_message(p, 1 + i % (DESTINATIONS - 1), 0, 1'b0, -1);
+        end
+        if (waiting && cycle > deadline) fail_now("link reuse: descriptors never filled");
+        step();
+      end while (waiting);
+
+      set_age(ports, 65535);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        for (int k = 0; k < 7; k++) push_granules(p, FLUSHED, 29);
+        push_message(p, FLUSHED, 2, 1'b0, -1);
+        for (int m = 0; m < GRANULES_PER_BLOCK; m++) begin
+          for (int d = 1; d < DESTINATIONS; d++) push_message(p, d, 0, 1'b0, -1);
+        end
+      end
+      wait_fabric_idle(1000);
+      step(8);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mgmt_write(p, REG_CONN_FLUSH, 32'(FLUSHED));
+      step(4);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        for (int d = 1; d < DESTINATIONS; d++) push_message(p, d, 0, 1'b0, -1);
+      end
+      mgmt_sync();
+      wait_fabric_idle(1000);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        mgmt_read(p, REG_STATE_BASE + 12'(FLUSHED), data);
+        start_conn(p, FLUSHED, data[31:16]);
+        acker_on[p] = 1'b1;
+      end
+      mgmt_sync();
+
+      // First destinations filled and sent
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        for (int d = 1; d <= filled; d++) push_granules(p, d, FRAME_GRANULES - 1 - GRANULES_PER_BLOCK);
+      end
+      wait_fabric_idle(2000);
+      step(200);
+
+      // Backlog of full frames
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        mac_ready_pct[p] = 0;
+        for (int d = 1; d <= 11; d++) push_granules(p, d, FRAME_GRANULES);
+      end
+      wait_fabric_idle(2000);
+      step(100);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mac_ready_pct[p] = 100;
+      step(400);
+      set_age(ports, 2);
+      drain();
+      set_age(ports, 32);
+    endtask
+
     // Round-robin 16-byte loads over all destinations on every port, behind
     // a backlog of 80-byte messages that streams out, so that link writes
     // come in bursts of one a cycle while the frame builder reads
@@ -2940,6 +3026,102 @@ package mtp_tb_pkg;
       drain();
       set_retx(ports, 32'h10000);
       set_age(ports, 32);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Full closed-frame queue
+    // ------------------------------------------------------------------------
+    // With mac_ready low, age closes at AGE_LIMIT 2 fill the 16 closed-frame
+    // slots of the port and the frame builder ahead of them. Twelve
+    // destinations take one message each, too few to fill them, and then one
+    // destination takes a message every 40 cycles. Once nothing more can
+    // close, its frame is the only one due, and it stays open taking the
+    // rest. AGE_LIMIT then goes to 500, which leaves that frame due.
+    task fill_closed(logic [PORTS-1:0] ports, int early [$], int due_dest);
+      set_age(ports, 2);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        mac_ready_pct[p] = 0;
+        traffic_duty[p]  = 100;
+      end
+      foreach (early[i]) begin
+        for (int p = 0; p < PORTS; p++) if (ports[p]) push_message(p, early[i], 0, 1'b0, -1);
+        step(4);
+      end
+      for (int i = 0; i < 20; i++) begin
+        for (int p = 0; p < PORTS; p++) if (ports[p]) push_message(p, due_dest, 0, 1'b0, -1);
+        step(40);
+      end
+      step(60);
+      set_age(ports, 500);
+    endtask
+
+    // 80-byte messages fill the due frame, which closes into the last free
+    // slot. The next frame of that destination starts with the rest of them
+    // and must not close for 500 cycles. A one-word message waits for a free
+    // slot, so the next one stops the input, and the header behind it, which
+    // opens a frame of its own, waits about 300 cycles in the skid buffer.
+    // That frame is due 500 cycles after its header was taken at the pins,
+    // whatever the wait, so messages sent to its destination from then on
+    // must start a new frame within the age bound.
+    task case_closed_full_skid(logic [PORTS-1:0] ports, int early [$], int due_dest, int stall_dest,
+                               int late_dest, int spare_dest);
+      longint taken;
+      longint start;
+
+      set_phase("header in the skid buffer behind a full closed-frame queue");
+      fill_closed(ports, early, due_dest);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        for (int i = 0; i < 7; i++) push_message(p, due_dest, 2, 1'b0, -1);
+        push_message(p, stall_dest, 0, 1'b0, -1);
+        push_message(p, late_dest, 0, 1'b0, -1);
+        push_message(p, spare_dest, 0, 1'b0, -1);
+      end
+      step(340);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mac_ready_pct[p] = 100;
+      wait_fabric_idle(600);
+
+      taken = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        if (model.port[p].queue[late_dest].item.size() == 0) begin
+          mismatch($sformatf("port %0d: frame of destination %0d left before its AGE_LIMIT of 500", p, late_dest));
+          continue;
+        end
+        if (model.port[p].queue[late_dest].item[0].first_cycle > taken) taken = model.port[p].queue[late_dest].item[0].first_cycle;
+      end
+      start = taken + 480;
+      wait_until(start);
+      while (cycle < start + 360) begin
+        for (int p = 0; p < PORTS; p++) if (ports[p]) push_message(p, late_dest, 0, 1'b0, -1);
+        step(10);
+      end
+      step(100);
+      set_age(ports, 2);
+      drain();
+    endtask
+
+    // 16-byte messages fill the due frame, which closes into the last free
+    // slot. The rest start its next frame, and the first of them must wait
+    // for a free slot, since a one-word message may close its frame. Behind
+    // them a 16-byte message fills a 31-granule frame of another destination,
+    // which must wait too, or a closed frame is lost.
+    task case_closed_full_fill(logic [PORTS-1:0] ports, int early [$], int due_dest, int fill_dest);
+      set_phase("fill closes behind a full closed-frame queue");
+      fill_closed(ports, early, due_dest);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        push_granules(p, fill_dest, FRAME_GRANULES - 1);
+        for (int i = 0; i < FRAME_GRANULES; i++) push_message(p, due_dest, 0, 1'b0, -1);
+        push_message(p, fill_dest, 0, 1'b0, -1);
+      end
+      step(160);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mac_ready_pct[p] = 100;
+      wait_fabric_idle(600);
+      step(200);
+      set_age(ports, 2);
+      drain();
     endtask
 
     // ------------------------------------------------------------------------
@@ -3610,6 +3792,7 @@ package mtp_tb_pkg;
       drain();
       case_pressure_order(pair);
       case_link_burst(pair, 24);
+      case_link_reuse(pair, 28);
 
       for (int age = 0; age < 2; age++) begin
         set_phase($sformatf("AGE_LIMIT %0d", age));
@@ -3765,6 +3948,7 @@ package mtp_tb_pkg;
     task run_malformed();
       logic [PORTS-1:0] all;
       logic [63:0]      dests;
+      int               early [$];
       all   = '1;
       dests = random_mask(16);
       set_phase("bring-up");
@@ -3801,6 +3985,9 @@ package mtp_tb_pkg;
       drain();
       skid_fill(all, first_set(dests, 0), first_set(dests, 1));
       $display("FIGURE stall_words_past_storage %0d", figure_skid);
+      for (int i = 0; i < 12; i++) early.push_back(first_set(dests, 4 + i));
+      case_closed_full_skid(all, early, first_set(dests, 0), first_set(dests, 1), first_set(dests, 2), first_set(dests, 3));
+      case_closed_full_fill(all, early, first_set(dests, 1), first_set(dests, 2));
       read_all_counters(all);
       finish_run();
     endtask

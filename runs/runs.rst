@@ -70,6 +70,7 @@ port_n3 (sign-off)     mtp_port  ECO, sign-off      +3.9        0             +3
 top_n1 (tree)          mtp_top   clock tree         0.0         0             +10.0   n/r       n/r    n/r (flow SDC, views of port_n3 tree)
 top_n1 (route)         mtp_top   global route       -71.4       -2.87         +10.0   0         n/r    n/r (func SDC)
 top_n1 (final)         mtp_top   GDS, extracted     -296.7      -5.05         -85.8   0         0      n/r (flow SDC, final views: registers 137 ps early)
+port_n4 (sign-off)     mtp_port  ECO, sign-off      +3.9        0             +4.5    0         0      15,354 incl. macros (53.46%)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -99,3 +100,4 @@ Records:
 - `port_n3 <port_n3.rst>`_, the partition of the revised plan to GDS and
   sign-off
 - `top_n1 <top_n1.rst>`_, the top of the revised plan to GDS
+- `port_n4 <port_n4.rst>`_, the partition's ECO for clock slew and area, SIGNOFF PASS

@@ -2,9 +2,9 @@
 .. port_n4.rst : partition ECO for clock slew and area
 .. ===========================================================================
 
-============================================
+==============================================
 port_n4: partition ECO for clock slew and area
-============================================
+==============================================
 
 This run repeated only the ECO stage of the partition, on the routed base
 database of run port_n3 (RTL of commit 1b6eafc), with the two edits of

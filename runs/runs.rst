@@ -26,9 +26,9 @@ port_place_4           mtp_port  place and repair   -38.9       -39.1         n/
 top_place_1            mtp_top   detailed place     +27.6       0             n/r     n/r       n/r    centre 47.9%
 destinations_32        mtp_port  synthesis, bench   n/r         n/r           n/r     n/r       n/r    12,976 incl. macros
 port_cts_1             mtp_port  clock tree         -63.4       -54.0         +7.8    n/r       n/r    11,117 (53.4% of the core)
-port_grt_1             mtp_port  global route      n/r         n/r           n/r     69-135    n/r    n/r (stopped)
+port_grt_1             mtp_port  global route       n/r         n/r           n/r     69-135    n/r    n/r (stopped)
 top_cts_1              mtp_top   clock tree, fails  -122.2      -78.2         -40.1   n/r       n/r    n/r
-port_grt_2             mtp_port  global route      n/r         n/r           n/r     135       n/r    n/r (stopped)
+port_grt_2             mtp_port  global route       n/r         n/r           n/r     135       n/r    n/r (stopped)
 port_d32 (place)       mtp_port  place and repair   +2.4        0             n/r     n/r       n/r    14,045 incl. macros (45%)
 port_d32 (tree)        mtp_port  clock tree         -42.2       -0.08         +7.2    n/r       n/r    14,398 incl. macros (46%)
 port_d32 (route)       mtp_port  global route       -100.7      -17.1         -32.8   0         n/r    15,138 incl. macros (48%)
@@ -71,6 +71,8 @@ top_n1 (tree)          mtp_top   clock tree         0.0         0             +1
 top_n1 (route)         mtp_top   global route       -71.4       -2.87         +10.0   0         n/r    n/r (func SDC)
 top_n1 (final)         mtp_top   GDS, extracted     -296.7      -5.05         -85.8   0         0      n/r (flow SDC, final views: registers 137 ps early)
 port_n4 (sign-off)     mtp_port  ECO, sign-off      +3.9        0             +4.5    0         0      15,354 incl. macros (53.46%)
+top_n2 (route)         mtp_top   global route       -134.3      -2.55         -3.5    0         n/r    n/r (flow SDC, probe, bands closed)
+top_n3 (route)         mtp_top   global route       -12.0       -0.03         n/r     0         n/r    n/r (func SDC, registered streams)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -101,3 +103,5 @@ Records:
   sign-off
 - `top_n1 <top_n1.rst>`_, the top of the revised plan to GDS
 - `port_n4 <port_n4.rst>`_, the partition's ECO for clock slew and area, SIGNOFF PASS
+- `top_n3 <top_n3.rst>`_, the top with registered input streams on the final
+  partition views, with the probe top_n2

@@ -13,71 +13,72 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 ![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_n3)](runs/mtp_port_place.png)
 
-The design is **not signed off**. The plan's revision after the first full
-pass is built: the partition outline is 177.984 x 162.000 um, so the strip
-is 1,522.368 x 166.320 um (9.15 to 1), every side-edge signal of the four
-outer partitions passes a relay register in the second channel from the
-centre, the partition captures its message stream in a register at the
-pins, and hold at the top's ports is repaired in the bands.
+The partition `mtp_port` is **signed off** (`SIGNOFF PASS`, run port_n4,
+RTL of commit 1b6eafc). The top `mtp_top`, and so the design, is **not
+signed off**. The plan's revision after the first full pass is built: the
+partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
+166.320 um (9.15 to 1), every side-edge signal of the four outer
+partitions passes a relay register in the second channel from the centre,
+the partition captures its message stream in a register at the pins, the
+top's input streams end at a register, and hold at the top's ports is
+repaired in the bands.
 
-The partition of commit 1b6eafc is routed to GDS and repaired by its ECO
-stage (run port_n3). Its sign-off run passes slack and
-electrical in every mode and corner (setup +3.9 ps at SS after the ECO
-stage), drc, lvs, ir, gatesim, equiv, rtl and the bench; it stays open on
-one clock pin at 67.9 ps of slew at TT against 60 ps, and its utilization
-is 53.84% against 53% within 0.5. The top of the same RTL was taken to
-global routing on views of the partition after its clock tree (run
-top_n1): func WNS -71.4 ps over 76 endpoints, none of them on the side
-edge, against -415.0 ps over 187 in the first strip's last run (top_s15).
-It was then routed without a violation and assembled into GDS with the
-partition of run port_n3. On the partition's final views its registers
-come out 137 ps early at SS, because the partition's insertion delay grew
-from 204 to 323 ps after the views that the trunk was balanced on, so its
-tree stage must run again on the final views. The last complete top
-sign-off is that of the first strip (run top_s10, SIGNOFF OPEN). The
-pictures come from runs top_n1 and port_n3, made by
-`flow/scripts/picture.py`.
+The partition was routed to GDS in run port_n3, and its ECO stage was run
+again on that routed base in run port_n4: registers beside an SRAM clock
+pin moved to a leaf of their own, and 7,979 hold buffers became the
+narrower `HB1xp67`. Its sign-off passes all 28 checks that apply, with
+setup +3.9 ps at SS, hold +4.5 ps at FF, clock slew within 60 ps and
+utilization 53.46%. The top of the current RTL (commit bf6f9c4) was built
+in run top_n3 on the partition's final views of run port_n3: at global
+route its func WNS at SS is -12.0 ps over 4 endpoints (`mac_ready` into
+the east partitions, whose clock pins the routes left up to 52 ps early),
+and 47 pins exceed the slew limit, at the ends of channel repeater spans
+that run in the south band. Its results and sign-off are in
+`runs/top_n3.rst`. The last complete top sign-off before it is that of
+the first strip (run top_s10, SIGNOFF OPEN). The pictures come from runs
+top_n1 and port_n3, made by `flow/scripts/picture.py`.
 
 The RTL was frozen at commit 594abae. Each change since has its reason in
 its commit: the partition's assertions judged only after the first reset
 (commit 44c989f, the top's gate-level runs), the input capture register
 and second skid entry (commit 778fce5, design review R13 and U7), the
-relay stage (commit cd5746c, review U1) and the scheduler's age pointer
-(commit 1b6eafc, failing bench runs of interface section 4.1).
+relay stage (commit cd5746c, review U1), the scheduler's age pointer
+(commit 1b6eafc, failing bench runs of interface section 4.1) and the
+registers at the top's input streams (commit bf6f9c4, review U8).
 
 ## Targets and results
 
-The partition's figures come from `signoff run` on run port_n3 (the RTL of
-commit 1b6eafc, the flow of commit 41585ed with the fixes up to commit
-3e95caf), kept in `runs/signoff.csv`. The top's come from the flow's own
-reports of run top_n1 at global route, which rest on views of the
-partition after its clock tree and are estimates, and, where the top was
-signed off, from run top_s10 of the first strip. Bench, mutant and
-coverage figures of the top come from CI's checks at commit 165662b.
+The partition's figures come from `signoff run` on run port_n4 (the RTL of
+commit 1b6eafc, the routed base of run port_n3 and the ECO stage of
+commit 51c68c7, bench of commit 485250e), kept in `runs/signoff.csv`. The
+top's come from the flow's reports of run top_n3 (RTL of commit bf6f9c4,
+on the partition's final views of run port_n3) and, where the top was last
+signed off, from run top_s10 of the first strip. Top bench, mutant and
+coverage figures come from `signoff run --only` at commit 485250e.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist, partition | 941 ps | setup +3.9 ps at SS after the ECO stage (-20.6 ps routed before it) | signoff on run port_n3 | met |
-| Clock, func and mbist, top | 941 ps | routed: -49.7 ps over 71 endpoints at SS, all behind `mgmt_in_valid` and `ack_valid` (review U8), none on the side edge (first strip: -303.6 ps, run top_s10) | partial sign-off of run top_n1 | open |
-| Hold at FF | 0 ps or better | partition +3.0 ps; top -86.2 ps on up to 2,290 stream-port endpoints, from the 137 ps imbalance of its trunk against the final partition views | signoff on run port_n3, partial sign-off of run top_n1 | partition met, top open |
+| Clock, func and mbist, partition | 941 ps | setup +3.9 ps at SS after the ECO stage | signoff on run port_n4 | met |
+| Clock, func and mbist, top | 941 ps | global route: -12.0 ps over 4 endpoints at SS, `mac_ready` into the east partitions (routed: see `runs/top_n3.rst`); first strip -303.6 ps (run top_s10) | run top_n3 | open |
+| Hold at FF | 0 ps or better | partition +4.5 ps; top: see `runs/top_n3.rst` | signoff on run port_n4, run top_n3 | partition met, top open |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
 | MBIST reports a stuck bit by partition and macro | every instance | `u_port0 u_qram5`, `u_port7 u_dtab1` and all 128 at once in the bench; on final netlists only for the first strip (runs top_s10, port_s9) | bench, `scripts/mbist_netlist` | open on the final netlists |
-| Mutants caught | 85% (control 70%) | partition 93.3% (90%), top 96.7% (75%) | signoff on run port_n3, CI | met |
-| Coverage over all runs | 90% of lines and branches | partition 99.84% and 99.33%, top 99.87% and 99.45% | signoff on run port_n3, CI | met |
-| SRAM-pin setup slack in func | at least 40 ps | 112.1 ps worst, at the inputs of `u_qram6`, on the sign-off SPEF at SS | `scripts/sram_slack.tcl` on run port_n3 | met |
-| SLVT share | at most 35% | partition 10.6% (run port_n3), top 18.8% (run top_s10) | `scripts/vt_share.tcl` | met |
-| Partition utilization | 53% within 0.5 | 53.84% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n3 | open |
+| Mutants caught | 85% (control 70%) | partition 96.7% (90%), top 100% (85%) | signoff on run port_n4, `--only mutants` on the top | met |
+| Coverage over all runs | 90% of lines and branches | partition 99.68% and 99.17%, top 99.87% and 99.45% (commit 165662b) | signoff on run port_n4, CI | met |
+| SRAM-pin setup slack in func | at least 40 ps | 43.8 ps worst, at the inputs of `u_qram1`, on the sign-off SPEF at SS | `scripts/sram_slack.tcl` on run port_n4 | met |
+| SLVT share | at most 35% | partition 10.6% (run port_n4), top 24.0% at global route (run top_n3) | `scripts/vt_share.tcl`, flow report | met |
+| Partition utilization | 53% within 0.5 | 53.46% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n4 | met |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
 | Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_n3 | met |
 | Top scan chains | own chains | 8 chains of the top's 3,480 flops, relays included; shifted through only on the first strip (run top_s10) | `scripts/scan_shift` | open on the final netlists |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 2.29% and 2.17% on the first strip (run top_s10) | signoff ir | partition met, top open |
-| Routing, DRC | no violation | partition 0 router violations, 0 DRC | signoff on run port_n3 | met |
-| Partition sign-off | SIGNOFF PASS | 25 checks passed; clocks open on one pin (67.9 ps at TT against 60 ps); slack and electrical passed all their items and failed only on stale pending rows, now removed | `signoff run signoff/mtp_port.toml --record` on run port_n3 | open |
+| Routing, DRC | no violation | partition 0 router violations, 0 DRC | signoff on run port_n4 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/mtp_port.toml --record` on run port_n4 | met |
 | Top sign-off | SIGNOFF PASS | first strip: SIGNOFF OPEN, 26 checks passed (run top_s10); the relay stage's top is routed (run top_n1, 0 router violations) but not signed off | `signoff run signoff/mtp_top.toml` | open |
 | Flat timing | clean at SS and FF in every mode | first strip only: func SS setup -422.8 ps, hold -187.0 ps | `scripts/flat_timing.tcl` | open |
 

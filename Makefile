@@ -7,7 +7,10 @@ SHELL       := /bin/bash
 export TMPDIR ?= /tmp
 
 STAMPS   := build/stamps
-ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The flow's stages run one after another. A parallel make (CI runs make -j 2)
+# would otherwise start two goals of one call at once, such as synthesis
+# before its canonical netlist exists.
+ORFS     := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 PORT     := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_port/config.mk
 TOP      := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_top/config.mk
 PORT_RESULTS := build/flow_port/results/asap7/mtp_port/base

@@ -9,9 +9,9 @@ in a strip around the top level `mtp_top`, which holds the management
 decoder, the acknowledge fan-out, the MBIST controller, test control and
 reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
-![mtp_top routed, 1,522.368 x 166.320 um (run top_n1)](runs/mtp_top_place.png)
+![mtp_top routed and assembled, 1,522.368 x 166.320 um (run top_n3)](runs/mtp_top_place.png)
 
-![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_n3)](runs/mtp_port_place.png)
+![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_n4)](runs/mtp_port_place.png)
 
 The partition `mtp_port` is **signed off** (`SIGNOFF PASS`, run port_n4,
 RTL of commit 1b6eafc). The top `mtp_top`, and so the design, is **not
@@ -36,7 +36,7 @@ and 47 pins exceed the slew limit, at the ends of channel repeater spans
 that run in the south band. Its results and sign-off are in
 `runs/top_n3.rst`. The last complete top sign-off before it is that of
 the first strip (run top_s10, SIGNOFF OPEN). The pictures come from runs
-top_n1 and port_n3, made by `flow/scripts/picture.py`.
+top_n3 and port_n4, made by `flow/scripts/picture.py`.
 
 The RTL was frozen at commit 594abae. Each change since has its reason in
 its commit: the partition's assertions judged only after the first reset
@@ -88,45 +88,57 @@ Closed: the specification (`doc/`), the two Murphi models (`make model`),
 the full RTL of both levels at 32 destinations with the changes of the
 plan's revision, the self-checking bench with its twelve runs, mutant and
 coverage checks passing, constraints by mode for both levels, the
-partition's flow to GDS and its ECO stage at the 177.984 x 162.000 um
-outline, the partition abstracts, the top's flow with the relay
-registers, the channel repeaters on every net along the strip, the port
-hold buffers in the bands and the balanced trunk (to global routing),
-the scan and MBIST maps, the hand-off packing (`make handoff`), the own
-scripts, and `make signoff`.
+partition's flow to GDS and its ECO stage, the partition's sign-off
+(SIGNOFF PASS, run port_n4), the partition abstracts, the top's flow with
+the relay registers, the channel repeaters, the port hold buffers in the
+bands and the balanced trunk, the scan and MBIST maps, the hand-off
+packing (`make handoff`), the own scripts, and `make signoff`.
 
 Open, with the cause:
 
-- The top of the relay stage is routed (run top_n1) but balanced on the
-  partition's views after its tree, whose insertion delay is 119 ps short
-  of the final one, so its registers are 137 ps early at SS; the tree
-  stage must run again on the final views before sign-off. At global
-  route its only misses were the input streams' enables (review U8), for
-  which the top's input streams need a capture register at the ports like
-  the partition's.
+- Top slack (run top_n3): setup -8.4 ps at SS on 3 endpoints from
+  `fab_data` into `u_port3`, and hold -3.2 ps at FF on 2 endpoints into
+  `u_port5`, on the stream pins that pass port hold buffers. The routes
+  leave the partitions' clock pins 41 ps apart (410 to 451 ps at SS)
+  although the tree balanced them within 5 ps on estimates. Run top_n4
+  balances them again on the global routes.
+- Top slew (run top_n3): 63 pins over 320 ps at SS, worst 512 ps, at the
+  ends of channel repeater spans placed in the south band because their
+  far load is a `scan_out` port on the die's south edge. Run top_n4 keeps
+  the repeaters above the band.
+- Top static IR drop: 2.85% on VDD and 2.79% on VSS against 2.4%, at
+  mid-height inside the outer partitions, on the taller strip of the
+  revised plan (the first strip drew 2.29%). The bump array or the M8 and
+  M9 straps must be made denser, which changes the top's floorplan stage.
+- Flat timing (run top_n3 with port_n4): setup passes at SS in func
+  (+3.9 ps); hold misses by 11.9 ps at SS from `mac_ready` into the
+  partitions' egress, whose leaf the flat analysis times later than the
+  mean arrival.
+- The top has no ECO stage of its own yet; the partition's
+  (`eco_port.tcl`) is the model for it.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks
   of closed frames as free, stays off. Three further weaknesses of the
   bench that the pins cannot show are listed in `signoff/pending`
   (`bench_replay_gap`, `bench_frame_gap`, `bench_age_backlog`).
-- Partition utilization is 53.84%. The hold buffers at the SRAM inputs
-  (7,625 after the tree) fill the core, and the outline cannot widen
-  within the area goal.
-- One clock pin of the partition reads 67.9 ps of slew at TT, on a leaf
-  that the ECO stage cannot upsize further.
-- Flat timing and the scan shift and MBIST netlist simulations have not
-  been run on the final data of the revised plan.
-  `make signoff` has not been run end to end from a clean checkout.
+- The partition's worst SRAM input slack fell to 43.8 ps (`u_qram1`)
+  after the hold cells of its ECO stage, 3.8 ps above the 40 ps target.
+- `make signoff` has not been run end to end from a clean checkout; the
+  top run top_n3 was made by `make top-final` on the partition views of
+  run port_n3, and the partition's ECO stage changed after it, so `make`
+  would build the top again.
 - Survivors of the mutant checks, each with its reason:
-  `mtp_scheduler.sv:297` (a held request whose destination a fill closes
-  meanwhile, not yet reached by a test), `mtp_ingress.sv:384` (a close
-  condition inverted) and `mtp_ingress.sv:159` (the second skid entry's
-  time stamp, seen only as a late age close), `mtp_replay.sv:219` and
-  `:221` (descriptor fields read only by an assertion), `mtp_queue.sv:463`
-  (a drain-slot flag, reached but masked, since the rewritten link is
-  still in use) and `mtp_framer.sv:383` (a timing effect within what the
-  interface allows).
+  `mtp_replay.sv:219` (the descriptor's sequence field, read only by an
+  assertion), `mtp_replay.sv:221` (an enable that reaches only fields read
+  by assertions, not confirmed bit by bit), `mtp_framer.sv:383` (a
+  descriptor read earlier, hidden by the replay that must go next),
+  `mtp_framer.sv:295` (equivalent, the header also waits for its first
+  payload word), `mtp_replay.sv:359` (equivalent, a load enable that only
+  rewrites the held value) and `mtp_scheduler.sv:309` (a pressure close
+  held by a full closed-frame queue while pressure ends, not yet reached
+  by a test). The bench case that kills `mtp_queue.sv:463` depends on the
+  internal order of link slots for seed 8.
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
   check runs on netlists.
 

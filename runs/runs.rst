@@ -73,6 +73,8 @@ top_n1 (final)         mtp_top   GDS, extracted     -296.7      -5.05         -8
 port_n4 (sign-off)     mtp_port  ECO, sign-off      +3.9        0             +4.5    0         0      15,354 incl. macros (53.46%)
 top_n2 (route)         mtp_top   global route       -134.3      -2.55         -3.5    0         n/r    n/r (flow SDC, probe, bands closed)
 top_n3 (route)         mtp_top   global route       -12.0       -0.03         n/r     0         n/r    n/r (func SDC, registered streams)
+top_n3 (sign-off)      mtp_top   sign-off           -8.4        -0.02         -3.2    0         0      n/r (partition of port_n4)
+top_n4 (route)         mtp_top   global route       n/r         n/r           n/r     6-18      n/r    n/r (failed, GRT-0116)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -104,4 +106,4 @@ Records:
 - `top_n1 <top_n1.rst>`_, the top of the revised plan to GDS
 - `port_n4 <port_n4.rst>`_, the partition's ECO for clock slew and area, SIGNOFF PASS
 - `top_n3 <top_n3.rst>`_, the top with registered input streams on the final
-  partition views, with the probe top_n2
+  partition views, with the probe top_n2 and the failed attempts of top_n4

@@ -74,11 +74,66 @@ rows of the channels (y below 3 um), because their far load is a
 ``scan_out`` port on the die's south edge. The flow SDC's worst paths are
 scan paths to ``u_port7/scan_in``, which the func constraints do not time.
 
-Fix for the next run
---------------------
+Routed and signed off
+---------------------
 
-Two changes follow, judged at global route in run top_n4: the repeater
-row of a channel span stays at least four rows above the south band, and
-after global routing the partitions' taps, the register tap and the relay
-taps are balanced again on the routes (``repair_grt_top.tcl``, with the
-balance procedures moved into ``clock_top.tcl``).
+Detailed routing took 1 hour 40 minutes at 8 threads and ended with no
+violation (6,873 after the first pass, 667 after the second). The GDS
+merge took the partition of run port_n4. On the extracted routes the
+partitions' clock pins lie from 410.5 ps (``u_port7``) to 450.7 ps
+(``u_port2``) at SS, and the registers come out 9.9 ps early at SS and
+32.8 ps early at FF against the partitions.
+
+``signoff run signoff/mtp_top.toml -j 8 --record`` (RTL bf6f9c4, bench
+485250e, partition signed off in run port_n4) reported::
+
+    OPEN  slack        40 of 45 items passed, 292 s
+        fail setup/func/SS: -0.008382 ns (at least 0), fab_data[910] to u_port3/in_data[142]; 3 of 9835 endpoints miss, by 0.01842 ns in all
+        fail hold/func/FF: -0.003171 ns (at least 0), fab_data[1535] to u_port5/in_data[255]; 2 of 9834 endpoints miss, by 0.004494 ns in all
+    OPEN  electrical   10 of 19 items passed, 291 s
+        fail slew/func/SS: 63 pins over; worst channel_repeater_13854/A 0.5121 ns (at most 0.32)
+    FAIL  ir           0 of 2 items passed, 1194 s
+        fail drop/VDD: 2.8521 % (at most 2.4), 20 mV at u_port7 (1433.73, 83.16)
+        fail drop/VSS: 2.7906 % (at most 2.4), 19.5 mV at u_port1 (277.2, 83.16)
+
+Clocks, bench, gatesim, coverage, mutants, equiv, rtl, lvs, routing,
+crossings, macros, corners, sdc and the rest passed. The verdict and the
+checks that ended after this record was written are in the runs table.
+
+The setup misses are stream bits that cross three port hold buffers in
+the band. Setup across the side edge, which failed by 303.6 ps in the
+first strip, passes. The IR drop is new: the first strip, 144.7 um tall,
+drew 2.29%, and the worst points now lie at mid-height inside the outer
+partitions. The slew misses are the south-band spans of the table above.
+
+The own scripts on this run's data: ``scripts/scan_shift`` passes all 16
+chains of the partition and traces all 136 chains with the top's 3,546
+flops; ``scripts/reset_xcheck`` passes (every control output known in all
+200 cycles after reset); ``scripts/flat_timing.tcl`` passes setup at SS in
+every mode (func +3.9 ps) and misses hold at SS by 11.9 ps, from
+``mac_ready[5]`` into ``u_port5/u_egress.taken_q``, whose clock leaf
+(a leaf split off by the partition's ECO stage) the flat analysis times
+later than the mean arrival.
+
+Attempts after this run
+-----------------------
+
+Run top_n4 took the same RTL and the partition views of run port_n4 with
+two changes meant for the slew and the clock spread: the repeater row of
+a channel span held at least four rows above the south band (and in a
+first attempt also five rows below the north band), and the partitions'
+taps, the register tap and the relay taps balanced again on the global
+routes in ``repair_grt_top.tcl``. Its tree stage balanced as before
+(registers +1.1 ps at SS, -25.2 ps at FF). Global routing failed in all
+three attempts at the flow's incremental route after power recovery,
+because the main route, which allows congestion, left M6 overflowing::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The first two attempts left 6 gcells overflowing by one track, in the
+top rows of M6 and at y = 53 um; the third, with M4 left open in the north
+band, left 18. Run top_n3 ended its route with none. The changes were
+therefore not kept in the flow; the route-stage balance never ran. M6 is
+the only horizontal layer over the partitions, and its power straps take
+about an eighth of its tracks, so the next attempt must free M6 before
+the repeater rows are moved.

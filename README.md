@@ -59,14 +59,14 @@ coverage figures come from `signoff run --only` at commit 485250e.
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
 | Clock, func and mbist, partition | 941 ps | setup +3.9 ps at SS after the ECO stage | signoff on run port_n4 | met |
-| Clock, func and mbist, top | 941 ps | global route: -12.0 ps over 4 endpoints at SS, `mac_ready` into the east partitions (routed: see `runs/top_n3.rst`); first strip -303.6 ps (run top_s10) | run top_n3 | open |
-| Hold at FF | 0 ps or better | partition +4.5 ps; top: see `runs/top_n3.rst` | signoff on run port_n4, run top_n3 | partition met, top open |
+| Clock, func and mbist, top | 941 ps | routed: -8.4 ps at SS on 3 stream endpoints into `u_port3`, TNS -18.4 ps; side edge met (first strip -303.6 ps, run top_s10) | signoff on run top_n3 | open |
+| Hold at FF | 0 ps or better | partition +4.5 ps; top -3.2 ps on 2 stream endpoints into `u_port5` | signoff on runs port_n4 and top_n3 | partition met, top open |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
-| MBIST reports a stuck bit by partition and macro | every instance | `u_port0 u_qram5`, `u_port7 u_dtab1` and all 128 at once in the bench; on final netlists only for the first strip (runs top_s10, port_s9) | bench, `scripts/mbist_netlist` | open on the final netlists |
+| MBIST reports a stuck bit by partition and macro | every instance | `u_port0 u_qram5`, `u_port7 u_dtab1` and all 128 at once in the bench; the netlist run on run top_n3 is in `runs/top_n3.rst` | bench, `scripts/mbist_netlist` | open on the final netlists |
 | Mutants caught | 85% (control 70%) | partition 96.7% (90%), top 100% (85%) | signoff on run port_n4, `--only mutants` on the top | met |
 | Coverage over all runs | 90% of lines and branches | partition 99.68% and 99.17%, top 99.87% and 99.45% (commit 165662b) | signoff on run port_n4, CI | met |
 | SRAM-pin setup slack in func | at least 40 ps | 43.8 ps worst, at the inputs of `u_qram1`, on the sign-off SPEF at SS | `scripts/sram_slack.tcl` on run port_n4 | met |
@@ -74,13 +74,13 @@ coverage figures come from `signoff run --only` at commit 485250e.
 | Partition utilization | 53% within 0.5 | 53.46% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n4 | met |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
 | Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_n3 | met |
-| Top scan chains | own chains | 8 chains of the top's 3,480 flops, relays included; shifted through only on the first strip (run top_s10) | `scripts/scan_shift` | open on the final netlists |
+| Top scan chains | own chains | 8 chains of the top's 3,546 flops, relays included, all traced on run top_n3; the partition's 16 chains shift through | `scripts/scan_shift` | open on the top's shift |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 2.29% and 2.17% on the first strip (run top_s10) | signoff ir | partition met, top open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 2.85% (VDD) and 2.79% (VSS) | signoff ir on runs port_n4 and top_n3 | partition met, top open |
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC | signoff on run port_n4 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/mtp_port.toml --record` on run port_n4 | met |
-| Top sign-off | SIGNOFF PASS | first strip: SIGNOFF OPEN, 26 checks passed (run top_s10); the relay stage's top is routed (run top_n1, 0 router violations) but not signed off | `signoff run signoff/mtp_top.toml` | open |
-| Flat timing | clean at SS and FF in every mode | first strip only: func SS setup -422.8 ps, hold -187.0 ps | `scripts/flat_timing.tcl` | open |
+| Top sign-off | SIGNOFF PASS | slack, electrical and ir open, every other check passed so far (see `runs/top_n3.rst`) | `signoff run signoff/mtp_top.toml --record` on run top_n3 | open |
+| Flat timing | clean at SS and FF in every mode | setup met (func SS +3.9 ps, FF +216.1 ps); hold -11.9 ps at SS and -12.7 ps at FF from `mac_ready` into the partitions | `scripts/flat_timing.tcl` on runs top_n3 and port_n4 | open |
 
 ## What is closed and what is open
 

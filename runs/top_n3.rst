@@ -106,9 +106,12 @@ first strip, passes. The IR drop is new: the first strip, 144.7 um tall,
 drew 2.29%, and the worst points now lie at mid-height inside the outer
 partitions. The slew misses are the south-band spans of the table above.
 
-The own scripts on this run's data: ``scripts/scan_shift`` passes all 16
-chains of the partition and traces all 136 chains with the top's 3,546
-flops; ``scripts/reset_xcheck`` passes (every control output known in all
+The own scripts on this run's data: ``scripts/scan_shift`` shifts through
+all 16 chains of the partition and all 136 chains of the assembled design
+(the top's 3,546 flops on 8 chains of 443 or 444); ``scripts/mbist_netlist``
+passes on the sign-off netlists with no fault, with all 128 macros stuck
+and with ``u_port5 u_ring2`` alone, each reported by partition and macro,
+in 10,516 cycles; ``scripts/reset_xcheck`` passes (every control output known in all
 200 cycles after reset); ``scripts/flat_timing.tcl`` passes setup at SS in
 every mode (func +3.9 ps) and misses hold at SS by 11.9 ps, from
 ``mac_ready[5]`` into ``u_port5/u_egress.taken_q``, whose clock leaf

@@ -66,7 +66,7 @@ coverage figures come from `signoff run --only` at commit 485250e.
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
-| MBIST reports a stuck bit by partition and macro | every instance | `u_port0 u_qram5`, `u_port7 u_dtab1` and all 128 at once in the bench; the netlist run on run top_n3 is in `runs/top_n3.rst` | bench, `scripts/mbist_netlist` | open on the final netlists |
+| MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n3 and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
 | Mutants caught | 85% (control 70%) | partition 96.7% (90%), top 100% (85%) | signoff on run port_n4, `--only mutants` on the top | met |
 | Coverage over all runs | 90% of lines and branches | partition 99.68% and 99.17%, top 99.87% and 99.45% (commit 165662b) | signoff on run port_n4, CI | met |
 | SRAM-pin setup slack in func | at least 40 ps | 43.8 ps worst, at the inputs of `u_qram1`, on the sign-off SPEF at SS | `scripts/sram_slack.tcl` on run port_n4 | met |
@@ -74,7 +74,7 @@ coverage figures come from `signoff run --only` at commit 485250e.
 | Partition utilization | 53% within 0.5 | 53.46% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n4 | met |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
 | Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_n3 | met |
-| Top scan chains | own chains | 8 chains of the top's 3,546 flops, relays included, all traced on run top_n3; the partition's 16 chains shift through | `scripts/scan_shift` | open on the top's shift |
+| Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n3 and port_n4 | met |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 2.85% (VDD) and 2.79% (VSS) | signoff ir on runs port_n4 and top_n3 | partition met, top open |
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC | signoff on run port_n4 | met |

@@ -96,9 +96,15 @@ partitions' clock pins lie from 410.5 ps (``u_port7``) to 450.7 ps
         fail drop/VDD: 2.8521 % (at most 2.4), 20 mV at u_port7 (1433.73, 83.16)
         fail drop/VSS: 2.7906 % (at most 2.4), 19.5 mV at u_port1 (277.2, 83.16)
 
-Clocks, bench, gatesim, coverage, mutants, equiv, rtl, lvs, routing,
-crossings, macros, corners, sdc and the rest passed. The verdict and the
-checks that ended after this record was written are in the runs table.
+Every other check passed, drc (521 of the die's 2,601 windows), lvs,
+levels (the partition's PASS of run port_n4), goals, clocks, bench,
+gatesim, coverage, mutants, equiv and rtl among them. The run took 1 hour
+54 minutes and ended::
+
+    SIGNOFF FAIL mtp_top (not signed off): 26 passed; failed: ir; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Ir reads as failed, not open, because its pending row was written during
+the run.
 
 The setup misses are stream bits that cross three port hold buffers in
 the band. Setup across the side edge, which failed by 303.6 ps in the

@@ -79,7 +79,7 @@ coverage figures come from `signoff run --only` at commit 485250e.
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 2.85% (VDD) and 2.79% (VSS) | signoff ir on runs port_n4 and top_n3 | partition met, top open |
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC | signoff on run port_n4 | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/mtp_port.toml --record` on run port_n4 | met |
-| Top sign-off | SIGNOFF PASS | slack, electrical and ir open, every other check passed so far (see `runs/top_n3.rst`) | `signoff run signoff/mtp_top.toml --record` on run top_n3 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed (drc, lvs, levels, clocks, bench, gatesim among them), slack and electrical open, ir failed | `signoff run signoff/mtp_top.toml --record` on run top_n3 | open |
 | Flat timing | clean at SS and FF in every mode | setup met (func SS +3.9 ps, FF +216.1 ps); hold -11.9 ps at SS and -12.7 ps at FF from `mac_ready` into the partitions | `scripts/flat_timing.tcl` on runs top_n3 and port_n4 | open |
 
 ## What is closed and what is open

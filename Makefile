@@ -16,6 +16,7 @@ TOP      := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_top/config.mk
 PORT_RESULTS := build/flow_port/results/asap7/mtp_port/base
 PORT_ECO_RESULTS := build/flow_port/results/asap7/mtp_port/eco
 TOP_RESULTS  := build/flow_top/results/asap7/mtp_top/base
+TOP_ECO_RESULTS := build/flow_top/results/asap7/mtp_top/eco
 
 # A stage runs again when the content of its inputs or of an earlier stage's
 # inputs changes. Each stamp name carries that digest, so file dates and a
@@ -50,6 +51,7 @@ TOP_CTS    := $(call digest,$(TOP_PLACE),$(addprefix flow/scripts/,trunk_top.tcl
 TOP_GRT    := $(call digest,$(TOP_CTS),$(addprefix flow/scripts/,fastroute_top.tcl grt_top.tcl grt_report_top.tcl repair_grt_top.tcl))
 TOP_ROUTE  := $(call digest,$(TOP_GRT),)
 TOP_FINAL  := $(call digest,$(TOP_ROUTE),$(addprefix flow/scripts/,final_top.tcl clock_report_top.tcl))
+TOP_ECO    := $(call digest,$(TOP_FINAL) $(PORT_ECO),flow/scripts/eco_top.tcl)
 
 # Replaces older stamps of a stage with the new one
 define stamp
@@ -62,7 +64,7 @@ endef
 .PHONY: checks-own pictures maps
 .PHONY: all ci ci-function ci-flow test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
         port-route port-final port-eco port-views port-interface \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-final checks-placed signoff-early clean
+        top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco checks-placed signoff-early clean
 
 all: port-place top-place
 
@@ -209,9 +211,31 @@ $(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE) $(STAMPS)/por
 	$(TOP) do-gds
 	$(call stamp,top-final,$(TOP_FINAL))
 
+# The last misses of the top are repaired on the routed database, in a
+# flow variant of its own, and the result is timed again in every mode at
+# SS and FF.
+top-eco: $(STAMPS)/top-eco-$(TOP_ECO)
+$(STAMPS)/top-eco-$(TOP_ECO): $(STAMPS)/top-final-$(TOP_FINAL)
+	$(TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_repair \
+	  ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef run
+	for mode in func mbist shift; do \
+	  for corner in SS FF; do \
+	    $(TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_after_$${mode}_$$corner \
+	      ECO_STEP=measure ECO_MODE=$$mode ECO_CORNER=$$corner \
+	      ECO_ODB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_eco.spef run; \
+	  done; \
+	done
+	$(TOP) FLOW_VARIANT=eco do-6_report
+	for corner in slow fast; do \
+	  $(TOP) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report_top.tcl REPORT_STAGE=6_final \
+	    REPORT_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_final_$$corner run; \
+	done
+	$(TOP) FLOW_VARIANT=eco do-gds
+	$(call stamp,top-eco,$(TOP_ECO))
+
 # Scan and MBIST maps of the assembled design, for chip integration
-maps: top-final
-	MAP_DIR=build/views MAP_TOP_ODB=$(TOP_RESULTS)/6_final.odb MAP_PORT_ODB=$(PORT_ECO_RESULTS)/6_final.odb \
+maps: top-eco
+	MAP_DIR=build/views MAP_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb MAP_PORT_ODB=$(PORT_ECO_RESULTS)/6_final.odb \
 	  MAP_PORT_CHAINS=build/flow_port/reports/asap7/mtp_port/base/scan_chains.txt \
 	  MAP_TOP_CHAINS=build/flow_top/reports/asap7/mtp_top/base/scan_chains_top.txt \
 	  openroad -no_init -no_splash -exit flow/scripts/maps.tcl
@@ -266,10 +290,10 @@ checks-own: port-place top-place
 	scripts/mbist_netlist
 	scripts/reset_xcheck --synth
 
-pictures: port-eco top-final
+pictures: port-eco top-eco
 	mkdir -p runs
 	openroad -python -exit flow/scripts/picture.py $(PORT_ECO_RESULTS)/6_final.odb runs/mtp_port_place.png 400
-	openroad -python -exit flow/scripts/picture.py $(TOP_RESULTS)/6_final.odb runs/mtp_top_place.png 1400
+	openroad -python -exit flow/scripts/picture.py $(TOP_ECO_RESULTS)/6_final.odb runs/mtp_top_place.png 1400
 
 # The landing checks: function, mutants and coverage at both levels beside
 # the partition through global placement with its floorplan checks, the top

@@ -6,7 +6,8 @@ SIGNOFF_PORT     := build/signoff/mtp_port
 SIGNOFF_TOP      := build/signoff/mtp_top
 SIGNOFF_LOGS     := build/checks/signoff
 SIGNOFF_PORT_ODB := build/flow_port/results/asap7/mtp_port/eco/6_final.odb
-SIGNOFF_TOP_ODB  := build/flow_top/results/asap7/mtp_top/base/6_final.odb
+SIGNOFF_TOP_ODB  := build/flow_top/results/asap7/mtp_top/eco/6_final.odb
+SIGNOFF_TOP_DEF  := build/flow_top/results/asap7/mtp_top/eco/6_final.def
 SIGNOFF_NETLISTS := $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PORT)/layout/final.v
 
 # Runs one step with its log in SIGNOFF_LOGS. A failed step is listed and
@@ -25,7 +26,7 @@ endef
 # The partition runs first, because the top's levels check reads its
 # verdict. Every own script reads the final database of the flow or the
 # netlists and parasitics that signoff wrote from it.
-signoff: port-eco top-final maps
+signoff: port-eco top-eco maps
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,signoff/mtp_port,signoff run signoff/mtp_port.toml --out $(SIGNOFF_PORT))
@@ -45,6 +46,13 @@ signoff: port-eco top-final maps
 	  openroad -no_splash -exit -threads 3 scripts/sram_slack.tcl)
 	$(call signoff_step,vt_share/mtp_port,VT_DESIGN=$(SIGNOFF_PORT_ODB) openroad -no_splash -exit scripts/vt_share.tcl)
 	$(call signoff_step,vt_share/mtp_top,VT_DESIGN=$(SIGNOFF_TOP_ODB) openroad -no_splash -exit scripts/vt_share.tcl)
+	$(call signoff_step,ir_spread,IR_DEF=$(SIGNOFF_TOP_DEF) IR_PORT_LEF=build/flow_top/abstract/mtp_port.lef \
+	  IR_SIGNOFF=$(SIGNOFF_TOP) IR_PORT_MW=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_PORT)/report.json'))['figures']['power_mw'])") \
+	  IR_SEGMENT_UM=5.4 IR_LIMIT_PCT=2.4 IR_OUT=build/checks/ir_spread openroad -exit -no_init -no_splash -threads 1 scripts/ir_spread.tcl)
+	$(call signoff_step,ir_spread/whole_pins,! IR_DEF=$(SIGNOFF_TOP_DEF) IR_PORT_LEF=build/flow_top/abstract/mtp_port.lef \
+	  IR_SIGNOFF=$(SIGNOFF_TOP) IR_PORT_MW=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_PORT)/report.json'))['figures']['power_mw'])") \
+	  IR_SEGMENT_UM=0 IR_LIMIT_PCT=2.4 IR_OUT=build/checks/ir_spread_whole openroad -exit -no_init -no_splash -threads 1 scripts/ir_spread.tcl \
+	  > build/checks/ir_spread_whole.log && grep '^ir_spread: FAIL VDD' build/checks/ir_spread_whole.log)
 	$(call signoff_step,flat_timing,FLAT_TOP=$(SIGNOFF_TOP) FLAT_PORT=$(SIGNOFF_PORT) tclsh scripts/flat_timing.tcl)
 	$(call signoff_step,mbist_netlist,scripts/mbist_netlist $(SIGNOFF_NETLISTS))
 	$(call signoff_step,reset_xcheck,scripts/reset_xcheck $(SIGNOFF_NETLISTS))

@@ -917,9 +917,12 @@ exception carries a written reason.
 The partition grid uses M1 to M5 and offers its supply pins on M5, above the
 macros' M4 pins. The top grid uses M8 and M9 over the whole strip, with via
 stacks through M6 and M7 to the partitions' M5 pins, and M1 to M7 in the
-centre region, channels and bands. Supplies are fed from VDD and VSS bumps
-with 16 um pads on a 50 um pitch for each rail. Each bump is given to the IR
-check as source points along the M9 straps under its pad.
+centre region, channels and bands. The M9 straps are the top's supply pins,
+and the sign-off drop analysis feeds each net over them. The planned bump
+array has 16 um pads on a 50 um pitch for each rail, and the floorplan stage
+checks that a strap of the pad's rail runs under every pad and writes the
+pads as source points on M9 (``power_sources.toml``) for the chip's own
+analysis.
 
 The static IR drop must stay within 3% per rail. The drops of the two levels
 add, and the limit is shared between them as listed in the following table.
@@ -933,7 +936,16 @@ Total        3.0%    18.9 mV
 ===========  ======  ============
 
 The partition takes the smaller share because its grid spans only 140 um
-between the top's via stacks. SRAM power for analysis is 1.2 mW for each
+between the top's via stacks.
+
+The drop solver takes the current of a hard macro into the centre of each
+of its supply pin shapes. The partition's supply pins are M5 straps the
+height of the partition, while its cells draw their current along the whole
+strap, so the top's sign-off analysis loads one M6 strap at mid-height with
+the whole partition and reads about 2.8%. The project's check of the top
+drop therefore cuts each strap of the abstract into 5.4 um pin segments,
+the pitch of the top's M6 straps, and solves again with the same layout,
+powers and layer resistances. SRAM power for analysis is 1.2 mW for each
 256x64 or 128x64, 0.7 mW for the 256x32 and 0.3 mW for each 32x46 or 64x28.
 That is 16.0 mW per partition and 128 mW for the block, on top of the logic
 power from the workload's activity.
@@ -1090,6 +1102,10 @@ missing.
      - All 128 macros tested in fewer than 30,000 cycles, and a stuck bit
        reported by partition and macro on the team's SRAM models
      - Final netlists
+   * - Top IR drop
+     - At most 2.4% on each net, with each partition's current taken along
+       its supply straps (section 9)
+     - Final top
    * - Clock slew
      - Where the SDC limits clock-path slew, the slew at every clock-tree
        pin at each corner and mode is within the limit

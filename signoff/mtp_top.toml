@@ -13,8 +13,9 @@ port_views = "build/flow_top/abstract"
 
 [files]
 synth = "build/flow_top/results/asap7/mtp_top/base/1_2_yosys.v"
-odb   = "build/flow_top/results/asap7/mtp_top/base/6_final.odb"
-gds   = "build/flow_top/results/asap7/mtp_top/base/6_final.gds"
+# The routed database after the ECO stage (make top-eco)
+odb   = "build/flow_top/results/asap7/mtp_top/eco/6_final.odb"
+gds   = "build/flow_top/results/asap7/mtp_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

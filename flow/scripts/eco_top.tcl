@@ -137,14 +137,18 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # buffers_top.tcl puts a chain's repeaters at the height of its farthest
   # load. When that load is a port on the die's edge, the repeaters stand in
-  # a band row and the spans between them route on M2 in the band. A 186 um
+  # or near a band row and the spans between them route on M2 in the band. A 186 um
   # span there reads 512 ps of slew at SS (run top_n3). Each such chain with
-  # a repeater over the slew limit moves into the channel rows beside the
-  # partitions, and the chains take heights one M6 gcell apart, so that their
-  # spans share no M6 track.
+  # a repeater or its last load over the slew limit moves into the channel
+  # rows beside the partitions, and the chains take heights 2.16 um apart,
+  # so that their spans spread over the M6 tracks. Chains moved to 4 to 37
+  # um above the band still routed their spans down into the band on M2
+  # and M4 (up to 408 ps), so they start 40 um from the band, where that
+  # detour costs 80 um of wire.
   source $::env(FLOW_SCRIPTS)/clock_top.tcl
   set partition  [[$block findInst u_port0] getBBox]
-  set gcell      [expr {round(2.16 * $dbu)}]
+  set step       [expr {round(2.16 * $dbu)}]
+  set lift       [expr {round(40.0 * $dbu)}]
   set spread     16
 
   proc chain_next {inst} {
@@ -175,9 +179,6 @@ if {$step eq "repair"} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$y >= [$partition yMin] && $y < [$partition yMax]} {
-      continue
-    }
     set first $inst
     while {[set previous [chain_previous $first]] ne ""} {
       set first $previous
@@ -191,10 +192,15 @@ if {$step eq "repair"} {
         set over 1
       }
     }
+    foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $violating [[$iterm getInst] getName]]} {
+        set over 1
+      }
+    }
     if {!$over} {
       continue
     }
-    lappend chains [list [expr {$y < [$partition yMin] ? "south" : "north"}] $chain]
+    lappend chains [list [expr {2 * $y < [$partition yMin] + [$partition yMax] ? "south" : "north"}] $chain]
   }
 
   set moved_chains {south 0 north 0}
@@ -202,11 +208,11 @@ if {$step eq "repair"} {
   set moved_repeaters 0
   foreach entry $chains {
     lassign $entry band chain
-    set slot [expr {[dict get $moved_chains $band] % $spread + 1}]
+    set slot [expr {[dict get $moved_chains $band] % $spread}]
     if {$band eq "south"} {
-      set y [expr {[$partition yMin] + $slot * $gcell}]
+      set y [expr {[$partition yMin] + $lift + $slot * $step}]
     } else {
-      set y [expr {[$partition yMax] - ($slot + 1) * $gcell}]
+      set y [expr {[$partition yMax] - $lift - $slot * $step}]
     }
     set row [row_of $block $y]
     foreach member $chain {
@@ -225,7 +231,42 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # The driver of each pin over its slew limit takes the next wider cell of
   # its family and threshold voltage, in up to three rounds. A moved
-  # repeater keeps its size, since its old parasitics still stand here.
+  # repeater keeps its size, since its old parasitics still stand here. A
+  # buffer that is already the widest of its family and drives many loads
+  # is split instead: a second buffer of its size on the same input takes
+  # the half of the loads farther from it. The scan enable nets of the
+  # acknowledge queues read 337 ps at SS behind one BUFx24 with 72 loads
+  # (run top_n3).
+  set split_buffers 0
+
+  proc split_loads {block driver name} {
+    set net   [[$driver findITerm Y] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+      }
+    }
+    set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    set x_sum 0
+    set y_sum 0
+    foreach entry $far {
+      lassign $entry iterm distance x y
+      incr x_sum $x
+      incr y_sum $y
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    return [llength $far]
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach violator [slew_violators] {
@@ -245,6 +286,12 @@ if {$step eq "repair"} {
       if {$larger ne ""} {
         note "slew: [$inst getName] [[$inst getMaster] getName] to [$larger getName]"
         $inst swapMaster $larger
+        incr resized
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && [llength [[[$inst findITerm Y] getNet] getITerms]] > 16} {
+        set name  eco_split_$split_buffers
+        set moved_loads [split_loads $block $inst $name]
+        note "slew: $moved_loads loads of [$inst getName] move to $name"
+        incr split_buffers
         incr resized
       }
     }

@@ -75,6 +75,8 @@ top_n2 (route)         mtp_top   global route       -134.3      -2.55         -3
 top_n3 (route)         mtp_top   global route       -12.0       -0.03         n/r     0         n/r    n/r (func SDC, registered streams)
 top_n3 (sign-off)      mtp_top   sign-off           -8.4        -0.02         -3.2    0         0      n/r (partition of port_n4)
 top_n4 (route)         mtp_top   global route       n/r         n/r           n/r     6-18      n/r    n/r (failed, GRT-0116)
+top_n3_eco (sign-off)  mtp_top   ECO, sign-off      +6.0        0             +1.5    0         0      n/r (ECO on top_n3, partition of port_n4)
+top_n5 (route)         mtp_top   global route       n/r         n/r           n/r     4         n/r    n/r (failed, GRT-0116, views of port_n4)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -107,3 +109,7 @@ Records:
 - `port_n4 <port_n4.rst>`_, the partition's ECO for clock slew and area, SIGNOFF PASS
 - `top_n3 <top_n3.rst>`_, the top with registered input streams on the final
   partition views, with the probe top_n2 and the failed attempts of top_n4
+- `top_n3_eco <top_n3_eco.rst>`_, the first top ECO on the routed top_n3:
+  slack met in sign-off, slew and IR open
+- `top_n5 <top_n5.rst>`_, the top rebuilt on the views of port_n4, stopped in
+  global route, and top_n6 with half the M6 straps

@@ -14,9 +14,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Band straps
 # ----------------------------------------------------------------------------
-# One M6 pair is centred in each port-buffer band, with a pitch near 5.4 um
+# One M6 pair is centred in each port-buffer band, with a pitch near 10.8 um
 # between them. The bands' short M5 straps reach no M6 otherwise, and their
 # followpin rails would carry the buffers' current to the nearest channel.
+# M6 is the only horizontal layer over the partitions. At a pitch near 5.4
+# um the pairs took an eighth of it, and global routing left 4 to 18 gcells
+# of M6 overflowing (runs top_n4 and top_n5). The drop with the partitions'
+# current taken along their straps was 0.77% at that pitch (run top_n3),
+# against 2.4%.
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set core      [$block getCoreArea]
@@ -25,7 +30,7 @@ set partition [[$block findInst u_port0] getBBox]
 set south     [expr {([$core yMin] + [$partition yMin]) / 2.0 / $dbu}]
 set north     [expr {([$partition yMax] + [$core yMax]) / 2.0 / $dbu}]
 set pair      [expr {2 * 0.288 + 0.096}]
-set m6_pitch  [expr {round(($north - $south) / round(($north - $south) / 5.4) * 500) / 500.0}]
+set m6_pitch  [expr {round(($north - $south) / round(($north - $south) / 10.8) * 500) / 500.0}]
 set m6_offset [expr {$south - $pair / 2 - [$core yMin] / double($dbu)}]
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,69 @@
+.. ===========================================================================
+.. top_n5.rst : top rebuilt on the partition's final views of port_n4
+.. ===========================================================================
+
+=====================================================
+top_n5: top rebuilt on the final views of port_n4
+=====================================================
+
+Run top_n3 was built on the final views of partition run port_n3, and the
+partition's ECO stage changed after it (run port_n4), so ``make`` rebuilds
+the top from its floorplan stage. This run is that rebuild, with ``make
+top-final NUM_CORES=8`` at commit 11de8f8, the partition of run port_n4 and
+no other change. It shows whether the committed flow reaches the routed top
+on the partition that sign-off judged.
+
+Global route
+------------
+
+The first attempt stopped in the flow's global route stage, as the three
+attempts of run top_n4 had, although this run carries none of their
+changes. The main route ends with overflow left after its 30 rounds, which
+``-allow_congestion`` accepts, and the flow's incremental route after power
+recovery then stops on it::
+
+    M6             2801177        505107           18.03%             1 /  0 /  4
+    [WARNING GRT-0115] Global routing finished with congestion.
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The four gcells are on M6, where the capacity left beside a supply strap
+is 4 tracks. Two lie at the west edge of ``u_port3`` at y = 34.8 um (five
+nets, channel repeater spans among them) and two near the partitions'
+north edge at y = 162.5 um above ``u_port3`` and ``u_port4``, where the
+clock trunk and the port buffer nets of the north band cross. The count of
+overflowing gcells fell through the rounds as listed in the following
+table (congestion reports every 5 rounds).
+
+========  ==========  ===========
+Round     top_n3      top_n5
+========  ==========  ===========
+5         454         310
+10        222         116
+15        42          30
+20        18          34
+25        9           15
+30        1           4
+End       0           4
+========  ==========  ===========
+
+Run top_n3 reached zero in its last round and run top_n5 did not, on
+nearly the same placement. A second attempt with 50 rounds ended with the
+same four gcells, so more rounds were not kept.
+
+No supply strap lies in the four gcells, whose capacity the router gives
+as 4 tracks, and the router found no free track in the rows beside them.
+M6 is the only horizontal layer over the partitions, and its supply
+straps, a 0.672 um pair every 5.472 um, took an eighth of it. With the partitions' current taken along their straps the
+drop was 0.77% (run top_n3, ``scripts/ir_spread.tcl``) against 2.4%, so
+the pairs go to a pitch near 10.8 um (10.944 um) in ``pdn_top.tcl``.
+
+top_n6
+------
+
+Run top_n6 is the same rebuild with that grid, from the floorplan stage (``pdn_top.tcl`` of
+the commit that records this run). Its global route ends without overflow::
+
+    M6             2801177        503880           17.99%             0 /  0 /  0
+    Total         10458867        976625            9.34%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:37:06

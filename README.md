@@ -15,28 +15,28 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 The partition `mtp_port` is **signed off** (`SIGNOFF PASS`, run port_n4,
 RTL of commit 1b6eafc). The top `mtp_top`, and so the design, is **not
-signed off**. The plan's revision after the first full pass is built: the
-partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
-166.320 um (9.15 to 1), every side-edge signal of the four outer
-partitions passes a relay register in the second channel from the centre,
-the partition captures its message stream in a register at the pins, the
-top's input streams end at a register, and hold at the top's ports is
-repaired in the bands.
+signed off**. The partition outline is 177.984 x 162.000 um, so the strip
+is 1,522.368 x 166.320 um (9.15 to 1). Every side-edge signal of the four
+outer partitions passes a relay register in the second channel from the
+centre, the partition captures its message stream in a register at the
+pins, the top's input streams end at a register, and hold at the top's
+ports is repaired in the bands.
 
-The partition was routed to GDS in run port_n3, and its ECO stage was run
-again on that routed base in run port_n4: registers beside an SRAM clock
-pin moved to a leaf of their own, and 7,979 hold buffers became the
-narrower `HB1xp67`. Its sign-off passes all 28 checks that apply, with
-setup +3.9 ps at SS, hold +4.5 ps at FF, clock slew within 60 ps and
-utilization 53.46%. The top of the current RTL (commit bf6f9c4) was built
-in run top_n3 on the partition's final views of run port_n3: at global
-route its func WNS at SS is -12.0 ps over 4 endpoints (`mac_ready` into
-the east partitions, whose clock pins the routes left up to 52 ps early),
-and 47 pins exceed the slew limit, at the ends of channel repeater spans
-that run in the south band. Its results and sign-off are in
-`runs/top_n3.rst`. The last complete top sign-off before it is that of
-the first strip (run top_s10, SIGNOFF OPEN). The pictures come from runs
-top_n3 and port_n4, made by `flow/scripts/picture.py`.
+The top of the current RTL (commit bf6f9c4) was routed in run top_n3 and
+repaired by the top's ECO stage (`flow/scripts/eco_top.tcl`) in run
+top_n3_eco. Its sign-off passes slack in every mode and corner (setup
++6.0 ps at SS, hold +1.5 ps at FF in the ECO stage's own timing), routing
+with 0 violations, LVS, the bench and the gate-level runs. It stays open
+on electrical (35 pins over the 320 ps slew limit at SS, 98 at FF) and on
+IR drop, where the command reads 2.85% against 2.4% because it feeds each
+partition's current into the middle of each supply strap (a `tool:` row
+in `signoff/pending`; the project's check `scripts/ir_spread.tcl` reads
+0.77% with the current taken along the straps). Run top_n3 was built on the
+partition's views of run port_n3. The rebuild on the final views of run
+port_n4 (run top_n5) failed in global route with 4 gcells of M6
+overflowing, so the M6 straps over the partitions were halved (run
+top_n6). The records are in `runs/`. The pictures come from runs top_n3
+and port_n4, made by `flow/scripts/picture.py`.
 
 The RTL was frozen at commit 594abae. Each change since has its reason in
 its commit: the partition's assertions judged only after the first reset

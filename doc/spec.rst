@@ -936,7 +936,10 @@ Total        3.0%    18.9 mV
 ===========  ======  ============
 
 The partition takes the smaller share because its grid spans only 140 um
-between the top's via stacks.
+between the top's via stacks. SRAM power for analysis is 1.2 mW for each
+256x64 or 128x64, 0.7 mW for the 256x32 and 0.3 mW for each 32x46 or 64x28.
+That is 16.0 mW per partition and 128 mW for the block, on top of the logic
+power from the workload's activity.
 
 The drop solver takes the current of a hard macro into the centre of each
 of its supply pin shapes. The partition's supply pins are M5 straps the
@@ -944,11 +947,8 @@ height of the partition, while its cells draw their current along the whole
 strap, so the top's sign-off analysis loads one M6 strap at mid-height with
 the whole partition and reads about 2.8%. The project's check of the top
 drop therefore cuts each strap of the abstract into 5.4 um pin segments,
-the pitch of the top's M6 straps, and solves again with the same layout,
-powers and layer resistances. SRAM power for analysis is 1.2 mW for each
-256x64 or 128x64, 0.7 mW for the 256x32 and 0.3 mW for each 32x46 or 64x28.
-That is 16.0 mW per partition and 128 mW for the block, on top of the logic
-power from the workload's activity.
+so that the current enters along the strap, and solves again with the same
+layout, powers and layer resistances.
 
 10 Verification and sign-off
 ============================

@@ -57,7 +57,7 @@ Hold at FF                              -3.2 ps, 2          +1.54 ps            
 Setup, shift at SS                      met                 +877.8 ps           met
 Slew misses at SS, TT, FF               63, 57, 118         35, n/r, 98         35, 33, 98
 Worst slew                              512 ps              408 ps              408 ps
-Router violations                       0                   0                   see below
+Router violations, DRC                  0, 0                0                   0, 0 (521 windows)
 ======================================  ==================  ==================  ==================
 
 Slack passes in every mode and corner, and sign-off asked for the pending
@@ -65,6 +65,29 @@ row of the top's slack to be removed::
 
     FAIL  slack        45 of 46 items passed, 366 s
             fail pending/*: nothing fails under the pending row mtp_top:slack: remove the row
+
+With the row removed, ``signoff run --only slack`` on the same data
+passes::
+
+    PASS  slack        45 of 45 items passed, 154 s
+    figures: period_ns=0.941 setup_slack_ns=0.006 hold_slack_ns=0.001543
+
+The whole run's verdict was::
+
+    SIGNOFF FAIL mtp_top (not signed off): 25 passed; failed: slack; open: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check was not applicable because the run was made in a second
+checkout of the same commit, beside the main one, whose parent folder holds
+no lock. DRC took 8,487 s at 6 threads.
+
+The project's scripts on the same data gave: scan shift through all 136
+chains passes; the MBIST netlist run passes (no fault, all 128 stuck, and
+``u_port5 u_ring2`` alone, in 10,516 cycles); SLVT is 24.0% of the top's
+cells; ``ir_spread.tcl`` reads 0.77% on VDD and 0.74% on VSS (2.80% and
+2.79% with the pins whole); flat timing meets setup in every mode (func
++3.9 ps at SS, +216.1 ps at FF) and misses hold by 11.9 ps at SS and 10.2
+ps at FF from ``mac_ready[5]`` into ``u_port5/u_egress.taken_q``, where the
+east partitions' clock arrives 74 ps after the west ones' on the hold path.
 
 What stays open
 ---------------

@@ -51,36 +51,36 @@ registers at the top's input streams (commit bf6f9c4, review U8).
 The partition's figures come from `signoff run` on run port_n4 (the RTL of
 commit 1b6eafc, the routed base of run port_n3 and the ECO stage of
 commit 51c68c7, bench of commit 485250e), kept in `runs/signoff.csv`. The
-top's come from the flow's reports of run top_n3 (RTL of commit bf6f9c4,
-on the partition's final views of run port_n3) and, where the top was last
-signed off, from run top_s10 of the first strip. Top bench, mutant and
-coverage figures come from `signoff run --only` at commit 485250e.
+top's come from `signoff run` on run top_n3_eco (RTL of commit bf6f9c4,
+routed in run top_n3 on the partition's views of run port_n3, ECO stage of
+commit 0aef477, assembled with the partition of run port_n4) and from the
+own scripts on the same data.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
 | Clock, func and mbist, partition | 941 ps | setup +3.9 ps at SS after the ECO stage | signoff on run port_n4 | met |
-| Clock, func and mbist, top | 941 ps | routed: -8.4 ps at SS on 3 stream endpoints into `u_port3`, TNS -18.4 ps; side edge met (first strip -303.6 ps, run top_s10) | signoff on run top_n3 | open |
-| Hold at FF | 0 ps or better | partition +4.5 ps; top -3.2 ps on 2 stream endpoints into `u_port5` | signoff on runs port_n4 and top_n3 | partition met, top open |
+| Clock, func and mbist, top | 941 ps | met in every mode and corner; +6.0 ps at SS in the ECO stage's timing (before the ECO -8.4 ps, run top_n3) | signoff on run top_n3_eco | met |
+| Hold at FF | 0 ps or better | partition +4.5 ps; top +1.5 ps (before the ECO -3.2 ps) | signoff on runs port_n4 and top_n3_eco | met |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
-| MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n3 and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
+| MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n3_eco and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
 | Mutants caught | 85% (control 70%) | partition 96.7% (90%), top 100% (85%) | signoff on run port_n4, `--only mutants` on the top | met |
 | Coverage over all runs | 90% of lines and branches | partition 99.68% and 99.17%, top 99.87% and 99.45% (commit 165662b) | signoff on run port_n4, CI | met |
 | SRAM-pin setup slack in func | at least 40 ps | 43.8 ps worst, at the inputs of `u_qram1`, on the sign-off SPEF at SS | `scripts/sram_slack.tcl` on run port_n4 | met |
-| SLVT share | at most 35% | partition 10.6% (run port_n4), top 24.0% at global route (run top_n3) | `scripts/vt_share.tcl`, flow report | met |
+| SLVT share | at most 35% | partition 10.6% (run port_n4), top 24.0% (run top_n3_eco) | `scripts/vt_share.tcl` | met |
 | Partition utilization | 53% within 0.5 | 53.46% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n4 | met |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
 | Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_n3 | met |
-| Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n3 and port_n4 | met |
+| Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n3_eco and port_n4 | met |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 2.85% (VDD) and 2.79% (VSS) | signoff ir on runs port_n4 and top_n3 | partition met, top open |
-| Routing, DRC | no violation | partition 0 router violations, 0 DRC | signoff on run port_n4 | met |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 0.77% (VDD) and 0.74% (VSS) with each partition's current taken along its straps; the command reads 2.85% and 2.79% with it taken at each strap's centre | signoff ir on run port_n4, `scripts/ir_spread.tcl` and signoff ir on run top_n3_eco | partition met, top open (`tool:` row) |
+| Routing, DRC | no violation | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC in 521 windows | signoff on runs port_n4 and top_n3_eco | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/mtp_port.toml --record` on run port_n4 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed (drc, lvs, levels, clocks, bench, gatesim among them), slack and electrical open, ir failed | `signoff run signoff/mtp_top.toml --record` on run top_n3 | open |
-| Flat timing | clean at SS and FF in every mode | setup met (func SS +3.9 ps, FF +216.1 ps); hold -11.9 ps at SS and -12.7 ps at FF from `mac_ready` into the partitions | `scripts/flat_timing.tcl` on runs top_n3 and port_n4 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed (drc, lvs, routing, clocks, levels, bench, gatesim, mutants among them); slack failed only because its pending row still stood (nothing failed under it), and `--only slack` with the row removed passes (setup +6.0 ps, hold +1.5 ps); electrical open (35 slew pins at SS) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n3_eco | open |
+| Flat timing | clean at SS and FF in every mode | setup met (func SS +3.9 ps, FF +216.1 ps); hold -11.9 ps at SS and -10.2 ps at FF from `mac_ready[5]` into `u_port5` | `scripts/flat_timing.tcl` on runs top_n3_eco and port_n4 | open |
 
 ## What is closed and what is open
 
@@ -91,43 +91,47 @@ coverage checks passing, constraints by mode for both levels, the
 partition's flow to GDS and its ECO stage, the partition's sign-off
 (SIGNOFF PASS, run port_n4), the partition abstracts, the top's flow with
 the relay registers, the channel repeaters, the port hold buffers in the
-bands and the balanced trunk, the scan and MBIST maps, the hand-off
-packing (`make handoff`), the own scripts, and `make signoff`.
+bands and the trunk balanced on estimates, the top's ECO stage, the top's
+slack and hold in every mode and corner (run top_n3_eco), the scan and
+MBIST maps, the hand-off packing (`make handoff`), the own scripts, and
+`make signoff`.
 
 Open, with the cause:
 
-- Top slack (run top_n3): setup -8.4 ps at SS on 3 endpoints from
-  `fab_data` into `u_port3`, and hold -3.2 ps at FF on 2 endpoints into
-  `u_port5`, on the stream pins that pass port hold buffers. The routes
-  leave the partitions' clock pins 41 ps apart (410 to 451 ps at SS)
-  although the tree balanced them within 5 ps on estimates. Run top_n4
-  balances them again on the global routes.
-- Top slew (run top_n3): 63 pins over 320 ps at SS, worst 512 ps, at the
-  ends of channel repeater spans placed in the south band because their
-  far load is a `scan_out` port on the die's south edge. Run top_n4 keeps
-  the repeaters above the band.
-- Top static IR drop: 2.85% on VDD and 2.79% on VSS against 2.4%, at
-  mid-height inside the outer partitions, on the taller strip of the
-  revised plan (the first strip drew 2.29%). The bump array or the M8 and
-  M9 straps must be made denser, which changes the top's floorplan stage.
-- Flat timing (run top_n3 with port_n4): setup passes at SS in func
-  (+3.9 ps); hold misses by 11.9 ps at SS from `mac_ready` into the
-  partitions' egress, whose leaf the flat analysis times later than the
-  mean arrival.
-- The top has no ECO stage of its own yet; the partition's
-  (`eco_port.tcl`) is the model for it.
+- Top slew (run top_n3_eco): 35 pins over 320 ps at SS and 98 at FF,
+  worst 408 ps. Repeater chains moved out of the south band by the ECO
+  still routed their spans down into the band on M2 and M4, five spans
+  end at `scan_out` port buffers, and the scan enable nets of the
+  acknowledge queues hang on single `BUFx24` drivers with up to 132
+  loads. The ECO stage now lifts such chains 40 um above the band and
+  splits those drivers (commit 6128cf9); a dry run on run top_n3 puts
+  every such span on M6, and it has not yet been routed.
+- Top IR drop (`tool:` row): the command takes each partition's current
+  into the centre of each of its M5 supply straps and reads 2.85%; with
+  the current taken along the straps, `scripts/ir_spread.tcl` reads 0.77%
+  on the same layout (run top_n3_eco).
+- Flat timing: hold -11.9 ps at SS from `mac_ready[5]` into `u_port5`.
+  The routed trunk brings the partitions' clock pins 41 ps apart although
+  the tree balanced them within 5 ps on estimates; a balance of the
+  partitions' taps on the routes is not built yet.
+- Run top_n3 was built on the partition's views of run port_n3, so `make`
+  rebuilds the top. The rebuild on the views of run port_n4 stopped in
+  global route with 4 gcells of M6 over (run top_n5); with half the M6
+  straps it routes without overflow at global route (run top_n6, setup
+  -30.0 ps at SS from `mac_ready` into the east partitions before the
+  ECO, its clock pins 441 to 500 ps apart). Its detailed route, ECO and
+  sign-off are not finished. `make signoff` has not been run end to end
+  from a clean checkout.
+- `flow/scripts/eco_top.tcl` repeats about 15 procedures and blocks of
+  `flow/scripts/eco_port.tcl`. They are to share one file when the
+  partition is next rebuilt, since any edit of `eco_port.tcl` rebuilds
+  the partition's ECO and the whole top.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks
   of closed frames as free, stays off. Three further weaknesses of the
   bench that the pins cannot show are listed in `signoff/pending`
   (`bench_replay_gap`, `bench_frame_gap`, `bench_age_backlog`).
-- The partition's worst SRAM input slack fell to 43.8 ps (`u_qram1`)
-  after the hold cells of its ECO stage, 3.8 ps above the 40 ps target.
-- `make signoff` has not been run end to end from a clean checkout; the
-  top run top_n3 was made by `make top-final` on the partition views of
-  run port_n3, and the partition's ECO stage changed after it, so `make`
-  would build the top again.
 - Survivors of the mutant checks, each with its reason:
   `mtp_replay.sv:219` (the descriptor's sequence field, read only by an
   assertion), `mtp_replay.sv:221` (an enable that reaches only fields read
@@ -164,6 +168,7 @@ Other targets: `make port-final` (the partition to GDS), `make port-eco`
 (the ECO stage on the routed partition), `make
 port-views` (its LEF and one Liberty view per corner, each in a session of
 its own), `make top-place`, `make top-final` (the assembled GDS), `make
+top-eco` (the ECO stage on the routed top, timed again in every mode), `make
 maps` (the scan and MBIST maps), `make signoff` (both levels to GDS, `signoff
 run` on each, then every own check on the final data; outside CI, it takes
 hours), `make model` (the Murphi models, outside CI), `make checks-own`

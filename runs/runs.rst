@@ -77,6 +77,8 @@ top_n3 (sign-off)      mtp_top   sign-off           -8.4        -0.02         -3
 top_n4 (route)         mtp_top   global route       n/r         n/r           n/r     6-18      n/r    n/r (failed, GRT-0116)
 top_n3_eco (sign-off)  mtp_top   ECO, sign-off      +6.0        0             +1.5    0         0      n/r (ECO on top_n3, partition of port_n4)
 top_n5 (route)         mtp_top   global route       n/r         n/r           n/r     4         n/r    n/r (failed, GRT-0116, views of port_n4)
+top_n6 (route)         mtp_top   global route       -30.0       -0.09         n/r     0         n/r    n/r (func SDC, M6 straps at 10.944 um)
+top_n6 (detailed)      mtp_top   detailed route     n/r         n/r           n/r     0         0      n/r (router violations; 557,137 um of wire)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.

@@ -67,3 +67,33 @@ the commit that records this run). Its global route ends without overflow::
     M6             2801177        503880           17.99%             0 /  0 /  0
     Total         10458867        976625            9.34%             0 /  0 /  0
     [INFO GRT-0303] Global routing runtime = 00:37:06
+
+At global route, after the top's repair, the functional setup at SS is
+-30.0 ps over 5 endpoints, from ``mac_ready`` into ``out_ready`` of the
+east partitions, with 41 pins over the slew limit. The routes leave the
+partitions' clock pins 58 ps apart at SS, the east ones early this time::
+
+    pin              slow ps     fast ps
+    u_port0/clk        480.3       339.8
+    u_port2/clk        500.0       355.2
+    u_port5/clk        441.6       303.5
+    u_port7/clk        444.6       307.8
+
+    u_port5/out_ready (mtp_port)         1251.90 1281.94  -30.03 (VIOLATED)
+    u_port7/out_ready (mtp_port)         1254.65 1282.19  -27.54 (VIOLATED)
+
+The trunk was balanced within 5 ps on estimates at the tree stage, so the
+spread comes from the routes of the trunk. Runs top_n3 and top_n6 spread
+by 41 and 58 ps with opposite signs, and the flat hold miss of run
+top_n3_eco has the same cause. A balance of the partitions' taps on routed
+parasitics is the next change.
+
+The detailed route ended with 0 violations after 1 h 59 min at 8 threads,
+with 557,137 um of signal wire::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 557137 um.
+
+Its final stage, the top's ECO stage and its sign-off were not run in this
+record.

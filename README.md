@@ -119,8 +119,8 @@ Open, with the cause:
   global route with 4 gcells of M6 over (run top_n5); with half the M6
   straps it routes without overflow at global route (run top_n6, setup
   -30.0 ps at SS from `mac_ready` into the east partitions before the
-  ECO, its clock pins 441 to 500 ps apart). Its detailed route, ECO and
-  sign-off are not finished. `make signoff` has not been run end to end
+  ECO, its clock pins 441 to 500 ps apart) and its detailed route ends
+  with 0 violations. Its ECO stage and sign-off have not been run. `make signoff` has not been run end to end
   from a clean checkout.
 - `flow/scripts/eco_top.tcl` repeats about 15 procedures and blocks of
   `flow/scripts/eco_port.tcl`. They are to share one file when the

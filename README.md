@@ -25,8 +25,8 @@ ports is repaired in the bands.
 The top of the current RTL (commit bf6f9c4) was routed in run top_n3 and
 repaired by the top's ECO stage (`flow/scripts/eco_top.tcl`) in run
 top_n3_eco. Its sign-off passes slack in every mode and corner (setup
-+6.0 ps at SS, hold +1.5 ps at FF in the ECO stage's own timing), routing
-with 0 violations, LVS, the bench and the gate-level runs. It stays open
++6.0 ps, hold +1.5 ps), routing and DRC with 0 violations, LVS, the bench
+and the gate-level runs. It stays open
 on electrical (35 pins over the 320 ps slew limit at SS, 98 at FF) and on
 IR drop, where the command reads 2.85% against 2.4% because it feeds each
 partition's current into the middle of each supply strap (a `tool:` row
@@ -159,9 +159,8 @@ through global placement, holds it to the floorplan check
 `scripts/check_floorplan.tcl` and its five bad-input cases in
 `tests/cases/`, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. Each half took about 23
-minutes on this machine with other runs beside it (commits 165662b and
-666ed9e). Misses that are not met yet stand in `signoff/pending` with
+levels, the top's with the partition's Liberty. `.ci/run` took 24.6
+minutes on a clean clone of commit e7b9636 with a routing run beside it. Misses that are not met yet stand in `signoff/pending` with
 their figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`

@@ -79,6 +79,7 @@ top_n3_eco (sign-off)  mtp_top   ECO, sign-off      +6.0        0             +1
 top_n5 (route)         mtp_top   global route       n/r         n/r           n/r     4         n/r    n/r (failed, GRT-0116, views of port_n4)
 top_n6 (route)         mtp_top   global route       -30.0       -0.09         n/r     0         n/r    n/r (func SDC, M6 straps at 10.944 um)
 top_n6 (detailed)      mtp_top   detailed route     n/r         n/r           n/r     0         0      n/r (router violations; 557,137 um of wire)
+top_n6 (final)         mtp_top   GDS, extracted     -48.7       -0.05         -4.9    0         0      n/r (flow SDC, scan at the core clock)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.

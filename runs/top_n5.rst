@@ -95,5 +95,10 @@ with 557,137 um of signal wire::
     [INFO DRT-0199]   Number of violations = 0.
     Total wire length = 557137 um.
 
-Its final stage, the top's ECO stage and its sign-off were not run in this
-record.
+The flow's final report, with one corner loaded a session and the flow's
+merged constraints (which time the scan ports at the core clock), reads
+setup -48.7 ps (TNS -54.6 ps) at SS and hold -4.9 ps (TNS -222.2 ps) at
+FF, with the partitions' clock pins at 415.3 to 461.3 ps at SS on the
+extracted routes. The top's ECO stage and the sign-off of this run were
+not run in this record, and the functional timing of the routed database
+was not read.

@@ -43,7 +43,7 @@ PORT_FACE  := $(call digest,$(PORT_GP),flow/scripts/abstract_port.tcl)
 TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc flow/scripts/keep_top.tcl)
 TOP_LATE   := $(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl fastroute_top.tcl grt_top.tcl grt_report_top.tcl \
                 repair_grt_top.tcl \
-                final_top.tcl clock_report_top.tcl)
+                final_top.tcl clock_report_top.tcl eco_top.tcl)
 TOP_FLOOR  := $(call digest,$(TOP_SYNTH) $(PORT_VIEW),$(filter-out $(TOP_LATE),$(wildcard flow/scripts/*_top.tcl)) \
                 flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
 TOP_PLACE  := $(call digest,$(TOP_FLOOR),flow/scripts/scan_stitch.tcl)

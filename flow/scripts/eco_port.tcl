@@ -5,16 +5,8 @@
 # Runs in the partition's flow settings (make run RUN_SCRIPT=...). ECO_STEP
 # is repair for the session that edits and reroutes the database, or measure
 # for one database at one corner and mode.
-set step       $::env(ECO_STEP)
-set start_time [clock seconds]
-
-proc elapsed {} {
-  return [expr {[clock seconds] - $::start_time}]
-}
-
-proc note {text} {
-  puts [format "ECO %5d s  %s" [elapsed] $text]
-}
+set step $::env(ECO_STEP)
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
@@ -89,31 +81,10 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Routed database with its extracted parasitics
   # --------------------------------------------------------------------------
-  source $::env(SCRIPTS_DIR)/util.tcl
-  source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(ECO_SOURCE)
-  set_dont_use $::env(DONT_USE_CELLS)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-
-  # ASAP7 has one set of extraction rules, so every corner takes the same
-  # SPEF. It is read before the constraints, because the port budgets count
-  # from the mean clock arrival of this layout.
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(PORT_FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  note "database and parasitics read"
+  read_routed $::env(ECO_SOURCE) $::env(ECO_SOURCE_SPEF) $::env(PORT_FLOW_SDC)
 
   set block [ord::get_db_block]
 
-  proc timing_summary {label} {
-    note [format "%-7s setup %8.2f ps %4d endpoints TNS %9.2f ps, hold %7.2f ps %4d endpoints, slew %3d pins" \
-      $label [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::total_negative_slack -max] \
-      [sta::worst_slack -min] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
-  }
   timing_summary before
   lassign [vt_share] cells slvt_before
 
@@ -122,39 +93,12 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Kept to find the cells that the edits move or reshape, the nets whose
   # pins change, and afterwards the nets that the router rewired anyway.
-  proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] { $iterm getName }]
-    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-    return [lsort $pins]
-  }
-
-  proc is_signal {net} {
-    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
-  }
-
-  proc wire_entries {net} {
-    set wire [$net getWire]
-    return [expr {$wire eq "NULL" ? 0 : [$wire length]}]
-  }
-
-  # Fill goes back in after routing, from FILL_CELLS, decaps included.
-  remove_fillers
-  foreach inst [$block getInsts] {
-    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-
-  set placed_before {}
-  foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set pins_before  {}
-  set wires_before {}
+  remove_fill $block
+  set placed_before [placement_state $block]
+  set pins_before   [net_state $block]
+  set wires_before  {}
   foreach net [$block getNets] {
     if {[is_signal $net]} {
-      dict set pins_before  [$net getName] [net_pins $net]
       dict set wires_before [$net getName] [wire_entries $net]
     }
   }
@@ -438,44 +382,6 @@ if {$step eq "repair"} {
   # Each repair sizes first. Buffering is allowed only where sizing leaves a
   # slew, a setup or a hold miss.
 
-  # Pins over their slew limit, by instance and pin name as odb spells them
-  proc slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -no_line_splits
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text \n] {
-      if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst pin]} {
-        lappend pins [list [string map {[ \\[ ] \\]} $inst] $pin]
-      }
-    }
-    return $pins
-  }
-
-  # The next wider cell of the same family and threshold voltage that the
-  # flow may use (BUFx5 to BUFx6f, INVx1 to INVx2)
-  proc larger_cell {master} {
-    if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family flavour]} {
-      return ""
-    }
-    set best ""
-    foreach lib [[ord::get_db] getLibs] {
-      foreach other [$lib getMasters] {
-        set name [$other getName]
-        if {![regexp "^${family}x\[0-9p\]+f?${flavour}\$" $name] || [$other getWidth] <= [$master getWidth]} {
-          continue
-        }
-        if {[llength [lmap pattern $::env(DONT_USE_CELLS) { if {![string match $pattern $name]} continue; set pattern }]]} {
-          continue
-        }
-        if {$best eq "" || [$other getWidth] < [$best getWidth]} {
-          set best $other
-        }
-      }
-    }
-    return $best
-  }
-
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach violator [slew_violators] {
@@ -504,39 +410,7 @@ if {$step eq "repair"} {
   }
   timing_summary sized
 
-  # The repairs keep the extracted parasitics (EST-0027 warns of that), so
-  # design_is_routed answers no while they run, which keeps repair_timing
-  # from switching to the router's estimates. With those estimates
-  # repair_design stopped on RSZ-0074, where a net's guides from the database
-  # form no connected route.
-  #
-  # A net whose pins an edit changes (a pin swap, a split, a new buffer)
-  # loses its parasitics and reads as a bare pin load, so slack read here is
-  # optimistic on such nets. The in_valid fanout read +0.4 ps here and
-  # -10.8 ps once extracted (run port_s9).
-  rename design_is_routed flow_design_is_routed
-  proc design_is_routed {args} {
-    return 0
-  }
-
-  repair_design -verbose
-  timing_summary design
-
-  repair_timing -setup -setup_margin 3 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
-  timing_summary sizing
-
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -skip_last_gasp -skip_vt_swap -skip_buffer_removal -verbose
-    timing_summary buffers
-  }
-
-  # A margin of 3 ps at the fast corner covers the few endpoints that miss,
-  # and leaves the rest of the flow's hold repair alone.
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 1 -verbose
-  timing_summary hold
-
-  rename design_is_routed {}
-  rename flow_design_is_routed design_is_routed
+  repair_extracted
 
   lassign [vt_share] cells slvt_after
   if {$slvt_after > 35.0} {
@@ -549,19 +423,6 @@ if {$step eq "repair"} {
   # Every cell that kept its master is locked, so the placer moves only
   # resized and new cells. Cells of another threshold voltage have the same
   # outline and pins, so a swap leaves them legal and their wiring valid.
-  proc footprint {master} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend shape [$mterm getName] [[$box getTechLayer] getName] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
-      }
-    }
-    return $shape
-  }
-
   set reshaped {}
   set locked   {}
   foreach inst [$block getInsts] {
@@ -578,63 +439,16 @@ if {$step eq "repair"} {
       }
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalise_around $locked
   note "[dict size $reshaped] resized cells legalised, [llength $locked] cells locked"
 
   # --------------------------------------------------------------------------
   # Changed nets
   # --------------------------------------------------------------------------
-  set touched   {}
-  set swapped   0
-  set moved     0
-  set new_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed_before $name]} {
-      incr new_cells
-    } else {
-      lassign [dict get $placed_before $name] master x y orient
-      set same_place [expr {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
-      if {$master ne [[$inst getMaster] getName] && ![dict exists $reshaped $name] && $same_place} {
-        incr swapped
-        continue
-      }
-      if {$master eq [[$inst getMaster] getName] && $same_place} {
-        continue
-      }
-      incr moved
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [is_signal $net]} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[is_signal $net] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-      dict set touched $name 1
-    }
-  }
-
-  set ripped 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  note "$swapped cells swapped in place, $moved moved or resized, $new_cells new; [dict size $touched] nets changed, $ripped wires removed"
+  lassign [rip_changed_nets $block $placed_before $pins_before] swapped moved new_cells touched
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   note "incremental global routing ended"
@@ -642,11 +456,7 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Detailed routing on the existing wiring
   # --------------------------------------------------------------------------
-  set route_start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
-  set drc_count     [drt::detailed_route_num_drvs]
-  set route_seconds [expr {[clock seconds] - $route_start}]
-  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  lassign [route_changes] drc_count route_seconds
 
   set rewired 0
   dict for {name entries} $wires_before {
@@ -659,28 +469,13 @@ if {$step eq "repair"} {
     }
   }
   note "detailed route: $drc_count violations in $route_seconds s, $rewired untouched nets rewired"
-  if {![design_is_routed]} {
-    utl::error FLW 951 "Nets are left unrouted after the ECO"
-  }
 
   # --------------------------------------------------------------------------
-  # Fill and database
+  # Fill, database and extraction
   # --------------------------------------------------------------------------
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
+  fill_database
   timing_summary routed
-
-  write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-  # --------------------------------------------------------------------------
-  # Extraction as the flow's final report does it
-  # --------------------------------------------------------------------------
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_eco.spef
-  file delete $::env(DESIGN_NAME).totCap
+  extract_database
 
   set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
   puts $report [format "%-32s %s" "Source database" $::env(ECO_SOURCE)]
@@ -707,19 +502,8 @@ if {$step eq "repair"} {
   set label  $::env(ECO_LABEL)
   set library_key [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 
-  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  foreach library [concat $::env($library_key) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $library
-  }
-  read_db $::env(ECO_ODB)
-
-  # The constraints ask for clock arrivals, after which the timer keeps its
-  # reduced nets, so the parasitics are read again once they are in.
-  read_spef $::env(ECO_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(CONSTRAINTS_DIR)/mtp_port_$mode.sdc
-  set_propagated_clock [all_clocks]
-  read_spef $::env(ECO_SPEF)
+  read_measured [concat $::env($library_key) $::env(ADDITIONAL_LIBS)] $::env(ECO_ODB) $::env(ECO_SPEF) \
+    $::env(CONSTRAINTS_DIR)/mtp_port_$mode.sdc
 
   set clock_slews [clock_pin_slews]
   set slews_over  [llength [lmap {pin slew} $clock_slews { if {$slew <= 60.0} continue; set pin }]]

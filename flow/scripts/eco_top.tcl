@@ -5,41 +5,18 @@
 # Runs in the top's flow settings (make run RUN_SCRIPT=...). ECO_STEP is
 # repair for the session that edits and reroutes the database, or measure
 # for one database at one corner and mode.
-set step       $::env(ECO_STEP)
-set start_time [clock seconds]
-
-proc note {text} {
-  puts [format "ECO %5d s  %s" [expr {[clock seconds] - $::start_time}] $text]
-}
-
-proc timing_summary {label} {
-  note [format "%-8s setup %8.2f ps %4d endpoints TNS %9.2f ps, hold %7.2f ps %4d endpoints, slew %3d pins" \
-    $label [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::total_negative_slack -max] \
-    [sta::worst_slack -min] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
-}
+set step $::env(ECO_STEP)
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
 if {$step eq "repair"} {
 
   # --------------------------------------------------------------------------
   # Routed database with its extracted parasitics
   # --------------------------------------------------------------------------
-  # The parasitics go in ahead of the constraints, because the port budgets
-  # count from the mean clock arrival of this layout. The repairs take the
-  # functional constraints. The flow's merged set times the scan ports at
-  # the core clock, and sign-off times them only in shift, at 5 ns.
-  source $::env(SCRIPTS_DIR)/util.tcl
-  source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(ECO_SOURCE)
-  set_dont_use $::env(DONT_USE_CELLS)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(CONSTRAINTS_DIR)/mtp_top_func.sdc
-  set_propagated_clock [all_clocks]
-  note "database and parasitics read"
+  # The repairs take the functional constraints. The flow's merged set
+  # times the scan ports at the core clock, and sign-off times them only in
+  # shift, at 5 ns.
+  read_routed $::env(ECO_SOURCE) $::env(ECO_SOURCE_SPEF) $::env(CONSTRAINTS_DIR)/mtp_top_func.sdc
   timing_summary before
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_before.rpt
   report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/eco_before.rpt
@@ -50,35 +27,9 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # State before the edits
   # --------------------------------------------------------------------------
-  proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] { $iterm getName }]
-    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-    return [lsort $pins]
-  }
-
-  proc is_signal {net} {
-    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
-  }
-
-  # Fill goes back in after routing, from FILL_CELLS, decaps included.
-  remove_fillers
-  foreach inst [$block getInsts] {
-    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-
-  set placed_before {}
-  foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set pins_before {}
-  foreach net [$block getNets] {
-    if {[is_signal $net]} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
-  }
+  remove_fill $block
+  set placed_before [placement_state $block]
+  set pins_before   [net_state $block]
   note "[dict size $placed_before] instances and [dict size $pins_before] signal nets recorded"
 
   # The router starts from the guides stored in the database, with the
@@ -88,45 +39,78 @@ if {$step eq "repair"} {
   note "incremental global routing started"
 
   # --------------------------------------------------------------------------
+  # Partition clock pins on the routes
+  # --------------------------------------------------------------------------
+  # The tree was balanced on placement estimates, within 5 ps between the
+  # partitions' clock pins. On the routes they spread from 415 to 461 ps at
+  # SS, the east end early, and mac_ready[6] missed setup into u_port6 while
+  # fab_data missed hold into u_port1 (run top_n6). Each partition whose
+  # input paths from the top have their setup and hold slack unevenly split
+  # gets delay buffers ahead of its last tap, so that the smallest of its
+  # four slacks (setup and hold, into and out of it) is largest. A buffer
+  # moves setup into the partition and hold out of it by its slow-corner
+  # delay, and the other two by its fast-corner delay. That delay is taken
+  # from the routed chain of delay buffers ahead of the register tap.
+  source $::env(FLOW_SCRIPTS)/clock_top.tcl
+
+  proc partition_slacks {inst} {
+    set slacks {in_setup 1e9 in_hold 1e9 out_setup 1e9 out_hold 1e9}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] || [$iterm getNet] eq "NULL" || ![is_signal [$iterm getNet]]} {
+        continue
+      }
+      set side [expr {[$iterm isInputSignal] ? "in" : "out"}]
+      set pin  [sta::find_pin [$iterm getName]]
+      foreach {check property} {setup slack_max hold slack_min} {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < [dict get $slacks ${side}_$check]} {
+          dict set slacks ${side}_$check $slack
+        }
+      }
+    }
+    return $slacks
+  }
+
+  proc smallest_slack {slacks count step} {
+    lassign $step slow fast
+    return [expr {min([dict get $slacks in_setup] + $count * $slow, [dict get $slacks in_hold] - $count * $fast,
+                      [dict get $slacks out_setup] - $count * $slow, [dict get $slacks out_hold] + $count * $fast)}]
+  }
+
+  set register_pads [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clock_pad_registers_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  set first_pad [pin_arrivals [[$block findInst [lindex $register_pads 0]] findITerm Y]]
+  set last_pad  [pin_arrivals [[$block findInst [lindex $register_pads end]] findITerm Y]]
+  set pad_step  [lmap corner {slow fast} {
+    expr {([dict get $last_pad $corner] - [dict get $first_pad $corner]) / ([llength $register_pads] - 1)}
+  }]
+  note [format "clock pad step %.1f ps at SS, %.1f ps at FF, from %d register pads" {*}$pad_step [llength $register_pads]]
+
+  set clock_pads {}
+  foreach iterm [partition_pins $block] {
+    set name    [[$iterm getInst] getName]
+    set slacks  [partition_slacks [$iterm getInst]]
+    set best    0
+    for {set count 1} {$count <= 3} {incr count} {
+      if {[smallest_slack $slacks $count $pad_step] > [smallest_slack $slacks $best $pad_step] + 1.0} {
+        set best $count
+      }
+    }
+    set tap [[[$iterm getNet] getFirstOutput] getInst]
+    for {set count 0} {$count < $best} {incr count} {
+      pad_ahead $block [$tap findITerm A] clock_pad_eco_${name}_
+    }
+    dict set clock_pads $name $best
+    note [format "%s clock %.1f ps at SS: setup in %.1f out %.1f, hold in %.1f out %.1f ps; %d delay buffers ahead of %s" \
+      $name [dict get [pin_arrivals $iterm] slow] [dict get $slacks in_setup] [dict get $slacks out_setup] \
+      [dict get $slacks in_hold] [dict get $slacks out_hold] $best [$tap getName]]
+  }
+  timing_summary balanced
+
+  # --------------------------------------------------------------------------
   # Slew violators
   # --------------------------------------------------------------------------
-  proc slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -no_line_splits
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text \n] {
-      if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst pin]} {
-        lappend pins [list [string map {[ \\[ ] \\]} $inst] $pin]
-      }
-    }
-    return $pins
-  }
-
-  # The next wider cell of the same family and threshold voltage that the
-  # flow may use
-  proc larger_cell {master} {
-    if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family flavour]} {
-      return ""
-    }
-    set best ""
-    foreach lib [[ord::get_db] getLibs] {
-      foreach other [$lib getMasters] {
-        set name [$other getName]
-        if {![regexp "^${family}x\[0-9p\]+f?${flavour}\$" $name] || [$other getWidth] <= [$master getWidth]} {
-          continue
-        }
-        if {[llength [lmap pattern $::env(DONT_USE_CELLS) { if {![string match $pattern $name]} continue; set pattern }]]} {
-          continue
-        }
-        if {$best eq "" || [$other getWidth] < [$best getWidth]} {
-          set best $other
-        }
-      }
-    }
-    return $best
-  }
-
   set violating {}
   foreach violator [slew_violators] {
     dict set violating [lindex $violator 0] 1
@@ -145,9 +129,8 @@ if {$step eq "repair"} {
   # um above the band still routed their spans down into the band on M2
   # and M4 (up to 408 ps), so they start 40 um from the band, where that
   # detour costs 80 um of wire.
-  source $::env(FLOW_SCRIPTS)/clock_top.tcl
   set partition  [[$block findInst u_port0] getBBox]
-  set step       [expr {round(2.16 * $dbu)}]
+  set chain_step [expr {round(2.16 * $dbu)}]
   set lift       [expr {round(40.0 * $dbu)}]
   set spread     16
 
@@ -210,9 +193,9 @@ if {$step eq "repair"} {
     lassign $entry band chain
     set slot [expr {[dict get $moved_chains $band] % $spread}]
     if {$band eq "south"} {
-      set y [expr {[$partition yMin] + $lift + $slot * $step}]
+      set y [expr {[$partition yMin] + $lift + $slot * $chain_step}]
     } else {
-      set y [expr {[$partition yMax] - $lift - $slot * $step}]
+      set y [expr {[$partition yMax] - $lift - $slot * $chain_step}]
     }
     set row [row_of $block $y]
     foreach member $chain {
@@ -304,32 +287,43 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Repair on the extracted parasitics
   # --------------------------------------------------------------------------
-  # The repairs keep the extracted parasitics, so design_is_routed answers
-  # no while they run, which keeps repair_timing from switching to the
-  # router's estimates. A net whose pins an edit changes loses its
-  # parasitics and reads as a bare pin load, so the slack read here is
-  # optimistic on such nets until the database is extracted again.
-  rename design_is_routed flow_design_is_routed
-  proc design_is_routed {args} {
-    return 0
+  repair_extracted
+
+  # --------------------------------------------------------------------------
+  # Hold at the input ports
+  # --------------------------------------------------------------------------
+  # repair_timing puts no buffer between a port and its port buffer, so an
+  # input that still misses hold there gets delay buffers ahead of its port
+  # buffer, one for each fast-corner step missing, if its setup slack keeps
+  # the same margin after as many slow-corner steps. mac_ready[1] kept -3.1
+  # ps of hold into u_port1 with 33.1 ps of setup (run top_n6).
+  set hold_margin 3.0
+  set port_pads   0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set port  [get_ports [$bterm getName]]
+    set hold  [get_property $port slack_min]
+    set setup [get_property $port slack_max]
+    if {![string is double -strict $hold] || $hold >= $hold_margin || ![string is double -strict $setup]} {
+      continue
+    }
+    set buffer [port_buffer $bterm]
+    set count  [expr {int(ceil(($hold_margin - $hold) / [lindex $pad_step 1]))}]
+    if {$buffer eq "" || $setup - $count * [lindex $pad_step 0] < $hold_margin} {
+      note [format "port %s keeps hold %.1f ps with setup %.1f ps" [$bterm getName] $hold $setup]
+      continue
+    }
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell [lindex $::env(HOLD_BUF_CELL) 0] -load_pins [list [sta::find_pin [[$buffer findITerm A] getName]]] \
+        -buffer_name port_hold_eco_ -net_name port_hold_eco_net_ -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr port_pads
+    }
+    note [format "port %s hold %.1f ps, setup %.1f ps: %d delay buffers ahead of %s" [$bterm getName] $hold $setup $count [$buffer getName]]
   }
-
-  repair_design -verbose
-  timing_summary design
-
-  repair_timing -setup -setup_margin 3 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
-  timing_summary sizing
-
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -skip_last_gasp -skip_vt_swap -skip_buffer_removal -verbose
-    timing_summary buffers
-  }
-
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 1 -verbose
-  timing_summary hold
-
-  rename design_is_routed {}
-  rename flow_design_is_routed design_is_routed
+  timing_summary ports
 
   # --------------------------------------------------------------------------
   # Legalisation of the changed cells
@@ -345,77 +339,16 @@ if {$step eq "repair"} {
     lassign [dict get $placed_before $name] master x y orient
     if {$master eq [[$inst getMaster] getName] && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]] \
         && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalise_around $locked
   note "[llength $locked] cells locked during legalisation"
 
   # --------------------------------------------------------------------------
   # Changed nets
   # --------------------------------------------------------------------------
-  # A cell of the same outline and pins keeps its wiring. Every net of a
-  # moved, reshaped or new cell, and every net whose pins changed, is
-  # routed again.
-  proc footprint {master} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend shape [$mterm getName] [[$box getTechLayer] getName] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
-      }
-    }
-    return $shape
-  }
-
-  set touched   {}
-  set swapped   0
-  set changed   0
-  set new_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed_before $name]} {
-      incr new_cells
-    } else {
-      lassign [dict get $placed_before $name] master x y orient
-      set same_place [expr {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
-      set master_now [[$inst getMaster] getName]
-      if {$same_place && $master eq $master_now} {
-        continue
-      }
-      if {$same_place && [footprint [[ord::get_db] findMaster $master]] eq [footprint [$inst getMaster]]} {
-        incr swapped
-        continue
-      }
-      incr changed
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [is_signal $net]} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[is_signal $net] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-      dict set touched $name 1
-    }
-  }
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  note "$swapped cells swapped in place, $changed moved or reshaped, $new_cells new; [dict size $touched] nets to route again"
+  lassign [rip_changed_nets $block $placed_before $pins_before] swapped changed new_cells touched
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   note "incremental global routing ended"
@@ -423,32 +356,19 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Detailed routing on the existing wiring
   # --------------------------------------------------------------------------
-  set route_start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
-  set drc_count     [drt::detailed_route_num_drvs]
-  set route_seconds [expr {[clock seconds] - $route_start}]
-  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  lassign [route_changes] drc_count route_seconds
   note "detailed route: $drc_count violations in $route_seconds s"
-  if {![design_is_routed]} {
-    utl::error FLW 953 "Nets are left unrouted after the ECO"
-  }
 
   # --------------------------------------------------------------------------
   # Fill, database and extraction
   # --------------------------------------------------------------------------
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_eco.spef
-  file delete $::env(DESIGN_NAME).totCap
+  fill_database
+  extract_database
 
   set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
   puts $report [format "%-32s %s" "Source database" $::env(ECO_SOURCE)]
+  puts $report [format "%-32s %s" "Partition clock delay buffers" [join [dict values [dict map {name count} $clock_pads {format "%s %d" $name $count}]] ", "]]
+  puts $report [format "%-32s %d" "Port hold delay buffers" $port_pads]
   puts $report [format "%-32s %d south, %d north" "Repeater chains out of bands" [dict get $moved_chains south] [dict get $moved_chains north]]
   puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
   puts $report [format "%-32s %d" "Cells moved or reshaped" $changed]
@@ -468,19 +388,8 @@ if {$step eq "repair"} {
   set mode   $::env(ECO_MODE)
   set library_key [dict get {SS WC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 
-  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  foreach library [concat $::env($library_key) $::env(PORT_ABSTRACT)/mtp_port_$corner.lib] {
-    read_liberty $library
-  }
-  read_db $::env(ECO_ODB)
-
-  # The constraints ask for clock arrivals, after which the timer keeps its
-  # reduced nets, so the parasitics are read again once they are in.
-  read_spef $::env(ECO_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(CONSTRAINTS_DIR)/mtp_top_$mode.sdc
-  set_propagated_clock [all_clocks]
-  read_spef $::env(ECO_SPEF)
+  read_measured [concat $::env($library_key) $::env(PORT_ABSTRACT)/mtp_port_$corner.lib] $::env(ECO_ODB) $::env(ECO_SPEF) \
+    $::env(CONSTRAINTS_DIR)/mtp_top_$mode.sdc
   timing_summary "$mode $corner"
 
   set name $::env(REPORTS_DIR)/eco_${mode}_$corner

@@ -1,0 +1,308 @@
+# ============================================================================
+# eco_common.tcl : procedures shared by the partition and top ECOs
+# ============================================================================
+
+set start_time [clock seconds]
+
+proc elapsed {} {
+  return [expr {[clock seconds] - $::start_time}]
+}
+
+proc note {text} {
+  puts [format "ECO %5d s  %s" [elapsed] $text]
+}
+
+proc timing_summary {label} {
+  note [format "%-8s setup %8.2f ps %4d endpoints TNS %9.2f ps, hold %7.2f ps %4d endpoints, slew %3d pins" \
+    $label [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+# The repair session reads the flow's libraries of every corner, and the
+# same extracted SPEF for each, since ASAP7 has one set of extraction
+# rules. The parasitics go in ahead of the constraints, because the port
+# budgets count from the mean clock arrival of this layout.
+proc read_routed {database spef sdc} {
+  uplevel #0 {
+    source $::env(SCRIPTS_DIR)/util.tcl
+    source_env_var_if_exists PLATFORM_TCL
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  }
+  read_db $database
+  set_dont_use $::env(DONT_USE_CELLS)
+  uplevel #0 {source $::env(PLATFORM_DIR)/setRC.tcl}
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  note "database and parasitics read"
+}
+
+# A measuring session has one corner, as sign-off times it. The
+# constraints ask for clock arrivals, after which the timer keeps its
+# reduced nets, so the parasitics are read again once they are in.
+proc read_measured {libraries database spef sdc} {
+  uplevel #0 {source $::env(PLATFORM_DIR)/liberty_suppressions.tcl}
+  foreach library $libraries {
+    read_liberty $library
+  }
+  read_db $database
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
+
+# ----------------------------------------------------------------------------
+# Database state
+# ----------------------------------------------------------------------------
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { $iterm getName }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  return [lsort $pins]
+}
+
+proc is_signal {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc wire_entries {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+}
+
+# Fill goes back in after routing, from FILL_CELLS, decaps included.
+proc remove_fill {block} {
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Master, location and orientation of every instance
+proc placement_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Sorted pin names of every signal net
+proc net_state {block} {
+  set state {}
+  foreach net [$block getNets] {
+    if {[is_signal $net]} {
+      dict set state [$net getName] [net_pins $net]
+    }
+  }
+  return $state
+}
+
+# Pin shapes of a master: a cell of the same footprint keeps its wiring
+proc footprint {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shape [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shape
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# Pins over their slew limit, by instance and pin name as odb spells them
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst pin]} {
+      lappend pins [list [string map {[ \\[ ] \\]} $inst] $pin]
+    }
+  }
+  return $pins
+}
+
+# The next wider cell of the same family and threshold voltage that the
+# flow may use (BUFx5 to BUFx6f, INVx1 to INVx2)
+proc larger_cell {master} {
+  if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family flavour]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${family}x\[0-9p\]+f?${flavour}\$" $name] || [$other getWidth] <= [$master getWidth]} {
+        continue
+      }
+      if {[llength [lmap pattern $::env(DONT_USE_CELLS) { if {![string match $pattern $name]} continue; set pattern }]]} {
+        continue
+      }
+      if {$best eq "" || [$other getWidth] < [$best getWidth]} {
+        set best $other
+      }
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the extracted parasitics
+# ----------------------------------------------------------------------------
+# The repairs keep the extracted parasitics (EST-0027 warns of that), so
+# design_is_routed answers no while they run, which keeps repair_timing
+# from switching to the router's estimates. With those estimates
+# repair_design stopped on RSZ-0074, where a net's guides from the database
+# form no connected route.
+#
+# A net whose pins an edit changes (a pin swap, a split, a new buffer)
+# loses its parasitics and reads as a bare pin load, so slack read here is
+# optimistic on such nets. The in_valid fanout of the partition read +0.4
+# ps here and -10.8 ps once extracted (run port_s9).
+#
+# A hold margin of 3 ps at the fast corner covers the few endpoints that
+# miss, and leaves the rest of the flow's hold repair alone.
+proc repair_extracted {} {
+  rename design_is_routed flow_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+
+  repair_design -verbose
+  timing_summary design
+
+  repair_timing -setup -setup_margin 3 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
+  timing_summary sizing
+
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -skip_last_gasp -skip_vt_swap -skip_buffer_removal -verbose
+    timing_summary buffers
+  }
+
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 1 -verbose
+  timing_summary hold
+
+  rename design_is_routed {}
+  rename flow_design_is_routed design_is_routed
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+# The given cells are locked while the placer legalises the rest, and are
+# placed again afterwards.
+proc legalise_around {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+# A cell that changed only its master, to one of the same footprint, keeps
+# its wiring. Every net of a moved, reshaped or new cell, and every net
+# whose pins changed, loses its wires. Returns the counts of swapped, moved
+# and new cells and a dictionary of the nets to route again.
+proc rip_changed_nets {block placed_before pins_before} {
+  set touched   {}
+  set swapped   0
+  set moved     0
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} {
+      incr new_cells
+    } else {
+      lassign [dict get $placed_before $name] master x y orient
+      set same_place [expr {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
+      set master_now [[$inst getMaster] getName]
+      if {$same_place && $master eq $master_now} {
+        continue
+      }
+      if {$same_place && [footprint [[ord::get_db] findMaster $master]] eq [footprint [$inst getMaster]]} {
+        incr swapped
+        continue
+      }
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [is_signal $net]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[is_signal $net] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set touched $name 1
+    }
+  }
+
+  set ripped 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  note "$swapped cells swapped in place, $moved moved or reshaped, $new_cells new; [dict size $touched] nets changed, $ripped wires removed"
+  return [list $swapped $moved $new_cells $touched]
+}
+
+# ----------------------------------------------------------------------------
+# Routing, fill and extraction
+# ----------------------------------------------------------------------------
+# Detailed routing on the existing wiring. Returns the violation count and
+# the time taken.
+proc route_changes {} {
+  set route_start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+  set drc_count     [drt::detailed_route_num_drvs]
+  set route_seconds [expr {[clock seconds] - $route_start}]
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  if {![design_is_routed]} {
+    utl::error FLW 951 "Nets are left unrouted after the ECO"
+  }
+  return [list $drc_count $route_seconds]
+}
+
+proc fill_database {} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+# Extraction as the flow's final report does it
+proc extract_database {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+}

@@ -37,7 +37,7 @@ PORT_CTS   := $(call digest,$(PORT_PLACE),flow/scripts/clock_*_port.tcl)
 PORT_GRT   := $(call digest,$(PORT_CTS),flow/scripts/route_*port.tcl)
 PORT_ROUTE := $(call digest,$(PORT_GRT),)
 PORT_FINAL := $(call digest,$(PORT_ROUTE),)
-PORT_ECO   := $(call digest,$(PORT_FINAL),flow/scripts/eco_port.tcl flow/scripts/route_pre_port.tcl)
+PORT_ECO   := $(call digest,$(PORT_FINAL),flow/scripts/eco_port.tcl flow/scripts/eco_common.tcl flow/scripts/route_pre_port.tcl)
 PORT_VIEW  := $(call digest,$(PORT_ECO),flow/scripts/abstract_port.tcl)
 PORT_FACE  := $(call digest,$(PORT_GP),flow/scripts/abstract_port.tcl)
 TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc flow/scripts/keep_top.tcl)
@@ -51,7 +51,7 @@ TOP_CTS    := $(call digest,$(TOP_PLACE),$(addprefix flow/scripts/,trunk_top.tcl
 TOP_GRT    := $(call digest,$(TOP_CTS),$(addprefix flow/scripts/,fastroute_top.tcl grt_top.tcl grt_report_top.tcl repair_grt_top.tcl))
 TOP_ROUTE  := $(call digest,$(TOP_GRT),)
 TOP_FINAL  := $(call digest,$(TOP_ROUTE),$(addprefix flow/scripts/,final_top.tcl clock_report_top.tcl))
-TOP_ECO    := $(call digest,$(TOP_FINAL) $(PORT_ECO),flow/scripts/eco_top.tcl)
+TOP_ECO    := $(call digest,$(TOP_FINAL) $(PORT_ECO),flow/scripts/eco_top.tcl flow/scripts/eco_common.tcl)
 
 # Replaces older stamps of a stage with the new one
 define stamp

@@ -1110,3 +1110,10 @@ missing.
      - Where the SDC limits clock-path slew, the slew at every clock-tree
        pin at each corner and mode is within the limit
      - Final layouts
+
+Flat timing reads both levels' netlists and SPEF as one design and times
+the top's port budgets from the register that the top's sign-off took as
+its reference, the top register nearest the mean clock arrival of the top's
+own registers. Taken over the partitions' registers as well, the mean comes
+about 40 ps earlier at SS, so the ports would be timed against budgets other
+than those of the top's sign-off.

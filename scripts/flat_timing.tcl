@@ -456,8 +456,48 @@ read_verilog $port_netlist
 read_verilog $top_netlist
 link_design mtp_top
 
+# The top's sign-off counts the port budgets from the register nearest the
+# mean clock arrival of its own registers, with the partitions as hard
+# macros. Flat, at_mean_arrival would take every partition register into
+# that mean too, which moved the reference 42 ps earlier at SS (run
+# top_n6), so the ports would be timed against other budgets than those
+# the top was signed off with. The session reads a copy of the SDC with
+# the reference pin that the top's sign-off took in this mode and corner.
+set effective $top_dir/timing/$mode/$corner/sta.tsv
+if {![file exists $effective]} {
+  puts "$mode $corner sdc    $effective is missing, so the ports have no reference pin   FAIL"
+  puts FAIL
+  exit 1
+}
+set file [open $effective]
+set references {}
+foreach line [split [read $file] \n] {
+  if {[regexp {\t-reference_pin\tpins:([^\t]+)\t} $line -> pin] && $pin ni $references} {
+    lappend references $pin
+  }
+}
+close $file
+if {[llength $references] != 1} {
+  puts "$mode $corner sdc    [llength $references] reference pins in $effective, not one   FAIL"
+  puts FAIL
+  exit 1
+}
+set reference [string map {[ \\[ ] \\]} [lindex $references 0]]
+set file [open constraints/mtp_top_$mode.sdc]
+set text [read $file]
+close $file
+if {[string first {[at_mean_arrival clk]} $text] < 0} {
+  puts "$mode $corner sdc    constraints/mtp_top_$mode.sdc does not count its ports from at_mean_arrival   FAIL"
+  puts FAIL
+  exit 1
+}
+set file [open $work/${mode}_$corner.sdc w]
+puts -nonewline $file [string map [list {[at_mean_arrival clk]} "\[list -clock clk -reference_pin \[get_pins {$reference}\]\]"] $text]
+close $file
+puts "$mode $corner sdc    ports count from [lindex $references 0], as in the top's sign-off"
+
 set ::clock_tree_built 1
-read_sdc constraints/mtp_top_$mode.sdc
+read_sdc $work/${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # The top's SDC has no SRAM of its own to derate. Flat, the partitions'

@@ -141,6 +141,12 @@ package mtp_ref_model;
   localparam int          FLOW_SPAN        = 65536;
   localparam int          NEW_FRAMES_KEPT  = 4096;
   localparam int          MBIST_SLACK      = 4;
+  // The close audit takes a message as written within CLOSE_LAG cycles of
+  // its last word at the pins, which holds only while the port takes words
+  // freely, and a close on storage pressure as issued within PRESSURE_LAG
+  // cycles of the block count that called for it.
+  localparam int          CLOSE_LAG        = 16;
+  localparam int          PRESSURE_LAG     = 16;
   localparam longint      FOREVER          = 64'h3FFF_FFFF_FFFF_FFFF;
 
   typedef logic [258:0] frame_word_t;
@@ -412,6 +418,18 @@ package mtp_ref_model;
     longint         taken [$];
   endclass
 
+  // Frame record of the close audit
+  class mtp_ref_audit;
+    int             conn;
+    logic [15:0]    seq;
+    longint         sof_cycle;
+    bit             early;
+    longint         first_cycle [$];
+    longint         last_cycle  [$];
+    int             granules    [$];
+    longint         closed_by;
+  endclass
+
   class mtp_ref_deferred;
     longint         due;
     int             port;
@@ -518,6 +536,10 @@ package mtp_ref_model;
     longint         flush_low  [$];
     longint         flush_high [$];
     mtp_ref_closing closing    [$];
+
+    // Close audit
+    bit             audit_on;
+    mtp_ref_audit   audit [$];
 
     // Frames in the order they left
     longint         sent_sof  [$];
@@ -655,6 +677,8 @@ package mtp_ref_model;
       acker.delete();
       timer_cycle    = cycle;
       pressure_cycle = -1;
+      audit_on       = 1'b0;
+      audit.delete();
       in_message     = 1'b0;
       words_left     = 0;
       message_bad    = 1'b0;
@@ -1264,6 +1288,7 @@ package mtp_ref_model;
       mtp_ref_closing late;
       if (target.message.size() == 0) return;
       oldest = target.message[0].first_cycle;
+      if (audit_on) audit_frame(target, oldest > age_cycle && !frame_filled && target.sof_cycle < oldest + longint'(age_limit));
       if (oldest <= age_cycle) return;
 
       if (target.granules > FRAME_GRANULES)
@@ -1287,6 +1312,124 @@ package mtp_ref_model;
       if (!frame_filled && target.sof_cycle < oldest + longint'(age_limit) && pressure_cycle < oldest)
         mismatch($sformatf("port %0d connection %0d seq %0d: %0d granules sent at cycle %0d, before AGE_LIMIT %0d from cycle %0d, without fill or storage pressure",
                            index, target.conn, target.seq, target.granules, target.sof_cycle, age_limit, oldest));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Close audit
+    // ------------------------------------------------------------------------
+    // A frame that leaves before it is due and short of 512 bytes can only
+    // have closed on storage pressure. The audit starts on an empty queue,
+    // keeps every new frame that leaves, and judges those frames once the
+    // case has drained the port.
+    function void audit_start();
+      audit_on = 1'b1;
+      audit.delete();
+    endfunction
+
+    function void audit_frame(mtp_ref_frame target, bit early);
+      mtp_ref_audit entry;
+      entry = new();
+      entry.conn      = target.conn;
+      entry.seq       = target.seq;
+      entry.sof_cycle = target.sof_cycle;
+      entry.early     = early;
+      foreach (target.message[m]) begin
+        entry.first_cycle.push_back(target.message[m].first_cycle);
+        entry.last_cycle.push_back(target.message[m].last_cycle);
+        entry.granules.push_back(target.message[m].granule.size());
+      end
+      audit.push_back(entry);
+    endfunction
+
+    // Most blocks the open frames can have held in cycle at. A frame counts
+    // from its first message until it surely closed, with the blocks of the
+    // messages taken by then.
+    function int audit_blocks(longint at);
+      int blocks;
+      int granules;
+      blocks = 0;
+      foreach (audit[i]) begin
+        if (audit[i].first_cycle[0] > at || audit[i].closed_by < at) continue;
+        granules = 0;
+        foreach (audit[i].first_cycle[m]) begin
+          if (audit[i].first_cycle[m] <= at) granules += audit[i].granules[m];
+        end
+        blocks += (granules + GRANULES_PER_BLOCK - 1) / GRANULES_PER_BLOCK;
+      end
+      return blocks;
+    endfunction
+
+    // A frame surely closed by its first word, by the write of its last
+    // message when that filled it, and by the write of the next message of
+    // its connection. Messages still queued count as one open frame per
+    // connection.
+    function void audit_closing();
+      mtp_ref_audit entry;
+      int           judged;
+      int           peak;
+      int           blocks;
+      longint       start;
+
+      // Messages still queued
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (queue[d].item.size() == 0) continue;
+        entry = new();
+        entry.conn      = d;
+        entry.sof_cycle = FOREVER;
+        entry.early     = 1'b0;
+        foreach (queue[d].item[m]) begin
+          entry.first_cycle.push_back(queue[d].item[m].first_cycle);
+          entry.last_cycle.push_back(queue[d].item[m].last_cycle);
+          entry.granules.push_back(queue[d].item[m].granule.size());
+        end
+        audit.push_back(entry);
+      end
+
+      // Latest close of each frame
+      foreach (audit[i]) begin
+        audit[i].closed_by = audit[i].sof_cycle;
+        if (total_granules(audit[i]) >= FRAME_GRANULES && audit[i].last_cycle[$] + CLOSE_LAG < audit[i].closed_by)
+          audit[i].closed_by = audit[i].last_cycle[$] + CLOSE_LAG;
+        for (int j = i + 1; j < audit.size(); j++) begin
+          if (audit[j].conn != audit[i].conn) continue;
+          if (audit[j].last_cycle[0] + CLOSE_LAG < audit[i].closed_by) audit[i].closed_by = audit[j].last_cycle[0] + CLOSE_LAG;
+          break;
+        end
+      end
+
+      // Counted in a loop of its own, since Verilator 5.046 folded a count
+      // kept in the judging loop below to zero.
+      judged = 0;
+      foreach (audit[i]) judged += int'(audit[i].early);
+
+      // Early frames against the block bound
+      foreach (audit[i]) begin
+        if (audit[i].early) begin
+          start = audit[i].last_cycle[$] - PRESSURE_LAG;
+          peak  = audit_blocks(start);
+          foreach (audit[j]) begin
+            foreach (audit[j].first_cycle[m]) begin
+              if (audit[j].first_cycle[m] > start && audit[j].first_cycle[m] <= audit[i].closed_by) begin
+                blocks = audit_blocks(audit[j].first_cycle[m]);
+                if (blocks > peak) peak = blocks;
+              end
+            end
+          end
+          if (peak <= BLOCKS - PRESSURE_BLOCKS)
+            mismatch($sformatf("port %0d connection %0d seq %0d: %0d granules sent at cycle %0d, before AGE_LIMIT and short of 512 bytes, but the open frames held at most %0d blocks from cycle %0d until it surely closed at cycle %0d, so storage pressure was never in force",
+                               index, audit[i].conn, audit[i].seq, total_granules(audit[i]), audit[i].sof_cycle, peak, start, audit[i].closed_by));
+        end
+      end
+      $display("NOTE port %0d: close audit of %0d frames, %0d closed before they were due and short of 512 bytes", index, audit.size(), judged);
+      audit_on = 1'b0;
+      audit.delete();
+    endfunction
+
+    function int total_granules(mtp_ref_audit entry);
+      int total;
+      total = 0;
+      foreach (entry.granules[m]) total += entry.granules[m];
+      return total;
     endfunction
 
     function void log_sent(longint cycle);

@@ -3124,6 +3124,73 @@ package mtp_tb_pkg;
       drain();
     endtask
 
+    // With mac_ready low, twenty one-granule frames close on age. Six go to
+    // the frame builder, whose reads free their blocks, one to its offer
+    // register and thirteen to the closed-frame queue, one block each.
+    // Fourteen open frames of 29 and 30 granules then hold 112 blocks, and
+    // two are free. A 48-byte message that does not fit the 30-granule frame
+    // of the second destination takes the last block but one, and the close
+    // of that frame and the fill of the next destination behind it take the
+    // queue to 15 entries before the block count sees them. The pressure
+    // close of the first destination, chosen in that cycle, is held with no
+    // room in the queue while those two frames end the pressure. A 16-byte
+    // message then joins its frame, and once frames leave that frame must
+    // stay open, since it is not due, is short of 512 bytes and no pressure
+    // is left. The close audit judges every frame of the case.
+    // The counts follow the depth of the frame builder; at another depth the
+    // case still passes but holds no close.
+    task case_pressure_hold(logic [PORTS-1:0] ports);
+      localparam int ONE_BLOCK_FRAMES = 20;
+      localparam int HELD_DEST        = 1;
+      localparam int OVER_DEST        = 2;
+      localparam int FILL_DEST        = 3;
+      localparam int LAST_DEST        = 14;
+
+      set_phase("pressure close held behind a full closed-frame queue");
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        model.port[p].audit_start();
+        mac_ready_pct[p] = 0;
+        traffic_duty[p]  = 100;
+      end
+
+      // One-block frames closed on age
+      set_age(ports, 2);
+      for (int i = 0; i < ONE_BLOCK_FRAMES; i++) begin
+        for (int p = 0; p < PORTS; p++) if (ports[p]) push_message(p, HELD_DEST + i % LAST_DEST, 0, 1'b0, -1);
+        step(4);
+      end
+      step(150);
+
+      // Open frames two blocks short of pressure
+      set_age(ports, 65535);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        push_granules(p, HELD_DEST, 30);
+        push_granules(p, OVER_DEST, 30);
+        for (int d = FILL_DEST; d <= LAST_DEST; d++) push_granules(p, d, 29);
+      end
+      wait_fabric_idle(2000);
+      step(20);
+
+      // Pressure for one cycle
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        push_message(p, OVER_DEST, 1, 1'b0, -1);
+        push_message(p, FILL_DEST, 1, 1'b0, -1);
+      end
+      step(100);
+      for (int p = 0; p < PORTS; p++) if (ports[p]) push_message(p, HELD_DEST, 0, 1'b0, -1);
+      step(100);
+
+      for (int p = 0; p < PORTS; p++) if (ports[p]) mac_ready_pct[p] = 100;
+      step(300);
+      set_age(ports, 2);
+      drain();
+      for (int p = 0; p < PORTS; p++) if (ports[p]) model.port[p].audit_closing();
+      set_age(ports, 32);
+    endtask
+
     // ------------------------------------------------------------------------
     // Configuration across the relay
     // ------------------------------------------------------------------------
@@ -3810,6 +3877,8 @@ package mtp_tb_pkg;
         step(900);
         drain();
       end
+
+      case_pressure_hold(pair);
 
       set_phase("single 16-byte message");
       set_age(pair, 20);

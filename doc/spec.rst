@@ -1035,8 +1035,11 @@ following table.
        a new frame with no idle cycle at the switch
    * - ``+test=queueing``
      - Round-robin 16-byte loads over all destinations with a backlog,
-       storage pressure, single-message frames, and timeouts of 0 and 1
-       inside multi-word messages
+       storage pressure, single-message frames, timeouts of 0 and 1
+       inside multi-word messages, and a pressure close held behind a full
+       closed-frame queue while storage pressure ends, after which every
+       frame that left short of 512 bytes and before its age limit must
+       have closed under storage pressure
    * - ``+test=lost``
      - A frame that is never acknowledged, replayed by the timer, and a
        flush followed by ``CONN_START`` and traffic on the same connection

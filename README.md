@@ -138,10 +138,11 @@ Open, with the cause:
   by assertions, not confirmed bit by bit), `mtp_framer.sv:383` (a
   descriptor read earlier, hidden by the replay that must go next),
   `mtp_framer.sv:295` (equivalent, the header also waits for its first
-  payload word), `mtp_replay.sv:359` (equivalent, a load enable that only
-  rewrites the held value) and `mtp_scheduler.sv:309` (a pressure close
-  held by a full closed-frame queue while pressure ends, not yet reached
-  by a test). The bench case that kills `mtp_queue.sv:463` depends on the
+  payload word), and `mtp_replay.sv:359` (equivalent, a load enable that only
+  rewrites the held value). `mtp_scheduler.sv:309` (a pressure close held
+  by a full closed-frame queue while pressure ends) is now caught by the
+  close audit in `+test=queueing +seed=8`, whose case holds such a close
+  only while the frame builder absorbs six frames with `mac_ready` low. The bench case that kills `mtp_queue.sv:463` depends on the
   internal order of link slots for seed 8.
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
   check runs on netlists.

@@ -121,6 +121,58 @@ if {$step eq "repair"} {
   note "incremental global routing started"
 
   # --------------------------------------------------------------------------
+  # Input port buffers
+  # --------------------------------------------------------------------------
+  # The placer pulled the port buffer of out_ready 100 um from its pin
+  # toward its loads. The 18.2 fF of wire ahead of the buffer then takes
+  # the transition of the driver outside, which the partition's view,
+  # written at an ideal transition, leaves out, and flat timing of run
+  # top_n3_eco missed setup by 8.5 ps on that path where the top's sign-off
+  # read +6.0 ps. Each input port's buffer farther than 10 um from its pin
+  # moves into the row beside the pin, where the wire hangs behind it, and
+  # takes the next wider cell of its family to drive it. Hold buffers that
+  # repair put first on a port net keep their place and size.
+  set core        [$block getCoreArea]
+  set dbu         [$block getDbUnitsPerMicron]
+  set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+  set port_reach  [expr {10 * $dbu}]
+  set moved_ports {}
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL" || ![is_signal $net]
+        || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^BUFx} [[$buffer getMaster] getName]] || [string match hold* [$buffer getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$buffer getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $port_reach} {
+      continue
+    }
+    set larger [larger_cell [$buffer getMaster]]
+    if {$larger ne ""} {
+      $buffer swapMaster $larger
+    }
+    set width [[$buffer getMaster] getWidth]
+    set new_x [expr {max([$core xMin], min([$core xMax] - $width, $pin_x - $width / 2))}]
+    set new_x [expr {[$core xMin] + ($new_x - [$core xMin]) / $site_width * $site_width}]
+    set new_y [expr {max([$core yMin], min([$core yMax] - $row_height, $pin_y))}]
+    set new_y [expr {[$core yMin] + ($new_y - [$core yMin]) / $row_height * $row_height}]
+    $buffer setLocation $new_x $new_y
+    $buffer setPlacementStatus PLACED
+    dict set moved_ports [$buffer getName] 1
+    note [format "port buffer %s of %s moves %.1f um to its pin as %s" [$buffer getName] [$bterm getName] \
+      [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] [[$buffer getMaster] getName]]
+  }
+
+  # --------------------------------------------------------------------------
   # Macro clock pins
   # --------------------------------------------------------------------------
   # The tree builder clusters SRAM clock pins with the registers beside
@@ -438,7 +490,7 @@ if {$step eq "repair"} {
         continue
       }
     }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_ports $name]} {
       lappend locked $inst
     }
   }
@@ -479,6 +531,7 @@ if {$step eq "repair"} {
 
   set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
   puts $report [format "%-32s %s" "Source database" $::env(ECO_SOURCE)]
+  puts $report [format "%-32s %d" "Input port buffers moved" [dict size $moved_ports]]
   puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
   puts $report [format "%-32s %d" "Cells resized or moved" $moved]
   puts $report [format "%-32s %d" "New cells" $new_cells]

@@ -210,6 +210,55 @@ if {$step eq "repair"} {
   note "repeater chains out of the bands: [dict get $moved_chains south] south, [dict get $moved_chains north] north, $moved_repeaters repeaters"
 
   # --------------------------------------------------------------------------
+  # Long spans into the bands
+  # --------------------------------------------------------------------------
+  # A buffer in a band row whose driver stands far off takes a span that
+  # the router lays along the band on M2 and M3. The scan_out buffers in
+  # the south band behind the last channel repeater of their chain, 185 um
+  # away, read up to 464 ps of slew at SS with 60 to 115 um of M2 (run
+  # top_n6_eco), after their chain had moved 40 um up. Each such buffer
+  # over its slew limit or at the end of a moved chain, with its driver
+  # more than 60 um away, gets a repeater 40 um above its band in its own
+  # column, so the span stays above the band until the last 40 um.
+  set band_reach  [expr {round(60.0 * $dbu)}]
+  set band_cell   BUFx16f_ASAP7_75t_L
+  set band_repeaters 0
+  set band_loads      [dict keys $violating]
+  foreach entry $chains {
+    foreach iterm [[[[lindex $entry 1 end] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend band_loads [[$iterm getInst] getName]
+      }
+    }
+  }
+  foreach inst_name [lsort -unique $band_loads] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [dict exists $moved $inst_name] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= [$partition yMin] && $y < [$partition yMax]} {
+      continue
+    }
+    set input  [$inst findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $band_reach} {
+      continue
+    }
+    set row_y [expr {$y < [$partition yMin] ? [$partition yMin] + $lift : [$partition yMax] - $lift}]
+    insert_buffer -buffer_cell $band_cell -load_pins [list [sta::find_pin [$input getName]]] \
+      -buffer_name band_repeater_ -net_name band_repeater_net_ \
+      -location [list [expr {$x / double($dbu)}] [expr {[row_of $block $row_y] / double($dbu)}]]
+    incr band_repeaters
+    note [format "band span: %s at %.1f um from its driver %s gets a repeater above the band" $inst_name \
+      [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] [[$driver getInst] getName]]
+  }
+
+  # --------------------------------------------------------------------------
   # Slew
   # --------------------------------------------------------------------------
   # The driver of each pin over its slew limit takes the next wider cell of
@@ -369,6 +418,7 @@ if {$step eq "repair"} {
   puts $report [format "%-32s %s" "Source database" $::env(ECO_SOURCE)]
   puts $report [format "%-32s %s" "Partition clock delay buffers" [join [dict values [dict map {name count} $clock_pads {format "%s %d" $name $count}]] ", "]]
   puts $report [format "%-32s %d" "Port hold delay buffers" $port_pads]
+  puts $report [format "%-32s %d" "Repeaters above the bands" $band_repeaters]
   puts $report [format "%-32s %d south, %d north" "Repeater chains out of bands" [dict get $moved_chains south] [dict get $moved_chains north]]
   puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
   puts $report [format "%-32s %d" "Cells moved or reshaped" $changed]

@@ -226,6 +226,7 @@ $(STAMPS)/top-eco-$(TOP_ECO): $(STAMPS)/top-final-$(TOP_FINAL)
 	  done; \
 	done
 	$(TOP) FLOW_VARIANT=eco do-6_report
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	for corner in slow fast; do \
 	  $(TOP) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report_top.tcl REPORT_STAGE=6_final \
 	    REPORT_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_final_$$corner run; \

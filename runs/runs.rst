@@ -80,6 +80,8 @@ top_n5 (route)         mtp_top   global route       n/r         n/r           n/
 top_n6 (route)         mtp_top   global route       -30.0       -0.09         n/r     0         n/r    n/r (func SDC, M6 straps at 10.944 um)
 top_n6 (detailed)      mtp_top   detailed route     n/r         n/r           n/r     0         0      n/r (router violations; 557,137 um of wire)
 top_n6 (final)         mtp_top   GDS, extracted     -48.7       -0.05         -4.9    0         0      n/r (flow SDC, scan at the core clock)
+top_n6 (signed modes)  mtp_top   GDS, extracted     -2.17       -0.003        -4.76   0         0      n/r (each mode and corner alone, as sign-off times)
+top_n6_eco             mtp_top   ECO, extracted     +12.88      0             +3.11   0         0      n/r (ECO of commit 2309809, 12 slew misses at SS)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -116,3 +118,5 @@ Records:
   slack met in sign-off, slew and IR open
 - `top_n5 <top_n5.rst>`_, the top rebuilt on the views of port_n4, stopped in
   global route, and top_n6 with half the M6 straps
+- `top_n6_eco <top_n6_eco.rst>`_, the ECO with partition clock pads on the
+  routed top_n6

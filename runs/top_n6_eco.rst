@@ -69,6 +69,48 @@ Partition clock pins at SS              415.3 to 461.3 ps   435.2 to 459.4 ps
 Router violations                       0                   0
 ======================================  ==================  ==================
 
+Sign-off
+--------
+
+``signoff run signoff/mtp_top.toml --record`` on this database in the main
+checkout (commit 9e03722, 6 threads) gave::
+
+    PASS  slack        45 of 45 items passed, 252 s
+    PASS  drc          3 of 3 items passed, 9027 s
+            note: the deck ran on 521 of the die's 2601 windows; --seed draws others
+    SIGNOFF OPEN mtp_top (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +12.9 ps and hold +3.1 ps over every mode and corner, with
+0 router violations, 0 DRC violations, LVS, clocks, levels, goals, bench,
+gate-level runs, mutants, coverage and equivalence passing and the lock
+compared. Electrical is open on 12 slew pins at SS, 13 at TT and 26 at FF.
+The drop check reads 5.98% on VDD and 6.11% on VSS, against 2.85% and
+2.79% on run top_n3_eco, because with half the M6 straps each strap near a
+partition's strap centre, where the command feeds that partition's current,
+carries more of it. The project's check ``scripts/ir_spread.tcl``, with the
+current taken along the straps, reads 0.81% and 0.79% on this layout.
+
+The project's scripts on this database with the partition of run port_n4
+gave: scan shift through all 136 chains passes; the MBIST netlist run
+passes; ``reset_xcheck`` passes; SLVT is 25.3% of the top's 28,166 cells;
+the top's floorplan check passes (aspect 9.15, six channels of 10.368 um,
+chains 443 to 444 flops). Flat timing, with the ports counted from the
+reference register of this sign-off, reads::
+
+    func SS setup  worst slack     -2.0 ps   FAIL
+    func SS hold   worst slack      6.3 ps   PASS
+    func FF setup  worst slack    208.6 ps   PASS
+    func FF hold   worst slack     -8.4 ps   FAIL
+
+The setup miss runs from ``mac_ready[1]`` through the partition's port
+buffer, which stands 102 um from the ``out_ready`` pin, to the output clock
+gate of ``u_port1``. The hold miss runs from ``fab_data[396]`` into
+``u_port1/u_ingress.capture_data_q[140]``. In the partition's FF view that
+input's hold value is 121.2 ps, while the same path flat asks for 138.2 ps:
+``write_timing_model`` leaves the SDC's timing derates out of the view (a
+view written with a late derate of 1.5 came out the same), so the top misses
+the 5% on the partition's own clock and data paths.
+
 What stays open
 ---------------
 
@@ -82,3 +124,8 @@ net is slow. The stage was changed after this run (commit 5584d98): a band
 buffer over the limit, or at the end of a moved chain, with its driver
 more than 60 um away, gets a repeater 40 um above its band; its dry run on
 top_n6 adds 30 such repeaters. It has not been routed.
+
+The flat misses need partition views that carry the derates, and the
+partition's port buffer at its pin, which the partition's ECO of commit
+bb416a5 now does (its repair on run port_n4 moved that one buffer and kept
+setup +3.85 ps and hold +4.47 ps); neither has yet gone through the top.

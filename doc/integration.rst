@@ -15,10 +15,9 @@ partitions, ``u_port0`` to ``u_port7`` from west to east in the MAC's port
 order, with the top logic in a centre region between ``u_port3`` and
 ``u_port4``. The western partitions are mirrored (MY), which turns their
 side edge toward the centre. The chip sees this only in the positions of
-the port pins. In run top_s10 the block measures 1,895.616 x 144.720 um and
-the centre region is 36.27 um wide. The partition outline is now set to
-177.984 x 162.000 um in its flow settings, which makes the strip shorter
-and taller, and the size of a build is the outline of its GDS.
+the port pins. The block measures 1,522.368 x 166.320 um (run top_n6_eco),
+with partitions of 177.984 x 162.000 um and channels of 10.368 um, and the
+size of a build is the outline of its GDS.
 
 The pin sides of the block are listed in the following table. The pin
 shapes and their labels are in the block's GDS.
@@ -38,8 +37,11 @@ The block uses M1 to M7 for signals and M8 and M9 for power. Supplies are
 taken from VDD and VSS bumps with 16 um pads on a 50 um pitch for each rail.
 The static IR drop is shared as 2.4% for the top and 0.6% for each
 partition, on the assumption that the bumps deliver the nominal supply.
-Sign-off measured 2.29% on VDD and 2.17% on VSS at the top (run top_s10)
-and 0.39% in the partition (run port_eco).
+In the partition, sign-off measured 0.47% (run port_n4). At the top, the
+project's check with each partition's current taken along its supply
+straps measured 0.81% on VDD and 0.79% on VSS (run top_n6_eco). Sign-off's
+own reading of the top, 6.11%, takes each partition's current at the
+centre of each strap and is not a drop that the block sees.
 
 2 Clock and reset
 =================
@@ -58,13 +60,13 @@ block's ``clk`` pin earlier than those registers by the block's insertion
 delay. The mean arrivals measured by sign-off are listed in the following
 table.
 
-===========  =======================  ==========================
-Corner       mtp_top (run top_s10)    mtp_port (run port_eco)
-===========  =======================  ==========================
-SS           976 ps                   321 ps
-TT           769 ps                   243 ps
-FF           650 ps                   199 ps
-===========  =======================  ==========================
+===========  ==========================  ==========================
+Corner       mtp_top (run top_n6_eco)    mtp_port (run port_n4)
+===========  ==========================  ==========================
+SS           768 ps                      311 ps
+TT           594 ps                      232 ps
+FF           495 ps                      188 ps
+===========  ==========================  ==========================
 
 The clock must run during reset, because the reset is synchronous behind the
 synchronizer.
@@ -260,8 +262,8 @@ to 135 hold the top's flops. No chain crosses a level. The scan ports of
 the partitions pass no relay register, so a partition chain has the same
 length at every port, while the relay registers are top flops on the top's
 chains. The scan map gives each chain's ports,
-length and end flops. In the map of runs top_s10 and port_eco a partition
-chain holds 631 or 632 flops and a top chain 374 or 375. The entry sequence
+length and end flops. On the final databases of runs port_n4 and top_n6_eco
+a partition chain holds 666 flops and a top chain 443 or 444. The entry sequence
 is listed in the following table.
 
 ====  =====================================================================
@@ -310,7 +312,7 @@ Step  Action
 The outer partitions run one cycle behind the inner ones, and the controller
 waits for their flags before it sets done, so the procedure is the same for
 every partition. The bench measured 10,516 cycles from start to done (top
-sign-off on run top_s10), and the relay stage does not change the count
+sign-off on run top_n6_eco), and the relay stage does not change the count
 (Pisolite-MTP specification, section 6.2). The fail flags stay set until the
 next MBIST start or reset.
 
@@ -396,10 +398,10 @@ runs in which they were made.
    * - View
      - Checked against
    * - Both GDS
-     - ``signoff`` drc and lvs pass on the GDS of runs port_eco and top_s10.
-       The DRC deck ran on 69 of the partition's 345 windows and on 570 of
-       the top's 2,850, and did not judge the rules that stock blocks also
-       break. The SRAMs were taken as their LEF pins. ASAP7 has no LVS deck,
+     - ``signoff`` drc and lvs pass on the GDS of runs port_n4 and
+       top_n6_eco. The DRC deck ran on 62 of the partition's 306 windows and
+       on 521 of the top's 2,601, and did not judge the rules that stock
+       blocks also break. The SRAMs were taken as their LEF pins. ASAP7 has no LVS deck,
        so the metal was traced to the cell pins, and the top's LVS traces
        the partitions to their pins only. In packing, the top's GDS must place the partition cell eight
        times, with the outline, the number of subcells and the shapes of
@@ -407,38 +409,44 @@ runs in which they were made.
    * - Partition LEF and Liberty
      - The top's sign-off (macros check) found the LEF equal to the one that
        its layout was made with, and the Liberty pins equal to the LEF's.
-       The top was timed with the Liberty views. The levels check requires
-       the partition's own sign-off run to pass on the same GDS and RTL, and
-       it stays open because that run ends SIGNOFF OPEN. ``signoff`` does
-       not compare the Liberty's timing with the routed partition. Flat
-       timing times the paths across the boundary without the Liberty
+       The top was timed with the Liberty views. The levels check, which
+       requires the partition's own sign-off run to pass on the same GDS and
+       RTL, passes (runs port_n4 and top_n6_eco). ``signoff`` does not
+       compare the Liberty's timing with the routed partition. The views
+       are written by ``write_timing_model``, which leaves the SDC's timing
+       derates out, so their setup and hold values lack the 5% on the
+       partition's own clock and data paths (``in_data[140]`` at FF: 121.2
+       ps of hold in the view, 138.2 ps in flat timing). Flat timing times
+       the paths across the boundary without the Liberty
    * - Netlists
      - ``signoff`` equiv and rtl prove them equal to the synthesized
        netlist and the RTL with ``scan_en`` and ``test_mode`` at 0, and
-       gatesim passes the bench on them (runs port_eco and top_s10)
+       gatesim passes the bench on them (runs port_n4 and top_n6_eco)
    * - SPEF
-     - ``signoff`` parasitics finds every loaded net annotated, 69,893 in
-       the partition and 29,378 in the top
+     - ``signoff`` parasitics finds every loaded net annotated, 72,624 in
+       the partition and 32,862 in the top (runs port_n4 and top_n6_eco)
    * - SDC
      - In packing, each is compared with the constraints that sign-off read
        at SS, TT and FF, and must be the same apart from the reference
-       register. On runs port_eco and top_s10 the reference register lies
-       within 0.1 ps of the mean clock arrival at every corner. Read alone
+       register. In the last packing, of runs port_eco and top_s10, the
+       reference register lay within 0.1 ps of the mean clock arrival at
+       every corner. Read alone
        in a fresh OpenSTA session on the hand-off netlists, the partition's
        ``func`` SDC and the top's ``shift`` SDC were written back unchanged
    * - Scan map
      - ``scripts/scan_shift`` shifted through all 136 chains on the final
-       databases of runs top_s10 and port_s9. The map itself comes from run
+       databases of runs top_n6_eco and port_n4. The map itself comes from run
        top_s10 with the partition of run port_eco. In packing, every chain
        must appear once with its ports, length and end flops
    * - MBIST map
      - ``scripts/mbist_netlist`` reported a stuck bit in all 128 macros at
        once and in ``u_port5`` ``u_ring2`` alone, by partition and macro, on
-       the final netlists of runs top_s10 and port_s9. In packing, every
+       the final netlists of runs top_n6_eco and port_n4. In packing, every
        partition must list each of its 16 fail bits once
    * - Flat timing
      - ``scripts/flat_timing.tcl`` on the sign-off netlists and SPEF of
-       runs top_s10 and port_eco, every driver annotated
+       runs top_n6_eco and port_n4, every driver annotated, with the ports
+       counted from the reference register of the top's sign-off
 
 8.3 Building the views
 ----------------------
@@ -454,9 +462,10 @@ leaves the folder without its manifest. The logs of the packing are kept in
 ``build/checks/handoff``. The sources can be pointed at the folders of an
 earlier run with the ``HANDOFF_*`` variables of ``handoff.mk``.
 
-The state of sign-off is given in the repository's README. Both levels end
-SIGNOFF OPEN (runs port_eco and top_s10), and flat timing fails, at SS by
--422.8 ps of setup and -187.0 ps of hold in ``func``.
+The state of sign-off is given in the repository's README. The partition
+ends SIGNOFF PASS (run port_n4) and the top SIGNOFF OPEN on electrical and
+IR drop (run top_n6_eco), and flat timing fails by 2.0 ps of setup at SS
+and 8.4 ps of hold at FF, both into ``u_port1``.
 
 9 Exclusions
 ============

@@ -9,7 +9,7 @@ in a strip around the top level `mtp_top`, which holds the management
 decoder, the acknowledge fan-out, the MBIST controller, test control and
 reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
-![mtp_top routed and assembled, 1,522.368 x 166.320 um (run top_n3)](runs/mtp_top_place.png)
+![mtp_top routed and assembled, 1,522.368 x 166.320 um (run top_n6_eco)](runs/mtp_top_place.png)
 
 ![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_n4)](runs/mtp_port_place.png)
 
@@ -22,21 +22,20 @@ centre, the partition captures its message stream in a register at the
 pins, the top's input streams end at a register, and hold at the top's
 ports is repaired in the bands.
 
-The top of the current RTL (commit bf6f9c4) was routed in run top_n3 and
-repaired by the top's ECO stage (`flow/scripts/eco_top.tcl`) in run
-top_n3_eco. Its sign-off passes slack in every mode and corner (setup
-+6.0 ps, hold +1.5 ps), routing and DRC with 0 violations, LVS, the bench
-and the gate-level runs. It stays open
-on electrical (35 pins over the 320 ps slew limit at SS, 98 at FF) and on
-IR drop, where the command reads 2.85% against 2.4% because it feeds each
-partition's current into the middle of each supply strap (a `tool:` row
-in `signoff/pending`; the project's check `scripts/ir_spread.tcl` reads
-0.77% with the current taken along the straps). Run top_n3 was built on the
-partition's views of run port_n3. The rebuild on the final views of run
-port_n4 (run top_n5) failed in global route with 4 gcells of M6
-overflowing, so the M6 straps over the partitions were halved (run
-top_n6). The records are in `runs/`. The pictures come from runs top_n3
-and port_n4, made by `flow/scripts/picture.py`.
+The top of the current RTL (commit bf6f9c4) is built by `make top-final`
+on the partition of run port_n4 (run top_n6) and repaired by the top's ECO
+stage of commit 2309809 (`flow/scripts/eco_top.tcl`) in run top_n6_eco.
+Its sign-off is SIGNOFF OPEN: slack passes in every mode and corner (setup
++12.9 ps, hold +3.1 ps), with routing and DRC at 0 violations, LVS, clocks,
+levels, the bench, the gate-level runs, mutants and coverage. It stays open
+on electrical (12 pins over the 320 ps slew limit at SS, 26 at FF) and on IR
+drop, where the command reads 6.11% against 2.4% because it feeds each
+partition's current into the middle of each supply strap (a `tool:` row in
+`signoff/pending`; the project's check `scripts/ir_spread.tcl` reads 0.81%
+with the current taken along the straps). Flat timing of both levels misses
+by 2.0 ps of setup and 8.4 ps of hold, because the partition's views are
+written without the SDC's derates. The records are in `runs/`. The pictures
+come from runs top_n6_eco and port_n4, made by `flow/scripts/picture.py`.
 
 The RTL was frozen at commit 594abae. Each change since has its reason in
 its commit: the partition's assertions judged only after the first reset
@@ -51,36 +50,35 @@ registers at the top's input streams (commit bf6f9c4, review U8).
 The partition's figures come from `signoff run` on run port_n4 (the RTL of
 commit 1b6eafc, the routed base of run port_n3 and the ECO stage of
 commit 51c68c7, bench of commit 485250e), kept in `runs/signoff.csv`. The
-top's come from `signoff run` on run top_n3_eco (RTL of commit bf6f9c4,
-routed in run top_n3 on the partition's views of run port_n3, ECO stage of
-commit 0aef477, assembled with the partition of run port_n4) and from the
-own scripts on the same data.
+top's come from `signoff run` at commit 9e03722 on run top_n6_eco (RTL of
+commit bf6f9c4, `make top-final` on the partition of run port_n4, ECO stage
+of commit 2309809) and from the own scripts on the same data.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
 | Clock, func and mbist, partition | 941 ps | setup +3.9 ps at SS after the ECO stage | signoff on run port_n4 | met |
-| Clock, func and mbist, top | 941 ps | met in every mode and corner; +6.0 ps at SS in the ECO stage's timing (before the ECO -8.4 ps, run top_n3) | signoff on run top_n3_eco | met |
-| Hold at FF | 0 ps or better | partition +4.5 ps; top +1.5 ps (before the ECO -3.2 ps) | signoff on runs port_n4 and top_n3_eco | met |
+| Clock, func and mbist, top | 941 ps | met in every mode and corner, +12.9 ps (before the ECO -2.2 ps, run top_n6) | signoff on run top_n6_eco | met |
+| Hold at FF | 0 ps or better | partition +4.5 ps; top +3.1 ps (before the ECO -4.8 ps) | signoff on runs port_n4 and top_n6_eco | met |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
-| MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n3_eco and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
+| MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n6_eco and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
 | Mutants caught | 85% (control 70%) | partition 96.7% (90%), top 100% (85%) | signoff on run port_n4, `--only mutants` on the top | met |
 | Coverage over all runs | 90% of lines and branches | partition 99.68% and 99.17%, top 99.87% and 99.45% (commit 165662b) | signoff on run port_n4, CI | met |
 | SRAM-pin setup slack in func | at least 40 ps | 43.8 ps worst, at the inputs of `u_qram1`, on the sign-off SPEF at SS | `scripts/sram_slack.tcl` on run port_n4 | met |
-| SLVT share | at most 35% | partition 10.6% (run port_n4), top 24.0% (run top_n3_eco) | `scripts/vt_share.tcl` | met |
+| SLVT share | at most 35% | partition 10.6% (run port_n4), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
 | Partition utilization | 53% within 0.5 | 53.46% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n4 | met |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
 | Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_n3 | met |
-| Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n3_eco and port_n4 | met |
+| Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n6_eco and port_n4 | met |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 0.77% (VDD) and 0.74% (VSS) with each partition's current taken along its straps; the command reads 2.85% and 2.79% with it taken at each strap's centre | signoff ir on run port_n4, `scripts/ir_spread.tcl` and signoff ir on run top_n3_eco | partition met, top open (`tool:` row) |
-| Routing, DRC | no violation | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC in 521 windows | signoff on runs port_n4 and top_n3_eco | met |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_n4, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
+| Routing, DRC | no violation | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC in 521 windows | signoff on runs port_n4 and top_n6_eco | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/mtp_port.toml --record` on run port_n4 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed (drc, lvs, routing, clocks, levels, bench, gatesim, mutants among them); slack failed only because its pending row still stood (nothing failed under it), and `--only slack` with the row removed passes (setup +6.0 ps, hold +1.5 ps); electrical open (35 slew pins at SS) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n3_eco | open |
-| Flat timing | clean at SS and FF in every mode | setup met (func SS +3.9 ps, FF +216.1 ps); hold -11.9 ps at SS and -10.2 ps at FF from `mac_ready[5]` into `u_port5` | `scripts/flat_timing.tcl` on runs top_n3_eco and port_n4 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
+| Flat timing | clean at SS and FF in every mode | setup -2.0 ps at SS (func, mbist) from `mac_ready[1]` into `u_port1`; hold -8.4 ps at FF (func, shift) from `fab_data[396]` into `u_port1`; shift setup and SS hold met | `scripts/flat_timing.tcl` on runs top_n6_eco and port_n4 | open |
 
 ## What is closed and what is open
 
@@ -91,41 +89,40 @@ coverage checks passing, constraints by mode for both levels, the
 partition's flow to GDS and its ECO stage, the partition's sign-off
 (SIGNOFF PASS, run port_n4), the partition abstracts, the top's flow with
 the relay registers, the channel repeaters, the port hold buffers in the
-bands and the trunk balanced on estimates, the top's ECO stage, the top's
-slack and hold in every mode and corner (run top_n3_eco), the scan and
-MBIST maps, the hand-off packing (`make handoff`), the own scripts, and
-`make signoff`.
+bands and the trunk balanced on estimates, the top's ECO stage with the
+partitions' clock pins balanced on the routes, the top's slack and hold in
+every mode and corner on the top built by `make top-final` (run
+top_n6_eco),
+DRC, LVS, clocks and levels at the top, the scan and MBIST maps, the
+hand-off packing (`make handoff`), the own scripts, and `make signoff`.
 
 Open, with the cause:
 
-- Top slew (run top_n3_eco): 35 pins over 320 ps at SS and 98 at FF,
-  worst 408 ps. Repeater chains moved out of the south band by the ECO
-  still routed their spans down into the band on M2 and M4, five spans
-  end at `scan_out` port buffers, and the scan enable nets of the
-  acknowledge queues hang on single `BUFx24` drivers with up to 132
-  loads. The ECO stage now lifts such chains 40 um above the band and
-  splits those drivers (commit 6128cf9); a dry run on run top_n3 puts
-  every such span on M6, and it has not yet been routed.
+- Top slew (run top_n6_eco): 12 pins over 320 ps at SS and 26 at FF,
+  worst 464 ps. The ECO lifted the band-row repeater chains 40 um, and the
+  spans of about 185 um from their last repeater to the `scan_out` port
+  buffers in the centre's south band then ran 60 to 115 um on M2. The ECO
+  stage now puts a repeater 40 um above the band on such spans (commit
+  5584d98, 30 in its dry run); it has not been routed. At FF the scan
+  enable pins behind the split buffers read up to 337 ps.
 - Top IR drop (`tool:` row): the command takes each partition's current
-  into the centre of each of its M5 supply straps and reads 2.85%; with
-  the current taken along the straps, `scripts/ir_spread.tcl` reads 0.77%
-  on the same layout (run top_n3_eco).
-- Flat timing: hold -11.9 ps at SS from `mac_ready[5]` into `u_port5`.
-  The routed trunk brings the partitions' clock pins 41 ps apart although
-  the tree balanced them within 5 ps on estimates; a balance of the
-  partitions' taps on the routes is not built yet.
-- Run top_n3 was built on the partition's views of run port_n3, so `make`
-  rebuilds the top. The rebuild on the views of run port_n4 stopped in
-  global route with 4 gcells of M6 over (run top_n5); with half the M6
-  straps it routes without overflow at global route (run top_n6, setup
-  -30.0 ps at SS from `mac_ready` into the east partitions before the
-  ECO, its clock pins 441 to 500 ps apart) and its detailed route ends
-  with 0 violations. Its ECO stage and sign-off have not been run. `make signoff` has not been run end to end
-  from a clean checkout.
-- `flow/scripts/eco_top.tcl` repeats about 15 procedures and blocks of
-  `flow/scripts/eco_port.tcl`. They are to share one file when the
-  partition is next rebuilt, since any edit of `eco_port.tcl` rebuilds
-  the partition's ECO and the whole top.
+  into the centre of each of its M5 supply straps and reads 6.11% since the
+  M6 straps over the partitions were halved; with the current taken along
+  the straps, `scripts/ir_spread.tcl` reads 0.81% on the same layout (run
+  top_n6_eco).
+- Flat timing: setup -2.0 ps at SS and hold -8.4 ps at FF, both into
+  `u_port1`. `write_timing_model` leaves the SDC's derates out of the
+  partition's views (a late derate of 1.5 gave the same view), so the top
+  is timed without the 5% on the partitions' own clock and data paths
+  (hold of `in_data[140]`: 121.2 ps in the view, 138.2 ps flat). The
+  views are to carry the derated checks, and the partition's ECO now moves
+  `out_ready`'s port buffer, which stood 102 um from its pin, beside it
+  (commit bb416a5); neither has gone through the top yet.
+- `make signoff` has not been run end to end from a clean checkout in one
+  session. A clean clone of commit 5584d98 rebuilt the partition to its ECO
+  stage with the same stage digests and figures as the runs above (setup
+  +3.85 ps, hold +4.47 ps after the moved port buffer) and went on into the
+  top; it is cut by the end of the session and resumes from its stamps.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks

@@ -23,6 +23,73 @@ foreach library [concat $::env($library_key) [expr {[info exists ::env(ADDITIONA
 read_db $database
 
 # ----------------------------------------------------------------------------
+# Parasitics and clock
+# ----------------------------------------------------------------------------
+if {![regexp {^([0-9])_} [file tail $database] -> stage]} {
+  error "$database does not carry a flow stage number"
+}
+
+# Before the tree the clock stays ideal, so the view carries no insertion
+# delay.
+proc read_parasitics {stage} {
+  if {[info exists ::env(PORT_SPEF)]} {
+    read_spef $::env(PORT_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+  if {$stage >= 4} {
+    set_propagated_clock [all_clocks]
+  }
+  set_clock_latency -source 0 [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Derated checks at the inputs
+# ----------------------------------------------------------------------------
+# write_timing_model leaves set_timing_derate out: a view written with a
+# late derate of 1.5 came out the same. The top would then time its paths
+# into the partition without the 5% on the partition's own clock and data
+# paths, 17 ps of hold at in_data[140] in flat timing of run top_n6_eco.
+# Each input's setup and hold values are measured first, with the SDC's
+# clock, derates and exceptions, every input at zero delay from an ideal
+# clock edge, no driver and no uncertainty, and are written over the
+# model's values below. With the derates at 1.0 this gives the model's own
+# values.
+set skipped {set_driving_cell set_input_delay set_output_delay set_clock_uncertainty}
+foreach command $skipped {
+  rename $command partition_$command
+  proc $command {args} {}
+}
+read_sdc $::env(PORT_SDC)
+foreach command $skipped {
+  rename $command {}
+  rename partition_$command $command
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set clock  [lindex [all_clocks] 0]
+set period [get_property $clock period]
+set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+read_parasitics $stage
+
+set checks {}
+foreach port [all_inputs -no_clocks] {
+  set values {}
+  foreach {check edge property} {setup rise slack_max_rise setup fall slack_max_fall hold rise slack_min_rise hold fall slack_min_fall} {
+    set slack [get_property $port $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      set values {}
+      break
+    }
+    dict set values $check $edge [expr {$check eq "setup" ? $period - $slack : -$slack}]
+  }
+  if {[dict size $values]} {
+    dict set checks [get_full_name $port] $values
+  }
+}
+puts "Derated checks measured at [dict size $checks] of [llength [all_inputs -no_clocks]] inputs"
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # write_timing_model folds the clock port's driving cell into every arc,
@@ -32,29 +99,42 @@ proc set_driving_cell {args} {}
 read_sdc $::env(PORT_SDC)
 rename set_driving_cell {}
 rename partition_set_driving_cell set_driving_cell
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# ----------------------------------------------------------------------------
-# Parasitics and clock
-# ----------------------------------------------------------------------------
-if {![regexp {^([0-9])_} [file tail $database] -> stage]} {
-  error "$database does not carry a flow stage number"
-}
-if {[info exists ::env(PORT_SPEF)]} {
-  read_spef $::env(PORT_SPEF)
-} else {
-  estimate_parasitics -placement
-}
-
-# Before the tree the clock stays ideal, so the view carries no insertion delay.
-if {$stage >= 4} {
-  set_propagated_clock [all_clocks]
-}
-set_clock_latency -source 0 [all_clocks]
+read_parasitics $stage
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 write_timing_model -library_name mtp_port_$corner -cell_name mtp_port $output/mtp_port_$corner.lib
+
+# Setup and hold values of the inputs from the derated measurement. An
+# input without a measured path keeps the model's value, and an input with
+# one whose check groups are not where the model writes them stops the run.
+set file [open $output/mtp_port_$corner.lib]
+set text [read $file]
+close $file
+set patched 0
+dict for {port values} $checks {
+  set start [string first "    pin(\"$port\") \{" $text]
+  if {$start < 0} {
+    error "the view has no pin $port"
+  }
+  set end [string first "\n    pin(\"" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string first "\n  \}" $text $start]
+  }
+  set block [string range $text $start $end]
+  foreach {check type} {setup setup_rising hold hold_rising} {
+    set pattern "(timing_type : $type;\\s*rise_constraint\\(scalar\\) \\\u007b\\s*values\\(\")\[^\"\]+(\"\\);\\s*\\\u007d\\s*fall_constraint\\(scalar\\) \\\u007b\\s*values\\(\")\[^\"\]+(\")"
+    set replacement [format "\\1%.5f\\2%.5f\\3" [dict get $values $check rise] [dict get $values $check fall]]
+    if {[regsub $pattern $block $replacement block] != 1} {
+      error "the $type group of pin $port is not where the model writes it"
+    }
+  }
+  set text [string replace $text $start $end $block]
+  incr patched
+}
+set file [open $output/mtp_port_$corner.lib w]
+puts -nonewline $file $text
+close $file
+puts "Derated setup and hold values written at $patched inputs of $output/mtp_port_$corner.lib"
 write_abstract_lef -bloat_occupied_layers $output/mtp_port.lef

@@ -412,12 +412,13 @@ runs in which they were made.
        The top was timed with the Liberty views. The levels check, which
        requires the partition's own sign-off run to pass on the same GDS and
        RTL, passes (runs port_n4 and top_n6_eco). ``signoff`` does not
-       compare the Liberty's timing with the routed partition. The views
-       are written by ``write_timing_model``, which leaves the SDC's timing
-       derates out, so their setup and hold values lack the 5% on the
-       partition's own clock and data paths (``in_data[140]`` at FF: 121.2
-       ps of hold in the view, 138.2 ps in flat timing). Flat timing times
-       the paths across the boundary without the Liberty
+       compare the Liberty's timing with the routed partition.
+       ``write_timing_model`` leaves the SDC's timing derates out, so the
+       setup and hold values of every input are measured again with the
+       derates and written over the model's. The runs named here used views
+       without them (``in_data[140]`` at FF: 121.2 ps of hold in the view,
+       134.9 ps measured with the derates, 138.2 ps in flat timing). Flat
+       timing times the paths across the boundary without the Liberty
    * - Netlists
      - ``signoff`` equiv and rtl prove them equal to the synthesized
        netlist and the RTL with ``scan_en`` and ``test_mode`` at 0, and

@@ -115,9 +115,10 @@ Open, with the cause:
   partition's views (a late derate of 1.5 gave the same view), so the top
   is timed without the 5% on the partitions' own clock and data paths
   (hold of `in_data[140]`: 121.2 ps in the view, 138.2 ps flat). The
-  views are to carry the derated checks, and the partition's ECO now moves
-  `out_ready`'s port buffer, which stood 102 um from its pin, beside it
-  (commit bb416a5); neither has gone through the top yet.
+  views now carry setup and hold values measured with the derates (commit
+  0a9cbc9, 134.9 ps there), and the partition's ECO now moves `out_ready`'s
+  port buffer, which stood 102 um from its pin, beside it (commit bb416a5);
+  neither has gone through the top yet.
 - `make signoff` has not been run end to end from a clean checkout in one
   session. A clean clone of commit 5584d98 rebuilt the partition to its ECO
   stage with the same stage digests and figures as the runs above (setup

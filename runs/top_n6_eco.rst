@@ -129,3 +129,13 @@ The flat misses need partition views that carry the derates, and the
 partition's port buffer at its pin, which the partition's ECO of commit
 bb416a5 now does (its repair on run port_n4 moved that one buffer and kept
 setup +3.85 ps and hold +4.47 ps); neither has yet gone through the top.
+
+Timed again in the ECO stage's measuring sessions with views written by the
+changed ``abstract_port.tcl`` of commit 0a9cbc9, whose input checks carry
+the derates, the same database reads setup -2.45 ps at SS from
+``mac_ready[1]`` into ``u_port1`` and hold -10.58 ps at FF on 502
+endpoints, the worst from ``fab_data[379]`` into ``u_port1``. Flat timing
+read -2.0 and -8.4 ps on the same paths, so the top's timing with the new
+views and flat timing now agree within about 2 ps. The ``fab_data`` inputs
+into ``u_port1`` keep about 167 ps of setup slack, so their hold can be
+repaired at the top.

@@ -158,9 +158,8 @@ through global placement, holds it to the floorplan check
 `scripts/check_floorplan.tcl` and its five bad-input cases in
 `tests/cases/`, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. `.ci/run` took 32.0
-minutes on a clean clone of commit fe9fca0, with an abstract test of two
-sessions beside it. Misses that are not met yet stand in `signoff/pending` with
+levels, the top's with the partition's Liberty. `.ci/run` took 37.1
+minutes on a clean clone of commit 0a9cbc9, with other runs beside it. Misses that are not met yet stand in `signoff/pending` with
 their figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`

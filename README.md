@@ -123,7 +123,8 @@ Open, with the cause:
   session. A clean clone of commit 5584d98 rebuilt the partition to its ECO
   stage with the same stage digests and figures as the runs above (setup
   +3.85 ps, hold +4.47 ps after the moved port buffer) and went on into the
-  top; it is cut by the end of the session and resumes from its stamps.
+  top. It was restarted at the last commit, which rebuilds the views with
+  their derated checks and the top after them; it resumes from its stamps.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks

@@ -18,18 +18,32 @@ define signoff_step
   || { echo "signoff step $(1): FAIL, see $(SIGNOFF_LOGS)/$(subst /,_,$(1)).log"; echo $(1) >> $(SIGNOFF_LOGS)/failed; }
 endef
 
-.PHONY: signoff
+.PHONY: signoff signoff-port
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# The partition runs first, because the top's levels check reads its
-# verdict. Every own script reads the final database of the flow or the
-# netlists and parasitics that signoff wrote from it.
-signoff: port-eco top-eco maps
+# The partition is signed off as soon as its ECO stage is done, so that
+# make -j 2 signoff runs it beside the top's flow. It must finish before the
+# top's run, whose levels check reads its verdict. Its exit status is kept
+# and judged with the other steps.
+SIGNOFF_JOBS     ?= 6
+SIGNOFF_PORT_KEY := $(call digest,$(PORT_ECO),signoff/mtp_port*.toml signoff/pending $(RTL) tb/*.sv tb/*/*.sv \
+                      constraints/mtp_port_*.sdc designs/mtp_port.json)
+
+signoff-port: $(STAMPS)/signoff-port-$(SIGNOFF_PORT_KEY)
+$(STAMPS)/signoff-port-$(SIGNOFF_PORT_KEY): $(STAMPS)/port-eco-$(PORT_ECO)
+	mkdir -p build/checks
+	status=0; signoff run signoff/mtp_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_PORT) > build/checks/signoff_port.log 2>&1 \
+	  || status=$$?; echo $$status > build/checks/signoff_port.status
+	$(call stamp,signoff-port,$(SIGNOFF_PORT_KEY))
+
+# Every own script reads the final database of the flow or the netlists and
+# parasitics that signoff wrote from it.
+signoff: signoff-port port-eco top-eco maps
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,signoff/mtp_port,signoff run signoff/mtp_port.toml --out $(SIGNOFF_PORT))
+	$(call signoff_step,signoff/mtp_port,cat build/checks/signoff_port.log && exit $$(cat build/checks/signoff_port.status))
 	$(call signoff_step,signoff/mtp_top,signoff run signoff/mtp_top.toml --out $(SIGNOFF_TOP))
 
 	$(call signoff_step,floorplan/mtp_port,CHECK_DB=$(SIGNOFF_PORT_ODB) CHECK_SETTINGS=flow/mtp_port/config.mk \

@@ -170,7 +170,7 @@ its own), `make top-place`, `make top-final` (the assembled GDS), `make
 top-eco` (the ECO stage on the routed top, timed again in every mode), `make
 maps` (the scan and MBIST maps), `make signoff` (both levels to GDS, `signoff
 run` on each, then every own check on the final data; outside CI, it takes
-hours), `make model` (the Murphi models, outside CI), `make checks-own`
+hours, and `make -j 2 signoff` signs the partition off beside the top's flow), `make model` (the Murphi models, outside CI), `make checks-own`
 (the own scripts on the placed databases), `make pictures`, `make
 handoff` (the views for chip integration after `make signoff`, or
 `make handoff-pack` from existing results). Each flow stage

@@ -268,7 +268,11 @@ if {$step eq "repair"} {
   # is split instead: a second buffer of its size on the same input takes
   # the half of the loads farther from it. The scan enable nets of the
   # acknowledge queues read 337 ps at SS behind one BUFx24 with 72 loads
-  # (run top_n3).
+  # (run top_n3). The second buffer stands beside the first, because its
+  # input net keeps the parasitics extracted before the split. Placed among
+  # its loads, 30 to 50 um away, it added that much unseen wire to the
+  # input net, whose other loads then read up to 352 ps at FF (run
+  # top_n6_eco).
   set split_buffers 0
 
   proc split_loads {block driver name} {
@@ -286,16 +290,12 @@ if {$step eq "repair"} {
     set output [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $output
-    set x_sum 0
-    set y_sum 0
     foreach entry $far {
-      lassign $entry iterm distance x y
-      incr x_sum $x
-      incr y_sum $y
+      set iterm [lindex $entry 0]
       $iterm disconnect
       $iterm connect $output
     }
-    $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+    $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
     return [llength $far]
   }

@@ -19,8 +19,10 @@ write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 # Slew, capacitance and wire length
 # ----------------------------------------------------------------------------
 # The routed side-edge nets run over the partitions on M6 and M7, and only
-# now are their lengths and layers known.
-repair_design -verbose
+# now are their lengths and layers known. Slew is repaired to 20% under the
+# limit, because the scan enable nets of the centre, one BUFx24 to 75 or
+# more flops, read 314 to 369 ps at SS once routed (run top_n6).
+repair_design -slew_margin 20 -verbose
 
 global_route -start_incremental
 detailed_placement

@@ -154,8 +154,16 @@ foreach net $candidates {
     }
 
     # Repeaters go in from the driver toward the far end, at the height of
-    # the farthest load, each taking only the loads beyond it.
-    set row [expr {max([$core yMin], min([$core yMax] - $row_height, $far_y / $row_height * $row_height))}]
+    # the farthest load, each taking only the loads beyond it. A far load in
+    # a band, a scan_out port buffer, would put them in band rows, where the
+    # router laid the spans of about 185 um between them on M2 and M3 and
+    # they read up to 509 ps (run top_n6). Such a net keeps its driver's
+    # height instead, over the partitions, where its spans take M6.
+    set row_y $far_y
+    if {$far_y < [$partition yMin] || $far_y >= [$partition yMax]} {
+      set row_y [expr {max([$partition yMin] + $inside, min([$partition yMax] - $inside, [pin_y $driver]))}]
+    }
+    set row [expr {max([$core yMin], min([$core yMax] - $row_height, $row_y / $row_height * $row_height))}]
     set first 1
     foreach x [crossed $channels $driver_x $far] {
       set beyond [lmap load $loads {expr {([pin_x $load] - $x) * $direction > 0 ? [$load getName] : [continue]}}]

@@ -19,10 +19,14 @@ write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 # Slew, capacitance and wire length
 # ----------------------------------------------------------------------------
 # The routed side-edge nets run over the partitions on M6 and M7, and only
-# now are their lengths and layers known. Slew is repaired to 20% under the
-# limit, because the scan enable nets of the centre, one BUFx24 to 75 or
-# more flops, read 314 to 369 ps at SS once routed (run top_n6).
-repair_design -slew_margin 20 -verbose
+# now are their lengths and layers known.
+#
+# The scan enable and reset nets of the centre came out of placement with
+# one BUFx24 to 70 or more flops, which read 314 to 369 ps at SS once
+# routed (run top_n6), so repair works to a fanout limit of 40 here. The
+# limit stays in this session's constraints, not in the sign-off ones.
+set_max_fanout 40 [current_design]
+repair_design -verbose
 
 global_route -start_incremental
 detailed_placement

@@ -693,7 +693,10 @@ The top can place cells only in the centre region, the channels and the
 bands. A net that runs along the strip therefore gets a repeater in every
 channel between its driver and its farthest load, and one just inside the
 centre region where it leaves it, which the flow finds by query for every
-net. The relay registers of ``u_port0`` and ``u_port1`` stand in the
+net. The repeaters stand at the height of the farthest load. Where that load
+is a port buffer in a band, as on the ``scan_out`` nets, they stand at the
+height of the driver instead, so that the spans between them run over the
+partitions on M6 and not along the band on M2 and M3. The relay registers of ``u_port0`` and ``u_port1`` stand in the
 channel between ``u_port1`` and ``u_port2``, and those of ``u_port6`` and
 ``u_port7`` in the channel between ``u_port5`` and ``u_port6`` (section 3).
 No one-cycle net then spans more than two partitions, as the following table

@@ -82,6 +82,9 @@ top_n6 (detailed)      mtp_top   detailed route     n/r         n/r           n/
 top_n6 (final)         mtp_top   GDS, extracted     -48.7       -0.05         -4.9    0         0      n/r (flow SDC, scan at the core clock)
 top_n6 (signed modes)  mtp_top   GDS, extracted     -2.17       -0.003        -4.76   0         0      n/r (each mode and corner alone, as sign-off times)
 top_n6_eco             mtp_top   ECO, extracted     +12.88      0             +3.11   0         0      n/r (ECO of commit 2309809, 12 slew misses at SS)
+port_c1 (sign-off)     mtp_port  ECO, sign-off      +3.8        0             +4.5    0         0      15,354 incl. macros (clean make signoff)
+top_c1 (tree)          mtp_top   clock tree         0.0         0             +10.0   n/r       n/r    n/r (flow SDC, derated views)
+top_c1 (route)         mtp_top   global route       -335.8      -2.61         -152.5  0         n/r    n/r (stopped: trunk routes late, 4,100 port hold buffers)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -120,3 +123,6 @@ Records:
   global route, and top_n6 with half the M6 straps
 - `top_n6_eco <top_n6_eco.rst>`_, the ECO with partition clock pads on the
   routed top_n6
+- `top_c1 <top_c1.rst>`_, the clean ``make signoff``: the partition signed
+  off again (port_c1), the top on the derated views stopped after global
+  route

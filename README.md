@@ -104,7 +104,11 @@ Open, with the cause:
   buffers in the centre's south band then ran 60 to 115 um on M2. The ECO
   stage now puts a repeater 40 um above the band on such spans (commit
   5584d98, 30 in its dry run); it has not been routed. At FF the scan
-  enable pins behind the split buffers read up to 337 ps.
+  enable pins behind the split buffers read up to 337 ps. Since commit
+  10f91dc the floorplan keeps such chains over the partitions (no channel
+  repeater in a band row after placement in run top_c1), repair after
+  global routing works to a fanout limit of 40, and a split buffer stands
+  beside the one it splits; none of this has been routed.
 - Top IR drop (`tool:` row): the command takes each partition's current
   into the centre of each of its M5 supply straps and reads 6.11% since the
   M6 straps over the partitions were halved; with the current taken along
@@ -118,13 +122,19 @@ Open, with the cause:
   views now carry setup and hold values measured with the derates (commit
   0a9cbc9, 134.9 ps there), and the partition's ECO now moves `out_ready`'s
   port buffer, which stood 102 um from its pin, beside it (commit bb416a5);
-  neither has gone through the top yet.
-- `make signoff` has not been run end to end from a clean checkout in one
-  session. A clean clone of commit 5584d98 rebuilt the partition to its ECO
-  stage with the same stage digests and figures as the runs above (setup
-  +3.85 ps, hold +4.47 ps after the moved port buffer) and went on into the
-  top. It was restarted at the last commit, which rebuilds the views with
-  their derated checks and the top after them; it resumes from its stamps.
+  neither has gone through a routed top yet (run top_c1 stopped after
+  global route).
+- `make signoff` has not given a signed-off top. In a clean clone (run
+  top_c1, resumed from its stamps) it signed the partition off again,
+  SIGNOFF PASS with setup +3.8 ps and hold +4.5 ps after the moved
+  `out_ready` buffer, and rebuilt the top on the derated views. In global
+  route the top's input ports asked for about 4,100 hold buffers in the
+  north band (940 on run top_n6), after which the clock trunk, which runs in
+  that band, reached `u_port2`, `u_port3` and `u_port5` up to 230 ps late
+  on its global routes (setup -335.8 ps, hold -152.5 ps). That top was not
+  routed. The next attempt must keep the trunk's routes whole, add the input
+  hold delay in fewer cells, or take the `fab_data` hold inside the
+  partition (`runs/top_c1.rst`).
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks
@@ -159,8 +169,8 @@ through global placement, holds it to the floorplan check
 `scripts/check_floorplan.tcl` and its five bad-input cases in
 `tests/cases/`, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. `.ci/run` took 37.1
-minutes on a clean clone of commit 0a9cbc9, with other runs beside it. Misses that are not met yet stand in `signoff/pending` with
+levels, the top's with the partition's Liberty. `.ci/run` took 37.6
+minutes on a clean clone of commit bf241a2, with other runs beside it. Misses that are not met yet stand in `signoff/pending` with
 their figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`

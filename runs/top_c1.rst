@@ -71,7 +71,11 @@ The cells and nets of the clock path to ``u_port2`` are the same before
 and after the repair, and timed on placement parasitics its delay is the
 same in both databases, so the 230 ps come from the trunk's global routes.
 The trunk runs in the north band (``clock_trunk_w_3`` at y = 165 um),
-where the new buffers stand. The worst hold miss that remained before the
+where the new buffers stand, and the guides of the net from
+``clock_trunk_wa_2``, which feeds the taps of ``u_port2`` and ``u_port3``,
+grew from 71 to 175 (M7 from 115 to 464 um, M6 from 122 to 177 um) in the
+incremental routes of the repair, while its cells and pins stayed where
+they were. The worst hold miss that remained before the
 last repair, -51.2 ps at ``u_port3/out_ready``, has no room between port
 and port buffer, and ``mac_ready[2]`` to ``mac_ready[5]`` kept their
 setup margin.

@@ -80,12 +80,38 @@ last repair, -51.2 ps at ``u_port3/out_ready``, has no room between port
 and port buffer, and ``mac_ready[2]`` to ``mac_ready[5]`` kept their
 setup margin.
 
+Why the inputs need that much
+-----------------------------
+
+A probe session on the database before the repair (global route run
+again, fast corner alone, the flow's constraints) found 1,519 ``fab_data``
+inputs under the 10 ps margin, median -11.7 ps and worst -58.7 ps into
+``u_port3``::
+
+    16.4    1.4  468.4 ^ u_ack_fanout.g_queue[1].entry[153]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                 0.0  468.4 v input external delay
+           ...        483.5   data arrival time
+   17.5   13.5   77.5  345.3 ^ clock_tap_u_port3_1/Y (BUFx12f_ASAP7_75t_L)
+         20.3    3.7  390.5 ^ u_port3/clk (mtp_port)
+               143.7  542.2   library hold time
+                      -58.7   slack (VIOLATED)
+
+The port budgets count from the reference register of the east trunk,
+while ``u_port3`` hangs on the west trunk, so the two clock paths share
+only the root and each takes its full 5% derate. The partition's derated
+view asks for 143.7 ps of hold after its clock pin (131.5 ps without the
+derates), and the top reaches ``u_port3/clk`` 78 ps before the reference
+register, so the port needs about 59 ps of delay. ``u_port3`` is the worst
+because the wire into its first tap alone takes 77.5 ps on these routes.
+
 What follows
 ------------
 
 The top is not routed from this database. The next attempt must keep the
-clock trunk's routes whole while the bands fill (routed ahead of the
-repair, or kept out of the band that takes the input pads), add the
-input hold delay in fewer cells (a step per buffer measured, not assumed),
-and put the ``fab_data`` hold in the partition, where its input capture
-register has room, if the band cannot take it. None of these has been run.
+clock trunk's routes whole while the bands fill: the trunk runs along the
+north band, whose rows also take the input port buffers and their delay
+buffers, so either the trunk moves out of that band or its nets are routed
+and kept before the repair. The delay buffers must be counted with the
+step that one buffer gives (about 10 ps at FF), and the partitions' clock
+pins balanced on global-route parasitics before the ports are padded.
+None of these has been run.

@@ -76,7 +76,7 @@ of commit 2309809) and from the own scripts on the same data.
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_n4, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC in 521 windows | signoff on runs port_n4 and top_n6_eco | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/mtp_port.toml --record` on run port_n4 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; again in the clean `make signoff` (run port_c1, 29 passed, setup +3.8 ps, hold +4.5 ps) | `signoff run signoff/mtp_port.toml --record` on run port_n4, `make signoff` | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
 | Flat timing | clean at SS and FF in every mode | setup -2.0 ps at SS (func, mbist) from `mac_ready[1]` into `u_port1`; hold -8.4 ps at FF (func, shift) from `fab_data[396]` into `u_port1`; shift setup and SS hold met | `scripts/flat_timing.tcl` on runs top_n6_eco and port_n4 | open |
 

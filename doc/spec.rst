@@ -473,9 +473,16 @@ top's registers in the centre region hang on one node of the trunk. The
 registers beside an outer partition hang on a tap of their own, ahead of
 that partition's tap. Both are delayed so that the registers behind them
 are clocked with the partitions' registers, whose clock arrives after the
-insertion delay that the partition's view gives. The block is timed in the
-three modes of the following table, each held by case analysis on the
-test ports.
+insertion delay that the partition's view gives. The trunk is balanced
+three times, because its routes over the inner partitions come out longer
+than the placement estimate: after the tree on that estimate, again on the
+global routes before any repair, and in the ECO stage on the extracted
+routes. Hold at the top's ports is then repaired in the bands with the
+kit's hold buffers (HB1xp67 to HB4xp67 in RVT), which add 27 to 68 ps of
+hold each at FF on placement estimates, where a BUFx2 adds about 10 ps.
+
+The block is timed in the three modes of the following table, each held by
+case analysis on the test ports.
 
 =========  ================  ===========  ===========  =========
 Mode       Period            test_mode    test_bist    scan_en

@@ -16,6 +16,40 @@ estimate_parasitics -global_routing
 write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 
 # ----------------------------------------------------------------------------
+# Clock balance on the routes
+# ----------------------------------------------------------------------------
+# The trunk's routes over the inner partitions leave the band and run on M6
+# and M7, so on global-route parasitics u_port2, u_port3 and u_port5 had
+# their clock pins 70 to 93 ps after the others at SS, and their inputs
+# missed hold by up to 61 ps while those of u_port0 kept 22 ps (run
+# top_c1). The tree is balanced again here, before any repair, so that the
+# ports' hold is judged on a balanced tree. The detailed placer must be
+# set up in this session before a buffer goes in, or insert_buffer stops
+# in its legaliser (SIGFPE in Opendp::pointOffMacro). New buffers are
+# legalised and their nets routed before they are timed.
+proc settle_routes {} {
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+global_route -start_incremental
+detailed_placement
+set insertion [balance_tree settle_routes]
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+estimate_parasitics -global_routing
+
+set report [open $::env(REPORTS_DIR)/5_clock_balance.rpt w]
+puts $report "Clock arrivals after balancing, global route parasitics"
+report_balance $report $insertion
+close $report
+report_balance stdout $insertion
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and wire length
 # ----------------------------------------------------------------------------
 # The routed side-edge nets run over the partitions on M6 and M7, and only
@@ -49,7 +83,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # ----------------------------------------------------------------------------
 # The ports get their delay buffers first, see pad_port_hold.
 estimate_parasitics -global_routing
-pad_port_hold $::env(HOLD_SLACK_MARGIN) 8 global_routing
+global_route -start_incremental
+pad_port_hold $::env(HOLD_SLACK_MARGIN) 8 settle_routes
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 global_route -start_incremental

@@ -85,6 +85,8 @@ top_n6_eco             mtp_top   ECO, extracted     +12.88      0             +3
 port_c1 (sign-off)     mtp_port  ECO, sign-off      +3.8        0             +4.5    0         0      15,354 incl. macros (clean make signoff)
 top_c1 (tree)          mtp_top   clock tree         0.0         0             +10.0   n/r       n/r    n/r (flow SDC, derated views)
 top_c1 (route)         mtp_top   global route       -335.8      -2.61         -152.5  0         n/r    n/r (stopped: trunk routes late, 4,100 port hold buffers)
+top_c2 (tree)          mtp_top   clock tree         0.0         0             +10.0   n/r       n/r    n/r (flow SDC, 285 kit hold cells at the ports)
+top_c2 (route)         mtp_top   global route       -164.9      -1.12         +0.6    0         n/r    n/r (flow SDC, scan_in at the core clock; tree balanced on the routes)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -126,3 +128,5 @@ Records:
 - `top_c1 <top_c1.rst>`_, the clean ``make signoff``: the partition signed
   off again (port_c1), the top on the derated views stopped after global
   route
+- `top_c2 <top_c2.rst>`_, the same clean run from the top's tree on, with
+  the tree balanced again on global routes and the kit's hold cells

@@ -1,0 +1,106 @@
+.. ===========================================================================
+.. top_c2.rst : top clock balanced on global routes, kit hold buffers
+.. ===========================================================================
+
+==================================================================
+top_c2: top tree balanced again on global routes, kit hold buffers
+==================================================================
+
+Run top_c2 continues the clean ``make signoff`` of run top_c1 in the same
+clone, from the top's tree on, with the clock and port hold scripts of
+commit f98141c. The partition, its views and the top up to placement are
+those of run top_c1.
+
+What top_c1 showed, read again
+------------------------------
+
+A probe on the database of top_c1 before its repair (global route run
+again, both corners, the flow's constraints) gave the ports' hold and
+setup slack by partition. Only the ports of the partitions whose clock pins
+came out late missed hold, so the misses came from the trunk's routes, not
+from the derates alone::
+
+    fab_data  u_port0  hold min  +22.2 ps   setup min  36.2 ps   clock pin 468.7 ps at SS
+    fab_data  u_port2  hold min  -39.4 ps   setup min 103.1 ps   clock pin 539.0 ps
+    fab_data  u_port3  hold min  -60.7 ps   setup min 123.6 ps   clock pin 560.9 ps
+    fab_data  u_port4  hold min   +1.5 ps   setup min  62.8 ps   clock pin 496.6 ps
+    fab_data  u_port5  hold min  -38.5 ps   setup min 101.6 ps   clock pin 537.7 ps
+
+The trunk's nets over the inner partitions had left the north band, where
+the outer branches ran straight on M4, and ran on M6 and M7 with detours
+(``clock_trunk_wa_1_out``: 159 um of M7 for 94 um along the strip). The
+north band then held the port buffers and about 940 BUFx2 hold buffers of
+the tree's stage.
+
+Fix
+---
+
+Commit f98141c makes three changes, judged at global route:
+
+* The tree is balanced again on global-route parasitics at the start of
+  the global-route stage, before any repair, with the procedure that
+  balances it after the tree. The delay buffer's step there comes from the
+  register chain of the first balance (19.3 ps at SS and 10.7 ps at FF),
+  and new buffers are legalised and routed before they are timed.
+* The port hold cells are the kit's HB1xp67 to HB4xp67 in RVT. Each is
+  measured once at one of the worst ports with 150 ps of setup slack,
+  and every port takes the fewest cells that cover its miss while its
+  setup keeps 20 ps. All slacks of a round are read before any cell goes
+  in.
+* The specification's clocking section says where the tree is balanced
+  and which cells repair the ports' hold.
+
+Results
+-------
+
+After the tree, on placement estimates, the partitions' clock pins lay
+within 350.3 to 355.4 ps at SS as in top_c1, and 163 ports took 285 hold
+cells in one round (about 940 BUFx2 in four rounds in top_c1)::
+
+    Port hold: HB1xp67_ASAP7_75t_R adds 26.6 ps of hold and takes 29.9 ps of setup
+    Port hold: HB4xp67_ASAP7_75t_R adds 68.1 ps of hold and takes 107.8 ps of setup
+    Port hold round 1: 163 ports, worst -81.0 ps, 285 delay cells
+    Port hold round 2: no port under the 10 ps margin
+
+In global route the trunk's nets kept to the band this time, and the
+balance added 11 buffers at partition taps, one at the register tap and
+two at the relay tap of ``u_port6``. The clock pins then stayed where the
+balance put them through every repair of the stage::
+
+    pin              slow ps     fast ps
+    u_port0/clk        479.5       336.9
+    u_port3/clk        474.9       323.2
+    u_port4/clk        469.7       320.3
+    u_port7/clk        485.4       323.1
+    corner      mean ps     min ps     max ps registers insertion ps    offset ps
+    slow          816.7      805.8      835.3     3546        331.1          6.8
+    fast          520.3      500.2      538.7     3546        214.0        -19.8
+
+On the balanced tree 778 ports stood under the 10 ps margin, worst -7.1
+ps, and took 774 cells in the first round and 2 in the second. At the
+ports the kit's cells measured less on global routes than on placement
+estimates (HB1xp67 12.8 ps, HB4xp67 43.0 ps of hold at FF). ``mac_ready[0]``
+to ``mac_ready[2]`` and ``mgmt_in_valid`` kept their setup margin instead.
+The stage's last repair added 196 hold buffers and left hold at +0.6 ps
+(``u_port0/out_ready``, margin 10 ps), and its setup figure, -164.9 ps,
+is on ``u_port7/scan_in[13]``, which the flow's constraints time at the
+core clock. The stage took 51 minutes, against 3 hours 20 minutes in
+top_c1, and the design has 27,488 cells against 31,800.
+
+=============================  ==========  ==========
+Global route                   top_c1      top_c2
+=============================  ==========  ==========
+Clock pins at SS (ps)          467.7-675.5 469.7-485.4
+Port hold cells, tree stage    about 940   285
+Port hold cells, global route  about 4,100 776
+Hold after the stage (ps)      -152.5      +0.6
+Cells                          31,800      27,488
+Stage time                     3 h 20 min  51 min
+=============================  ==========  ==========
+
+Not yet run
+-----------
+
+Detailed routing, the final report, the top's ECO stage and sign-off of
+this top follow from this database. The ports' hold and the tree are
+judged here on global-route parasitics only.

@@ -127,14 +127,17 @@ Open, with the cause:
 - `make signoff` has not given a signed-off top. In a clean clone (run
   top_c1, resumed from its stamps) it signed the partition off again,
   SIGNOFF PASS with setup +3.8 ps and hold +4.5 ps after the moved
-  `out_ready` buffer, and rebuilt the top on the derated views. In global
-  route the top's input ports asked for about 4,100 hold buffers in the
-  north band (940 on run top_n6), after which the clock trunk, which runs in
-  that band, reached `u_port2`, `u_port3` and `u_port5` up to 230 ps late
-  on its global routes (setup -335.8 ps, hold -152.5 ps). That top was not
-  routed. The next attempt must keep the trunk's routes whole, add the input
-  hold delay in fewer cells, or take the `fab_data` hold inside the
-  partition (`runs/top_c1.rst`).
+  `out_ready` buffer, and rebuilt the top on the derated views. That top's
+  global routes reached `u_port2`, `u_port3` and `u_port5` 70 to 93 ps
+  late, and only their inputs missed hold, so about 4,100 BUFx2 went into
+  the north band and the repair's routes left the clock 230 ps late; it was
+  not routed. Since commit f98141c the tree is balanced again on the global
+  routes before any repair, and the ports' hold takes the kit's HB1xp67 to
+  HB4xp67. In the same clone (run top_c2) the partitions' clock pins then
+  lay within 469.7 to 485.4 ps at SS through the stage, 776 hold cells went
+  into the bands, hold ended at +0.6 ps in the flow's constraints and the
+  stage took 51 minutes (`runs/top_c2.rst`). Detailed routing, the ECO
+  and sign-off of that top follow.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks

@@ -98,9 +98,26 @@ Cells                          31,800      27,488
 Stage time                     3 h 20 min  51 min
 =============================  ==========  ==========
 
-Not yet run
------------
+Detailed route and final report
+-------------------------------
 
-Detailed routing, the final report, the top's ECO stage and sign-off of
-this top follow from this database. The ports' hold and the tree are
-judged here on global-route parasitics only.
+Detailed routing took 1 hour 41 minutes on 12 threads and ended with no
+violation (6,470 after the first pass, 755 after the second), 553,703 um of
+wire and 266,584 vias. On the extracted parasitics, each corner alone with
+the flow's constraints, the clock pins spread more than on the global
+routes, and the registers stood earlier against the partitions::
+
+    pin              slow ps     fast ps
+    u_port0/clk        433.8       302.8
+    u_port6/clk        475.2       319.3
+    corner      mean ps     min ps     max ps registers insertion ps    offset ps
+    slow          765.6      755.6      793.6     3546        331.1        -22.5
+    fast          487.5      479.6      504.5     3546        214.0        -38.3
+
+    slow: setup WNS -136.8 ps, TNS -543.2 ps (scan_in at the core clock)
+    fast: hold worst -21.2 ps, TNS -10,876.6 ps
+
+The worst hold path runs from ``fab_data[1662]`` into ``u_port6``, whose
+clock pin is the latest (-28.9 ps with both corners loaded). The top's ECO
+stage balances the partitions' clock pins on these routes and repairs hold
+on the extracted parasitics.

@@ -136,8 +136,9 @@ Open, with the cause:
   HB4xp67. In the same clone (run top_c2) the partitions' clock pins then
   lay within 469.7 to 485.4 ps at SS through the stage, 776 hold cells went
   into the bands, hold ended at +0.6 ps in the flow's constraints and the
-  stage took 51 minutes (`runs/top_c2.rst`). Detailed routing, the ECO
-  and sign-off of that top follow.
+  stage took 51 minutes (`runs/top_c2.rst`). It routed with no violation
+  in 1 hour 41 minutes; before its ECO stage the extracted top misses hold
+  by 21.2 ps at FF in the flow's constraints. Its ECO and sign-off follow.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks

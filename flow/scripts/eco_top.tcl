@@ -336,7 +336,21 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Repair on the extracted parasitics
   # --------------------------------------------------------------------------
+  # The hold repair of repair_extracted may add buffers up to 1% of the
+  # instances, which suits the partition. On the routes of run top_c2,
+  # 1,322 inputs of u_port5 and u_port6 missed the 3 ps margin and the
+  # repair stopped on RSZ-0060 after 368 buffers, so the top allows 5%.
+  rename repair_timing flow_repair_timing
+  proc repair_timing {args} {
+    set index [lsearch -exact $args -max_buffer_percent]
+    if {$index >= 0} {
+      lset args [expr {$index + 1}] 5
+    }
+    flow_repair_timing {*}$args
+  }
   repair_extracted
+  rename repair_timing {}
+  rename flow_repair_timing repair_timing
 
   # --------------------------------------------------------------------------
   # Hold at the input ports

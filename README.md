@@ -173,8 +173,8 @@ through global placement, holds it to the floorplan check
 `scripts/check_floorplan.tcl` and its five bad-input cases in
 `tests/cases/`, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. `.ci/run` took 37.6
-minutes on a clean clone of commit bf241a2, with other runs beside it. Misses that are not met yet stand in `signoff/pending` with
+levels, the top's with the partition's Liberty. `.ci/run` took 38.1
+minutes on a clean clone of commit 031fd3d, beside the top's ECO run. Misses that are not met yet stand in `signoff/pending` with
 their figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`

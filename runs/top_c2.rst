@@ -121,3 +121,42 @@ The worst hold path runs from ``fab_data[1662]`` into ``u_port6``, whose
 clock pin is the latest (-28.9 ps with both corners loaded). The top's ECO
 stage balances the partitions' clock pins on these routes and repairs hold
 on the extracted parasitics.
+
+ECO stage
+---------
+
+The top's ECO stage of commit dd7b960 stopped in its hold repair on the
+extracted parasitics, on RSZ-0060 after 368 buffers, because that repair
+may add buffers up to 1% of the instances and 1,322 inputs of ``u_port5``
+and ``u_port6`` stood under its 3 ps margin. Commit 5b6379f allows 5% at
+the top. Its own timing, each mode and corner alone on the extracted
+parasitics, read::
+
+    ECO   106 s  before   setup    -7.41 ps    2 endpoints, hold  -18.33 ps 1095 endpoints, slew 2005 pins
+    ECO   139 s  sized    setup    -1.13 ps    1 endpoints, hold  -18.33 ps 1095 endpoints, slew   34 pins
+    [INFO RSZ-0032] Inserted 1731 hold buffers.
+    ECO   204 s  ports    setup    -1.13 ps    1 endpoints, hold  -10.56 ps    4 endpoints, slew   29 pins
+
+The balance on the routes added one buffer ahead of the tap of ``u_port0``
+and none elsewhere. What is left sits on ``mac_ready`` into the partitions'
+``out_ready``, which enables the partition's output clock gate. There the
+window between setup and hold is too narrow for any delay the kit's
+buffers give, since they take about 1.8 ps at SS for each ps at FF::
+
+    ECO   129 s  u_port1 clock 440.7 ps at SS: setup in -1.1 out 189.1, hold in 1.2 out 21.3 ps
+    ECO   129 s  u_port2 clock 465.2 ps at SS: setup in 21.5 out 162.8, hold in -10.6 out 45.1 ps
+    ECO   201 s  port mac_ready[2] keeps hold -10.6 ps with setup 21.5 ps
+    ECO   201 s  port mac_ready[3] keeps hold -4.8 ps with setup 16.1 ps
+
+The stage's detailed route of 1,751 new cells and 4,022 changed nets was
+still running at the end of this record.
+
+Not yet run
+-----------
+
+Sign-off of this top, flat timing on it and ``make handoff``. A finer
+shift of each partition's clock in the ECO (removing balance buffers ahead
+of a late partition's tap, or a Vt swap of those buffers) would widen
+``u_port5`` and ``u_port7`` but not ``u_port1``, whose ``mac_ready`` window
+is about 2 ps wide; that one needs the partition's ``out_ready`` path or
+its budget changed.

@@ -138,7 +138,11 @@ Open, with the cause:
   into the bands, hold ended at +0.6 ps in the flow's constraints and the
   stage took 51 minutes (`runs/top_c2.rst`). It routed with no violation
   in 1 hour 41 minutes; before its ECO stage the extracted top misses hold
-  by 21.2 ps at FF in the flow's constraints. Its ECO and sign-off follow.
+  by 21.2 ps at FF in the flow's constraints. Its ECO stage, with a hold
+  repair of up to 5% of the instances, leaves setup at -1.1 ps and hold
+  at -10.6 ps on four `mac_ready` inputs into `out_ready`, the partition's
+  output clock gate enable, whose window between setup and hold is too
+  narrow for delay buffers; sign-off of that top has not been run.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks

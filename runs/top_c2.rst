@@ -151,6 +151,13 @@ buffers give, since they take about 1.8 ps at SS for each ps at FF::
 The stage's detailed route of 1,751 new cells and 4,022 changed nets was
 still running at the end of this record.
 
+The window is narrow because of the partition's view. At SS it asks at
+``out_ready`` for 112.1 ps of setup and up to 209.1 ps of hold after the
+clock pin, 321 ps of the cycle between them, against -98.5 ps and 179.8 ps
+(81 ps) at ``in_data[126]``: ``out_ready`` reaches both the output clock
+gate's enable, whose clock arrives early in the partition's tree, and
+registers at its leaves.
+
 Not yet run
 -----------
 
@@ -158,5 +165,8 @@ Sign-off of this top, flat timing on it and ``make handoff``. A finer
 shift of each partition's clock in the ECO (removing balance buffers ahead
 of a late partition's tap, or a Vt swap of those buffers) would widen
 ``u_port5`` and ``u_port7`` but not ``u_port1``, whose ``mac_ready`` window
-is about 2 ps wide; that one needs the partition's ``out_ready`` path or
-its budget changed.
+is about 2 ps wide. That one needs delay whose slow-to-fast ratio is
+lower than a buffer's, such as wire from a port buffer placed away from
+its pin, or the partition's ``out_ready`` hold taken inside the partition
+against a lower minimum input delay, which rebuilds the top from its
+floorplan.

@@ -88,6 +88,7 @@ top_c1 (route)         mtp_top   global route       -335.8      -2.61         -1
 top_c2 (tree)          mtp_top   clock tree         0.0         0             +10.0   n/r       n/r    n/r (flow SDC, 285 kit hold cells at the ports)
 top_c2 (route)         mtp_top   global route       -164.9      -1.12         +0.6    0         n/r    n/r (flow SDC, scan_in at the core clock; tree balanced on the routes)
 top_c2 (final)         mtp_top   GDS, extracted     -136.8      -0.54         -21.2   0         0      n/r (flow SDC, each corner alone, scan_in at the core clock)
+top_c2_eco             mtp_top   ECO, extracted     -676.6      -1.44         -22.3   0         0      n/r (ECO of commit 5b6379f; moved repeater chains routed with detours)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.

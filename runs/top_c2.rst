@@ -148,8 +148,32 @@ buffers give, since they take about 1.8 ps at SS for each ps at FF::
     ECO   201 s  port mac_ready[2] keeps hold -10.6 ps with setup 21.5 ps
     ECO   201 s  port mac_ready[3] keeps hold -4.8 ps with setup 16.1 ps
 
-The stage's detailed route of 1,751 new cells and 4,022 changed nets was
-still running at the end of this record.
+The stage's detailed route of 1,751 new cells and 4,022 changed nets took
+69 minutes and ended with no violation. Extracted again, each mode and
+corner alone, the result is worse than before the stage::
+
+    ECO    60 s  func SS  setup  -676.64 ps    6 endpoints TNS  -1439.16 ps, hold    4.07 ps    0 endpoints, slew  92 pins
+    ECO    59 s  func FF  setup  -469.54 ps    3 endpoints TNS   -831.38 ps, hold  -22.29 ps  226 endpoints, slew  76 pins
+    ECO    69 s  shift FF setup   908.10 ps    0 endpoints TNS      0.00 ps, hold  -22.29 ps  226 endpoints, slew  76 pins
+
+The setup misses are six configuration nets into the relay registers
+(``u_mgmt.cfg_addr[5]`` into ``u_relay_port0``, -676.6 ps), and the worst
+slew pins are the inputs of channel repeaters (``channel_repeater_13362/A``
+2,758.5 ps at SS). The stage moved 186 repeater chains (31 south, 155
+north) out of the bands, because before it the repair's fanout buffers of
+the global-route stage read over the slew limit at about 2,000 load pins.
+The span from ``channel_repeater_13361`` (744.4, 114.2 um) to
+``channel_repeater_13362`` (559.1, 113.4 um) runs 186 um over ``u_port3``
+but loads its driver with 146 fF, about four times that length of wire,
+so the moved chains' spans were routed with long detours. Since commit
+10f91dc no channel repeater stands in a band row after placement, so the
+chain move should now apply only to a chain that still misses the slew
+limit after the sizing step, and its routes must be checked; that change
+has not been made. The hold misses at FF are ``mac_ready[2]`` (-22.3 ps)
+and ``mac_ready[5]``, then ``fab_data`` inputs at about -8 ps.
+
+This ECO database is not a candidate for sign-off. The best signed top
+remains run top_n6_eco.
 
 The window is narrow because of the partition's view. At SS it asks at
 ``out_ready`` for 112.1 ps of setup and up to 209.1 ps of hold after the

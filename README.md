@@ -139,10 +139,14 @@ Open, with the cause:
   stage took 51 minutes (`runs/top_c2.rst`). It routed with no violation
   in 1 hour 41 minutes; before its ECO stage the extracted top misses hold
   by 21.2 ps at FF in the flow's constraints. Its ECO stage, with a hold
-  repair of up to 5% of the instances, leaves setup at -1.1 ps and hold
+  repair of up to 5% of the instances, estimated setup at -1.1 ps and hold
   at -10.6 ps on four `mac_ready` inputs into `out_ready`, the partition's
   output clock gate enable, whose window between setup and hold is too
-  narrow for delay buffers; sign-off of that top has not been run.
+  narrow for delay buffers. Routed and extracted, that ECO reads -676.6 ps
+  of setup on six configuration nets, because the 186 repeater chains it
+  moved out of the bands were routed with long detours (146 fF on a 186 um
+  span); the chain move has not been narrowed yet, and sign-off of that
+  top has not been run.
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks

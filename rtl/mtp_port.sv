@@ -163,7 +163,9 @@ module mtp_port
   logic [BLOCK_BITS:0]             outside_blocks;
   logic                            close_valid;
   logic [CONN_BITS-1:0]            close_dest;
+  logic                            close_flush;
   logic                            close_ready;
+  logic                            flush_ready;
   logic [1:0]                      closed_valid;
   logic [1:0][CONN_BITS-1:0]       closed_dest;
 
@@ -261,7 +263,9 @@ module mtp_port
     .outside_blocks     (outside_blocks),
     .close_valid        (close_valid),
     .close_dest         (close_dest),
+    .close_flush        (close_flush),
     .close_ready        (close_ready),
+    .flush_ready        (flush_ready),
     .closed_valid       (closed_valid),
     .closed_dest        (closed_dest)
   );
@@ -283,7 +287,9 @@ module mtp_port
     .outside_blocks     (outside_blocks),
     .close_valid        (close_valid),
     .close_dest         (close_dest),
+    .close_flush        (close_flush),
     .close_ready        (close_ready),
+    .flush_ready        (flush_ready),
     .closed_valid       (closed_valid),
     .closed_dest        (closed_dest)
   );
@@ -558,6 +564,7 @@ module mtp_port
     .conn_flush          (conn_flush),
     .conn_flush_conn     (conn_flush_conn),
     .conn_enable         (conn_enable),
+    .flush_pending       (flush_pending),
     .state_conn          (state_conn),
     .state_unacked       (state_unacked),
     .state_outstanding   (state_outstanding),

@@ -31,6 +31,7 @@ module mtp_port_regs
   output logic                     conn_flush,
   output logic [CONN_BITS-1:0]     conn_flush_conn,
   input  logic [DESTINATIONS-1:0]  conn_enable,
+  input  logic [DESTINATIONS-1:0]  flush_pending,
   output logic [CONN_BITS-1:0]     state_conn,
   input  logic [SEQ_BITS-1:0]      state_unacked,
   input  logic [5:0]               state_outstanding,
@@ -129,8 +130,15 @@ module mtp_port_regs
   logic [15:0]                     src_mac_high_q;
   logic [31:0]                     mac_stage_q;
   logic                            execute_write;
+  logic [CONN_BITS-1:0]            start_conn;
+  logic                            start_waits;
 
-  assign execute_write = state_q == EXECUTE && write_q;
+  // A CONN_START waits while a flush of its connection still waits for its
+  // close, so that no message taken after the answer joins the flushed frame.
+  assign start_conn    = wdata_q[16 +: CONN_BITS];
+  assign start_waits   = write_q && addr_q == ADDR_CONN_START &&
+                         start_conn < CONN_BITS'(DESTINATIONS) && flush_pending[start_conn];
+  assign execute_write = state_q == EXECUTE && write_q && !start_waits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,7 +313,9 @@ module mtp_port_regs
           state_q <= EXECUTE;
         end
         EXECUTE: begin
-          if (table_access && (table_high || !write_q)) begin
+          if (start_waits) begin
+            state_q <= EXECUTE;
+          end else if (table_access && (table_high || !write_q)) begin
             state_q <= TABLE_ISSUE;
           end else begin
             rdata_q <= write_q ? '0 : read_value;

@@ -75,7 +75,9 @@ module mtp_queue
   output logic [BLOCK_BITS:0]                               outside_blocks,
   input  logic                                              close_valid,
   input  logic [CONN_BITS-1:0]                              close_dest,
+  input  logic                                              close_flush,
   output logic                                              close_ready,
+  output logic                                              flush_ready,
   output logic [1:0]                                        closed_valid,
   output logic [1:0][CONN_BITS-1:0]                         closed_dest
 );
@@ -181,7 +183,7 @@ module mtp_queue
   logic [COUNT_BITS-1:0] close_messages;
   logic [BLOCK_BITS-1:0] close_head;
 
-  assign close_granted  = close_valid && close_ready;
+  assign close_granted  = close_valid && (close_flush ? flush_ready : close_ready);
   assign close_in_range = close_dest < CONN_BITS'(DESTINATIONS);
   assign close_granules = close_in_range ? granules_q[close_dest] : '0;
   assign close_messages = close_in_range ? messages_q[close_dest] : '0;
@@ -238,10 +240,10 @@ module mtp_queue
   assign push_close  = close_granted && (close_granules != '0);
 
   // Flushed frames
-  // A frame closed before a flush, or while its connection is disabled,
-  // carries a discard mark, so a CONN_START right after the flush can never
-  // release it. Enable falls two cycles after the flush pulse, which the
-  // registered copy of the pulse covers.
+  // A frame closed before a flush, by the flush, or while its connection is
+  // disabled carries a discard mark, so a later CONN_START can never release
+  // it. Enable falls two cycles after the flush pulse, which the registered
+  // copy of the pulse covers.
   logic                 flush_valid_q;
   logic [CONN_BITS-1:0] flush_conn_q;
 
@@ -276,7 +278,7 @@ module mtp_queue
       commit_entry.messages = commit_messages;
     end
     close_entry.dest     = close_dest;
-    close_entry.discard  = flushed(close_dest);
+    close_entry.discard  = close_flush || flushed(close_dest);
     close_entry.head     = close_head;
     close_entry.granules = close_granules;
     close_entry.messages = close_messages;
@@ -285,13 +287,15 @@ module mtp_queue
   // The commit and the scheduler can each close a frame in one cycle, so the
   // scheduler is held off one entry earlier than the commit. Its entry goes
   // first because its push is known early, while the commit push waits for
-  // the open-frame lookup.
+  // the open-frame lookup. The last entry is kept for a flush close, so a
+  // flush never waits for the MAC while the FIFO is full of other frames.
   // The commit entry is written into its slot in every cycle that has a
   // free one, and only the write pointer waits for the commit push. This
   // keeps the ingress stall off the entry registers. A slot beyond the count
   // holds no frame, so the extra writes are never read.
-  assign commit_close_space = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 1);
-  assign close_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
+  assign commit_close_space = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
+  assign close_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 3);
+  assign flush_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 1);
   assign closed_second_slot = closed_write_q + CLOSED_BITS'(push_close);
 
   always_ff @(posedge clk) begin

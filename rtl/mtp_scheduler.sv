@@ -31,7 +31,9 @@ module mtp_scheduler
   input  logic [BLOCK_BITS:0]                               outside_blocks,
   output logic                                              close_valid,
   output logic [CONN_BITS-1:0]                              close_dest,
+  output logic                                              close_flush,
   input  logic                                              close_ready,
+  input  logic                                              flush_ready,
   input  logic [1:0]                                        closed_valid,
   input  logic [1:0][CONN_BITS-1:0]                         closed_dest
 );
@@ -280,11 +282,14 @@ module mtp_scheduler
   // manager reads the open frame by a registered destination. Only the
   // write mask and the close of the previous cycle are checked at issue.
   // A request waiting for FIFO space is kept, unless its destination has
-  // just been closed by a commit, whose next frame is not yet due.
+  // just been closed by a commit, whose next frame is not yet due, or a
+  // flush takes its place. A flush close has a FIFO entry of its own, so an
+  // age or pressure close held by a stalled MAC never delays it.
   logic flush_choice;
   logic age_choice;
   logic pressure_choice;
   logic candidate_open;
+  logic candidate_ready;
 
   assign flush_choice    = flush_pick_valid_q;
   assign age_choice      = age_pick_valid_q && !recent1_bits[age_pick_dest_q];
@@ -294,7 +299,9 @@ module mtp_scheduler
 
   assign candidate_stale = (recent1_valid_q[0] && recent1_dest_q[0] == candidate_dest_q) ||
                            (recent1_valid_q[1] && recent1_dest_q[1] == candidate_dest_q);
-  assign candidate_hold  = candidate_valid_q && !close_ready && !candidate_stale;
+  assign candidate_ready = candidate_flush_q ? flush_ready : close_ready;
+  assign candidate_hold  = candidate_valid_q && !candidate_ready && !candidate_stale &&
+                           !(flush_choice && !candidate_flush_q);
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
@@ -323,6 +330,7 @@ module mtp_scheduler
                           !(candidate_pressure_q && !pressure_q);
   assign close_valid    = candidate_valid_q && (candidate_flush_q ? flush_pending_q[candidate_dest_q] : candidate_open);
   assign close_dest     = candidate_dest_q;
-  assign close_issued   = close_valid && close_ready;
+  assign close_flush    = candidate_flush_q;
+  assign close_issued   = close_valid && candidate_ready;
 
 endmodule

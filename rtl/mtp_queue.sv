@@ -287,15 +287,16 @@ module mtp_queue
   // The commit and the scheduler can each close a frame in one cycle, so the
   // scheduler is held off one entry earlier than the commit. Its entry goes
   // first because its push is known early, while the commit push waits for
-  // the open-frame lookup. The last entry is kept for a flush close, so a
-  // flush never waits for the MAC while the FIFO is full of other frames.
+  // the open-frame lookup. Age and pressure closes leave one more entry
+  // free for a flush close, so that a flush waits for the MAC only when fill
+  // closes have taken the last entries.
   // The commit entry is written into its slot in every cycle that has a
   // free one, and only the write pointer waits for the commit push. This
   // keeps the ingress stall off the entry registers. A slot beyond the count
   // holds no frame, so the extra writes are never read.
-  assign commit_close_space = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
+  assign commit_close_space = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 1);
+  assign flush_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
   assign close_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 3);
-  assign flush_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 1);
   assign closed_second_slot = closed_write_q + CLOSED_BITS'(push_close);
 
   always_ff @(posedge clk) begin

@@ -283,8 +283,8 @@ module mtp_scheduler
   // write mask and the close of the previous cycle are checked at issue.
   // A request waiting for FIFO space is kept, unless its destination has
   // just been closed by a commit, whose next frame is not yet due, or a
-  // flush takes its place. A flush close has a FIFO entry of its own, so an
-  // age or pressure close held by a stalled MAC never delays it.
+  // flush takes its place. Age and pressure closes leave a FIFO entry free
+  // for a flush close, so a flush never waits behind them.
   logic flush_choice;
   logic age_choice;
   logic pressure_choice;

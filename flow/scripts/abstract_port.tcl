@@ -70,6 +70,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set clock  [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+set_output_delay 0 -clock $clock [all_outputs]
 read_parasitics $stage
 
 set checks {}
@@ -88,6 +89,67 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 puts "Derated checks measured at [dict size $checks] of [llength [all_inputs -no_clocks]] inputs"
+
+# ----------------------------------------------------------------------------
+# Output arcs against the top's derates
+# ----------------------------------------------------------------------------
+# The output arcs stay as the model writes them, without derates, because
+# the top's set_timing_derate -cell_delay scales every cell arc, the
+# partition's included, by the same 5%. That holds only while each output
+# path is derated uniformly inside the partition, so each output's arrival
+# is measured with the SDC's derates and without, and a view whose arcs
+# the top would time more than a quarter picosecond optimistically is
+# refused.
+set top_late  1.05
+set top_early 0.95
+
+proc output_arrivals {period} {
+  set arrivals {}
+  foreach port [all_outputs] {
+    set values {}
+    foreach {bound edge property} {late rise slack_max_rise late fall slack_max_fall early rise slack_min_rise early fall slack_min_fall} {
+      set slack [get_property $port $property]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        set values {}
+        break
+      }
+      dict set values $bound $edge [expr {$bound eq "late" ? $period - $slack : $slack}]
+    }
+    if {[dict size $values]} {
+      dict set arrivals [get_full_name $port] $values
+    }
+  }
+  return $arrivals
+}
+
+set derated_arrivals [output_arrivals $period]
+unset_timing_derate
+set plain_arrivals [output_arrivals $period]
+
+set worst_error 0.0
+set worst_port  ""
+dict for {port values} $derated_arrivals {
+  foreach bound {late early} {
+    set factor [expr {$bound eq "late" ? $top_late : $top_early}]
+    foreach edge {rise fall} {
+      set derated [dict get $values $bound $edge]
+      set at_top  [expr {$factor * [dict get $plain_arrivals $port $bound $edge]}]
+      set error   [expr {$bound eq "late" ? $derated - $at_top : $at_top - $derated}]
+      if {$error > $worst_error} {
+        set worst_error $error
+        set worst_port  "$port $bound $edge"
+      }
+    }
+  }
+}
+puts [format "Output arcs at the top's derates: %d of %d outputs measured, worst optimism %.3f ps %s" \
+  [dict size $derated_arrivals] [llength [all_outputs]] $worst_error $worst_port]
+if {[dict size $derated_arrivals] == 0} {
+  error "no output arrival could be measured"
+}
+if {$worst_error > 0.25} {
+  error [format "the top would time %s %.3f ps optimistically on this view" $worst_port $worst_error]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints

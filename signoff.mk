@@ -28,6 +28,8 @@ endef
 # top's run, whose levels check reads its verdict. Its exit status is kept
 # and judged with the other steps.
 SIGNOFF_JOBS     ?= 6
+# The run named in the flat timing summary
+RUN_NAME         ?= make signoff at commit $(shell git rev-parse --short HEAD)
 SIGNOFF_PORT_KEY := $(call digest,$(PORT_ECO),signoff/mtp_port*.toml signoff/pending $(RTL) tb/*.sv tb/*/*.sv \
                       constraints/mtp_port_*.sdc designs/mtp_port.json)
 
@@ -67,7 +69,7 @@ signoff: signoff-port port-eco top-eco maps
 	  IR_SIGNOFF=$(SIGNOFF_TOP) IR_PORT_MW=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_PORT)/report.json'))['figures']['power_mw'])") \
 	  IR_SEGMENT_UM=0 IR_LIMIT_PCT=2.4 IR_OUT=build/checks/ir_spread_whole openroad -exit -no_init -no_splash -threads 1 scripts/ir_spread.tcl \
 	  > build/checks/ir_spread_whole.log && grep '^ir_spread: FAIL VDD' build/checks/ir_spread_whole.log)
-	$(call signoff_step,flat_timing,FLAT_TOP=$(SIGNOFF_TOP) FLAT_PORT=$(SIGNOFF_PORT) tclsh scripts/flat_timing.tcl)
+	$(call signoff_step,flat_timing,FLAT_TOP=$(SIGNOFF_TOP) FLAT_PORT=$(SIGNOFF_PORT) FLAT_RUN="$(RUN_NAME)" tclsh scripts/flat_timing.tcl)
 	$(call signoff_step,mbist_netlist,scripts/mbist_netlist $(SIGNOFF_NETLISTS))
 	$(call signoff_step,reset_xcheck,scripts/reset_xcheck $(SIGNOFF_NETLISTS))
 

@@ -379,7 +379,8 @@ if {[info commands read_liberty] eq ""} {
   file delete -force $work
   file mkdir $work/excerpts
   set summary [open $work/excerpts/summary.txt w]
-  puts $summary "Flat timing of mtp_top with eight mtp_port, from $top_dir and $port_dir"
+  set run_name [expr {[info exists ::env(FLAT_RUN)] ? $::env(FLAT_RUN) : "not named"}]
+  puts $summary "Flat timing of mtp_top with eight mtp_port, run $run_name, from $top_dir and $port_dir"
   set failures 0
   file mkdir $work/parasitics
   foreach corner $corners {

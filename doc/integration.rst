@@ -174,8 +174,11 @@ differently loses or duplicates frames.
    * - A6
      - The first replayed word leaves on ``mac_data`` at most 10 cycles
        after its NAK is taken at ports 2 to 5, and at most 11 cycles at the
-       outer ports 0, 1, 6 and 7 (Pisolite-MTP interface, section 2). A
-       receive engine that times out on a replay must allow for this.
+       outer ports 0, 1, 6 and 7, when no record for the port waits ahead
+       of the NAK (Pisolite-MTP interface, section 2). Each record ahead of
+       it in the top's queue adds one cycle, since the queue passes one
+       record a cycle to each partition. A receive engine that times out on
+       a replay must allow for this.
 
 The ring holds 256 words and at most 32 frames of a port, and a frame is
 admitted only when a descriptor and 17 words are free. Line rate can only be

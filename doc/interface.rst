@@ -131,7 +131,8 @@ sequence on its side-edge pins one cycle later than an inner one, and its
 ``cfg_rdata``, ``cfg_resp`` and ``bist_fail`` reach the top one cycle later.
 The side-edge latency of each port, which is the number of top registers on
 a side-edge path, is listed in the following table with its effect on the
-replay latency of section 5.2 and on the time a configuration access takes.
+replay latency of section 5.2, with no record for the port ahead of the
+NAK, and on the time a configuration access takes.
 
 =====  ==================  ===================  =====================
 Port   Side-edge latency   Replay latency       Configuration access
@@ -204,12 +205,16 @@ destination closes on any of these rules, and only at a message boundary:
   earlier than that and within ``2 * DESTINATIONS + 16`` counted cycles
   after it is due, unless the message being written for the destination
   is still arriving, in which case it closes after the message's last
-  word. A cycle counts when closed frames can leave and fewer than 15 of
+  word. A cycle counts when closed frames can leave and fewer than 14 of
   them wait to be sent. Closed frames cannot leave while ``mac_ready`` is
   low, or while a new frame waits for ring space or a descriptor. A port
-  holds 16 closed frames. While the MAC
-  cannot carry the frames as fast as messages arrive, for example while a
-  backlog drains, these frames wait and a due frame stays open, taking
+  holds 16 closed frames. On a port that sends and holds no other frame,
+  with ``mac_ready`` high, the first word of a closed frame is on
+  ``mac_data`` at most 11 cycles after the close, so a due frame starts at
+  most ``2 * DESTINATIONS + 27`` cycles after it is due when every cycle
+  counts. Each frame sent ahead of it adds its length in words. While the
+  MAC cannot carry the frames as fast as messages arrive, for example while
+  a backlog drains, these frames wait and a due frame stays open, taking
   further messages, until there is room. Due frames then close in
   round-robin order of their destinations.
 - Storage pressure: fewer than 16 of the 128 queue blocks are outside the
@@ -257,7 +262,8 @@ Bytes    Field          Source
 A replayed frame is sent exactly as it was first sent. ``out_sof`` marks
 the header word and ``out_eof`` the last word. Each port sends one frame
 word in every cycle while it has frames and the MAC is ready, with no idle
-cycle between frames, also where a replay follows a new frame.
+cycle between frames, also where a replay follows a new frame. The one
+exception is a flush that discards closed frames (section 5.3).
 
 5 Acknowledges and connections
 ==============================
@@ -311,11 +317,25 @@ its header is built.
   Whether a NAK taken in the last 12 cycles before the replay's last word
   leaves is absorbed or causes one more replay is free.
   A NAK outside the window is dropped and counted in ``NAK_DROPPED``.
+- A record whose connection is ``DESTINATIONS`` or more is outside every
+  window. It is counted in ``ACK_STALE`` or ``NAK_DROPPED`` and changes
+  nothing else.
+- An ACK or a flush that covers a frame whose replay is owed cancels the
+  replay if it reaches the partition before the replay is picked, 4 cycles
+  before the replay's first word on ``mac_data``, and the replay is sent
+  otherwise. At the ports, an ACK taken at ``ack_data`` at least 10 cycles
+  (11 at the outer ports) before that first word would leave, or a flush
+  answered at least 3 cycles (2 at the outer ports) before it, cancels the
+  replay. On a port
+  that sends nothing else, an ACK taken after the NAK therefore never
+  cancels its replay.
 - Replay requests of different frames are served in a free order. A replay
   starts only at a frame boundary, and takes priority over new frames.
 - From the cycle in which a NAK is taken at ``ack_data`` to the first word
   of the replayed frame on ``mac_data`` is at most 12 cycles, when no other
-  frame is being sent or replayed on that port and ``mac_ready`` is high.
+  frame is being sent or replayed on that port, no record for the port
+  waits ahead of the NAK in the top's queue and ``mac_ready`` is high. Each
+  cycle that the NAK waits in the top's queue adds one cycle.
 
 At most 32 frames of a port are in flight.
 
@@ -335,7 +355,29 @@ connection that has been given its sequence number is completed on
 ``out_*`` and then freed. ``unacked_seq`` is set to ``next_seq``. Messages
 discarded by a flush are not counted in ``MSG_DROPPED``. A ``CONN_START``
 that follows a flush never releases a message that was queued before the
-flush.
+flush. The frame builder reads a discarded frame out of the queue to free
+its blocks, one payload word a cycle and at least 3 cycles a frame, so
+``mac_valid`` can stay low for that time while frames of other connections
+wait behind it, at most 255 cycles for the 16 closed frames a port holds.
+
+A ``CONN_START`` is answered once it has acted. After a flush it first
+waits until the flush has closed the connection's open frame for discard,
+which takes a few cycles unless 15 or 16 closed frames of the port wait for
+a stalled MAC (section 4.1). The fabric can send to the connection as soon as the
+answer leaves, and no message taken after the answer is dropped.
+
+A message of the connection whose header is taken at ``fab_data`` after the
+request's last word is taken at ``mgmt_in_data`` and before the answer
+leaves on ``mgmt_out_data`` is handled as if it had come before the command
+or after it, and which is free. While ``fab_ready`` is low the window opens
+earlier, at the last header taken before ``fab_ready`` fell, because taken
+words wait in the port's input registers. A message dropped because its
+connection is disabled is counted in ``MSG_DROPPED``, and one discarded by
+a flush is not.
+
+A ``CONN_START`` to an enabled connection and a ``CONN_FLUSH`` of a
+disabled one change nothing. They are answered with status 0x00, as are the
+commands that test mode ignores (section 8).
 
 5.4 Retransmit timer
 --------------------
@@ -343,6 +385,12 @@ flush.
 When frames are in flight and the oldest of them has not been freed for
 ``RETX_LIMIT`` cycles, that frame is replayed as if a NAK named it, and the
 count starts again. ``RETX_LIMIT`` of 0 turns the timer off.
+
+The count starts when the oldest frame is freed, when the timer expires and
+while no frame is in flight. A new non-zero ``RETX_LIMIT`` acts from the
+next start, so a count in progress runs to its old limit. A write of 0
+stops the timer at once, and a non-zero value written while the timer is
+off starts a count at once.
 
 6 Management
 ============
@@ -368,6 +416,8 @@ Word       Bits       Field     Meaning
 0          [43:32]    address   Register word address
 1          [31:0]     data      Write data, ignored by a read
 =========  =========  ========  ============================================
+
+Other bits are ignored.
 
 The answer fields are listed in the following table.
 
@@ -404,6 +454,13 @@ Address  Name            Type  Function
 0x004    MGMT_DROPPED    RO    Dropped management words and requests
 =======  ==============  ====  ===============================================
 
+A read of ``MGMT_DROPPED`` may count words dropped after its request was
+taken and before its answer leaves. A write to ``MBIST_CTRL`` is refused
+whatever its data while ``test_bist`` is low or MBIST is busy, and one with
+bit 0 clear otherwise does nothing and is answered with status 0x00. A
+write to a read-only register is answered with status 0x00 and ignored,
+and a read of ``MBIST_CTRL`` returns 0 with status 0x00.
+
 6.3 Partition registers
 -----------------------
 
@@ -411,6 +468,10 @@ The registers of each partition (targets 0 to 7) are listed in the
 following table. Unlisted addresses read 0 and ignore writes. Counters are
 32 bits, wrap, and are cleared by reset only. A counter read returns its
 value before or after an increment in the same cycle, which one is free.
+``FRAMES_SENT`` and ``REPLAYS`` count a frame once its last word is taken
+on ``mac_data``, and the count follows that word by 3 cycles. A write to a
+read-only register is answered with status 0x00 and ignored, and a read of
+a write-only register returns 0 with status 0x00 and sends no command.
 
 =============  ==============  ====  =========================================
 Address        Name            Type  Function
@@ -501,7 +562,13 @@ the acknowledge fan-out are held in reset and their ports are not ready.
 The management path, the MBIST controller and collars and the fail flags
 stay live. The read-write partition registers of section 6.3 keep their
 values, while connections and counters are reset. A ``CONN_START`` or
-``CONN_FLUSH`` in this mode is ignored, and MAC table accesses are lost
-because the collars drive the table RAMs. Both
+``CONN_FLUSH`` in this mode is ignored, and a ``MAC_HI`` write is lost
+because the collars drive the table RAMs, while a ``MAC_LO`` write still
+loads the staging register. Each of these is answered with status 0x00. A
+MAC table read in this mode is answered with status 0x00 and not with the
+entry, but with the last word that the table RAMs put out, from the last
+functional read or from MBIST. Both
 test modes leave every SRAM undefined, so the MAC table must be written
-again before traffic.
+again before traffic. After ``test_bist`` falls, ``ack_ready`` is high
+again within 3 cycles and ``fab_ready`` within 4 cycles at the inner ports
+and 5 at the outer ones. This mode does not hold ``mgmt_in_ready`` low.

@@ -138,6 +138,13 @@ last word of the message is written. A closed frame keeps its last block.
 The next frame of the destination then starts at granule 0 of a new block,
 and its payload words come out aligned.
 
+Closed frames wait for the frame builder in a queue of 16 entries. A frame
+closed on fill may take any entry, one closed on age or pressure only while
+fewer than 14 wait, and the close of a flushed connection's open frame while
+fewer than 15 wait. A flush therefore closes its connection's open frame
+within a few cycles, unless frames closed on fill hold the last two entries
+while the MAC is stalled.
+
 The storage-pressure rule closes the open frame with the most bytes when
 fewer than 16 blocks are outside the open frames. Blocks of closed frames
 that are still waiting to be sent count as outside, because they drain
@@ -231,9 +238,13 @@ and enables the connection, and is needed after each reset. ``CONN_FLUSH``
 takes a destination out of service. It disables the connection, treats its
 frames in flight as acknowledged together with any replay request, and
 discards its queued messages and unsent frames. A frame that has started on
-``out_*`` is completed first. The connection returns to service only with a
-new ``CONN_START``. The register fields are given in Pisolite-MTP interface,
-section 5.3.
+``out_*`` is completed first. The flush closes the connection's open frame
+with a discard mark, which no later enable can clear, and until that close
+the ingress drops the connection's messages. A ``CONN_START`` of the
+connection waits for that close before it acts and is answered, so a
+message taken after its answer is never dropped and never joins a flushed
+frame. The connection returns to service only with a new ``CONN_START``.
+The register fields are given in Pisolite-MTP interface, section 5.3.
 
 New frame words are written to the ring in the same pipeline stage in which
 a replay reads it, two cycles ahead of egress. The ring macros have one
@@ -245,7 +256,9 @@ from a new frame to a replay costs no cycle.
 
 The replay latency is counted from the cycle in which the NAK is taken at
 the top port ``ack_data``, with no other frame being sent or replayed on the
-port and ``mac_ready`` high. The record reaches the outer partitions
+port, no record for the port ahead of the NAK in the top's queue and
+``mac_ready`` high. Each cycle that the NAK waits in that queue adds one
+cycle. The record reaches the outer partitions
 (``u_port0``, ``u_port1``, ``u_port6``, ``u_port7``) through the relay stage
 of section 3, one cycle after the inner ones. The stages are listed in the
 following table.
@@ -996,17 +1009,23 @@ Figure                              Meaning                               Bound
 ``FIGURE replay_latency_cycles``    NAK taken to first replayed word,     <= 12
                                     no contention, worst port
 ``FIGURE mbist_cycles``             MBIST start to done                   <= 29999
-``FIGURE stall_words_past_storage`` Message words a port takes beyond     <= 3
+``FIGURE stall_words_past_storage`` Message words a port takes beyond     <= 16
                                     the 512 single-word messages that
                                     fill its queue, when nothing leaves
 ==================================  ====================================  ==========
 
-The message rate is checked on every port, not only printed. Under a stall
-the capture register, the stage register and the two skid entries hold at
-most three words beyond the queue's 512 blocks, which the pins show as the
-last figure. The cycle in which the stall begins cannot be seen at the pins,
-so the two words taken after it (section 2.1) are checked as this bound and
-by the model's check of every word for loss, duplication and order.
+The message rate is checked on every port, not only printed. With
+``mac_ready`` low, the frame builder still reads 9 payload words of the
+first closed frame into its payload buffer (5 words) and the egress buffer
+(4 words) and so frees 4 blocks, which bounds the words taken beyond the
+queue's 512 granules to 16, of which the stage register and the two skid
+entries hold 3. With the ring full the frame builder frees nothing, and the
+queue stops 3 granules short of 512 because the ingress keeps spare blocks
+ready, so the three registered words make exactly 512. The bench measures
+the last figure in that case. The cycle in which the stall begins cannot be
+seen at the pins, so the two words taken after it (section 2.1) are checked
+as this bound and by the model's check of every word for loss, duplication
+and order.
 
 The runs of the testbench are selected with ``+test=`` and are listed in the
 following table.

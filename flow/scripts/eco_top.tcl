@@ -128,7 +128,11 @@ if {$step eq "repair"} {
   # so that their spans spread over the M6 tracks. Chains moved to 4 to 37
   # um above the band still routed their spans down into the band on M2
   # and M4 (up to 408 ps), so they start 40 um from the band, where that
-  # detour costs 80 um of wire.
+  # detour costs 80 um of wire. Only chains with a repeater within those
+  # 40 um of a band move. Moving every chain over the limit before sizing
+  # took 186 chains off their routes, and their new spans routed with
+  # detours, up to 146 fF on a 186 um span and 2,758 ps of slew (run
+  # top_c2), where sizing alone would have served.
   set partition  [[$block findInst u_port0] getBBox]
   set chain_step [expr {round(2.16 * $dbu)}]
   set lift       [expr {round(40.0 * $dbu)}]
@@ -168,11 +172,16 @@ if {$step eq "repair"} {
     }
     set chain {}
     set over 0
+    set near_band 0
     for {set member $first} {$member ne ""} {set member [chain_next $member]} {
       lappend chain $member
       dict set seen [$member getName] 1
       if {[dict exists $violating [$member getName]]} {
         set over 1
+      }
+      set member_y [lindex [$member getLocation] 1]
+      if {$member_y < [$partition yMin] + $lift || $member_y > [$partition yMax] - $lift} {
+        set near_band 1
       }
     }
     foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
@@ -180,7 +189,7 @@ if {$step eq "repair"} {
         set over 1
       }
     }
-    if {!$over} {
+    if {!$over || !$near_band} {
       continue
     }
     lappend chains [list [expr {2 * $y < [$partition yMin] + [$partition yMax] ? "south" : "north"}] $chain]

@@ -1071,7 +1071,13 @@ following table.
        have closed under storage pressure
    * - ``+test=lost``
      - A frame that is never acknowledged, replayed by the timer, and a
-       flush followed by ``CONN_START`` and traffic on the same connection
+       flush followed by ``CONN_START`` and traffic on the same connection,
+       also at port 2 while its closed-frame queue is full, with a message
+       in the cycle after the ``CONN_START`` answer, and while the MAC is
+       ready in 30% of cycles
+   * - ``+test=restart``
+     - The two restart cases of ``+test=lost`` at port 2 alone. The run is
+       not in the sign-off list, which holds at most twelve runs
    * - ``+test=malformed``
      - Bad size and destination, disabled connection, missing and early
        ``in_sop``, acknowledges outside the window, and a back-pressure

@@ -20,6 +20,23 @@ package mtp_tb_pkg;
     bit                   hold;
   } mgmt_item_t;
 
+  // A message header looked for on mac_data, and where it was last seen.
+  // restart_seq is the sequence of the CONN_START that follows the flush
+  // which discarded the message, or that the message follows.
+  typedef struct {
+    logic [127:0] header;
+    int           port;
+    bit           flushed;
+    logic [15:0]  restart_seq;
+    longint       taken;
+    int           seen;
+    int           conn;
+    logic [15:0]  seq;
+    int           messages;
+    int           slot;
+    longint       cycle;
+  } watch_item_t;
+
   // Ways of loading the MAC table at bring-up
   localparam int TABLE_NONE   = 0;
   localparam int TABLE_PAIRS  = 1;
@@ -31,6 +48,9 @@ package mtp_tb_pkg;
   localparam int SPLICE_CONN = DESTINATIONS - 6;
   localparam int WINDOW_CONN = DESTINATIONS - 5;
   localparam int DEEP_CONN   = DESTINATIONS - 10;
+
+  // Port of the restart cases
+  localparam int RESTART_PORT = 2;
 
   class mtp_tb_words;
     fab_item_t item [$];
@@ -141,6 +161,12 @@ package mtp_tb_pkg;
     int          measure_stalls [PORTS];
     string       stall_note     [PORTS];
 
+    // Watched message headers, and the header word and next granule slot of
+    // the frame leaving on each port
+    watch_item_t  watch [$];
+    logic [255:0] frame_header [PORTS];
+    int           frame_slot   [PORTS];
+
     // Acknowledge beats taken, with the cycles in which one waited
     longint      ack_beat_cycle [$];
     int          ack_waits       = 0;
@@ -190,6 +216,8 @@ package mtp_tb_pkg;
         first_fab_ready[p]  = -1;
         first_fab_take[p]   = -1;
         fail_expected[p]    = '0;
+        frame_header[p]     = '0;
+        frame_slot[p]       = 0;
         for (int d = 0; d < DESTINATIONS; d++) acker_hold[p][d] = 1'b0;
       end
       size_weight[0] = 34;
@@ -681,6 +709,7 @@ package mtp_tb_pkg;
             mismatch($sformatf("port %0d: mac_ word dropped or changed before it was taken", p));
           if (bus.mac_valid[p] && bus.mac_ready[p]) begin
             model.port[p].egress(word, cycle);
+            watch_word(p, word);
             if (word[256] && model.port[p].in_frame && !model.port[p].frame_new && last_eof[p] == cycle - 1)
               seamless_replays[p]++;
             if (word[257]) last_eof[p] = cycle;
@@ -737,6 +766,7 @@ package mtp_tb_pkg;
         if (bus.fab_valid[p] && bus.fab_ready[p]) begin
           fab_taken[p] = 1'b1;
           if (checks_on && functional) begin
+            if (bus.fab_sop[p]) watch_taken(p, bus.fab_data[WORD_BITS*p +: 128]);
             model.port[p].ingress(bus.fab_sop[p], bus.fab_data[WORD_BITS*p +: WORD_BITS], cycle);
             if (measuring) measure_fab[p]++;
           end
@@ -761,6 +791,66 @@ package mtp_tb_pkg;
       mgmt_held    = bus.mgmt_out_data;
 
       if (checks_on) model.tick(cycle);
+    endfunction
+
+    // Watched headers are compared with both halves of every payload word
+    function void watch_word(int p, frame_word_t word);
+      if (word[256]) begin
+        frame_header[p] = word[255:0];
+        frame_slot[p]   = 0;
+        return;
+      end
+      foreach (watch[i]) begin
+        if (watch[i].port != p) continue;
+        for (int half = 0; half < 2; half++) begin
+          if (word[128*half +: 128] !== watch[i].header) continue;
+          watch[i].seen++;
+          watch[i].conn     = int'(byte_of(frame_header[p], 20));
+          watch[i].messages = int'(byte_of(frame_header[p], 21));
+          watch[i].seq      = field16(frame_header[p], 22);
+          watch[i].slot     = frame_slot[p] + half;
+          watch[i].cycle    = cycle;
+        end
+      end
+      frame_slot[p] += 2;
+    endfunction
+
+    function void watch_taken(int p, logic [127:0] header);
+      foreach (watch[i]) begin
+        if (watch[i].port == p && watch[i].header === header) watch[i].taken = cycle;
+      end
+    endfunction
+
+    function int watch_header(int p, logic [127:0] header, bit flushed, logic [15:0] restart_seq);
+      watch_item_t entry;
+      entry.header      = header;
+      entry.port        = p;
+      entry.flushed     = flushed;
+      entry.restart_seq = restart_seq;
+      entry.taken       = -1;
+      entry.seen        = 0;
+      entry.conn        = -1;
+      entry.seq         = '0;
+      entry.messages    = 0;
+      entry.slot        = -1;
+      entry.cycle       = -1;
+      watch.push_back(entry);
+      return watch.size() - 1;
+    endfunction
+
+    // Queues a message and watches its header
+    function int watch_message(int p, int dest, int size);
+      int words;
+      words = (size == 1) ? 2 : (size == 2) ? 3 : 1;
+      push_message(p, dest, size, 1'b0, -1);
+      return watch_header(p, fab_queue[p].item[fab_queue[p].item.size() - words].data[127:0], 1'b0, '0);
+    endfunction
+
+    function string watch_place(int index);
+      if (watch[index].seen == 0) return "never on mac_data";
+      return $sformatf("granule %0d of connection %0d seq %04h (%0d messages) at cycle %0d, %0d times in all",
+                       watch[index].slot, watch[index].conn, watch[index].seq, watch[index].messages,
+                       watch[index].cycle, watch[index].seen);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -931,6 +1021,18 @@ package mtp_tb_pkg;
         end
       end while (busy);
     endtask
+
+    // Whether a word of a message to dest waits at the fabric port, or the
+    // port is still taking one
+    function bit fabric_holds(int p, int dest);
+      if (model.port[p].in_message && model.port[p].current != null) begin
+        if (model.port[p].current.dest == dest) return 1'b1;
+      end
+      foreach (fab_queue[p].item[i]) begin
+        if (fab_queue[p].item[i].sop && int'(fab_queue[p].item[i].data[HDR_DEST_LSB +: 8]) == dest) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
 
     // Acknowledges the newest complete frame of every connection, so that
     // frames the acknowledge generator skipped are freed too.
@@ -3192,6 +3294,221 @@ package mtp_tb_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // Restart behind a full closed-frame queue
+    // ------------------------------------------------------------------------
+    // With mac_ready low, 24 single-granule messages, one a cycle, close on
+    // age at AGE_LIMIT 0 until the closed-frame queue is full, and the rest
+    // stay open as due frames. A message to connection 0, 127 cycles after
+    // mac_ready fell, opens one more due frame that cannot close. The
+    // connection is then flushed and restarted at the next_seq that
+    // CONN_STATE gives, a new message follows in the cycle after the
+    // CONN_START answer, and mac_ready rises about 20 cycles later. The
+    // flushed message must never leave, and the first frame of the restart
+    // must carry the new message alone.
+    task case_restart_full_queue(int p);
+      localparam int CONN    = 0;
+      localparam int WAITING = 24;
+      int          waiting_message [WAITING + 1];
+      int          flushed_message;
+      int          restart_message;
+      int          frames_before;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      logic [31:0] data;
+      logic [15:0] next_before;
+      longint      fall;
+      longint      flush_answer;
+      longint      start_answer;
+
+      set_phase($sformatf("restart behind a full closed-frame queue, port %0d", p));
+      drain();
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (model.port[p].enabled[d]) continue;
+        load_entry(p, d);
+        start_conn(p, d, 16'(random.next()));
+      end
+      mgmt_sync();
+      set_age(one_port(p), 0);
+      set_retx(one_port(p), 0);
+      step(COUNTER_WINDOW + 4);
+      mgmt_read(p, REG_MSG_DROPPED, dropped_before);
+      watch.delete();
+      frames_before = model.port[p].new_frames;
+      next_before   = model.port[p].next_seq[CONN];
+
+      // Backlog with mac_ready low
+      mac_ready_pct[p] = 0;
+      fall = cycle + 1;
+      for (int d = 1; d <= WAITING; d++) waiting_message[d] = watch_message(p, d, 0);
+      wait_until(fall + 126);
+      flushed_message = watch_message(p, CONN, 0);
+
+      wait_until(fall + 226);
+      mgmt_write(p, REG_CONN_FLUSH, 32'(CONN));
+      mgmt_sync();
+      flush_answer = cycle;
+      mgmt_read(p, REG_STATE_BASE + 12'(CONN), data);
+      expect_state(p, CONN, data, next_before, next_before, "restart behind a full closed-frame queue");
+      start_conn(p, CONN, data[31:16]);
+      mgmt_sync();
+      start_answer    = cycle;
+      restart_message = watch_message(p, CONN, 0);
+      step(20);
+      mgmt_read(p, REG_MSG_DROPPED, dropped_after);
+      mac_ready_pct[p] = 100;
+      drain();
+
+      $display("NOTE port %0d: mac_ready fell at cycle %0d, then message to connection %0d taken at +%0d, flush answered at +%0d, CONN_START %04h answered at +%0d, next message taken at +%0d",
+               p, fall, CONN, watch[flushed_message].taken - fall, flush_answer - fall, data[31:16],
+               start_answer - fall, watch[restart_message].taken - fall);
+      for (int d = 1; d <= WAITING; d++) begin
+        if (watch[waiting_message[d]].seen != 1 || watch[waiting_message[d]].conn != d)
+          mismatch($sformatf("restart behind a full closed-frame queue: port %0d message to connection %0d taken at cycle %0d left as %s, expected once",
+                             p, d, watch[waiting_message[d]].taken, watch_place(waiting_message[d])));
+      end
+      if (watch[flushed_message].seen != 0)
+        mismatch($sformatf("restart behind a full closed-frame queue: port %0d message to connection %0d taken at cycle %0d and discarded by the flush answered at cycle %0d left as %s",
+                           p, CONN, watch[flushed_message].taken, flush_answer, watch_place(flushed_message)));
+      if (watch[restart_message].seen != 1 || watch[restart_message].conn != CONN ||
+          watch[restart_message].seq != data[31:16] || watch[restart_message].messages != 1)
+        mismatch($sformatf("restart behind a full closed-frame queue: port %0d message to connection %0d taken at cycle %0d after the CONN_START answer left as %s, expected alone in seq %04h",
+                           p, CONN, watch[restart_message].taken, watch_place(restart_message), data[31:16]));
+      if (dropped_after != dropped_before)
+        mismatch($sformatf("restart behind a full closed-frame queue: port %0d MSG_DROPPED read %0d after the restart and %0d before, though no message was dropped",
+                           p, dropped_after, dropped_before));
+      if (model.port[p].new_frames - frames_before != WAITING + 1)
+        mismatch($sformatf("restart behind a full closed-frame queue: port %0d sent %0d new frames for %0d messages to different connections",
+                           p, model.port[p].new_frames - frames_before, WAITING + 1));
+      watch.delete();
+    endtask
+
+    // The same restart under load. The MAC is ready in about 30% of cycles
+    // and random messages go to every connection, so closed frames wait and
+    // due frames stay open. Each round stops the messages to the connection
+    // and flushes it once the fabric has sent them all, in even rounds right
+    // after a last few and in odd rounds after all of them have left. One
+    // message to the connection follows 20, 35 or 50 cycles after the
+    // CONN_START answer. It must leave before the next flush, first in the
+    // frame numbered with the restart sequence, no message queued before the
+    // flush may leave in a frame numbered from that sequence on, and
+    // MSG_DROPPED must not move.
+    task case_restart_slow_mac(int p, int conn);
+      localparam int ROUNDS = 8;
+      int              offset [4];
+      int              restart_message [ROUNDS];
+      int              unsent [ROUNDS];
+      logic [31:0]     dropped_before;
+      logic [31:0]     dropped;
+      logic [31:0]     data;
+      logic [15:0]     restart_seq;
+      logic [15:0]     behind;
+      logic [63:0]     dests_before;
+      int              index;
+      int              unsent_rounds;
+      int              duty_before;
+      longint          answer;
+      longint          deadline;
+      mtp_ref_messages flushed;
+
+      set_phase($sformatf("restart under a slow MAC, port %0d connection %0d", p, conn));
+      offset = '{20, 35, 35, 50};
+      step(COUNTER_WINDOW + 4);
+      mgmt_read(p, REG_MSG_DROPPED, dropped_before);
+      watch.delete();
+      dests_before     = traffic_dests[p];
+      duty_before      = traffic_duty[p];
+      traffic_dests[p] = dest_mask(DESTINATIONS);
+      mac_ready_pct[p] = 30;
+      for (int round = 0; round < ROUNDS; round++) begin
+        traffic_dests[p][conn] = 1'b1;
+        traffic_duty[p]        = 30;
+        traffic_on[p]          = 1'b1;
+        step(random.between(150, 250));
+
+        // A flush takes effect in some cycle before its answer, so records
+        // of the connection are held back around it.
+        traffic_dests[p][conn] = 1'b0;
+        acker_hold[p][conn]    = 1'b1;
+        if (round % 2 == 0) begin
+          repeat (1 + random.below(3)) push_message(p, conn, pick_size(), 1'b0, -1);
+        end
+        deadline = cycle + 3000;
+        while (fabric_holds(p, conn) || (round % 2 == 1 && model.port[p].queue[conn].item.size() > 0)) begin
+          if (cycle > deadline) fail_now($sformatf("restart under a slow MAC: port %0d connection %0d kept messages for 3000 cycles", p, conn));
+          step();
+        end
+        step(random.between(16, 32));
+
+        mgmt_write(p, REG_CONN_FLUSH, 32'(conn));
+        mgmt_sync();
+        flushed       = model.port[p].flushed[conn];
+        unsent[round] = flushed.item.size();
+        mgmt_read(p, REG_STATE_BASE + 12'(conn), data);
+        restart_seq = data[31:16];
+        foreach (flushed.item[i]) begin
+          index = watch_header(p, flushed.item[i].granule[0], 1'b1, restart_seq);
+          watch[index].taken = flushed.item[i].first_cycle;
+        end
+        start_conn(p, conn, restart_seq);
+        mgmt_sync();
+        answer = cycle;
+        acker_hold[p][conn] = 1'b0;
+
+        // Other messages stop first, so that this one reaches the pins in
+        // the planned cycle unless the port stalls.
+        wait_until(answer + offset[round / 2] - 12);
+        traffic_on[p]   = 1'b0;
+        traffic_duty[p] = 100;
+        wait_until(answer + offset[round / 2] - 1);
+        restart_message[round] = watch_message(p, conn, random.below(3));
+        watch[restart_message[round]].restart_seq = restart_seq;
+        deadline = cycle + 400;
+        while (watch[restart_message[round]].taken < 0) begin
+          if (cycle > deadline) fail_now($sformatf("restart under a slow MAC: port %0d never took the message after the restart", p));
+          step();
+        end
+        traffic_duty[p] = 30;
+        traffic_on[p]   = 1'b1;
+
+        // The message must leave before the next flush, which would discard
+        // it.
+        deadline = cycle + 3000;
+        while (watch[restart_message[round]].seen == 0 && cycle < deadline) step();
+        mgmt_read(p, REG_MSG_DROPPED, dropped);
+        $display("NOTE restart under a slow MAC, round %0d: %0d messages unsent at the flush, restart at seq %04h, message taken %0d cycles after the CONN_START answer, %s, MSG_DROPPED %0d",
+                 round, unsent[round], restart_seq, watch[restart_message[round]].taken - answer,
+                 watch[restart_message[round]].seen == 0 ? "never sent" :
+                 $sformatf("sent %0d cycles later", watch[restart_message[round]].cycle - watch[restart_message[round]].taken), dropped);
+        if (dropped != dropped_before)
+          mismatch($sformatf("restart under a slow MAC, round %0d: port %0d MSG_DROPPED read %0d, %0d before, though no message was dropped",
+                             round, p, dropped, dropped_before));
+        dropped_before = dropped;
+      end
+      traffic_on[p] = 1'b0;
+      drain();
+
+      foreach (watch[i]) begin
+        behind = watch[i].restart_seq - watch[i].seq;
+        if (watch[i].flushed) begin
+          if (watch[i].seen > 1 || (watch[i].seen == 1 && (behind == 16'd0 || behind > 16'(FRAMES_AHEAD))))
+            mismatch($sformatf("restart under a slow MAC: port %0d message taken at cycle %0d before the flush of connection %0d left as %s, after the restart at seq %04h",
+                               p, watch[i].taken, conn, watch_place(i), watch[i].restart_seq));
+        end else if (watch[i].seen != 1 || watch[i].conn != conn || watch[i].seq != watch[i].restart_seq || watch[i].slot != 0) begin
+          mismatch($sformatf("restart under a slow MAC: port %0d message taken at cycle %0d after the restart of connection %0d left as %s, expected first in seq %04h",
+                             p, watch[i].taken, conn, watch_place(i), watch[i].restart_seq));
+        end
+      end
+      unsent_rounds = 0;
+      foreach (unsent[round]) unsent_rounds += int'(unsent[round] > 0);
+      $display("NOTE restart under a slow MAC: %0d of %0d flushes found messages of the connection unsent", unsent_rounds, ROUNDS);
+      if (unsent_rounds == 0)
+        mismatch($sformatf("restart under a slow MAC: no flush on port %0d found messages of connection %0d unsent", p, conn));
+      watch.delete();
+      traffic_dests[p] = dests_before;
+      traffic_duty[p]  = duty_before;
+    endtask
+
+    // ------------------------------------------------------------------------
     // Configuration across the relay
     // ------------------------------------------------------------------------
     // Time from the second word of a request to its answer, on an idle
@@ -4009,8 +4326,19 @@ package mtp_tb_pkg;
       case_restart((p + 3) % PORTS, 2);
       case_flush_waiting((p + 4) % PORTS, 3);
       case_timer_and_ack();
+      case_restart_full_queue(RESTART_PORT);
+      case_restart_slow_mac(RESTART_PORT, 0);
       read_conn_states(p);
       read_all_counters(all);
+      finish_run();
+    endtask
+
+    task run_restart();
+      set_phase("bring-up");
+      bring_up(one_port(RESTART_PORT), dest_mask(DESTINATIONS), 1'b1, TABLE_PAIRS, 1'b1);
+      case_restart_full_queue(RESTART_PORT);
+      case_restart_slow_mac(RESTART_PORT, 0);
+      read_all_counters(one_port(RESTART_PORT));
       finish_run();
     endtask
 
@@ -4080,6 +4408,7 @@ package mtp_tb_pkg;
         "acks":      begin cycle_limit = 60000;  run_acks();       end
         "queueing":  begin cycle_limit = 60000;  run_queueing();   end
         "lost":      begin cycle_limit = 60000;  run_lost();       end
+        "restart":   begin cycle_limit = 60000;  run_restart();    end
         "malformed": begin cycle_limit = 60000;  run_malformed();  end
         default:     fail_now($sformatf("unknown +test=%s", test_name));
       endcase

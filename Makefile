@@ -275,6 +275,11 @@ checks-placed: port-gp
 	! CHECK_PENDING=/dev/null CHECK_DB=build/check_floorplan_between_stages.odb CHECK_SETTINGS=flow/mtp_port/config.mk \
 	  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl > build/check_floorplan_between_stages.log
 	grep '^FAIL stage' build/check_floorplan_between_stages.log
+	! $(PORT) WORK_HOME=$(CURDIR)/build/flow_top/port RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_port.tcl \
+	  RUN_LOG_NAME_STEM=abstract_uneven_derate ABSTRACT_CORNER=SS ABSTRACT_DIR=$(CURDIR)/build/abstract_uneven_derate \
+	  PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/3_3_place_gp.odb PORT_SDC=$(CURDIR)/tests/cases/abstract_port_uneven_derate.sdc \
+	  run > build/abstract_uneven_derate.log 2>&1
+	grep 'the top would time .* optimistically on this view' build/abstract_uneven_derate.log
 
 # The top's early check times the partition's paths through the views of
 # port-interface.

@@ -1073,10 +1073,12 @@ following table.
      - A frame that is never acknowledged, replayed by the timer, and a
        flush followed by ``CONN_START`` and traffic on the same connection,
        also at port 2 while its closed-frame queue is full, with a message
-       in the cycle after the ``CONN_START`` answer, and while the MAC is
-       ready in 30% of cycles
+       in the cycle after the ``CONN_START`` answer, while the MAC is ready
+       in 30% of cycles, and while fill closes hold the last two entries of
+       the queue, so that the ``CONN_START`` is answered only once frames
+       leave
    * - ``+test=restart``
-     - The two restart cases of ``+test=lost`` at port 2 alone. The run is
+     - The three restart cases of ``+test=lost`` at port 2 alone. The run is
        not in the sign-off list, which holds at most twelve runs
    * - ``+test=malformed``
      - Bad size and destination, disabled connection, missing and early

@@ -3234,13 +3234,15 @@ package mtp_tb_pkg;
     // of the second destination takes the last block but one, and the close
     // of that frame and the fill of the next destination behind it take the
     // queue to 15 entries before the block count sees them. The pressure
-    // close of the first destination, chosen in that cycle, is held with no
-    // room in the queue while those two frames end the pressure. A 16-byte
-    // message then joins its frame, and once frames leave that frame must
-    // stay open, since it is not due, is short of 512 bytes and no pressure
-    // is left. The close audit judges every frame of the case.
-    // The counts follow the depth of the frame builder; at another depth the
-    // case still passes but holds no close.
+    // close of the first destination, chosen in that cycle, is held, since
+    // a pressure close takes an entry only while fewer than 14 wait, and
+    // those two frames end the pressure meanwhile. A 16-byte message then
+    // joins its frame, and once frames leave that frame must stay open,
+    // since it is not due, is short of 512 bytes and no pressure is left.
+    // The close audit judges every frame of the case.
+    // The counts follow the depth of the frame builder. With one frame more
+    // ahead of the queue the close is still held, at 14 entries. At other
+    // depths the case still passes, but no held close outlasts the pressure.
     task case_pressure_hold(logic [PORTS-1:0] ports);
       localparam int ONE_BLOCK_FRAMES = 20;
       localparam int HELD_DEST        = 1;
@@ -3506,6 +3508,100 @@ package mtp_tb_pkg;
       watch.delete();
       traffic_dests[p] = dests_before;
       traffic_duty[p]  = duty_before;
+    endtask
+
+    // With mac_ready low, single-granule messages close on age at
+    // AGE_LIMIT 0 until 14 closed frames wait, and two 512-byte frames of
+    // other connections then close on fill into the last two entries.
+    // Sixteen 512-byte frames would need all 128 queue blocks, so the first
+    // entries hold one-granule frames. The open frame of connection 0 takes
+    // three messages before the fill closes, since the port takes no message
+    // while all 16 entries are in use. The connection is then flushed, and
+    // its close for discard waits for room in the closed-frame queue.
+    // The CONN_START that follows must not be answered before mac_ready
+    // rises, since only frames leaving make that room. A message in the
+    // cycle after the answer must leave alone in the frame numbered by the
+    // CONN_START, and the flushed messages must never leave.
+    task case_restart_fill_queue(int p);
+      localparam int CONN    = 0;
+      localparam int WAITING = 24;
+      localparam int STALL   = 200;
+      int          flushed_message [3];
+      int          restart_message;
+      int          id;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      logic [31:0] data;
+      logic [15:0] next_before;
+      longint      fall;
+      longint      rise;
+      longint      answer;
+      longint      deadline;
+
+      set_phase($sformatf("restart behind fill closes in a full closed-frame queue, port %0d", p));
+      drain();
+      for (int d = 0; d <= WAITING + 2; d++) begin
+        if (model.port[p].enabled[d]) continue;
+        load_entry(p, d);
+        start_conn(p, d, 16'(random.next()));
+      end
+      mgmt_sync();
+      set_age(one_port(p), 0);
+      set_retx(one_port(p), 0);
+      step(COUNTER_WINDOW + 4);
+      mgmt_read(p, REG_MSG_DROPPED, dropped_before);
+      watch.delete();
+      next_before = model.port[p].next_seq[CONN];
+
+      // Age closes, the open frame, then fill closes in the last two entries
+      mac_ready_pct[p] = 0;
+      fall = cycle + 1;
+      for (int d = 1; d <= WAITING; d++) push_message(p, d, 0, 1'b0, -1);
+      wait_until(fall + 100);
+      for (int size = 0; size < 3; size++) flushed_message[size] = watch_message(p, CONN, size);
+      push_full(p, WAITING + 1);
+      push_full(p, WAITING + 2);
+      wait_fabric_idle(200);
+      step(20);
+
+      // Flush, and a restart that waits for frames to leave
+      mgmt_write(p, REG_CONN_FLUSH, 32'(CONN));
+      mgmt_read(p, REG_STATE_BASE + 12'(CONN), data);
+      expect_state(p, CONN, data, next_before, next_before, "restart behind fill closes");
+      id   = mgmt_push(OP_WRITE, p, REG_CONN_START, {10'h0, 6'(CONN), data[31:16]});
+      rise = cycle + STALL;
+      while (!model.finished.exists(id)) begin
+        if (cycle >= rise) mac_ready_pct[p] = 100;
+        if (cycle > rise + 4000) fail_now($sformatf("restart behind fill closes: port %0d never answered CONN_START(%0d)", p, CONN));
+        step();
+      end
+      restart_message  = watch_message(p, CONN, 0);
+      answer           = model.finished[id].answer_cycle;
+      mac_ready_pct[p] = 100;
+      if (answer <= rise)
+        mismatch($sformatf("restart behind fill closes: port %0d CONN_START(%0d) answered at cycle %0d, before mac_ready rose at cycle %0d, so before its flush could close the open frame",
+                           p, CONN, answer, rise));
+      deadline = cycle + 400;
+      while (watch[restart_message].seen == 0 && cycle < deadline) step();
+      if (watch[restart_message].seen != 1 || watch[restart_message].conn != CONN ||
+          watch[restart_message].seq != data[31:16] || watch[restart_message].messages != 1)
+        mismatch($sformatf("restart behind fill closes: port %0d message to connection %0d taken at cycle %0d after the CONN_START answer left as %s, expected alone in seq %04h",
+                           p, CONN, watch[restart_message].taken, watch_place(restart_message), data[31:16]));
+      drain();
+      mgmt_read(p, REG_MSG_DROPPED, dropped_after);
+
+      $display("NOTE port %0d: mac_ready fell at cycle %0d, then flushed messages taken at +%0d, mac_ready rose at +%0d, CONN_START %04h answered at +%0d, next message taken at +%0d",
+               p, fall, watch[flushed_message[0]].taken - fall, rise - fall, data[31:16], answer - fall,
+               watch[restart_message].taken - fall);
+      foreach (flushed_message[size]) begin
+        if (watch[flushed_message[size]].seen != 0)
+          mismatch($sformatf("restart behind fill closes: port %0d message to connection %0d taken at cycle %0d and discarded by the flush left as %s",
+                             p, CONN, watch[flushed_message[size]].taken, watch_place(flushed_message[size])));
+      end
+      if (dropped_after != dropped_before)
+        mismatch($sformatf("restart behind fill closes: port %0d MSG_DROPPED read %0d after the restart and %0d before, though no message was dropped",
+                           p, dropped_after, dropped_before));
+      watch.delete();
     endtask
 
     // ------------------------------------------------------------------------
@@ -4328,6 +4424,7 @@ package mtp_tb_pkg;
       case_timer_and_ack();
       case_restart_full_queue(RESTART_PORT);
       case_restart_slow_mac(RESTART_PORT, 0);
+      case_restart_fill_queue(RESTART_PORT);
       read_conn_states(p);
       read_all_counters(all);
       finish_run();
@@ -4338,6 +4435,7 @@ package mtp_tb_pkg;
       bring_up(one_port(RESTART_PORT), dest_mask(DESTINATIONS), 1'b1, TABLE_PAIRS, 1'b1);
       case_restart_full_queue(RESTART_PORT);
       case_restart_slow_mac(RESTART_PORT, 0);
+      case_restart_fill_queue(RESTART_PORT);
       read_all_counters(one_port(RESTART_PORT));
       finish_run();
     endtask

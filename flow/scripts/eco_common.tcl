@@ -279,9 +279,24 @@ proc rip_changed_nets {block placed_before pins_before} {
 # ----------------------------------------------------------------------------
 # Detailed routing on the existing wiring. Returns the violation count and
 # the time taken.
+# The router can stop on a pin that it finds no access point for among the
+# kept wires (DRT-1231 at an SE pin of the partition, whose own cell had
+# not moved). Every signal net then loses its wires and is routed again
+# from the global routes, which takes as long as the flow's routing.
 proc route_changes {} {
   set route_start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    note "detailed route on the kept wires stopped ($message), every signal net is routed again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {[is_signal $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
   set drc_count     [drt::detailed_route_num_drvs]
   set route_seconds [expr {[clock seconds] - $route_start}]
   write_db $::env(RESULTS_DIR)/5_2_route.odb

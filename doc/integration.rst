@@ -416,12 +416,20 @@ runs in which they were made.
        requires the partition's own sign-off run to pass on the same GDS and
        RTL, passes (runs port_n4 and top_n6_eco). ``signoff`` does not
        compare the Liberty's timing with the routed partition.
-       ``write_timing_model`` leaves the SDC's timing derates out, so the
-       setup and hold values of every input are measured again with the
-       derates and written over the model's. The runs named here used views
-       without them (``in_data[140]`` at FF: 121.2 ps of hold in the view,
-       134.9 ps measured with the derates, 138.2 ps in flat timing). Flat
-       timing times the paths across the boundary without the Liberty
+       ``write_timing_model`` leaves the SDC's timing derates out. The top's
+       ``set_timing_derate -cell_delay`` scales every cell arc by 5%, the
+       partition's clock-to-output arcs included, but no setup or hold
+       check. The views therefore carry each input's setup and hold values
+       measured inside the partition with the derates, written over the
+       model's, and keep the model's output arcs, to which the top applies
+       the 5% once. Each view is refused where an output's arrival measured
+       with the partition's derates exceeds its arc scaled by the top's by
+       more than 0.25 ps (0.000 ps on all 311 outputs of the views of this
+       RTL at SS, TT and FF after global placement). The runs named here
+       used views without the input values (``in_data[140]`` at FF: 121.2
+       ps of hold in the view, 134.9 ps measured with the derates, 138.2 ps
+       in flat timing). Flat timing times the paths across the boundary
+       without the Liberty
    * - Netlists
      - ``signoff`` equiv and rtl prove them equal to the synthesized
        netlist and the RTL with ``scan_en`` and ``test_mode`` at 0, and

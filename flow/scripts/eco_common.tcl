@@ -224,10 +224,15 @@ proc legalise_around {locked} {
 # ----------------------------------------------------------------------------
 # A cell that changed only its master, to one of the same footprint, keeps
 # its wiring. Every net of a moved, reshaped or new cell, and every net
-# whose pins changed, loses its wires. Returns the counts of swapped, moved
-# and new cells and a dictionary of the nets to route again.
+# whose pins changed, loses its wires. So do the nets of the cells beside
+# such a cell in its row and above and below it. The router stopped on a
+# flop's SE pin without access point (DRT-1231) whose kept wire ended
+# 0.08 um from a hold buffer that had become an HB1xp67 in the row above,
+# and went on once the flop's nets were routed again. Returns the counts of
+# swapped, moved and new cells and a dictionary of the nets to route again.
 proc rip_changed_nets {block placed_before pins_before} {
   set touched   {}
+  set changed   {}
   set swapped   0
   set moved     0
   set new_cells 0
@@ -235,6 +240,7 @@ proc rip_changed_nets {block placed_before pins_before} {
     set name [$inst getName]
     if {![dict exists $placed_before $name]} {
       incr new_cells
+      lappend changed $inst
     } else {
       lassign [dict get $placed_before $name] master x y orient
       set same_place [expr {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
@@ -247,6 +253,7 @@ proc rip_changed_nets {block placed_before pins_before} {
         continue
       }
       incr moved
+      lappend changed $inst
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -255,6 +262,41 @@ proc rip_changed_nets {block placed_before pins_before} {
       }
     }
   }
+
+  # Neighbours of changed cells
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set neighbours {}
+  foreach inst $changed {
+    set box    [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry x_min x_max neighbour
+        if {$x_max >= [$box xMin] && $x_min <= [$box xMax] && $neighbour ne $inst} {
+          dict set neighbours $neighbour 1
+        }
+      }
+    }
+  }
+  set before_neighbours [dict size $touched]
+  foreach inst [dict keys $neighbours] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [is_signal $net]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  note "[dict size $neighbours] cells beside changed ones add [expr {[dict size $touched] - $before_neighbours}] nets"
   foreach net [$block getNets] {
     set name [$net getName]
     if {[is_signal $net] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
@@ -279,24 +321,9 @@ proc rip_changed_nets {block placed_before pins_before} {
 # ----------------------------------------------------------------------------
 # Detailed routing on the existing wiring. Returns the violation count and
 # the time taken.
-# The router can stop on a pin that it finds no access point for among the
-# kept wires (DRT-1231 at an SE pin of the partition, whose own cell had
-# not moved). Every signal net then loses its wires and is routed again
-# from the global routes, which takes as long as the flow's routing.
 proc route_changes {} {
   set route_start [clock seconds]
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    note "detailed route on the kept wires stopped ($message), every signal net is routed again"
-    foreach net [[ord::get_db_block] getNets] {
-      if {[is_signal $net] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
   set drc_count     [drt::detailed_route_num_drvs]
   set route_seconds [expr {[clock seconds] - $route_start}]
   write_db $::env(RESULTS_DIR)/5_2_route.odb

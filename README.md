@@ -160,10 +160,10 @@ Open, with the cause:
   descriptor read earlier, hidden by the replay that must go next),
   `mtp_framer.sv:295` (equivalent, the header also waits for its first
   payload word), and `mtp_replay.sv:359` (equivalent, a load enable that only
-  rewrites the held value). `mtp_scheduler.sv:309` (a pressure close held
+  rewrites the held value). `mtp_scheduler.sv:330` (before commit 79d0afb line 309, a pressure close held
   by a full closed-frame queue while pressure ends) is now caught by the
   close audit in `+test=queueing +seed=8`, whose case holds such a close
-  only while the frame builder absorbs six frames with `mac_ready` low. The bench case that kills `mtp_queue.sv:463` depends on the
+  only while the frame builder absorbs six frames with `mac_ready` low. The bench case that kills `mtp_queue.sv:468` (line 463 before commit 79d0afb) depends on the
   internal order of link slots for seed 8.
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
   check runs on netlists.

@@ -115,12 +115,17 @@ $(STAMPS)/port-final-$(PORT_FINAL): $(STAMPS)/port-route-$(PORT_ROUTE)
 	$(call stamp,port-final,$(PORT_FINAL))
 
 # The last misses are repaired on the routed database, in a flow variant
-# of its own that leaves the routed base as it is. The database after the
-# ECO is timed again at SS and FF in each functional mode.
+# of its own that leaves the routed base as it is. The first pass routes
+# about a third of the nets again, which moves the slack that it repaired,
+# so a second pass repairs its result. The database after the ECO is timed
+# again at SS and FF in each functional mode.
 port-eco: $(STAMPS)/port-eco-$(PORT_ECO)
 $(STAMPS)/port-eco-$(PORT_ECO): $(STAMPS)/port-final-$(PORT_FINAL)
 	$(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(PORT_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef run
+	$(PORT) FLOW_VARIANT=eco do-6_report
+	$(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_repair_2 \
+	  ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.spef run
 	for mode in func mbist; do \
 	  for corner in SS FF; do \
 	    $(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_after_$${mode}_$$corner \

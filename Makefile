@@ -119,13 +119,28 @@ $(STAMPS)/port-final-$(PORT_FINAL): $(STAMPS)/port-route-$(PORT_ROUTE)
 # about a third of the nets again, which moves the slack that it repaired,
 # so a second pass repairs its result. The database after the ECO is timed
 # again at SS and FF in each functional mode.
+# A pass that the router stops on a pin without access point (DRT-1231) is
+# run again with the nets of that pin's cell routed again, up to five times.
+PORT_ECO_LOGS := build/flow_port/logs/asap7/mtp_port/eco
+define port_eco_pass
+	rm -f $(PORT_ECO_RESULTS)/eco_rip_$(1).txt
+	for attempt in 1 2 3 4 5 6; do \
+	  if [ $$attempt -eq 6 ]; then exit 1; fi; \
+	  if $(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_repair_$(1) \
+	    ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(2)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(2)/6_final.spef \
+	    ECO_RIP_FILE=$(CURDIR)/$(PORT_ECO_RESULTS)/eco_rip_$(1).txt run; then break; fi; \
+	  cell=$$(sed -n 's|^\[ERROR DRT-1231\] Pin \(.*\)/[^/]* does not have access point$$|\1|p' $(PORT_ECO_LOGS)/eco_repair_$(1).log); \
+	  if [ -z "$$cell" ]; then exit 1; fi; \
+	  echo "$$cell" >> $(PORT_ECO_RESULTS)/eco_rip_$(1).txt; \
+	done
+endef
+
 port-eco: $(STAMPS)/port-eco-$(PORT_ECO)
 $(STAMPS)/port-eco-$(PORT_ECO): $(STAMPS)/port-final-$(PORT_FINAL)
-	$(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_repair \
-	  ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(PORT_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef run
+	mkdir -p $(PORT_ECO_RESULTS)
+	$(call port_eco_pass,1,$(PORT_RESULTS))
 	$(PORT) FLOW_VARIANT=eco do-6_report
-	$(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_repair_2 \
-	  ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(PORT_ECO_RESULTS)/6_final.spef run
+	$(call port_eco_pass,2,$(PORT_ECO_RESULTS))
 	for mode in func mbist; do \
 	  for corner in SS FF; do \
 	    $(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_after_$${mode}_$$corner \

@@ -230,6 +230,9 @@ proc legalise_around {locked} {
 # 0.08 um from a hold buffer that had become an HB1xp67 in the row above,
 # and went on once the flop's nets were routed again. Returns the counts of
 # swapped, moved and new cells and a dictionary of the nets to route again.
+# The router still stopped that way on other flops whose neighbours had not
+# changed, so each pass is repeated with the nets of the cell that the
+# router named routed again too, the cells listed in ECO_RIP_FILE.
 proc rip_changed_nets {block placed_before pins_before} {
   set touched   {}
   set changed   {}
@@ -297,6 +300,26 @@ proc rip_changed_nets {block placed_before pins_before} {
     }
   }
   note "[dict size $neighbours] cells beside changed ones add [expr {[dict size $touched] - $before_neighbours}] nets"
+
+  # Cells named by earlier attempts of this pass
+  if {[info exists ::env(ECO_RIP_FILE)] && [file exists $::env(ECO_RIP_FILE)]} {
+    set file [open $::env(ECO_RIP_FILE)]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 953 "$name of $::env(ECO_RIP_FILE) is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [is_signal $net]} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+    note "[llength $names] cells named by earlier attempts have their nets routed again"
+  }
   foreach net [$block getNets] {
     set name [$net getName]
     if {[is_signal $net] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {

@@ -230,9 +230,11 @@ proc legalise_around {locked} {
 # 0.08 um from a hold buffer that had become an HB1xp67 in the row above,
 # and went on once the flop's nets were routed again. Returns the counts of
 # swapped, moved and new cells and a dictionary of the nets to route again.
-# The router still stopped that way on other flops whose neighbours had not
-# changed, so each pass is repeated with the nets of the cell that the
-# router named routed again too, the cells listed in ECO_RIP_FILE.
+# The router still stopped that way on the SE pins of other flops whose
+# neighbours had not changed, so every scan enable net is routed again too.
+# Scan enable is held at 0 in func and mbist, so those routes cost no
+# functional slack. A pass that stops all the same is repeated with the
+# nets of the cell that the router named, the cells listed in ECO_RIP_FILE.
 proc rip_changed_nets {block placed_before pins_before} {
   set touched   {}
   set changed   {}
@@ -300,6 +302,22 @@ proc rip_changed_nets {block placed_before pins_before} {
     }
   }
   note "[dict size $neighbours] cells beside changed ones add [expr {[dict size $touched] - $before_neighbours}] nets"
+
+  # Scan enable nets
+  set enable_nets 0
+  foreach net [$block getNets] {
+    if {![is_signal $net] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        dict set touched [$net getName] 1
+        incr enable_nets
+        break
+      }
+    }
+  }
+  note "$enable_nets scan enable nets routed again"
 
   # Cells named by earlier attempts of this pass
   if {[info exists ::env(ECO_RIP_FILE)] && [file exists $::env(ECO_RIP_FILE)]} {

@@ -13,37 +13,35 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 ![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_n4)](runs/mtp_port_place.png)
 
-The partition `mtp_port` is **signed off** (`SIGNOFF PASS`, run port_n4,
-RTL of commit 1b6eafc). The top `mtp_top`, and so the design, is **not
-signed off**. The partition outline is 177.984 x 162.000 um, so the strip
-is 1,522.368 x 166.320 um (9.15 to 1). Every side-edge signal of the four
-outer partitions passes a relay register in the second channel from the
-centre, the partition captures its message stream in a register at the
-pins, the top's input streams end at a register, and hold at the top's
-ports is repaired in the bands.
+The design is **not signed off**. The RTL changed at commits 79d0afb and
+5b55594: a flush of a connection now closes its open frame with a discard
+mark that no later `CONN_START` can clear, its close has a closed-frame
+entry of its own, and a `CONN_START` waits for a pending flush of its
+connection. Run port_f1 built the partition of this RTL from synthesis in
+a clean clone (PORT_F1_STATE). The top of this RTL has not been built
+(TOP_F1_STATE). The figures of runs port_n4 and top_n6_eco in the table
+below are of the RTL before commit 79d0afb (commit bf6f9c4), on which the
+partition was signed off (`SIGNOFF PASS`) and the top was SIGNOFF OPEN on
+electrical and IR drop.
 
-The top of the current RTL (commit bf6f9c4) is built by `make top-final`
-on the partition of run port_n4 (run top_n6) and repaired by the top's ECO
-stage of commit 2309809 (`flow/scripts/eco_top.tcl`) in run top_n6_eco.
-Its sign-off is SIGNOFF OPEN: slack passes in every mode and corner (setup
-+12.9 ps, hold +3.1 ps), with routing and DRC at 0 violations, LVS, clocks,
-levels, the bench, the gate-level runs, mutants and coverage. It stays open
-on electrical (12 pins over the 320 ps slew limit at SS, 26 at FF) and on IR
-drop, where the command reads 6.11% against 2.4% because it feeds each
-partition's current into the middle of each supply strap (a `tool:` row in
-`signoff/pending`; the project's check `scripts/ir_spread.tcl` reads 0.81%
-with the current taken along the straps). Flat timing of both levels misses
-by 2.0 ps of setup and 8.4 ps of hold, because the partition's views are
-written without the SDC's derates. The records are in `runs/`. The pictures
-come from runs top_n6_eco and port_n4, made by `flow/scripts/picture.py`.
+The partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
+166.320 um (9.15 to 1). Every side-edge signal of the four outer partitions
+passes a relay register in the second channel from the centre, the
+partition captures its message stream in a register at the pins, the
+top's input streams end at a register, and hold at the top's ports is
+repaired in the bands. The records are in `runs/`. The pictures are made
+by `flow/scripts/picture.py`.
 
 The RTL was frozen at commit 594abae. Each change since has its reason in
 its commit: the partition's assertions judged only after the first reset
 (commit 44c989f, the top's gate-level runs), the input capture register
 and second skid entry (commit 778fce5, design review R13 and U7), the
 relay stage (commit cd5746c, review U1), the scheduler's age pointer
-(commit 1b6eafc, failing bench runs of interface section 4.1) and the
-registers at the top's input streams (commit bf6f9c4, review U8).
+(commit 1b6eafc, failing bench runs of interface section 4.1), the
+registers at the top's input streams (commit bf6f9c4, review U8) and the
+flush close (commits 79d0afb and 5b55594, bench runs of interface section
+5.3 in which a restarted connection lost its first message and released
+messages queued before its flush).
 
 ## Targets and results
 

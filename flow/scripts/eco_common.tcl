@@ -178,8 +178,9 @@ proc larger_cell {master} {
 # ps here and -10.8 ps once extracted (run port_s9).
 #
 # A hold margin of 3 ps at the fast corner covers the few endpoints that
-# miss, and leaves the rest of the flow's hold repair alone.
-proc repair_extracted {} {
+# miss, and leaves the rest of the flow's hold repair alone. The setup
+# margin is the caller's.
+proc repair_extracted {setup_margin} {
   rename design_is_routed flow_design_is_routed
   proc design_is_routed {args} {
     return 0
@@ -188,7 +189,7 @@ proc repair_extracted {} {
   repair_design -verbose
   timing_summary design
 
-  repair_timing -setup -setup_margin 3 -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
   timing_summary sizing
 
   if {[sta::worst_slack -max] < 0} {

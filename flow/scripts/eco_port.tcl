@@ -462,7 +462,9 @@ if {$step eq "repair"} {
   }
   timing_summary sized
 
-  repair_extracted
+  # The routes of the ripped nets took back 22 and 30 ps of the setup that
+  # each pass had estimated at a 3 ps margin (run port_f1).
+  repair_extracted 30
 
   lassign [vt_share] cells slvt_after
   if {$slvt_after > 35.0} {

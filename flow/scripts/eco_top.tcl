@@ -357,7 +357,7 @@ if {$step eq "repair"} {
     }
     flow_repair_timing {*}$args
   }
-  repair_extracted
+  repair_extracted 3
   rename repair_timing {}
   rename flow_repair_timing repair_timing
 

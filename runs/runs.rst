@@ -89,6 +89,11 @@ top_c2 (tree)          mtp_top   clock tree         0.0         0             +1
 top_c2 (route)         mtp_top   global route       -164.9      -1.12         +0.6    0         n/r    n/r (flow SDC, scan_in at the core clock; tree balanced on the routes)
 top_c2 (final)         mtp_top   GDS, extracted     -136.8      -0.54         -21.2   0         0      n/r (flow SDC, each corner alone, scan_in at the core clock)
 top_c2_eco             mtp_top   ECO, extracted     -676.6      -1.44         -22.3   0         0      n/r (ECO of commit 5b6379f; moved repeater chains routed with detours)
+port_f1 (route)        mtp_port  global route       -23.7       -1.45         +10.0   0         n/r    15,528 incl. macros (54% with taps)
+port_f1 (final)        mtp_port  GDS, extracted     -77.4       -5.59         -0.4    0         0      n/r
+port_f1 (ECO pass 1)   mtp_port  ECO, extracted     -19.0       -0.25         -1.73   0         0      n/r (nets beside changed cells routed again)
+port_f1 (ECO pass 2)   mtp_port  ECO, extracted     -26.35      -0.73         +0.61   0         0      15,335 incl. macros (53.39%)
+port_f1 (ECO pass 3)   mtp_port  ECO, extracted     -10.83      -0.08         +3.30   0         0      15,336 incl. macros (53.40%, 30 ps margin)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -132,3 +137,5 @@ Records:
   route
 - `top_c2 <top_c2.rst>`_, the same clean run from the top's tree on, with
   the tree balanced again on global routes and the kit's hold cells
+- `port_f1 <port_f1.rst>`_, the partition of the flush close from
+  synthesis, its ECO passes and sign-off

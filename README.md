@@ -18,8 +18,9 @@ The design is **not signed off**. The RTL changed at commits 79d0afb and
 mark that no later `CONN_START` can clear, its close has a closed-frame
 entry of its own, and a `CONN_START` waits for a pending flush of its
 connection. Run port_f1 built the partition of this RTL from synthesis in
-a clean clone (PORT_F1_STATE). The top of this RTL has not been built
-(TOP_F1_STATE). The figures of runs port_n4 and top_n6_eco in the table
+a clean clone. After three ECO passes it misses setup by 10.83 ps at SS,
+and its sign-off after the second pass gave SIGNOFF FAIL on slack, clock
+slew, slew and the record. The top of this RTL has not been built. The figures of runs port_n4 and top_n6_eco in the table
 below are of the RTL before commit 79d0afb (commit bf6f9c4), on which the
 partition was signed off (`SIGNOFF PASS`) and the top was SIGNOFF OPEN on
 electrical and IR drop.
@@ -45,36 +46,38 @@ messages queued before its flush).
 
 ## Targets and results
 
-The partition's figures come from `signoff run` on run port_n4 (the RTL of
-commit 1b6eafc, the routed base of run port_n3 and the ECO stage of
-commit 51c68c7, bench of commit 485250e), kept in `runs/signoff.csv`. The
-top's come from `signoff run` at commit 9e03722 on run top_n6_eco (RTL of
-commit bf6f9c4, `make top-final` on the partition of run port_n4, ECO stage
-of commit 2309809) and from the own scripts on the same data.
+The figures of the current RTL (commit 5b55594) come from run port_f1, a
+clean clone taken through the partition's flow and its ECO passes (scripts
+of commits 11e0ba3, 7ad9622 and f312316), from its `signoff run` and from the own
+scripts on its final database. The rows that name runs port_n4 and
+top_n6_eco are of the RTL before the flush close (commit bf6f9c4): the
+partition's `signoff run` on run port_n4 (kept in `runs/signoff.csv`), the
+top's at commit 9e03722 on run top_n6_eco, and the own scripts on them.
+The bench figures come from the bench of this commit.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist, partition | 941 ps | setup +3.9 ps at SS after the ECO stage | signoff on run port_n4 | met |
-| Clock, func and mbist, top | 941 ps | met in every mode and corner, +12.9 ps (before the ECO -2.2 ps, run top_n6) | signoff on run top_n6_eco | met |
-| Hold at FF | 0 ps or better | partition +4.5 ps; top +3.1 ps (before the ECO -4.8 ps) | signoff on runs port_n4 and top_n6_eco | met |
+| Clock, func and mbist, partition | 941 ps | setup -10.83 ps at SS on 14 endpoints after the third ECO pass (run port_f1); +3.9 ps on the RTL before the flush close (run port_n4) | ECO stage of run port_f1, signoff on run port_n4 | open |
+| Clock, func and mbist, top | 941 ps | not built on the current RTL; +12.9 ps in every mode and corner on the RTL before the flush close | signoff on run top_n6_eco | open |
+| Hold at FF | 0 ps or better | partition +3.30 ps (run port_f1); top +3.1 ps on the RTL before the flush close | ECO stage of run port_f1, signoff on run top_n6_eco | partition met, top open |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
 | MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n6_eco and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
-| Mutants caught | 85% (control 70%) | partition 96.7% (90%), top 100% (85%) | signoff on run port_n4, `--only mutants` on the top | met |
-| Coverage over all runs | 90% of lines and branches | partition 99.68% and 99.17%, top 99.87% and 99.45% (commit 165662b) | signoff on run port_n4, CI | met |
-| SRAM-pin setup slack in func | at least 40 ps | 43.8 ps worst, at the inputs of `u_qram1`, on the sign-off SPEF at SS | `scripts/sram_slack.tcl` on run port_n4 | met |
-| SLVT share | at most 35% | partition 10.6% (run port_n4), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
-| Partition utilization | 53% within 0.5 | 53.46% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_n4 | met |
+| Mutants caught | 85% (control 70%) | partition 96.7% (95%) on run port_f1, top 100% (85%) | signoff on run port_f1, CI on the top | met |
+| Coverage over all runs | 90% of lines and branches | partition 99.84% and 99.34% (run port_f1), top in CI | signoff on run port_f1, CI | met |
+| SRAM-pin setup slack in func | at least 40 ps | 54.9 ps worst, at the inputs of `u_qram2`, on the sign-off SPEF at SS (run port_f1, second ECO pass) | `scripts/sram_slack.tcl` | met |
+| SLVT share | at most 35% | partition 9.5% (run port_f1), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
+| Partition utilization | 53% within 0.5 | 53.40% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_f1 | met |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
-| Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_n3 | met |
+| Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_f1 | met |
 | Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n6_eco and port_n4 | met |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.47%; top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_n4, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
-| Routing, DRC | no violation | partition 0 router violations, 0 DRC; top 0 router violations, 0 DRC in 521 windows | signoff on runs port_n4 and top_n6_eco | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; again in the clean `make signoff` (run port_c1, 29 passed, setup +3.8 ps, hold +4.5 ps) | `signoff run signoff/mtp_port.toml --record` on run port_n4, `make signoff` | met |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f1); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f1, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
+| Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f1); top 0 and 0 in 521 windows (run top_n6_eco) | signoff | met |
+| Partition sign-off | SIGNOFF PASS | run port_f1 after the second ECO pass: SIGNOFF FAIL, 24 checks passed, failed slack (-26.35 ps), clocks (5 leaf pins at 64.3 ps against 60 ps at TT), electrical (3 pins up to 332 ps at SS, 7 up to 323 ps at FF, against 320 ps) and record; run port_n4 on the RTL before the flush close: SIGNOFF PASS | `signoff run signoff/mtp_port.toml` | open |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
 | Flat timing | clean at SS and FF in every mode | setup -2.0 ps at SS (func, mbist) from `mac_ready[1]` into `u_port1`; hold -8.4 ps at FF (func, shift) from `fab_data[396]` into `u_port1`; shift setup and SS hold met | `scripts/flat_timing.tcl` on runs top_n6_eco and port_n4 | open |
 
@@ -82,20 +85,38 @@ of commit 2309809) and from the own scripts on the same data.
 
 Closed: the specification (`doc/`), the two Murphi models (`make model`),
 the full RTL of both levels at 32 destinations with the changes of the
-plan's revision, the self-checking bench with its twelve runs, mutant and
+plan's revision and the flush close, the self-checking bench with its
+twelve runs and the restart cases of interface section 5.3, mutant and
 coverage checks passing, constraints by mode for both levels, the
-partition's flow to GDS and its ECO stage, the partition's sign-off
-(SIGNOFF PASS, run port_n4), the partition abstracts, the top's flow with
-the relay registers, the channel repeaters, the port hold buffers in the
-bands and the trunk balanced on estimates, the top's ECO stage with the
-partitions' clock pins balanced on the routes, the top's slack and hold in
-every mode and corner on the top built by `make top-final` (run
-top_n6_eco),
-DRC, LVS, clocks and levels at the top, the scan and MBIST maps, the
+partition's flow to GDS and its two-pass ECO stage, the partition views
+with input checks measured with the derates and a check of the output
+arcs against the top's derates, the top's flow with the relay registers,
+the channel repeaters, the port hold buffers in the bands and the trunk
+balanced on the routes, the top's ECO stage, the scan and MBIST maps, the
 hand-off packing (`make handoff`), the own scripts, and `make signoff`.
+The partition of the RTL before the flush close was signed off (SIGNOFF
+PASS, run port_n4), and its top reached slack and hold in every mode and
+corner (run top_n6_eco).
 
 Open, with the cause:
 
+- The partition of the current RTL (run port_f1) misses setup by 10.83 ps
+  at SS on 14 endpoints after its third ECO pass, on the paths from
+  `u_ingress.commit_dest` through the open-frame lookup into the ingress
+  write multiplexer, which reach 32 lookup legs through two levels of
+  placement buffers with about 86 ps of wire each. The three passes sized
+  them to +3, +3 and +30 ps, and the routes of the nets that they routed
+  again took back 22, 30 and 41 ps. The passes reroute many nets because
+  the router stopped three times on SE pins of egress flops without an
+  access point (DRT-1231) while their cells and neighbours had not
+  changed, so each pass routes the nets beside every changed cell and
+  every scan enable net again (`runs/port_f1.rst`).
+- The top of the current RTL has not been built, so the top's sign-off,
+  flat timing, the MBIST and scan runs on the final netlists, the reset
+  check and the top's SLVT share have not been run on it. Its routed
+  partition views give the output-arc check 0.000 ps at SS, TT and FF.
+  The window of `mac_ready` into the partition's `out_ready` clock gate
+  enable (run top_c2) is still to be closed on the top.
 - Top slew (run top_n6_eco): 12 pins over 320 ps at SS and 26 at FF,
   worst 464 ps. The ECO lifted the band-row repeater chains 40 um, and the
   spans of about 185 um from their last repeater to the `scan_out` port
@@ -112,16 +133,19 @@ Open, with the cause:
   M6 straps over the partitions were halved; with the current taken along
   the straps, `scripts/ir_spread.tcl` reads 0.81% on the same layout (run
   top_n6_eco).
-- Flat timing: setup -2.0 ps at SS and hold -8.4 ps at FF, both into
-  `u_port1`. `write_timing_model` leaves the SDC's derates out of the
-  partition's views (a late derate of 1.5 gave the same view), so the top
-  is timed without the 5% on the partitions' own clock and data paths
-  (hold of `in_data[140]`: 121.2 ps in the view, 138.2 ps flat). The
-  views now carry setup and hold values measured with the derates (commit
-  0a9cbc9, 134.9 ps there), and the partition's ECO now moves `out_ready`'s
-  port buffer, which stood 102 um from its pin, beside it (commit bb416a5);
-  neither has gone through a routed top yet (run top_c1 stopped after
-  global route).
+- Flat timing (runs top_n6_eco and port_n4, RTL before the flush close):
+  setup -2.0 ps at SS and hold -8.4 ps at FF, both into `u_port1`. The
+  views of those runs carried the model's input checks, which
+  `write_timing_model` writes without the SDC's derates (hold of
+  `in_data[140]`: 121.2 ps in the view, 138.2 ps flat). The views now
+  carry each input's setup and hold measured with the derates (commit
+  0a9cbc9, 134.9 ps there). The output arcs stay as the model writes them,
+  because the top's `set_timing_derate -cell_delay` scales them by the
+  same 5% as any cell arc, and each view is refused where that would time
+  an output optimistically (commit 93dfaca). No routed top has been built
+  on such views. The committed excerpts in `runs/flat_timing/` are those
+  of run top_n3_eco, as `runs/flat_timing/summary.txt` says; those of run
+  top_n6_eco were not kept.
 - `make signoff` has not given a signed-off top. In a clean clone (run
   top_c1, resumed from its stamps) it signed the partition off again,
   SIGNOFF PASS with setup +3.8 ps and hold +4.5 ps after the moved
@@ -158,11 +182,15 @@ Open, with the cause:
   descriptor read earlier, hidden by the replay that must go next),
   `mtp_framer.sv:295` (equivalent, the header also waits for its first
   payload word), and `mtp_replay.sv:359` (equivalent, a load enable that only
-  rewrites the held value). `mtp_scheduler.sv:330` (before commit 79d0afb line 309, a pressure close held
-  by a full closed-frame queue while pressure ends) is now caught by the
-  close audit in `+test=queueing +seed=8`, whose case holds such a close
-  only while the frame builder absorbs six frames with `mac_ready` low. The bench case that kills `mtp_queue.sv:468` (line 463 before commit 79d0afb) depends on the
-  internal order of link slots for seed 8.
+  rewrites the held value). `mtp_scheduler.sv:330` (line 309 before commit
+  79d0afb, a pressure close held by a full closed-frame queue while
+  pressure ends) is caught by the close audit in `+test=queueing +seed=8`,
+  whose case holds such a close only while the frame builder absorbs six
+  frames with `mac_ready` low. The bench case that kills
+  `mtp_queue.sv:468` (line 463 before commit 79d0afb) depends on the
+  internal order of link slots for seed 8. The restart cases of
+  `+test=lost` reach a waiting flush only through the depths of the
+  closed-frame queue and the frame builder (`bench_restart_reach`).
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
   check runs on netlists.
 
@@ -177,14 +205,16 @@ lock,design,bench,mutants,coverage` on the top and `--only
 lock,design,bench` on the partition. The other takes the partition
 through global placement, holds it to the floorplan check
 `scripts/check_floorplan.tcl` and its five bad-input cases in
-`tests/cases/`, writes the partition's views from that placement,
+`tests/cases/`, shows a partition view refused for a partition derated at
+10% on its cells, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. `.ci/run` took 38.1
-minutes on a clean clone of commit 031fd3d, beside the top's ECO run. Misses that are not met yet stand in `signoff/pending` with
-their figure and cause.
+levels, the top's with the partition's Liberty. `.ci/run` took 20.3
+minutes on a clean clone of commit 7ad9622, beside the partition's ECO
+run. Misses that are not met yet stand in `signoff/pending` with their
+figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`
-(the ECO stage on the routed partition), `make
+(the two ECO passes on the routed partition), `make
 port-views` (its LEF and one Liberty view per corner, each in a session of
 its own), `make top-place`, `make top-final` (the assembled GDS), `make
 top-eco` (the ECO stage on the routed top, timed again in every mode), `make

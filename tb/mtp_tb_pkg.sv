@@ -3296,8 +3296,27 @@ package mtp_tb_pkg;
     endtask
 
     // ------------------------------------------------------------------------
-    // Restart behind a full closed-frame queue
+    // Restart cases
     // ------------------------------------------------------------------------
+    // Connections 0 to last_dest started, age limit and timer at 0, and the
+    // dropped count and the connection's next_seq read before the case
+    task prepare_restart(int p, int last_dest, int conn, output logic [31:0] dropped_before,
+                         output logic [15:0] next_before);
+      drain();
+      for (int d = 0; d <= last_dest; d++) begin
+        if (model.port[p].enabled[d]) continue;
+        load_entry(p, d);
+        start_conn(p, d, 16'(random.next()));
+      end
+      mgmt_sync();
+      set_age(one_port(p), 0);
+      set_retx(one_port(p), 0);
+      step(COUNTER_WINDOW + 4);
+      mgmt_read(p, REG_MSG_DROPPED, dropped_before);
+      watch.delete();
+      next_before = model.port[p].next_seq[conn];
+    endtask
+
     // With mac_ready low, 24 single-granule messages, one a cycle, close on
     // age at AGE_LIMIT 0 until the closed-frame queue is full, and the rest
     // stay open as due frames. A message to connection 0, 127 cycles after
@@ -3323,20 +3342,8 @@ package mtp_tb_pkg;
       longint      start_answer;
 
       set_phase($sformatf("restart behind a full closed-frame queue, port %0d", p));
-      drain();
-      for (int d = 0; d < DESTINATIONS; d++) begin
-        if (model.port[p].enabled[d]) continue;
-        load_entry(p, d);
-        start_conn(p, d, 16'(random.next()));
-      end
-      mgmt_sync();
-      set_age(one_port(p), 0);
-      set_retx(one_port(p), 0);
-      step(COUNTER_WINDOW + 4);
-      mgmt_read(p, REG_MSG_DROPPED, dropped_before);
-      watch.delete();
+      prepare_restart(p, DESTINATIONS - 1, CONN, dropped_before, next_before);
       frames_before = model.port[p].new_frames;
-      next_before   = model.port[p].next_seq[CONN];
 
       // Backlog with mac_ready low
       mac_ready_pct[p] = 0;
@@ -3539,19 +3546,7 @@ package mtp_tb_pkg;
       longint      deadline;
 
       set_phase($sformatf("restart behind fill closes in a full closed-frame queue, port %0d", p));
-      drain();
-      for (int d = 0; d <= WAITING + 2; d++) begin
-        if (model.port[p].enabled[d]) continue;
-        load_entry(p, d);
-        start_conn(p, d, 16'(random.next()));
-      end
-      mgmt_sync();
-      set_age(one_port(p), 0);
-      set_retx(one_port(p), 0);
-      step(COUNTER_WINDOW + 4);
-      mgmt_read(p, REG_MSG_DROPPED, dropped_before);
-      watch.delete();
-      next_before = model.port[p].next_seq[CONN];
+      prepare_restart(p, WAITING + 2, CONN, dropped_before, next_before);
 
       // Age closes, the open frame, then fill closes in the last two entries
       mac_ready_pct[p] = 0;

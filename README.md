@@ -20,10 +20,11 @@ entry of its own, and a `CONN_START` waits for a pending flush of its
 connection. Run port_f1 built the partition of this RTL from synthesis in
 a clean clone. After three ECO passes it misses setup by 10.83 ps at SS,
 and its sign-off after the second pass gave SIGNOFF FAIL on slack, clock
-slew, slew and the record. The top of this RTL has not been built. The figures of runs port_n4 and top_n6_eco in the table
-below are of the RTL before commit 79d0afb (commit bf6f9c4), on which the
-partition was signed off (`SIGNOFF PASS`) and the top was SIGNOFF OPEN on
-electrical and IR drop.
+slew, slew and the record. The top of this RTL has not been built. The
+figures of runs port_n4 and top_n6_eco in the table below are of the RTL
+before commit 79d0afb (commit bf6f9c4), on which the partition was signed
+off (`SIGNOFF PASS`) and the top was SIGNOFF OPEN on electrical and IR
+drop. The pictures show those two runs.
 
 The partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
 166.320 um (9.15 to 1). Every side-edge signal of the four outer partitions
@@ -48,8 +49,8 @@ messages queued before its flush).
 
 The figures of the current RTL (commit 5b55594) come from run port_f1, a
 clean clone taken through the partition's flow and its ECO passes (scripts
-of commits 11e0ba3, 7ad9622 and f312316), from its `signoff run` and from the own
-scripts on its final database. The rows that name runs port_n4 and
+of commits 11e0ba3, 7ad9622 and f312316), from its `signoff run` after the
+second pass and from the own scripts on its final database. The rows that name runs port_n4 and
 top_n6_eco are of the RTL before the flush close (commit bf6f9c4): the
 partition's `signoff run` on run port_n4 (kept in `runs/signoff.csv`), the
 top's at commit 9e03722 on run top_n6_eco, and the own scripts on them.

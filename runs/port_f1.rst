@@ -149,5 +149,20 @@ stage gates, which the ECO widened to BUFx24 and left at 67.0 ps at SS.
 The record compares with the figures of run port_n4 and was not renewed,
 since the run does not pass.
 
-The sign-off of the database after the third pass is not part of this
-record.
+The same command on the database after the third pass, in the copy of
+the clone, took 39 minutes::
+
+    SIGNOFF FAIL mtp_port (not signed off): 24 passed; failed: slack, clocks, electrical, record
+
+    fail setup/func/SS: -0.010828 ns (at least 0), u_ingress.commit_dest[3]$_SDFFE_PN0P_/QN to u_ingress.g_pair[3].data_q[44]$_DFFE_PP_/D; 14 of 22427 endpoints miss, by 0.07803 ns in all
+    fail slew/func/SS: 1 pins over; worst _079585_/A1 0.3228 ns (at most 0.32)
+    fail slew/func/FF: 34 pins over; worst _086399_/A2 0.3484 ns (at most 0.32), _086380_/A2 0.3484 ns (at most 0.32)
+    fail slew/func/TT: 64.281 ps (at most 60), u_replay.stage_word[132]$_DFF_P_/CLK; 5 of 10656 pins over
+    fail wire_length_um: 4.7226e+05, recorded as 4.6076e+05 (within 9.22e+03)
+
+Mutants 96.7% (control 95%), coverage 99.84% of lines and 99.34% of
+branches, IR drop 0.47%, 0 router and 0 DRC violations, hold +3.3 ps at
+FF. ``scripts/sram_slack.tcl`` on its SPEF at SS reads 54.0 ps at the
+inputs of ``u_qram2``, the worst SRAM pin (54.9 ps after the second pass).
+The third pass traded slack for slew: its sizing left 34 pins over 320 ps
+at FF, against 7 after the second pass.

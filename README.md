@@ -19,8 +19,8 @@ mark that no later `CONN_START` can clear, its close has a closed-frame
 entry of its own, and a `CONN_START` waits for a pending flush of its
 connection. Run port_f1 built the partition of this RTL from synthesis in
 a clean clone. After three ECO passes it misses setup by 10.83 ps at SS,
-and its sign-off after the second pass gave SIGNOFF FAIL on slack, clock
-slew, slew and the record. The top of this RTL has not been built. The
+and its sign-off gave SIGNOFF FAIL on slack, clock slew, slew and the
+record. The top of this RTL has not been built. The
 figures of runs port_n4 and top_n6_eco in the table below are of the RTL
 before commit 79d0afb (commit bf6f9c4), on which the partition was signed
 off (`SIGNOFF PASS`) and the top was SIGNOFF OPEN on electrical and IR
@@ -50,7 +50,7 @@ messages queued before its flush).
 The figures of the current RTL (commit 5b55594) come from run port_f1, a
 clean clone taken through the partition's flow and its ECO passes (scripts
 of commits 11e0ba3, 7ad9622 and f312316), from its `signoff run` after the
-second pass and from the own scripts on its final database. The rows that name runs port_n4 and
+third pass and from the own scripts on its final database. The rows that name runs port_n4 and
 top_n6_eco are of the RTL before the flush close (commit bf6f9c4): the
 partition's `signoff run` on run port_n4 (kept in `runs/signoff.csv`), the
 top's at commit 9e03722 on run top_n6_eco, and the own scripts on them.
@@ -69,7 +69,7 @@ The bench figures come from the bench of this commit.
 | MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n6_eco and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
 | Mutants caught | 85% (control 70%) | partition 96.7% (95%) on run port_f1, top 100% (85%) | signoff on run port_f1, CI on the top | met |
 | Coverage over all runs | 90% of lines and branches | partition 99.84% and 99.34% (run port_f1), top in CI | signoff on run port_f1, CI | met |
-| SRAM-pin setup slack in func | at least 40 ps | 54.9 ps worst, at the inputs of `u_qram2`, on the sign-off SPEF at SS (run port_f1, second ECO pass) | `scripts/sram_slack.tcl` | met |
+| SRAM-pin setup slack in func | at least 40 ps | 54.0 ps worst, at the inputs of `u_qram2`, on the sign-off SPEF at SS (run port_f1) | `scripts/sram_slack.tcl` | met |
 | SLVT share | at most 35% | partition 9.5% (run port_f1), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
 | Partition utilization | 53% within 0.5 | 53.40% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_f1 | met |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
@@ -78,7 +78,7 @@ The bench figures come from the bench of this commit.
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f1); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f1, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f1); top 0 and 0 in 521 windows (run top_n6_eco) | signoff | met |
-| Partition sign-off | SIGNOFF PASS | run port_f1 after the second ECO pass: SIGNOFF FAIL, 24 checks passed, failed slack (-26.35 ps), clocks (5 leaf pins at 64.3 ps against 60 ps at TT), electrical (3 pins up to 332 ps at SS, 7 up to 323 ps at FF, against 320 ps) and record; run port_n4 on the RTL before the flush close: SIGNOFF PASS | `signoff run signoff/mtp_port.toml` | open |
+| Partition sign-off | SIGNOFF PASS | run port_f1 after its third ECO pass: SIGNOFF FAIL, 24 checks passed, failed slack (-10.83 ps), clocks (5 leaf pins at 64.3 ps against 60 ps at TT), electrical (1 pin at 323 ps at SS, 34 up to 348 ps at FF, against 320 ps) and record; run port_n4 on the RTL before the flush close: SIGNOFF PASS | `signoff run signoff/mtp_port.toml` | open |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
 | Flat timing | clean at SS and FF in every mode | setup -2.0 ps at SS (func, mbist) from `mac_ready[1]` into `u_port1`; hold -8.4 ps at FF (func, shift) from `fab_data[396]` into `u_port1`; shift setup and SS hold met | `scripts/flat_timing.tcl` on runs top_n6_eco and port_n4 | open |
 

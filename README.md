@@ -209,9 +209,9 @@ through global placement, holds it to the floorplan check
 `tests/cases/`, shows a partition view refused for a partition derated at
 10% on its cells, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. `.ci/run` took 20.3
-minutes on a clean clone of commit 7ad9622, beside the partition's ECO
-run. Misses that are not met yet stand in `signoff/pending` with their
+levels, the top's with the partition's Liberty. `.ci/run` took 23.5
+minutes on a clean clone of commit ead62db, beside the partition's
+sign-off. Misses that are not met yet stand in `signoff/pending` with their
 figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`

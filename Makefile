@@ -12,11 +12,18 @@ STAMPS   := build/stamps
 # before its canonical netlist exists.
 ORFS     := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 PORT     := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_port/config.mk
-TOP      := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_top/config.mk
+TOP_ECO_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtp_top/config.mk
 PORT_RESULTS := build/flow_port/results/asap7/mtp_port/base
 PORT_ECO_RESULTS := build/flow_port/results/asap7/mtp_port/eco
 TOP_RESULTS  := build/flow_top/results/asap7/mtp_top/base
 TOP_ECO_RESULTS := build/flow_top/results/asap7/mtp_top/eco
+
+# The top is placed, clocked and routed on the views and GDS of the routed
+# partition before its ECO, so that the partition's ECO passes run beside
+# it. Both views have the same LEF, because the abstract obstructs every
+# occupied layer whole. The top's ECO stage and sign-off read the views
+# and GDS of the partition after its ECO.
+TOP      := $(TOP_ECO_FLOW) PORT_ABSTRACT=$(CURDIR)/build/flow_top/routed PORT_GDS=$(CURDIR)/$(PORT_RESULTS)/6_final.gds
 
 # A stage runs again when the content of its inputs or of an earlier stage's
 # inputs changes. Each stamp name carries that digest, so file dates and a
@@ -39,19 +46,20 @@ PORT_ROUTE := $(call digest,$(PORT_GRT),)
 PORT_FINAL := $(call digest,$(PORT_ROUTE),)
 PORT_ECO   := $(call digest,$(PORT_FINAL),flow/scripts/eco_port.tcl flow/scripts/eco_common.tcl flow/scripts/route_pre_port.tcl)
 PORT_VIEW  := $(call digest,$(PORT_ECO),flow/scripts/abstract_port.tcl)
+PORT_ROUTED := $(call digest,$(PORT_FINAL),flow/scripts/abstract_port.tcl)
 PORT_FACE  := $(call digest,$(PORT_GP),flow/scripts/abstract_port.tcl)
 TOP_SYNTH  := $(call digest,$(PORT_FACE),$(RTL) flow/mtp_top/config.mk constraints/mtp_top_*.sdc flow/scripts/keep_top.tcl)
 TOP_LATE   := $(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl fastroute_top.tcl grt_top.tcl grt_report_top.tcl \
                 repair_grt_top.tcl \
                 final_top.tcl clock_report_top.tcl eco_top.tcl)
-TOP_FLOOR  := $(call digest,$(TOP_SYNTH) $(PORT_VIEW),$(filter-out $(TOP_LATE),$(wildcard flow/scripts/*_top.tcl)) \
+TOP_FLOOR  := $(call digest,$(TOP_SYNTH) $(PORT_ROUTED),$(filter-out $(TOP_LATE),$(wildcard flow/scripts/*_top.tcl)) \
                 flow/scripts/scan_swap.tcl flow/scripts/check_*.tcl)
 TOP_PLACE  := $(call digest,$(TOP_FLOOR),flow/scripts/scan_stitch.tcl)
 TOP_CTS    := $(call digest,$(TOP_PLACE),$(addprefix flow/scripts/,trunk_top.tcl balance_top.tcl clock_top.tcl))
 TOP_GRT    := $(call digest,$(TOP_CTS),$(addprefix flow/scripts/,fastroute_top.tcl grt_top.tcl grt_report_top.tcl repair_grt_top.tcl))
 TOP_ROUTE  := $(call digest,$(TOP_GRT),)
 TOP_FINAL  := $(call digest,$(TOP_ROUTE),$(addprefix flow/scripts/,final_top.tcl clock_report_top.tcl))
-TOP_ECO    := $(call digest,$(TOP_FINAL) $(PORT_ECO),flow/scripts/eco_top.tcl flow/scripts/eco_common.tcl)
+TOP_ECO    := $(call digest,$(TOP_FINAL) $(PORT_VIEW),flow/scripts/eco_top.tcl flow/scripts/eco_common.tcl)
 
 # Replaces older stamps of a stage with the new one
 define stamp
@@ -63,7 +71,7 @@ endef
 
 .PHONY: checks-own pictures maps
 .PHONY: all ci ci-function ci-flow test lint model bench port-synth port-floorplan port-gp port-place port-cts port-grt \
-        port-route port-final port-eco port-views port-interface \
+        port-route port-final port-eco port-views port-routed port-interface \
         top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco checks-placed signoff-early clean
 
 all: port-place top-place
@@ -163,6 +171,16 @@ $(STAMPS)/port-views-$(PORT_VIEW): $(STAMPS)/port-eco-$(PORT_ECO)
 	done
 	$(call stamp,port-views,$(PORT_VIEW))
 
+port-routed: $(STAMPS)/port-routed-$(PORT_ROUTED)
+$(STAMPS)/port-routed-$(PORT_ROUTED): $(STAMPS)/port-final-$(PORT_FINAL)
+	for corner in SS TT FF; do \
+	  $(PORT) WORK_HOME=$(CURDIR)/build/flow_top/port RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract_port.tcl \
+	    RUN_LOG_NAME_STEM=routed_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/build/flow_top/routed \
+	    PORT_ODB=$(CURDIR)/$(PORT_RESULTS)/6_final.odb PORT_SPEF=$(CURDIR)/$(PORT_RESULTS)/6_final.spef \
+	    PORT_SDC=$(CURDIR)/constraints/mtp_port_flow.sdc run; \
+	done
+	$(call stamp,port-routed,$(PORT_ROUTED))
+
 # Top synthesis and the top's early check need only the partition's ports
 # and estimated arcs, so they read views of the partition after global
 # placement, one Liberty view per corner, and can run before it is routed.
@@ -180,13 +198,13 @@ $(STAMPS)/port-interface-$(PORT_FACE): $(STAMPS)/port-gp-$(PORT_GP)
 # ----------------------------------------------------------------------------
 top-synth: $(STAMPS)/top-synth-$(TOP_SYNTH)
 $(STAMPS)/top-synth-$(TOP_SYNTH): $(STAMPS)/port-interface-$(PORT_FACE)
-	$(TOP) clean_synth
-	$(TOP) PORT_ABSTRACT=$(CURDIR)/build/flow_top/interface do-yosys-canonicalize do-yosys
+	$(TOP_ECO_FLOW) clean_synth
+	$(TOP_ECO_FLOW) PORT_ABSTRACT=$(CURDIR)/build/flow_top/interface do-yosys-canonicalize do-yosys
 	$(call stamp,top-synth,$(TOP_SYNTH))
 
 # The database is made here, so it takes the routed partition's LEF.
 top-floorplan: $(STAMPS)/top-floorplan-$(TOP_FLOOR)
-$(STAMPS)/top-floorplan-$(TOP_FLOOR): $(STAMPS)/top-synth-$(TOP_SYNTH) $(STAMPS)/port-views-$(PORT_VIEW)
+$(STAMPS)/top-floorplan-$(TOP_FLOOR): $(STAMPS)/top-synth-$(TOP_SYNTH) $(STAMPS)/port-routed-$(PORT_ROUTED)
 	$(TOP) do-1_synth do-floorplan
 	$(call stamp,top-floorplan,$(TOP_FLOOR))
 
@@ -222,7 +240,7 @@ $(STAMPS)/top-route-$(TOP_ROUTE): $(STAMPS)/top-grt-$(TOP_GRT)
 
 # The GDS merge takes the partition's GDS from PORT_GDS.
 top-final: $(STAMPS)/top-final-$(TOP_FINAL)
-$(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE) $(STAMPS)/port-eco-$(PORT_ECO)
+$(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE)
 	$(TOP) do-finish
 	for corner in slow fast; do \
 	  $(TOP) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report_top.tcl REPORT_STAGE=6_final \
@@ -235,23 +253,23 @@ $(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE) $(STAMPS)/por
 # flow variant of its own, and the result is timed again in every mode at
 # SS and FF.
 top-eco: $(STAMPS)/top-eco-$(TOP_ECO)
-$(STAMPS)/top-eco-$(TOP_ECO): $(STAMPS)/top-final-$(TOP_FINAL)
-	$(TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_repair \
+$(STAMPS)/top-eco-$(TOP_ECO): $(STAMPS)/top-final-$(TOP_FINAL) $(STAMPS)/port-views-$(PORT_VIEW)
+	$(TOP_ECO_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef run
 	for mode in func mbist shift; do \
 	  for corner in SS FF; do \
-	    $(TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_after_$${mode}_$$corner \
+	    $(TOP_ECO_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_after_$${mode}_$$corner \
 	      ECO_STEP=measure ECO_MODE=$$mode ECO_CORNER=$$corner \
 	      ECO_ODB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_eco.spef run; \
 	  done; \
 	done
-	$(TOP) FLOW_VARIANT=eco do-6_report
+	$(TOP_ECO_FLOW) FLOW_VARIANT=eco do-6_report
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	for corner in slow fast; do \
-	  $(TOP) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report_top.tcl REPORT_STAGE=6_final \
+	  $(TOP_ECO_FLOW) FLOW_VARIANT=eco CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report_top.tcl REPORT_STAGE=6_final \
 	    REPORT_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_final_$$corner run; \
 	done
-	$(TOP) FLOW_VARIANT=eco do-gds
+	$(TOP_ECO_FLOW) FLOW_VARIANT=eco do-gds
 	$(call stamp,top-eco,$(TOP_ECO))
 
 # Scan and MBIST maps of the assembled design, for chip integration

@@ -10,7 +10,7 @@ REPOSITORY            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 export WORK_HOME       = $(REPOSITORY)/build/flow_top
 export FLOW_SCRIPTS    = $(REPOSITORY)/flow/scripts
 export CONSTRAINTS_DIR = $(REPOSITORY)/constraints
-export NUM_CORES       = 4
+export NUM_CORES       = 7
 
 # ----------------------------------------------------------------------------
 # Partition abstract

@@ -236,7 +236,9 @@ proc legalise_around {locked} {
 # Scan enable is held at 0 in func and mbist, so those routes cost no
 # functional slack. A pass that stops all the same is repeated with the
 # nets of the cell that the router named, the cells listed in ECO_RIP_FILE.
-proc rip_changed_nets {block placed_before pins_before} {
+# The partition keeps its neighbours' wires (with_neighbours 0), so that
+# fewer of the routes differ from those that its repair timed.
+proc rip_changed_nets {block placed_before pins_before {with_neighbours 1}} {
   set touched   {}
   set changed   {}
   set swapped   0
@@ -278,6 +280,9 @@ proc rip_changed_nets {block placed_before pins_before} {
     }
   }
   set neighbours {}
+  if {!$with_neighbours} {
+    set changed {}
+  }
   foreach inst $changed {
     set box    [$inst getBBox]
     set height [expr {[$box yMax] - [$box yMin]}]

@@ -76,6 +76,49 @@ proc vt_share {} {
   return [list $total [expr {100.0 * [dict get $counts SLVT] / $total}]]
 }
 
+# Moves a driver to the median of its loads when that lies more than 10 um
+# away, and returns the distance in um, or 0
+proc move_to_loads {inst} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set net   ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set new_x  [lindex [lsort -integer $xs] $middle]
+  set new_y  [lindex [lsort -integer $ys] $middle]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+  if {$distance <= 10.0} {
+    return 0
+  }
+  set core [$block getCoreArea]
+  set new_x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $new_x))}]
+  set new_y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $new_y))}]
+  $inst setLocation $new_x $new_y
+  $inst setPlacementStatus PLACED
+  dict set ::moved_cells [$inst getName] 1
+  return $distance
+}
+
 if {$step eq "repair"} {
 
   # --------------------------------------------------------------------------
@@ -138,6 +181,7 @@ if {$step eq "repair"} {
   set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
   set port_reach  [expr {10 * $dbu}]
   set moved_ports {}
+  set moved_cells {}
   set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -264,7 +308,12 @@ if {$step eq "repair"} {
       }
       set size [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
       if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
-        note "clock leaf [$leaf getName] ([[$leaf getMaster] getName]) left as it is, $reason"
+        set distance [move_to_loads $leaf]
+        if {$distance > 0} {
+          note [format "clock leaf %s (%s) moves %.1f um to its sinks, %s" [$leaf getName] [[$leaf getMaster] getName] $distance $reason]
+        } else {
+          note "clock leaf [$leaf getName] ([[$leaf getMaster] getName]) left as it is, $reason"
+        }
         continue
       }
       set larger [lindex $leaf_sizes [expr {$size + 1}]]
@@ -384,6 +433,74 @@ if {$step eq "repair"} {
     note [format "clock pin %s from %s to %s, %.1f um from its driver" [get_full_name $pin] \
       [$current getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
+
+  # Setup misses launched late
+  # The worst paths of run port_f1 start at u_ingress.commit_dest, whose
+  # clock arrived 36 ps after that of the registers that they reach. A
+  # register that launches a path within 30 ps of a setup miss and is
+  # clocked more than 10 ps after its capturing register moves to a leaf
+  # of the same gating within 30 um that is clocked earlier by at most that
+  # difference. Its own input keeps 30 ps of setup slack and the paths that
+  # it launches 10 ps of hold slack.
+  set launch_gain {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 30] {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} {
+      continue
+    }
+    set launch_name  [get_full_name [$start instance]]
+    set launch_clock [get_pins -quiet $launch_name/CLK]
+    set launch_data  [get_pins -quiet $launch_name/D]
+    set capture_clock [get_pins -quiet [get_full_name [$end instance]]/CLK]
+    if {$launch_clock eq "" || $launch_data eq "" || $capture_clock eq ""} {
+      continue
+    }
+    set late [expr {[slow_arrival $launch_clock] - [slow_arrival $capture_clock]}]
+    set gain [expr {min($late, [get_property $launch_data slack_max] - 30.0, [get_property $start slack_min] - 10.0)}]
+    if {$gain < 10.0} {
+      continue
+    }
+    if {![dict exists $launch_gain $launch_clock] || [dict get $launch_gain $launch_clock] > $gain} {
+      dict set launch_gain $launch_clock $gain
+    }
+  }
+  set launch_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  set launch_moves 0
+  dict for {pin gain} $launch_gain {
+    set iterm   [sta::sta_to_db_pin $pin]
+    set current [$iterm getNet]
+    set source  [tree_source [[$current getFirstOutput] getInst]]
+    set arrival [slow_arrival $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set best          ""
+    set best_distance $launch_reach
+    foreach net $leaf_nets {
+      set driver [[$net getFirstOutput] getInst]
+      if {$net eq $current || [tree_source $driver] ne $source} {
+        continue
+      }
+      set leaf_time [leaf_arrival $net]
+      if {$leaf_time eq "" || $leaf_time > $arrival - 10.0 || $leaf_time < $arrival - $gain} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr launch_moves
+    note [format "launch register %s from %s to %s, %.1f ps earlier at most, %.1f um from its driver" [get_full_name $pin] \
+      [$current getName] [$best getName] $gain [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  note "[dict size $launch_gain] late launching registers, $launch_moves moved to an earlier leaf"
   timing_summary clock
 
   # --------------------------------------------------------------------------
@@ -402,7 +519,7 @@ if {$step eq "repair"} {
     if {![string match hold* [$inst getName]] || ![regexp {^BUFx2_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
       continue
     }
-    if {[ps [get_property [get_pins [$inst getName]/Y] slack_max]] >= $hold_cell_slack} {
+    if {[get_property [get_pins [$inst getName]/Y] slack_max] >= $hold_cell_slack} {
       lappend hold_cells $inst [[$inst getMaster] getName] HB1xp67_ASAP7_75t_$flavour
     }
   }
@@ -413,7 +530,7 @@ if {$step eq "repair"} {
   for {set round 1} {$round <= 3} {incr round} {
     set short {}
     foreach {inst original delay_cell} $hold_cells {
-      if {[[$inst getMaster] getName] eq $delay_cell && [ps [get_property [get_pins [$inst getName]/Y] slack_max]] < $hold_cell_keep} {
+      if {[[$inst getMaster] getName] eq $delay_cell && [get_property [get_pins [$inst getName]/Y] slack_max] < $hold_cell_keep} {
         lappend short $inst $original
       }
     }
@@ -460,6 +577,38 @@ if {$step eq "repair"} {
       break
     }
   }
+
+  # Slew that wire makes
+  # A BUFx24 of run port_f1 stood 30 um from its 86 loads, which read 348
+  # ps of slew at FF in sign-off, whose fast extraction has more wire
+  # resistance than the flow's. Drivers of pins over 90% of the limit here
+  # take the next wider cell, and a buffer at its widest moves to its loads.
+  set_max_transition 288 [current_design]
+  set drivers {}
+  foreach violator [slew_violators] {
+    lassign $violator inst_name pin_name
+    set iterm [$block findITerm $inst_name/$pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [$driver getInst] 1
+    }
+  }
+  set_max_transition 320 [current_design]
+  foreach inst [dict keys $drivers] {
+    set larger [larger_cell [$inst getMaster]]
+    if {$larger ne ""} {
+      note "slew: [$inst getName] [[$inst getMaster] getName] to [$larger getName]"
+      $inst swapMaster $larger
+    } elseif {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+      set distance [move_to_loads $inst]
+      if {$distance > 0} {
+        note [format "slew: %s moves %.1f um to its loads" [$inst getName] $distance]
+      }
+    }
+  }
   timing_summary sized
 
   # The routes of the ripped nets took back 22 and 30 ps of the setup that
@@ -492,7 +641,7 @@ if {$step eq "repair"} {
         continue
       }
     }
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_ports $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_ports $name] && ![dict exists $moved_cells $name]} {
       lappend locked $inst
     }
   }
@@ -502,7 +651,7 @@ if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Changed nets
   # --------------------------------------------------------------------------
-  lassign [rip_changed_nets $block $placed_before $pins_before] swapped moved new_cells touched
+  lassign [rip_changed_nets $block $placed_before $pins_before 0] swapped moved new_cells touched
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   note "incremental global routing ended"
@@ -534,6 +683,8 @@ if {$step eq "repair"} {
   set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
   puts $report [format "%-32s %s" "Source database" $::env(ECO_SOURCE)]
   puts $report [format "%-32s %d" "Input port buffers moved" [dict size $moved_ports]]
+  puts $report [format "%-32s %d" "Drivers moved to their loads" [dict size $moved_cells]]
+  puts $report [format "%-32s %d" "Launch registers reclocked" $launch_moves]
   puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
   puts $report [format "%-32s %d" "Cells resized or moved" $moved]
   puts $report [format "%-32s %d" "New cells" $new_cells]

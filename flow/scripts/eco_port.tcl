@@ -119,6 +119,56 @@ proc move_to_loads {inst} {
   return $distance
 }
 
+# A leaf at the widest buffer whose sinks still see too much slew is split
+# along the longer side of its sinks' box. The half of the sinks beyond the
+# median moves to a new buffer of the same master on the same input net,
+# placed at their median, and the old buffer moves to the median of the
+# rest. Returns 1 once split.
+proc split_leaf {leaf} {
+  set block [ord::get_db_block]
+  set net   [[$leaf findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 4} {
+    return 0
+  }
+  set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+  set half [expr {[llength $ordered] / 2}]
+  set near [lrange $ordered 0 [expr {$half - 1}]]
+  set far  [lrange $ordered $half end]
+  set driver_position [lindex [$leaf getLocation] $axis]
+  if {abs($driver_position - [lindex [lindex $near end] 1]) < abs($driver_position - [lindex [lindex $far 0] 1])} {
+    set moving $far
+  } else {
+    set moving $near
+  }
+
+  set name   clkbuf_halve_[incr ::halved_leaves]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach entry $moving {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set buffer_x [lindex [lsort -integer [lmap entry $moving { lindex [[[lindex $entry 0] getInst] getLocation] 0 }]] [expr {[llength $moving] / 2}]]
+  set buffer_y [lindex [lsort -integer [lmap entry $moving { lindex [[[lindex $entry 0] getInst] getLocation] 1 }]] [expr {[llength $moving] / 2}]]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  move_to_loads $leaf
+  return 1
+}
+
 if {$step eq "repair"} {
 
   # --------------------------------------------------------------------------
@@ -182,6 +232,7 @@ if {$step eq "repair"} {
   set port_reach  [expr {10 * $dbu}]
   set moved_ports {}
   set moved_cells {}
+  set halved_leaves 0
   set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -308,9 +359,9 @@ if {$step eq "repair"} {
       }
       set size [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
       if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
-        set distance [move_to_loads $leaf]
-        if {$distance > 0} {
-          note [format "clock leaf %s (%s) moves %.1f um to its sinks, %s" [$leaf getName] [[$leaf getMaster] getName] $distance $reason]
+        if {$size >= 0 && [split_leaf $leaf]} {
+          note "clock leaf [$leaf getName] ([[$leaf getMaster] getName]) split in two along its longer side, $reason"
+          incr resized
         } else {
           note "clock leaf [$leaf getName] ([[$leaf getMaster] getName]) left as it is, $reason"
         }

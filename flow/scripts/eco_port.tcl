@@ -493,10 +493,14 @@ if {$step eq "repair"} {
   # of the same gating within 30 um that is clocked earlier by at most that
   # difference. Its own input keeps 30 ps of setup slack and the paths that
   # it launches 10 ps of hold slack.
-  set launch_gain {}
+  # The path objects go stale at the next timing query, so their ends are
+  # read first.
+  set path_ends {}
   foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 30] {
-    set start [get_property $path startpoint]
-    set end   [get_property $path endpoint]
+    lappend path_ends [get_property $path startpoint] [get_property $path endpoint]
+  }
+  set launch_gain {}
+  foreach {start end} $path_ends {
     if {[$start is_top_level_port] || [$end is_top_level_port]} {
       continue
     }

@@ -119,14 +119,13 @@ proc move_to_loads {inst} {
   return $distance
 }
 
-# A leaf at the widest buffer whose sinks still see too much slew is split
-# along the longer side of its sinks' box. The half of the sinks beyond the
-# median moves to a new buffer of the same master on the same input net,
-# placed at their median, and the old buffer moves to the median of the
-# rest. Returns 1 once split.
-proc split_leaf {leaf} {
+# A buffer's loads are split along the longer side of their box. The half
+# beyond the median moves to a new buffer of the same master on the same
+# input net, placed at their median, and the old buffer moves to the median
+# of the rest. Returns 1 once split.
+proc split_driver {driver prefix} {
   set block [ord::get_db_block]
-  set net   [[$leaf findITerm Y] getNet]
+  set net   [[$driver findITerm Y] getNet]
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -143,18 +142,18 @@ proc split_leaf {leaf} {
   set half [expr {[llength $ordered] / 2}]
   set near [lrange $ordered 0 [expr {$half - 1}]]
   set far  [lrange $ordered $half end]
-  set driver_position [lindex [$leaf getLocation] $axis]
+  set driver_position [lindex [$driver getLocation] $axis]
   if {abs($driver_position - [lindex [lindex $near end] 1]) < abs($driver_position - [lindex [lindex $far 0] 1])} {
     set moving $far
   } else {
     set moving $near
   }
 
-  set name   clkbuf_halve_[incr ::halved_leaves]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set name   ${prefix}_[incr ::split_count]
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
   set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  $output setSigType [$net getSigType]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $output
   foreach entry $moving {
     set iterm [lindex $entry 0]
@@ -165,7 +164,7 @@ proc split_leaf {leaf} {
   set buffer_y [lindex [lsort -integer [lmap entry $moving { lindex [[[lindex $entry 0] getInst] getLocation] 1 }]] [expr {[llength $moving] / 2}]]
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  move_to_loads $leaf
+  move_to_loads $driver
   return 1
 }
 
@@ -232,7 +231,7 @@ if {$step eq "repair"} {
   set port_reach  [expr {10 * $dbu}]
   set moved_ports {}
   set moved_cells {}
-  set halved_leaves 0
+  set split_count 0
   set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -359,7 +358,7 @@ if {$step eq "repair"} {
       }
       set size [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
       if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
-        if {$size >= 0 && [split_leaf $leaf]} {
+        if {$size >= 0 && [split_driver $leaf clkbuf_halve]} {
           note "clock leaf [$leaf getName] ([[$leaf getMaster] getName]) split in two along its longer side, $reason"
           incr resized
         } else {
@@ -485,78 +484,44 @@ if {$step eq "repair"} {
       [$current getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 
-  # Setup misses launched late
-  # The worst paths of run port_f1 start at u_ingress.commit_dest, whose
-  # clock arrived 36 ps after that of the registers that they reach. A
-  # register that launches a path within 30 ps of a setup miss and is
-  # clocked more than 10 ps after its capturing register moves to a leaf
-  # of the same gating within 30 um that is clocked earlier by at most that
-  # difference. Its own input keeps 30 ps of setup slack and the paths that
-  # it launches 10 ps of hold slack.
-  # The path objects go stale at the next timing query, so their ends are
-  # read first.
-  set path_ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 30] {
-    lappend path_ends [get_property $path startpoint] [get_property $path endpoint]
-  }
-  set launch_gain {}
-  foreach {start end} $path_ends {
-    if {[$start is_top_level_port] || [$end is_top_level_port]} {
-      continue
-    }
-    set launch_name  [get_full_name [$start instance]]
-    set launch_clock [get_pins -quiet $launch_name/CLK]
-    set launch_data  [get_pins -quiet $launch_name/D]
-    set capture_clock [get_pins -quiet [get_full_name [$end instance]]/CLK]
-    if {$launch_clock eq "" || $launch_data eq "" || $capture_clock eq ""} {
-      continue
-    }
-    set late [expr {[slow_arrival $launch_clock] - [slow_arrival $capture_clock]}]
-    set gain [expr {min($late, [get_property $launch_data slack_max] - 30.0, [get_property $start slack_min] - 10.0)}]
-    if {$gain < 10.0} {
-      continue
-    }
-    if {![dict exists $launch_gain $launch_clock] || [dict get $launch_gain $launch_clock] > $gain} {
-      dict set launch_gain $launch_clock $gain
-    }
-  }
-  set launch_reach [expr {30 * [$block getDbUnitsPerMicron]}]
-  set launch_moves 0
-  dict for {pin gain} $launch_gain {
-    set iterm   [sta::sta_to_db_pin $pin]
-    set current [$iterm getNet]
-    set source  [tree_source [[$current getFirstOutput] getInst]]
-    set arrival [slow_arrival $pin]
-    lassign [[$iterm getInst] getLocation] x y
-    set best          ""
-    set best_distance $launch_reach
-    foreach net $leaf_nets {
-      set driver [[$net getFirstOutput] getInst]
-      if {$net eq $current || [tree_source $driver] ne $source} {
-        continue
-      }
-      set leaf_time [leaf_arrival $net]
-      if {$leaf_time eq "" || $leaf_time > $arrival - 10.0 || $leaf_time < $arrival - $gain} {
-        continue
-      }
-      lassign [$driver getLocation] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    incr launch_moves
-    note [format "launch register %s from %s to %s, %.1f ps earlier at most, %.1f um from its driver" [get_full_name $pin] \
-      [$current getName] [$best getName] $gain [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-  }
-  note "[dict size $launch_gain] late launching registers, $launch_moves moved to an earlier leaf"
   timing_summary clock
+
+  # --------------------------------------------------------------------------
+  # Fanout nets on setup misses
+  # --------------------------------------------------------------------------
+  # The routed misses of run port_f1 end behind a BUFx24 that drives 62
+  # loads, the last of them about 85 ps of wire away at SS, which no sizing
+  # recovers. Every buffer on a failing path that drives more than 24 loads
+  # is split in two along its loads' longer side. The path objects go stale
+  # at the next timing query, so their pins are read first.
+  set path_pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      lappend path_pins [get_property $point pin]
+    }
+  }
+  set split_drivers {}
+  foreach pin $path_pins {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![$iterm isOutputSignal] || ![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getITerms]] > 25} {
+      dict set split_drivers [$iterm getInst] 1
+    }
+  }
+  set split_nets 0
+  foreach inst [dict keys $split_drivers] {
+    set loads [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
+    if {[split_driver $inst split_fanout]} {
+      note "fanout: [$inst getName] ([[$inst getMaster] getName], $loads loads) split in two"
+      incr split_nets
+    }
+  }
+  timing_summary fanout
 
   # --------------------------------------------------------------------------
   # Hold cells
@@ -739,7 +704,7 @@ if {$step eq "repair"} {
   puts $report [format "%-32s %s" "Source database" $::env(ECO_SOURCE)]
   puts $report [format "%-32s %d" "Input port buffers moved" [dict size $moved_ports]]
   puts $report [format "%-32s %d" "Drivers moved to their loads" [dict size $moved_cells]]
-  puts $report [format "%-32s %d" "Launch registers reclocked" $launch_moves]
+  puts $report [format "%-32s %d" "Fanout nets split" $split_nets]
   puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
   puts $report [format "%-32s %d" "Cells resized or moved" $moved]
   puts $report [format "%-32s %d" "New cells" $new_cells]

@@ -34,6 +34,12 @@ proc read_routed {database spef sdc} {
   read_db $database
   set_dont_use $::env(DONT_USE_CELLS)
   uplevel #0 {source $::env(PLATFORM_DIR)/setRC.tcl}
+
+  # Placement estimates first, then the extracted parasitics over them. A
+  # net that an edit changes is then estimated again from placement, where
+  # with the SPEF alone it read as a bare pin load (run port_f1: +30 ps
+  # estimated, -75.6 ps once routed, on nets split and resized in the pass).
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

@@ -495,7 +495,9 @@ if {$step eq "repair"} {
   # is split in two along its loads' longer side. The path objects go stale
   # at the next timing query, so their pins are read first.
   set path_pins {}
+  set path_starts {}
   foreach path [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0] {
+    lappend path_starts [get_property $path startpoint]
     foreach point [get_property $path points] {
       lappend path_pins [get_property $point pin]
     }
@@ -521,6 +523,24 @@ if {$step eq "repair"} {
       incr split_nets
     }
   }
+
+  # The flow maps every register to SDFHx1, and the worst routed paths of
+  # run port_f1 start at one that drives 17 fF at 154 ps. Every register
+  # that starts a setup miss takes SDFHx4 of its threshold voltage, which
+  # has the same pins. Scan cells stay out of repair otherwise.
+  set registers_widened 0
+  foreach pin $path_starts {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set name [[$inst getMaster] getName]
+    if {[regsub {^SDFHx[123]_} $name SDFHx4_ wider]} {
+      $inst swapMaster [[ord::get_db] findMaster $wider]
+      incr registers_widened
+    }
+  }
+  note "$registers_widened registers that start setup misses widened to SDFHx4"
   timing_summary fanout
 
   # --------------------------------------------------------------------------
@@ -705,6 +725,7 @@ if {$step eq "repair"} {
   puts $report [format "%-32s %d" "Input port buffers moved" [dict size $moved_ports]]
   puts $report [format "%-32s %d" "Drivers moved to their loads" [dict size $moved_cells]]
   puts $report [format "%-32s %d" "Fanout nets split" $split_nets]
+  puts $report [format "%-32s %d" "Registers widened" $registers_widened]
   puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
   puts $report [format "%-32s %d" "Cells resized or moved" $moved]
   puts $report [format "%-32s %d" "New cells" $new_cells]

@@ -35,14 +35,16 @@ proc read_routed {database spef sdc} {
   set_dont_use $::env(DONT_USE_CELLS)
   uplevel #0 {source $::env(PLATFORM_DIR)/setRC.tcl}
 
-  # Placement estimates first, then the extracted parasitics over them. A
-  # net that an edit changes is then estimated again from placement, where
-  # with the SPEF alone it read as a bare pin load (run port_f1: +30 ps
-  # estimated, -75.6 ps once routed, on nets split and resized in the pass).
-  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+
+  # A net that an edit changes is estimated again from placement at the
+  # next repair, where with the SPEF alone it read as a bare pin load (run
+  # port_f1: +30 ps estimated, -75.6 ps once routed, on nets split and
+  # resized in the pass). Estimating every net first and reading the SPEF
+  # over it stops repair_design with EST-0104.
+  est::set_parasitics_src placement
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]

@@ -216,9 +216,13 @@ figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`
 (the two ECO passes on the routed partition), `make
-port-views` (its LEF and one Liberty view per corner, each in a session of
-its own), `make top-place`, `make top-final` (the assembled GDS), `make
-top-eco` (the ECO stage on the routed top, timed again in every mode), `make
+port-routed` and `make port-views` (its LEF and one Liberty view per
+corner, each in a session of its own, of the routed partition and of the
+partition after its ECO), `make top-place`, `make top-final` (the assembled GDS), `make
+top-eco` (the ECO stage on the routed top, timed again in every mode), so
+that the top is placed, clocked and routed on the routed partition's views
+while the partition's ECO runs, and only the top's ECO stage and sign-off
+wait for the views after it (both have the same LEF), `make
 maps` (the scan and MBIST maps), `make signoff` (both levels to GDS, `signoff
 run` on each, then every own check on the final data; outside CI, it takes
 hours, and `make -j 2 signoff` signs the partition off beside the top's flow), `make model` (the Murphi models, outside CI), `make checks-own`

@@ -35,6 +35,7 @@ proc read_routed {database spef sdc} {
   set_dont_use $::env(DONT_USE_CELLS)
   uplevel #0 {source $::env(PLATFORM_DIR)/setRC.tcl}
 
+  set ::eco_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -197,8 +198,24 @@ proc repair_extracted {setup_margin} {
   repair_design -verbose
   timing_summary design
 
-  repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
-  timing_summary sizing
+  # Sizing marks the nets of each resized cell for estimation from
+  # placement, which read 87 ps optimistic on the wire-bound nets of run
+  # port_f1 (+32.3 ps estimated, -54.7 ps routed). The extracted
+  # parasitics are read again after each round, so that the next round
+  # starts from them and only new nets stay estimated.
+  set previous [sta::worst_slack -max]
+  for {set round 1} {$round <= 4} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::eco_spef
+    }
+    timing_summary "sizing $round"
+    set worst [sta::worst_slack -max]
+    if {$worst >= $setup_margin - 5.0 || $worst < $previous + 1.0} {
+      break
+    }
+    set previous $worst
+  }
 
   if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -skip_last_gasp -skip_vt_swap -skip_buffer_removal -verbose

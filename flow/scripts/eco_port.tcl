@@ -495,9 +495,7 @@ if {$step eq "repair"} {
   # is split in two along its loads' longer side. The path objects go stale
   # at the next timing query, so their pins are read first.
   set path_pins {}
-  set path_starts {}
   foreach path [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0] {
-    lappend path_starts [get_property $path startpoint]
     foreach point [get_property $path points] {
       lappend path_pins [get_property $point pin]
     }
@@ -526,11 +524,12 @@ if {$step eq "repair"} {
 
   # The flow maps every register to SDFHx1, and the worst routed paths of
   # run port_f1 start at one that drives 17 fF at 154 ps. Every register
-  # that starts a setup miss takes SDFHx4 of its threshold voltage, which
-  # has the same pins. Scan cells stay out of repair otherwise.
+  # whose output lies on a setup miss takes SDFHx4 of its threshold
+  # voltage, which has the same pins. Scan cells stay out of repair
+  # otherwise.
   set registers_widened 0
-  foreach pin $path_starts {
-    if {[$pin is_top_level_port]} {
+  foreach pin [all_registers -output_pins] {
+    if {[get_property $pin slack_max] >= 0} {
       continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]

@@ -252,9 +252,12 @@ $(STAMPS)/top-final-$(TOP_FINAL): $(STAMPS)/top-route-$(TOP_ROUTE)
 # The last misses of the top are repaired on the routed database, in a
 # flow variant of its own, and the result is timed again in every mode at
 # SS and FF.
+# The partition's ECO is done by then, so the top's takes 11 threads and
+# leaves the rest to the partition's sign-off.
+TOP_ECO_CORES := 11
 top-eco: $(STAMPS)/top-eco-$(TOP_ECO)
 $(STAMPS)/top-eco-$(TOP_ECO): $(STAMPS)/top-final-$(TOP_FINAL) $(STAMPS)/port-views-$(PORT_VIEW)
-	$(TOP_ECO_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_repair \
+	$(TOP_ECO_FLOW) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef run
 	for mode in func mbist shift; do \
 	  for corner in SS FF; do \

@@ -532,7 +532,11 @@ if {$step eq "repair"} {
     if {[get_property $pin slack_max] >= 0} {
       continue
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
     if {[regsub {^SDFHx[123]_} $name SDFHx4_ wider]} {
       $inst swapMaster [[ord::get_db] findMaster $wider]

@@ -149,7 +149,11 @@ proc split_driver {driver prefix} {
     set moving $near
   }
 
-  set name   ${prefix}_[incr ::split_count]
+  # Names of earlier passes stay taken
+  set name ${prefix}_[incr ::split_count]
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name ${prefix}_[incr ::split_count]
+  }
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType [$net getSigType]

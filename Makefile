@@ -124,8 +124,9 @@ $(STAMPS)/port-final-$(PORT_FINAL): $(STAMPS)/port-route-$(PORT_ROUTE)
 
 # The last misses are repaired on the routed database, in a flow variant
 # of its own that leaves the routed base as it is. The first pass routes
-# about a third of the nets again, which moves the slack that it repaired,
-# so a second pass repairs its result. The database after the ECO is timed
+# about a fifth of the nets again, which moves the slack that it repaired,
+# so a second pass repairs its result, and a third the few misses that the
+# second leaves. The database after the ECO is timed
 # again at SS and FF in each functional mode.
 # A pass that the router stops on a pin without access point (DRT-1231) is
 # run again with the nets of that pin's cell routed again, up to five times.
@@ -149,6 +150,8 @@ $(STAMPS)/port-eco-$(PORT_ECO): $(STAMPS)/port-final-$(PORT_FINAL)
 	$(call port_eco_pass,1,$(PORT_RESULTS))
 	$(PORT) FLOW_VARIANT=eco do-6_report
 	$(call port_eco_pass,2,$(PORT_ECO_RESULTS))
+	$(PORT) FLOW_VARIANT=eco do-6_report
+	$(call port_eco_pass,3,$(PORT_ECO_RESULTS))
 	for mode in func mbist; do \
 	  for corner in SS FF; do \
 	    $(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_after_$${mode}_$$corner \

@@ -94,6 +94,12 @@ port_f1 (final)        mtp_port  GDS, extracted     -77.4       -5.59         -0
 port_f1 (ECO pass 1)   mtp_port  ECO, extracted     -19.0       -0.25         -1.73   0         0      n/r (nets beside changed cells routed again)
 port_f1 (ECO pass 2)   mtp_port  ECO, extracted     -26.35      -0.73         +0.61   0         0      15,335 incl. macros (53.39%)
 port_f1 (ECO pass 3)   mtp_port  ECO, extracted     -10.83      -0.08         +3.30   0         0      15,336 incl. macros (53.40%, 30 ps margin)
+port_f2 (ECO pass 1)   mtp_port  ECO, extracted     -58.54      -2.90         -1.78   0         0      n/r (estimate +9.07 ps; 13,451 nets routed again)
+port_f2 (ECO pass 2)   mtp_port  ECO, extracted     +20.91      0             -0.46   0         0      n/r (463 nets routed again)
+port_f2 (ECO pass 3)   mtp_port  ECO, extracted     +28.89      0             -0.58   0         0      15,340 incl. macros (53.41%)
+top_f1 (tree)          mtp_top   clock tree         -2.9        -0.003        +9.6    n/r       n/r    n/r (flow SDC)
+top_f1 (route)         mtp_top   global route       -174.6      -1.08         +6.2    0         n/r    n/r (flow SDC, scan_in at the core clock)
+top_f1 (final)         mtp_top   GDS, extracted     -6.51       -0.009        -15.84  0         0      n/r (each mode and corner alone, final partition views; 1,850 slew pins at SS)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -139,3 +145,7 @@ Records:
   the tree balanced again on global routes and the kit's hold cells
 - `port_f1 <port_f1.rst>`_, the partition of the flush close from
   synthesis, its ECO passes and sign-off
+- `port_f2 <port_f2.rst>`_, the partition's ECO stage rebuilt on the routed
+  port_f1: setup met, sign-off open on 0.58 ps of hold and one slew pin
+- `top_f1 <top_f1.rst>`_, the top of the flush close routed on the routed
+  partition's views, timed on the final ones before its ECO

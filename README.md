@@ -17,10 +17,13 @@ The design is **not signed off**. The RTL changed at commits 79d0afb and
 5b55594: a flush of a connection now closes its open frame with a discard
 mark that no later `CONN_START` can clear, its close has a closed-frame
 entry of its own, and a `CONN_START` waits for a pending flush of its
-connection. Run port_f1 built the partition of this RTL from synthesis in
-a clean clone. After three ECO passes it misses setup by 10.83 ps at SS,
-and its sign-off gave SIGNOFF FAIL on slack, clock slew, slew and the
-record. The top of this RTL has not been built. The
+connection. Run port_f1 built the partition of this RTL from synthesis,
+and run port_f2 rebuilt its ECO stage (commit e5d0c0c): setup is met at
++28.9 ps at SS, and its sign-off is open on 0.58 ps of hold at FF on one
+scan path and on one pin at 322.1 ps of slew. Run top_f1 routed the top of
+this RTL on the routed partition's views; its ECO stage and sign-off have
+not been run, and on the final partition views it misses setup by 6.5 ps
+at SS and hold by 15.8 ps at FF, with 1,850 slew pins at SS. The
 figures of runs port_n4 and top_n6_eco in the table below are of the RTL
 before commit 79d0afb (commit bf6f9c4), on which the partition was signed
 off (`SIGNOFF PASS`) and the top was SIGNOFF OPEN on electrical and IR
@@ -47,10 +50,11 @@ messages queued before its flush).
 
 ## Targets and results
 
-The figures of the current RTL (commit 5b55594) come from run port_f1, a
-clean clone taken through the partition's flow and its ECO passes (scripts
-of commits 11e0ba3, 7ad9622 and f312316), from its `signoff run` after the
-third pass and from the own scripts on its final database. The rows that name runs port_n4 and
+The figures of the current RTL (commit 5b55594) come from run port_f2, the
+partition's ECO stage of commit e5d0c0c on the routed base of run port_f1,
+from its `signoff run --record` and the own scripts on its final database,
+and from run top_f1 (routed top, each mode and corner timed alone on the
+final partition views). The rows that name runs port_n4 and
 top_n6_eco are of the RTL before the flush close (commit bf6f9c4): the
 partition's `signoff run` on run port_n4 (kept in `runs/signoff.csv`), the
 top's at commit 9e03722 on run top_n6_eco, and the own scripts on them.
@@ -58,27 +62,27 @@ The bench figures come from the bench of this commit.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist, partition | 941 ps | setup -10.83 ps at SS on 14 endpoints after the third ECO pass (run port_f1); +3.9 ps on the RTL before the flush close (run port_n4) | ECO stage of run port_f1, signoff on run port_n4 | open |
-| Clock, func and mbist, top | 941 ps | not built on the current RTL; +12.9 ps in every mode and corner on the RTL before the flush close | signoff on run top_n6_eco | open |
-| Hold at FF | 0 ps or better | partition +3.30 ps (run port_f1); top +3.1 ps on the RTL before the flush close | ECO stage of run port_f1, signoff on run top_n6_eco | partition met, top open |
+| Clock, func and mbist, partition | 941 ps | setup +28.89 ps at SS in every mode (run port_f2) | signoff on run port_f2 | met |
+| Clock, func and mbist, top | 941 ps | routed, before its ECO stage: -6.51 ps at SS from `mac_ready[6]` (run top_f1); +12.9 ps on the RTL before the flush close (run top_n6_eco) | ECO measuring step on run top_f1, signoff on run top_n6_eco | open |
+| Hold at FF | 0 ps or better | partition -0.58 ps on one scan path (run port_f2); top -15.84 ps before its ECO stage (run top_f1) | signoff on run port_f2, ECO measuring step on run top_f1 | open |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
 | MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n6_eco and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
-| Mutants caught | 85% (control 70%) | partition 96.7% (95%) on run port_f1, top 100% (85%) | signoff on run port_f1, CI on the top | met |
-| Coverage over all runs | 90% of lines and branches | partition 99.84% and 99.34% (run port_f1), top in CI | signoff on run port_f1, CI | met |
-| SRAM-pin setup slack in func | at least 40 ps | 54.0 ps worst, at the inputs of `u_qram2`, on the sign-off SPEF at SS (run port_f1) | `scripts/sram_slack.tcl` | met |
-| SLVT share | at most 35% | partition 9.5% (run port_f1), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
-| Partition utilization | 53% within 0.5 | 53.40% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_f1 | met |
+| Mutants caught | 85% (control 70%) | partition 96.7% (95%) on run port_f2, top 100% (85%) | signoff on run port_f2, CI on the top | met |
+| Coverage over all runs | 90% of lines and branches | partition 99.84% and 99.34% (run port_f1), top in CI | signoff on runs port_f1 and port_f2, CI | met |
+| SRAM-pin setup slack in func | at least 40 ps | 73.4 ps worst, at `u_qram0`, on the sign-off SPEF at SS (run port_f2) | `scripts/sram_slack.tcl` | met |
+| SLVT share | at most 35% | partition 9.4% (run port_f2), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
+| Partition utilization | 53% within 0.5 | 53.41% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_f2 | met |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
-| Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_f1 | met |
+| Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_f2 | met |
 | Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n6_eco and port_n4 | met |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f1); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f1, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
-| Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f1); top 0 and 0 in 521 windows (run top_n6_eco) | signoff | met |
-| Partition sign-off | SIGNOFF PASS | run port_f1 after its third ECO pass: SIGNOFF FAIL, 24 checks passed, failed slack (-10.83 ps), clocks (5 leaf pins at 64.3 ps against 60 ps at TT), electrical (1 pin at 323 ps at SS, 34 up to 348 ps at FF, against 320 ps) and record; run port_n4 on the RTL before the flush close: SIGNOFF PASS | `signoff run signoff/mtp_port.toml` | open |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f2); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f1, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
+| Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f2); top of the current RTL 0 router violations (run top_f1, DRC not run); top 0 and 0 in 521 windows on the RTL before the flush close (run top_n6_eco) | signoff, detailed route of run top_f1 | partition met, top open |
+| Partition sign-off | SIGNOFF PASS | run port_f2: SIGNOFF FAIL on two pending rows that no longer fail (clocks, record; removed in the same commit), open on slack (hold -0.58 ps at FF on one scan path) and electrical (1 pin at 322.1 ps at SS against 320 ps), 25 checks passed; run port_n4 on the RTL before the flush close: SIGNOFF PASS | `signoff run signoff/mtp_port.toml --record` | open |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
 | Flat timing | clean at SS and FF in every mode | setup -2.0 ps at SS (func, mbist) from `mac_ready[1]` into `u_port1`; hold -8.4 ps at FF (func, shift) from `fab_data[396]` into `u_port1`; shift setup and SS hold met | `scripts/flat_timing.tcl` on runs top_n6_eco and port_n4 | open |
 
@@ -89,7 +93,7 @@ the full RTL of both levels at 32 destinations with the changes of the
 plan's revision and the flush close, the self-checking bench with its
 twelve runs and the restart cases of interface section 5.3, mutant and
 coverage checks passing, constraints by mode for both levels, the
-partition's flow to GDS and its two-pass ECO stage, the partition views
+partition's flow to GDS and its three-pass ECO stage, the partition views
 with input checks measured with the derates and a check of the output
 arcs against the top's derates, the top's flow with the relay registers,
 the channel repeaters, the port hold buffers in the bands and the trunk
@@ -101,23 +105,20 @@ corner (run top_n6_eco).
 
 Open, with the cause:
 
-- The partition of the current RTL (run port_f1) misses setup by 10.83 ps
-  at SS on 14 endpoints after its third ECO pass, on the paths from
-  `u_ingress.commit_dest` through the open-frame lookup into the ingress
-  write multiplexer, which reach 32 lookup legs through two levels of
-  placement buffers with about 86 ps of wire each. The three passes sized
-  them to +3, +3 and +30 ps, and the routes of the nets that they routed
-  again took back 22, 30 and 41 ps. The passes reroute many nets because
-  the router stopped three times on SE pins of egress flops without an
-  access point (DRT-1231) while their cells and neighbours had not
-  changed, so each pass routes the nets beside every changed cell and
-  every scan enable net again (`runs/port_f1.rst`).
-- The top of the current RTL has not been built, so the top's sign-off,
-  flat timing, the MBIST and scan runs on the final netlists, the reset
-  check and the top's SLVT share have not been run on it. Its routed
-  partition views give the output-arc check 0.000 ps at SS, TT and FF.
-  The window of `mac_ready` into the partition's `out_ready` clock gate
-  enable (run top_c2) is still to be closed on the top.
+- The partition of the current RTL (run port_f2) meets setup at +28.9 ps
+  and clock slew, and misses hold by 0.58 ps at FF on the scan path from
+  `u_queue.word_data[130]` into `u_regs.table_low_wr_data[20]/SI`, which
+  the ECO's repair session, with both corners loaded, read at +3.31 ps,
+  and slew by 2.1 ps on one pin at SS (`runs/port_f2.rst`).
+- The top of the current RTL is routed (run top_f1, 0 router violations)
+  but its ECO stage has not been run on the final partition views, so the
+  top's sign-off, flat timing, the MBIST and scan runs on the final
+  netlists, the reset check and the top's SLVT share have not been run on
+  it. Before its ECO it misses setup by 6.5 ps at SS (`mac_ready[6]` into
+  `u_port6/out_ready`) and hold by 15.8 ps at FF on 510 inputs, with 1,850
+  slew pins at SS (`runs/top_f1.rst`). A trial of the ECO stage on the
+  views of the partition's first pass was stopped in detailed routing with
+  7,642 violations after its first iteration.
 - Top slew (run top_n6_eco): 12 pins over 320 ps at SS and 26 at FF,
   worst 464 ps. The ECO lifted the band-row repeater chains 40 um, and the
   spans of about 185 um from their last repeater to the `scan_out` port

@@ -216,7 +216,7 @@ sign-off. Misses that are not met yet stand in `signoff/pending` with their
 figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`
-(the two ECO passes on the routed partition), `make
+(the three ECO passes on the routed partition), `make
 port-routed` and `make port-views` (its LEF and one Liberty view per
 corner, each in a session of its own, of the routed partition and of the
 partition after its ECO), `make top-place`, `make top-final` (the assembled GDS), `make

@@ -425,8 +425,9 @@ runs in which they were made.
        the 5% once. Each view is refused where an output's arrival measured
        with the partition's derates exceeds its arc scaled by the top's by
        more than 0.25 ps (0.000 ps on all 311 outputs at SS, TT and FF,
-       in the views after global placement and in those of the routed
-       partition of run port_f1). The runs named here
+       in the views after global placement, in those of the routed
+       partition of run port_f1 and in those after the ECO stage of run
+       port_f2). The runs named here
        used views without the input values (``in_data[140]`` at FF: 121.2
        ps of hold in the view, 134.9 ps measured with the derates, 138.2 ps
        in flat timing). Flat timing times the paths across the boundary

@@ -11,7 +11,7 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 ![mtp_top routed and assembled, 1,522.368 x 166.320 um (run top_n6_eco)](runs/mtp_top_place.png)
 
-![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_n4)](runs/mtp_port_place.png)
+![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_f2)](runs/mtp_port_place.png)
 
 The design is **not signed off**. The RTL changed at commits 79d0afb and
 5b55594: a flush of a connection now closes its open frame with a discard
@@ -27,7 +27,7 @@ at SS and hold by 15.8 ps at FF, with 1,850 slew pins at SS. The
 figures of runs port_n4 and top_n6_eco in the table below are of the RTL
 before commit 79d0afb (commit bf6f9c4), on which the partition was signed
 off (`SIGNOFF PASS`) and the top was SIGNOFF OPEN on electrical and IR
-drop. The pictures show those two runs.
+drop. The pictures show run top_n6_eco and run port_f2.
 
 The partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
 166.320 um (9.15 to 1). Every side-edge signal of the four outer partitions

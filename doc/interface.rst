@@ -205,7 +205,7 @@ destination closes on any of these rules, and only at a message boundary:
   earlier than that and within ``2 * DESTINATIONS + 16`` counted cycles
   after it is due, unless the message being written for the destination
   is still arriving, in which case it closes after the message's last
-  word. A cycle counts when closed frames can leave and fewer than 14 of
+  word. A cycle counts when closed frames can leave and fewer than 15 of
   them wait to be sent. Closed frames cannot leave while ``mac_ready`` is
   low, or while a new frame waits for ring space or a descriptor. A port
   holds 16 closed frames. On a port that sends and holds no other frame,
@@ -360,11 +360,12 @@ its blocks, one payload word a cycle and at least 3 cycles a frame, so
 ``mac_valid`` can stay low for that time while frames of other connections
 wait behind it, at most 255 cycles for the 16 closed frames a port holds.
 
-A ``CONN_START`` is answered once it has acted. After a flush it first
-waits until the flush has closed the connection's open frame for discard,
-which takes a few cycles unless 15 or 16 closed frames of the port wait for
-a stalled MAC (section 4.1). The fabric can send to the connection as soon as the
-answer leaves, and no message taken after the answer is dropped.
+A ``CONN_START`` is answered once it has acted, within the access time of
+section 2, also right after a flush. The flush takes the connection's open
+frame for discard within a few cycles of its answer and waits for no frame
+to leave, however many closed frames of the port wait for the MAC, a
+descriptor or ring space. The fabric can send to the connection as soon as
+the answer leaves, and no message taken after the answer is dropped.
 
 A message of the connection whose header is taken at ``fab_data`` after the
 request's last word is taken at ``mgmt_in_data`` and before the answer

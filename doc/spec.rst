@@ -139,11 +139,19 @@ The next frame of the destination then starts at granule 0 of a new block,
 and its payload words come out aligned.
 
 Closed frames wait for the frame builder in a queue of 16 entries. A frame
-closed on fill may take any entry, one closed on age or pressure only while
-fewer than 14 wait, and the close of a flushed connection's open frame while
-fewer than 15 wait. A flush therefore closes its connection's open frame
-within a few cycles, unless frames closed on fill hold the last two entries
-while the MAC is stalled.
+closed on fill may take any entry, and one closed on age or pressure only
+while fewer than 15 wait, because the commit and the scheduler can each
+close a frame in the same cycle.
+
+The open frame of a flushed connection does not enter this queue. The flush
+close hands its head block and block count to a discard list of four
+entries in the queue manager, which walks the links of the head entry and
+frees each block once its link has been read. The walk takes the link RAM
+after the frame builder's reads and before the buffered link writes, so a
+frame of 7 blocks is freed within about 25 cycles. Its blocks count as
+outside the open frames until they are free. A flush close therefore never
+waits for frames to leave, and waits for the discard list only after four
+flushes of full frames within that time.
 
 The storage-pressure rule closes the open frame with the most bytes when
 fewer than 16 blocks are outside the open frames. Blocks of closed frames
@@ -238,12 +246,14 @@ and enables the connection, and is needed after each reset. ``CONN_FLUSH``
 takes a destination out of service. It disables the connection, treats its
 frames in flight as acknowledged together with any replay request, and
 discards its queued messages and unsent frames. A frame that has started on
-``out_*`` is completed first. The flush closes the connection's open frame
-with a discard mark, which no later enable can clear, and until that close
-the ingress drops the connection's messages. A ``CONN_START`` of the
-connection waits for that close before it acts and is answered, so a
-message taken after its answer is never dropped and never joins a flushed
-frame. The connection returns to service only with a new ``CONN_START``.
+``out_*`` is completed first. Closed frames of the connection are marked for
+discard, which no later enable can clear, and the frame builder drains them
+in their turn. The flush also closes the connection's open frame into the
+discard list of section 2.2 within a few cycles, and until that close the
+ingress drops the connection's messages. A ``CONN_START`` of the connection
+waits for that close before it acts and is answered, so a message taken
+after its answer is never dropped and never joins a flushed frame. Neither
+the close nor the ``CONN_START`` waits for a frame to leave. The connection returns to service only with a new ``CONN_START``.
 The register fields are given in Pisolite-MTP interface, section 5.3.
 
 New frame words are written to the ring in the same pipeline stage in which

@@ -133,8 +133,10 @@ module mtp_port_regs
   logic [CONN_BITS-1:0]            start_conn;
   logic                            start_waits;
 
-  // A CONN_START waits while a flush of its connection still waits for its
-  // close, so that no message taken after the answer joins the flushed frame.
+  // A CONN_START waits while a flush of its connection has not yet taken the
+  // open frame, so that no message taken after the answer joins the flushed
+  // frame. The flush close needs no closed-frame entry, so this lasts a few
+  // cycles.
   assign start_conn    = wdata_q[16 +: CONN_BITS];
   assign start_waits   = write_q && addr_q == ADDR_CONN_START &&
                          start_conn < CONN_BITS'(DESTINATIONS) && flush_pending[start_conn];

@@ -89,6 +89,8 @@ module mtp_queue
   localparam int POPPED_DEPTH     = 4;
   localparam int POPPED_BITS      = 2;
   localparam int WORD_COUNT_BITS  = 5;
+  localparam int DISCARD_DEPTH    = 4;
+  localparam int DISCARD_BITS     = 2;
 
   typedef struct packed {
     logic [CONN_BITS-1:0]  dest;
@@ -237,13 +239,14 @@ module mtp_queue
   logic                                   closed_pop;
 
   assign push_commit = commit_close_old || commit_close_full;
-  assign push_close  = close_granted && (close_granules != '0);
+  assign push_close  = close_granted && !close_flush && (close_granules != '0);
 
   // Flushed frames
-  // A frame closed before a flush, by the flush, or while its connection is
-  // disabled carries a discard mark, so a later CONN_START can never release
-  // it. Enable falls two cycles after the flush pulse, which the registered
-  // copy of the pulse covers.
+  // A frame closed before a flush, or while its connection is disabled,
+  // carries a discard mark, so a later CONN_START can never release it.
+  // Enable falls two cycles after the flush pulse, which the registered copy
+  // of the pulse covers. The open frame taken by the flush close itself
+  // never enters this FIFO. Its blocks go to the discard list below.
   logic                 flush_valid_q;
   logic [CONN_BITS-1:0] flush_conn_q;
 
@@ -278,7 +281,7 @@ module mtp_queue
       commit_entry.messages = commit_messages;
     end
     close_entry.dest     = close_dest;
-    close_entry.discard  = close_flush || flushed(close_dest);
+    close_entry.discard  = flushed(close_dest);
     close_entry.head     = close_head;
     close_entry.granules = close_granules;
     close_entry.messages = close_messages;
@@ -287,16 +290,13 @@ module mtp_queue
   // The commit and the scheduler can each close a frame in one cycle, so the
   // scheduler is held off one entry earlier than the commit. Its entry goes
   // first because its push is known early, while the commit push waits for
-  // the open-frame lookup. Age and pressure closes leave one more entry
-  // free for a flush close, so that a flush waits for the MAC only when fill
-  // closes have taken the last entries.
+  // the open-frame lookup.
   // The commit entry is written into its slot in every cycle that has a
   // free one, and only the write pointer waits for the commit push. This
   // keeps the ingress stall off the entry registers. A slot beyond the count
   // holds no frame, so the extra writes are never read.
   assign commit_close_space = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 1);
-  assign flush_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
-  assign close_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 3);
+  assign close_ready        = closed_count_q <= (CLOSED_BITS+1)'(CLOSED_DEPTH - 2);
   assign closed_second_slot = closed_write_q + CLOSED_BITS'(push_close);
 
   always_ff @(posedge clk) begin
@@ -338,6 +338,8 @@ module mtp_queue
   // ==========================================================================
   logic                  free_valid;
   logic [BLOCK_BITS-1:0] free_block;
+  logic                  discard_free;
+  logic [BLOCK_BITS-1:0] discard_free_block;
   logic [BLOCKS-1:0]     free_map_q;
   logic [1:0][BLOCK_BITS-1:0] spare_q;
   logic [1:0]            spare_count_q;
@@ -395,6 +397,9 @@ module mtp_queue
     if (release_valid) begin
       map_set[release_block] = 1'b1;
     end
+    if (discard_free) begin
+      map_set[discard_free_block] = 1'b1;
+    end
     if (spare_refill) begin
       map_clear[map_first] = 1'b1;
     end
@@ -413,10 +418,12 @@ module mtp_queue
       spare_count_q   <= spare_remaining + 2'(spare_refill);
       spare_taken_q   <= spare_take;
       free_blocks_q   <= free_blocks_q - (BLOCK_BITS+1)'(spare_taken_q)
-                         + (BLOCK_BITS+1)'(free_valid) + (BLOCK_BITS+1)'(release_valid);
+                         + (BLOCK_BITS+1)'(free_valid) + (BLOCK_BITS+1)'(release_valid)
+                         + (BLOCK_BITS+1)'(discard_free);
       closed_added_q  <= (push_commit ? block_count(commit_entry.granules) : '0)
-                         + (push_close  ? block_count(close_entry.granules)  : '0);
-      closed_blocks_q <= closed_blocks_q + closed_added_q - (BLOCK_BITS+1)'(free_valid);
+                         + (close_granted ? block_count(close_entry.granules) : '0);
+      closed_blocks_q <= closed_blocks_q + closed_added_q - (BLOCK_BITS+1)'(free_valid)
+                         - (BLOCK_BITS+1)'(discard_free);
     end
   end
 
@@ -523,13 +530,14 @@ module mtp_queue
   // ==========================================================================
   // The operation is chosen one cycle ahead and held in flops at the macro
   // pins. Reader link reads come first, then the prefetch of a waiting
-  // frame's second block, then a buffer drain.
+  // frame's second block, then a discard walk, then a buffer drain.
   logic                  reader_fetch;
   logic [BLOCK_BITS-1:0] reader_fetch_block;
   logic                  offer_fetch;
   logic [BLOCK_BITS-1:0] offer_fetch_block;
   logic                  link_read_reader;
   logic                  link_read_offer;
+  logic                  link_read_discard;
   logic                  link_drain;
   logic                  link_ce_q;
   logic                  link_we_q;
@@ -541,6 +549,8 @@ module mtp_queue
   logic [BLOCK_BITS-1:0] link_hit_next_q;
   logic                  link_return_reader_q;
   logic                  link_return_offer_q;
+  logic                  link_owner_discard_q;
+  logic                  link_return_discard_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]           link_rd_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -550,25 +560,30 @@ module mtp_queue
   logic [BLOCK_BITS-1:0] search_next;
   logic                  searching;
 
-  assign link_read_reader = reader_fetch;
-  assign link_read_offer  = offer_fetch && !reader_fetch;
-  assign link_drain       = drain_found && !reader_fetch && !offer_fetch;
+  assign link_read_reader  = reader_fetch;
+  assign link_read_offer   = offer_fetch && !reader_fetch;
+  assign link_read_discard = discard_fetch && !reader_fetch && !offer_fetch;
+  assign link_drain        = drain_found && !reader_fetch && !offer_fetch && !discard_fetch;
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
-      link_ce_q            <= 1'b0;
-      link_we_q            <= 1'b0;
-      link_owner_reader_q  <= 1'b0;
-      link_owner_offer_q   <= 1'b0;
-      link_return_reader_q <= 1'b0;
-      link_return_offer_q  <= 1'b0;
+      link_ce_q             <= 1'b0;
+      link_we_q             <= 1'b0;
+      link_owner_reader_q   <= 1'b0;
+      link_owner_offer_q    <= 1'b0;
+      link_owner_discard_q  <= 1'b0;
+      link_return_reader_q  <= 1'b0;
+      link_return_offer_q   <= 1'b0;
+      link_return_discard_q <= 1'b0;
     end else begin
-      link_ce_q            <= link_read_reader || link_read_offer || link_drain;
-      link_we_q            <= link_drain;
-      link_owner_reader_q  <= link_read_reader;
-      link_owner_offer_q   <= link_read_offer;
-      link_return_reader_q <= link_owner_reader_q;
-      link_return_offer_q  <= link_owner_offer_q;
+      link_ce_q             <= link_read_reader || link_read_offer || link_read_discard || link_drain;
+      link_we_q             <= link_drain;
+      link_owner_reader_q   <= link_read_reader;
+      link_owner_offer_q    <= link_read_offer;
+      link_owner_discard_q  <= link_read_discard;
+      link_return_reader_q  <= link_owner_reader_q;
+      link_return_offer_q   <= link_owner_offer_q;
+      link_return_discard_q <= link_owner_discard_q;
     end
   end
 
@@ -577,6 +592,8 @@ module mtp_queue
       link_address_q <= reader_fetch_block;
     end else if (link_read_offer) begin
       link_address_q <= offer_fetch_block;
+    end else if (link_read_discard) begin
+      link_address_q <= discard_free_block;
     end else if (link_drain) begin
       link_address_q    <= slot_block_q[drain_slot];
       link_write_next_q <= slot_next_q[drain_slot];
@@ -589,7 +606,7 @@ module mtp_queue
   // A read of a link that is still waiting in the buffer takes the buffered
   // value. The entry is then dropped, because each link is read only once
   // before its block is freed.
-  assign searching = link_owner_reader_q || link_owner_offer_q;
+  assign searching = link_owner_reader_q || link_owner_offer_q || link_owner_discard_q;
 
   always_comb begin
     search_next = '0;
@@ -641,6 +658,64 @@ module mtp_queue
     .bist_clear  (bist_clear_q),
     .bist_fail   (bist_fail_queue[8])
   );
+
+  // ==========================================================================
+  // Discard list
+  // ==========================================================================
+  // A flush close hands the open frame's blocks to this list instead of the
+  // closed-frame FIFO, so the flush never waits for frames ahead of it to
+  // leave. The head entry frees one block each time its link has been read,
+  // and its last block without a read. A flush close waits only while the
+  // list is full.
+  logic                                     push_discard;
+  logic [DISCARD_DEPTH-1:0][BLOCK_BITS-1:0] discard_block_q;
+  logic [DISCARD_DEPTH-1:0][2:0]            discard_left_q;
+  logic [DISCARD_BITS-1:0]                  discard_write_q;
+  logic [DISCARD_BITS-1:0]                  discard_read_q;
+  logic [DISCARD_BITS:0]                    discard_count_q;
+  logic                                     discard_fetching_q;
+  logic                                     discard_active;
+  logic                                     discard_last;
+  logic                                     discard_fetch;
+  logic                                     discard_pop;
+
+  assign push_discard       = close_granted && close_flush && (close_granules != '0);
+  assign flush_ready        = discard_count_q != (DISCARD_BITS+1)'(DISCARD_DEPTH);
+  assign discard_active     = discard_count_q != '0;
+  assign discard_last       = discard_left_q[discard_read_q] == 3'd1;
+  assign discard_fetch      = discard_active && !discard_last && !discard_fetching_q;
+  assign discard_pop        = discard_active && discard_last;
+  assign discard_free       = discard_pop || link_return_discard_q;
+  assign discard_free_block = discard_block_q[discard_read_q];
+
+  always_ff @(posedge clk) begin
+    if (push_discard) begin
+      discard_block_q[discard_write_q] <= close_head;
+      discard_left_q[discard_write_q]  <= 3'(block_count(close_granules));
+    end
+    if (link_return_discard_q) begin
+      discard_block_q[discard_read_q] <= link_next;
+      discard_left_q[discard_read_q]  <= discard_left_q[discard_read_q] - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      discard_write_q    <= '0;
+      discard_read_q     <= '0;
+      discard_count_q    <= '0;
+      discard_fetching_q <= 1'b0;
+    end else begin
+      discard_write_q    <= discard_write_q + DISCARD_BITS'(push_discard);
+      discard_read_q     <= discard_read_q + DISCARD_BITS'(discard_pop);
+      discard_count_q    <= discard_count_q + (DISCARD_BITS+1)'(push_discard) - (DISCARD_BITS+1)'(discard_pop);
+      if (link_read_discard) begin
+        discard_fetching_q <= 1'b1;
+      end else if (link_return_discard_q) begin
+        discard_fetching_q <= 1'b0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Frame offer
@@ -1075,6 +1150,12 @@ module mtp_queue
       assert (!(release_valid && (free_map_q[release_block] || (spare_count_q != 2'd0 && spare_q[0] == release_block) ||
                                   (spare_count_q == 2'd2 && spare_q[1] == release_block))));
       assert (!(free_valid && release_valid && free_block == release_block));
+      assert (!(discard_free && (free_map_q[discard_free_block] || (spare_count_q != 2'd0 && spare_q[0] == discard_free_block) ||
+                                 (spare_count_q == 2'd2 && spare_q[1] == discard_free_block))));
+      assert (!(discard_free && free_valid && discard_free_block == free_block));
+      assert (!(discard_free && release_valid && discard_free_block == release_block));
+      assert (!(push_discard && discard_count_q == (DISCARD_BITS+1)'(DISCARD_DEPTH)));
+      assert (!(discard_pop && link_return_discard_q));
       assert (!(commit_valid && close_granted && commit_dest == close_dest));
       assert (!(commit_valid && commit_dest != lookup_dest));
       assert (!(commit_valid && commit_fresh != commit_starts_frame));

@@ -321,14 +321,17 @@ its header is built.
   window. It is counted in ``ACK_STALE`` or ``NAK_DROPPED`` and changes
   nothing else.
 - An ACK or a flush that covers a frame whose replay is owed cancels the
-  replay if it reaches the partition before the replay is picked, 4 cycles
-  before the replay's first word on ``mac_data``, and the replay is sent
-  otherwise. At the ports, an ACK taken at ``ack_data`` at least 10 cycles
-  (11 at the outer ports) before that first word would leave, or a flush
-  answered at least 3 cycles (2 at the outer ports) before it, cancels the
-  replay. On a port
-  that sends nothing else, an ACK taken after the NAK therefore never
-  cancels its replay.
+  replay if it reaches the partition before the replay is picked, and the
+  replay is sent otherwise. The replay is picked 4 cycles before its first
+  word on ``mac_data`` when ``mac_ready`` is high in between, and at most
+  one cycle earlier for each cycle with ``mac_ready`` low in between. At
+  the ports, with ``mac_ready`` high, an ACK taken at ``ack_data`` at least
+  10 cycles (11 at the outer ports) before that first word would leave, or
+  a flush answered at least 3 cycles (2 at the outer ports) before it,
+  cancels the replay. Each cycle with ``mac_ready`` low between the ACK or
+  the flush's answer and the replay's first word adds one cycle to these
+  figures. On a port that sends nothing else, an ACK taken after the NAK
+  therefore never cancels its replay.
 - Replay requests of different frames are served in a free order. A replay
   starts only at a frame boundary, and takes priority over new frames.
 - From the cycle in which a NAK is taken at ``ack_data`` to the first word

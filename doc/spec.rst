@@ -1084,11 +1084,12 @@ following table.
        flush followed by ``CONN_START`` and traffic on the same connection,
        also at port 2 while its closed-frame queue is full, with a message
        in the cycle after the ``CONN_START`` answer, while the MAC is ready
-       in 30% of cycles, and while fill closes hold the last two entries of
-       the queue, so that the ``CONN_START`` is answered only once frames
-       leave
+       in 30% of cycles, while fill closes hold the last entries of the
+       queue, and with 32 frames in flight and 16 closed frames waiting for
+       a descriptor, where the ``CONN_START`` and the request behind it must
+       be answered within the access time
    * - ``+test=restart``
-     - The three restart cases of ``+test=lost`` at port 2 alone. The run is
+     - The four restart cases of ``+test=lost`` at port 2 alone. The run is
        not in the sign-off list, which holds at most twelve runs
    * - ``+test=malformed``
      - Bad size and destination, disabled connection, missing and early

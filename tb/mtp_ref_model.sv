@@ -127,16 +127,16 @@ package mtp_ref_model;
   // The ring head moves past freed frames one a cycle, so the timer's notion
   // of the oldest frame trails the acknowledges.
   localparam int          TIMER_SLACK      = 48;
-  // The age bound counts only cycles in which fewer than 14 closed frames
+  // The age bound counts only cycles in which fewer than 15 closed frames
   // wait, a count the pins do not show. A frame that waits in cycle t
   // starts after t, and its messages and those of its connection's earlier
   // frames were all taken by t. It also starts before the port next idles
   // SEND_LAG cycles in a row with frames able to leave, since a waiting
   // frame reaches mac_ within SEND_LAG cycles of an idle frame builder. The
-  // bench counts such frames and takes the cycle as full at 14. Single idle
+  // bench counts such frames and takes the cycle as full at 15. Single idle
   // cycles prove nothing, because the port can idle between frames ahead of
   // a replay or behind a short frame.
-  localparam int          CLOSED_FULL      = 14;
+  localparam int          CLOSED_FULL      = 15;
   localparam int          SEND_LAG         = 16;
   localparam int          FLOW_SPAN        = 65536;
   localparam int          NEW_FRAMES_KEPT  = 4096;
@@ -1557,7 +1557,7 @@ package mtp_ref_model;
       if (idle_run >= SEND_LAG && closing.size() > 0) judge_closing(cycle, 1'b0);
     endfunction
 
-    // Whether fewer than 14 closed frames surely waited in cycle at. The
+    // Whether fewer than 15 closed frames surely waited in cycle at. The
     // frames that started before end_cycle are known, and a port quiet in
     // end_cycle had sent every frame that waited in cycle at.
     function bit room_seen(longint at, longint end_cycle, bit quiet_found);
@@ -1590,7 +1590,7 @@ package mtp_ref_model;
     // Judges the deferred closing checks whose messages all came SEND_LAG
     // or more cycles before a quiet cycle, or all of them when final. A
     // cycle counts toward the bound when closed frames could leave and fewer
-    // than 14 surely waited, and the count runs from the cycle in which the
+    // than 15 surely waited, and the count runs from the cycle in which the
     // frame was due. Cycles not yet followed by a quiet one do not count.
     function void judge_closing(longint cycle, bit final_check);
       mtp_ref_closing late;
@@ -1645,7 +1645,7 @@ package mtp_ref_model;
           end
           if (late.taken[m] != at) continue;
           if (counted > AGE_SLACK + 3) begin
-            mismatch($sformatf("port %0d connection %0d seq %0d: message %0d of %0d taken at cycle %0d joined a frame due at cycle %0d (oldest message at %0d, AGE_LIMIT %0d), after %0d cycles from cycle %0d in which closed frames could leave and fewer than 14 waited",
+            mismatch($sformatf("port %0d connection %0d seq %0d: message %0d of %0d taken at cycle %0d joined a frame due at cycle %0d (oldest message at %0d, AGE_LIMIT %0d), after %0d cycles from cycle %0d in which closed frames could leave and fewer than 15 waited",
                                index, late.conn, late.seq, m, late.taken.size(), late.taken[m], late.due, late.oldest,
                                late.age_limit, counted, first_counted));
             break;

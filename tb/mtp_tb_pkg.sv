@@ -3317,6 +3317,36 @@ package mtp_tb_pkg;
       next_before = model.port[p].next_seq[conn];
     endtask
 
+    // Cycles from the last word of a request to its answer, on an idle
+    // stream
+    task access_at_rest(int target, logic [7:0] opcode, logic [11:0] address, output longint took);
+      int id;
+      mgmt_sync();
+      id = mgmt_push(opcode, target, address, '0);
+      mgmt_wait(id);
+      took = model.finished.exists(id) ? model.finished[id].answer_cycle - model.finished[id].last_cycle : -1;
+    endtask
+
+    // Longest time from the last word of a request to port p to its answer.
+    // A write to port 2 at rest spends at least one of its 16 cycles at the
+    // partition pins, so its time plus 15 covers the top's own cycles and
+    // the slowest answer of the partition. The relay adds its cycles at the
+    // outer ports.
+    task access_limit(int p, output longint limit);
+      longint rest;
+      access_at_rest(2, OP_WRITE, REG_PORT_ID, rest);
+      limit = rest + 15 + access_extra(p);
+    endtask
+
+    // Cycle in which the last word of a request was taken, or -1
+    function longint request_taken(int id);
+      if (model.finished.exists(id)) return model.finished[id].last_cycle;
+      foreach (model.pending[i]) begin
+        if (model.pending[i].id == id) return model.pending[i].last_cycle;
+      end
+      return -1;
+    endfunction
+
     // With mac_ready low, 24 single-granule messages, one a cycle, close on
     // age at AGE_LIMIT 0 until the closed-frame queue is full, and the rest
     // stay open as due frames. A message to connection 0, 127 cycles after
@@ -3523,12 +3553,13 @@ package mtp_tb_pkg;
     // Sixteen 512-byte frames would need all 128 queue blocks, so the first
     // entries hold one-granule frames. The open frame of connection 0 takes
     // three messages before the fill closes, since the port takes no message
-    // while all 16 entries are in use. The connection is then flushed, and
-    // its close for discard waits for room in the closed-frame queue.
-    // The CONN_START that follows must not be answered before mac_ready
-    // rises, since only frames leaving make that room. A message in the
-    // cycle after the answer must leave alone in the frame numbered by the
-    // CONN_START, and the flushed messages must never leave.
+    // while all 16 entries are in use. The connection is then flushed and
+    // restarted, and mac_ready stays low until 200 cycles after the
+    // CONN_START request. The CONN_START must be answered within the access
+    // time, although no closed frame can leave in that time. A message in
+    // the cycle after the answer must leave alone in the frame numbered by
+    // the CONN_START once mac_ready rises, and the flushed messages must
+    // never leave.
     task case_restart_fill_queue(int p);
       localparam int CONN    = 0;
       localparam int WAITING = 24;
@@ -3540,13 +3571,16 @@ package mtp_tb_pkg;
       logic [31:0] dropped_after;
       logic [31:0] data;
       logic [15:0] next_before;
+      longint      limit;
       longint      fall;
       longint      rise;
+      longint      taken;
       longint      answer;
       longint      deadline;
 
       set_phase($sformatf("restart behind fill closes in a full closed-frame queue, port %0d", p));
       prepare_restart(p, WAITING + 2, CONN, dropped_before, next_before);
+      access_limit(p, limit);
 
       // Age closes, the open frame, then fill closes in the last two entries
       mac_ready_pct[p] = 0;
@@ -3559,7 +3593,8 @@ package mtp_tb_pkg;
       wait_fabric_idle(200);
       step(20);
 
-      // Flush, and a restart that waits for frames to leave
+      // Flush and restart with the MAC stalled. A late answer may wait for
+      // frames to leave, so mac_ready rises at the planned cycle in any case.
       mgmt_write(p, REG_CONN_FLUSH, 32'(CONN));
       mgmt_read(p, REG_STATE_BASE + 12'(CONN), data);
       expect_state(p, CONN, data, next_before, next_before, "restart behind fill closes");
@@ -3570,12 +3605,14 @@ package mtp_tb_pkg;
         if (cycle > rise + 4000) fail_now($sformatf("restart behind fill closes: port %0d never answered CONN_START(%0d)", p, CONN));
         step();
       end
-      restart_message  = watch_message(p, CONN, 0);
-      answer           = model.finished[id].answer_cycle;
+      restart_message = watch_message(p, CONN, 0);
+      taken           = model.finished[id].last_cycle;
+      answer          = model.finished[id].answer_cycle;
+      if (answer - taken > limit)
+        mismatch($sformatf("restart behind fill closes: port %0d CONN_START(%0d) taken at cycle %0d answered %0d cycles later, beyond the access time of %0d cycles%s",
+                           p, CONN, taken, answer - taken, limit, answer > rise ? ", after mac_ready rose" : ""));
+      wait_until(rise);
       mac_ready_pct[p] = 100;
-      if (answer <= rise)
-        mismatch($sformatf("restart behind fill closes: port %0d CONN_START(%0d) answered at cycle %0d, before mac_ready rose at cycle %0d, so before its flush could close the open frame",
-                           p, CONN, answer, rise));
       deadline = cycle + 400;
       while (watch[restart_message].seen == 0 && cycle < deadline) step();
       if (watch[restart_message].seen != 1 || watch[restart_message].conn != CONN ||
@@ -3595,6 +3632,161 @@ package mtp_tb_pkg;
       end
       if (dropped_after != dropped_before)
         mismatch($sformatf("restart behind fill closes: port %0d MSG_DROPPED read %0d after the restart and %0d before, though no message was dropped",
+                           p, dropped_after, dropped_before));
+      watch.delete();
+    endtask
+
+    // Thirty-two single-granule frames of connection 31, each sent once the
+    // one before it has left, take every descriptor while the far end
+    // acknowledges nothing. At AGE_LIMIT 65535, sixteen 28-granule frames of
+    // connection 1 then close on fill and wait for a descriptor, and one
+    // message to connection 0 opens a frame behind them. The connection is
+    // flushed and restarted at the next_seq that CONN_STATE gives, with a
+    // TOP_ID read right behind the CONN_START. Both must be answered within
+    // the access time although no frame can leave. A message sent once they
+    // are answered must leave alone in the frame numbered by the CONN_START
+    // after the far end acknowledges again, and the flushed message must
+    // never leave.
+    task case_restart_flight_full(int p);
+      localparam int CONN   = 0;
+      localparam int FILLED = 1;
+      localparam int HOLDER = DESTINATIONS - 1;
+      localparam int CLOSED = 16;
+      localparam int SHORT  = 23;
+      int           first_message [CLOSED + 1];
+      int           flushed_message;
+      int           restart_message;
+      int           start_id;
+      int           read_id;
+      int           frames_before;
+      int           replays_before;
+      bit           late;
+      logic [31:0]  dropped_before;
+      logic [31:0]  dropped_after;
+      logic [31:0]  data;
+      logic [15:0]  next_before;
+      logic [15:0]  holder_seq;
+      logic [15:0]  filled_seq;
+      longint       start_limit;
+      longint       read_limit;
+      longint       start_taken;
+      longint       start_answer;
+      longint       read_taken;
+      longint       read_answer;
+      longint       read_from;
+      longint       deadline;
+      mtp_ref_frame frame;
+
+      set_phase($sformatf("restart with every descriptor in flight, port %0d", p));
+      prepare_restart(p, DESTINATIONS - 1, CONN, dropped_before, next_before);
+      access_limit(p, start_limit);
+      access_at_rest(TOP_TARGET, OP_READ, REG_TOP_ID, read_limit);
+      frames_before  = model.port[p].new_frames;
+      replays_before = model.port[p].replay_frames;
+
+      // Every descriptor in flight
+      acker_on[p] = 1'b0;
+      holder_seq  = model.port[p].next_seq[HOLDER];
+      for (int k = 0; k < FLIGHT_MAX; k++) begin
+        single_frame(p, HOLDER, 0, frame);
+        if (frame.seq != holder_seq + 16'(k))
+          mismatch($sformatf("restart with every descriptor in flight: port %0d frame %0d of connection %0d has seq %04h, expected %04h",
+                             p, k, HOLDER, frame.seq, holder_seq + 16'(k)));
+      end
+      if (model.port[p].in_flight() != FLIGHT_MAX)
+        mismatch($sformatf("restart with every descriptor in flight: port %0d has %0d frames in flight, expected %0d",
+                           p, model.port[p].in_flight(), FLIGHT_MAX));
+
+      // Fill closes waiting for a descriptor
+      set_age(one_port(p), 65535);
+      filled_seq       = model.port[p].next_seq[FILLED];
+      first_message[0] = watch_message(p, FILLED, 2);
+      for (int k = 1; k <= CLOSED; k++) begin
+        repeat (SHORT) push_message(p, FILLED, 0, 1'b0, -1);
+        first_message[k] = watch_message(p, FILLED, 2);
+      end
+      wait_fabric_idle(2000);
+
+      // Open frame of connection 0
+      flushed_message = watch_message(p, CONN, 0);
+      deadline = cycle + 400;
+      while (watch[flushed_message].taken < 0) begin
+        if (cycle > deadline) fail_now($sformatf("restart with every descriptor in flight: port %0d never took the message to connection %0d", p, CONN));
+        step();
+      end
+      step(20);
+      if (model.port[p].new_frames - frames_before != FLIGHT_MAX || model.port[p].in_flight() != FLIGHT_MAX)
+        mismatch($sformatf("restart with every descriptor in flight: port %0d sent %0d new frames and has %0d in flight before the flush, expected %0d of connection %0d only",
+                           p, model.port[p].new_frames - frames_before, model.port[p].in_flight(), FLIGHT_MAX, HOLDER));
+
+      // Flush and restart
+      mgmt_write(p, REG_CONN_FLUSH, 32'(CONN));
+      mgmt_sync();
+      mgmt_read(p, REG_STATE_BASE + 12'(CONN), data);
+      expect_state(p, CONN, data, next_before, next_before, "restart with every descriptor in flight");
+      start_id = mgmt_push(OP_WRITE, p, REG_CONN_START, {10'h0, 6'(CONN), data[31:16]});
+      read_id  = mgmt_push(OP_READ, TOP_TARGET, REG_TOP_ID, '0);
+
+      // A design that holds the answer until frames leave would hold it
+      // for good here, so the far end acknowledges again once the access
+      // time has passed and the rest of the case still runs.
+      late     = 1'b0;
+      deadline = cycle + 20000;
+      while (!model.finished.exists(read_id)) begin
+        start_taken = request_taken(start_id);
+        if (!late && !model.finished.exists(start_id) && start_taken >= 0 && cycle > start_taken + start_limit) begin
+          mismatch($sformatf("restart with every descriptor in flight: port %0d CONN_START(%0d) taken at cycle %0d not answered within the access time of %0d cycles, with %0d frames in flight and no descriptor free",
+                             p, CONN, start_taken, start_limit, model.port[p].in_flight()));
+          late        = 1'b1;
+          acker_on[p] = 1'b1;
+        end
+        if (cycle > deadline)
+          fail_now($sformatf("restart with every descriptor in flight: port %0d CONN_START(%0d) or the TOP_ID read behind it not answered in 20000 cycles", p, CONN));
+        step();
+      end
+      restart_message = watch_message(p, CONN, 0);
+      start_taken     = model.finished[start_id].last_cycle;
+      start_answer    = model.finished[start_id].answer_cycle;
+      read_taken      = model.finished[read_id].last_cycle;
+      read_answer     = model.finished[read_id].answer_cycle;
+      read_from       = (read_taken > start_answer) ? read_taken : start_answer;
+      $display("NOTE port %0d: CONN_START %04h taken at cycle %0d and answered %0d cycles later (access time %0d), TOP_ID read taken at cycle %0d and answered %0d cycles after the CONN_START answer (%0d at rest)",
+               p, data[31:16], start_taken, start_answer - start_taken, start_limit, read_taken,
+               read_answer - start_answer, read_limit);
+      if (!late && start_answer - start_taken > start_limit)
+        mismatch($sformatf("restart with every descriptor in flight: port %0d CONN_START(%0d) taken at cycle %0d answered %0d cycles later, beyond the access time of %0d cycles",
+                           p, CONN, start_taken, start_answer - start_taken, start_limit));
+      if (read_answer - read_from > read_limit)
+        mismatch($sformatf("restart with every descriptor in flight: TOP_ID read taken at cycle %0d answered at cycle %0d, %0d cycles after the CONN_START answer at cycle %0d, where a read at rest takes %0d",
+                           read_taken, read_answer, read_answer - start_answer, start_answer, read_limit));
+
+      // Far end acknowledges again
+      acker_on[p] = 1'b1;
+      set_age(one_port(p), 0);
+      drain();
+      mgmt_read(p, REG_MSG_DROPPED, dropped_after);
+
+      if (watch[flushed_message].seen != 0)
+        mismatch($sformatf("restart with every descriptor in flight: port %0d message to connection %0d taken at cycle %0d and discarded by the flush left as %s",
+                           p, CONN, watch[flushed_message].taken, watch_place(flushed_message)));
+      if (watch[restart_message].seen != 1 || watch[restart_message].conn != CONN ||
+          watch[restart_message].seq != data[31:16] || watch[restart_message].messages != 1)
+        mismatch($sformatf("restart with every descriptor in flight: port %0d message to connection %0d taken at cycle %0d after the CONN_START answer left as %s, expected alone in seq %04h",
+                           p, CONN, watch[restart_message].taken, watch_place(restart_message), data[31:16]));
+      for (int k = 0; k <= CLOSED; k++) begin
+        if (watch[first_message[k]].seen != 1 || watch[first_message[k]].conn != FILLED || watch[first_message[k]].slot != 0 ||
+            watch[first_message[k]].seq != filled_seq + 16'(k) || watch[first_message[k]].messages != (k < CLOSED ? SHORT + 1 : 1))
+          mismatch($sformatf("restart with every descriptor in flight: port %0d first message of frame %0d of connection %0d left as %s, expected first of %0d messages in seq %04h",
+                             p, k, FILLED, watch_place(first_message[k]), k < CLOSED ? SHORT + 1 : 1, filled_seq + 16'(k)));
+      end
+      if (model.port[p].new_frames - frames_before != FLIGHT_MAX + CLOSED + 2)
+        mismatch($sformatf("restart with every descriptor in flight: port %0d sent %0d new frames, expected %0d",
+                           p, model.port[p].new_frames - frames_before, FLIGHT_MAX + CLOSED + 2));
+      if (model.port[p].replay_frames != replays_before)
+        mismatch($sformatf("restart with every descriptor in flight: port %0d replayed %0d frames with RETX_LIMIT 0 and no NAK",
+                           p, model.port[p].replay_frames - replays_before));
+      if (dropped_after != dropped_before)
+        mismatch($sformatf("restart with every descriptor in flight: port %0d MSG_DROPPED read %0d after the restart and %0d before, though no message was dropped",
                            p, dropped_after, dropped_before));
       watch.delete();
     endtask
@@ -4420,6 +4612,7 @@ package mtp_tb_pkg;
       case_restart_full_queue(RESTART_PORT);
       case_restart_slow_mac(RESTART_PORT, 0);
       case_restart_fill_queue(RESTART_PORT);
+      case_restart_flight_full(RESTART_PORT);
       read_conn_states(p);
       read_all_counters(all);
       finish_run();
@@ -4431,6 +4624,7 @@ package mtp_tb_pkg;
       case_restart_full_queue(RESTART_PORT);
       case_restart_slow_mac(RESTART_PORT, 0);
       case_restart_fill_queue(RESTART_PORT);
+      case_restart_flight_full(RESTART_PORT);
       read_all_counters(one_port(RESTART_PORT));
       finish_run();
     endtask

@@ -1087,9 +1087,12 @@ following table.
        in 30% of cycles, while fill closes hold the last entries of the
        queue, and with 32 frames in flight and 16 closed frames waiting for
        a descriptor, where the ``CONN_START`` and the request behind it must
-       be answered within the access time
+       be answered within the access time, and at port 7 six flushes of
+       7-block open frames in turn, each flush and ``CONN_START`` answered
+       within the access time, after which the port must take its 512
+       single-granule messages of storage again
    * - ``+test=restart``
-     - The four restart cases of ``+test=lost`` at port 2 alone. The run is
+     - The five restart cases of ``+test=lost`` at ports 2 and 7 alone. The run is
        not in the sign-off list, which holds at most twelve runs
    * - ``+test=malformed``
      - Bad size and destination, disabled connection, missing and early

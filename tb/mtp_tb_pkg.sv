@@ -52,6 +52,9 @@ package mtp_tb_pkg;
   // Port of the restart cases
   localparam int RESTART_PORT = 2;
 
+  // Port of the discard-list case, an outer port away from the restart cases
+  localparam int DISCARD_PORT = PORTS - 1;
+
   class mtp_tb_words;
     fab_item_t item [$];
 
@@ -3791,6 +3794,140 @@ package mtp_tb_pkg;
       watch.delete();
     endtask
 
+    // Writes a register of port p and waits for its answer, which must come
+    // within limit cycles of the request's last word. A missing answer stops
+    // the run after 300 cycles, before the answer watchdog of sample() fires,
+    // so that the late answer is reported first.
+    task write_in_time(int p, logic [11:0] address, logic [31:0] data, longint limit, string name,
+                       output longint took);
+      int     id;
+      bit     late;
+      longint taken;
+      longint deadline;
+
+      mgmt_sync();
+      id       = mgmt_push(OP_WRITE, p, address, data);
+      late     = 1'b0;
+      deadline = cycle + 1000;
+      while (!model.finished.exists(id)) begin
+        taken = request_taken(id);
+        if (!late && taken >= 0 && cycle > taken + limit) begin
+          mismatch($sformatf("%s on port %0d, taken at cycle %0d, not answered within the access time of %0d cycles",
+                             name, p, taken, limit));
+          late = 1'b1;
+        end
+        if ((taken >= 0 && cycle > taken + 300) || cycle > deadline)
+          fail_now($sformatf("%s on port %0d, taken at cycle %0d, never answered", name, p, taken));
+        step();
+      end
+      taken = model.finished[id].last_cycle;
+      took  = model.finished[id].answer_cycle - taken;
+      if (!late && took > limit)
+        mismatch($sformatf("%s on port %0d, taken at cycle %0d, answered %0d cycles later, beyond the access time of %0d cycles",
+                           name, p, taken, took, limit));
+    endtask
+
+    // At AGE_LIMIT 65535, each of six connections in turn takes five 80-byte
+    // messages, an open frame of 25 granules in seven blocks, and is then
+    // flushed and restarted at the next_seq that CONN_STATE gives. One
+    // message follows each CONN_START answer. The discard list holds four
+    // flushed frames, so the later flushes can take their open frames only
+    // if the earlier frames were freed by walking their links. Every flush
+    // and CONN_START must be answered within the access time, the flushed
+    // messages must never leave, and each later message must leave alone in
+    // the frame numbered by its CONN_START. A full queue behind a full ring
+    // then shows that all 128 blocks were freed.
+    task case_restart_discard(int p);
+      localparam int FIRST    = 1;
+      localparam int FLUSHES  = 6;
+      localparam int MESSAGES = 5;
+      int          flushed_message [FLUSHES][MESSAGES];
+      int          restart_message [FLUSHES];
+      int          conn;
+      int          frames_before;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      logic [31:0] data;
+      logic [15:0] next_before;
+      longint      limit;
+      longint      took;
+      longint      deadline;
+      longint      flush_longest;
+      longint      start_longest;
+      string       name;
+
+      set_phase($sformatf("restart after flushes of open frames of seven blocks, port %0d", p));
+      prepare_restart(p, FIRST + FLUSHES - 1, FIRST, dropped_before, next_before);
+      access_limit(p, limit);
+      set_age(one_port(p), 65535);
+      mac_ready_pct[p] = 100;
+      frames_before    = model.port[p].new_frames;
+      flush_longest    = 0;
+      start_longest    = 0;
+
+      for (int k = 0; k < FLUSHES; k++) begin
+        conn        = FIRST + k;
+        name        = $sformatf("restart after flushes of open frames, flush %0d of %0d", k + 1, FLUSHES);
+        next_before = model.port[p].next_seq[conn];
+
+        // Open frame of seven blocks, taken one word a cycle
+        start_measure();
+        for (int m = 0; m < MESSAGES; m++) flushed_message[k][m] = watch_message(p, conn, 2);
+        deadline = cycle + 200;
+        while ((fab_queue[p].item.size() > 0 || bus.fab_valid[p]) && cycle < deadline) step();
+        measuring = 1'b0;
+        if (measure_stalls[p] != 0)
+          mismatch($sformatf("%s: port %0d held fab_ready low under fab_valid in %0d cycles (the first at%s) while taking %0d messages of connection %0d, with mac_ready high and every frame open",
+                             name, p, measure_stalls[p], stall_note[p], MESSAGES, conn));
+        if (fab_queue[p].item.size() > 0 || bus.fab_valid[p])
+          fail_now($sformatf("%s: port %0d did not take the messages of connection %0d in 200 cycles", name, p, conn));
+        step(8);
+
+        // Flush and restart
+        write_in_time(p, REG_CONN_FLUSH, 32'(conn), limit, $sformatf("%s: CONN_FLUSH(%0d)", name, conn), took);
+        if (took > flush_longest) flush_longest = took;
+        mgmt_read(p, REG_STATE_BASE + 12'(conn), data);
+        expect_state(p, conn, data, next_before, next_before, name);
+        write_in_time(p, REG_CONN_START, {10'h0, 6'(conn), data[31:16]}, limit,
+                      $sformatf("%s: CONN_START(%0d) at seq %04h", name, conn, data[31:16]), took);
+        if (took > start_longest) start_longest = took;
+        restart_message[k] = watch_message(p, conn, 0);
+        watch[restart_message[k]].restart_seq = data[31:16];
+      end
+
+      $display("NOTE port %0d: %0d flushes of seven-block open frames answered in at most %0d cycles and their CONN_STARTs in at most %0d (access time %0d)",
+               p, FLUSHES, flush_longest, start_longest, limit);
+
+      // Restart frames close and leave
+      set_age(one_port(p), 0);
+      drain();
+      mgmt_read(p, REG_MSG_DROPPED, dropped_after);
+
+      for (int k = 0; k < FLUSHES; k++) begin
+        conn = FIRST + k;
+        for (int m = 0; m < MESSAGES; m++) begin
+          if (watch[flushed_message[k][m]].seen != 0)
+            mismatch($sformatf("restart after flushes of open frames: port %0d message %0d to connection %0d taken at cycle %0d and discarded by the flush left as %s",
+                               p, m, conn, watch[flushed_message[k][m]].taken, watch_place(flushed_message[k][m])));
+        end
+        if (watch[restart_message[k]].seen != 1 || watch[restart_message[k]].conn != conn ||
+            watch[restart_message[k]].seq != watch[restart_message[k]].restart_seq || watch[restart_message[k]].messages != 1)
+          mismatch($sformatf("restart after flushes of open frames: port %0d message to connection %0d taken at cycle %0d after the CONN_START answer left as %s, expected alone in seq %04h",
+                             p, conn, watch[restart_message[k]].taken, watch_place(restart_message[k]),
+                             watch[restart_message[k]].restart_seq));
+      end
+      if (model.port[p].new_frames - frames_before != FLUSHES)
+        mismatch($sformatf("restart after flushes of open frames: port %0d sent %0d new frames, expected %0d",
+                           p, model.port[p].new_frames - frames_before, FLUSHES));
+      if (dropped_after != dropped_before)
+        mismatch($sformatf("restart after flushes of open frames: port %0d MSG_DROPPED read %0d after the flushes and %0d before, though no message was dropped",
+                           p, dropped_after, dropped_before));
+      watch.delete();
+
+      // Every block free again
+      skid_fill(one_port(p), FIRST, FIRST + 1);
+    endtask
+
     // ------------------------------------------------------------------------
     // Configuration across the relay
     // ------------------------------------------------------------------------
@@ -4613,6 +4750,7 @@ package mtp_tb_pkg;
       case_restart_slow_mac(RESTART_PORT, 0);
       case_restart_fill_queue(RESTART_PORT);
       case_restart_flight_full(RESTART_PORT);
+      case_restart_discard(DISCARD_PORT);
       read_conn_states(p);
       read_all_counters(all);
       finish_run();
@@ -4625,7 +4763,8 @@ package mtp_tb_pkg;
       case_restart_slow_mac(RESTART_PORT, 0);
       case_restart_fill_queue(RESTART_PORT);
       case_restart_flight_full(RESTART_PORT);
-      read_all_counters(one_port(RESTART_PORT));
+      case_restart_discard(DISCARD_PORT);
+      read_all_counters(one_port(RESTART_PORT) | one_port(DISCARD_PORT));
       finish_run();
     endtask
 

@@ -3238,14 +3238,17 @@ package mtp_tb_pkg;
     // of that frame and the fill of the next destination behind it take the
     // queue to 15 entries before the block count sees them. The pressure
     // close of the first destination, chosen in that cycle, is held, since
-    // a pressure close takes an entry only while fewer than 14 wait, and
+    // a pressure close takes an entry only while fewer than 15 wait, and
     // those two frames end the pressure meanwhile. A 16-byte message then
     // joins its frame, and once frames leave that frame must stay open,
     // since it is not due, is short of 512 bytes and no pressure is left.
     // The close audit judges every frame of the case.
-    // The counts follow the depth of the frame builder. With one frame more
-    // ahead of the queue the close is still held, at 14 entries. At other
-    // depths the case still passes, but no held close outlasts the pressure.
+    // The counts follow the depth of the frame builder. At another depth the
+    // case still passes, but no held close outlasts the pressure. Note that a
+    // 21st one-block frame does not raise the queue to 16 entries. It leaves
+    // one free block, which the 48-byte message takes, so the close of the
+    // second destination waits for frames to leave and the pressure close
+    // goes ahead at 14 entries.
     task case_pressure_hold(logic [PORTS-1:0] ports);
       localparam int ONE_BLOCK_FRAMES = 20;
       localparam int HELD_DEST        = 1;
@@ -3551,12 +3554,13 @@ package mtp_tb_pkg;
     endtask
 
     // With mac_ready low, single-granule messages close on age at
-    // AGE_LIMIT 0 until 14 closed frames wait, and two 512-byte frames of
-    // other connections then close on fill into the last two entries.
-    // Sixteen 512-byte frames would need all 128 queue blocks, so the first
-    // entries hold one-granule frames. The open frame of connection 0 takes
-    // three messages before the fill closes, since the port takes no message
-    // while all 16 entries are in use. The connection is then flushed and
+    // AGE_LIMIT 0 until 15 closed frames wait, and a 512-byte frame of
+    // another connection then closes on fill into the last entry. The fill
+    // close of a second one waits for frames to leave. Sixteen 512-byte
+    // frames would need all 128 queue blocks, so the first entries hold
+    // one-granule frames. The open frame of connection 0 takes three
+    // messages before the fill closes, since the port takes no message while
+    // all 16 entries are in use. The connection is then flushed and
     // restarted, and mac_ready stays low until 200 cycles after the
     // CONN_START request. The CONN_START must be answered within the access
     // time, although no closed frame can leave in that time. A message in
@@ -3585,7 +3589,7 @@ package mtp_tb_pkg;
       prepare_restart(p, WAITING + 2, CONN, dropped_before, next_before);
       access_limit(p, limit);
 
-      // Age closes, the open frame, then fill closes in the last two entries
+      // Age closes, the open frame, then fill closes
       mac_ready_pct[p] = 0;
       fall = cycle + 1;
       for (int d = 1; d <= WAITING; d++) push_message(p, d, 0, 1'b0, -1);

@@ -363,12 +363,19 @@ its blocks, one payload word a cycle and at least 3 cycles a frame, so
 ``mac_valid`` can stay low for that time while frames of other connections
 wait behind it, at most 255 cycles for the 16 closed frames a port holds.
 
-A ``CONN_START`` is answered once it has acted, within the access time of
-section 2, also right after a flush. The flush takes the connection's open
-frame for discard within a few cycles of its answer and waits for no frame
-to leave, however many closed frames of the port wait for the MAC, a
-descriptor or ring space. The fabric can send to the connection as soon as
-the answer leaves, and no message taken after the answer is dropped.
+A ``CONN_START`` is answered once it has acted. The flush takes the
+connection's open frame for discard within a few cycles of its answer and
+waits for no frame to leave, however many closed frames of the port wait
+for the MAC, a descriptor or ring space, so a ``CONN_START`` right after it
+is answered within the access time of section 2. The port frees a
+discarded open frame of more than one block over up to about 22 cycles,
+and holds four such frames at a time. A flush that finds four of them
+still being freed takes its open frame only once one is done, and a
+``CONN_START`` of its connection waits for that, beyond the access time.
+This needs more than four flushes of multi-block open frames within about
+22 cycles of each other's frees. The fabric can send to the connection as
+soon as the answer leaves, and no message taken after the answer is
+dropped.
 
 A message of the connection whose header is taken at ``fab_data`` after the
 request's last word is taken at ``mgmt_in_data`` and before the answer

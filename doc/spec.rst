@@ -147,11 +147,14 @@ The open frame of a flushed connection does not enter this queue. The flush
 close hands its head block and block count to a discard list of four
 entries in the queue manager, which walks the links of the head entry and
 frees each block once its link has been read. The walk takes the link RAM
-after the frame builder's reads and before the buffered link writes, so a
-frame of 7 blocks is freed within about 25 cycles. Its blocks count as
-outside the open frames until they are free. A flush close therefore never
-waits for frames to leave, and waits for the discard list only after four
-flushes of full frames within that time.
+after the frame builder's reads and before the buffered link writes, one
+link read every 3 or 4 cycles, so a full frame of 8 blocks is freed in
+about 22 cycles. Its blocks count as outside the open frames until they
+are free. A flush close therefore never waits for frames to leave. It
+waits for the discard list when four multi-block frames are still being
+freed, which flushes requested back to back at 12 cycles apart reach after
+about seven full open frames, and a ``CONN_START`` of its connection then
+waits beyond the access time.
 
 The storage-pressure rule closes the open frame with the most bytes when
 fewer than 16 blocks are outside the open frames. Blocks of closed frames
@@ -175,7 +178,7 @@ one port. On average, allocation needs at most 0.5 link writes a cycle (one
 in the 17 cycles of a full frame, a total of 0.91 accesses a cycle. Writes
 come in bursts of one a cycle when many destinations cross a block boundary
 together. Reads have priority, and pending link writes wait in a buffer of
-at least ``DESTINATIONS`` / 2 = 24 entries, which the link reads of the
+at least ``DESTINATIONS`` / 2 = 16 entries, which the link reads of the
 frame builder search. Entries 0 to 127 of the link RAM are used.
 
 2.3 Frames
@@ -1090,9 +1093,12 @@ following table.
        be answered within the access time, and at port 7 six flushes of
        7-block open frames in turn, each flush and ``CONN_START`` answered
        within the access time, after which the port must take its 512
-       single-granule messages of storage again
+       single-granule messages of storage again, a flush of an open frame
+       whose links still wait in the link buffer, and ten flushes back to
+       back that fill the discard list, with a ``CONN_START`` behind them
+       whose next message must leave alone in its frame
    * - ``+test=restart``
-     - The five restart cases of ``+test=lost`` at ports 2 and 7 alone. The run is
+     - The seven restart cases of ``+test=lost`` at ports 2 and 7 alone. The run is
        not in the sign-off list, which holds at most twelve runs
    * - ``+test=malformed``
      - Bad size and destination, disabled connection, missing and early

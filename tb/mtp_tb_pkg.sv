@@ -3932,6 +3932,182 @@ package mtp_tb_pkg;
       skid_fill(one_port(p), FIRST, FIRST + 1);
     endtask
 
+    // Link writes queue behind the frame builder's link reads while a
+    // backlog of full frames streams out and one 16-byte message to each
+    // of the 31 other destinations crosses a block boundary in its own
+    // cycle. Six 80-byte messages among them build an open frame of eight
+    // blocks on connection 0, and its flush follows the last of them, so
+    // that some of its links are still buffered when the discard walk reads
+    // them. The flushed messages must never leave, every other message must
+    // leave as the model expects, and all 128 blocks must be free again
+    // afterwards.
+    task case_discard_buffered(int p);
+      localparam int CONN    = 0;
+      localparam int BACKLOG = 6;
+      localparam int ROUNDS  = 6;
+      localparam int GROUP   = 5;
+      int          flushed_message [$];
+      int          restart_message;
+      int          others [$];
+      int          id;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      logic [31:0] data;
+      logic [15:0] next_before;
+      longint      limit;
+      longint      last_taken;
+      longint      flush_taken;
+      longint      deadline;
+
+      set_phase($sformatf("flush of an open frame whose links wait in the link buffer, port %0d", p));
+      prepare_restart(p, DESTINATIONS - 1, CONN, dropped_before, next_before);
+      access_limit(p, limit);
+      set_age(one_port(p), 65535);
+
+      // Backlog and full tail blocks
+      mac_ready_pct[p] = 0;
+      for (int d = 1; d <= BACKLOG; d++) push_granules(p, d, FRAME_GRANULES);
+      for (int d = 1; d < DESTINATIONS; d++) begin
+        others.push_back(d);
+        push_granules(p, d, GRANULES_PER_BLOCK);
+      end
+      wait_fabric_idle(2000);
+      step(8);
+
+      // Burst of block crossings while the backlog streams
+      mac_ready_pct[p] = 100;
+      for (int r = 0; r < ROUNDS; r++) begin
+        flushed_message.push_back(watch_message(p, CONN, 2));
+        for (int i = 0; i < GROUP && others.size() > 0; i++) push_message(p, others.pop_front(), 0, 1'b0, -1);
+      end
+      deadline = cycle + 400;
+      while (watch[flushed_message[$]].taken < 0) begin
+        if (cycle > deadline) fail_now($sformatf("buffered links: port %0d never took the last message to connection %0d", p, CONN));
+        step();
+      end
+      last_taken = watch[flushed_message[$]].taken;
+      id = mgmt_push(OP_WRITE, p, REG_CONN_FLUSH, 32'(CONN));
+      while (others.size() > 0) push_message(p, others.pop_front(), 0, 1'b0, -1);
+      mgmt_wait(id);
+      flush_taken = model.finished.exists(id) ? model.finished[id].last_cycle : -1;
+      if (!model.finished.exists(id) || model.finished[id].answer_cycle - flush_taken > limit)
+        mismatch($sformatf("buffered links: port %0d CONN_FLUSH(%0d) taken at cycle %0d not answered within the access time of %0d cycles",
+                           p, CONN, flush_taken, limit));
+
+      // Restart and one message
+      mgmt_read(p, REG_STATE_BASE + 12'(CONN), data);
+      expect_state(p, CONN, data, next_before, next_before, "buffered links");
+      start_conn(p, CONN, data[31:16]);
+      mgmt_sync();
+      restart_message = watch_message(p, CONN, 0);
+      $display("NOTE port %0d: last message to connection %0d taken at cycle %0d, flush taken %0d cycles later",
+               p, CONN, last_taken, flush_taken - last_taken);
+
+      set_age(one_port(p), 0);
+      drain();
+      mgmt_read(p, REG_MSG_DROPPED, dropped_after);
+      foreach (flushed_message[i]) begin
+        if (watch[flushed_message[i]].seen != 0)
+          mismatch($sformatf("buffered links: port %0d message %0d to connection %0d taken at cycle %0d and discarded by the flush left as %s",
+                             p, i, CONN, watch[flushed_message[i]].taken, watch_place(flushed_message[i])));
+      end
+      if (watch[restart_message].seen != 1 || watch[restart_message].conn != CONN ||
+          watch[restart_message].seq != data[31:16] || watch[restart_message].messages != 1)
+        mismatch($sformatf("buffered links: port %0d message to connection %0d taken at cycle %0d after the CONN_START answer left as %s, expected alone in seq %04h",
+                           p, CONN, watch[restart_message].taken, watch_place(restart_message), data[31:16]));
+      if (dropped_after != dropped_before)
+        mismatch($sformatf("buffered links: port %0d MSG_DROPPED read %0d after the flush and %0d before, though no message was dropped",
+                           p, dropped_after, dropped_before));
+      watch.delete();
+
+      // Every block free again
+      skid_fill(one_port(p), CONN, CONN + 1);
+    endtask
+
+    // Open frames of eight blocks on several connections, flushed back to
+    // back while a backlog of full frames streams out, so that the discard
+    // list fills and the last flush waits to take its frame. The last
+    // connection is restarted right after its flush answer, at the next_seq
+    // it had before the flush, and one message follows the CONN_START
+    // answer in the next cycle. That message must leave alone in the frame
+    // numbered by the CONN_START, and no flushed message may ever leave.
+    // The CONN_START answer is only reported, not held to the access time,
+    // because it waits for the flush close and that close waits for the
+    // list.
+    task case_discard_list_full(int p);
+      localparam int FIRST   = 1;
+      localparam int FLUSHES = 10;
+      localparam int BACKLOG = 4;
+      int          flushed_message [FLUSHES][$];
+      int          restart_message;
+      int          conn;
+      int          last_id;
+      int          start_id;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      logic [15:0] next_before;
+      logic [15:0] restart_seq;
+      longint      limit;
+      longint      first_taken;
+      longint      start_taken;
+      longint      start_answer;
+
+      set_phase($sformatf("CONN_START behind a full discard list, port %0d", p));
+      prepare_restart(p, DESTINATIONS - 1, FIRST, dropped_before, next_before);
+      access_limit(p, limit);
+      set_age(one_port(p), 65535);
+
+      // Backlog and open frames of 31 granules
+      mac_ready_pct[p] = 0;
+      for (int d = FIRST + FLUSHES; d < FIRST + FLUSHES + BACKLOG; d++) push_granules(p, d, FRAME_GRANULES);
+      for (int k = 0; k < FLUSHES; k++) begin
+        conn = FIRST + k;
+        for (int m = 0; m < 6; m++) flushed_message[k].push_back(watch_message(p, conn, 2));
+        flushed_message[k].push_back(watch_message(p, conn, 0));
+      end
+      wait_fabric_idle(2000);
+      step(8);
+
+      // Flushes and the restart of the last connection, back to back
+      mac_ready_pct[p] = 100;
+      conn        = FIRST + FLUSHES - 1;
+      restart_seq = model.port[p].next_seq[conn];
+      mgmt_sync();
+      first_taken = cycle;
+      for (int k = 0; k < FLUSHES; k++) last_id = mgmt_push(OP_WRITE, p, REG_CONN_FLUSH, 32'(FIRST + k));
+      start_id = mgmt_push(OP_WRITE, p, REG_CONN_START, {10'h0, 6'(conn), restart_seq});
+      mgmt_wait(start_id);
+      restart_message = watch_message(p, conn, 0);
+      start_taken  = model.finished.exists(start_id) ? model.finished[start_id].last_cycle : -1;
+      start_answer = model.finished.exists(start_id) ? model.finished[start_id].answer_cycle : -1;
+      $display("NOTE port %0d: %0d flushes requested from cycle %0d, the last answered at cycle %0d, CONN_START(%0d) %04h taken at cycle %0d and answered %0d cycles later (access time %0d)",
+               p, FLUSHES, first_taken, model.finished.exists(last_id) ? model.finished[last_id].answer_cycle : -1,
+               conn, restart_seq, start_taken, start_answer - start_taken, limit);
+
+      set_age(one_port(p), 0);
+      drain();
+      mgmt_read(p, REG_MSG_DROPPED, dropped_after);
+      for (int k = 0; k < FLUSHES; k++) begin
+        foreach (flushed_message[k][m]) begin
+          if (watch[flushed_message[k][m]].seen != 0)
+            mismatch($sformatf("full discard list: port %0d message %0d to connection %0d taken at cycle %0d and discarded by the flush left as %s",
+                               p, m, FIRST + k, watch[flushed_message[k][m]].taken, watch_place(flushed_message[k][m])));
+        end
+      end
+      if (watch[restart_message].seen != 1 || watch[restart_message].conn != conn ||
+          watch[restart_message].seq != restart_seq || watch[restart_message].messages != 1)
+        mismatch($sformatf("full discard list: port %0d message to connection %0d taken at cycle %0d after the CONN_START answer at cycle %0d left as %s, expected alone in seq %04h",
+                           p, conn, watch[restart_message].taken, start_answer, watch_place(restart_message), restart_seq));
+      if (dropped_after != dropped_before)
+        mismatch($sformatf("full discard list: port %0d MSG_DROPPED read %0d after the restart and %0d before, though no message was dropped",
+                           p, dropped_after, dropped_before));
+      watch.delete();
+
+      // Flushed connections back in service
+      for (int k = 0; k < FLUSHES - 1; k++) start_conn(p, FIRST + k, model.port[p].next_seq[FIRST + k]);
+      mgmt_sync();
+    endtask
+
     // ------------------------------------------------------------------------
     // Configuration across the relay
     // ------------------------------------------------------------------------
@@ -4755,6 +4931,8 @@ package mtp_tb_pkg;
       case_restart_fill_queue(RESTART_PORT);
       case_restart_flight_full(RESTART_PORT);
       case_restart_discard(DISCARD_PORT);
+      case_discard_list_full(DISCARD_PORT);
+      case_discard_buffered(DISCARD_PORT);
       read_conn_states(p);
       read_all_counters(all);
       finish_run();
@@ -4768,6 +4946,8 @@ package mtp_tb_pkg;
       case_restart_fill_queue(RESTART_PORT);
       case_restart_flight_full(RESTART_PORT);
       case_restart_discard(DISCARD_PORT);
+      case_discard_list_full(DISCARD_PORT);
+      case_discard_buffered(DISCARD_PORT);
       read_all_counters(one_port(RESTART_PORT) | one_port(DISCARD_PORT));
       finish_run();
     endtask

@@ -100,6 +100,13 @@ port_f2 (ECO pass 3)   mtp_port  ECO, extracted     +28.89      0             -0
 top_f1 (tree)          mtp_top   clock tree         -2.9        -0.003        +9.6    n/r       n/r    n/r (flow SDC)
 top_f1 (route)         mtp_top   global route       -174.6      -1.08         +6.2    0         n/r    n/r (flow SDC, scan_in at the core clock)
 top_f1 (final)         mtp_top   GDS, extracted     -6.51       -0.009        -15.84  0         0      n/r (each mode and corner alone, final partition views; 1,850 slew pins at SS)
+port_f3 (route)        mtp_port  global route       -31.26      -0.41         +10.0   0         n/r    n/r
+port_f3 (final)        mtp_port  GDS, extracted     -31.72      -1.52         -1.92   0         0      n/r
+port_f3 (ECO pass 1)   mtp_port  ECO, extracted     -10.94      -0.11         -0.89   0         0      n/r (13,654 nets routed again)
+port_f3 (ECO pass 2)   mtp_port  ECO, extracted     +31.60      0             -0.98   0         0      n/r (329 nets routed again)
+port_f3 (ECO pass 3)   mtp_port  ECO, extracted     +31.58      0             +1.03   0         0      15,372 incl. macros (53.52%)
+top_f2 (final)         mtp_top   GDS, extracted     +10.09      0             -33.10  0         0      n/r (ECO repair session on the final partition views; 1,799 slew pins)
+top_f2 (ECO)           mtp_top   ECO, extracted     -98.27      -0.111        -29.54  0         0      n/r (each mode and corner alone, final partition views; 72 slew pins at SS)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -149,3 +156,7 @@ Records:
   port_f1: setup met, sign-off open on 0.58 ps of hold and one slew pin
 - `top_f1 <top_f1.rst>`_, the top of the flush close routed on the routed
   partition's views, timed on the final ones before its ECO
+- `port_f3 <port_f3.rst>`_, the partition of the discard list from
+  synthesis, its ECO passes and sign-off
+- `top_f2 <top_f2.rst>`_, the top of the discard list routed on the
+  routed port_f3 and taken through its ECO stage

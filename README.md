@@ -11,23 +11,25 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 ![mtp_top routed and assembled, 1,522.368 x 166.320 um (run top_n6_eco)](runs/mtp_top_place.png)
 
-![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_f2)](runs/mtp_port_place.png)
+![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_f3)](runs/mtp_port_place.png)
 
-The design is **not signed off**. The RTL changed at commits 79d0afb and
-5b55594: a flush of a connection now closes its open frame with a discard
-mark that no later `CONN_START` can clear, its close has a closed-frame
-entry of its own, and a `CONN_START` waits for a pending flush of its
-connection. Run port_f1 built the partition of this RTL from synthesis,
-and run port_f2 rebuilt its ECO stage (commit e5d0c0c): setup is met at
-+28.9 ps at SS, and its sign-off is open on 0.58 ps of hold at FF on one
-scan path and on one pin at 322.1 ps of slew. Run top_f1 routed the top of
-this RTL on the routed partition's views; its ECO stage and sign-off have
-not been run, and on the final partition views it misses setup by 6.5 ps
-at SS and hold by 15.8 ps at FF, with 1,850 slew pins at SS. The
-figures of runs port_n4 and top_n6_eco in the table below are of the RTL
-before commit 79d0afb (commit bf6f9c4), on which the partition was signed
-off (`SIGNOFF PASS`) and the top was SIGNOFF OPEN on electrical and IR
-drop. The pictures show run top_n6_eco and run port_f2.
+The design is **not signed off**. The RTL changed last at commit 2a3bb44:
+a flushed connection's open frame is freed through a discard list in the
+queue manager instead of the closed-frame queue, so neither the flush nor
+a `CONN_START` after it waits for a frame to leave, and age and pressure
+closes again take the closed-frame queue up to 15 frames. Run port_f3
+built the partition of this RTL from synthesis with its three-pass ECO
+stage: setup +31.6 ps at SS, hold +1.0 ps at FF, no slew miss, and its
+sign-off passes every check but the own floorplan check, which reads
+53.52% utilization against at most 53.5%. Run top_f2
+routed the top of this RTL with no violation and ran its ECO stage on the
+final partition views, after which it misses setup by 98.3 ps at SS on
+three endpoints, hold by 29.5 ps at FF on 306 and slew on 72 pins at SS;
+its sign-off has not been completed. The figures of runs
+port_n4 and top_n6_eco in the table below are of the RTL before commit
+79d0afb (commit bf6f9c4), on which the partition was signed off (`SIGNOFF
+PASS`) and the top was SIGNOFF OPEN on electrical and IR drop. The
+pictures show run top_n6_eco and run port_f3.
 
 The partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
 166.320 um (9.15 to 1). Every side-edge signal of the four outer partitions
@@ -43,47 +45,49 @@ its commit: the partition's assertions judged only after the first reset
 and second skid entry (commit 778fce5, design review R13 and U7), the
 relay stage (commit cd5746c, review U1), the scheduler's age pointer
 (commit 1b6eafc, failing bench runs of interface section 4.1), the
-registers at the top's input streams (commit bf6f9c4, review U8) and the
+registers at the top's input streams (commit bf6f9c4, review U8), the
 flush close (commits 79d0afb and 5b55594, bench runs of interface section
 5.3 in which a restarted connection lost its first message and released
-messages queued before its flush).
+messages queued before its flush) and the discard list (commit 2a3bb44, a
+`CONN_START` after a flush that waited while 16 closed frames waited for a
+descriptor, 42 cycles against an access time of 27 in `+test=lost`).
 
 ## Targets and results
 
-The figures of the current RTL (commit 5b55594) come from run port_f2, the
-partition's ECO stage of commit e5d0c0c on the routed base of run port_f1,
-from its `signoff run --record` and the own scripts on its final database,
-and from run top_f1 (routed top, each mode and corner timed alone on the
-final partition views). The rows that name runs port_n4 and
-top_n6_eco are of the RTL before the flush close (commit bf6f9c4): the
-partition's `signoff run` on run port_n4 (kept in `runs/signoff.csv`), the
+The figures of the current RTL (commit 2a3bb44) come from run port_f3,
+the partition built from synthesis with its ECO stage, from its `signoff
+run` and the own scripts on its final database, and from run top_f2, the
+top routed on the views of the routed port_f3 and timed after its ECO
+stage, each mode and corner alone, on the final partition views. The rows
+that name runs port_n4 and top_n6_eco are of the RTL before the flush
+close (commit bf6f9c4): the partition's `signoff run` on run port_n4, the
 top's at commit 9e03722 on run top_n6_eco, and the own scripts on them.
 The bench figures come from the bench of this commit.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist, partition | 941 ps | setup +28.89 ps at SS in every mode (run port_f2) | signoff on run port_f2 | met |
-| Clock, func and mbist, top | 941 ps | routed, before its ECO stage: -6.51 ps at SS from `mac_ready[6]` (run top_f1); +12.9 ps on the RTL before the flush close (run top_n6_eco) | ECO measuring step on run top_f1, signoff on run top_n6_eco | open |
-| Hold at FF | 0 ps or better | partition -0.58 ps on one scan path (run port_f2); top -15.84 ps before its ECO stage (run top_f1) | signoff on run port_f2, ECO measuring step on run top_f1 | open |
+| Clock, func and mbist, partition | 941 ps | setup +31.58 ps at SS in every mode (run port_f3) | signoff on run port_f3 | met |
+| Clock, func and mbist, top | 941 ps | -98.27 ps at SS on 3 endpoints after the ECO stage (run top_f2); +12.9 ps on the RTL before the flush close (run top_n6_eco) | ECO measuring step on run top_f2, signoff on run top_n6_eco | open |
+| Hold at FF | 0 ps or better | partition +1.03 ps (run port_f3); top -29.54 ps on 306 endpoints after its ECO stage (run top_f2) | signoff on run port_f3, ECO measuring step on run top_f2 | partition met, top open |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
 | MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n6_eco and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
-| Mutants caught | 85% (control 70%) | partition 96.7% (95%) on run port_f2, top 100% (85%) | signoff on run port_f2, CI on the top | met |
-| Coverage over all runs | 90% of lines and branches | partition 99.84% and 99.34% (run port_f1), top in CI | signoff on runs port_f1 and port_f2, CI | met |
-| SRAM-pin setup slack in func | at least 40 ps | 73.4 ps worst, at `u_qram0`, on the sign-off SPEF at SS (run port_f2) | `scripts/sram_slack.tcl` | met |
-| SLVT share | at most 35% | partition 9.4% (run port_f2), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
-| Partition utilization | 53% within 0.5 | 53.41% of 28,720 um2 | `scripts/check_floorplan.tcl` on run port_f2 | met |
+| Mutants caught | 85% (control 70%) | partition 96.7% (85%) on run port_f3, top 100% (85%) | signoff on run port_f3, CI on the top | met |
+| Coverage over all runs | 90% of lines and branches | partition 99.54% and 99.03% (run port_f3), top in CI | signoff on run port_f3, CI | met |
+| SRAM-pin setup slack in func | at least 40 ps | 119.1 ps worst, at the `u_qram0` input, on the sign-off SPEF at SS (run port_f3) | `scripts/sram_slack.tcl` | met |
+| SLVT share | at most 35% | partition 9.6% (run port_f3), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
+| Partition utilization | 53% within 0.5 | 53.52% of 28,720 um2 (`floorplan/utilization`) | `scripts/check_floorplan.tcl` on run port_f3 | open |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
-| Scan chains per partition | 16, within 5% | 16 of 666 flops | floorplan check on run port_f2 | met |
+| Scan chains per partition | 16, within 5% | 16 of 669 or 670 flops | floorplan check on run port_f3 | met |
 | Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n6_eco and port_n4 | met |
-| Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,371 synthesized at 32 destinations | signoff size | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f2); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f1, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
-| Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f2); top of the current RTL 0 router violations (run top_f1, DRC not run); top 0 and 0 in 521 windows on the RTL before the flush close (run top_n6_eco) | signoff, detailed route of run top_f1 | partition met, top open |
-| Partition sign-off | SIGNOFF PASS | run port_f2: SIGNOFF FAIL on two pending rows that no longer fail (clocks, record; removed in the same commit), open on slack (hold -0.58 ps at FF on one scan path) and electrical (1 pin at 322.1 ps at SS against 320 ps), 25 checks passed; run port_n4 on the RTL before the flush close: SIGNOFF PASS | `signoff run signoff/mtp_port.toml --record` | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
+| Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,306 synthesized at 32 destinations (run port_f3) | signoff size | 32 chosen |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f3); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f3, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
+| Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f3); top of the current RTL 0 router violations after its ECO stage (run top_f2, DRC not run); top 0 and 0 in 521 windows on the RTL before the flush close (run top_n6_eco) | signoff, detailed route of run top_f2 | partition met, top open |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run port_f3, commit e09cedb) | `signoff run signoff/mtp_port.toml` | met |
+| Top sign-off | SIGNOFF PASS | current RTL (run top_f2): not completed; RTL before the flush close: SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
 | Flat timing | clean at SS and FF in every mode | setup -2.0 ps at SS (func, mbist) from `mac_ready[1]` into `u_port1`; hold -8.4 ps at FF (func, shift) from `fab_data[396]` into `u_port1`; shift setup and SS hold met | `scripts/flat_timing.tcl` on runs top_n6_eco and port_n4 | open |
 
 ## What is closed and what is open
@@ -99,26 +103,31 @@ arcs against the top's derates, the top's flow with the relay registers,
 the channel repeaters, the port hold buffers in the bands and the trunk
 balanced on the routes, the top's ECO stage, the scan and MBIST maps, the
 hand-off packing (`make handoff`), the own scripts, and `make signoff`.
-The partition of the RTL before the flush close was signed off (SIGNOFF
-PASS, run port_n4), and its top reached slack and hold in every mode and
-corner (run top_n6_eco).
+The partition of the current RTL is signed off (SIGNOFF PASS, run
+port_f3). On the RTL before the flush close the partition was signed off
+(run port_n4) and its top reached slack and hold in every mode and corner
+(run top_n6_eco).
 
 Open, with the cause:
 
-- The partition of the current RTL (run port_f2) meets setup at +28.9 ps
-  and clock slew, and misses hold by 0.58 ps at FF on the scan path from
-  `u_queue.word_data[130]` into `u_regs.table_low_wr_data[20]/SI`, which
-  the ECO's repair session, with both corners loaded, read at +3.31 ps,
-  and slew by 2.1 ps on one pin at SS (`runs/port_f2.rst`).
-- The top of the current RTL is routed (run top_f1, 0 router violations)
-  but its ECO stage has not been run on the final partition views, so the
-  top's sign-off, flat timing, the MBIST and scan runs on the final
-  netlists, the reset check and the top's SLVT share have not been run on
-  it. Before its ECO it misses setup by 6.5 ps at SS (`mac_ready[6]` into
-  `u_port6/out_ready`) and hold by 15.8 ps at FF on 510 inputs, with 1,850
-  slew pins at SS (`runs/top_f1.rst`). A trial of the ECO stage on the
-  views of the partition's first pass was stopped in detailed routing with
-  7,642 violations after its first iteration.
+- The partition of the current RTL (run port_f3) is signed off (SIGNOFF
+  PASS), but its utilization after the ECO stage is 53.52% against at
+  most 53.5% (`floorplan/utilization`). The discard list adds about 200
+  cells, and an area recovery on paths with slack to spare was not run
+  (`runs/port_f3.rst`).
+- A `CONN_START` right after a flush waits beyond the access time when
+  the flush finds the four-entry discard list full, which ten flushes of
+  full open frames back to back reach (49 cycles against 29,
+  `conn_start_discard_full`). Interface section 5.3 states it.
+- The top of the current RTL (run top_f2) is routed with no violation and
+  has been through its ECO stage on the final partition views. It then
+  misses setup by 98.3 ps at SS on three endpoints, hold by 29.5 ps at FF
+  on 306 endpoints and slew on 72 pins at SS and 47 at FF; the repair
+  session had estimated +4.3 ps and -19.7 ps before the changed nets were
+  routed (`runs/top_f2.rst`). Its sign-off was started and had not ended
+  when these figures were committed; flat timing, the MBIST and scan runs
+  on the final netlists, the reset check and the top's SLVT share have not
+  been run on it.
 - Top slew (run top_n6_eco): 12 pins over 320 ps at SS and 26 at FF,
   worst 464 ps. The ECO lifted the band-row repeater chains 40 um, and the
   spans of about 185 um from their last repeater to the `scan_out` port
@@ -182,17 +191,22 @@ Open, with the cause:
   assertion), `mtp_replay.sv:221` (an enable that reaches only fields read
   by assertions, not confirmed bit by bit), `mtp_framer.sv:383` (a
   descriptor read earlier, hidden by the replay that must go next),
+  `mtp_scheduler.sv:304` (a held age or pressure close dropped and picked
+  again each cycle, which picks the same destination while its rule still
+  holds; not proved),
   `mtp_framer.sv:295` (equivalent, the header also waits for its first
   payload word), and `mtp_replay.sv:359` (equivalent, a load enable that only
   rewrites the held value). `mtp_scheduler.sv:330` (line 309 before commit
   79d0afb, a pressure close held by a full closed-frame queue while
   pressure ends) is caught by the close audit in `+test=queueing +seed=8`,
   whose case holds such a close only while the frame builder absorbs six
-  frames with `mac_ready` low. The bench case that kills
-  `mtp_queue.sv:468` (line 463 before commit 79d0afb) depends on the
-  internal order of link slots for seed 8. The restart cases of
-  `+test=lost` reach a waiting flush only through the depths of the
-  closed-frame queue and the frame builder (`bench_restart_reach`).
+  frames with `mac_ready` low, at 15 entries. The bench case that kills
+  `mtp_queue.sv:475` (line 468 before commit 2a3bb44) depends on the
+  internal order of link slots for seed 8, as does the case that kills
+  the discard walk's buffer search (`mtp_queue.sv:609`). The restart
+  cases of `+test=lost` reach 16 waiting closed frames only through the
+  depths of the closed-frame queue and the frame builder
+  (`bench_restart_reach`).
 - Icarus cannot compile `rtl/mtp_scheduler.sv`, so the four-state reset
   check runs on netlists.
 
@@ -210,9 +224,8 @@ through global placement, holds it to the floorplan check
 `tests/cases/`, shows a partition view refused for a partition derated at
 10% on its cells, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. `.ci/run` took 23.5
-minutes on a clean clone of commit ead62db, beside the partition's
-sign-off. Misses that are not met yet stand in `signoff/pending` with their
+levels, the top's with the partition's Liberty. `.ci/run` passed in 14.6
+minutes at the landing of commit 570a19e. Misses that are not met yet stand in `signoff/pending` with their
 figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`

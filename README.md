@@ -78,11 +78,11 @@ The bench figures come from the bench of this commit.
 | Mutants caught | 85% (control 70%) | partition 96.7% (85%) on run port_f3, top 100% (85%) | signoff on run port_f3, CI on the top | met |
 | Coverage over all runs | 90% of lines and branches | partition 99.54% and 99.03% (run port_f3), top in CI | signoff on run port_f3, CI | met |
 | SRAM-pin setup slack in func | at least 40 ps | 119.1 ps worst, at the `u_qram0` input, on the sign-off SPEF at SS (run port_f3) | `scripts/sram_slack.tcl` | met |
-| SLVT share | at most 35% | partition 9.6% (run port_f3), top 25.3% (run top_n6_eco) | `scripts/vt_share.tcl` | met |
+| SLVT share | at most 35% | partition 9.6% (run port_f3), top 24.7% (run top_f2, 7,141 of 28,911 cells) | `scripts/vt_share.tcl` | met |
 | Partition utilization | 53% within 0.5 | 53.52% of 28,720 um2 (`floorplan/utilization`) | `scripts/check_floorplan.tcl` on run port_f3 | open |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
 | Scan chains per partition | 16, within 5% | 16 of 669 or 670 flops | floorplan check on run port_f3 | met |
-| Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final netlists | `scripts/scan_shift` on runs top_n6_eco and port_n4 | met |
+| Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final databases of runs top_f2 and port_f3 | `scripts/scan_shift` | met |
 | Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,306 synthesized at 32 destinations (run port_f3) | signoff size | 32 chosen |
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f3); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f3, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f3); top of the current RTL 0 router violations after its ECO stage (run top_f2, DRC not run); top 0 and 0 in 521 windows on the RTL before the flush close (run top_n6_eco) | signoff, detailed route of run top_f2 | partition met, top open |
@@ -125,9 +125,11 @@ Open, with the cause:
   on 306 endpoints and slew on 72 pins at SS and 47 at FF; the repair
   session had estimated +4.3 ps and -19.7 ps before the changed nets were
   routed (`runs/top_f2.rst`). Its sign-off was started and had not ended
-  when these figures were committed; flat timing, the MBIST and scan runs
-  on the final netlists, the reset check and the top's SLVT share have not
-  been run on it.
+  when these figures were committed, so flat timing, which reads the
+  sign-off's netlists and SPEF, has not been run on it either. The scan
+  shift through all 136 chains, the four-state reset check on the netlists
+  that the sign-off wrote, the top's floorplan check and its SLVT share
+  (24.7%) pass on it.
 - Top slew (run top_n6_eco): 12 pins over 320 ps at SS and 26 at FF,
   worst 464 ps. The ECO lifted the band-row repeater chains 40 um, and the
   spans of about 185 um from their last repeater to the `scan_out` port

@@ -23,16 +23,16 @@ mtp_top,bench_mbist_cycles,10516
 mtp_top,bench_msg_words_per_kcycle,1000
 mtp_top,bench_replay_latency_cycles,11
 mtp_top,bench_stall_words_past_storage,0
-mtp_top,cell_area_um2,4289
+mtp_top,cell_area_um2,4323.09
 mtp_top,core_area_um2,252378
 mtp_top,die_area_um2,253200
 mtp_top,excepted_endpoints,550
 mtp_top,exceptions,19
-mtp_top,hold_slack_ns,0.003106
+mtp_top,hold_slack_ns,-0.029543
 mtp_top,max_delays_ns,0.941
 mtp_top,period_ns,0.941
-mtp_top,power_mw,906.385
-mtp_top,setup_slack_ns,0.012877
+mtp_top,power_mw,907.731
+mtp_top,setup_slack_ns,-0.098268
 mtp_top,synth_cells,18115
 mtp_top,timed_endpoints,36224
-mtp_top,wire_length_um,557646
+mtp_top,wire_length_um,562485

@@ -24,8 +24,9 @@ sign-off passes every check but the own floorplan check, which reads
 53.52% utilization against at most 53.5%. Run top_f2
 routed the top of this RTL with no violation and ran its ECO stage on the
 final partition views, after which it misses setup by 98.3 ps at SS on
-three endpoints, hold by 29.5 ps at FF on 306 and slew on 72 pins at SS;
-its sign-off has not been completed. The figures of runs
+three endpoints, hold by 29.5 ps at FF on 306 and slew on 72 pins at SS,
+and its sign-off fails on those and on gate-level runs that stop on a
+partition assertion before the first reset arrives. The figures of runs
 port_n4 and top_n6_eco in the table below are of the RTL before commit
 79d0afb (commit bf6f9c4), on which the partition was signed off (`SIGNOFF
 PASS`) and the top was SIGNOFF OPEN on electrical and IR drop. The
@@ -74,7 +75,7 @@ The bench figures come from the bench of this commit.
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
-| MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_n6_eco and port_n4: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
+| MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_f2 and port_f3: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
 | Mutants caught | 85% (control 70%) | partition 96.7% (85%) on run port_f3, top 100% (85%) | signoff on run port_f3, CI on the top | met |
 | Coverage over all runs | 90% of lines and branches | partition 99.54% and 99.03% (run port_f3), top in CI | signoff on run port_f3, CI | met |
 | SRAM-pin setup slack in func | at least 40 ps | 119.1 ps worst, at the `u_qram0` input, on the sign-off SPEF at SS (run port_f3) | `scripts/sram_slack.tcl` | met |
@@ -87,7 +88,7 @@ The bench figures come from the bench of this commit.
 | Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f3); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f3, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f3); top of the current RTL 0 router violations after its ECO stage (run top_f2, DRC not run); top 0 and 0 in 521 windows on the RTL before the flush close (run top_n6_eco) | signoff, detailed route of run top_f2 | partition met, top open |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run port_f3, commit e09cedb) | `signoff run signoff/mtp_port.toml` | met |
-| Top sign-off | SIGNOFF PASS | current RTL (run top_f2): not completed; RTL before the flush close: SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
+| Top sign-off | SIGNOFF PASS | current RTL (run top_f2): SIGNOFF FAIL, 25 checks passed (drc, lvs, routing, clocks, levels, bench, mutants, coverage), failed slack and gatesim, open ir and electrical; RTL before the flush close: SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
 | Flat timing | clean at SS and FF in every mode | setup -2.0 ps at SS (func, mbist) from `mac_ready[1]` into `u_port1`; hold -8.4 ps at FF (func, shift) from `fab_data[396]` into `u_port1`; shift setup and SS hold met | `scripts/flat_timing.tcl` on runs top_n6_eco and port_n4 | open |
 
 ## What is closed and what is open
@@ -124,12 +125,14 @@ Open, with the cause:
   misses setup by 98.3 ps at SS on three endpoints, hold by 29.5 ps at FF
   on 306 endpoints and slew on 72 pins at SS and 47 at FF; the repair
   session had estimated +4.3 ps and -19.7 ps before the changed nets were
-  routed (`runs/top_f2.rst`). Its sign-off was started and had not ended
-  when these figures were committed, so flat timing, which reads the
-  sign-off's netlists and SPEF, has not been run on it either. The scan
-  shift through all 136 chains, the four-state reset check on the netlists
-  that the sign-off wrote, the top's floorplan check and its SLVT share
-  (24.7%) pass on it.
+  routed (`runs/top_f2.rst`). The setup misses and the worst slew pins
+  are the configuration read data into `u_mgmt.cfg_rdata_q`. Its sign-off
+  (SIGNOFF FAIL) also fails every gate-level run with two of its four
+  start states: an assertion of `u_port7.u_regs` fires 2 ns after the
+  start, before the first reset reaches the outer partition; the cause is
+  not found (`mtp_top:gatesim`). The scan shift through all 136 chains,
+  MBIST on the final netlists, the four-state reset check, the top's
+  floorplan check and its SLVT share (24.7%) pass on it.
 - Top slew (run top_n6_eco): 12 pins over 320 ps at SS and 26 at FF,
   worst 464 ps. The ECO lifted the band-row repeater chains 40 um, and the
   spans of about 185 um from their last repeater to the `scan_out` port

@@ -229,8 +229,9 @@ through global placement, holds it to the floorplan check
 `tests/cases/`, shows a partition view refused for a partition derated at
 10% on its cells, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. `.ci/run` passed in 14.6
-minutes at the landing of commit 570a19e. Misses that are not met yet stand in `signoff/pending` with their
+levels, the top's with the partition's Liberty. `.ci/run` passed in 27.4
+minutes on a clean clone of commit 33510d1 with an empty home folder,
+beside the top's sign-off. Misses that are not met yet stand in `signoff/pending` with their
 figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`

@@ -89,7 +89,7 @@ The bench figures come from the bench of this commit.
 | Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f3); top of the current RTL 0 router violations after its ECO stage (run top_f2, DRC not run); top 0 and 0 in 521 windows on the RTL before the flush close (run top_n6_eco) | signoff, detailed route of run top_f2 | partition met, top open |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run port_f3, commit e09cedb) | `signoff run signoff/mtp_port.toml` | met |
 | Top sign-off | SIGNOFF PASS | current RTL (run top_f2): SIGNOFF FAIL, 25 checks passed (drc, lvs, routing, clocks, levels, bench, mutants, coverage), failed slack and gatesim, open ir and electrical; RTL before the flush close: SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
-| Flat timing | clean at SS and FF in every mode | setup -2.0 ps at SS (func, mbist) from `mac_ready[1]` into `u_port1`; hold -8.4 ps at FF (func, shift) from `fab_data[396]` into `u_port1`; shift setup and SS hold met | `scripts/flat_timing.tcl` on runs top_n6_eco and port_n4 | open |
+| Flat timing | clean at SS and FF in every mode | run top_f2 with run port_f3: setup -108.7 ps at SS (func, mbist) from `u_port2/u_regs.cfg_rdata[5]` into `u_mgmt.cfg_rdata_q[69]`, then -12.9 ps from `mac_ready[3]` into `u_port3`'s output clock gate; hold -28.1 ps at FF (every mode) from `mac_ready[6]` into `u_port6/u_egress.taken_q`; SS hold and shift setup met | `scripts/flat_timing.tcl` on the sign-off data of runs top_f2 and port_f3 | open |
 
 ## What is closed and what is open
 
@@ -160,8 +160,7 @@ Open, with the cause:
   same 5% as any cell arc, and each view is refused where that would time
   an output optimistically (commit 93dfaca). No routed top has been built
   on such views. The committed excerpts in `runs/flat_timing/` are those
-  of run top_n3_eco, as `runs/flat_timing/summary.txt` says; those of run
-  top_n6_eco were not kept.
+  of runs top_f2 and port_f3, as `runs/flat_timing/summary.txt` says.
 - `make signoff` has not given a signed-off top. In a clean clone (run
   top_c1, resumed from its stamps) it signed the partition off again,
   SIGNOFF PASS with setup +3.8 ps and hold +4.5 ps after the moved

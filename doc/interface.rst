@@ -377,12 +377,12 @@ This needs more than four flushes of multi-block open frames within about
 soon as the answer leaves, and no message taken after the answer is
 dropped.
 
-A message of the connection whose header is taken at ``fab_data`` after the
-request's last word is taken at ``mgmt_in_data`` and before the answer
-leaves on ``mgmt_out_data`` is handled as if it had come before the command
-or after it, and which is free. While ``fab_ready`` is low the window opens
-earlier, at the last header taken before ``fab_ready`` fell, because taken
-words wait in the port's input registers. A message dropped because its
+A message of the connection with a word among the last four taken at
+``fab_data`` up to the cycle in which the request's last word is taken at
+``mgmt_in_data``, or with its header taken after that and before the answer
+leaves on ``mgmt_out_data``, is handled as if it had come before the command
+or after it, and which is free, because up to four taken words wait in the
+port's input registers. A message dropped because its
 connection is disabled is counted in ``MSG_DROPPED``, and one discarded by
 a flush is not.
 

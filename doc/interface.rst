@@ -367,13 +367,8 @@ A ``CONN_START`` is answered once it has acted. The flush takes the
 connection's open frame for discard within a few cycles of its answer and
 waits for no frame to leave, however many closed frames of the port wait
 for the MAC, a descriptor or ring space, so a ``CONN_START`` right after it
-is answered within the access time of section 2. The port frees a
-discarded open frame of more than one block over up to about 22 cycles,
-and holds four such frames at a time. A flush that finds four of them
-still being freed takes its open frame only once one is done, and a
-``CONN_START`` of its connection waits for that, beyond the access time.
-This needs more than four flushes of multi-block open frames within about
-22 cycles of each other's frees. The fabric can send to the connection as
+is answered within the access time of section 2, whatever flushes of other
+connections came before it. The fabric can send to the connection as
 soon as the answer leaves, and no message taken after the answer is
 dropped.
 

@@ -144,17 +144,16 @@ while fewer than 15 wait, because the commit and the scheduler can each
 close a frame in the same cycle.
 
 The open frame of a flushed connection does not enter this queue. The flush
-close hands its head block and block count to a discard list of four
-entries in the queue manager, which walks the links of the head entry and
-frees each block once its link has been read. The walk takes the link RAM
-after the frame builder's reads and before the buffered link writes, one
-link read every 3 or 4 cycles, so a full frame of 8 blocks is freed in
-about 22 cycles. Its blocks count as outside the open frames until they
-are free. A flush close therefore never waits for frames to leave. It
-waits for the discard list when four multi-block frames are still being
-freed, which flushes requested back to back at 12 cycles apart reach after
-about seven full open frames, and a ``CONN_START`` of its connection then
-waits beyond the access time.
+close appends it to one chain of blocks in the queue manager that wait to be
+freed, by a link from the chain's tail block to the frame's head block
+written through the link buffer, so the chain has room for any number of
+frames. The walk frees the chain's head block each time its link has been
+read. It takes the link RAM after the frame builder's reads and before the
+buffered link writes, one link read every 3 or 4 cycles, so a full frame of
+8 blocks is freed in about 22 cycles. Its blocks count as outside the open
+frames until they are free. A flush close waits only until the previous
+frame's link has entered the buffer, a cycle or two, and never for the walk
+or for frames to leave.
 
 The storage-pressure rule closes the open frame with the most bytes when
 fewer than 16 blocks are outside the open frames. Blocks of closed frames
@@ -252,7 +251,7 @@ discards its queued messages and unsent frames. A frame that has started on
 ``out_*`` is completed first. Closed frames of the connection are marked for
 discard, which no later enable can clear, and the frame builder drains them
 in their turn. The flush also closes the connection's open frame into the
-discard list of section 2.2 within a few cycles, and until that close the
+discard chain of section 2.2 within a few cycles, and until that close the
 ingress drops the connection's messages. A ``CONN_START`` of the connection
 waits for that close before it acts and is answered, so a message taken
 after its answer is never dropped and never joins a flushed frame. Neither

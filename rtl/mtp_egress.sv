@@ -192,11 +192,19 @@ module mtp_egress
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  // A start state before the first reset is not judged.
+  // The reset registers ahead of this logic have no reset of their own, so
+  // their start state can look like a short reset before the real one
+  // arrives. Only a reset of CHECK_ARM_CYCLES cycles arms the checks.
+  int   reset_run    = 0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_run <= 0;
+    end else if (reset_run < CHECK_ARM_CYCLES) begin
+      reset_run <= reset_run + 1;
+    end
+    if (!rst_n && reset_run >= CHECK_ARM_CYCLES - 1) begin
       checks_armed <= 1'b1;
     end
   end

@@ -74,4 +74,12 @@ package mtp_pkg;
   localparam int REC_CONN_LSB   = 8;
   localparam int REC_SEQ_LSB    = 16;
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  // The start state of the six unreset reset registers ahead of an outer
+  // partition's func_rst_n can read as up to six cycles of reset. The
+  // shortest real reset reaches every partition as eight or more.
+  localparam int CHECK_ARM_CYCLES = 7;
+
 endpackage

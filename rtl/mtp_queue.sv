@@ -89,8 +89,6 @@ module mtp_queue
   localparam int POPPED_DEPTH     = 4;
   localparam int POPPED_BITS      = 2;
   localparam int WORD_COUNT_BITS  = 5;
-  localparam int DISCARD_DEPTH    = 4;
-  localparam int DISCARD_BITS     = 2;
 
   typedef struct packed {
     logic [CONN_BITS-1:0]  dest;
@@ -184,12 +182,14 @@ module mtp_queue
   logic [COUNT_BITS-1:0] close_granules;
   logic [COUNT_BITS-1:0] close_messages;
   logic [BLOCK_BITS-1:0] close_head;
+  logic [BLOCK_BITS-1:0] close_tail;
 
   assign close_granted  = close_valid && (close_flush ? flush_ready : close_ready);
   assign close_in_range = close_dest < CONN_BITS'(DESTINATIONS);
   assign close_granules = close_in_range ? granules_q[close_dest] : '0;
   assign close_messages = close_in_range ? messages_q[close_dest] : '0;
   assign close_head     = close_in_range ? head_q[close_dest]     : '0;
+  assign close_tail     = close_in_range ? tail_q[close_dest]     : '0;
 
   // --------------------------------------------------------------------------
   // State update
@@ -246,7 +246,7 @@ module mtp_queue
   // carries a discard mark, so a later CONN_START can never release it.
   // Enable falls two cycles after the flush pulse, which the registered copy
   // of the pulse covers. The open frame taken by the flush close itself
-  // never enters this FIFO. Its blocks go to the discard list below.
+  // never enters this FIFO. Its blocks go to the discard chain below.
   logic                 flush_valid_q;
   logic [CONN_BITS-1:0] flush_conn_q;
 
@@ -459,6 +459,15 @@ module mtp_queue
   logic                                   drain_found;
   logic [SLOT_BITS-1:0]                   drain_slot;
   logic [SLOT_BITS-1:0]                   empty_slot;
+  logic [SLOT_BITS-1:0]                   last_empty_slot;
+  logic                                   push_insert;
+  logic                                   junction_valid_q;
+  logic [BLOCK_BITS-1:0]                  junction_block_q;
+  logic [BLOCK_BITS-1:0]                  junction_next_q;
+  logic                                   junction_insert;
+  logic                                   junction_taken;
+  logic [LINK_SLOTS-1:0]                  junction_match;
+  logic [LINK_SLOTS-1:0]                  junction_slot;
 
   always_comb begin
     slot_count = '0;
@@ -480,20 +489,47 @@ module mtp_queue
     end
   end
 
+  always_comb begin
+    last_empty_slot = '0;
+    for (int i = 0; i < LINK_SLOTS; i++) begin
+      if (!slot_valid_q[i]) begin
+        last_empty_slot = SLOT_BITS'(i);
+      end
+    end
+  end
+
   assign drain_found = |slot_valid_q;
 
   // A push that names a block already in the buffer replaces that entry.
   // Links of dropped messages stay behind and are overwritten this way.
+  // The junction of the discard chain is newer than any push of its block,
+  // which can only be such a leftover, so it wins.
+  // The junction enters from the top end of the buffer and only while three
+  // slots are free, which leaves the ingress the two that its push space
+  // promises.
+  assign junction_insert = junction_valid_q && !junction_taken &&
+                           (slot_count + (SLOT_BITS+1)'(push_valid_q) <= (SLOT_BITS+1)'(LINK_SLOTS - 3));
+  assign push_insert     = push_valid_q && !(junction_insert && push_block_q == junction_block_q);
+
   always_comb begin
     for (int i = 0; i < LINK_SLOTS; i++) begin
-      slot_match[i] = slot_valid_q[i] && (slot_block_q[i] == push_block_q);
+      slot_match[i]     = slot_valid_q[i] && (slot_block_q[i] == push_block_q);
+      junction_match[i] = slot_valid_q[i] && (slot_block_q[i] == junction_block_q);
     end
     slot_insert = '0;
-    if (push_valid_q) begin
+    if (push_insert) begin
       if (|slot_match) begin
         slot_insert = slot_match;
       end else begin
         slot_insert[empty_slot] = 1'b1;
+      end
+    end
+    junction_slot = '0;
+    if (junction_insert) begin
+      if (|junction_match) begin
+        junction_slot = junction_match;
+      end else begin
+        junction_slot[last_empty_slot] = 1'b1;
       end
     end
   end
@@ -505,7 +541,7 @@ module mtp_queue
       link_push_space_q <= 1'b0;
     end else begin
       push_valid_q      <= link_push_valid;
-      slot_valid_q      <= (slot_valid_q & ~slot_remove) | slot_insert;
+      slot_valid_q      <= (slot_valid_q & ~slot_remove) | slot_insert | junction_slot;
       link_push_space_q <= slot_count + (SLOT_BITS+1)'(push_valid_q) <= (SLOT_BITS+1)'(LINK_SLOTS - 2);
     end
   end
@@ -516,7 +552,10 @@ module mtp_queue
       push_next_q  <= link_push_next;
     end
     for (int i = 0; i < LINK_SLOTS; i++) begin
-      if (slot_insert[i]) begin
+      if (junction_slot[i]) begin
+        slot_block_q[i] <= junction_block_q;
+        slot_next_q[i]  <= junction_next_q;
+      end else if (slot_insert[i]) begin
         slot_block_q[i] <= push_block_q;
         slot_next_q[i]  <= push_next_q;
       end
@@ -530,7 +569,7 @@ module mtp_queue
   // ==========================================================================
   // The operation is chosen one cycle ahead and held in flops at the macro
   // pins. Reader link reads come first, then the prefetch of a waiting
-  // frame's second block, then a discard walk, then a buffer drain.
+  // frame's second block, then the discard walk, then a buffer drain.
   logic                  reader_fetch;
   logic [BLOCK_BITS-1:0] reader_fetch_block;
   logic                  offer_fetch;
@@ -621,7 +660,13 @@ module mtp_queue
       search_hit  = 1'b1;
       search_next = push_next_q;
     end
+    if (junction_valid_q && junction_block_q == link_address_q) begin
+      search_hit  = 1'b1;
+      search_next = junction_next_q;
+    end
   end
+
+  assign junction_taken = searching && junction_valid_q && (junction_block_q == link_address_q);
 
   always_comb begin
     slot_remove = '0;
@@ -660,55 +705,66 @@ module mtp_queue
   );
 
   // ==========================================================================
-  // Discard list
+  // Discard chain
   // ==========================================================================
-  // A flush close hands the open frame's blocks to this list instead of the
-  // closed-frame FIFO, so the flush never waits for frames ahead of it to
-  // leave. The head entry frees one block each time its link has been read,
-  // and its last block without a read. A flush close waits only while the
-  // list is full.
-  logic                                     push_discard;
-  logic [DISCARD_DEPTH-1:0][BLOCK_BITS-1:0] discard_block_q;
-  logic [DISCARD_DEPTH-1:0][2:0]            discard_left_q;
-  logic [DISCARD_BITS-1:0]                  discard_write_q;
-  logic [DISCARD_BITS-1:0]                  discard_read_q;
-  logic [DISCARD_BITS:0]                    discard_count_q;
-  logic                                     discard_fetching_q;
-  logic                                     discard_active;
-  logic                                     discard_last;
-  logic                                     discard_fetch;
-  logic                                     discard_pop;
+  // A flush close hands the open frame's blocks to one chain of blocks
+  // waiting to be freed, instead of the closed-frame FIFO, so the flush never
+  // waits for frames ahead of it to leave. The frame joins the chain by a
+  // link from the chain's tail block to its head, written through the link
+  // buffer, so the chain has room for any number of frames. The walk frees
+  // the head block each time its link has been read, and the last block
+  // without a read. A flush close waits only while the previous junction
+  // has not yet entered the buffer.
+  logic                  push_discard;
+  logic [BLOCK_BITS:0]   close_blocks;
+  logic [BLOCK_BITS-1:0] chain_head_q;
+  logic [BLOCK_BITS-1:0] chain_tail_q;
+  logic [BLOCK_BITS:0]   chain_count_q;
+  logic                  chain_restart;
+  logic                  junction_push;
+  logic                  discard_fetching_q;
+  logic                  discard_fetch;
+  logic                  discard_pop;
 
+  // A chain whose last block is freed in this cycle starts again at the new
+  // frame's head, with no junction.
   assign push_discard       = close_granted && close_flush && (close_granules != '0);
-  assign flush_ready        = discard_count_q != (DISCARD_BITS+1)'(DISCARD_DEPTH);
-  assign discard_active     = discard_count_q != '0;
-  assign discard_last       = discard_left_q[discard_read_q] == 3'd1;
-  assign discard_fetch      = discard_active && !discard_last && !discard_fetching_q;
-  assign discard_pop        = discard_active && discard_last;
+  assign close_blocks       = block_count(close_granules);
+  assign chain_restart      = chain_count_q <= (BLOCK_BITS+1)'(1);
+  assign junction_push      = push_discard && !chain_restart;
+  assign flush_ready        = !junction_valid_q;
+  assign discard_pop        = chain_count_q == (BLOCK_BITS+1)'(1);
+  assign discard_fetch      = chain_count_q > (BLOCK_BITS+1)'(1) && !discard_fetching_q;
   assign discard_free       = discard_pop || link_return_discard_q;
-  assign discard_free_block = discard_block_q[discard_read_q];
+  assign discard_free_block = chain_head_q;
 
   always_ff @(posedge clk) begin
-    if (push_discard) begin
-      discard_block_q[discard_write_q] <= close_head;
-      discard_left_q[discard_write_q]  <= 3'(block_count(close_granules));
+    if (push_discard && chain_restart) begin
+      chain_head_q <= close_head;
+    end else if (link_return_discard_q) begin
+      chain_head_q <= link_next;
     end
-    if (link_return_discard_q) begin
-      discard_block_q[discard_read_q] <= link_next;
-      discard_left_q[discard_read_q]  <= discard_left_q[discard_read_q] - 3'd1;
+    if (push_discard) begin
+      chain_tail_q <= close_tail;
+    end
+    if (junction_push) begin
+      junction_block_q <= chain_tail_q;
+      junction_next_q  <= close_head;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
-      discard_write_q    <= '0;
-      discard_read_q     <= '0;
-      discard_count_q    <= '0;
+      chain_count_q      <= '0;
+      junction_valid_q   <= 1'b0;
       discard_fetching_q <= 1'b0;
     end else begin
-      discard_write_q    <= discard_write_q + DISCARD_BITS'(push_discard);
-      discard_read_q     <= discard_read_q + DISCARD_BITS'(discard_pop);
-      discard_count_q    <= discard_count_q + (DISCARD_BITS+1)'(push_discard) - (DISCARD_BITS+1)'(discard_pop);
+      chain_count_q      <= chain_count_q - (BLOCK_BITS+1)'(discard_free) + (push_discard ? close_blocks : '0);
+      if (junction_push) begin
+        junction_valid_q <= 1'b1;
+      end else if (junction_insert || junction_taken) begin
+        junction_valid_q <= 1'b0;
+      end
       if (link_read_discard) begin
         discard_fetching_q <= 1'b1;
       end else if (link_return_discard_q) begin
@@ -1126,11 +1182,19 @@ module mtp_queue
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  // A start state before the first reset is not judged.
+  // The reset registers ahead of this logic have no reset of their own, so
+  // their start state can look like a short reset before the real one
+  // arrives. Only a reset of CHECK_ARM_CYCLES cycles arms the checks.
+  int   reset_run    = 0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!func_rst_n) begin
+    if (func_rst_n) begin
+      reset_run <= 0;
+    end else if (reset_run < CHECK_ARM_CYCLES) begin
+      reset_run <= reset_run + 1;
+    end
+    if (!func_rst_n && reset_run >= CHECK_ARM_CYCLES - 1) begin
       checks_armed <= 1'b1;
     end
   end
@@ -1154,7 +1218,9 @@ module mtp_queue
                                  (spare_count_q == 2'd2 && spare_q[1] == discard_free_block))));
       assert (!(discard_free && free_valid && discard_free_block == free_block));
       assert (!(discard_free && release_valid && discard_free_block == release_block));
-      assert (!(push_discard && discard_count_q == (DISCARD_BITS+1)'(DISCARD_DEPTH)));
+      assert (!(junction_push && junction_valid_q));
+      assert (!(junction_insert && !(|junction_match) && (&slot_valid_q)));
+      assert (!(push_insert && junction_insert && !(|slot_match) && !(|junction_match) && empty_slot == last_empty_slot));
       assert (!(discard_pop && link_return_discard_q));
       assert (!(commit_valid && close_granted && commit_dest == close_dest));
       assert (!(commit_valid && commit_dest != lookup_dest));

@@ -283,8 +283,8 @@ module mtp_scheduler
   // write mask and the close of the previous cycle are checked at issue.
   // A request waiting for FIFO space is kept, unless its destination has
   // just been closed by a commit, whose next frame is not yet due, or a
-  // flush takes its place. A flush close needs no FIFO entry, only room in
-  // the queue manager's discard list.
+  // flush takes its place. A flush close needs no FIFO entry, and the
+  // discard chain that takes its blocks waits only for the link buffer.
   logic flush_choice;
   logic age_choice;
   logic pressure_choice;

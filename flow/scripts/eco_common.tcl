@@ -262,7 +262,10 @@ proc legalise_around {locked} {
 # functional slack. A pass that stops all the same is repeated with the
 # nets of the cell that the router named, the cells listed in ECO_RIP_FILE.
 # The partition keeps its neighbours' wires (with_neighbours 0), so that
-# fewer of the routes differ from those that its repair timed.
+# fewer of the routes differ from those that its repair timed. A
+# neighbour's clock net keeps its wire too: the top's trunk net from
+# clock_trunk_eb_1, routed again as a neighbour's, took 7 fF more and made
+# u_port6 and u_port7 13 ps later at FF (run top_f2).
 proc rip_changed_nets {block placed_before pins_before {with_neighbours 1}} {
   set touched   {}
   set changed   {}
@@ -327,7 +330,7 @@ proc rip_changed_nets {block placed_before pins_before {with_neighbours 1}} {
   foreach inst [dict keys $neighbours] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [is_signal $net]} {
+      if {$net ne "NULL" && [is_signal $net] && [$net getSigType] ne "CLOCK"} {
         dict set touched [$net getName] 1
       }
     }

@@ -573,6 +573,105 @@ if {$step eq "repair"} {
   foreach {inst original delay_cell} $hold_cells {
     $inst swapMaster [[ord::get_db] findMaster $delay_cell]
   }
+
+  # Run port_f3 ended at 53.52% of the core, 0.02 over the window, after
+  # its splits and widened registers, with no hold buffer left between 50
+  # and 60 ps. While the cells take more than 53.4%, buffers with 100 ps of
+  # setup slack and 10 ps of hold slack at their input and output take
+  # the next narrower cell of their family, the widest first. A buffer that
+  # then leaves less than 60 ps of setup or 5 ps of hold, or a pin over
+  # its slew limit, goes back.
+  set area_limit   53.4
+  set area_setup   100.0
+  set area_hold    10.0
+  set core         [$block getCoreArea]
+  set core_area    [expr {[$core dx] * double([$core dy])}]
+  set used_area    0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      set used_area [expr {$used_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  note [format "cells at %.2f%% of the core" [expr {100.0 * $used_area / $core_area}]]
+
+  proc smaller_cell {master} {
+    if {![regexp {^(BUFx)[0-9]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family flavour]} {
+      return ""
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        set name [$other getName]
+        if {![regexp "^${family}\[0-9\]+f?${flavour}\$" $name] || [$other getWidth] >= [$master getWidth]} {
+          continue
+        }
+        if {[llength [lmap pattern $::env(DONT_USE_CELLS) { if {![string match $pattern $name]} continue; set pattern }]]} {
+          continue
+        }
+        if {$best eq "" || [$other getWidth] > [$best getWidth]} {
+          set best $other
+        }
+      }
+    }
+    return $best
+  }
+
+  set narrowed {}
+  if {100.0 * $used_area / $core_area > $area_limit} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set smaller [smaller_cell [$inst getMaster]]
+      if {$smaller eq ""} {
+        continue
+      }
+      set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+      set output_pin   [sta::find_pin [$output getName]]
+      if {[get_property $output_pin slack_max] < $area_setup || [get_property $output_pin slack_min] < $area_hold} {
+        continue
+      }
+      if {$input_driver ne "NULL" && [get_property [sta::find_pin [$input_driver getName]] slack_min] < $area_hold} {
+        continue
+      }
+      set saving [expr {([[$inst getMaster] getWidth] - [$smaller getWidth]) * double([$smaller getHeight])}]
+      lappend candidates [list $inst $saving $smaller]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+      if {100.0 * $used_area / $core_area <= $area_limit} {
+        break
+      }
+      lassign $entry inst saving smaller
+      lappend narrowed $inst [[$inst getMaster] getName]
+      $inst swapMaster $smaller
+      set used_area [expr {$used_area - $saving}]
+    }
+    set slew_pins {}
+    foreach violator [slew_violators] {
+      dict set slew_pins [lindex $violator 0] 1
+    }
+    set widened 0
+    foreach {inst original} $narrowed {
+      set output_pin [sta::find_pin [[$inst findITerm Y] getName]]
+      set over [dict exists $slew_pins [$inst getName]]
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[dict exists $slew_pins [[$iterm getInst] getName]]} {
+          set over 1
+        }
+      }
+      if {$over || [get_property $output_pin slack_max] < 60.0 || [get_property $output_pin slack_min] < 5.0} {
+        set master [[ord::get_db] findMaster $original]
+        set used_area [expr {$used_area + ([$master getWidth] - [[$inst getMaster] getWidth]) * double([$master getHeight])}]
+        $inst swapMaster $master
+        incr widened
+      }
+    }
+    note [format "%d buffers narrowed for area, %d of them widened again, cells at %.2f%% of the core" \
+      [expr {[llength $narrowed] / 2}] $widened [expr {100.0 * $used_area / $core_area}]]
+  }
   set restored 0
   for {set round 1} {$round <= 3} {incr round} {
     set short {}

@@ -109,170 +109,256 @@ if {$step eq "repair"} {
   timing_summary balanced
 
   # --------------------------------------------------------------------------
-  # Slew violators
+  # Input windows of the partitions
   # --------------------------------------------------------------------------
-  set violating {}
-  foreach violator [slew_violators] {
-    dict set violating [lindex $violator 0] 1
+  # On the routed top_f2, mac_ready[6] reached u_port6/out_ready with 58.9
+  # ps of setup at SS and -33.1 ps of hold at FF. SLVT delay cells at the
+  # ports took about 2.1 ps of setup at SS for each ps of hold that they
+  # added at FF, derated, so that input could not be mended with its clock
+  # as it was. A partition's window is the worst over its pins of the setup
+  # slack less 2.1 times the hold that delay cells must add. Taking wire off
+  # a partition's clock makes it earlier at SS by little more than at FF
+  # and widens the windows of its inputs. u_port6's first tap stands 5 um
+  # from clock_trunk_eb_1 but hangs on clock_trunk_eb_2, 94 um east, which
+  # serves u_port7. A partition with a short window whose first tap stands
+  # at least 20 um nearer to the trunk buffer ahead of its own takes its
+  # clock from that buffer, and then the number of delay buffers ahead of
+  # its last tap that gives the widest window.
+  set window_ratio  2.1
+  set window_margin 3.0
+
+  # Sign (1 for an input), setup and hold slack of each signal pin
+  proc pin_slacks {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] || [$iterm getNet] eq "NULL" || ![is_signal [$iterm getNet]]} {
+        continue
+      }
+      set pin   [sta::find_pin [$iterm getName]]
+      set setup [get_property $pin slack_max]
+      set hold  [get_property $pin slack_min]
+      if {[string is double -strict $setup] && [string is double -strict $hold] && abs($setup) < 1e6 && abs($hold) < 1e6} {
+        lappend found [list [expr {[$iterm isInputSignal] ? 1 : -1}] $setup $hold [$iterm getName]]
+      }
+    }
+    return $found
   }
 
-  # --------------------------------------------------------------------------
-  # Repeater chains in the bands
-  # --------------------------------------------------------------------------
-  # buffers_top.tcl puts a chain's repeaters at the height of its farthest
-  # load. When that load is a port on the die's edge, the repeaters stand in
-  # or near a band row and the spans between them route on M2 in the band. A 186 um
-  # span there reads 512 ps of slew at SS (run top_n3). Each such chain with
-  # a repeater or its last load over the slew limit moves into the channel
-  # rows beside the partitions, and the chains take heights 2.16 um apart,
-  # so that their spans spread over the M6 tracks. Chains moved to 4 to 37
-  # um above the band still routed their spans down into the band on M2
-  # and M4 (up to 408 ps), so they start 40 um from the band, where that
-  # detour costs 80 um of wire. Only chains with a repeater within those
-  # 40 um of a band move. Moving every chain over the limit before sizing
-  # took 186 chains off their routes, and their new spans routed with
-  # detours, up to 146 fF on a 186 um span and 2,758 ps of slew (run
-  # top_c2), where sizing alone would have served.
-  set partition  [[$block findInst u_port0] getBBox]
-  set chain_step [expr {round(2.16 * $dbu)}]
-  set lift       [expr {round(40.0 * $dbu)}]
-  set spread     16
+  # Worst window and its pin with the partition's clock count buffers later
+  proc window_of {slacks count step ratio margin} {
+    lassign $step slow fast
+    set worst {1e9 ""}
+    foreach entry $slacks {
+      lassign $entry sign setup hold name
+      set setup  [expr {$setup + $sign * $count * $slow}]
+      set hold   [expr {$hold - $sign * $count * $fast}]
+      set window [expr {$setup - $ratio * max(0.0, $margin - $hold)}]
+      if {$window < [lindex $worst 0]} {
+        set worst [list $window $name]
+      }
+    }
+    return $worst
+  }
 
-  proc chain_next {inst} {
-    set net [[$inst findITerm Y] getNet]
-    if {![$net isDoNotTouch] || [llength [$net getITerms]] != 2} {
+  proc best_count {slacks step ratio margin} {
+    set best 0
+    for {set count 1} {$count <= 6} {incr count} {
+      if {[lindex [window_of $slacks $count $step $ratio $margin] 0] > [lindex [window_of $slacks $best $step $ratio $margin] 0] + 1.0} {
+        set best $count
+      }
+    }
+    return $best
+  }
+
+  proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  }
+
+  set rewired {}
+  set nearer [expr {round(20.0 * $dbu)}]
+  foreach iterm [partition_pins $block] {
+    set partition [$iterm getInst]
+    lassign [window_of [pin_slacks $partition] 0 $pad_step $window_ratio $window_margin] before pin
+    if {$before >= $window_margin} {
+      continue
+    }
+    set tap $iterm
+    while {[regexp {^clock_(tap|pad_eco)_} [[[[$tap getNet] getFirstOutput] getInst] getName]]} {
+      set tap [[[[$tap getNet] getFirstOutput] getInst] findITerm A]
+    }
+    set first_tap [$tap getInst]
+    set trunk     [[[$tap getNet] getFirstOutput] getInst]
+    set upstream  [[[$trunk findITerm A] getNet] getFirstOutput]
+    if {$upstream eq "NULL" || ![string match clock_trunk_* [[$upstream getInst] getName]]
+        || [distance [$upstream getInst] $first_tap] + $nearer > [distance $trunk $first_tap]} {
+      note [format "%s window %.1f ps at %s, no nearer trunk buffer" [$partition getName] $before $pin]
+      continue
+    }
+    $tap disconnect
+    $tap connect [$upstream getNet]
+    set slacks [pin_slacks $partition]
+    set count  [best_count $slacks $pad_step $window_ratio $window_margin]
+    set last_tap [[[$iterm getNet] getFirstOutput] getInst]
+    for {set k 0} {$k < $count} {incr k} {
+      pad_ahead $block [$last_tap findITerm A] clock_pad_eco_[$partition getName]_
+    }
+    lassign [window_of [pin_slacks $partition] 0 $pad_step $window_ratio $window_margin] after pin
+    lappend rewired [$partition getName]
+    note [format "%s window %.1f ps; first tap on %s instead of %s, %d delay buffers: %.1f ps at %s" [$partition getName] \
+      $before [[$upstream getInst] getName] [$trunk getName] $count $after $pin]
+  }
+  timing_summary windows
+
+  # --------------------------------------------------------------------------
+  # Hold at the input ports
+  # --------------------------------------------------------------------------
+  # Inputs under 3 ps of hold at FF take SLVT delay cells ahead of their
+  # first cell, which cost the least setup for the hold they add, while 3
+  # ps of setup stays. Left to repair_timing, mac_ready[6] took an RVT
+  # buffer that cost 30 ps of setup for 13 ps of hold (run top_f2). A port
+  # that the flow padded already takes the new cells ahead of its pads.
+  set ::port_pad_cells     {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+  set ::port_setup_margin  3.0
+  set ::port_measure_setup 60.0
+  rename port_buffer flow_port_buffer
+  proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
       return ""
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return [$iterm getInst]
+    set inst [[lindex [$net getITerms] 0] getInst]
+    return [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? $inst : ""}]
+  }
+  set pads_before [llength [lmap inst [$block getInsts] {expr {[string match port_hold_* [$inst getName]] ? 1 : [continue]}}]]
+  pad_port_hold $window_margin 3 {}
+  set port_pads [expr {[llength [lmap inst [$block getInsts] {expr {[string match port_hold_* [$inst getName]] ? 1 : [continue]}}]] - $pads_before}]
+  rename port_buffer {}
+  rename flow_port_buffer port_buffer
+
+  # The smallest delay cell takes about 31 ps of setup, so a port left a
+  # few ps short goes on in finer steps: the cells between the port and the
+  # partition take a slower threshold voltage, one at a time, while 3 ps
+  # of setup stays.
+  set slower {_SL _L _L _R}
+  set vt_steps 0
+  foreach entry [short_ports $block $window_margin] {
+    lassign $entry bterm hold setup
+    set port  [get_ports [$bterm getName]]
+    set cells {}
+    set net   [$bterm getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm Y] eq "NULL"} {
+        break
       }
+      lappend cells $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    foreach inst $cells {
+      while {[get_property $port slack_min] < $window_margin} {
+        set name [[$inst getMaster] getName]
+        set next ""
+        foreach {from to} $slower {
+          if {[regsub "${from}\$" $name $to next]} {
+            break
+          }
+          set next ""
+        }
+        if {$next eq "" || [[ord::get_db] findMaster $next] eq "NULL"} {
+          break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        if {[get_property $port slack_max] < $window_margin} {
+          $inst swapMaster [[ord::get_db] findMaster $name]
+          break
+        }
+        incr vt_steps
+      }
+    }
+    note [format "port %s hold %.1f ps, setup %.1f ps after slower cells ahead of its partition" [$bterm getName] \
+      [get_property $port slack_min] [get_property $port slack_max]]
+  }
+  timing_summary ports
+
+  # --------------------------------------------------------------------------
+  # Spans along the bands
+  # --------------------------------------------------------------------------
+  # A net whose load stands within 15 um of a band, and whose driver stands
+  # near the same band or in a channel, routes along the band on M2 to M4
+  # rather than over the partitions on M6 and M7. The scan_out port buffers at the centre's south edge read up to 568
+  # ps of slew at SS behind channel repeaters 183 um away (run top_f2).
+  # Moving those chains 40 um up and adding repeaters there did not help:
+  # the spans still went down to the band, and configuration read data
+  # chains moved with them routed with detours of up to 92 fF. Each such
+  # span over the slew limit takes repeaters in the band's rows, at most
+  # 60 um apart, where the route already runs.
+  set partition   [[$block findInst u_port0] getBBox]
+  set band_reach  [expr {round(15.0 * $dbu)}]
+  set band_step   [expr {60.0 * $dbu}]
+  set band_cell   BUFx6f_ASAP7_75t_L
+  set band_repeaters 0
+  set band_spans     0
+
+  proc band_of {y partition reach} {
+    if {$y < [$partition yMin] + $reach} {
+      return south
+    }
+    if {$y > [$partition yMax] - $reach} {
+      return north
     }
     return ""
   }
 
-  proc chain_previous {inst} {
-    set net [[$inst findITerm A] getNet]
-    if {![$net isDoNotTouch] || [llength [$net getITerms]] != 2} {
-      return ""
-    }
-    return [[$net getFirstOutput] getInst]
-  }
-
-  set chains {}
-  set seen   {}
-  foreach inst [$block getInsts] {
-    if {![string match channel_repeater_* [$inst getName]] || [dict exists $seen [$inst getName]]} {
+  foreach violator [slew_violators] {
+    lassign $violator inst_name pin_name
+    set load [$block findITerm $inst_name/$pin_name]
+    if {$load eq "NULL" || ![$load isInputSignal] || [$load getNet] eq "NULL"} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set first $inst
-    while {[set previous [chain_previous $first]] ne ""} {
-      set first $previous
-    }
-    set chain {}
-    set over 0
-    set near_band 0
-    for {set member $first} {$member ne ""} {set member [chain_next $member]} {
-      lappend chain $member
-      dict set seen [$member getName] 1
-      if {[dict exists $violating [$member getName]]} {
-        set over 1
-      }
-      set member_y [lindex [$member getLocation] 1]
-      if {$member_y < [$partition yMin] + $lift || $member_y > [$partition yMax] - $lift} {
-        set near_band 1
-      }
-    }
-    foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [dict exists $violating [[$iterm getInst] getName]]} {
-        set over 1
-      }
-    }
-    if {!$over || !$near_band} {
+    set net    [$load getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [[[$driver getInst] getMaster] isBlock]} {
       continue
     }
-    lappend chains [list [expr {2 * $y < [$partition yMin] + [$partition yMax] ? "south" : "north"}] $chain]
-  }
-
-  set moved_chains {south 0 north 0}
-  set moved {}
-  set moved_repeaters 0
-  foreach entry $chains {
-    lassign $entry band chain
-    set slot [expr {[dict get $moved_chains $band] % $spread}]
-    if {$band eq "south"} {
-      set y [expr {[$partition yMin] + $lift + $slot * $chain_step}]
-    } else {
-      set y [expr {[$partition yMax] - $lift - $slot * $chain_step}]
-    }
-    set row [row_of $block $y]
-    foreach member $chain {
-      lassign [$member getLocation] x
-      $member setLocation $x $row
-      $member setPlacementStatus PLACED
-      dict set moved [$member getName] 1
-      incr moved_repeaters
-    }
-    dict incr moved_chains $band
-  }
-  note "repeater chains out of the bands: [dict get $moved_chains south] south, [dict get $moved_chains north] north, $moved_repeaters repeaters"
-
-  # --------------------------------------------------------------------------
-  # Long spans into the bands
-  # --------------------------------------------------------------------------
-  # A buffer in a band row whose driver stands far off takes a span that
-  # the router lays along the band on M2 and M3. The scan_out buffers in
-  # the south band behind the last channel repeater of their chain, 185 um
-  # away, read up to 464 ps of slew at SS with 60 to 115 um of M2 (run
-  # top_n6_eco), after their chain had moved 40 um up. Each such buffer
-  # over its slew limit or at the end of a moved chain, with its driver
-  # more than 60 um away, gets a repeater 40 um above its band in its own
-  # column, so the span stays above the band until the last 40 um.
-  set band_reach  [expr {round(60.0 * $dbu)}]
-  set band_cell   BUFx16f_ASAP7_75t_L
-  set band_repeaters 0
-  set band_loads      [dict keys $violating]
-  foreach entry $chains {
-    foreach iterm [[[[lindex $entry 1 end] findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend band_loads [[$iterm getInst] getName]
-      }
-    }
-  }
-  foreach inst_name [lsort -unique $band_loads] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [dict exists $moved $inst_name] || ![regexp {^BUFx} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$y >= [$partition yMin] && $y < [$partition yMax]} {
-      continue
-    }
-    set input  [$inst findITerm A]
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
+    lassign [[$load getInst] getLocation] load_x load_y
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) <= $band_reach} {
+    set band        [band_of $load_y $partition $band_reach]
+    set driver_band [band_of $driver_y $partition $band_reach]
+    if {$band eq "" || ($driver_band ne "" && $driver_band ne $band) || abs($load_x - $driver_x) <= $band_step} {
       continue
     }
-    set row_y [expr {$y < [$partition yMin] ? [$partition yMin] + $lift : [$partition yMax] - $lift}]
-    insert_buffer -buffer_cell $band_cell -load_pins [list [sta::find_pin [$input getName]]] \
-      -buffer_name band_repeater_ -net_name band_repeater_net_ \
-      -location [list [expr {$x / double($dbu)}] [expr {[row_of $block $row_y] / double($dbu)}]]
-    incr band_repeaters
-    note [format "band span: %s at %.1f um from its driver %s gets a repeater above the band" $inst_name \
-      [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] [[$driver getInst] getName]]
+    # The channel repeaters' nets are kept from repair as dont-touch, which
+    # insert_buffer refuses, so the mark comes off for the insertion and goes
+    # back on every piece of the span.
+    set kept  [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set row_y [expr {$band eq "south" ? [$partition yMin] - [row_height $block] : [$partition yMax]}]
+    set count [expr {int(ceil(abs($load_x - $driver_x) / $band_step)) - 1}]
+    set sink  $load
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set x [expr {$driver_x + ($load_x - $driver_x) * $k / double($count + 1)}]
+      set repeater [insert_buffer -buffer_cell $band_cell -load_pins [list [sta::find_pin [$sink getName]]] \
+        -buffer_name band_repeater_ -net_name band_repeater_net_ \
+        -location [list [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]]
+      set repeater [sta::sta_to_db_inst $repeater]
+      [[$repeater findITerm Y] getNet] setDoNotTouch $kept
+      set sink [$repeater findITerm A]
+      incr band_repeaters
+    }
+    [$sink getNet] setDoNotTouch $kept
+    incr band_spans
+    note [format "band span: %s/%s %.1f um along the %s band from %s takes %d repeaters" $inst_name $pin_name \
+      [expr {abs($load_x - $driver_x) / double($dbu)}] $band [[$driver getInst] getName] $count]
   }
+  timing_summary bands
 
   # --------------------------------------------------------------------------
   # Slew
   # --------------------------------------------------------------------------
   # The driver of each pin over its slew limit takes the next wider cell of
-  # its family and threshold voltage, in up to three rounds. A moved
-  # repeater keeps its size, since its old parasitics still stand here. A
+  # its family and threshold voltage, in up to three rounds. A
   # buffer that is already the widest of its family and drives many loads
   # is split instead: a second buffer of its size on the same input takes
   # the half of the loads farther from it. The scan enable nets of the
@@ -317,7 +403,7 @@ if {$step eq "repair"} {
         continue
       }
       set driver [[$iterm getNet] getFirstOutput]
-      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] && ![dict exists $moved [[$driver getInst] getName]]} {
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
         dict set drivers [$driver getInst] 1
       }
     }
@@ -360,42 +446,6 @@ if {$step eq "repair"} {
   repair_extracted 3
   rename repair_timing {}
   rename flow_repair_timing repair_timing
-
-  # --------------------------------------------------------------------------
-  # Hold at the input ports
-  # --------------------------------------------------------------------------
-  # repair_timing puts no buffer between a port and its port buffer, so an
-  # input that still misses hold there gets delay buffers ahead of its port
-  # buffer, one for each fast-corner step missing, if its setup slack keeps
-  # the same margin after as many slow-corner steps. mac_ready[1] kept -3.1
-  # ps of hold into u_port1 with 33.1 ps of setup (run top_n6).
-  set hold_margin 3.0
-  set port_pads   0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set port  [get_ports [$bterm getName]]
-    set hold  [get_property $port slack_min]
-    set setup [get_property $port slack_max]
-    if {![string is double -strict $hold] || $hold >= $hold_margin || ![string is double -strict $setup]} {
-      continue
-    }
-    set buffer [port_buffer $bterm]
-    set count  [expr {int(ceil(($hold_margin - $hold) / [lindex $pad_step 1]))}]
-    if {$buffer eq "" || $setup - $count * [lindex $pad_step 0] < $hold_margin} {
-      note [format "port %s keeps hold %.1f ps with setup %.1f ps" [$bterm getName] $hold $setup]
-      continue
-    }
-    lassign [[$buffer findITerm A] getAvgXY] found x y
-    for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell [lindex $::env(HOLD_BUF_CELL) 0] -load_pins [list [sta::find_pin [[$buffer findITerm A] getName]]] \
-        -buffer_name port_hold_eco_ -net_name port_hold_eco_net_ -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      incr port_pads
-    }
-    note [format "port %s hold %.1f ps, setup %.1f ps: %d delay buffers ahead of %s" [$bterm getName] $hold $setup $count [$buffer getName]]
-  }
-  timing_summary ports
 
   # --------------------------------------------------------------------------
   # Legalisation of the changed cells
@@ -441,8 +491,9 @@ if {$step eq "repair"} {
   puts $report [format "%-32s %s" "Source database" $::env(ECO_SOURCE)]
   puts $report [format "%-32s %s" "Partition clock delay buffers" [join [dict values [dict map {name count} $clock_pads {format "%s %d" $name $count}]] ", "]]
   puts $report [format "%-32s %d" "Port hold delay buffers" $port_pads]
-  puts $report [format "%-32s %d" "Repeaters above the bands" $band_repeaters]
-  puts $report [format "%-32s %d south, %d north" "Repeater chains out of bands" [dict get $moved_chains south] [dict get $moved_chains north]]
+  puts $report [format "%-32s %d" "Port cells made slower" $vt_steps]
+  puts $report [format "%-32s %s" "Partitions on an earlier trunk" [expr {$rewired eq "" ? "none" : [join $rewired ", "]}]]
+  puts $report [format "%-32s %d on %d spans" "Repeaters in the bands" $band_repeaters $band_spans]
   puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
   puts $report [format "%-32s %d" "Cells moved or reshaped" $changed]
   puts $report [format "%-32s %d" "New cells" $new_cells]

@@ -13,24 +13,14 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 ![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_f3)](runs/mtp_port_place.png)
 
-The design is **not signed off**. The RTL changed last at commit 2a3bb44:
-a flushed connection's open frame is freed through a discard list in the
-queue manager instead of the closed-frame queue, so neither the flush nor
-a `CONN_START` after it waits for a frame to leave, and age and pressure
-closes again take the closed-frame queue up to 15 frames. Run port_f3
-built the partition of this RTL from synthesis with its three-pass ECO
-stage: setup +31.6 ps at SS, hold +1.0 ps at FF, no slew miss, and its
-sign-off passes every check but the own floorplan check, which reads
-53.52% utilization against at most 53.5%. Run top_f2
-routed the top of this RTL with no violation and ran its ECO stage on the
-final partition views, after which it misses setup by 98.3 ps at SS on
-three endpoints, hold by 29.5 ps at FF on 306 and slew on 72 pins at SS,
-and its sign-off fails on those and on gate-level runs that stop on a
-partition assertion before the first reset arrives. The figures of runs
-port_n4 and top_n6_eco in the table below are of the RTL before commit
-79d0afb (commit bf6f9c4), on which the partition was signed off (`SIGNOFF
-PASS`) and the top was SIGNOFF OPEN on electrical and IR drop. The
-pictures show run top_n6_eco and run port_f3.
+The design is **not signed off**. The RTL changed last at commit 2bf1629:
+a flushed connection's open frame joins one chain of blocks that the queue
+manager frees by walking its links, so a flush close never waits for the
+frees of earlier flushes, and the RTL's assertions arm only after a reset of
+seven cycles. No layout of this RTL has finished yet. The layout figures
+below are of the RTL of commit 2a3bb44 (runs port_f3 and top_f2) and of
+the RTL before the flush close (runs port_n4 and top_n6_eco), as each row
+says, and the pictures show runs top_n6_eco and port_f3.
 
 The partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
 166.320 um (9.15 to 1). Every side-edge signal of the four outer partitions
@@ -38,32 +28,20 @@ passes a relay register in the second channel from the centre, the
 partition captures its message stream in a register at the pins, the
 top's input streams end at a register, and hold at the top's ports is
 repaired in the bands. The records are in `runs/`. The pictures are made
-by `flow/scripts/picture.py`.
-
-The RTL was frozen at commit 594abae. Each change since has its reason in
-its commit: the partition's assertions judged only after the first reset
-(commit 44c989f, the top's gate-level runs), the input capture register
-and second skid entry (commit 778fce5, design review R13 and U7), the
-relay stage (commit cd5746c, review U1), the scheduler's age pointer
-(commit 1b6eafc, failing bench runs of interface section 4.1), the
-registers at the top's input streams (commit bf6f9c4, review U8), the
-flush close (commits 79d0afb and 5b55594, bench runs of interface section
-5.3 in which a restarted connection lost its first message and released
-messages queued before its flush) and the discard list (commit 2a3bb44, a
-`CONN_START` after a flush that waited while 16 closed frames waited for a
-descriptor, 42 cycles against an access time of 27 in `+test=lost`).
+by `flow/scripts/picture.py`. The reason for each RTL change since the
+freeze at commit 594abae is in its commit message.
 
 ## Targets and results
 
-The figures of the current RTL (commit 2a3bb44) come from run port_f3,
-the partition built from synthesis with its ECO stage, from its `signoff
-run` and the own scripts on its final database, and from run top_f2, the
-top routed on the views of the routed port_f3 and timed after its ECO
-stage, each mode and corner alone, on the final partition views. The rows
-that name runs port_n4 and top_n6_eco are of the RTL before the flush
-close (commit bf6f9c4): the partition's `signoff run` on run port_n4, the
-top's at commit 9e03722 on run top_n6_eco, and the own scripts on them.
-The bench figures come from the bench of this commit.
+The layout figures come from run port_f3, the partition of commit 2a3bb44
+built from synthesis with its ECO stage, from its `signoff run` and the own
+scripts on its final database, and from run top_f2, the top of that RTL
+routed on the views of port_f3 and timed after its ECO stage, each mode and
+corner alone, on the final partition views. The rows that name runs port_n4
+and top_n6_eco are of the RTL before the flush close (commit bf6f9c4): the
+partition's `signoff run` on run port_n4, the top's at commit 9e03722 on
+run top_n6_eco, and the own scripts on them. The bench figures come from
+the bench of commit 2bf1629.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -94,96 +72,47 @@ The bench figures come from the bench of this commit.
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the two Murphi models (`make model`),
-the full RTL of both levels at 32 destinations with the changes of the
-plan's revision and the flush close, the self-checking bench with its
-twelve runs and the restart cases of interface section 5.3, mutant and
-coverage checks passing, constraints by mode for both levels, the
-partition's flow to GDS and its three-pass ECO stage, the partition views
-with input checks measured with the derates and a check of the output
-arcs against the top's derates, the top's flow with the relay registers,
-the channel repeaters, the port hold buffers in the bands and the trunk
-balanced on the routes, the top's ECO stage, the scan and MBIST maps, the
-hand-off packing (`make handoff`), the own scripts, and `make signoff`.
-The partition of the current RTL is signed off (SIGNOFF PASS, run
-port_f3). On the RTL before the flush close the partition was signed off
-(run port_n4) and its top reached slack and hold in every mode and corner
-(run top_n6_eco).
+the full RTL of both levels at 32 destinations, the self-checking bench
+with its twelve runs, mutant and coverage checks, constraints by mode for
+both levels, the partition's flow to GDS with its three-pass ECO stage and
+its views, the top's flow with the relay registers, the channel repeaters,
+the port hold buffers in the bands and the trunk balanced on the routes,
+the top's ECO stage, the scan and MBIST maps, the hand-off packing
+(`make handoff`), the own scripts, and `make signoff`. The partition of
+commit 2a3bb44 is signed off (SIGNOFF PASS, run port_f3).
 
 Open, with the cause:
 
-- The partition of the current RTL (run port_f3) is signed off (SIGNOFF
-  PASS), but its utilization after the ECO stage is 53.52% against at
-  most 53.5% (`floorplan/utilization`). The discard list adds about 200
-  cells, and an area recovery on paths with slack to spare was not run
-  (`runs/port_f3.rst`).
-- A `CONN_START` right after a flush waits beyond the access time when
-  the flush finds the four-entry discard list full, which ten flushes of
-  full open frames back to back reach (49 cycles against 29,
-  `conn_start_discard_full`). Interface section 5.3 states it.
-- The top of the current RTL (run top_f2) is routed with no violation and
-  has been through its ECO stage on the final partition views. It then
-  misses setup by 98.3 ps at SS on three endpoints, hold by 29.5 ps at FF
-  on 306 endpoints and slew on 72 pins at SS and 47 at FF; the repair
-  session had estimated +4.3 ps and -19.7 ps before the changed nets were
-  routed (`runs/top_f2.rst`). The setup misses and the worst slew pins
-  are the configuration read data into `u_mgmt.cfg_rdata_q`. Its sign-off
-  (SIGNOFF FAIL) also fails every gate-level run with two of its four
-  start states: an assertion of `u_port7.u_regs` fires 2 ns after the
-  start, before the first reset reaches the outer partition; the cause is
-  not found (`mtp_top:gatesim`). The scan shift through all 136 chains,
-  MBIST on the final netlists, the four-state reset check, the top's
-  floorplan check and its SLVT share (24.7%) pass on it.
-- Top slew (run top_n6_eco): 12 pins over 320 ps at SS and 26 at FF,
-  worst 464 ps. The ECO lifted the band-row repeater chains 40 um, and the
-  spans of about 185 um from their last repeater to the `scan_out` port
-  buffers in the centre's south band then ran 60 to 115 um on M2. The ECO
-  stage now puts a repeater 40 um above the band on such spans (commit
-  5584d98, 30 in its dry run); it has not been routed. At FF the scan
-  enable pins behind the split buffers read up to 337 ps. Since commit
-  10f91dc the floorplan keeps such chains over the partitions (no channel
-  repeater in a band row after placement in run top_c1), repair after
-  global routing works to a fanout limit of 40, and a split buffer stands
-  beside the one it splits; none of this has been routed.
+- The current RTL (commit 2bf1629) has not been laid out or signed off at
+  either level.
+- Partition utilization is 53.52% against at most 53.5% after the ECO
+  stage of run port_f3 (`floorplan/utilization`). The ECO stage now
+  narrows buffers with setup to spare until cells and macros take at most
+  53.4% of the core; that has not been run to the end.
+- The top of run top_f2 misses setup by 98.3 ps at SS on three endpoints
+  (configuration read data into `u_mgmt.cfg_rdata_q`), hold by 29.5 ps at
+  FF on 306 endpoints and slew on 72 pins at SS and 47 at FF
+  (`mtp_top:slack`, `mtp_top:electrical`, `runs/top_f2.rst`). Its ECO stage
+  had moved repeater chains out of the bands, whose spans were then routed
+  through the band on M2 to M4, and had rerouted a clock trunk net, which
+  made `u_port6` and `u_port7` 13 ps later at FF. The ECO stage no longer
+  does either, and pads the ports' hold within each partition's input
+  window instead; it has not been routed.
+- Gate-level runs of the top (run top_f2) stopped on an assertion of
+  `u_port7.u_regs` before the first reset with two of the four start
+  states (`mtp_top:gatesim`). The reset registers ahead of the partition
+  have no reset, so their start state gave a one-cycle reset and then a
+  release with random request state, and the checks armed on it. The
+  checks now arm only on a reset of seven cycles; no netlist of this RTL
+  has been simulated yet.
 - Top IR drop (`tool:` row): the command takes each partition's current
   into the centre of each of its M5 supply straps and reads 6.11% since the
   M6 straps over the partitions were halved; with the current taken along
   the straps, `scripts/ir_spread.tcl` reads 0.81% on the same layout (run
   top_n6_eco).
-- Flat timing (runs top_n6_eco and port_n4, RTL before the flush close):
-  setup -2.0 ps at SS and hold -8.4 ps at FF, both into `u_port1`. The
-  views of those runs carried the model's input checks, which
-  `write_timing_model` writes without the SDC's derates (hold of
-  `in_data[140]`: 121.2 ps in the view, 138.2 ps flat). The views now
-  carry each input's setup and hold measured with the derates (commit
-  0a9cbc9, 134.9 ps there). The output arcs stay as the model writes them,
-  because the top's `set_timing_derate -cell_delay` scales them by the
-  same 5% as any cell arc, and each view is refused where that would time
-  an output optimistically (commit 93dfaca). No routed top has been built
-  on such views. The committed excerpts in `runs/flat_timing/` are those
-  of runs top_f2 and port_f3, as `runs/flat_timing/summary.txt` says.
-- `make signoff` has not given a signed-off top. In a clean clone (run
-  top_c1, resumed from its stamps) it signed the partition off again,
-  SIGNOFF PASS with setup +3.8 ps and hold +4.5 ps after the moved
-  `out_ready` buffer, and rebuilt the top on the derated views. That top's
-  global routes reached `u_port2`, `u_port3` and `u_port5` 70 to 93 ps
-  late, and only their inputs missed hold, so about 4,100 BUFx2 went into
-  the north band and the repair's routes left the clock 230 ps late; it was
-  not routed. Since commit f98141c the tree is balanced again on the global
-  routes before any repair, and the ports' hold takes the kit's HB1xp67 to
-  HB4xp67. In the same clone (run top_c2) the partitions' clock pins then
-  lay within 469.7 to 485.4 ps at SS through the stage, 776 hold cells went
-  into the bands, hold ended at +0.6 ps in the flow's constraints and the
-  stage took 51 minutes (`runs/top_c2.rst`). It routed with no violation
-  in 1 hour 41 minutes; before its ECO stage the extracted top misses hold
-  by 21.2 ps at FF in the flow's constraints. Its ECO stage, with a hold
-  repair of up to 5% of the instances, estimated setup at -1.1 ps and hold
-  at -10.6 ps on four `mac_ready` inputs into `out_ready`, the partition's
-  output clock gate enable, whose window between setup and hold is too
-  narrow for delay buffers. Routed and extracted, that ECO reads -676.6 ps
-  of setup on six configuration nets, because the 186 repeater chains it
-  moved out of the bands were routed with long detours (146 fF on a 186 um
-  span); the chain move has not been narrowed yet, and sign-off of that
-  top has not been run.
+- Flat timing of runs top_f2 and port_f3: setup -108.7 ps at SS into
+  `u_mgmt.cfg_rdata_q`, hold -28.1 ps at FF from `mac_ready[6]`
+  (`flat_timing`, `runs/flat_timing/`).
 - Two workload seeds outside the listed runs miss the message rate by up
   to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
   out of free blocks while the storage-pressure rule, which counts blocks
@@ -200,14 +129,13 @@ Open, with the cause:
   holds; not proved),
   `mtp_framer.sv:295` (equivalent, the header also waits for its first
   payload word), and `mtp_replay.sv:359` (equivalent, a load enable that only
-  rewrites the held value). `mtp_scheduler.sv:330` (line 309 before commit
-  79d0afb, a pressure close held by a full closed-frame queue while
+  rewrites the held value). `mtp_scheduler.sv:330` (a pressure close held by a full closed-frame queue while
   pressure ends) is caught by the close audit in `+test=queueing +seed=8`,
   whose case holds such a close only while the frame builder absorbs six
   frames with `mac_ready` low, at 15 entries. The bench case that kills
-  `mtp_queue.sv:475` (line 468 before commit 2a3bb44) depends on the
-  internal order of link slots for seed 8, as does the case that kills
-  the discard walk's buffer search (`mtp_queue.sv:609`). The restart
+  `mtp_queue.sv:484` depends on the internal order of link slots for
+  seed 8, as does the case that kills the discard walk's buffer search
+  (`mtp_queue.sv:648`). The restart
   cases of `+test=lost` reach 16 waiting closed frames only through the
   depths of the closed-frame queue and the frame builder
   (`bench_restart_reach`).

@@ -1093,11 +1093,13 @@ following table.
        7-block open frames in turn, each flush and ``CONN_START`` answered
        within the access time, after which the port must take its 512
        single-granule messages of storage again, a flush of an open frame
-       whose links still wait in the link buffer, and ten flushes back to
-       back that fill the discard list, with a ``CONN_START`` behind them
-       whose next message must leave alone in its frame
+       whose links still wait in the link buffer, and at ports 5 and 7 the
+       flushes of 4 to 12 connections with 8-block open frames back to
+       back, with a ``CONN_START`` of the last and a ``TOP_ID`` read behind
+       them, each answered within the access time, whose next message must
+       leave alone in its frame
    * - ``+test=restart``
-     - The seven restart cases of ``+test=lost`` at ports 2 and 7 alone. The run is
+     - The seven restart cases of ``+test=lost`` at ports 2, 5 and 7 alone. The run is
        not in the sign-off list, which holds at most twelve runs
    * - ``+test=malformed``
      - Bad size and destination, disabled connection, missing and early

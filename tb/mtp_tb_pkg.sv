@@ -55,6 +55,9 @@ package mtp_tb_pkg;
   // Port of the discard-list case, an outer port away from the restart cases
   localparam int DISCARD_PORT = PORTS - 1;
 
+  // Inner port of the flush-burst case, which also runs at DISCARD_PORT
+  localparam int BURST_PORT = 5;
+
   class mtp_tb_words;
     fab_item_t item [$];
 
@@ -4024,88 +4027,124 @@ package mtp_tb_pkg;
       skid_fill(one_port(p), CONN, CONN + 1);
     endtask
 
-    // Open frames of eight blocks on several connections, flushed back to
-    // back while a backlog of full frames streams out, so that the discard
-    // list fills and the last flush waits to take its frame. The last
-    // connection is restarted right after its flush answer, at the next_seq
-    // it had before the flush, and one message follows the CONN_START
-    // answer in the next cycle. That message must leave alone in the frame
-    // numbered by the CONN_START, and no flushed message may ever leave.
-    // The CONN_START answer is only reported, not held to the access time,
-    // because it waits for the flush close and that close waits for the
-    // list.
-    task case_discard_list_full(int p);
-      localparam int FIRST   = 1;
-      localparam int FLUSHES = 10;
-      localparam int BACKLOG = 4;
-      int          flushed_message [FLUSHES][$];
+    // Flushes of K connections with open frames of eight blocks, back to
+    // back with a CONN_START of the last and a TOP_ID read, for K of 4 to
+    // 12. Every answer must come within the access time, whatever the
+    // flushes discard, and one message after the CONN_START answer must
+    // leave alone in the frame that the CONN_START numbered.
+    task case_flush_burst_start(int p);
+      localparam int FIRST    = 1;
+      localparam int FEWEST   = 4;
+      localparam int MOST     = 12;
+      localparam int MESSAGES = 6;
+      localparam int IDLE     = 50;
+      localparam int ENABLED  = DESTINATIONS - 1;
+      int          flushed_message [MOST][MESSAGES];
+      int          flush_id [MOST];
       int          restart_message;
       int          conn;
-      int          last_id;
       int          start_id;
+      int          read_id;
+      int          frames_before;
       logic [31:0] dropped_before;
       logic [31:0] dropped_after;
-      logic [15:0] next_before;
       logic [15:0] restart_seq;
-      longint      limit;
-      longint      first_taken;
+      logic [15:0] enabled_seq;
+      longint      start_limit;
+      longint      read_limit;
+      longint      took;
+      longint      flush_longest;
       longint      start_taken;
       longint      start_answer;
+      longint      read_taken;
+      longint      read_answer;
+      longint      read_from;
+      string       name;
 
-      set_phase($sformatf("CONN_START behind a full discard list, port %0d", p));
-      prepare_restart(p, DESTINATIONS - 1, FIRST, dropped_before, next_before);
-      access_limit(p, limit);
-      set_age(one_port(p), 65535);
+      set_phase($sformatf("CONN_START behind back-to-back flushes of eight-block open frames, port %0d", p));
+      configure_headers(p);
+      for (int flushes = FEWEST; flushes <= MOST; flushes += 2) begin
+        conn = FIRST + flushes - 1;
+        name = $sformatf("CONN_START behind %0d flushes", flushes);
+        prepare_restart(p, DESTINATIONS - 1, conn, dropped_before, restart_seq);
+        access_limit(p, start_limit);
+        access_at_rest(TOP_TARGET, OP_READ, REG_TOP_ID, read_limit);
+        set_age(one_port(p), 65535);
+        mac_ready_pct[p] = 100;
+        acker_on[p]      = 1'b1;
 
-      // Backlog and open frames of 31 granules
-      mac_ready_pct[p] = 0;
-      for (int d = FIRST + FLUSHES; d < FIRST + FLUSHES + BACKLOG; d++) push_granules(p, d, FRAME_GRANULES);
-      for (int k = 0; k < FLUSHES; k++) begin
-        conn = FIRST + k;
-        for (int m = 0; m < 6; m++) flushed_message[k].push_back(watch_message(p, conn, 2));
-        flushed_message[k].push_back(watch_message(p, conn, 0));
-      end
-      wait_fabric_idle(2000);
-      step(8);
+        // A CONN_START of an enabled connection, which changes nothing
+        enabled_seq = model.port[p].next_seq[ENABLED] + 16'h8000;
+        write_in_time(p, REG_CONN_START, {10'h0, 6'(ENABLED), enabled_seq}, start_limit,
+                      $sformatf("%s: CONN_START(%0d) of an enabled connection", name, ENABLED), took);
+        mgmt_check(p, REG_STATE_BASE + 12'(ENABLED));
+        mgmt_sync();
 
-      // Flushes and the restart of the last connection, back to back
-      mac_ready_pct[p] = 100;
-      conn        = FIRST + FLUSHES - 1;
-      restart_seq = model.port[p].next_seq[conn];
-      mgmt_sync();
-      first_taken = cycle;
-      for (int k = 0; k < FLUSHES; k++) last_id = mgmt_push(OP_WRITE, p, REG_CONN_FLUSH, 32'(FIRST + k));
-      start_id = mgmt_push(OP_WRITE, p, REG_CONN_START, {10'h0, 6'(conn), restart_seq});
-      mgmt_wait(start_id);
-      restart_message = watch_message(p, conn, 0);
-      start_taken  = model.finished.exists(start_id) ? model.finished[start_id].last_cycle : -1;
-      start_answer = model.finished.exists(start_id) ? model.finished[start_id].answer_cycle : -1;
-      $display("NOTE port %0d: %0d flushes requested from cycle %0d, the last answered at cycle %0d, CONN_START(%0d) %04h taken at cycle %0d and answered %0d cycles later (access time %0d)",
-               p, FLUSHES, first_taken, model.finished.exists(last_id) ? model.finished[last_id].answer_cycle : -1,
-               conn, restart_seq, start_taken, start_answer - start_taken, limit);
-
-      set_age(one_port(p), 0);
-      drain();
-      mgmt_read(p, REG_MSG_DROPPED, dropped_after);
-      for (int k = 0; k < FLUSHES; k++) begin
-        foreach (flushed_message[k][m]) begin
-          if (watch[flushed_message[k][m]].seen != 0)
-            mismatch($sformatf("full discard list: port %0d message %0d to connection %0d taken at cycle %0d and discarded by the flush left as %s",
-                               p, m, FIRST + k, watch[flushed_message[k][m]].taken, watch_place(flushed_message[k][m])));
+        // Open frames of 30 granules, then an idle port
+        for (int k = 0; k < flushes; k++) begin
+          for (int m = 0; m < MESSAGES; m++) flushed_message[k][m] = watch_message(p, FIRST + k, 2);
         end
-      end
-      if (watch[restart_message].seen != 1 || watch[restart_message].conn != conn ||
-          watch[restart_message].seq != restart_seq || watch[restart_message].messages != 1)
-        mismatch($sformatf("full discard list: port %0d message to connection %0d taken at cycle %0d after the CONN_START answer at cycle %0d left as %s, expected alone in seq %04h",
-                           p, conn, watch[restart_message].taken, start_answer, watch_place(restart_message), restart_seq));
-      if (dropped_after != dropped_before)
-        mismatch($sformatf("full discard list: port %0d MSG_DROPPED read %0d after the restart and %0d before, though no message was dropped",
-                           p, dropped_after, dropped_before));
-      watch.delete();
+        wait_fabric_idle(2000);
+        step(IDLE);
+        frames_before = model.port[p].new_frames;
 
-      // Flushed connections back in service
-      for (int k = 0; k < FLUSHES - 1; k++) start_conn(p, FIRST + k, model.port[p].next_seq[FIRST + k]);
-      mgmt_sync();
+        // Flushes, the CONN_START and the read, back to back
+        for (int k = 0; k < flushes; k++) flush_id[k] = mgmt_push(OP_WRITE, p, REG_CONN_FLUSH, 32'(FIRST + k));
+        start_id = mgmt_push(OP_WRITE, p, REG_CONN_START, {10'h0, 6'(conn), restart_seq});
+        read_id  = mgmt_push(OP_READ, TOP_TARGET, REG_TOP_ID, '0);
+        mgmt_wait(start_id);
+        restart_message = watch_message(p, conn, 0);
+        mgmt_wait(read_id);
+        start_taken  = model.finished.exists(start_id) ? model.finished[start_id].last_cycle : -1;
+        start_answer = model.finished.exists(start_id) ? model.finished[start_id].answer_cycle : -1;
+        read_taken   = model.finished.exists(read_id) ? model.finished[read_id].last_cycle : -1;
+        read_answer  = model.finished.exists(read_id) ? model.finished[read_id].answer_cycle : -1;
+        read_from    = (read_taken > start_answer) ? read_taken : start_answer;
+        flush_longest = 0;
+        for (int k = 0; k < flushes; k++) begin
+          took = model.finished.exists(flush_id[k]) ? model.finished[flush_id[k]].answer_cycle - model.finished[flush_id[k]].last_cycle : -1;
+          if (took > flush_longest) flush_longest = took;
+          if (took < 0 || took > start_limit)
+            mismatch($sformatf("%s: port %0d CONN_FLUSH(%0d) answered %0d cycles after its last word, beyond the access time of %0d cycles",
+                               name, p, FIRST + k, took, start_limit));
+        end
+        $display("NOTE port %0d: %0d flushes answered in at most %0d cycles, CONN_START(%0d) %04h taken at cycle %0d and answered %0d cycles later (access time %0d), TOP_ID read taken at cycle %0d and answered %0d cycles later, %0d after the CONN_START answer (%0d at rest)",
+                 p, flushes, flush_longest, conn, restart_seq, start_taken, start_answer - start_taken, start_limit,
+                 read_taken, read_answer - read_taken, read_answer - start_answer, read_limit);
+        if (start_answer < 0 || start_answer - start_taken > start_limit)
+          mismatch($sformatf("%s: port %0d CONN_START(%0d) taken at cycle %0d answered %0d cycles later, beyond the access time of %0d cycles",
+                             name, p, conn, start_taken, start_answer - start_taken, start_limit));
+        if (read_answer < 0 || read_answer - read_from > read_limit)
+          mismatch($sformatf("%s: TOP_ID read taken at cycle %0d answered at cycle %0d, %0d cycles after the CONN_START answer at cycle %0d, where a read at rest takes %0d",
+                             name, read_taken, read_answer, read_answer - start_answer, start_answer, read_limit));
+
+        // The restart frame closes and leaves
+        set_age(one_port(p), 0);
+        drain();
+        mgmt_read(p, REG_MSG_DROPPED, dropped_after);
+        for (int k = 0; k < flushes; k++) begin
+          for (int m = 0; m < MESSAGES; m++) begin
+            if (watch[flushed_message[k][m]].seen != 0)
+              mismatch($sformatf("%s: port %0d message %0d to connection %0d taken at cycle %0d and discarded by the flush left as %s",
+                                 name, p, m, FIRST + k, watch[flushed_message[k][m]].taken, watch_place(flushed_message[k][m])));
+          end
+        end
+        if (watch[restart_message].seen != 1 || watch[restart_message].conn != conn ||
+            watch[restart_message].seq != restart_seq || watch[restart_message].messages != 1)
+          mismatch($sformatf("%s: port %0d message to connection %0d taken at cycle %0d after the CONN_START answer at cycle %0d left as %s, expected alone in seq %04h",
+                             name, p, conn, watch[restart_message].taken, start_answer, watch_place(restart_message), restart_seq));
+        if (model.port[p].new_frames - frames_before != 1)
+          mismatch($sformatf("%s: port %0d sent %0d new frames after the flushes, expected the restart frame alone",
+                             name, p, model.port[p].new_frames - frames_before));
+        if (dropped_after != dropped_before)
+          mismatch($sformatf("%s: port %0d MSG_DROPPED read %0d after the restart and %0d before, though no message was dropped",
+                             name, p, dropped_after, dropped_before));
+        watch.delete();
+
+        // Flushed connections back in service
+        for (int k = 0; k < flushes - 1; k++) start_conn(p, FIRST + k, model.port[p].next_seq[FIRST + k]);
+        mgmt_sync();
+      end
     endtask
 
     // ------------------------------------------------------------------------
@@ -4931,7 +4970,8 @@ package mtp_tb_pkg;
       case_restart_fill_queue(RESTART_PORT);
       case_restart_flight_full(RESTART_PORT);
       case_restart_discard(DISCARD_PORT);
-      case_discard_list_full(DISCARD_PORT);
+      case_flush_burst_start(BURST_PORT);
+      case_flush_burst_start(DISCARD_PORT);
       case_discard_buffered(DISCARD_PORT);
       read_conn_states(p);
       read_all_counters(all);
@@ -4946,9 +4986,10 @@ package mtp_tb_pkg;
       case_restart_fill_queue(RESTART_PORT);
       case_restart_flight_full(RESTART_PORT);
       case_restart_discard(DISCARD_PORT);
-      case_discard_list_full(DISCARD_PORT);
+      case_flush_burst_start(BURST_PORT);
+      case_flush_burst_start(DISCARD_PORT);
       case_discard_buffered(DISCARD_PORT);
-      read_all_counters(one_port(RESTART_PORT) | one_port(DISCARD_PORT));
+      read_all_counters(one_port(RESTART_PORT) | one_port(BURST_PORT) | one_port(DISCARD_PORT));
       finish_run();
     endtask
 

@@ -543,19 +543,15 @@ module mtp_ingress
   // arrives. Only a reset of CHECK_ARM_CYCLES cycles arms the checks.
   // The lookup of a stray word after reset, neither a header nor part of a
   // message, is never used and is not judged.
-  int   reset_run    = 0;
-  logic checks_armed = 1'b0;
+  logic [CHECK_ARM_CYCLES-2:0] reset_history = '0;
+  logic                        checks_armed  = 1'b0;
   logic lookup_used;
 
   assign lookup_used = word_valid_q && (header_valid || message_active_q);
 
   always_ff @(posedge clk) begin
-    if (func_rst_n) begin
-      reset_run <= 0;
-    end else if (reset_run < CHECK_ARM_CYCLES) begin
-      reset_run <= reset_run + 1;
-    end
-    if (!func_rst_n && reset_run >= CHECK_ARM_CYCLES - 1) begin
+    reset_history <= {reset_history[CHECK_ARM_CYCLES-3:0], !func_rst_n};
+    if (!func_rst_n && &reset_history) begin
       checks_armed <= 1'b1;
     end
   end

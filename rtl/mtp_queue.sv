@@ -1185,16 +1185,12 @@ module mtp_queue
   // The reset registers ahead of this logic have no reset of their own, so
   // their start state can look like a short reset before the real one
   // arrives. Only a reset of CHECK_ARM_CYCLES cycles arms the checks.
-  int   reset_run    = 0;
-  logic checks_armed = 1'b0;
+  logic [CHECK_ARM_CYCLES-2:0] reset_history = '0;
+  logic                        checks_armed  = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (func_rst_n) begin
-      reset_run <= 0;
-    end else if (reset_run < CHECK_ARM_CYCLES) begin
-      reset_run <= reset_run + 1;
-    end
-    if (!func_rst_n && reset_run >= CHECK_ARM_CYCLES - 1) begin
+    reset_history <= {reset_history[CHECK_ARM_CYCLES-3:0], !func_rst_n};
+    if (!func_rst_n && &reset_history) begin
       checks_armed <= 1'b1;
     end
   end

@@ -107,6 +107,11 @@ port_f3 (ECO pass 2)   mtp_port  ECO, extracted     +31.60      0             -0
 port_f3 (ECO pass 3)   mtp_port  ECO, extracted     +31.58      0             +1.03   0         0      15,372 incl. macros (53.52%)
 top_f2 (final)         mtp_top   GDS, extracted     +10.09      0             -33.10  0         0      n/r (ECO repair session on the final partition views; 1,799 slew pins)
 top_f2 (ECO)           mtp_top   ECO, extracted     -98.27      -0.111        -29.54  0         0      n/r (each mode and corner alone, final partition views; 72 slew pins at SS)
+port_g1 (route)        mtp_port  global route       -95.96      -38.83        n/r     0         n/r    n/r
+port_g1 (final)        mtp_port  GDS, extracted     -17.88      -0.34         +0.06   0         0      n/r
+port_g1 (ECO pass 1)   mtp_port  ECO, extracted     +7.20       0             +4.56   0         0      n/r (14,370 nets routed again)
+port_g1 (ECO pass 2)   mtp_port  ECO, extracted     +23.40      0             +4.70   0         0      n/r (946 nets routed again)
+port_g1 (ECO pass 3)   mtp_port  ECO, extracted     +13.53      0             +4.63   0         0      15,444 incl. macros (53.78%)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -160,3 +165,5 @@ Records:
   synthesis, its ECO passes and sign-off
 - `top_f2 <top_f2.rst>`_, the top of the discard list routed on the
   routed port_f3 and taken through its ECO stage
+- `port_g1 <port_g1.rst>`_, the partition of the discard chain from
+  synthesis, its ECO passes with the area step, and sign-off

@@ -5,18 +5,18 @@ mtp_port,bench_mbist_cycles,10516
 mtp_port,bench_msg_words_per_kcycle,1000
 mtp_port,bench_replay_latency_cycles,11
 mtp_port,bench_stall_words_past_storage,0
-mtp_port,cell_area_um2,9721.08
+mtp_port,cell_area_um2,9793.44
 mtp_port,core_area_um2,28719.9
 mtp_port,die_area_um2,28833.4
 mtp_port,excepted_endpoints,0
 mtp_port,exceptions,9
-mtp_port,hold_slack_ns,0.00103
+mtp_port,hold_slack_ns,0.004625
 mtp_port,period_ns,0.941
-mtp_port,power_mw,112.298
-mtp_port,setup_slack_ns,0.031581
-mtp_port,synth_cells,64306
-mtp_port,timed_endpoints,68514
-mtp_port,wire_length_um,463899
+mtp_port,power_mw,112.353
+mtp_port,setup_slack_ns,0.013529
+mtp_port,synth_cells,65392
+mtp_port,timed_endpoints,68454
+mtp_port,wire_length_um,471471
 mtp_top,bench_acks_per_kcycle,1000
 mtp_top,bench_frame_words_per_kcycle,1000
 mtp_top,bench_mbist_cycles,10516

@@ -121,9 +121,10 @@ burst case no longer reaches because the close now lands before the
 Own scripts
 -----------
 
-``scripts/check_floorplan.tcl`` on the final database passes every item
-but utilization, and ``scripts/vt_share.tcl`` reads 10.7% SLVT (7,823 of
-73,008 cells)::
+``scripts/sram_slack.tcl`` on the sign-off SPEF at SS reads 56.5 ps at
+the worst SRAM pin (``u_desc`` input), ``scripts/vt_share.tcl`` 10.7% SLVT
+(7,823 of 73,008 cells), and ``scripts/check_floorplan.tcl`` on the final
+database passes every item but utilization::
 
     OPEN utilization            53.78% of 28720 um2 core (cells 9793, macros 5651 um2, taps and fill 12202 um2 left out), final, target 52.5 to 53.5%
 

@@ -11,16 +11,17 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 ![mtp_top routed and assembled, 1,522.368 x 166.320 um (run top_n6_eco)](runs/mtp_top_place.png)
 
-![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_f3)](runs/mtp_port_place.png)
+![mtp_port routed after its ECO stage, 177.984 x 162.000 um (run port_g1)](runs/mtp_port_place.png)
 
-The design is **not signed off**. The RTL changed last at commit 2bf1629:
-a flushed connection's open frame joins one chain of blocks that the queue
-manager frees by walking its links, so a flush close never waits for the
-frees of earlier flushes, and the RTL's assertions arm only after a reset of
-seven cycles. No layout of this RTL has finished yet. The layout figures
-below are of the RTL of commit 2a3bb44 (runs port_f3 and top_f2) and of
-the RTL before the flush close (runs port_n4 and top_n6_eco), as each row
-says, and the pictures show runs top_n6_eco and port_f3.
+The design is **not signed off**. The RTL changed last at commit 41e3657.
+Run port_g1 built the partition of this RTL from synthesis through its ECO
+stage, and its sign-off passes (SIGNOFF PASS) with setup +13.5 ps at SS and
+hold +4.6 ps at FF; the own floorplan check reads 53.78% utilization
+against at most 53.5%. The top of this RTL (run top_g1) is being built on
+the views of port_g1 and has no result yet. The top figures below are of
+the RTL of commit 2a3bb44 (run top_f2 on the partition of run port_f3) and
+of the RTL before the flush close (run top_n6_eco), as each row says, and
+the pictures show runs top_n6_eco and port_g1.
 
 The partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
 166.320 um (9.15 to 1). Every side-edge signal of the four outer partitions
@@ -33,11 +34,12 @@ freeze at commit 594abae is in its commit message.
 
 ## Targets and results
 
-The layout figures come from run port_f3, the partition of commit 2a3bb44
-built from synthesis with its ECO stage, from its `signoff run` and the own
-scripts on its final database, and from run top_f2, the top of that RTL
-routed on the views of port_f3 and timed after its ECO stage, each mode and
-corner alone, on the final partition views. The rows that name runs port_n4
+The partition figures come from run port_g1, the partition of commit
+41e3657 built from synthesis with its ECO stage, from its `signoff run`
+(commit 41e3657) and the own scripts on its final database. The top
+figures come from run top_f2, the top of commit 2a3bb44 routed on the views
+of run port_f3 and timed after its ECO stage, each mode and corner alone,
+on the final partition views. The rows that name runs port_n4
 and top_n6_eco are of the RTL before the flush close (commit bf6f9c4): the
 partition's `signoff run` on run port_n4, the top's at commit 9e03722 on
 run top_n6_eco, and the own scripts on them. The bench figures come from
@@ -45,27 +47,27 @@ the bench of commit 2bf1629.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, func and mbist, partition | 941 ps | setup +31.58 ps at SS in every mode (run port_f3) | signoff on run port_f3 | met |
+| Clock, func and mbist, partition | 941 ps | setup +13.53 ps at SS in every mode (run port_g1) | signoff on run port_g1 | met |
 | Clock, func and mbist, top | 941 ps | -98.27 ps at SS on 3 endpoints after the ECO stage (run top_f2); +12.9 ps on the RTL before the flush close (run top_n6_eco) | ECO measuring step on run top_f2, signoff on run top_n6_eco | open |
-| Hold at FF | 0 ps or better | partition +1.03 ps (run port_f3); top -29.54 ps on 306 endpoints after its ECO stage (run top_f2) | signoff on run port_f3, ECO measuring step on run top_f2 | partition met, top open |
+| Hold at FF | 0 ps or better | partition +4.63 ps (run port_g1); top -29.54 ps on 306 endpoints after its ECO stage (run top_f2) | signoff on run port_g1, ECO measuring step on run top_f2 | partition met, top open |
 | Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
 | MBIST duration | under 30,000 cycles | 10,516 | bench | met |
 | MBIST reports a stuck bit by partition and macro | every instance | final netlists of runs top_f2 and port_f3: no fault, all 128 at once and `u_port5 u_ring2` alone, each reported by partition and macro, 10,516 cycles; outer partitions alone in the bench (`u_port0 u_qram5`, `u_port7 u_dtab1`) | `scripts/mbist_netlist`, bench | met |
-| Mutants caught | 85% (control 70%) | partition 96.7% (85%) on run port_f3, top 100% (85%) | signoff on run port_f3, CI on the top | met |
-| Coverage over all runs | 90% of lines and branches | partition 99.54% and 99.03% (run port_f3), top in CI | signoff on run port_f3, CI | met |
-| SRAM-pin setup slack in func | at least 40 ps | 119.1 ps worst, at the `u_qram0` input, on the sign-off SPEF at SS (run port_f3) | `scripts/sram_slack.tcl` | met |
-| SLVT share | at most 35% | partition 9.6% (run port_f3), top 24.7% (run top_f2, 7,141 of 28,911 cells) | `scripts/vt_share.tcl` | met |
-| Partition utilization | 53% within 0.5 | 53.52% of 28,720 um2 (`floorplan/utilization`) | `scripts/check_floorplan.tcl` on run port_f3 | open |
+| Mutants caught | 85% (control 70%) | partition 90% (90%) on run port_g1, top 100% (85%) | signoff on run port_g1, CI on the top | met |
+| Coverage over all runs | 90% of lines and branches | partition 99.18% and 98.58% (run port_g1), top in CI | signoff on run port_g1, CI | met |
+| SRAM-pin setup slack in func | at least 40 ps | 56.5 ps worst, at the `u_desc` input, on the sign-off SPEF at SS (run port_g1) | `scripts/sram_slack.tcl` | met |
+| SLVT share | at most 35% | partition 10.7% (run port_g1, 7,823 of 73,008 cells), top 24.7% (run top_f2, 7,141 of 28,911 cells) | `scripts/vt_share.tcl` | met |
+| Partition utilization | 53% within 0.5 | 53.78% of 28,720 um2 (`floorplan/utilization`) | `scripts/check_floorplan.tcl` on run port_g1 | open |
 | Strip aspect and channels | 8.5 to 9.5, channels at most 12 um | 9.15 (1,522.368 x 166.320 um), channels 10.368 um | top floorplan, runs top_t1 and top_n1 | met |
-| Scan chains per partition | 16, within 5% | 16 of 669 or 670 flops | floorplan check on run port_f3 | met |
+| Scan chains per partition | 16, within 5% | 16 of 668 or 669 flops | floorplan check on run port_g1 | met |
 | Top scan chains | own chains | 8 chains of the top's 3,546 flops (443 or 444 flops each), relays included; all 136 chains shift through on the final databases of runs top_f2 and port_f3 | `scripts/scan_shift` | met |
-| Cells per partition | nearest 27,000 within 32 to 56 destinations | 64,306 synthesized at 32 destinations (run port_f3) | signoff size | 32 chosen |
-| Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_f3); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_f3, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
-| Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_f3); top of the current RTL 0 router violations after its ECO stage (run top_f2, DRC not run); top 0 and 0 in 521 windows on the RTL before the flush close (run top_n6_eco) | signoff, detailed route of run top_f2 | partition met, top open |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run port_f3, commit e09cedb) | `signoff run signoff/mtp_port.toml` | met |
+| Cells per partition | nearest 27,000 within 32 to 56 destinations | 65,392 synthesized at 32 destinations (run port_g1) | signoff size | 32 chosen |
+| Static IR drop | 2.4% top, 0.6% partition | partition 0.47% (run port_g1); top 0.81% (VDD) and 0.79% (VSS) with each partition's current taken along its straps; the command reads 5.98% and 6.11% with it taken at each strap's centre | signoff ir on run port_g1, `scripts/ir_spread.tcl` and signoff ir on run top_n6_eco | partition met, top open (`tool:` row) |
+| Routing, DRC | no violation | partition 0 router violations, 0 DRC (run port_g1); top of the current RTL 0 router violations after its ECO stage (run top_f2, DRC not run); top 0 and 0 in 521 windows on the RTL before the flush close (run top_n6_eco) | signoff, detailed route of run top_f2 | partition met, top open |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run port_g1, commit 41e3657) | `signoff run signoff/mtp_port.toml --record` | met |
 | Top sign-off | SIGNOFF PASS | current RTL (run top_f2): SIGNOFF FAIL, 25 checks passed (drc, lvs, routing, clocks, levels, bench, mutants, coverage), failed slack and gatesim, open ir and electrical; RTL before the flush close: SIGNOFF OPEN: 27 checks passed with the lock compared (slack, drc, lvs, routing, clocks, levels, goals, bench, gatesim, mutants, coverage); electrical open (12 slew pins at SS, 26 at FF) and ir open (`tool:` row) | `signoff run signoff/mtp_top.toml --record` on run top_n6_eco | open |
 | Flat timing | clean at SS and FF in every mode | run top_f2 with run port_f3: setup -108.7 ps at SS (func, mbist) from `u_port2/u_regs.cfg_rdata[5]` into `u_mgmt.cfg_rdata_q[69]`, then -12.9 ps from `mac_ready[3]` into `u_port3`'s output clock gate; hold -28.1 ps at FF (every mode) from `mac_ready[6]` into `u_port6/u_egress.taken_q`; SS hold and shift setup met | `scripts/flat_timing.tcl` on the sign-off data of runs top_f2 and port_f3 | open |
 
@@ -79,16 +81,15 @@ its views, the top's flow with the relay registers, the channel repeaters,
 the port hold buffers in the bands and the trunk balanced on the routes,
 the top's ECO stage, the scan and MBIST maps, the hand-off packing
 (`make handoff`), the own scripts, and `make signoff`. The partition of
-commit 2a3bb44 is signed off (SIGNOFF PASS, run port_f3).
+the current RTL is signed off (SIGNOFF PASS, run port_g1).
 
 Open, with the cause:
 
-- The current RTL (commit 2bf1629) has not been laid out or signed off at
-  either level.
-- Partition utilization is 53.52% against at most 53.5% after the ECO
-  stage of run port_f3 (`floorplan/utilization`). The ECO stage now
-  narrows buffers with setup to spare until cells and macros take at most
-  53.4% of the core; that has not been run to the end.
+- The top of the current RTL (run top_g1) has no result yet.
+- Partition utilization is 53.78% against at most 53.5% after the ECO
+  stage of run port_g1 (`floorplan/utilization`). The discard chain adds
+  about 1,090 synthesized cells, and the ECO stage's area step, which
+  narrows buffers with setup to spare, took back about 20 um2.
 - The top of run top_f2 misses setup by 98.3 ps at SS on three endpoints
   (configuration read data into `u_mgmt.cfg_rdata_q`), hold by 29.5 ps at
   FF on 306 endpoints and slew on 72 pins at SS and 47 at FF

@@ -172,6 +172,45 @@ proc larger_cell {master} {
   return $best
 }
 
+# Drive strength that a cell name gives (xp5 0.5, x1p5 1.5, x4f 4)
+proc drive_strength {name} {
+  if {[regexp {x(p?)([0-9]+)(?:p([0-9]+))?f?_ASAP7} $name -> fraction whole part]} {
+    return [expr {$fraction eq "p" ? double("0.$whole") : double("$whole.[expr {$part eq "" ? 0 : $part}]")}]
+  }
+  return 0.0
+}
+
+# The widest narrower cell of the same family, pins and threshold voltage
+# that the flow may use, or that a pattern in allowed admits past the
+# dont-use list (AND2x4 to AND2x2, NAND2x1 to NAND2xp5 with *xp*)
+proc narrower_cell {master {allowed {}}} {
+  if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family flavour]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${family}x\[0-9p\]+f?${flavour}\$" $name] || [$other getWidth] >= [$master getWidth]} {
+        continue
+      }
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set barred [lmap pattern $::env(DONT_USE_CELLS) { if {![string match $pattern $name]} continue; set pattern }]
+      if {[llength $barred] && ![llength [lmap pattern $allowed { if {![string match $pattern $name]} continue; set pattern }]]} {
+        continue
+      }
+      if {$best eq "" || [$other getWidth] > [$best getWidth]
+          || ([$other getWidth] == [$best getWidth] && [drive_strength $name] > [drive_strength [$best getName]])} {
+        set best $other
+      }
+    }
+  }
+  return $best
+}
+
 # ----------------------------------------------------------------------------
 # Repair on the extracted parasitics
 # ----------------------------------------------------------------------------

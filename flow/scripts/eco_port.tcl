@@ -574,13 +574,16 @@ if {$step eq "repair"} {
     $inst swapMaster [[ord::get_db] findMaster $delay_cell]
   }
 
-  # Run port_f3 ended at 53.52% of the core, 0.02 over the window, after
-  # its splits and widened registers, with no hold buffer left between 50
-  # and 60 ps. While the cells take more than 53.4%, buffers with 100 ps of
-  # setup slack and 10 ps of hold slack at their input and output take
-  # the next narrower cell of their family, the widest first. A buffer that
-  # then leaves less than 60 ps of setup or 5 ps of hold, or a pin over
-  # its slew limit, goes back.
+  # Run port_g1 ended at 53.78% of the core against 53% within 0.5, with
+  # every buffer that had setup to spare already at its narrowest, and
+  # most logic is at the narrowest cell that the platform lets synthesis
+  # use. While the cells take more than 53.4%, any logic cell with 100 ps
+  # of setup slack and 10 ps of hold slack at its inputs and outputs takes
+  # the next narrower cell of its family, the largest saving first. The
+  # xp cells (NAND2xp5 for NAND2x1, 33% narrower) are allowed here, as for
+  # the hold cells above. Registers, clock cells and the moved port
+  # buffers keep their size. A cell that then leaves less than 60 ps of
+  # setup or 5 ps of hold, or a pin over its slew limit, goes back.
   set area_limit   53.4
   set area_setup   100.0
   set area_hold    10.0
@@ -595,46 +598,58 @@ if {$step eq "repair"} {
   }
   note [format "cells at %.2f%% of the core" [expr {100.0 * $used_area / $core_area}]]
 
-  proc smaller_cell {master} {
-    if {![regexp {^(BUFx)[0-9]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family flavour]} {
-      return ""
+  proc output_iterms {inst} {
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs $iterm
+      }
     }
-    set best ""
-    foreach lib [[ord::get_db] getLibs] {
-      foreach other [$lib getMasters] {
-        set name [$other getName]
-        if {![regexp "^${family}\[0-9\]+f?${flavour}\$" $name] || [$other getWidth] >= [$master getWidth]} {
-          continue
-        }
-        if {[llength [lmap pattern $::env(DONT_USE_CELLS) { if {![string match $pattern $name]} continue; set pattern }]]} {
-          continue
-        }
-        if {$best eq "" || [$other getWidth] > [$best getWidth]} {
-          set best $other
+    return $outputs
+  }
+
+  proc area_candidate {inst setup hold} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+      return 0
+    }
+    set outputs [output_iterms $inst]
+    if {$outputs eq ""} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        return 0
+      }
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [get_property [sta::find_pin [$driver getName]] slack_min] < $hold} {
+          return 0
         }
       }
     }
-    return $best
+    foreach iterm $outputs {
+      set pin [sta::find_pin [$iterm getName]]
+      if {[get_property $pin slack_max] < $setup || [get_property $pin slack_min] < $hold} {
+        return 0
+      }
+    }
+    return 1
   }
 
   set narrowed {}
   if {100.0 * $used_area / $core_area > $area_limit} {
     set candidates {}
     foreach inst [$block getInsts] {
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+      if {[dict exists $moved_ports [$inst getName]]} {
         continue
       }
-      set smaller [smaller_cell [$inst getMaster]]
-      if {$smaller eq ""} {
-        continue
-      }
-      set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
-      set output_pin   [sta::find_pin [$output getName]]
-      if {[get_property $output_pin slack_max] < $area_setup || [get_property $output_pin slack_min] < $area_hold} {
-        continue
-      }
-      if {$input_driver ne "NULL" && [get_property [sta::find_pin [$input_driver getName]] slack_min] < $area_hold} {
+      set smaller [narrower_cell [$inst getMaster] {*xp*_ASAP7*}]
+      if {$smaller eq "" || ![area_candidate $inst $area_setup $area_hold]} {
         continue
       }
       set saving [expr {([[$inst getMaster] getWidth] - [$smaller getWidth]) * double([$smaller getHeight])}]
@@ -655,22 +670,28 @@ if {$step eq "repair"} {
     }
     set widened 0
     foreach {inst original} $narrowed {
-      set output_pin [sta::find_pin [[$inst findITerm Y] getName]]
       set over [dict exists $slew_pins [$inst getName]]
-      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[dict exists $slew_pins [[$iterm getInst] getName]]} {
-          set over 1
+      set short 0
+      foreach output [output_iterms $inst] {
+        set pin [sta::find_pin [$output getName]]
+        if {[get_property $pin slack_max] < 60.0 || [get_property $pin slack_min] < 5.0} {
+          set short 1
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          if {[dict exists $slew_pins [[$iterm getInst] getName]]} {
+            set over 1
+          }
         }
       }
-      if {$over || [get_property $output_pin slack_max] < 60.0 || [get_property $output_pin slack_min] < 5.0} {
+      if {$over || $short} {
         set master [[ord::get_db] findMaster $original]
         set used_area [expr {$used_area + ([$master getWidth] - [[$inst getMaster] getWidth]) * double([$master getHeight])}]
         $inst swapMaster $master
         incr widened
       }
     }
-    note [format "%d buffers narrowed for area, %d of them widened again, cells at %.2f%% of the core" \
-      [expr {[llength $narrowed] / 2}] $widened [expr {100.0 * $used_area / $core_area}]]
+    note [format "%d of %d candidate cells narrowed for area, %d of them widened again, cells at %.2f%% of the core" \
+      [expr {[llength $narrowed] / 2}] [llength $candidates] $widened [expr {100.0 * $used_area / $core_area}]]
   }
   set restored 0
   for {set round 1} {$round <= 3} {incr round} {

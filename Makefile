@@ -126,7 +126,8 @@ $(STAMPS)/port-final-$(PORT_FINAL): $(STAMPS)/port-route-$(PORT_ROUTE)
 # of its own that leaves the routed base as it is. The first pass routes
 # about a fifth of the nets again, which moves the slack that it repaired,
 # so a second pass repairs its result, and a third the few misses that the
-# second leaves. The database after the ECO is timed
+# second leaves. The fourth also gives back BUFx2 to hold cells over the
+# slew limit, which the third can leave. The database after the ECO is timed
 # again at SS and FF in each functional mode.
 # A pass that the router stops on a pin without access point (DRT-1231) is
 # run again with the nets of that pin's cell routed again, up to five times.
@@ -135,7 +136,7 @@ define port_eco_pass
 	rm -f $(PORT_ECO_RESULTS)/eco_rip_$(1).txt
 	for attempt in 1 2 3 4 5 6; do \
 	  if [ $$attempt -eq 6 ]; then exit 1; fi; \
-	  if $(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_repair_$(1) \
+	  if $(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_repair_$(1) $(3) \
 	    ECO_STEP=repair ECO_SOURCE=$(CURDIR)/$(2)/6_final.odb ECO_SOURCE_SPEF=$(CURDIR)/$(2)/6_final.spef \
 	    ECO_RIP_FILE=$(CURDIR)/$(PORT_ECO_RESULTS)/eco_rip_$(1).txt run; then break; fi; \
 	  cell=$$(sed -n 's|^\[ERROR DRT-1231\] Pin \(.*\)/[^/]* does not have access point$$|\1|p' $(PORT_ECO_LOGS)/eco_repair_$(1).log); \
@@ -152,6 +153,8 @@ $(STAMPS)/port-eco-$(PORT_ECO): $(STAMPS)/port-final-$(PORT_FINAL)
 	$(call port_eco_pass,2,$(PORT_ECO_RESULTS))
 	$(PORT) FLOW_VARIANT=eco do-6_report
 	$(call port_eco_pass,3,$(PORT_ECO_RESULTS))
+	$(PORT) FLOW_VARIANT=eco do-6_report
+	$(call port_eco_pass,4,$(PORT_ECO_RESULTS),ECO_HOLD_SLEW=1)
 	for mode in func mbist; do \
 	  for corner in SS FF; do \
 	    $(PORT) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port.tcl RUN_LOG_NAME_STEM=eco_after_$${mode}_$$corner \

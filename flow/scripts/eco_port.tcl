@@ -718,6 +718,34 @@ if {$step eq "repair"} {
   # Each repair sizes first. Buffering is allowed only where sizing leaves a
   # slew, a setup or a hold miss.
 
+  # Hold cells over the slew limit
+  # The third pass of run port_h1 left one HB1xp67 at an SRAM input 18 um
+  # away with 322 ps of slew at SS, where the limit is 320. HB1xp67 has no
+  # wider cell of its family, so the slew repair below leaves it. The pass
+  # that sets ECO_HOLD_SLEW gives each hold cell that drives a pin over its
+  # limit its BUFx2 back.
+  if {[info exists ::env(ECO_HOLD_SLEW)] && $::env(ECO_HOLD_SLEW)} {
+    set over {}
+    foreach violator [slew_violators] {
+      dict set over [lindex $violator 0] 1
+    }
+    foreach inst [$block getInsts] {
+      if {![string match hold* [$inst getName]] || ![regexp {^HB1xp67_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        continue
+      }
+      set hit [dict exists $over [$inst getName]]
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[dict exists $over [[$iterm getInst] getName]]} {
+          set hit 1
+        }
+      }
+      if {$hit} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+        note "slew: hold cell [$inst getName] takes BUFx2_ASAP7_75t_$flavour again"
+      }
+    }
+  }
+
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach violator [slew_violators] {

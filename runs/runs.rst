@@ -112,6 +112,13 @@ port_g1 (final)        mtp_port  GDS, extracted     -17.88      -0.34         +0
 port_g1 (ECO pass 1)   mtp_port  ECO, extracted     +7.20       0             +4.56   0         0      n/r (14,370 nets routed again)
 port_g1 (ECO pass 2)   mtp_port  ECO, extracted     +23.40      0             +4.70   0         0      n/r (946 nets routed again)
 port_g1 (ECO pass 3)   mtp_port  ECO, extracted     +13.53      0             +4.63   0         0      15,444 incl. macros (53.78%)
+port_h1 (final)        mtp_port  GDS, extracted     -17.88      -0.34         +0.06   0         0      n/r (repeats port_g1)
+port_h1 (ECO pass 1)   mtp_port  ECO, extracted     +26.63      0             +3.35   0         0      n/r (20,429 nets routed again)
+port_h1 (ECO pass 2)   mtp_port  ECO, extracted     +27.17      0             +3.33   0         0      n/r (747 nets routed again)
+port_h1 (ECO pass 3)   mtp_port  ECO, extracted     +27.85      0             +3.92   0         0      n/r (364 nets; measured alone, 1 slew pin at SS)
+port_h1 (ECO pass 4)   mtp_port  ECO, extracted     +27.72      0             +3.81   0         0      15,338 incl. macros (53.41%)
+top_h1 (route)         mtp_top   global route       -132.5      n/r           -7.6    0         n/r    n/r (flow SDC, scan_in at the core clock)
+top_h1 (ECO)           mtp_top   ECO, extracted     +6.48       0             +0.02   0         0      n/r (each mode and corner alone; 30 slew pins at SS, shift hold -9.12 ps at SS)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -167,3 +174,7 @@ Records:
   routed port_f3 and taken through its ECO stage
 - `port_g1 <port_g1.rst>`_, the partition of the discard chain from
   synthesis, its ECO passes with the area step, and sign-off
+- `port_h1 <port_h1.rst>`_, the same partition with the area step widened
+  to logic cells and a fourth ECO pass, and sign-off
+- `top_h1 <top_h1.rst>`_, the top of the discard chain on port_h1, taken
+  through its ECO stage and sign-off

@@ -368,3 +368,4 @@ clean:
 
 include signoff.mk
 include handoff.mk
+include bench_rate.mk

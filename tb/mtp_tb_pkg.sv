@@ -58,6 +58,14 @@ package mtp_tb_pkg;
   // Inner port of the flush-burst case, which also runs at DISCARD_PORT
   localparam int BURST_PORT = 5;
 
+  // Input-rate runs under replays
+  localparam int RATE_PORT         = 4;
+  localparam int RATE_WINDOW       = 1000;
+  localparam int RATE_WINDOWS      = 6;
+  localparam int RATE_FRAME_WORDS  = 15;
+  localparam int RATE_PAIR_GAP     = 300;
+  localparam int RATE_PAIR_WINDOWS = 3;
+
   class mtp_tb_words;
     fab_item_t item [$];
 
@@ -167,6 +175,19 @@ package mtp_tb_pkg;
     int          measure_stalls [PORTS];
     string       stall_note     [PORTS];
 
+    // Input rate under replays: the lowest judged window, and the far end's
+    // view of each connection
+    longint      rate_low        = -1;
+    int          rate_low_port   = -1;
+    int          rate_low_window = -1;
+    int          rate_misses     = 0;
+    bit          far_missing     [PORTS][DESTINATIONS];
+    logic [15:0] far_missing_seq [PORTS][DESTINATIONS];
+    logic [15:0] far_newest      [PORTS][DESTINATIONS];
+    longint      far_last_nak    [PORTS][DESTINATIONS];
+    longint      far_last_eof    [PORTS];
+    int          far_nak_pct     = 3;
+
     // Watched message headers, and the header word and next granule slot of
     // the frame leaving on each port
     watch_item_t  watch [$];
@@ -224,7 +245,14 @@ package mtp_tb_pkg;
         fail_expected[p]    = '0;
         frame_header[p]     = '0;
         frame_slot[p]       = 0;
-        for (int d = 0; d < DESTINATIONS; d++) acker_hold[p][d] = 1'b0;
+        far_last_eof[p]     = -1;
+        for (int d = 0; d < DESTINATIONS; d++) begin
+          acker_hold[p][d]      = 1'b0;
+          far_missing[p][d]     = 1'b0;
+          far_missing_seq[p][d] = '0;
+          far_newest[p][d]      = '0;
+          far_last_nak[p][d]    = -100;
+        end
       end
       size_weight[0] = 34;
       size_weight[1] = 33;
@@ -4282,6 +4310,113 @@ package mtp_tb_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // Input rate under replays
+    // ------------------------------------------------------------------------
+    // Closes a measured window on the marked ports. A window is judged only
+    // when fab_valid was high in all of its cycles, taken or stalled.
+    function void close_window(logic [PORTS-1:0] ports, string name, int window);
+      longint offered;
+      measuring = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) continue;
+        offered = measure_fab[p] + measure_stalls[p];
+        $display("NOTE %s port %0d window %0d words %0d offered %0d frame_words %0d", name, p, window,
+                 measure_fab[p], offered, measure_mac[p]);
+        if (offered != RATE_WINDOW) continue;
+        if (rate_low < 0 || measure_fab[p] < rate_low) begin
+          rate_low        = measure_fab[p];
+          rate_low_port   = p;
+          rate_low_window = window;
+        end
+        if (measure_fab[p] < RATE_WINDOW) begin
+          rate_misses++;
+          mismatch($sformatf("%s: port %0d took %0d message words in window %0d of %0d cycles with fab_valid high in every one, not one a cycle (fab_ready low in %0d cycles, the first at%s)",
+                             name, p, measure_fab[p], window, RATE_WINDOW, measure_stalls[p], stall_note[p]));
+        end
+      end
+    endfunction
+
+    function void report_rate(string name);
+      if (rate_low < 0) mismatch($sformatf("%s: no window had fab_valid high in every cycle", name));
+      else $display("NOTE %s minimum words %0d at port %0d window %0d, %0d windows short, seed %0d",
+                    name, rate_low, rate_low_port, rate_low_window, rate_misses, seed);
+    endfunction
+
+    // The far end answers each frame 2 to 30 cycles after its last word. It
+    // misses far_nak_pct of new frames and NAKs them, and while it misses a
+    // frame it answers a later frame of that connection with a NAK of the
+    // missing one, at most once in 4 cycles, and with nothing otherwise. The
+    // replay's answer is a cumulative ACK of the newest frame seen.
+    function void far_end();
+      mtp_ref_port target;
+      int          conn;
+      bit          fresh;
+      logic [15:0] seq;
+      longint      due;
+      for (int p = 0; p < PORTS; p++) begin
+        target = model.port[p];
+        if (target.sent_eof.size() == 0 || target.sent_eof[$] <= far_last_eof[p]) continue;
+        far_last_eof[p] = target.sent_eof[$];
+        conn  = target.sent_conn[$];
+        seq   = target.sent_seq[$];
+        fresh = target.sent_new[$];
+        due   = cycle + random.between(2, 30);
+        if (fresh) far_newest[p][conn] = seq;
+
+        if (far_missing[p][conn]) begin
+          if (!fresh && seq == far_missing_seq[p][conn]) begin
+            far_missing[p][conn] = 1'b0;
+            record_at(due, ack_of(p, conn, far_newest[p][conn]));
+          end else if (due >= far_last_nak[p][conn] + 4) begin
+            far_last_nak[p][conn] = due;
+            record_at(due, nak_of(p, conn, far_missing_seq[p][conn]));
+          end
+        end else if (fresh && random.chance(far_nak_pct)) begin
+          far_missing[p][conn]     = 1'b1;
+          far_missing_seq[p][conn] = seq;
+          far_last_nak[p][conn]    = due;
+          record_at(due, nak_of(p, conn, seq));
+        end else begin
+          record_at(due, ack_of(p, conn, far_newest[p][conn]));
+        end
+      end
+    endfunction
+
+    task far_end_step(int count);
+      repeat (count) begin
+        step();
+        far_end();
+      end
+    endtask
+
+    function mtp_ref_frame unacked_frame(int p, int conn, logic [15:0] seq);
+      foreach (model.port[p].flight[conn].item[i]) begin
+        if (model.port[p].flight[conn].item[i].seq == seq && !model.port[p].flight[conn].item[i].freed)
+          return model.port[p].flight[conn].item[i];
+      end
+      return null;
+    endfunction
+
+    // The two new frames that left last, back to back and each at least
+    // RATE_FRAME_WORDS long, while both are still unacknowledged
+    function bit last_pair(int p, output mtp_ref_frame first, output mtp_ref_frame second);
+      mtp_ref_port target;
+      int          last;
+      target = model.port[p];
+      first  = null;
+      second = null;
+      last   = target.sent_sof.size() - 1;
+      if (last < 1) return 1'b0;
+      if (!target.sent_new[last - 1] || !target.sent_new[last]) return 1'b0;
+      if (target.sent_sof[last] != target.sent_eof[last - 1] + 1) return 1'b0;
+      if (target.sent_eof[last - 1] - target.sent_sof[last - 1] < RATE_FRAME_WORDS - 1) return 1'b0;
+      if (target.sent_eof[last] - target.sent_sof[last] < RATE_FRAME_WORDS - 1) return 1'b0;
+      first  = unacked_frame(p, target.sent_conn[last - 1], target.sent_seq[last - 1]);
+      second = unacked_frame(p, target.sent_conn[last], target.sent_seq[last]);
+      return first != null && second != null;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------------
     task run_workload();
@@ -5040,6 +5175,158 @@ package mtp_tb_pkg;
       finish_run();
     endtask
 
+    // A port whose queue is mostly open frames takes a message word in every
+    // cycle, and two frames that left back to back are NAKed as the next new
+    // frame starts, so their replays follow it one after the other. The first
+    // window has no replay. A short window fails.
+    // 80-byte messages to all destinations with AGE_LIMIT 4000 hold the queue
+    // at the pressure threshold, with open frames in most blocks. Frames are
+    // ACKed 60 cycles after they leave, so that no ACK reaches a NAKed frame
+    // before its replay is picked.
+    task run_replay_rate();
+      logic [PORTS-1:0] port;
+      mtp_ref_port      target;
+      mtp_ref_frame     first;
+      mtp_ref_frame     second;
+      longint           window_end;
+      longint           next_pair;
+      longint           nak_cycle;
+      longint           last_word;
+      longint           words_before;
+      int               replays_before;
+      int               pairs;
+      int               stage;
+      int               p;
+      bit               adjoining;
+
+      p      = RATE_PORT;
+      port   = one_port(p);
+      target = model.port[p];
+      set_phase("bring-up");
+      bring_up(port, dest_mask(DESTINATIONS), 1'b1, TABLE_SHARED, 1'b1);
+      set_age(port, 4000);
+      ack_delay      = 60;
+      size_weight[0] = 0;
+      size_weight[1] = 0;
+      size_weight[2] = 1;
+
+      set_phase("open frames fill the queue");
+      traffic(port, 1'b1);
+      step(1500);
+
+      set_phase("window without replays");
+      start_measure();
+      step(RATE_WINDOW);
+      close_window(port, "replay_rate", 0);
+
+      pairs = 0;
+      for (int w = 1; w <= RATE_PAIR_WINDOWS; w++) begin
+        set_phase($sformatf("replay pairs in window %0d", w));
+        start_measure();
+        window_end = cycle + RATE_WINDOW;
+        next_pair  = cycle + 100;
+        stage      = 0;
+        while (cycle < window_end) begin
+          step();
+          case (stage)
+
+            // NAKs as a new frame starts
+            0: if (cycle >= next_pair && cycle < window_end - 150 && target.in_frame && target.frame_new &&
+                   target.sof_cycle == cycle && last_pair(p, first, second)) begin
+              nak_cycle      = cycle + 1;
+              words_before   = measure_fab[p];
+              replays_before = target.replay_frames;
+              record_at(nak_cycle, nak_of(p, first.conn, first.seq));
+              record_at(nak_cycle, nak_of(p, second.conn, second.seq));
+              stage = 1;
+            end
+
+            // Both replays sent
+            1: begin
+              if (target.replay_frames >= replays_before + 2 && !target.in_frame) begin
+                adjoining = !target.sent_new[$ - 1] && !target.sent_new[$] &&
+                            target.sent_sof[$] == target.sent_eof[$ - 1] + 1;
+                last_word = cycle;
+                stage     = 2;
+              end else if (cycle > nak_cycle + 200) begin
+                fail_now($sformatf("replay_rate: port %0d sent %0d of the 2 replays NAKed at cycle %0d",
+                                   p, target.replay_frames - replays_before, nak_cycle));
+              end
+            end
+
+            // Words taken over the pair
+            default: if (cycle == last_word + 16) begin
+              $display("NOTE replay_rate port %0d pair %0d: seq %0d and %0d NAKed at cycle %0d, replayed %s, %0d words taken in the %0d cycles to 16 after the last replayed word",
+                       p, pairs, first.seq, second.seq, nak_cycle, adjoining ? "back to back" : "apart",
+                       measure_fab[p] - words_before, cycle - nak_cycle);
+              pairs++;
+              next_pair = cycle + RATE_PAIR_GAP;
+              stage     = 0;
+            end
+          endcase
+        end
+        close_window(port, "replay_rate", w);
+      end
+      report_rate("replay_rate");
+      if (pairs < RATE_PAIR_WINDOWS)
+        mismatch($sformatf("replay_rate: only %0d replay pairs in %0d windows", pairs, RATE_PAIR_WINDOWS));
+
+      set_phase("drain");
+      traffic(port, 1'b0);
+      wait_fabric_idle(400);
+      set_age(port, 2);
+      drain();
+      read_all_counters(port);
+      finish_run();
+    endtask
+
+    // Every port takes a message word in every cycle, to all connections
+    // with sizes equally likely, and the far end NAKs 3% of new frames. Six
+    // windows follow a warm-up of 2000 cycles.
+    task run_replay_rate_random();
+      logic [PORTS-1:0] all;
+      int               age;
+
+      all = '1;
+      set_phase("bring-up");
+      bring_up(all, dest_mask(DESTINATIONS), 1'b1, TABLE_PAIRS, 1'b1);
+
+      // Age limits, and the far end in place of the acknowledge generator
+      for (int p = 0; p < PORTS; p++) begin
+        age = (p < PORTS / 2) ? 256 : random.between(32, 4000);
+        mgmt_write(p, REG_AGE_LIMIT, 32'(age));
+        $display("NOTE replay_rate_random port %0d AGE_LIMIT %0d", p, age);
+        acker_on[p] = 1'b0;
+      end
+      mgmt_sync();
+      size_weight[0] = 1;
+      size_weight[1] = 1;
+      size_weight[2] = 1;
+
+      set_phase("warm-up");
+      traffic(all, 1'b1);
+      far_end_step(2000);
+
+      set_phase("measured windows");
+      for (int w = 0; w < RATE_WINDOWS; w++) begin
+        start_measure();
+        far_end_step(RATE_WINDOW);
+        close_window(all, "replay_rate_random", w);
+      end
+      report_rate("replay_rate_random");
+
+      // The bench's own acknowledge generator takes over for the drain, so
+      // its backlog of frames that the far end answered is dropped first.
+      set_phase("drain");
+      traffic(all, 1'b0);
+      far_end_step(200);
+      wait_fabric_idle(400);
+      for (int p = 0; p < PORTS; p++) model.port[p].acker.delete();
+      drain();
+      read_all_counters(all);
+      finish_run();
+    endtask
+
     task run();
       $display("NOTE test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
       read_stuck_plusargs();
@@ -5061,6 +5348,8 @@ package mtp_tb_pkg;
         "lost":      begin cycle_limit = 60000;  run_lost();       end
         "restart":   begin cycle_limit = 60000;  run_restart();    end
         "malformed": begin cycle_limit = 60000;  run_malformed();  end
+        "replay_rate":        begin cycle_limit = 30000;  run_replay_rate();        end
+        "replay_rate_random": begin cycle_limit = 60000;  run_replay_rate_random(); end
         default:     fail_now($sformatf("unknown +test=%s", test_name));
       endcase
     endtask

@@ -46,7 +46,7 @@ commit 2bf1629, as the sign-off of both levels ran it.
 | Clock, func and mbist, partition | 941 ps | setup +27.72 ps at SS in every mode (run port_h1) | signoff on run port_h1 | met |
 | Clock, func and mbist, top | 941 ps | setup +6.48 ps at SS (run top_h1) | signoff on run top_h1 | met |
 | Hold | 0 ps or better at SS and FF | partition +3.81 ps at FF (run port_h1); top +0.02 ps at FF, -9.12 ps at SS in shift from `scan_in[128]` into `u_relay_port0.partition_cfg_addr[0]` (run top_h1) | signoff on runs port_h1 and top_h1 | partition met, top open |
-| Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; 993 and 999 on two seeds outside them (`bench_input_rate`) | bench, `+test=workload` | open |
+| Message words per 1000 cycles | at least 1000 on every port | 1000 in the listed runs; while frames are replayed, 986 in `+test=replay_rate` and 964 at worst over seeds 1 to 2,970 of `+test=replay_rate_random` (`bench_input_rate`) | bench, `make bench-rate` | open |
 | Frame words per 1000 cycles | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Acknowledges per 1000 cycles, one port | at least 1000 | 1000 | bench, `+test=workload` | met |
 | Replay latency, NAK to first word | at most 12 cycles | 11 at ports 0, 1, 6 and 7, 10 at the others | bench, every port | met |
@@ -105,10 +105,18 @@ Open, with the cause:
   pass. The fourth pass changed them by at most 0.74 ps, and the top's
   sign-off, flat timing and measuring sessions read the final views, but
   `make top-eco` on a clean build repeats the stage on the final views.
-- Two workload seeds outside the listed runs miss the message rate by up
-  to 7 words in 1000 (`bench_input_rate`): during a replay the queue runs
-  out of free blocks while the storage-pressure rule, which counts blocks
-  of closed frames as free, stays off. Three further weaknesses of the
+- The message rate falls below one word a cycle while a port replays
+  frames (`bench_input_rate`, `make bench-rate`). The directed case
+  `+test=replay_rate` (open frames holding most of port 4's queue, NAKs
+  of two consecutive frames, `fab_valid` high in every cycle) takes 986
+  words in its worst window of 1000 cycles, and the sustained random
+  input of `+test=replay_rate_random` falls short at ports 4 to 7 on
+  1,170 of seeds 1 to 2,970, worst 964 (port 5, seed 1088). While a port
+  replays, its frame builder reads no closed frame, so no queue block is
+  freed, and the storage-pressure rule counts the blocks of waiting
+  closed frames as outside the open frames although they do not drain
+  then. Free blocks reach 0 with 14 to 21 blocks in waiting closed
+  frames, and `fab_ready` falls. Three further weaknesses of the
   bench that the pins cannot show are listed in `signoff/pending`
   (`bench_replay_gap`, `bench_frame_gap`, `bench_age_backlog`).
 - Survivors of the mutant checks, each with its reason. In the partition
@@ -152,7 +160,7 @@ beside the top's sign-off. Misses that are not met yet stand in `signoff/pending
 figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`
-(the three ECO passes on the routed partition), `make
+(the four ECO passes on the routed partition), `make
 port-routed` and `make port-views` (its LEF and one Liberty view per
 corner, each in a session of its own, of the routed partition and of the
 partition after its ECO), `make top-place`, `make top-final` (the assembled GDS), `make

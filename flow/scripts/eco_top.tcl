@@ -17,6 +17,14 @@ if {$step eq "repair"} {
   # times the scan ports at the core clock, and sign-off times them only in
   # shift, at 5 ns.
   read_routed $::env(ECO_SOURCE) $::env(ECO_SOURCE_SPEF) $::env(CONSTRAINTS_DIR)/mtp_top_func.sdc
+
+  # The session repairs slew to 270 ps instead of the 320 ps limit. New and
+  # changed nets are estimated from placement, and run top_h1 read 30 pins
+  # over the limit once routed where its session had left 17, up to 355 ps
+  # on scan enable pins that it had sized under 320 ps.
+  set slew_limit  320
+  set slew_target 270
+  set_max_transition $slew_target [current_design]
   timing_summary before
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_before.rpt
   report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/eco_before.rpt
@@ -283,6 +291,49 @@ if {$step eq "repair"} {
   timing_summary ports
 
   # --------------------------------------------------------------------------
+  # Scan inputs in shift
+  # --------------------------------------------------------------------------
+  # The repairs above time the scan inputs not at all, since functional
+  # mode leaves them false. In shift, scan_in[128] reached the first relay
+  # flop of u_relay_port0 9.1 ps before its hold at SS (run top_h1), because
+  # the relay's clock tap comes later than the mean arrival that the port
+  # budget counts from. The session takes shift's case values and scan port
+  # timing, pads each scan input under the margin with delay cells, whose
+  # setup in shift has 4 ns to spare, and returns to functional mode.
+  set scan_ports [get_ports scan_in*]
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  unset_path_exceptions -from $scan_ports
+  set scan_pads 0
+  foreach port $scan_ports {
+    set before [get_property $port slack_min]
+    if {![string is double -strict $before] || $before >= $window_margin} {
+      continue
+    }
+    set net    [[$block findBTerm [get_full_name $port]] getNet]
+    set buffer [lindex [$net getITerms] 0]
+    if {[llength [$net getITerms]] == 1 && [regexp {^(BUF|HB)} [[[$buffer getInst] getMaster] getName]]} {
+      set buffer [$buffer getInst]
+    } else {
+      set buffer ""
+    }
+    if {$buffer eq ""} {
+      note [format "scan port %s hold %.1f ps in shift has no port buffer to pad" [get_full_name $port] $before]
+      continue
+    }
+    for {set count 0} {$count < 4 && [get_property $port slack_min] < $window_margin} {incr count} {
+      add_port_pad $block $buffer HB4xp67_ASAP7_75t_R
+      incr scan_pads
+    }
+    note [format "scan port %s hold %.1f ps in shift, %.1f ps after %d delay cells" [get_full_name $port] \
+      $before [get_property $port slack_min] $count]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_false_path -from $scan_ports
+  timing_summary scan
+
+  # --------------------------------------------------------------------------
   # Spans along the bands
   # --------------------------------------------------------------------------
   # A net whose load stands within 15 um of a band, and whose driver stands
@@ -353,6 +404,102 @@ if {$step eq "repair"} {
       [expr {abs($load_x - $driver_x) / double($dbu)}] $band [[$driver getInst] getName] $count]
   }
   timing_summary bands
+
+  # --------------------------------------------------------------------------
+  # Spans across the strip
+  # --------------------------------------------------------------------------
+  # A two-pin net from a band to a channel, or from a channel to a band,
+  # crosses a partition on M6 and M7 with no repeater. In run top_h1
+  # channel_repeater_13733/A read 536 ps at SS behind wire22389 in the
+  # north band, about 240 um away. Such a span over the slew limit takes
+  # repeaters at most 60 um apart along the band and then down the
+  # channel, which are the places where the top can put cells.
+  set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set cross_repeaters 0
+  set cross_spans     0
+
+  proc over_partition {x y partitions} {
+    foreach box $partitions {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # The point at a distance along the path through a corner
+  proc along_path {points distance} {
+    lassign $points first corner last
+    set leg [expr {abs([lindex $corner 0] - [lindex $first 0]) + abs([lindex $corner 1] - [lindex $first 1])}]
+    if {$distance > $leg} {
+      set first    $corner
+      set corner   $last
+      set distance [expr {$distance - $leg}]
+      set leg      [expr {abs([lindex $corner 0] - [lindex $first 0]) + abs([lindex $corner 1] - [lindex $first 1])}]
+    }
+    set part [expr {$leg > 0 ? $distance / double($leg) : 0.0}]
+    return [list [expr {[lindex $first 0] + ([lindex $corner 0] - [lindex $first 0]) * $part}] \
+                 [expr {[lindex $first 1] + ([lindex $corner 1] - [lindex $first 1]) * $part}]]
+  }
+
+  foreach violator [slew_violators] {
+    lassign $violator inst_name pin_name
+    set load [$block findITerm $inst_name/$pin_name]
+    if {$load eq "NULL" || ![$load isInputSignal] || [$load getNet] eq "NULL"} {
+      continue
+    }
+    set net    [$load getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] load_x load_y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$length <= $band_step} {
+      continue
+    }
+    set corner ""
+    foreach candidate [list [list $load_x $driver_y] [list $driver_x $load_y]] {
+      if {![over_partition {*}$candidate $partitions]} {
+        set corner $candidate
+        break
+      }
+    }
+    if {$corner eq ""} {
+      note [format "cross span: %s/%s %.1f um from %s has no path outside the partitions" $inst_name $pin_name \
+        [expr {$length / double($dbu)}] [[$driver getInst] getName]]
+      continue
+    }
+    set points [list [list $driver_x $driver_y] $corner [list $load_x $load_y]]
+    set count  [expr {int(ceil($length / $band_step)) - 1}]
+    set places {}
+    for {set k $count} {$k >= 1} {incr k -1} {
+      lappend places [along_path $points [expr {$length * $k / double($count + 1)}]]
+    }
+    if {[lsearch -exact [lmap place $places {over_partition {*}$place $partitions}] 1] >= 0} {
+      note [format "cross span: %s/%s %.1f um from %s would put a repeater over a partition" $inst_name $pin_name \
+        [expr {$length / double($dbu)}] [[$driver getInst] getName]]
+      continue
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set sink $load
+    foreach place $places {
+      set repeater [insert_buffer -buffer_cell $band_cell -load_pins [list [sta::find_pin [$sink getName]]] \
+        -buffer_name cross_repeater_ -net_name cross_repeater_net_ \
+        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]]
+      set repeater [sta::sta_to_db_inst $repeater]
+      [[$repeater findITerm Y] getNet] setDoNotTouch $kept
+      set sink [$repeater findITerm A]
+      incr cross_repeaters
+    }
+    [$sink getNet] setDoNotTouch $kept
+    incr cross_spans
+    note [format "cross span: %s/%s %.1f um from %s takes %d repeaters" $inst_name $pin_name \
+      [expr {$length / double($dbu)}] [[$driver getInst] getName] $count]
+  }
+  timing_summary across
 
   # --------------------------------------------------------------------------
   # Slew
@@ -446,6 +593,8 @@ if {$step eq "repair"} {
   repair_extracted 3
   rename repair_timing {}
   rename flow_repair_timing repair_timing
+  set_max_transition $slew_limit [current_design]
+  timing_summary limit
 
   # --------------------------------------------------------------------------
   # Legalisation of the changed cells
@@ -493,7 +642,9 @@ if {$step eq "repair"} {
   puts $report [format "%-32s %d" "Port hold delay buffers" $port_pads]
   puts $report [format "%-32s %d" "Port cells made slower" $vt_steps]
   puts $report [format "%-32s %s" "Partitions on an earlier trunk" [expr {$rewired eq "" ? "none" : [join $rewired ", "]}]]
+  puts $report [format "%-32s %d" "Scan input delay cells" $scan_pads]
   puts $report [format "%-32s %d on %d spans" "Repeaters in the bands" $band_repeaters $band_spans]
+  puts $report [format "%-32s %d on %d spans" "Repeaters across the strip" $cross_repeaters $cross_spans]
   puts $report [format "%-32s %d" "Cells swapped in place" $swapped]
   puts $report [format "%-32s %d" "Cells moved or reshaped" $changed]
   puts $report [format "%-32s %d" "New cells" $new_cells]

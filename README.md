@@ -15,11 +15,19 @@ reset. Each partition holds 16 SRAM macros behind MBIST collars.
 
 The design is **not signed off**. The RTL changed last at commit 41e3657.
 The partition of this RTL (run port_h1, commit 1002541) is signed off
-(SIGNOFF PASS) at 53.41% utilization. The top of this RTL on that
+(SIGNOFF PASS) at 53.41% utilization, and run port_i1 rebuilt it from
+synthesis on an empty build folder with every figure the same and signed
+it off again (SIGNOFF PASS, commit 07fca4a). The top of this RTL on that
 partition (run top_h1) meets setup in every mode and hold at FF, and its
 gate-level runs pass, but its sign-off stays open on one hold miss of
 9.1 ps at SS in shift mode, slew on 30 pins at SS, and IR drop, which
-stands on a `tool:` row. The pictures show runs top_h1 and port_h1.
+stands on a `tool:` row. The top was routed again on run port_i1 (run
+top_i1, no router violation, the same 551,226 um as run top_h1), but the
+ECO stage of commit 07fca4a, which repairs slew to 270 ps, pads the scan
+inputs in shift and repeats the band-to-channel spans, has not been run,
+so the top's figures below stay those of run top_h1 and its ECO stage of
+commit 6ab6472. The pictures show runs top_h1 and port_h1 (port_i1 is the
+same layout).
 
 The partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
 166.320 um (9.15 to 1). Every side-edge signal of the four outer partitions
@@ -101,8 +109,10 @@ Open, with the cause:
 - Flat timing of runs top_h1 and port_h1 (`flat_timing`,
   `runs/flat_timing/`) is clean but for the shift-mode hold miss above,
   -9.1 ps at SS.
-- The ECO stage of run top_h1 read the partition views of its third ECO
-  pass. The fourth pass changed them by at most 0.74 ps, and the top's
+- The top's ECO stage of commit 07fca4a, which `make top-eco` runs, has
+  not been run, so whether it mends the slew and shift-hold misses above
+  is not known. The ECO stage of run top_h1 read the partition views of
+  its third ECO pass. The fourth pass changed them by at most 0.74 ps, and the top's
   sign-off, flat timing and measuring sessions read the final views, but
   `make top-eco` on a clean build repeats the stage on the final views.
 - The message rate falls below one word a cycle while a port replays
@@ -154,9 +164,7 @@ through global placement, holds it to the floorplan check
 `tests/cases/`, shows a partition view refused for a partition derated at
 10% on its cells, writes the partition's views from that placement,
 synthesizes the top on them and runs `signoff run --early` on both
-levels, the top's with the partition's Liberty. `.ci/run` passed in 27.4
-minutes on a clean clone of commit 33510d1 with an empty home folder,
-beside the top's sign-off. Misses that are not met yet stand in `signoff/pending` with their
+levels, the top's with the partition's Liberty. `.ci/run` passed in 27.2 minutes on a clean clone of commit 07fca4a with an empty home folder, beside the top's detailed routing. Misses that are not met yet stand in `signoff/pending` with their
 figure and cause.
 
 Other targets: `make port-final` (the partition to GDS), `make port-eco`

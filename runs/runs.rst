@@ -120,7 +120,8 @@ port_h1 (ECO pass 4)   mtp_port  ECO, extracted     +27.72      0             +3
 top_h1 (route)         mtp_top   global route       -132.5      n/r           -7.6    0         n/r    n/r (flow SDC, scan_in at the core clock)
 top_h1 (ECO)           mtp_top   ECO, extracted     +6.48       0             +0.02   0         0      n/r (each mode and corner alone; 30 slew pins at SS, shift hold -9.12 ps at SS)
 port_i1 (ECO pass 4)   mtp_port  ECO, extracted     +27.72      0             +3.81   0         0      15,338 incl. macros (repeats port_h1)
-top_i1 (route)         mtp_top   detailed route     -46.79      -0.25         n/r     0         0      n/r (repeats top_h1 to 551,226 um; ECO not run)
+top_i1 (route)         mtp_top   detailed route     -46.79      -0.25         n/r     0         0      n/r (repeats top_h1 to 551,226 um)
+top_i1 (ECO)           mtp_top   ECO, extracted     +6.16       0             -5.25   0         0      n/r (each mode and corner alone; 16 slew pins at SS, 77 hold endpoints at FF)
 =====================  ========  =================  ==========  ============  ======  ========  =====  ===========================
 
 "n/r" means the run did not reach the stage that gives the figure.
@@ -182,5 +183,5 @@ Records:
   through its ECO stage and sign-off
 - `port_i1 <port_i1.rst>`_, the partition of commit 41e3657 rebuilt from
   synthesis on an empty build folder, with sign-off
-- `top_i1 <top_i1.rst>`_, the top rebuilt on port_i1 up to its routed
-  database, before the ECO stage of commit 07fca4a
+- `top_i1 <top_i1.rst>`_, the top rebuilt on port_i1 and taken through
+  the ECO stage of commit 07fca4a, not signed off

@@ -24,9 +24,11 @@ gate-level runs pass, but its sign-off stays open on one hold miss of
 stands on a `tool:` row. The top was routed again on run port_i1 (run
 top_i1, no router violation, the same 551,226 um as run top_h1), but the
 ECO stage of commit 07fca4a, which repairs slew to 270 ps, pads the scan
-inputs in shift and repeats the band-to-channel spans, has not been run,
-so the top's figures below stay those of run top_h1 and its ECO stage of
-commit 6ab6472. The pictures show runs top_h1 and port_h1 (port_i1 is the
+inputs in shift and repeats the band-to-channel spans, has been measured
+on it only by its own sessions: shift hold +4.13 ps at SS and slew on 16
+pins at SS and none at FF, but hold -5.25 ps at FF on 77 endpoints. It has
+not been signed off, so the top's figures below stay those of run top_h1
+and its ECO stage of commit 6ab6472. The pictures show runs top_h1 and port_h1 (port_i1 is the
 same layout).
 
 The partition outline is 177.984 x 162.000 um, so the strip is 1,522.368 x
@@ -109,9 +111,11 @@ Open, with the cause:
 - Flat timing of runs top_h1 and port_h1 (`flat_timing`,
   `runs/flat_timing/`) is clean but for the shift-mode hold miss above,
   -9.1 ps at SS.
-- The top's ECO stage of commit 07fca4a, which `make top-eco` runs, has
-  not been run, so whether it mends the slew and shift-hold misses above
-  is not known. The ECO stage of run top_h1 read the partition views of
+- The top's ECO stage of commit 07fca4a, which `make top-eco` runs,
+  mends the shift hold miss and leaves 16 slew pins at SS in run top_i1,
+  but misses hold at FF by 5.25 ps on 77 endpoints (`fab_data` into
+  `u_port4` among them), whose cause has not been read; that database has
+  not been through sign-off. The ECO stage of run top_h1 read the partition views of
   its third ECO pass. The fourth pass changed them by at most 0.74 ps, and the top's
   sign-off, flat timing and measuring sessions read the final views, but
   `make top-eco` on a clean build repeats the stage on the final views.
